@@ -28,6 +28,8 @@ FLOW_SEED       ?= 1
 FLOW_SEEDS      ?= 2 3 4
 FLOW_JOBS       ?= 4
 PNR_TIMEOUT     ?= 3600
+# Further nextpnr options for a trial run, for example a router2 heat map.
+PNR_EXTRA       ?=
 
 # ---- out of context -------------------------------------------------------
 UNIT            ?=
@@ -37,7 +39,7 @@ OOC_RUNS        ?= runs/ooc_$(UNIT)
 SYNTH_DIR       := $(FLOW_OUT)/synth/$(FLOW_TOP)
 NETLIST         := $(SYNTH_DIR)/$(FLOW_TOP).json
 PACK_DIR        := $(FLOW_OUT)/pack/$(FLOW_TOP)
-FULL_DIR        := $(FLOW_OUT)/full
+FULL_DIR        ?= $(FLOW_OUT)/full
 SEED_DIRS       := $(foreach s,$(FLOW_SEED) $(FLOW_SEEDS),$(FLOW_OUT)/seeds/seed_$(s))
 OOC_DIR         := $(FLOW_OUT)/ooc/$(UNIT)
 OOC_LPF         := $(wildcard flow/ooc/$(UNIT).lpf)
@@ -95,12 +97,12 @@ pack: $(PACK_DIR)/pack.log
 define place_and_route
 $(1)/inputs.sha256: $(NETLIST) flow-always
 	@$(PYTHON) flow/stamp.py $$@ $(NETLIST) $(FLOW_LPF) $(FLOORPLAN) \
-	  --text "$(DEVICE) --placer $(PLACER) --router $(ROUTER) --seed $(2)" --text "$$(NEXTPNR_VERSION)"
+	  --text "$(DEVICE) --placer $(PLACER) --router $(ROUTER) --seed $(2) $(PNR_EXTRA)" --text "$$(NEXTPNR_VERSION)"
 
 $(1)/routed.json: $(1)/inputs.sha256
 	rm -f $$@ $(1)/nextpnr.status
 	timeout $(PNR_TIMEOUT) $(NEXTPNR) $(DEVICE) --json $(NETLIST) --lpf $(FLOW_LPF) \
-	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --placer $(PLACER) --router $(ROUTER) --seed $(2) \
+	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --placer $(PLACER) --router $(ROUTER) --seed $(2) $(PNR_EXTRA) \
 	  --report $(1)/report.json --detailed-timing-report \
 	  --textcfg $(1)/$(FLOW_TOP).config --write $(1)/routed.tmp.json --log $(1)/nextpnr.log \
 	  > /dev/null 2>&1; echo $$$$? > $(1)/nextpnr.status
@@ -134,7 +136,7 @@ full: $(FULL_DIR)/routed.json $(FULL_DIR)/$(FLOW_TOP).bit
 	$(PYTHON) flow/placement_png.py $(FULL_DIR)/routed.json $(FULL_DIR)/placement.png --title $(FLOW_TOP) || status=1; \
 	$(PYTHON) flow/qspi_figures.py $(FULL_DIR)/report.json > $(FULL_DIR)/qspi.txt || status=1; \
 	{ echo "$(YOSYS_VERSION)"; echo "$(NEXTPNR_VERSION)"; echo "$(ECPPACK_VERSION)"; \
-	  echo "synth_ecp5 $(SYNTH_OPTS)"; echo "nextpnr-ecp5 $(DEVICE) --pre-place $(FLOORPLAN) --placer $(PLACER) --router $(ROUTER) --seed $(FLOW_SEED)"; \
+	  echo "synth_ecp5 $(SYNTH_OPTS)"; echo "nextpnr-ecp5 $(DEVICE) --pre-place $(FLOORPLAN) --placer $(PLACER) --router $(ROUTER) --seed $(FLOW_SEED) $(PNR_EXTRA)"; \
 	  echo "nextpnr exit status $$(cat $(FULL_DIR)/nextpnr.status)"; } > $(FULL_DIR)/versions.txt; \
 	mkdir -p $(FLOW_RUNS); \
 	cp $(FULL_DIR)/timing.txt $(FULL_DIR)/route_check.txt $(FULL_DIR)/pins.txt $(FULL_DIR)/versions.txt $(FULL_DIR)/qspi.txt \
