@@ -109,6 +109,78 @@ free of non-clock loads, because nextpnr 0.11.1 leaves a promoted global
 that also feeds a non-clock pin unrouted, without an error, once the eight
 globals that allow this are taken (``runs/pinout/``).
 
+1.4 Hold
+--------
+
+nextpnr-ecp5 0.11.1 analyses hold after routing, for every register input
+whose launching and capturing clock are the same edge of one clock. It also
+analyses two clocks that it derives from one source through fabric logic,
+and no others. It prints a hold section only when a path has a slack of
+0 ns or less, so a clean run shows no hold line at all.
+``flow/timing_report.py`` therefore takes the routed timing report after
+the end of routing, together with the nextpnr version of the run, as the
+proof that the analysis ran, and fails on any hold violation
+(*Verification* section 2). The hold self-test (``make hold-selftest``)
+shows both the violation and the missing analysis being caught.
+
+The primary clock network is timed with no insertion delay and no skew.
+Two flops at opposite corners of the die on one global clock show no skew
+term, so the hold slack of a clock on the primary network is the shortest
+data path less the hold time of its input. The margin that run D left for
+the real skew of the primary network is listed below, from
+``flow/timing_report.py`` on that run. The skew figure of the ECP5 and
+ECP5-5G Family Data Sheet was not available here, so these margins are not
+yet checked against it.
+
+=================  ============  ======================================
+Clock              Margin, ns    Worst input
+=================  ============  ======================================
+clk_dp             0.327         DP16KD address (hold 0.086 ns)
+clk_est, clk_dl,   0.407         slice flop (hold 0.232 ns)
+clk_ctl, sck
+card_clk[k]        0.342         IOLOGIC data input (hold 0.258 ns)
+=================  ============  ======================================
+
+The path classes that the analysis of nextpnr leaves out are covered as
+follows.
+
+=============================  ===============================================
+Path class                     Covered by
+=============================  ===============================================
+Between two clocks             the structures of section 2, which do not rely
+                               on hold. A synchronizer flop may go metastable
+                               and is followed by a second one, and the data
+                               of a held word or cdc_word are stable from two
+                               destination periods before they are used until
+                               the acknowledge returns
+Input pins to IDDRX1F          the capture eye of *Budgets* section 6, which
+                               takes the IDDRX1F setup and hold of 502 ps
+QSPI inputs and CS_N           *Budgets* sections 5.2 and 5.3
+QSPI outputs                   *Budgets* section 5.1, hold slack 3.9 ns
+Downlink outputs (ODDRX1F)     the 90 degree offset of clk_dl_fwd. The card
+                               samples each 10.42 ns bit 5.21 ns after its
+                               launch, less the difference between the clock
+                               trees of clk_dl and clk_dl_fwd and between the
+                               output paths, which are not reported, and the
+                               hold time of the card, which is not given
+DELAYF controls (row 5)        static levels and a MOVE pulse of 4 clk_dp
+                               cycles, bound open
+Opposite edges of one clock    none exist. ``flow/timing_report.py`` fails on
+                               any
+Clocks related through logic   none exist. ``flow/timing_report.py`` fails on
+                               any (below)
+=============================  ===============================================
+
+For two clocks related through fabric logic, nextpnr 0.11.1 adds the cell
+delay between them to the hold slack where it must subtract it. A capture
+clock that comes 1.44 ns late through eight LUTs gives no violation, while
+the mirror case, which is safe, is reported as one. The clock-to-clock
+delay is also taken from cell delays alone, without the routing between
+them. No clock of ``bf_top`` is derived in the fabric (run D shows no
+clock-to-clock delay), and the report fails if one appears. The hold
+self-test uses two clocks with one LUT each, so that this delay is zero and
+only the routed clock delays count.
+
 2 Clock crossings
 =================
 
@@ -148,9 +220,9 @@ dual-clock EBR      a RAM written in one domain and read in the other. No
 ------------------
 
 All crossings of the design are listed below. The routed figure of each
-row is open and is filled from the full-device run (``runs/full_device/``),
-which must report the largest routed delay of each bounded row against its
-bound.
+bounded row is the largest routed delay of run D (``runs/full_device/``),
+from ``flow/crossing_check.py`` (section 2.4), and for a Gray-coded row the
+largest skew follows it.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +243,7 @@ bound.
      - async_fifo, 16 deep, 8 instances
      - 64 data
      - 6.51 ns
-     - open
+     - 1.33 ns, skew 0.46 ns
    * - 2
      - clk_dp
      - clk_card[k]
@@ -179,7 +251,7 @@ bound.
      - async_fifo
      - pointer
      - 6.51 ns
-     - open
+     - 1.39 ns, skew 0.65 ns
    * - 3
      - clk_card[k]
      - clk_dp
@@ -211,7 +283,7 @@ bound.
      - gray_count_sync
      - 32
      - 8.33 ns
-     - open
+     - 2.05 ns, skew 1.34 ns
    * - 7
      - clk_dl
      - clk_ctl
@@ -219,7 +291,7 @@ bound.
      - gray_count_sync
      - 32
      - 20.8 ns
-     - open
+     - 1.63 ns, skew 0.92 ns
    * - 8
      - clk_ctl
      - clk_dl
@@ -227,7 +299,7 @@ bound.
      - cdc_word
      - 31
      - 20.8 ns
-     - open
+     - 1.53 ns
    * - 9
      - clk_dl
      - clk_ctl
@@ -251,7 +323,7 @@ bound.
      - cdc_word
      - 215 (cfg_t)
      - 20.8 ns
-     - open
+     - 1.60 ns
    * - 12
      - clk_dl
      - clk_dp
@@ -259,7 +331,7 @@ bound.
      - cdc_word
      - 227
      - 8.33 ns
-     - open
+     - 2.15 ns
    * - 13
      - clk_dp
      - clk_ctl
@@ -267,7 +339,7 @@ bound.
      - cdc_word
      - 2
      - 25 ns
-     - open
+     - 0.97 ns
    * - 14
      - clk_ctl
      - clk_dp
@@ -291,7 +363,7 @@ bound.
      - cdc_word, every 1,024 clk_dp cycles
      - 256
      - 25 ns
-     - open
+     - 1.70 ns
    * - 17
      - clk_dp
      - clk_ctl
@@ -307,7 +379,7 @@ bound.
      - async_fifo, 512 deep, 4 instances
      - 36 data
      - 8.33 ns
-     - open
+     - 1.97 ns, skew 1.11 ns
    * - 19
      - clk_est
      - clk_dp
@@ -315,7 +387,7 @@ bound.
      - async_fifo
      - pointer
      - 8.33 ns
-     - open
+     - 1.53 ns, skew 0.67 ns
    * - 20
      - clk_est
      - clk_ctl
@@ -323,7 +395,7 @@ bound.
      - async_fifo in EBR, gray_count_sync
      - 32 data, 15 pointer
      - 12.5 ns
-     - open
+     - 1.34 ns, skew 0.63 ns
    * - 21
      - clk_ctl
      - clk_est
@@ -331,7 +403,7 @@ bound.
      - gray_count_sync
      - 15
      - 12.5 ns
-     - open
+     - 1.39 ns, skew 0.69 ns
    * - 22
      - clk_est
      - clk_ctl
@@ -339,7 +411,7 @@ bound.
      - gray_count_sync
      - 4 + 4
      - 12.5 ns
-     - open
+     - 1.11 ns, skew 0.40 ns
    * - 23
      - clk_est
      - clk_ctl
@@ -371,7 +443,7 @@ bound.
      - held word, to edge 10 of the next transaction
      - 33
      - 25 ns
-     - open
+     - 12.26 ns
    * - 27
      - qspi_sck
      - clk_ctl
@@ -379,7 +451,7 @@ bound.
      - held word, for 8 SCK periods
      - 32
      - 25 ns
-     - open
+     - 1.40 ns
    * - 28
      - qspi_sck
      - clk_ctl
@@ -395,7 +467,7 @@ bound.
      - prefetch_fifo, 4 deep, sides cleared apart (section 3.3)
      - 41 data
      - 20 ns
-     - open
+     - 1.12 ns, skew 0.42 ns
    * - 30
      - qspi_sck
      - clk_ctl
@@ -403,7 +475,7 @@ bound.
      - prefetch_fifo
      - pointer
      - 20 ns
-     - open
+     - 1.10 ns, skew 0.26 ns
    * - 31
      - qspi_sck
      - clk_ctl
@@ -411,7 +483,7 @@ bound.
      - gray_count_sync
      - 15
      - 20 ns, and within 10 ns of CS_N
-     - open
+     - 1.18 ns, skew 0.28 ns
    * - 32
      - qspi_sck
      - clk_ctl
@@ -419,7 +491,7 @@ bound.
      - gray_count_sync
      - 8
      - 20 ns
-     - open
+     - 1.17 ns, skew 0.45 ns
    * - 33
      - qspi_cs_n
      - clk_ctl
@@ -436,7 +508,7 @@ bound.
      - asynchronous, the reset exception
      - 1
      - release before the first SCK edge, within 10 ns
-     - open
+     - 2.73 ns, pad to the clears
    * - 35
      - PLL LOCK
      - clk_ctl
@@ -478,6 +550,43 @@ routed figures come from ``runs/full_device/``.
 The same release applies to the read side of the prefetch FIFO, whose read
 pointer and write pointer synchronizer CS_N also clears. State that must
 survive a transaction is outside this reset (section 3.3).
+
+2.4 Routed check
+----------------
+
+``flow/crossing_check.py`` reads the report that nextpnr writes with
+``--detailed-timing-report`` and takes every register input whose launching
+clock differs from its capturing clock. Each bounded row of section 2.2 is
+found by the nets that leave its source registers, per card and per beam
+where the row has instances. Its routed delay is the largest arrival at a
+capturing register, counted from the launching clock pin. Because the
+primary clock network is timed with no insertion delay (section 1.4), this
+is the clock-to-output time of the source flop plus the routing and any
+logic up to the destination flop. The skew of a Gray-coded row is that
+delay less the smallest arrival over its bits.
+
+The check fails in the following cases:
+
+* a bounded row, or one of its instances, has no routed net,
+* a routed delay or a skew is not below the bound of its row,
+* the count of words sent (row 31) takes 10 ns or more, the CS_N hold time
+  after the last SCK edge of *Interface* section 2.6. The count then
+  reaches its synchronizer in clk_ctl no later than CS_N reaches its own,
+  so CS_N is never seen before the final count, which is the bound of
+  *Design review* case R5,
+* a crossing endpoint belongs to no row, bounded or not,
+* the report has no detailed net timing.
+
+Endpoints at a flop's reset input are counted as the reset_sync crossings
+of rows 4, 36 and 37 and the power-on reset of the SCK side. Single-bit
+toggles and levels are counted as sync_bit rows, and the DELAYF controls of
+row 5 are reported without a bound. The data words of the FIFOs and of the
+dual-clock EBR are not timed by nextpnr from the write clock to the read
+data, so only their pointers appear, and the FIFO protocol keeps a word
+written for at least two destination periods before its pointer is seen.
+The SCK insertion delay is missing from rows 26 to 34 in the same way as
+from the QSPI budget (*Budgets* section 5.4). On run D row 31 leaves
+8.8 ns for it.
 
 3 Resets
 ========

@@ -246,17 +246,18 @@ check that cannot run counts as failed.
        unconstrained clock
      - full
      - every clock met, hold included, on the committed seed and at least
-       one other. Hold is open (below)
+       one other (``flow/timing_report.py``, below)
    * - Out-of-context runs
      - each unit alone with ``--out-of-context`` at a third above its clock
        (160 MHz clk_dp, 107 MHz clk_est, 205 MHz capture), in ``runs/ooc_*``
      - full
      - every unit meets its raised clock
    * - Crossings
-     - the routed delay of every bounded row of *Clocks and resets*
-       section 2.2, from the full-device run
+     - ``flow/crossing_check.py`` on the routed report of the full-device
+       run and of every seed, *Clocks and resets* section 2.4
      - full
-     - every routed figure within its bound
+     - every routed figure within its bound and every crossing endpoint
+       in a row of *Clocks and resets* section 2.2
    * - Interface budgets
      - the QSPI and capture budgets of *Budgets* completed with
        the routed figures
@@ -286,12 +287,25 @@ check that cannot run counts as failed.
      - model
      - no violated property and no deadlock, each within five minutes
 
-Hold cannot be signed off with the installed tools. nextpnr-ecp5 0.11.1
-reports setup only, and the SDF that it writes gives every global clock net
-a delay of zero, so a hold check built on that SDF would not see clock
-skew either. Hold is therefore an open item of the timing check until a
-timer that models the clock tree is available. The I/O hold margins of
-*Budgets* sections 5 and 6 are hand figures and do not replace it.
+nextpnr-ecp5 0.11.1 analyses hold after routing. It counts every path with
+a hold slack of 0 ns or less and lists the ten worst, but prints nothing
+for a clean design. ``flow/timing_report.py`` fails on a listed violation,
+on a log without the routed timing report, on a pair of clocks that
+nextpnr relates through fabric logic, and on a run whose nextpnr version
+is not the one whose hold reading the self-test shows. For every clock it reports the
+register inputs that nextpnr checks, the shortest path and the margin left
+for the skew of the primary clock network, which nextpnr does not model
+(*Clocks and resets* section 1.4). That section also lists the path
+classes outside the analysis and what covers each. The margins have not
+yet been compared with a data sheet skew figure, and the hold of the
+downlink outputs at the card is not budgeted.
+
+The hold self-test (``make hold-selftest``) runs the report on a small
+design placed to pass, on the same design placed so that its capture clock
+comes about 3 ns late, and on the passing log cut before its routed
+report. It passes only if the first passes, the second fails on hold
+alone and the third fails because its hold analysis is not shown. It takes
+about 6 s, which suits CI, but it is not yet part of ``make ci``.
 
 3 Top-level testbench cases
 ===========================

@@ -49,7 +49,7 @@ YOSYS_VERSION    = $(shell $(YOSYS) -V 2>&1)
 NEXTPNR_VERSION  = $(shell $(NEXTPNR) --version 2>&1)
 ECPPACK_VERSION  = $(shell $(ECPPACK) --version 2>&1)
 
-.PHONY: synth pack full seeds ooc pinout-check flow-always
+.PHONY: synth pack full seeds ooc pinout-check hold-selftest flow-always
 
 flow-always:
 
@@ -126,11 +126,15 @@ $(foreach s,$(FLOW_SEED) $(FLOW_SEEDS),$(eval $(call place_and_route,$(FLOW_OUT)
 # ===========================================================================
 
 # Every report runs and is copied, and the target fails afterwards if any
-# of them failed, so a failing run is recorded as well.
+# of them failed, so a failing run is recorded as well. The crossing table
+# is that of bf_top, so the I/O-only top of the pinout proof skips it.
+CROSSING_TOP    := $(filter bf_top,$(FLOW_TOP))
 full: $(FULL_DIR)/routed.json $(FULL_DIR)/$(FLOW_TOP).bit
 	@status=0; \
 	$(PYTHON) flow/timing_report.py $(FULL_DIR) --clocks $(FLOW_CLOCKS) > $(FULL_DIR)/timing.txt || status=1; \
 	$(PYTHON) flow/route_check.py $(FULL_DIR)/routed.json > $(FULL_DIR)/route_check.txt 2>&1 || status=1; \
+	$(if $(CROSSING_TOP),$(PYTHON) flow/crossing_check.py $(FULL_DIR)/report.json > $(FULL_DIR)/crossings.txt 2>&1 || status=1, \
+	  echo "crossing_check: not run, the crossing table is that of bf_top" > $(FULL_DIR)/crossings.txt); \
 	$(PYTHON) flow/pin_table.py placed --lpf $(FLOW_LPF) --routed $(FULL_DIR)/routed.json \
 	  --config $(FULL_DIR)/$(FLOW_TOP).config > $(FULL_DIR)/pins.txt || status=1; \
 	$(PYTHON) flow/placement_png.py $(FULL_DIR)/routed.json $(FULL_DIR)/placement.png --title $(FLOW_TOP) || status=1; \
@@ -139,10 +143,10 @@ full: $(FULL_DIR)/routed.json $(FULL_DIR)/$(FLOW_TOP).bit
 	  echo "synth_ecp5 $(SYNTH_OPTS)"; echo "nextpnr-ecp5 $(DEVICE) --pre-place $(FLOORPLAN) --placer $(PLACER) --router $(ROUTER) --seed $(FLOW_SEED) $(PNR_EXTRA)"; \
 	  echo "nextpnr exit status $$(cat $(FULL_DIR)/nextpnr.status)"; } > $(FULL_DIR)/versions.txt; \
 	mkdir -p $(FLOW_RUNS); \
-	cp $(FULL_DIR)/timing.txt $(FULL_DIR)/route_check.txt $(FULL_DIR)/pins.txt $(FULL_DIR)/versions.txt $(FULL_DIR)/qspi.txt \
-	  $(SYNTH_DIR)/stat.txt $(FLOW_RUNS)/; \
+	cp $(FULL_DIR)/timing.txt $(FULL_DIR)/route_check.txt $(FULL_DIR)/crossings.txt $(FULL_DIR)/pins.txt \
+	  $(FULL_DIR)/versions.txt $(FULL_DIR)/qspi.txt $(SYNTH_DIR)/stat.txt $(FLOW_RUNS)/; \
 	test -f $(FULL_DIR)/placement.png && cp $(FULL_DIR)/placement.png $(FLOW_RUNS)/; \
-	cat $(FULL_DIR)/timing.txt $(FULL_DIR)/route_check.txt; \
+	cat $(FULL_DIR)/timing.txt $(FULL_DIR)/route_check.txt; tail -n 1 $(FULL_DIR)/crossings.txt; \
 	exit $$status
 
 # ===========================================================================
@@ -154,9 +158,13 @@ seeds: $(NETLIST)
 	@status=0; \
 	for dir in $(SEED_DIRS); do \
 	  $(PYTHON) flow/route_check.py $$dir/routed.json > $$dir/route_check.txt 2>&1 || status=1; \
+	  $(PYTHON) flow/crossing_check.py $$dir/report.json > $$dir/crossings.txt 2>&1 || status=1; \
 	done; \
 	$(PYTHON) flow/timing_report.py --seeds --clocks $(FLOW_CLOCKS) $(SEED_DIRS) \
 	  > $(FLOW_OUT)/seeds/summary.txt 2>&1 || status=1; \
+	for dir in $(SEED_DIRS); do \
+	  echo "$$(basename $$dir): $$(tail -n 1 $$dir/crossings.txt)"; \
+	done >> $(FLOW_OUT)/seeds/summary.txt; \
 	mkdir -p $(FLOW_RUNS); cp $(FLOW_OUT)/seeds/summary.txt $(FLOW_RUNS)/seeds.txt; \
 	cat $(FLOW_OUT)/seeds/summary.txt; \
 	exit $$status
@@ -202,3 +210,48 @@ $(OOC_DIR)/pnr/report.json: $(OOC_DIR)/pnr/inputs.sha256
 pinout-check:
 	$(FLOW_MAKE) full FLOW_TOP=bf_io_check FLOW_FILES=flow/io_check_files.f FLOORPLAN= \
 	  FLOW_OUT=$(FLOW_OUT)/pinout FLOW_RUNS=runs/pinout
+
+# ===========================================================================
+# Hold check self-test
+# ===========================================================================
+
+# The same two flops and clock buffers are placed twice. With the capture
+# clock buffer beside the flops the report must pass. With it 80 rows away
+# nextpnr must report the hold violation and the report must fail on it and
+# on nothing else. A copy of the passing log cut before its routed timing
+# report must fail as well, because its hold analysis is not shown.
+HOLD_DIR        := $(FLOW_OUT)/hold_selftest
+HOLD_CLOCKS     := flow/selftest/hold_clocks.txt
+
+hold-selftest:
+	rm -rf $(HOLD_DIR)
+	mkdir -p $(HOLD_DIR)/near $(HOLD_DIR)/far $(HOLD_DIR)/cut
+	$(YOSYS) -q -l $(HOLD_DIR)/yosys.log -p "read_slang flow/selftest/hold_violation.sv --top hold_violation; \
+	  synth_ecp5 -top hold_violation -json $(HOLD_DIR)/hold_violation.json"
+	for placement in near far; do \
+	  $(PYTHON) flow/stamp.py $(HOLD_DIR)/$$placement/inputs.sha256 $(HOLD_DIR)/hold_violation.json \
+	    flow/selftest/hold_violation.lpf flow/selftest/hold_place.py \
+	    --text "$(DEVICE) --seed 1 $$placement" --text "$(NEXTPNR_VERSION)" > /dev/null || exit 1; \
+	  HOLD_CAPTURE=$$placement timeout 120 $(NEXTPNR) $(DEVICE) --json $(HOLD_DIR)/hold_violation.json \
+	    --lpf flow/selftest/hold_violation.lpf --pre-place flow/selftest/hold_place.py --seed 1 \
+	    --report $(HOLD_DIR)/$$placement/report.json --detailed-timing-report --write $(HOLD_DIR)/$$placement/routed.json \
+	    --log $(HOLD_DIR)/$$placement/nextpnr.log > /dev/null 2>&1; \
+	  echo $$? > $(HOLD_DIR)/$$placement/nextpnr.status; \
+	done
+	$(PYTHON) flow/timing_report.py $(HOLD_DIR)/near --clocks $(HOLD_CLOCKS) > $(HOLD_DIR)/near/timing.txt 2>&1 \
+	  || { cat $(HOLD_DIR)/near/timing.txt; echo "hold-selftest: FAIL, the near placement fails"; exit 1; }
+	! $(PYTHON) flow/timing_report.py $(HOLD_DIR)/far --clocks $(HOLD_CLOCKS) > $(HOLD_DIR)/far/timing.txt 2>&1 \
+	  || { cat $(HOLD_DIR)/far/timing.txt; echo "hold-selftest: FAIL, the far placement passes"; exit 1; }
+	grep -q "^ERROR: hold: posedge launch_clk -> posedge capture_clk at capture_TRELLIS_FF_Q.M, -" $(HOLD_DIR)/far/timing.txt \
+	  || { cat $(HOLD_DIR)/far/timing.txt; echo "hold-selftest: FAIL, no hold violation in the far report"; exit 1; }
+	! grep "^ERROR:" $(HOLD_DIR)/far/timing.txt | grep -v "^ERROR: hold: \|^ERROR: nextpnr exited with status 1$$" \
+	  || { echo "hold-selftest: FAIL, the far report fails for another reason as well"; exit 1; }
+	cp $(HOLD_DIR)/near/inputs.sha256 $(HOLD_DIR)/near/report.json $(HOLD_DIR)/near/routed.json \
+	  $(HOLD_DIR)/near/nextpnr.status $(HOLD_DIR)/cut/
+	sed '/^Info: Routing complete\./q' $(HOLD_DIR)/near/nextpnr.log > $(HOLD_DIR)/cut/nextpnr.log
+	! $(PYTHON) flow/timing_report.py $(HOLD_DIR)/cut --clocks $(HOLD_CLOCKS) > $(HOLD_DIR)/cut/timing.txt 2>&1 \
+	  || { cat $(HOLD_DIR)/cut/timing.txt; echo "hold-selftest: FAIL, the cut log passes"; exit 1; }
+	grep -q "^ERROR: hold: the log ends before the routed timing report" $(HOLD_DIR)/cut/timing.txt \
+	  || { cat $(HOLD_DIR)/cut/timing.txt; echo "hold-selftest: FAIL, the cut log fails for another reason"; exit 1; }
+	@grep "^ERROR: hold: " $(HOLD_DIR)/far/timing.txt
+	@echo "hold-selftest: PASS (near passes, far fails on hold, cut log fails)"

@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# crossing_check.py  Routed delays of the clock crossings
+# ===========================================================================
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+CARDS = range(8)
+BEAMS = range(4)
+
+# ---- bounded rows of the crossing table -----------------------------------
+# Row, launch clock, capture clock, source nets, Gray-coded, bound in ns.
+# The source is the net that drives the crossing endpoint, so a pointer bit
+# that synthesis shares with the binary count is found under either name.
+BOUNDED = [
+    (1,  "card_clk[{k}]", "clk_dp",      r"card\[{k}\]\.link\.capture_fifo\.wr_(gray|bin)",   True,  6.51),
+    (2,  "clk_dp",        "card_clk[{k}]", r"card\[{k}\]\.link\.capture_fifo\.rd_(gray|bin)", True,  6.51),
+    (6,  "clk_dl",        "clk_dp",      r"n_to_\w+\.src_gray",                               True,  8.33),
+    (7,  "clk_dl",        "clk_ctl",     r"n_to_\w+\.src_gray",                               True,  20.8),
+    (8,  "clk_ctl",       "clk_dl",      r"run_cross\.hold",                                  False, 20.8),
+    (11, "clk_ctl",       "clk_dl",      r"cfg_cross\.hold",                                  False, 20.8),
+    (12, "clk_dl",        "clk_dp",      r"desc_cross\.hold",                                 False, 8.33),
+    (13, "clk_dp",        "clk_ctl",     r"apply_cross\.hold",                                False, 25.0),
+    (16, "clk_dp",        "clk_ctl",     r"counter_cross\.hold",                              False, 25.0),
+    (18, "clk_dp",        "clk_est",     r"beam\[{b}\]\.stream\.wr_(gray|bin)",               True,  8.33),
+    (19, "clk_est",       "clk_dp",      r"beam\[{b}\]\.stream\.rd_(gray|bin)",               True,  8.33),
+    (20, "clk_est",       "clk_ctl",     r"estimator\.queue\.write_to_ctl\.src_gray",         True,  12.5),
+    (21, "clk_ctl",       "clk_est",     r"estimator\.queue\.commit_to_est\.src_gray",        True,  12.5),
+    (22, "clk_est",       "clk_ctl",     r"estimator\.queue\.written_to_ctl\.src_gray",       True,  12.5),
+    (22, "clk_est",       "clk_ctl",     r"estimator\.queue\.dropped_to_ctl\.src_gray",       True,  12.5),
+    (26, "sck",           "clk_ctl",     r"host\.port\.",                                     False, 25.0),
+    (27, "sck",           "clk_ctl",     r"host\.word_data",                                  False, 25.0),
+    (29, "clk_ctl",       "sck",         r"host\.prefetch\.wr_(gray|bin)",                    True,  20.0),
+    (30, "sck",           "clk_ctl",     r"host\.prefetch\.rd_(gray|bin)",                    True,  20.0),
+    (31, "sck",           "clk_ctl",     r"host\.sent_gray",                                  True,  20.0),
+    (32, "sck",           "clk_ctl",     r"host\.delivered_gray",                             True,  20.0),
+    (34, "<async>",       "sck",         r"qspi_cs_n\$TRELLIS_IO_IN",                         False, 10.0),
+]
+
+# The count of words sent must reach clk_ctl before CS_N can, which rises at
+# least the CS_N hold time (10 ns) after the last SCK edge of a transaction.
+SENT_COUNT_ROW = 31
+CS_N_HOLD = 10.0
+
+# ---- unbounded rows -------------------------------------------------------
+# Single-bit synchronizers and resets, and the DELAYF controls, whose bound
+# is open. Their endpoints are counted so that every crossing is accounted
+# for, and nothing else may cross.
+UNBOUNDED = [
+    ("reset_sync and asynchronous clears", None),
+    ("sync_bit toggles and levels",
+     r"^([\w.]+_toggle|card\[\d\]\.link\.activity(\[\d+\])?|(locked|dropped)(\[\d+\])?|resets\.\w+_running|tag_sync\.d)$"),
+    ("DELAYF controls (row 5, bound open)", r"card\[\d\]\.link\.delay_(loadn|move|direction)"),
+]
+
+
+def clock_of(event):
+    if event == "<async>":
+        return "<async>"
+    name = event.partition(" ")[2]
+    name = name.removeprefix("$glbnet$")
+    return name.removesuffix("$TRELLIS_IO_IN")
+
+
+def crossings(report):
+    found = []
+    for net in report["detailed_net_timings"]:
+        launch = clock_of(net["event"])
+        for endpoint in net.get("endpoints", []):
+            capture = clock_of(endpoint["event"])
+            if launch == capture:
+                continue
+            found.append({"net": net["net"], "launch": launch, "capture": capture, "cell": endpoint["cell"],
+                          "port": endpoint["port"], "min": endpoint["delay"][0], "max": endpoint["delay"][1]})
+    return found
+
+
+def instances():
+    for row, launch, capture, pattern, gray, bound in BOUNDED:
+        if "{k}" in pattern:
+            for k in CARDS:
+                yield row, f"card {k}", launch.format(k=k), capture.format(k=k), pattern.format(k=k), gray, bound
+        elif "{b}" in pattern:
+            for b in BEAMS:
+                yield row, f"beam {b}", launch, capture, pattern.format(b=b), gray, bound
+        else:
+            yield row, "", launch, capture, pattern, gray, bound
+
+
+def table(header, rows):
+    widths = [max(len(str(x)) for x in column) for column in zip(header, *rows)]
+    line = lambda r: "  ".join(str(x).ljust(w) for x, w in zip(r, widths)).rstrip()
+    return "\n".join([line(header), "  ".join("-" * w for w in widths)] + [line(r) for r in rows])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Routed delays of the clock crossings against their bounds.")
+    parser.add_argument("report", help="JSON written by nextpnr --report with --detailed-timing-report")
+    args = parser.parse_args()
+
+    errors = []
+    try:
+        report = json.loads(Path(args.report).read_text())
+    except (OSError, ValueError) as error:
+        print(f"ERROR: {args.report}: {error}", file=sys.stderr)
+        print("crossing_check: FAIL")
+        return 1
+    if "detailed_net_timings" not in report:
+        print(f"ERROR: {args.report}: no detailed_net_timings section (run nextpnr with --detailed-timing-report)",
+              file=sys.stderr)
+        print("crossing_check: FAIL")
+        return 1
+
+    found = crossings(report)
+    claimed = set()
+
+    # bounded rows
+    rows = []
+    for row, instance, launch, capture, pattern, gray, bound in instances():
+        source = re.compile(pattern)
+        name = f"row {row} {instance}".rstrip()
+        hits = [i for i, c in enumerate(found)
+                if c["launch"] == launch and c["capture"] == capture and c["port"] != "LSR"
+                and source.match(c["net"])]
+        if row == 34:
+            hits = [i for i, c in enumerate(found)
+                    if c["launch"] == launch and c["capture"] == capture and source.match(c["net"])]
+        claimed.update(hits)
+        if not hits:
+            errors.append(f"{name}: no routed net {pattern} from {launch} to {capture}")
+            rows.append([row, instance, launch, capture, pattern, 0, "-", "-", f"{bound:.2f}", "MISSING"])
+            continue
+        longest = max(found[i]["max"] for i in hits)
+        skew = longest - min(found[i]["min"] for i in hits) if gray else None
+        limit = min(bound, CS_N_HOLD) if row == SENT_COUNT_ROW else bound
+        verdict = "PASS"
+        if longest >= limit:
+            verdict = "FAIL"
+            errors.append(f"{name}: {longest:.3f} ns against {limit:.2f} ns")
+        if skew is not None and skew >= bound:
+            verdict = "FAIL"
+            errors.append(f"{name}: skew {skew:.3f} ns against {bound:.2f} ns")
+        rows.append([row, instance, launch, capture, pattern, len(hits), f"{longest:.3f}",
+                     f"{skew:.3f}" if skew is not None else "-", f"{limit:.2f}", verdict])
+
+    # unbounded rows
+    clock_pairs = [c for c in found if c["launch"] != "<async>" and c["capture"] != "<async>"]
+    counts = []
+    for label, pattern in UNBOUNDED:
+        hits = []
+        for i, c in enumerate(found):
+            if i in claimed or c["launch"] == "<async>" or c["capture"] == "<async>":
+                continue
+            if pattern is None and c["port"] == "LSR" or pattern is not None and re.match(pattern, c["net"]):
+                hits.append(i)
+        claimed.update(hits)
+        longest = max((found[i]["max"] for i in hits), default=None)
+        counts.append([label, len(hits), f"{longest:.3f}" if longest is not None else "-"])
+
+    unlisted = [c for i, c in enumerate(found)
+                if i not in claimed and c["launch"] != "<async>" and c["capture"] != "<async>"]
+    for c in unlisted:
+        errors.append(f"not in the crossing table: {c['net']} ({c['launch']}) -> {c['cell']}.{c['port']} "
+                      f"({c['capture']}), {c['max']:.3f} ns")
+
+    print("Bounded crossings. Max is the largest routed arrival at a capturing register, from the")
+    print("launching clock pin. Skew is that less the smallest arrival over the bits of one bus.")
+    print()
+    print(table(["Row", "Instance", "From", "To", "Source nets", "Endpoints", "Max ns", "Skew ns", "Bound ns",
+                 "Result"], rows))
+    print()
+    print(f"Row {SENT_COUNT_ROW} is held to the CS_N hold time of {CS_N_HOLD:.0f} ns as well, so that the count of")
+    print("words sent reaches clk_ctl no later than CS_N.")
+    print()
+    print(table(["Unbounded crossings", "Endpoints", "Max ns"], counts))
+    print()
+    print(f"{len(clock_pairs)} endpoints between two clocks, {len(unlisted)} not in the crossing table.")
+    for error in errors:
+        print(f"ERROR: {error}", file=sys.stderr)
+    print(f"\ncrossing_check: {'FAIL' if errors else 'PASS'} ({len(errors)} error(s))")
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -61,7 +61,7 @@ passed before it was committed; the full 57-test top-level run is from
 | Velocity error statistics from the scene (400 pings) | `runs/velocity/` |
 | Frozen pinout, every port on its pin with its I/O standard, card clocks on dedicated PCLKT routing | `runs/pinout/`, `doc/pinout.rst` |
 | Every unit closes out of context a third above its clock | `runs/ooc_*/` |
-| On the full device every clock but clk_dp meets its target (setup; run D) | `runs/full_device/` |
+| On the full device every clock but clk_dp meets its target (setup, and hold as nextpnr times it; run D) | `runs/full_device/` |
 | Commit protocol and card link rules model-checked, including a cycle model of the register bank | `runs/model_check/` |
 | CI: three-tool lint, model tests, unit testbenches, short top-level cases (including a clk_dp reset), synthesis, packing, planted faults | `make ci` |
 | Design review of the plan and of the changed plan, with the second review's three cases | `doc/design_review.rst` |
@@ -71,9 +71,9 @@ passed before it was committed; the full 57-test top-level run is from
 | Item | State |
 |---|---|
 | clk_dp at 120 MHz on the full device | not met: best routed figure 110.8 MHz (run D, `runs/full_device/`, RTL of 8c5794c); limited by a lane pairing compare in a card receiver whose logic spread over 54 rows. The fix and a per-card floorplan are committed; their run (E) stalled in routing and has no figure yet. Four attempts are recorded there |
-| Hold timing | not analysed: nextpnr-ecp5 0.11.1 reports setup only |
+| Hold timing | nextpnr-ecp5 0.11.1 reports no hold violation on run D; it times the primary clock network without skew, and the margin left for that skew (0.327 ns on clk_dp) is not yet compared with a data sheet figure. The hold of the downlink outputs at the card is not budgeted (*Clocks and resets* section 1.4) |
 | Timing on three further seeds | not run |
-| Crossing bounds from routed delays | not extracted yet |
+| Crossing bounds from routed delays | every bounded row within its bound on run D (`flow/crossing_check.py`, `runs/full_device/crossings.txt`); the DELAYF control bound (row 5) is open and the SCK insertion delay is not reported |
 | QSPI budget | routed pad and fabric delays of the data, enable, input and CS_N paths are in `runs/full_device/`; the SCK insertion delay is not reported by nextpnr and stays assumed |
 | Line coverage of the RTL by the testbench, netlist smoke test, four-state Icarus run of the whole top | not run (the unit testbenches run four-state in Icarus) |
 | Beam capture buffer | not built; its window answers status 0x01 |

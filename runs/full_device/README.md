@@ -122,9 +122,35 @@ unknown; run D stays the best routed result.
 | D | floorplan per side, HeAP | 110.8 MHz | 14 of 14 | fails by 0.69 ns |
 | E | registered pairing test, per-card regions | 100.8 MHz placer estimate | not reached | routing stalled, stopped |
 
+## Run D: hold and crossings
+
+nextpnr-ecp5 0.11.1 does analyse hold, but prints a hold section only for a
+violation, so run D's log had been read as setup only. `timing.txt` was
+made again from run D's log and report with the hold reading of
+`flow/timing_report.py`, and `crossings.txt` comes from
+`flow/crossing_check.py` on the same report. Nothing was placed or routed
+again.
+
+    Clock        Endpoints  Shortest path ns  Margin ns  Violations  Worst hold ns  Result
+    clk_dp       76650      0.413             +0.327     0           > 0            PASS
+    card_clk[6]  576        0.600             +0.342     0           > 0            PASS
+
+No clock has a hold violation. The margin is what the unmodelled skew of
+the primary clock network may take (*Clocks and resets* section 1.4). Every
+bounded crossing is within its bound. The longest is the held command word
+of row 26, and the count of words sent (row 31) takes 1.18 ns against the
+10 ns of case R5.
+
+    Row  Instance  From         To           Source nets                                   Endpoints  Max ns  Skew ns  Bound ns  Result
+    26             sck          clk_ctl      host\.port\.                                  174        12.260  -        25.00     PASS
+    31             sck          clk_ctl      host\.sent_gray                               15         1.183   0.280    10.00     PASS
+
+    1555 endpoints between two clocks, 0 not in the crossing table.
+
 ## Not checked
 
-Hold is not analysed by nextpnr-ecp5 0.11.1. Only seed 1 (and seed 2 for
-run C) was routed, so the release rule of the committed seed and one of
-three others is not met. The crossing bounds of *Clocks and resets* have
-not been read from the routed delays yet.
+Only seed 1 (and seed 2 for run C) was routed, so the release rule of the
+committed seed and one of three others is not met. The hold margins of run
+D have not been compared with a data sheet figure for the skew of the
+primary clock network, the hold of the downlink outputs at the card is not
+budgeted, and the bound of the DELAYF controls (crossing row 5) is open.
