@@ -17,7 +17,7 @@ YOSYS_CELLS = $(shell yosys-config --datdir)/ecp5
 # ---- CI ------------------------------------------------------------------
 # The unit testbenches, the top-level cases and synthesis run side by side.
 ci:
-	$(MAKE) lint tables-check test-common model-test
+	$(MAKE) lint tables-check test-common model-test hold-selftest
 	$(MAKE) -j3 --output-sync=target unit-test tb-test synth
 	$(MAKE) pack mutants
 

@@ -305,7 +305,7 @@ design placed to pass, on the same design placed so that its capture clock
 comes about 3 ns late, and on the passing log cut before its routed
 report. It passes only if the first passes, the second fails on hold
 alone and the third fails because its hold analysis is not shown. It takes
-about 6 s, which suits CI, but it is not yet part of ``make ci``.
+about 10 s and runs in ``make ci``.
 
 3 Top-level testbench cases
 ===========================
