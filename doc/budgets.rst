@@ -62,8 +62,12 @@ The derived counts come from the following memories and multipliers.
   for the long lag, 7 EBR in all, so the recomputed form is the one that
   fits the estimate of 3. A sample needs 20 real multiplies (three products
   entering and three leaving), 10 cycles on two MULT18.
-* Capture and result buffers. The queue of 16,384 x 32 bits takes 32 EBR
-  and the capture buffer of 2,048 x 32 bits 4.
+* Capture and result buffers. The queue of 16,384 x 32 bits takes 32 EBR.
+  The capture buffer holds 512 outputs of 32 bits for each of the 4 beams,
+  65,536 bits in all. Each beam has its own write port in clk_est, so each
+  takes one EBR in 512 x 36 mode, and 4 EBR hold the buffer at 89 % of
+  their bits. Synthesized alone, the capture buffer maps to 4 DP16KD, 263
+  LUT4, 28 CCU2C and 199 flip-flops (``runs/ooc_capture_buffer/``).
 * Host port. The calibration and weight shadow tables take one EBR each.
   The QSPI FIFOs are LUT RAM.
 

@@ -343,27 +343,29 @@ bound.
    * - 23
      - clk_est
      - clk_ctl
-     - beam capture buffer, not built yet
-     - dual-clock EBR, read after CAPTURE_DONE
+     - beam capture buffer, one RAM per beam
+     - dual-clock EBR. No write from CAPTURE_DONE to the next arming, and a
+       read before CAPTURE_DONE is undefined (*Interface* section 1.7)
      - 32
      - none
      - not needed
    * - 24
      - clk_ctl
      - clk_est
-     - capture arm, not built yet
-     - sync_bit, toggle
-     - 1
-     - none
-     - not needed
+     - capture arming and its tag
+     - cdc_word
+     - 16
+     - 12.5 ns
+     - open
    * - 25
      - clk_est
      - clk_ctl
-     - CAPTURE_DONE, not built yet
-     - sync_bit
-     - 1
-     - none
-     - not needed
+     - capture report and its tag, and the clk_est running flag that makes
+       clk_ctl send an unreported arming again
+     - cdc_word, and sync_bit for the flag
+     - 16 + 1
+     - 25 ns, none for the flag
+     - open
    * - 26
      - qspi_sck
      - clk_ctl
@@ -454,7 +456,7 @@ bound.
      - none
      - not needed
    * - 37
-     - each side of rows 1, 8 to 13, 16, 18 and 20 to 22
+     - each side of rows 1, 8 to 13, 16, 18, 20 to 22, 24 and 25
      - the other side
      - paired reset of the FIFO or handshake (section 3.3)
      - reset_sync both ways, state by sync_bit
@@ -543,10 +545,14 @@ that lose their contents, and both sides of each listed FIFO are reset.
        report handshakes, the status mirror
      - timebase, schedule, configuration, tables, result queue
    * - clk_est
-     - autocorrelators, result writer. The beam stream writers discard
-       until the next header, so the open ping produces nothing more
-     - the four beam stream FIFOs and the result queue
-     - everything in clk_dp, clk_dl and clk_ctl, PINGS_DROPPED
+     - autocorrelators, result writer, capture control. The beam stream
+       writers discard until the next header, so the open ping produces
+       nothing more. A capture in progress is lost, and an arming that has
+       not been reported is sent to clk_est again after the reset
+     - the four beam stream FIFOs, the result queue, the capture arming
+       and report handshakes
+     - everything in clk_dp, clk_dl and clk_ctl, PINGS_DROPPED, the
+       capture words and CAPTURE_DONE
    * - clk_dl
      - cut-off and descriptor state machines, downlink transmitters (held
        low), ping number. A ping whose cut-off falls in the reset, or whose

@@ -38,12 +38,9 @@ Address                    Domain        Contents                              R
 0x0000_2000 - 0x0000_27FF  clk_ctl       weight shadow table, 512 words        never
 0x0001_0000 - 0x0001_FFFF  clk_ctl       result queue (every word read pops    queue,
                                          the next, section 1.6)                clk_est
-0x0002_0000 - 0x0002_1FFF  clk_ctl       beam capture buffer (not built yet)   clk_est
+0x0002_0000 - 0x0002_1FFF  clk_ctl       beam capture buffer, 2,048 words      clk_est
+                                         (section 1.7)
 =========================  ============  ====================================  ==========
-
-The beam capture buffer is not built yet. Until it is, every access to its
-window is answered with status 0x01, except a read while clk_est is in
-reset, which is refused with 0x02.
 
 1.2 Registers
 -------------
@@ -135,8 +132,8 @@ Bits     Name               Meaning
                             late, cleared when a cut-off takes a snapshot
 4        HISTORY_TAG_ERROR  a history read found a wrong tag, sticky until a clk_dp reset
 5        COPY_BUSY          the COMMIT copy runs, table writes are refused busy
-6        CAPTURE_DONE       the armed capture has been written, cleared by arming.
-                            Not built yet, reads 0
+6        CAPTURE_DONE       the capture of the latest arming has been written,
+                            cleared by arming (section 1.7)
 11:8     in reset           clk_dp, clk_est, clk_dl, result queue (bit 8 to bit 11).
                             Bit 11 shows the queue reset of CONTROL bit 7 only
 23:16    cards locked       bit k for card k (specification 3.6)
@@ -151,8 +148,8 @@ Bits     Name               Effect of a write
 =======  =================  ==============================================================
 0        RUN                1 starts pings at START_INDEX, 0 stops them after the ping in
                             progress (specification 6.1)
-1        CAPTURE            1 arms the beam capture (section 1.7). Not built yet,
-                            a write has no effect
+1        CAPTURE            1 arms the beam capture and clears CAPTURE_DONE
+                            (section 1.7)
 4        reset clk_dp       1 resets clk_dp and both sides of its crossings
 5        reset clk_est      1 resets clk_est and both sides of its crossings
 6        reset clk_dl       1 resets clk_dl except the timebase and the ping schedule
@@ -205,14 +202,38 @@ loses nothing.
 1.7 Beam capture window
 -----------------------
 
-The capture buffer is not built yet (section 1.1). When built, word
-``512*b + i`` of the window holds beam output ``mw + i`` of beam b as
-``{I[15:0], Q[15:0]}``, i = 0 to 511. A write of 1 to CONTROL bit 1 arms
-the capture and clears CAPTURE_DONE. The next ping whose header reaches
-clk_est after that write stores its first ``min(N, 512)`` outputs of each
-beam and then sets CAPTURE_DONE. Words beyond N keep their old values.
-Reads before CAPTURE_DONE may return old or new words. Writes to the
-window are answered with status 0x01.
+Word ``512*b + i`` of the window holds beam output ``mw + i`` of beam b as
+``{I[15:0], Q[15:0]}``, i = 0 to 511, where ``mw`` is the receive window
+start of the captured ping (specification section 6.1). The words are the
+beam samples that the autocorrelator of beam b takes, after the beam
+clamp. The clamp flag is not stored.
+
+A write of 1 to CONTROL bit 1 arms the capture and clears CAPTURE_DONE.
+The write also loads RUN from bit 0, so a host that keeps pings running
+writes 0x3. The next ping whose header reaches clk_est after that write
+stores its first ``min(N, 512)`` outputs of each beam and then sets
+CAPTURE_DONE. A ping counts as reaching clk_est when the first header word
+of any beam is taken from its beam stream. A ping that any beam has begun
+when the arming arrives is skipped whole, so all four beams always hold
+the same ping. The arming reaches clk_est within 0.5 us of the last SCK
+edge of the CONTROL write. A ping whose header comes within that time may
+be captured or skipped.
+
+CAPTURE_DONE is set when every beam has stored 512 outputs or ended its
+ping, so a ping longer than 512 outputs sets it about 0.87 ms after its
+window start (512 outputs and the read lag of specification section 5.5).
+Words beyond N keep their old values, and the bitstream sets every word
+to 0. A ping that the result queue drops for lack of room is captured all
+the same, because the capture takes the beam streams ahead of the queue.
+
+The window can be read at any time outside a clk_est reset, in bursts of
+any length at consecutive addresses. After CAPTURE_DONE every word is
+stable until the next arming. Before it, a word can read its old value,
+its new value or, if the read meets the write of that word, an undefined
+value. Writes to the window are answered with status 0x01.
+
+The collisions of an arming with a capture, a reset or a COMMIT are given
+in section 5.
 
 1.8 Status codes
 ----------------
@@ -518,10 +539,36 @@ meet on one address or resource.
    * - CONTROL write setting several reset bits
      - The resets start together and end independently.
    * - Capture armed while a capture is being written
-     - The capture in progress completes and sets CAPTURE_DONE, which the
-       new arming has just cleared. The next ping is captured again.
+     - The capture in progress completes without setting CAPTURE_DONE,
+       which the new arming has cleared. The next ping is captured and then
+       sets it. Words of the earlier ping beyond the N of the next one
+       stay.
+   * - Capture armed twice before a ping header
+     - One capture, which sets CAPTURE_DONE for the later arming.
+   * - Capture armed while CAPTURE_DONE is set
+     - CAPTURE_DONE clears at once, and the buffer keeps its words until
+       the next ping overwrites them.
    * - Capture window read during a capture
-     - Each word is old or new, the order is free.
+     - Each word reads old, new or, if the read meets the write of that
+       word, undefined. The order is free (section 1.7).
+   * - Capture window read with CAPTURE_DONE set
+     - The words of the captured ping, and old values beyond its N.
+   * - COMMIT while a capture is armed or being written
+     - Accepted. The captured ping runs the configuration that its header
+       carries, and its N sets how many words are written.
+   * - clk_dp reset during a capture
+     - The ping is cut, CAPTURE_DONE stays clear and the capture stays
+       armed for the next whole ping. Words that the cut ping wrote stay
+       where the next ping does not overwrite them.
+   * - clk_est reset while a capture is armed or being written
+     - CAPTURE_DONE stays clear. The arming is sent to clk_est again when
+       the reset ends, and the first ping whose header follows is
+       captured.
+   * - clk_est reset with CAPTURE_DONE set
+     - CAPTURE_DONE stays set and the words stay.
+   * - Capture armed while clk_est is in reset
+     - Accepted. The arming waits in clk_ctl, and the first ping whose
+       header follows the reset is captured.
 
 6 Ports during resets
 =====================
@@ -552,10 +599,11 @@ the first clk_ctl cycle in which the STATUS reset bit reads 0 again.
    * - clk_est
      - Queue window, QUEUE_LEVEL, PINGS_DROPPED and capture window reads
        refused with 0x02. The queue is flushed and the open ping is lost
-       without a trailer.
+       without a trailer. A capture in progress is lost (section 5).
      - QUEUE_LEVEL reads 0 and PINGS_DROPPED its count from before the
        reset, both with status 0x00. The queue holds nothing until the
-       header of the next ping.
+       header of the next ping. The capture window reads with status 0x00,
+       and CAPTURE_DONE keeps its value.
    * - clk_dl
      - COMMIT refused with 0x02. No cut-off is made, so a ping whose
        cut-off falls in the reset does not run, nor does a ping whose answer

@@ -31,6 +31,7 @@ Module                 Contents
 ``chain.py``           demodulator, calibration, generator, beams,
                        autocorrelator, CORDIC, unwrap, record words
 ``model.py``           one ping from samples to its words
+``capture.py``         beam capture window words
 ``config.py``          register and table copies, named patterns, limits
 ``schedule.py``        ping schedule, commit timing, dropouts and relock
 ``case.py``            case generator
@@ -97,6 +98,33 @@ polynomial through the taps at delays D_int - 1 to D_int + 2, evaluated at
 D_int + f/64. Each phase is rounded to Q2.14 and brought to a sum of
 exactly 16384 by moving the tap whose rounding went furthest the other
 way.
+
+2.2 Beam capture window
+-----------------------
+
+``capture.py`` gives the 2,048 words of the beam capture window
+(*Interface* section 1.7) after a capture. ``store(window, beams)`` places
+output i < 512 of beam b at word ``512*b + i`` as ``{I[15:0], Q[15:0]}``
+and keeps every other word of ``window``. ``capture_words(source, pings,
+p, before)`` applies it to the beam outputs of ping p, where ``source`` is
+``SampleArray(case.n0, samples)``, ``pings`` is ``case.pings`` and
+``before`` is the window before the capture, the result of an earlier
+call, or None for the power-on window of zeros. A top-level case that
+arms the capture twice calls it as follows. ::
+
+    source = SampleArray(case.n0, samples)
+    first  = capture_words(source, case.pings, p1)
+    second = capture_words(source, case.pings, p2, before=first)
+
+``captured_ping(pings, early, late)`` returns the index of the ping that
+an arming takes when its CONTROL write acts between card samples early
+and late (``schedule.timed_spans`` gives them for a timed command). It is
+the first ping whose ``header_due`` lies more than ``ARM_MARGIN`` = 16
+card samples after late and that no clk_dp reset aborts. A header within
+16 card samples of the write, and an aborted ping whose words could
+remain beyond the N of the captured ping, are refused with CaseError. A
+clk_est reset during a capture is not modelled, and neither is a capture
+window read before CAPTURE_DONE, whose words the interface leaves open.
 
 3 Case generator
 ================

@@ -37,6 +37,7 @@ async_fifo          clk_dp, clk_est        beam stream FIFO per beam, in
 acorr               clk_est                lag-pair autocorrelator per beam
 result_writer       clk_est                record order and ping admission
 result_queue        clk_est, clk_ctl       16,384-word dual-clock queue
+capture_buffer      clk_est, clk_ctl       beam capture, 4 x 512 words
 qspi_front          qspi_sck, CS_N         QSPI shifter and protocol
 host_port           clk_ctl                transaction engine, prefetch
 reg_bank            clk_ctl                registers, COMMIT, tables, IRQ
@@ -212,3 +213,32 @@ of delivered words shows that the host has received that word, by a
 log-only request with the status that the fetch returned. It logs an
 unknown command the same way with status 0x01 and address 0. An error of a
 word that was prefetched but never sent is therefore not counted.
+
+2.8 Beam capture (est_top to reg_bank)
+--------------------------------------
+
+``capture_buffer`` sits in ``est_top`` and takes every word that an
+autocorrelator pops from its beam stream (``stream_rd_en``,
+``stream_rd_data``) and the synchronized in-reset flags of the streams.
+Each beam has its own 512 x 32 RAM, written in clk_est and read in
+clk_ctl. The clk_ctl side of the unit faces ``reg_bank`` as listed below.
+
+=================  =====  ====================================================
+Signal             Width  Meaning
+=================  =====  ====================================================
+capture_arm        1      one-cycle strobe, CONTROL written with bit 1 set
+capture_done       1      STATUS bit 6, level
+capture_address    11     word address in the window, ``bus_addr[12:2]``
+capture_data       32     the word at the address of the previous cycle
+=================  =====  ====================================================
+
+``reg_bank`` serves a capture read like a table read, in two cycles. An
+arming carries a 16-bit tag to clk_est through ``cdc_word``, and clk_est
+reports the tag of each capture that it completes through another
+``cdc_word``. Only a report that carries the latest tag sets
+``capture_done``. clk_est starts a capture on the first header word that
+any beam pops while no beam is inside a ping, and each beam stores its
+samples from its own next header. A stream reset during a capture returns
+it to the armed state. After a clk_est reset, which the clk_ctl side sees
+through a flop of clk_est and ``sync_bit``, an arming that has not been
+reported is sent again.

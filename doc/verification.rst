@@ -388,6 +388,9 @@ The parts of the plan below have no case yet and are open.
   read-only registers, the status codes, ERROR_COUNT, LAST_ERROR and the
   interrupt rules at the top level. The host unit testbench covers them in
   ``host_top`` alone.
+* A beam capture at the top level, with the window compared with
+  ``bfmodel.capture.capture_words``. The capture buffer is tested alone
+  in ``tests/unit/capture/`` and its window in ``host_top`` alone.
 * rotation_sign_bad, short_pings compared with a model built with the
   rotation sign reversed, which must fail to show that the comparison can
   see a mirrored beam. The model side of this check is in
@@ -435,6 +438,10 @@ shared fixtures.
        the bounds of *Reference model* section 6, the CORDIC and the unwrap
    * - tests/model/test_velocity.py
      - the host velocity computation against a known closing speed
+   * - tests/model/test_capture.py
+     - the capture window layout, old words beyond N, captured words that
+       give back the cell records of a ping, and the ping that an arming
+       takes, with aborted pings skipped
 
 The unit testbenches run in CI (``make test-common`` and ``make
 unit-test``). The runners of the host, sequencer and beam units also build
@@ -473,6 +480,13 @@ testbenches are listed below.
    * - tests/unit/seq/
      - ``seq_top`` with its downlinks: schedules, START_INDEX rules, RUN
        cleared and set again, clk_dl and timebase resets
+   * - tests/unit/capture/
+     - ``capture_buffer`` in Icarus against the capture rule of the model:
+       arming, reads during and after a capture, N below and above 512,
+       an arming inside a ping and during a capture, a stream reset and a
+       clk_est reset during a capture, an arming during a clk_est reset.
+       Each test also runs with the beams in the wrong order, which must
+       fail, and ``--mutants`` plants five faults
 
 5 Reset tests
 =============
@@ -501,7 +515,8 @@ listed below.
    * - clk_est
      - while records are written and read
      - queue refused then empty, no headless fragment, next ping whole
-     - reset_est.yaml, tests/unit/est/
+     - reset_est.yaml, tests/unit/est/, tests/unit/capture/ for the
+       capture
    * - clk_dl
      - between a cut-off and its ping start, and inside a ping
      - COMMIT refused, ping in progress complete, next scheduled ping runs
@@ -616,9 +631,9 @@ Apart from the CI cases, no test of sections 3 to 5 has a record of its
 result outside the CI log. The records that exist are the protocol models
 (``runs/model_check/``), the pinout proof on ``bf_io_check``
 (``runs/pinout/``), the out-of-context runs of the beam units, the
-demodulators, the estimator, the host port and sequencer, the card link
-and ``bf_resets`` (``runs/ooc_*``), and the velocity statistics of the
-model (``runs/velocity/``). There is no full-device run yet, so the timing
+demodulators, the estimator, the host port and sequencer, the card link,
+the capture buffer and ``bf_resets`` (``runs/ooc_*``), and the velocity
+statistics of the model (``runs/velocity/``). There is no full-device run yet, so the timing
 of the whole design, the crossing bounds, the interface budgets, the
 coverage, the netlist smoke test, the four-state run and the full-length
 runs were open when this section was first written; ``runs/full_device/``

@@ -39,6 +39,7 @@ rtl/est/phase_cordic.sv
 rtl/est/acorr.sv
 rtl/est/result_writer.sv
 rtl/est/result_queue.sv
+rtl/est/capture_buffer.sv
 rtl/est/est_top.sv
 
 # ---- host port ------------------------------------------------------------

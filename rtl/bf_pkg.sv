@@ -53,6 +53,7 @@ package bf_pkg;
   // ---- records and queue -------------------------------------------------
   localparam int RECORD_WORDS      = 7;
   localparam int QUEUE_WORDS       = 16384;
+  localparam int CAPTURE_DEPTH     = 512;     // beam outputs per beam
   localparam logic [3:0] TYPE_CELL    = 4'h1;
   localparam logic [3:0] TYPE_HEADER  = 4'h2;
   localparam logic [3:0] TYPE_TRAILER = 4'h3;

@@ -20,3 +20,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/demod/dp_ping.sv"
 // busy flags of one-shot handshakes that are never re-sent before they end
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/bf_top.sv" -match "*_busy'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/bf_top.sv" -match "*'clock_ok'*"
+
+// a card's capture hold clears the clk_dp side in step and resets the
+// capture side at once through its reset_sync
+lint_off -rule SYNCASYNCNET -file "*rtl/link/link_rx.sv" -match "*capture_hold*"

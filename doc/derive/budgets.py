@@ -275,7 +275,9 @@ def resources():
     print(f"autocorrelator sample history {history} words -> {math.ceil(history / 512)} EBR")
     products = WINDOW_MAX * (2 * 66 + 33)
     print(f"product history instead: {products} bits, {math.ceil((2 * 66 + 33) / 36)} EBR wide")
-    print(f"queue {QUEUE_WORDS // 512} EBR, capture {2048 // 512} EBR")
+    capture_bits = 4 * 512 * 32
+    print(f"queue {QUEUE_WORDS // 512} EBR, capture {capture_bits} bits in 4 x 512 x 32 -> "
+          f"{4 * math.ceil(512 / 512)} EBR, {capture_bits / (4 * 18432):.0%} of their bits")
     demod_macs = 16 * 20 / (F_DP / FBB)
     print(f"demodulator FIR {demod_macs:.2f} multiplies per cycle, calibration {16 * 4 / (F_DP / FBB):.2f}")
 

@@ -57,6 +57,7 @@ CORDIC_STEPS      = 18
 # records and queue
 RECORD_WORDS      = 7
 QUEUE_WORDS       = 16384
+CAPTURE_DEPTH     = 512
 TYPE_CELL         = 0x1
 TYPE_HEADER       = 0x2
 TYPE_TRAILER      = 0x3

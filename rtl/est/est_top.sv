@@ -1,5 +1,5 @@
 // ===========================================================================
-// est_top.sv  Autocorrelators, record writer and result queue
+// est_top.sv  Autocorrelators, result queue and beam capture
 // ===========================================================================
 
 module est_top
@@ -28,7 +28,12 @@ module est_top
   output logic [15:0]    pings_dropped,
   output logic           ping_complete,
   output logic           ping_dropped,
-  output logic           queue_in_reset
+  output logic           queue_in_reset,
+
+  input  logic           capture_arm,
+  output logic           capture_done,
+  input  logic [10:0]    capture_address,
+  output logic [31:0]    capture_data
 );
 
   // =========================================================================
@@ -85,6 +90,18 @@ module est_top
     .commit_valid, .commit_count,
     .rd_in_reset(queue_in_reset),
     .ping_complete, .ping_dropped, .pings_dropped
+  );
+
+  // =========================================================================
+  // Beam capture
+  // =========================================================================
+
+  capture_buffer capture (
+    .clk_est, .rst_est,
+    .stream_data(stream_rd_data), .stream_pop(stream_rd_en), .stream_reset,
+    .clk_ctl, .rst_ctl,
+    .arm(capture_arm), .done(capture_done),
+    .read_address(capture_address), .read_data(capture_data)
   );
 
 endmodule

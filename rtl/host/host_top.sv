@@ -33,6 +33,12 @@ module host_top
   input  logic                ping_dropped,
   input  logic                queue_in_reset,
 
+  // beam capture
+  output logic                capture_arm,
+  input  logic                capture_done,
+  output logic [10:0]         capture_address,
+  input  logic [31:0]         capture_data,
+
   // snapshot tables
   output logic                cal_wr_en,
   output logic                cal_wr_bank,
@@ -113,6 +119,7 @@ module host_top
     .bus_ack, .bus_rdata, .bus_status, .bus_counted,
     .level, .peek_restart, .peek_valid, .peek_data, .peek_next, .queue_in_reset,
     .pings_dropped, .ping_complete, .ping_dropped,
+    .capture_arm, .capture_done, .capture_address, .capture_data,
     .cal_wr_en, .cal_wr_bank, .cal_wr_element, .cal_wr_data,
     .wgt_wr_en, .wgt_wr_bank, .wgt_wr_addr, .wgt_wr_data,
     .cfg_req, .cfg_send, .cfg_data, .cfg_busy, .apply_done, .apply_tag, .start_late,

@@ -32,6 +32,12 @@ module reg_bank
   input  logic                ping_complete,
   input  logic                ping_dropped,
 
+  // beam capture
+  output logic                capture_arm,
+  input  logic                capture_done,
+  output logic [10:0]         capture_address,
+  input  logic [31:0]         capture_data,
+
   // snapshot tables
   output logic                cal_wr_en,
   output logic                cal_wr_bank,
@@ -142,7 +148,7 @@ module reg_bank
       end
       REG_STATUS: begin
         reg_value     = {cards_dropped, cards_locked, 4'h0, domain_in_reset,
-                         1'b0, 1'b0, copying, tag_error, config_error,
+                         1'b0, capture_done, copying, tag_error, config_error,
                          run && !dl_in_reset, commit_busy, pll_locked};
         reg_read_only = 1'b1;
       end
@@ -212,8 +218,6 @@ module reg_bank
   assign commit_write = bus_write && in_regs && bus_addr[7:0] == REG_COMMIT;
   assign table_write  = bus_write && (in_cal || in_weight);
 
-  // The capture buffer is not built yet, so its window answers as unmapped
-  // unless clk_est is in reset.
   always_comb begin
     status = ST_OK;
     if (log_only)
@@ -237,9 +241,12 @@ module reg_bank
         status = ST_UNMAPPED;
       else if (queue_refused)
         status = ST_REFUSED;
-    end else if (in_capture && !bus_write && est_in_reset)
-      status = ST_REFUSED;
-    else
+    end else if (in_capture) begin
+      if (bus_write)
+        status = ST_UNMAPPED;
+      else if (est_in_reset)
+        status = ST_REFUSED;
+    end else
       status = ST_UNMAPPED;
   end
 
@@ -265,6 +272,7 @@ module reg_bank
     end
 
   assign host_table_read  = take && !bus_write && status == ST_OK && (in_cal || in_weight);
+  assign capture_address  = bus_addr[12:2];
   assign copy_step        = copy_running && !host_table_read;
   assign cal_read_addr    = host_table_read ? bus_addr[8:2]  : copy_index[6:0];
   assign weight_read_addr = host_table_read ? bus_addr[10:2] : copy_index;
@@ -285,7 +293,7 @@ module reg_bank
   // Bus access
   // =========================================================================
   logic [1:0] settle;
-  logic       access_cal;
+  logic       access_cal, access_capture;
   logic       log_error;
   logic       commit_accept;
 
@@ -293,14 +301,15 @@ module reg_bank
 
   always_ff @(posedge clk_ctl or posedge rst_ctl)
     if (rst_ctl) begin
-      access      <= IDLE;
-      settle      <= '0;
-      access_cal  <= 1'b0;
-      bus_ack     <= 1'b0;
-      bus_rdata   <= '0;
-      bus_status  <= ST_OK;
-      bus_counted <= 1'b0;
-      peek_next   <= 1'b0;
+      access         <= IDLE;
+      settle         <= '0;
+      access_cal     <= 1'b0;
+      access_capture <= 1'b0;
+      bus_ack        <= 1'b0;
+      bus_rdata      <= '0;
+      bus_status     <= ST_OK;
+      bus_counted    <= 1'b0;
+      peek_next      <= 1'b0;
     end else begin
       bus_ack     <= 1'b0;
       bus_counted <= 1'b0;
@@ -314,8 +323,9 @@ module reg_bank
       case (access)
         IDLE:
           if (take) begin
-            access_cal <= in_cal;
-            if (status == ST_OK && !bus_write && (in_cal || in_weight))
+            access_cal     <= in_cal;
+            access_capture <= in_capture;
+            if (status == ST_OK && !bus_write && (in_cal || in_weight || in_capture))
               access <= TABLE;
             else if (status == ST_OK && !bus_write && in_queue)
               access <= QUEUE;
@@ -330,7 +340,8 @@ module reg_bank
           access     <= IDLE;
           bus_ack    <= 1'b1;
           bus_status <= ST_OK;
-          bus_rdata  <= access_cal ? cal_q : {16'h0, weight_q};
+          bus_rdata  <= access_capture ? capture_data :
+                        access_cal     ? cal_q : {16'h0, weight_q};
         end
 
         QUEUE:
@@ -383,13 +394,16 @@ module reg_bank
       start_index     <= '0;
       run             <= 1'b0;
       soft_reset      <= '0;
+      capture_arm     <= 1'b0;
     end else begin
-      soft_reset <= '0;
+      soft_reset  <= '0;
+      capture_arm <= 1'b0;
       if (reg_write)
         case (bus_addr[7:0])
           REG_CONTROL: begin
-            run        <= bus_wdata[0];
-            soft_reset <= bus_wdata[7:4] & ~domain_in_reset;
+            run         <= bus_wdata[0];
+            capture_arm <= bus_wdata[1];
+            soft_reset  <= bus_wdata[7:4] & ~domain_in_reset;
           end
           REG_START_INDEX:     start_index     <= bus_wdata[29:0];
           REG_IRQ_ENABLE:      irq_enable      <= bus_wdata[IRQ_BITS-1:0];

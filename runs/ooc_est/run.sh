@@ -14,8 +14,9 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 files="rtl/bf_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv
-       rtl/common/gray_count_sync.sv rtl/est/phase_cordic.sv rtl/est/acorr.sv
-       rtl/est/result_writer.sv rtl/est/result_queue.sv rtl/est/est_top.sv"
+       rtl/common/gray_count_sync.sv rtl/common/cdc_word.sv rtl/est/phase_cordic.sv
+       rtl/est/acorr.sv rtl/est/result_writer.sv rtl/est/result_queue.sv
+       rtl/est/capture_buffer.sv rtl/est/est_top.sv"
 
 # ---- synthesis -----------------------------------------------------------
 yosys -q -l "$out/yosys.log" -p "read_slang $(echo $files) --top est_top; \

@@ -10,7 +10,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-UNITS = ["link", "demod", "beam", "est", "host", "seq"]
+UNITS = ["link", "demod", "beam", "est", "host", "seq", "capture"]
 
 
 def run(unit):

@@ -25,8 +25,9 @@ import cases  # noqa: E402
 BUILD = ROOT / "build" / "est" / "tb"
 RTL = ["rtl/bf_pkg.sv", "rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv",
        "rtl/common/gray_count_sync.sv", "rtl/common/async_fifo.sv",
-       "rtl/est/phase_cordic.sv", "rtl/est/acorr.sv", "rtl/est/result_writer.sv",
-       "rtl/est/result_queue.sv", "rtl/est/est_top.sv"]
+       "rtl/common/cdc_word.sv", "rtl/est/phase_cordic.sv", "rtl/est/acorr.sv",
+       "rtl/est/result_writer.sv", "rtl/est/result_queue.sv", "rtl/est/capture_buffer.sv",
+       "rtl/est/est_top.sv"]
 TB = "tests/unit/est/tb_est_top.sv"
 CORDIC_RTL = ["rtl/est/phase_cordic.sv"]
 CORDIC_TB = "tests/unit/est/tb_phase_cordic.sv"

@@ -60,6 +60,17 @@ module tb_host_top;
   logic [255:0] card_counters;
   logic [3:0]   domain_in_reset = 4'h0, soft_reset;
 
+  // capture window with the one-cycle read latency of its EBR
+  logic         capture_arm, capture_done = 1'b0;
+  logic [10:0]  capture_address;
+  logic [31:0]  capture_data;
+  int           capture_armings = 0;
+
+  always @(posedge clk_ctl) begin
+    capture_data <= {5'b0, capture_address, 16'hC0DE};
+    if (capture_arm) capture_armings++;
+  end
+
   for (genvar k = 0; k < 8; k++) begin : counters
     assign card_counters[32*k +: 32] = 32'h1000_0000 * (k + 1) + 32'h0001_0203 * k;
   end
@@ -71,6 +82,7 @@ module tb_host_top;
     .level, .peek_restart, .peek_valid, .peek_data, .peek_next,
     .commit_valid, .commit_count, .pings_dropped, .ping_complete, .ping_dropped,
     .queue_in_reset,
+    .capture_arm, .capture_done, .capture_address, .capture_data,
     .cal_wr_en, .cal_wr_bank, .cal_wr_element, .cal_wr_data,
     .wgt_wr_en, .wgt_wr_bank, .wgt_wr_addr, .wgt_wr_data,
     .cfg_req, .cfg_send, .cfg_data, .cfg_busy, .apply_done, .apply_tag, .start_late,
@@ -636,6 +648,18 @@ module tb_host_top;
     if (irq_n !== 1'b1) error("IRQ_N low after reset");
     end_scenario();
 
+    // ---- capture arming and CAPTURE_DONE ----
+    begin_scenario("capture arming and CAPTURE_DONE");
+    write_register(REG_CONTROL, 32'h2);
+    expect_equal(32'(capture_armings), 32'd1, "armings after CONTROL bit 1");
+    write_register(REG_CONTROL, 32'h0);
+    expect_equal(32'(capture_armings), 32'd1, "armings after CONTROL 0");
+    @(negedge clk_ctl) capture_done = 1'b1;
+    expect_register(REG_STATUS, 32'h00FF_0041);
+    @(negedge clk_ctl) capture_done = 1'b0;
+    expect_register(REG_STATUS, 32'h00FF_0001);
+    end_scenario();
+
     // ---- cut-off before any commit ----
     begin_scenario("cut-off before any commit");
     applied = RESET_CFG;
@@ -734,8 +758,13 @@ module tb_host_top;
     expect_errors(1, 32'h0000_0038, 9'h001);
     read_words(32'h0000_0042, 1, ST_UNMAPPED);
     expect_errors(1, 32'h0000_0042);
-    read_words(WIN_CAPTURE, 1, ST_UNMAPPED);
-    expect_errors(1, WIN_CAPTURE);
+    read_words(WIN_CAPTURE + 32'h1FF8, 3, ST_OK);
+    expect_equal(read_buffer[0], {5'b0, 11'h7FE, 16'hC0DE}, "capture word 2046");
+    expect_equal(read_buffer[1], {5'b0, 11'h7FF, 16'hC0DE}, "capture word 2047");
+    expect_equal(read_buffer[2], 32'h0, "word after the capture window");
+    expect_errors(1, WIN_CAPTURE + 32'h2000, 9'h001);
+    write_register(WIN_CAPTURE + 32'h10, 32'h5);
+    expect_errors(1, WIN_CAPTURE + 32'h10, 9'h101);
     // a later word of a burst is counted once the host has received it
     read_words(32'h0100_0000, 2, ST_UNMAPPED);
     expect_errors(2, 32'h0100_0004, 9'h001);
