@@ -8,7 +8,9 @@
 # crosses more than half the die in one cycle.
 
 # Each card's blocks stay within reach of its pins (rows from the pin and
-# bank plan), and the beams' blocks in the centre columns.
+# bank plan). Each beam gets one multiplier row and the block RAM row
+# beside it (multipliers at rows 10 and 58, block RAM at 22 and 46), so
+# that its pipeline does not spread over the height of the die.
 REGIONS = {
     "card0":  (1, 26, 30, 58),
     "card1":  (1, 10, 30, 46),
@@ -18,11 +20,16 @@ REGIONS = {
     "card5":  (96, 10, 125, 46),
     "card6":  (96, 36, 125, 68),
     "card7":  (96, 46, 125, 82),
+    "beam0":  (31, 1, 62, 30),
+    "beam1":  (63, 1, 92, 30),
+    "beam2":  (31, 40, 62, 64),
+    "beam3":  (63, 40, 92, 64),
     "centre": (39, 1, 86, 94),
 }
 
 GROUPS = {f"card{k}": [f"card[{k}].", f"front[{k}]."] for k in range(8)}
-GROUPS["centre"] = ["beam[", "generator.", "bus.", "drops."]
+GROUPS.update({f"beam{b}": [f"beam[{b}]."] for b in range(4)})
+GROUPS["centre"] = ["generator.", "bus.", "drops."]
 
 for region, box in REGIONS.items():
     ctx.createRectangularRegion(region, *box)

@@ -204,9 +204,14 @@ module link_lane
   logic       pulse_load, pulse_move, pulse_busy, delay_idle;
   logic [3:0] pulse_count;
 
-  assign pulse_busy      = pulse_count != 4'd0;
+  // pulse_busy is pulse_count != 0 taken one cycle ahead, which keeps the
+  // count compare out of the lane state's next-state logic
   assign delay_idle      = !pulse_busy && !pulse_load && !pulse_move;
   assign delay_direction = 1'b0;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) pulse_busy <= 1'b0;
+    else        pulse_busy <= pulse_load || pulse_move || pulse_count > 4'd1;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
@@ -242,15 +247,37 @@ module link_lane
   assign n_after   = state == LOCKED_STATE && !check_ok ? next_n_next : n_seen_next;
   assign tap_clean = !tap_error && check_ok;
 
-  // counts move only at frame ends, so their tests can be flops
+  // Counts move only at frame ends, and tap and target only together with
+  // a load or move pulse, after which the lane waits at least nine cycles
+  // for delay_idle or two frames. Their tests can therefore be flops.
+  logic at_target, at_last_tap;
+
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       run_beats_best <= 1'b0;
       last_frame     <= 1'b0;
+      at_target      <= 1'b1;
+      at_last_tap    <= 1'b0;
     end else begin
       run_beats_best <= run_length >= best_length;
       last_frame     <= frames == 8'(TRAIN_FRAMES - 1);
+      at_target      <= tap == target;
+      at_last_tap    <= tap == 7'(TAPS - 1);
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_dp)
+    if (!rst_dp) begin
+      assert (pulse_busy == (pulse_count != 4'd0))
+        else $fatal(1, "link_lane: pulse_busy differs from the pulse count");
+      if (delay_idle)
+        assert (at_target == (tap == target))
+          else $fatal(1, "link_lane: at_target stale while the delay line is idle");
+      if (state == TRAINING && step == COUNTING)
+        assert (at_last_tap == (tap == 7'(TAPS - 1)))
+          else $fatal(1, "link_lane: at_last_tap stale while counting");
+    end
+`endif
   assign slip_now  = frame_end && state == HUNTING && !check_now;
   assign locked    = state == LOCKED_STATE;
 
@@ -373,7 +400,7 @@ module link_lane
                   end else begin
                     run_length <= '0;
                   end
-                  if (tap == 7'(TAPS - 1)) begin
+                  if (at_last_tap) begin
                     step <= CHOOSING;
                   end else begin
                     pulse_move <= 1'b1;
@@ -401,7 +428,7 @@ module link_lane
             // load brings the tap to 0, then one move per tap up to target
             SEEKING:
               if (delay_idle) begin
-                if (tap == target) begin
+                if (at_target) begin
                   trained  <= !seek_back;
                   good_run <= '0;
                   state    <= HUNTING;
