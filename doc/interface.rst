@@ -86,7 +86,8 @@ Offset    Name              Access  Reset        Contents
 0x068     GAIN              RW sh   0            [3:0]
 0x06C     SOUND_SPEED       RW sh   24000        [15:0] 1/16 m/s
 0x080+4k  CARD_COUNTERS[k]  R       0            [15:0] check errors, [23:16] lock losses,
-                                                 [31:24] dropped pings, card k = 0 to 7
+                                                 [31:24] dropped pings, card k = 0 to 7,
+                                                 each field saturating
 ========  ================  ======  ===========  ===========================================
 
 Note 1: STATUS reads the live state, 0x0000_0700 while the PLL is unlocked
@@ -114,9 +115,9 @@ CARD_COUNTERS are refused while clk_dp is in reset, reads of PINGS_DROPPED
 while clk_est is in reset, and reads of QUEUE_LEVEL while the queue is in
 reset (section 6). The counters of CARD_COUNTERS are cleared by a reset of
 clk_dp and reach clk_ctl through a mirror that is refreshed every 1,024
-clk_dp cycles (8.5 us). The dropped-ping count saturates at 255. The
-check-error and lock-loss counts wrap, because their saturation is not
-built yet. A check error is counted for each bad frame of a locked lane.
+clk_dp cycles (8.5 us). A field that has reached its maximum (0xFFFF or
+0xFF) holds it until that reset. A check error is counted for each bad
+frame of a locked lane.
 PINGS_DROPPED saturates at 0xFFFF and is cleared only by a reset of clk_ctl.
 ERROR_COUNT saturates.
 

@@ -141,9 +141,11 @@ Each beam has its own ``async_fifo`` of 36-bit words, 512 deep.
 3          unused
 =========  ===================================================================
 
-The trailer words come from ``drop_tracker``. When the clk_dp side is reset
-during a window the clk_est side sees its FIFO reset and closes the ping
-with an aborted trailer (specification section 9).
+The trailer words come from ``drop_tracker``, or from the beam unit itself
+as the aborted trailer of a ping whose trailer never came. When the clk_dp
+side is reset during a window the clk_est side sees its FIFO reset and
+closes the ping with an aborted trailer. Both rules are in specification
+section 9.
 
 2.5 Records (acorr to result_writer)
 ------------------------------------

@@ -194,9 +194,10 @@ Always seen missing                 card clock below        19.2 MHz
 
 When the clock is declared missing, both sides of the card FIFO are reset
 at once (asynchronous assertion in the capture domain), both lanes return
-to hunting, and the lock-loss counter of the card counts one. The FIFO is
-released on both sides after the clock has been steady for 1,023 clk_dp
-cycles, the capture side through its own reset synchronizer. A clock that
+to hunting, and the lock-loss counter of the card counts one unless it
+has saturated (*Interface* section 1.2). The FIFO is released on both
+sides after the clock has been steady for 1,023 clk_dp cycles, the
+capture side through its own reset synchronizer. A clock that
 runs but far too slowly is not caught here, and its frames fail the check
 instead. Detection takes less than a card sample, far inside LINK_LAG, so
 frames already stored are released normally and the card drops at its
@@ -746,9 +747,10 @@ Word  Contents
       as the 192-bit number {word 6, ..., word 1}
 ====  ===================================================================
 
-An aborted trailer ends a ping whose beam data were cut by a reset
-(section 9). Its cell records may be fewer than CELLS. An aborted trailer records
-no dropped card and every drop index as 0xFFFFFF.
+An aborted trailer ends a ping whose beam data were cut by a reset, or
+whose trailer did not reach the beam units (section 9). Its cell records
+may be fewer than CELLS. An aborted trailer records no dropped card and
+every drop index as 0xFFFFFF.
 
 8.5 Scaling and saturation
 --------------------------
@@ -791,6 +793,19 @@ header. A reset of clk_dp while a ping is open ends the ping with an aborted
 trailer. A ping is open from its header entering the beam stream until its
 trailer has left it, so a reset after the window but before the trailer
 also aborts it.
+
+Each beam unit takes the trailer of its ping from the dropout tracker,
+which sends it at the release of frame ``4 * (mw + N) - 1``, nine card
+samples before the unit reads the last output of the window. A trailer
+whose ping number is not that of the unit's ping is ignored. If the unit
+has written the last beam sample of the window and has no trailer, it
+waits until the descriptor of the next ping has reached it and then ends
+the open ping with the aborted trailer of section 8.4, carrying the open
+ping's number. The next ping then starts normally. Such a ping keeps all
+its cell records and loses only its dropout flags and indices. A
+descriptor that arrives while the window still runs waits for the window
+to end, and the trailer that closes the ping is then chosen by the same
+rule.
 
 The write side publishes words to the read side in whole records, so
 QUEUE_LEVEL is a multiple of 7 until the host reads part of a record. What

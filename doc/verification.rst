@@ -437,10 +437,10 @@ shared fixtures.
      - the host velocity computation against a known closing speed
 
 The unit testbenches run in CI (``make test-common`` and ``make
-unit-test``). The runners of the host, sequencer and beam units also build
-copies of their RTL with planted faults, and the others run variants with
-a damaged expectation. A runner fails unless every such variant fails. The
-testbenches are listed below.
+unit-test``). The runners of the host, sequencer, beam and link units
+also build copies of their RTL with planted faults, and the link runner
+and the others run variants with a damaged expectation. A runner fails
+unless every such variant fails. The testbenches are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -452,15 +452,19 @@ testbenches are listed below.
      - ``async_fifo`` alone, both sides and their paired reset
    * - tests/unit/link/
      - ``link_rx`` with DELAYF and IDDRX1F models (lock, training, clock
-       stop) and ``drop_tracker``
+       stop) and ``drop_tracker``. A build with the counters narrowed to 3
+       and 1 bits drives them past their maximum, and a copy whose
+       counters wrap must fail it
    * - tests/unit/demod/
      - the demodulators with calibration writes from clk_ctl,
        ``element_bus`` and ``dp_ping``
    * - tests/unit/beam/
      - ``beam_unit`` and ``coef_gen`` against ``beam_case.py`` at nominal
        and clamped sound speeds, with full-scale waves that drive the beam
-       clamp, a descriptor that waits for the previous window, and a clk_dp
-       reset in a window
+       clamp, a descriptor that waits for the previous window, a clk_dp
+       reset in a window, and a lost trailer with the next descriptor
+       arriving after the window and inside it (``lost_trailer``,
+       ``lost_pending``)
    * - tests/unit/est/
      - ``est_top`` (configurations, start rule, whole-ping drops, queue,
        stream and domain resets, peek and commit, rate) and the phase

@@ -157,7 +157,7 @@ module beam_unit
   logic [35:0]  sample_word;
   logic         tag_mismatch;
   logic         start_output;
-  logic         trailer_match;
+  logic         trailer_match, trailer_abort;
 
   assign out_accept = out_valid && (!stream_full || stream_in_reset);
   assign out_free   = !out_valid || out_accept;
@@ -167,6 +167,11 @@ module beam_unit
   assign trailer_match = trailer_valid && state != ST_IDLE && !trailer_have &&
                          trailer_data[15:0] == ping_number;
   assign start_output  = state == ST_SAMPLES && due && !in_flight && !last_issued;
+
+  // The trailer normally arrives before the last output of the window. If
+  // it is still missing at the window end, the next descriptor closes the
+  // ping with the aborted trailer, so the unit never waits for a clk_dp reset.
+  assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_match && pending_valid;
 
   // Next stream word
   assign header_next  = header_words[31:0];
@@ -225,7 +230,7 @@ module beam_unit
         in_flight   <= 1'b0;
       end
 
-      if (trailer_match) trailer_have <= 1'b1;
+      if (trailer_match || trailer_abort) trailer_have <= 1'b1;
 
       if (tag_mismatch) tag_error <= 1'b1;
 
@@ -306,6 +311,8 @@ module beam_unit
 
     if (trailer_match) begin
       trailer_words <= trailer_data;
+    end else if (trailer_abort) begin
+      trailer_words <= {{6{32'hFFFF_FFFF}}, TYPE_TRAILER, 3'b000, 1'b1, 8'h00, ping_number};
     end else if (state == ST_TRAILER && out_load) begin
       trailer_words <= trailer_words >> 32;
     end

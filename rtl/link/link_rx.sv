@@ -5,8 +5,10 @@
 module link_rx
   import bf_pkg::*;
 #(
-  parameter int CARD         = 0,
-  parameter int TRAIN_FRAMES = 64
+  parameter int CARD              = 0,
+  parameter int TRAIN_FRAMES      = 64,
+  parameter int CHECK_ERROR_WIDTH = 16,
+  parameter int LOCK_LOSS_WIDTH   = 8
 ) (
   input  logic         card_clk,
   input  logic [1:0]   lane_pad,
@@ -19,8 +21,8 @@ module link_rx
   output logic [223:0] rel_samples,
   output logic         locked,
   output logic         clock_ok,
-  output logic [15:0]  check_errors,
-  output logic [7:0]   lock_losses
+  output logic [CHECK_ERROR_WIDTH-1:0] check_errors,
+  output logic [LOCK_LOSS_WIDTH-1:0]   lock_losses
 );
 
   localparam int GAP_LIMIT    = 24;     // clk_dp cycles without an activity edge
@@ -173,20 +175,30 @@ module link_rx
   // full device. Lock is taken one cycle later, which no frame can notice.
   logic pair_ok;
 
+  // Both counters saturate. The bad-frame flags are registered before the
+  // add, which keeps the lane logic out of the carry chain.
+  logic [1:0]                 frame_bad;
+  logic [CHECK_ERROR_WIDTH:0] check_sum;
+
+  assign check_sum = {1'b0, check_errors}
+                   + (CHECK_ERROR_WIDTH + 1)'(frame_bad[0])
+                   + (CHECK_ERROR_WIDTH + 1)'(frame_bad[1]);
+
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       pair_ok      <= 1'b0;
       locked       <= 1'b0;
+      frame_bad    <= '0;
       lock_losses  <= '0;
       check_errors <= '0;
     end else begin
       pair_ok <= &lane_locked && lanes_agree;
       locked  <= pair_ok;
-      if (locked && !pair_ok)
+      if (locked && !pair_ok && lock_losses != '1)
         lock_losses <= lock_losses + 1'b1;
-      check_errors <= check_errors
-                    + 16'(frame_done[0] && lane_locked[0] && !check_ok[0])
-                    + 16'(frame_done[1] && lane_locked[1] && !check_ok[1]);
+
+      frame_bad    <= frame_done & lane_locked & ~check_ok;
+      check_errors <= check_sum[CHECK_ERROR_WIDTH] ? '1 : check_sum[CHECK_ERROR_WIDTH-1:0];
     end
 
   // =========================================================================

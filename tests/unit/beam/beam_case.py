@@ -20,9 +20,13 @@ M_BITS = 30
 # ---- stream and file layout -------------------------------------------------
 KIND_SAMPLE, KIND_HEADER, KIND_TRAILER = 0, 1, 2
 EVENT_DESC, EVENT_TRAILER, EVENT_WEIGHTS, EVENT_RESET, EVENT_IN_RESET = 1, 2, 3, 4, 5
-MODES = ('nominal', 'stress', 'pending', 'reset')
+MODES = ('nominal', 'stress', 'pending', 'reset', 'lost_trailer', 'lost_pending')
 NEVER = 0xFFFFFFFF
 STREAM_SLOTS = 1024
+
+
+def aborted_trailer(number):
+    return [(0x3 << 28) | (1 << 24) | (number & 0xFFFF)] + [0xFFFFFFFF] * 6
 
 
 def rnd(value, shift):
@@ -160,7 +164,9 @@ def make_case(seed, interp, mode):
     """Modes: nominal; stress (random phases, plane waves, clamps); pending
     (ping 1's descriptor arrives in the middle of ping 0's window); reset
     (clk_dp reset in ping 0's window, and beam 3's stream in reset for the
-    whole of ping 1)."""
+    whole of ping 1); lost_trailer (ping 0's trailer never comes, so ping
+    1's descriptor closes ping 0 with the aborted trailer); lost_pending
+    (both, so the aborted trailer follows ping 0's last sample)."""
     rng = random.Random(seed)
     stress = mode == 'stress'
     q = quarter_table()
@@ -257,8 +263,9 @@ def make_case(seed, interp, mode):
         desc = (sum(w << (32 * k) for k, w in enumerate(words)) | (p['half'] << 224)
                 | (rng.randrange(4) << 225))
         cut = 4 * (p['ms'] - CUTOFF)
-        if mode == 'pending' and p_index == 1:
+        if mode in ('pending', 'lost_pending') and p_index == 1:
             cut = 4 * (pings[0]['mw'] + 2)
+        p['cut'] = cut
         events.append((cut & NEVER, EVENT_DESC, desc))
         if p_index == 1:
             events.append(((cut + 2) & NEVER, EVENT_WEIGHTS, (0 << 8) | 1))
@@ -271,8 +278,12 @@ def make_case(seed, interp, mode):
         other = [(0x3 << 28) | ((p['number'] + 5) & 0xFFFF)] + [rng.randrange(1 << 32) for _ in range(6)]
         events.append(((4 * (p['mw'] + 2)) & NEVER, EVENT_TRAILER,
                        sum(w << (32 * k) for k, w in enumerate(other))))
-        events.append((p['trailer_n'] & NEVER, EVENT_TRAILER,
-                       sum(w << (32 * k) for k, w in enumerate(trailer))))
+        p['lost'] = mode in ('lost_trailer', 'lost_pending') and p_index == 0
+        if p['lost']:
+            p['trailer'] = aborted_trailer(p['number'])
+        else:
+            events.append((p['trailer_n'] & NEVER, EVENT_TRAILER,
+                           sum(w << (32 * k) for k, w in enumerate(trailer))))
     if mode == 'reset':
         p0, p1 = pings[0], pings[1]
         events.append(((4 * (p0['mw'] + READ_LAG + p0['n'] // 2)) & NEVER, EVENT_RESET, 1))
@@ -315,6 +326,9 @@ def make_case(seed, interp, mode):
                 if not skip[b]:
                     streams[b].append((word, due, due + 12))
         last_due = 4 * (p['mw'] + p['n'] - 1 + READ_LAG)
+        # A lost trailer is replaced once the next descriptor is waiting
+        if p['lost']:
+            last_due = max(last_due, pings[p_index + 1]['cut'])
         for b in range(4):
             for w in p['trailer']:
                 if not skip[b]:

@@ -80,6 +80,15 @@ def main():
                 if failures <= 10:
                     print(f'beam sound {sound} beam {b} j {j}: {mine:09x} model {theirs:09x}')
 
+    # Aborted trailer of a ping whose trailer was lost
+    for number in (0, 1, 0x7FFF, 0xFFFE, 0xFFFF):
+        mine = ref.aborted_trailer(number)
+        theirs = chain.trailer_words(number, [None] * 8, aborted=True)
+        checks += 1
+        if mine != theirs:
+            failures += 1
+            print(f'aborted trailer {number}: {mine} model {theirs}')
+
     print(f'model_check: {checks} checks, {failures} differences')
     print('RESULT: PASS' if failures == 0 and checks > 0 else 'RESULT: FAIL')
     return 0 if failures == 0 and checks > 0 else 1

@@ -28,7 +28,8 @@ PRIMITIVES = [str(HERE / 'models' / 'dp16kd.sv'), str(HERE / 'models' / 'mult18x
 
 # name, seed, mode
 CASES = [('nominal', 1, 'nominal'), ('nominal_b', 3, 'nominal'), ('stress', 2, 'stress'),
-         ('pending', 4, 'pending'), ('reset', 5, 'reset')]
+         ('pending', 4, 'pending'), ('reset', 5, 'reset'), ('lost_trailer', 6, 'lost_trailer'),
+         ('lost_pending', 7, 'lost_pending')]
 
 results = []
 
@@ -112,21 +113,26 @@ def simulate(label, command, timeout):
     return ok and passed
 
 
-# name, line in coef_gen.sv, faulty line
+# name, source, line, faulty line, case that must fail
 MUTANTS = [
-    ('rotation sign', 'assign ws_negated = -ws_round;', 'assign ws_negated = ws_round;'),
+    ('rotation sign', 'rtl/beam/coef_gen.sv', 'assign ws_negated = -ws_round;',
+     'assign ws_negated = ws_round;', 'nominal'),
+    ('no trailer recovery', 'rtl/beam/beam_unit.sv',
+     'assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_match && pending_valid;',
+     "assign trailer_abort = 1'b0;", 'lost_trailer'),
 ]
 
 
-def mutant_sources(name, original, faulty):
-    """The sources with one line of the coefficient generator replaced."""
-    path = ROOT / BUILD / f'mutant_{name.replace(" ", "_")}' / 'coef_gen.sv'
+def mutant_sources(name, source, original, faulty):
+    """The sources with one line of one file replaced."""
+    file_name = pathlib.Path(source).name
+    path = ROOT / BUILD / f'mutant_{name.replace(" ", "_")}' / file_name
     path.parent.mkdir(parents=True, exist_ok=True)
-    text = (ROOT / 'rtl/beam/coef_gen.sv').read_text()
+    text = (ROOT / source).read_text()
     if text.count(original) != 1:
         return None
     path.write_text(text.replace(original, faulty))
-    return [str(path) if source.endswith('coef_gen.sv') else source for source in RTL]
+    return [str(path) if item == source else item for item in RTL]
 
 
 def main():
@@ -171,15 +177,15 @@ def main():
             simulate('icarus nominal', ['vvp', '-n', str(vvp), f'+case={BUILD / "nominal"}'], 900)
 
     # Each planted fault must be caught
-    for name, original, faulty in MUTANTS:
-        sources = mutant_sources(name, original, faulty)
+    for name, source, original, faulty, case in MUTANTS:
+        sources = mutant_sources(name, source, original, faulty)
         if sources is None:
             record(f'mutant {name}', False, 'line to mutate not found')
             continue
         label = f'mutant_{name.replace(" ", "_")}'
         binary = verilator_build(label, 'rtl/tables/interp.hex', sources)
         if binary is not None:
-            ok, out = run([str(binary), f'+case={BUILD / "nominal"}'], 600, BUILD / f'{label}.log')
+            ok, out = run([str(binary), f'+case={BUILD / case}'], 600, BUILD / f'{label}.log')
             survived, summary = sim_result(out)
             record(f'mutant {name} caught', not survived and 'RESULT: FAIL' in out, summary)
 

@@ -6,6 +6,7 @@
 import os
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
@@ -15,19 +16,38 @@ TIMEOUT = 1200
 
 COMMON = [ROOT / "rtl" / "bf_pkg.sv"] + sorted((ROOT / "rtl" / "common").glob("*.sv"))
 
+LINK_RX = [ROOT / "rtl/link/link_lane.sv", ROOT / "rtl/link/link_rx.sv",
+           HERE / "models/delayf.sv", HERE / "models/iddrx1f.sv", HERE / "tb_link_rx.sv"]
+
+# The narrow build shrinks the card counters to 3 and 1 bits, so that a
+# short run drives them past their maximum.
+NARROW = ["-Ptb_link_rx.CHECK_ERROR_WIDTH=3", "-Ptb_link_rx.LOCK_LOSS_WIDTH=1"]
+
+# Planted fault: the counters of link_rx.sv wrap again
+WRAP_FAULTS = [
+    ("if (locked && !pair_ok && lock_losses != '1)", "if (locked && !pair_ok)"),
+    ("check_errors <= check_sum[CHECK_ERROR_WIDTH] ? '1 : check_sum[CHECK_ERROR_WIDTH-1:0];",
+     "check_errors <= check_sum[CHECK_ERROR_WIDTH-1:0];"),
+]
+
+# bench: (top module, sources, compile options)
 BENCHES = {
-    "tb_link_rx": [ROOT / "rtl/link/link_lane.sv", ROOT / "rtl/link/link_rx.sv",
-                   HERE / "models/delayf.sv", HERE / "models/iddrx1f.sv", HERE / "tb_link_rx.sv"],
-    "tb_drop_tracker": [ROOT / "rtl/link/drop_tracker.sv", HERE / "tb_drop_tracker.sv"],
+    "tb_link_rx": ("tb_link_rx", LINK_RX, []),
+    "tb_link_rx_narrow": ("tb_link_rx", LINK_RX, NARROW),
+    "tb_link_rx_wrap": ("tb_link_rx", LINK_RX, NARROW),
+    "tb_drop_tracker": ("tb_drop_tracker", [ROOT / "rtl/link/drop_tracker.sv", HERE / "tb_drop_tracker.sv"],
+                        []),
 }
 
 # (bench, plusargs, must pass)
 RUNS = [
     ("tb_link_rx", ["+seed=1"], True),
     ("tb_link_rx", ["+seed=2"], True),
-    ("tb_link_rx", ["+seed=3"], True),
+    ("tb_link_rx", ["+seed=3", "+saturate"], True),
     ("tb_link_rx", ["+seed=1", "+mutant=1"], False),
     ("tb_link_rx", ["+seed=1", "+mutant=2"], False),
+    ("tb_link_rx_narrow", ["+seed=1", "+saturate"], True),
+    ("tb_link_rx_wrap", ["+seed=1", "+saturate"], False),
     ("tb_drop_tracker", ["+seed=1"], True),
     ("tb_drop_tracker", ["+seed=2"], True),
     ("tb_drop_tracker", ["+seed=1", "+mutant=1"], False),
@@ -35,10 +55,30 @@ RUNS = [
 ]
 
 
+def wrapping_link_rx():
+    """A copy of link_rx.sv with the saturation taken out, or None."""
+    text = (ROOT / "rtl/link/link_rx.sv").read_text()
+    for original, faulty in WRAP_FAULTS:
+        if text.count(original) != 1:
+            print(f"line to mutate not found: {original}")
+            return None
+        text = text.replace(original, faulty)
+    path = BUILD / "wrap" / "link_rx.sv"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text)
+    return path
+
+
 def build(bench):
     BUILD.mkdir(parents=True, exist_ok=True)
+    top, sources, options = BENCHES[bench]
+    if bench == "tb_link_rx_wrap":
+        faulty = wrapping_link_rx()
+        if faulty is None:
+            return None
+        sources = [faulty if f.name == "link_rx.sv" else f for f in sources]
     out = BUILD / f"{bench}.vvp"
-    cmd = ["iverilog", "-g2012", "-s", bench, "-o", str(out)] + [str(f) for f in COMMON + BENCHES[bench]]
+    cmd = ["iverilog", "-g2012", "-s", top, "-o", str(out)] + options + [str(f) for f in COMMON + sources]
     result = subprocess.run(cmd, capture_output=True, text=True)
     errors = [l for l in result.stderr.splitlines() if "sorry: constant selects" not in l]
     if result.returncode != 0:
@@ -69,18 +109,22 @@ def run(vvp, args):
 
 def main():
     only = sys.argv[1:]
-    images = {}
-    passed = failed = 0
-    for bench, args, must_pass in RUNS:
-        if only and bench not in only:
-            continue
-        if bench not in images:
-            images[bench] = build(bench)
-        name = " ".join([bench] + args)
+    selected = [item for item in RUNS if not only or item[0] in only]
+    images = {bench: build(bench) for bench in dict.fromkeys(item[0] for item in selected)}
+
+    def outcome_of(item):
+        bench, args, _ = item
         if images[bench] is None:
-            outcome, text = "build failed", ""
-        else:
-            outcome, text = run(images[bench], args)
+            return "build failed", ""
+        return run(images[bench], args)
+
+    # two runs at a time
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        outcomes = list(pool.map(outcome_of, selected))
+
+    passed = failed = 0
+    for (bench, args, must_pass), (outcome, text) in zip(selected, outcomes):
+        name = " ".join([bench] + args)
         want = "pass" if must_pass else "fail"
         good = outcome == want
         print(f"{'ok' if good else 'FAILED':6s} {name}: {outcome}, expected {want}")

@@ -4,7 +4,10 @@
 
 `timescale 1ps / 1ps
 
-module tb_link_rx;
+module tb_link_rx #(
+  parameter int CHECK_ERROR_WIDTH = 16,
+  parameter int LOCK_LOSS_WIDTH   = 8
+);
 
   import bf_pkg::*;
 
@@ -22,11 +25,14 @@ module tb_link_rx;
   integer seed = 1, mutant = 0, errors = 0;
   integer checked_good [CARDS_TB];
   integer checked_bad  [CARDS_TB];
+  bit     saturate;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mutant=%d", mutant));
-    $display("seed %0d mutant %0d", seed, mutant);
+    saturate = $test$plusargs("saturate");
+    $display("seed %0d mutant %0d, counter widths %0d and %0d%s", seed, mutant,
+             CHECK_ERROR_WIDTH, LOCK_LOSS_WIDTH, saturate ? ", saturation run" : "");
     checked_good = '{0, 0};
     checked_bad  = '{0, 0};
   end
@@ -60,9 +66,19 @@ module tb_link_rx;
     return f;
   endfunction
 
-  // injected bad checks, one lane each
+  // injected bad checks, one lane each, and a burst of every second frame
+  // on both lanes
   logic [31:0] bad_n [CARDS_TB];
   integer      bad_lane [CARDS_TB];
+  logic [31:0] burst_n [CARDS_TB];
+  integer      burst_frames [CARDS_TB];
+
+  function automatic bit frame_bad(input logic [31:0] n, input int k, input int l);
+    logic [31:0] offset;
+    offset = n - burst_n[k];
+    return (n == bad_n[k] && bad_lane[k] == l)
+        || (offset < 32'(2 * burst_frames[k]) && !offset[0]);
+  endfunction
 
   // =========================================================================
   // Clocks and timebase
@@ -117,7 +133,7 @@ module tb_link_rx;
           b = t / BIT_PS;
           if (N_START + 32'(b / 128) != frame_n) begin
             frame_n = N_START + 32'(b / 128);
-            frame   = make_frame(frame_n, k, l, frame_n == bad_n[k] && bad_lane[k] == l);
+            frame   = make_frame(frame_n, k, l, frame_bad(frame_n, k, l));
           end
           lane_pad[k][l] <= #(BIT_PS / 2) frame[127 - b % 128];
         end
@@ -132,17 +148,19 @@ module tb_link_rx;
   logic [CARDS_TB-1:0] rel_valid, rel_good, locked, clock_ok;
   logic [31:0]         rel_n [CARDS_TB];
   logic [223:0]        rel_samples [CARDS_TB];
-  logic [15:0]         check_errors [CARDS_TB];
-  logic [7:0]          lock_losses [CARDS_TB];
+  logic [CHECK_ERROR_WIDTH-1:0] check_errors [CARDS_TB];
+  logic [LOCK_LOSS_WIDTH-1:0]   lock_losses [CARDS_TB];
 
-  link_rx #(.CARD(0), .TRAIN_FRAMES(TRAIN)) dut0 (
+  link_rx #(.CARD(0), .TRAIN_FRAMES(TRAIN), .CHECK_ERROR_WIDTH(CHECK_ERROR_WIDTH),
+            .LOCK_LOSS_WIDTH(LOCK_LOSS_WIDTH)) dut0 (
     .card_clk(card_clk[0]), .lane_pad(lane_pad[0]), .clk_dp, .rst_dp, .n_local,
     .rel_valid(rel_valid[0]), .rel_n(rel_n[0]), .rel_good(rel_good[0]),
     .rel_samples(rel_samples[0]), .locked(locked[0]), .clock_ok(clock_ok[0]),
     .check_errors(check_errors[0]), .lock_losses(lock_losses[0])
   );
 
-  link_rx #(.CARD(1), .TRAIN_FRAMES(TRAIN)) dut1 (
+  link_rx #(.CARD(1), .TRAIN_FRAMES(TRAIN), .CHECK_ERROR_WIDTH(CHECK_ERROR_WIDTH),
+            .LOCK_LOSS_WIDTH(LOCK_LOSS_WIDTH)) dut1 (
     .card_clk(card_clk[1]), .lane_pad(lane_pad[1]), .clk_dp, .rst_dp, .n_local,
     .rel_valid(rel_valid[1]), .rel_n(rel_n[1]), .rel_good(rel_good[1]),
     .rel_samples(rel_samples[1]), .locked(locked[1]), .clock_ok(clock_ok[1]),
@@ -173,8 +191,10 @@ module tb_link_rx;
     dut1.lane_io[0].delay.eye_hi = eye_hi[1][0];
     dut1.lane_io[1].delay.eye_lo = eye_lo[1][1];
     dut1.lane_io[1].delay.eye_hi = eye_hi[1][1];
-    bad_n    = '{N_START - 1, N_START - 1};
-    bad_lane = '{0, 1};
+    bad_n        = '{N_START - 1, N_START - 1};
+    bad_lane     = '{0, 1};
+    burst_n      = '{N_START - 1, N_START - 1};
+    burst_frames = '{0, 0};
     $display("eyes c0 [%0d %0d] [%0d %0d] c1 [%0d %0d] [%0d %0d], offsets %0d %0d ps, lane skews %0d %0d bits",
              eye_lo[0][0], eye_hi[0][0], eye_lo[0][1], eye_hi[0][1],
              eye_lo[1][0], eye_hi[1][0], eye_lo[1][1], eye_hi[1][1],
@@ -220,7 +240,8 @@ module tb_link_rx;
                              k, rel_n[k], ch, rel_samples[k][14 * ch +: 14], want));
           end
           checked_good[k]++;
-          if (rel_n[k] == bad_n[k]) fail($sformatf("card %0d bad frame %h released good", k, rel_n[k]));
+          if (frame_bad(rel_n[k], k, 0) || frame_bad(rel_n[k], k, 1))
+            fail($sformatf("card %0d bad frame %h released good", k, rel_n[k]));
         end else if (rel_n[k] == bad_n[k] && good_required[k]) begin
           checked_bad[k]++;
         end else if (good_required[k] && $signed(rel_n[k] - good_from[k]) >= 0) begin
@@ -228,6 +249,32 @@ module tb_link_rx;
         end
       end
   end
+
+  // =========================================================================
+  // Counters
+  // =========================================================================
+
+  localparam longint CHECK_MAX = (64'd1 << CHECK_ERROR_WIDTH) - 1;
+  localparam longint LOSS_MAX  = (64'd1 << LOCK_LOSS_WIDTH) - 1;
+
+  logic [CHECK_ERROR_WIDTH-1:0] check_last [CARDS_TB];
+  logic [LOCK_LOSS_WIDTH-1:0]   loss_last [CARDS_TB];
+
+  // Outside reset a counter never goes down
+  always @(posedge clk_dp) if (!rst_dp) begin
+    for (int k = 0; k < CARDS_TB; k++) begin
+      if (check_errors[k] < check_last[k])
+        fail($sformatf("card %0d check errors went from %0d to %0d", k, check_last[k], check_errors[k]));
+      if (lock_losses[k] < loss_last[k])
+        fail($sformatf("card %0d lock losses went from %0d to %0d", k, loss_last[k], lock_losses[k]));
+      check_last[k] <= check_errors[k];
+      loss_last[k]  <= lock_losses[k];
+    end
+  end
+
+  function automatic longint capped(input longint count, input longint limit);
+    return count > limit ? limit : count;
+  endfunction
 
   // =========================================================================
   // Sequence
@@ -258,6 +305,37 @@ module tb_link_rx;
   endtask
 
   integer losses_before, errors_before;
+
+  // Card 1 takes a burst of bad frames on both lanes and card 0 a second
+  // clock stop. A narrow build goes past both maxima, and a full-width
+  // build checks the exact counts.
+  task automatic saturation_run();
+    integer burst;
+    burst = CHECK_MAX < 32 ? int'(CHECK_MAX) + 3 : 6;
+    errors_before    = check_errors[1];
+    good_required[1] = 1'b0;
+    burst_n[1]       = n_true + 8;
+    burst_frames[1]  = burst;
+    #((2 * burst + 50) * FRAME_PS);
+    if (locked[1] !== 1'b1) fail("card 1 lost lock in the bad-frame burst");
+    if (check_errors[1] != capped(errors_before + 2 * burst, CHECK_MAX))
+      fail($sformatf("card 1 check errors %0d after %0d more bad frames from %0d, expected %0d",
+                     check_errors[1], 2 * burst, errors_before,
+                     capped(errors_before + 2 * burst, CHECK_MAX)));
+    require_good(1);
+
+    losses_before    = lock_losses[0];
+    card_run[0]      = 1'b0;
+    good_required[0] = 1'b0;
+    #(5 * 1000000);
+    if (locked[0] !== 1'b0) fail("card 0 still locked without a clock");
+    if (lock_losses[0] != capped(losses_before + 1, LOSS_MAX))
+      fail($sformatf("card 0 lock losses %0d after one more from %0d, expected %0d",
+                     lock_losses[0], losses_before, capped(losses_before + 1, LOSS_MAX)));
+    card_run[0] = 1'b1;
+    $display("saturation run: check errors %0d %0d, losses %0d %0d (maxima %0d and %0d)",
+             check_errors[0], check_errors[1], lock_losses[0], lock_losses[1], CHECK_MAX, LOSS_MAX);
+  endtask
 
   initial begin
     #100000;
@@ -295,6 +373,8 @@ module tb_link_rx;
     if (checked_good[0] < 400 || checked_good[1] < 400)
       fail($sformatf("too few good releases checked: %0d %0d", checked_good[0], checked_good[1]));
     if (releases_due < 0 || releases_due > 1) fail($sformatf("%0d releases missing", releases_due));
+
+    if (saturate) saturation_run();
 
     $display("good releases checked: %0d %0d, losses %0d %0d, check errors %0d %0d",
              checked_good[0], checked_good[1], lock_losses[0], lock_losses[1],

@@ -85,6 +85,13 @@ passed before it was committed; the full 57-test top-level run is from
 - The CORDIC does not scale small sums up before its iterations, so a
   phase of a cell sum below 2^21 is coarser than 1 LSB (specification
   7.3, *Reference model* section 6). The RTL and the model agree on it.
-- Check errors and lock losses in CARD_COUNTERS wrap instead of
-  saturating.
-- A missing trailer stalls a beam unit until a clk_dp reset.
+- The check-error and lock-loss counts of CARD_COUNTERS saturate now
+  instead of wrapping (*Interface* section 1.2). `tests/unit/link/`
+  drives them past their maximum only in a build that narrows them to 3
+  and 1 bits. The full 16-bit and 8-bit fields and the dropped-ping
+  count are not driven to saturation in any simulation.
+- A beam unit whose trailer never arrives no longer stalls until a clk_dp
+  reset. The next descriptor closes the ping with the aborted trailer
+  (specification section 9), as the `lost_trailer` and `lost_pending`
+  cases of `tests/unit/beam/` show. The top-level testbench has no way to
+  lose a trailer, so the rule is not exercised there.
