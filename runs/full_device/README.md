@@ -121,6 +121,49 @@ unknown; run D stays the best routed result.
 | C | almost-full flag, named DCCAs | 91.3 MHz | 14 of 14 | fails |
 | D | floorplan per side, HeAP | 110.8 MHz | 14 of 14 | fails by 0.69 ns |
 | E | registered pairing test, per-card regions | 100.8 MHz placer estimate | not reached | routing stalled, stopped |
+| G | as E, seed 2 | 120.82 MHz | 14 of 14 | passes by 0.056 ns |
+| I | as E with run D's floorplan, seed 2 | 121.26 MHz | 14 of 14 | passes by 0.086 ns |
+
+## Runs F to I: the registered pairing test routed
+
+Run E had changed the RTL and the regions together. The same netlist
+(RTL of commit 6cdd1c0) was therefore placed four times side by side, with
+`make full FULL_DIR=... FLOORPLAN=... FLOW_SEED=...`:
+
+| Run | Floorplan | Seed | Router | Placer estimate | Routed clk_dp | Result |
+|---|---|---|---|---|---|---|
+| F | per side (run D) | 1 | router1 | not reached | - | stopped after 35 min in the annealing refinement |
+| G | per card | 2 | router1 | 87.8 MHz | 120.82 MHz, +0.056 ns | every clock passes, hold passes |
+| H | per card | 1 | router2, heat map | 100.8 MHz | - | stopped at iteration 86, overuse rising |
+| I | per side (run D) | 2 | router1 | 91.1 MHz | 121.26 MHz, +0.086 ns | every clock passes, hold passes |
+
+With the pairing test registered, clk_dp met 120 MHz under both floorplans
+on seed 2, with every other clock and hold passing, every global routed and
+every crossing within its bound. Its margin was a few tens of
+picoseconds, so both limiting paths were treated as causes.
+
+    G  clk_dp  120.0  120.00  120.82  +0.056  PASS
+    I  clk_dp  120.0  120.00  121.26  +0.086  PASS
+
+In run I (one region per side) the limit was card 4's demodulator, whose
+multiplier had been placed 33 rows from the registers that feed it and that
+it feeds (2.45 and 2.33 ns of routing around 3.07 ns in the multiplier).
+The per-card regions hold every demodulator's multipliers near its card,
+so they stay. In run G the limit was a lane state path of card 0's
+receiver, nine LUTs from the delay line's pulse count through the tap
+compare into the lane state (1.62 ns logic, 6.26 ns routing over 21
+columns). The busy flag of the delay line and the tap compares are now
+flops, with assertions in simulation that they equal the compares they
+replace.
+
+Run H repeated run E's placement with router2 and its congestion heat
+map. The overuse sat at rows 7 to 38 of columns 50 to 67, and the nets
+that carried it were the beam units' (beam 2, 0, 3 and 1 in that order,
+mostly the multiplier products and history words of `beam_datapath`). In
+run G each beam's block RAMs lay on three or four of the four block RAM
+rows and its multipliers on one or two of the three multiplier rows, so
+one beam pipeline spanned up to 60 rows. Each beam now has its own region
+with one multiplier row and the block RAM row beside it.
 
 ## Run D: hold and crossings
 
