@@ -266,7 +266,7 @@ module link_lane
     end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk_dp)
+  always_ff @(posedge clk_dp or posedge rst_dp)
     if (!rst_dp) begin
       assert (pulse_busy == (pulse_count != 4'd0))
         else $fatal(1, "link_lane: pulse_busy differs from the pulse count");
