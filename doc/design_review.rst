@@ -81,7 +81,9 @@ with what it reports.
      - Every dual-clock FIFO and handshake resets on both sides together,
        the flushes of each reset are specified, and ports refuse with status
        0x02 until the reset ends (*Clocks and resets* section 3).
-     - reset_dp.yaml (CI), result in the CI log. reset_est.yaml and
+     - reset_dp.yaml (CI), result in the CI log. capture.yaml (CI, the
+       capture arming and report handshakes over a clk_est reset), in
+       ``runs/tb/``. reset_est.yaml and
        reset_host.yaml, manual, in ``runs/tb/``. tests/unit/common/ and
        tests/unit/est/ (queue, stream and domain resets), result in the CI
        log. A PLL lock loss at the top level, open.

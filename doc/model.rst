@@ -123,8 +123,9 @@ the first ping whose ``header_due`` lies more than ``ARM_MARGIN`` = 16
 card samples after late and that no clk_dp reset aborts. A header within
 16 card samples of the write, and an aborted ping whose words could
 remain beyond the N of the captured ping, are refused with CaseError. A
-clk_est reset during a capture is not modelled, and neither is a capture
-window read before CAPTURE_DONE, whose words the interface leaves open.
+clk_est reset during a capture and a window read before CAPTURE_DONE are
+not modelled here. The case generator adds both for the ``arm``, ``wait``
+and ``window`` keys of a case file (*Verification* section 1.5).
 
 3 Case generator
 ================
@@ -156,7 +157,8 @@ Key                  Contents
                      of 128, with an optional ``set`` keyed ``"b,e"``
 ``updates``          timed changes: ``at``, ``registers``, ``calibration``,
                      ``calibration_set``, ``weights``, ``weights_set``,
-                     ``commit``
+                     ``commit``, and the host actions of *Verification*
+                     section 1.4
 ``faults``           ``{type: crc|silent|clock, card, n, count}``
 ``eye``, ``drift``   passed to ``stim.txt``
 ``reads``            queue read burst lengths, passed to ``stim.txt``
@@ -222,7 +224,8 @@ card samples.
 The cases in ``tests/cases`` are listed below. All but ``cells_256`` and
 ``long_lag_max`` use a short ping of 8 cells of 8 samples, Ls = 8 and a
 32-sample transmission, with W = 16 (32 in ``window_change`` before its
-commit) and PERIOD lengthened where the case needs the time.
+commit, 65 cells in ping 1 of ``capture``) and PERIOD lengthened where the
+case needs the time.
 
 =========================  ==================================================
 Case                       Purpose
@@ -246,6 +249,8 @@ Case                       Purpose
 ``reset_est``              clk_est reset inside a window, ping lost
 ``reset_dl``               clk_dl reset inside a window, schedule kept
 ``reset_host``             result queue reset during a read
+``capture``                beam capture window after two armings inside a
+                           ping, N above and below 512 and clk_est resets
 =========================  ==================================================
 
 4 Acoustic scene

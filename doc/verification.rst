@@ -55,6 +55,15 @@ at N reset DOMAIN hold              the reset bit alone, the commands up to
 at N settle                         poll STATUS until bits 11:8 read 0
 at N queue WORDS                    one queue read of WORDS words at once,
                                     without QUEUE_LEVEL
+[at N] burst ADDR COUNT             one host read of COUNT words at
+                                    consecutive addresses from ADDR, which
+                                    must answer status 0x00 and equal the
+                                    words of the ``data`` lines that follow
+data WORD [WORD ...]                expected words of the burst above, in
+                                    address order, 8 hexadecimal digits each
+at N wait ADDR EXPECT MASK UNTIL    poll ADDR until it equals EXPECT in the
+                                    bits of MASK. Fails when a poll made
+                                    after TIMEBASE passed UNTIL does not
 fault crc CARD N                    frame N of both lanes has a bad check
 fault silent CARD N COUNT           no frames for samples N to N+COUNT-1
 fault clock CARD N COUNT            clock and frames stop for those samples
@@ -64,6 +73,11 @@ reads LEN [LEN ...]                 queue read burst lengths in words, used
 pings N                             trailers in expected.txt, aborted ones
                                     included
 ==================================  ==========================================
+
+The ``data`` lines of a burst come right after it, eight words to a line
+from the generator, and hold exactly COUNT words. A ``wait`` reads TIMEBASE
+before each read of ADDR, so only a read of ADDR that certainly came after
+UNTIL can fail it.
 
 A reset writes CONTROL bit 4, 5, 6 or 7 for dp, est, dl or host (the
 result queue) with RUN kept. Without ``hold`` the host then polls STATUS
@@ -137,8 +151,8 @@ its normal trailer.
 The run ends when the last word of the file has been compared. The
 ``pings`` line counts the trailers in the file, aborted ones included.
 
-1.4 Resets in a case file
--------------------------
+1.4 Resets and accesses in a case file
+--------------------------------------
 
 An entry of ``updates`` in the case file takes the keys below beside the
 register and table changes and ``commit``. They run in the order of the
@@ -147,9 +161,14 @@ table, after the writes and the commit of the same entry.
 ===========  =================================================================
 Key          Contents
 ===========  =================================================================
+arm          ``true`` arms the beam capture, a write of 0x3 to CONTROL
 reset        dp, est, dl or host
 during       accesses inside the reset, each ``{read: ADDR, status: S}`` or
              ``{write: ADDR, data: D, status: S}``, written with ``hold``
+wait         ``capture``, a bounded wait for CAPTURE_DONE (section 1.5)
+access       accesses with their status, in the form of ``during``
+window       capture window read: ``all``, ``known`` or a list of ranges
+             ``{word, count}``, count 1 when omitted (section 1.5)
 read         register checks, each ``{address, expect, mask}``, mask optional
 queue        words of one queue read at once
 ===========  =================================================================
@@ -181,6 +200,51 @@ dp        the cut-off to 128 card samples after the start of any ping, and
           A commit that precedes the reset in file order and that no
           cut-off has taken is discarded
 ========  ===================================================================
+
+1.5 Beam capture in a case file
+-------------------------------
+
+The generator takes the ping that each arming captures from
+``bfmodel.capture.captured_ping`` (*Model* section 2.2), with the arming
+timed like any other access, and refuses an arming within 16 card samples
+of a ping header. A ``window`` read becomes one ``burst`` per run of
+consecutive words, and its expected words are the result of
+``capture_words`` over the captures that the case has waited for, from the
+power-on window of zeros. A burst word takes 8 SCK periods (0.384 card
+samples). The words that a read may check follow *Interface* section 1.7,
+as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Time of the read
+     - Words the model knows
+   * - before any arming, or after the wait for the latest capture
+     - every word
+   * - after an arming, ending more than 16 card samples before the first
+       header that can start the capture
+     - every word, with the values from before the arming
+   * - after that, until the wait
+     - only word i >= min(N, 512) of each beam, for the longest N that the
+       capture or a ping skipped by a clk_dp reset can write
+
+``all`` and a list of ranges are refused when they include a word that
+the model does not know, and ``known`` reads the words that it does. The
+``wait`` bound UNTIL is the card sample at which the last captured output,
+``mw + min(N, 512) - 1``, is due (``4 (mw + min(N, 512) - 1 + READ_LAG)``)
+plus CAPTURE_SETTLE = 16 card samples (6.7 us) for the beam stream, the
+autocorrelator and the report crossing. A wait whose latest start is after
+its bound is refused, because it could not show the bound.
+
+A clk_est reset after the capture's first header and before its last
+output loses the capture. Its words below min(N, 512) then stay unknown
+until a later capture that the case waits for overwrites them, and the
+arming takes the first ping whose header follows the reset. A clk_est
+reset within 16 card samples of the span from the last captured output to
+the bound is refused. A second arming before the wait for the first, and
+so an arming during a capture, is refused, because its outcome is not
+modelled.
 
 2 Checks and where they run
 ===========================
@@ -313,10 +377,10 @@ about 10 s and runs in ``make ci``.
 The testbench runs in Verilator with eight card emulators (frames, drifting
 forwarded clocks, check errors, silent cards, clock stops), a QSPI host
 model and the comparison of every word read with ``expected.txt``. The
-case files in ``tests/cases`` are listed below. CI runs four of them
+case files in ``tests/cases`` are listed below. CI runs five of them
 (``make tb-test``). The others run with ``TB_CASES=all make tb-test``,
-which no make target calls. No case has a run record, so the result of a
-CI case is only in the CI log.
+which no make target calls. Of the CI cases only capture.yaml has a run
+record (``runs/tb/``), so the result of the others is only in the CI log.
 
 .. list-table::
    :header-rows: 1
@@ -343,6 +407,17 @@ CI case is only in the CI log.
      - clk_dp reset inside a receive window. Aborted trailer, CARD_COUNTERS
        refused then 0, a COMMIT right after the reset, every card dropped
        until it has relocked
+     - CI
+   * - capture.yaml
+     - beam capture armed inside ping 0 and inside ping 2, taking the next
+       ping each time, with N = 520 (512 words stored) and N = 64 (words
+       64 to 511 kept). The window read whole at power-on, between an
+       arming and its ping and after every CAPTURE_DONE, bit-exact against
+       the model, words beyond N read during a capture, a window write
+       answered 0x01, CAPTURE_DONE polled with a bound, a COMMIT during
+       the capture of the long ping. A clk_est reset with CAPTURE_DONE set
+       and one inside a capture, each with the window refused during it
+       and read first after it
      - CI
    * - card_lock_loss.yaml
      - card 5 silent for 16 samples after a window, dropped whole from the
@@ -402,9 +477,13 @@ The parts of the plan below have no case yet and are open.
   read-only registers, the status codes, ERROR_COUNT, LAST_ERROR and the
   interrupt rules at the top level. The host unit testbench covers them in
   ``host_top`` alone.
-* A beam capture at the top level, with the window compared with
-  ``bfmodel.capture.capture_words``. The capture buffer is tested alone
-  in ``tests/unit/capture/`` and its window in ``host_top`` alone.
+* The beam capture collisions of *Interface* section 5 that capture.yaml
+  leaves out: an arming while a capture is being written, two armings
+  before one header, an arming while clk_est is in reset, a clk_dp reset
+  during a capture and a capture of a ping that the queue drops. The
+  generator refuses a second arming before the wait for the first.
+  ``tests/unit/capture/`` covers an arming during a capture, a stream
+  reset and an arming during a clk_est reset in ``capture_buffer`` alone.
 * rotation_sign_bad, short_pings compared with a model built with the
   rotation sign reversed, which must fail to show that the comparison can
   see a mirrored beam. The model side of this check is in
@@ -452,6 +531,12 @@ shared fixtures.
        the bounds of *Reference model* section 6, the CORDIC and the unwrap
    * - tests/model/test_velocity.py
      - the host velocity computation against a known closing speed
+   * - tests/model/test_capture_case.py
+     - the pings that the armings of capture.yaml take, the wait bounds,
+       the window words against ``capture_words``, and the generator's
+       refusal of reads of words that a capture may write, armings at a
+       header or before the previous wait, a late wait, a clk_est reset at
+       the end of a capture and bad ``burst``, ``data`` and ``wait`` lines
    * - tests/model/test_capture.py
      - the capture window layout, old words beyond N, captured words that
        give back the cell records of a ping, and the ping that an arming
@@ -528,9 +613,11 @@ listed below.
        clk_dp reset
    * - clk_est
      - while records are written and read
-     - queue refused then empty, no headless fragment, next ping whole
-     - reset_est.yaml, tests/unit/est/, tests/unit/capture/ for the
-       capture
+     - queue refused then empty, no headless fragment, next ping whole.
+       For the capture, the window refused then read, CAPTURE_DONE kept,
+       and a lost capture taken again from the next ping
+     - reset_est.yaml, capture.yaml (a reset inside a capture and one with
+       CAPTURE_DONE set), tests/unit/est/, tests/unit/capture/
    * - clk_dl
      - between a cut-off and its ping start, and inside a ping
      - COMMIT refused, ping in progress complete, next scheduled ping runs

@@ -54,6 +54,7 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
   }
   std::string line;
   int number = 0;
+  int open_burst = -1;              // burst still waiting for data lines
   while (std::getline(stim, line)) {
     ++number;
     const std::string text = strip(line);
@@ -92,6 +93,12 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
     }
     const std::string& verb = tok[base];
     const size_t args = tok.size() - base;
+    if (open_burst >= 0 && (verb != "data" || cmd.timed)) {
+      error = "stim.txt line " + std::to_string(number) + ": the burst on line " +
+              std::to_string(c.commands[static_cast<size_t>(open_burst)].line) +
+              " lacks data words";
+      return false;
+    }
 
     if (!cmd.timed && verb == "n0") {
       if (!arity(2) || !num(1)) return false;
@@ -221,10 +228,53 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
       cmd.verb = verb;
       cmd.words = static_cast<int>(val[base + 1]);
       c.commands.push_back(cmd);
+    } else if (verb == "burst") {
+      if (!arity(base + 3) || !num(base + 1) || !num(base + 2)) return false;
+      if (val[base + 2] < 1 || val[base + 2] > 16384) {
+        error = "stim.txt line " + std::to_string(number) + ": burst length out of range";
+        return false;
+      }
+      cmd.verb = verb;
+      cmd.address = static_cast<uint32_t>(val[base + 1]);
+      cmd.words = static_cast<int>(val[base + 2]);
+      open_burst = static_cast<int>(c.commands.size());
+      c.commands.push_back(cmd);
+    } else if (!cmd.timed && verb == "data") {
+      if (open_burst < 0 || tok.size() < 2) {
+        error = "stim.txt line " + std::to_string(number) + ": data without a burst";
+        return false;
+      }
+      Command& burst = c.commands[static_cast<size_t>(open_burst)];
+      for (size_t i = 1; i < tok.size(); ++i) {
+        int64_t word = 0;
+        if (tok[i].size() != 8 || !parse_int("0x" + tok[i], word) ||
+            burst.burst.size() >= static_cast<size_t>(burst.words)) {
+          error = "stim.txt line " + std::to_string(number) + ": bad or extra data word '" +
+                  tok[i] + "'";
+          return false;
+        }
+        burst.burst.push_back(static_cast<uint32_t>(word));
+      }
+      if (burst.burst.size() == static_cast<size_t>(burst.words)) open_burst = -1;
+    } else if (cmd.timed && verb == "wait") {
+      if (!arity(base + 5) || !num(base + 1) || !num(base + 2) || !num(base + 3) ||
+          !num(base + 4))
+        return false;
+      cmd.verb = verb;
+      cmd.address = static_cast<uint32_t>(val[base + 1]);
+      cmd.expect = static_cast<uint32_t>(val[base + 2]);
+      cmd.mask = static_cast<uint32_t>(val[base + 3]);
+      cmd.until = val[base + 4];
+      c.commands.push_back(cmd);
     } else {
       error = "stim.txt line " + std::to_string(number) + ": cannot parse '" + text + "'";
       return false;
     }
+  }
+  if (open_burst >= 0) {
+    error = "stim.txt line " + std::to_string(c.commands[static_cast<size_t>(open_burst)].line) +
+            ": the burst lacks data words at the end of the file";
+    return false;
   }
   if (c.pings < 1) {
     error = "stim.txt has no 'pings' line with N >= 1";

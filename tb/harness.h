@@ -51,7 +51,7 @@ struct Command {
   bool        timed = false;
   int64_t     at = 0;
   std::string verb;                 // write, commit, run, reset, settle, read,
-                                    // expect_status, queue
+                                    // expect_status, queue, burst, wait
   uint32_t    address = 0;
   uint32_t    data = 0;
   std::string domain;
@@ -61,6 +61,8 @@ struct Command {
   int         status = 0;           // expect_status: status code
   bool        has_data = false;     // expect_status: a write of data
   int         words = 0;            // queue: words in one burst
+  std::vector<uint32_t> burst;      // burst: expected words from address on
+  int64_t     until = 0;            // wait: TIMEBASE by which it must hold
 };
 
 // A line of expected.txt that is not a word: "resync DOMAIN" or

@@ -99,6 +99,8 @@ class HostAgent {
   void settle();
   void check_read(const Command& cmd);
   void expect_status(const Command& cmd);
+  void check_burst(const Command& cmd);
+  void wait_until(const Command& cmd);
   void service_irq();
   void drain_burst(int level);
   void read_queue(int words);
@@ -445,6 +447,10 @@ void HostAgent::execute(const Command& cmd) {
     expect_status(cmd);
   } else if (cmd.verb == "queue") {
     read_queue(cmd.words);
+  } else if (cmd.verb == "burst") {
+    check_burst(cmd);
+  } else if (cmd.verb == "wait") {
+    wait_until(cmd);
   }
   if (bench_.verbose) note(bench_, "stim.txt line " + std::to_string(cmd.line) + " done");
 }
@@ -557,6 +563,57 @@ void HostAgent::expect_status(const Command& cmd) {
   check_pass(bench_);
   note(bench_, where.substr(where.find(": ") + 2) + " answered status " +
                    hex_digits(static_cast<uint32_t>(status), 2) + " as expected");
+}
+
+// One transaction over consecutive addresses. Every differing word is
+// counted, and the first few are printed before the run fails.
+void HostAgent::check_burst(const Command& cmd) {
+  std::vector<uint32_t> data;
+  const std::string where = "stim.txt line " + std::to_string(cmd.line) + ": burst of " +
+                            std::to_string(cmd.words) + " words from " + hex32(cmd.address);
+  const uint8_t status = transact(CMD_READ, cmd.address, {}, cmd.words, 0, data);
+  if (status != 0) fail(where + " answered status " + hex_digits(status, 2));
+  int wrong = 0;
+  size_t first = 0;
+  for (size_t k = 0; k < data.size(); ++k) {
+    if (data[k] == cmd.burst[k]) continue;
+    if (wrong++ == 0) first = k;
+    if (wrong <= 4)
+      note(bench_, "burst word " + std::to_string(k) + " at " +
+                       hex32(cmd.address + 4 * static_cast<uint32_t>(k)) + ": expected " +
+                       hex32(cmd.burst[k]) + ", read " + hex32(data[k]));
+  }
+  if (wrong)
+    fail(where + ": " + std::to_string(wrong) + " words differ, the first is word " +
+         std::to_string(first) + " at " + hex32(cmd.address + 4 * static_cast<uint32_t>(first)));
+  check_pass(bench_);
+  note(bench_, "burst of " + std::to_string(cmd.words) + " words from " + hex32(cmd.address) +
+                   " as expected");
+}
+
+// TIMEBASE is read before the register, so a miss is reported only when the
+// register was read after the bound had passed.
+void HostAgent::wait_until(const Command& cmd) {
+  const std::string where = "stim.txt line " + std::to_string(cmd.line) + ": wait on " +
+                            hex32(cmd.address);
+  const uint64_t start = bench_.now;
+  for (;;) {
+    timebase_ = read_register(REG_TIMEBASE);
+    timebase_time_ = bench_.now;
+    const uint32_t value = read_register(cmd.address);
+    if ((value & cmd.mask) == (cmd.expect & cmd.mask)) {
+      check_pass(bench_);
+      note(bench_, "wait on " + hex32(cmd.address) + " met after " + time_us(bench_.now - start) +
+                       ", TIMEBASE " + std::to_string(timebase_) + " of at most " +
+                       std::to_string(cmd.until));
+      return;
+    }
+    if (timebase_ > cmd.until)
+      fail(where + ": it read " + hex32(value) + " after TIMEBASE " + std::to_string(timebase_) +
+           ", expected " + hex32(cmd.expect) + " under mask " + hex32(cmd.mask) +
+           " by TIMEBASE " + std::to_string(cmd.until));
+    sleep(timing_.poll / 4);
+  }
 }
 
 void HostAgent::service_irq() {

@@ -10,12 +10,14 @@ import textwrap
 import yaml
 
 from . import params as P
+from .capture import ARM_MARGIN, capture_words, captured_ping
 from .chain import trailer_words
 from .config import (CaseError, Config, calibration_table, registers_from,
                      weight_table)
 from .model import SampleArray, ping_words
 from .scene import Scene
-from .schedule import apply_faults, apply_resets, build_pings
+from .schedule import (ACCESS_SAMPLES, RESET_MARGIN, apply_faults, apply_resets, build_pings,
+                       command_windows, overlaps, resets_of)
 from .stim import format_number
 
 CASE_KEYS = {
@@ -23,7 +25,8 @@ CASE_KEYS = {
     "weights", "scene", "updates", "faults", "eye", "drift", "reads",
 }
 UPDATE_KEYS = {"at", "registers", "calibration", "calibration_set", "weights",
-               "weights_set", "commit", "reset", "during", "read", "queue"}
+               "weights_set", "commit", "arm", "reset", "during", "wait", "access", "window",
+               "read", "queue"}
 DOMAINS = ("dp", "est", "dl", "host")
 
 # ---------------------------------------------------------------------------
@@ -90,6 +93,19 @@ class Case:
         self.pings = build_pings(self.initial, self.start_index, self.ping_count,
                                  self.commands)
         lock_losses = apply_resets(self.pings, self.commands)
+
+        # A wait lasts until its bound, which depends on the captured ping,
+        # so the schedule is built again with the bounds and must agree.
+        if any(key in command for command in self.commands for key in ("arm", "wait", "window")):
+            plan_captures(self.pings, self.commands)
+            bounds = [command.get("until") for command in self.commands]
+            self.pings = build_pings(self.initial, self.start_index, self.ping_count,
+                                     self.commands)
+            lock_losses = apply_resets(self.pings, self.commands)
+            plan_captures(self.pings, self.commands)
+            if bounds != [command.get("until") for command in self.commands]:
+                raise CaseError("the wait bounds move the armings after them, so the captured "
+                                "pings are not fixed")
         apply_faults(self.pings, self.faults, lock_losses)
 
         end = 4 * self.pings[-1].next_ms
@@ -113,7 +129,7 @@ class Case:
 
     # ---- stimulus ----------------------------------------------------------
 
-    def stim_lines(self, source_name):
+    def stim_lines(self, source_name, samples=None):
         lines = ["# %s" % self.name]
         if self.description:
             lines += ["# " + text for text in textwrap.wrap(self.description, 74)]
@@ -136,8 +152,12 @@ class Case:
         lines.append("commit")
         lines.append("run %d" % self.start_index)
 
+        windows = CaptureWindows(self, samples)
         for command in self.commands:
-            lines += ["at %d %s" % (command["at"], text) for text in command_text(command)]
+            if "window" in command:
+                lines += windows.lines(command)
+            else:
+                lines += ["at %d %s" % (command["at"], text) for text in command_text(command)]
         return lines
 
     # ---- expected results --------------------------------------------------
@@ -160,18 +180,31 @@ class Case:
 def host_accesses(update, at):
     """Timed commands of an update beside its writes and commit.
 
-    They run in the order reset, accesses during the reset, register reads,
-    queue read.
+    They run in the order arming, reset, accesses during the reset, wait,
+    accesses, window read, register reads, queue read.
     """
     out = []
     if "during" in update and "reset" not in update:
         raise CaseError("update at %d has accesses during a reset but no reset" % at)
+    if update.get("arm", False):
+        out.append({"at": at, "commit": False, "arm": True})
     if "reset" in update:
         domain = update["reset"]
         if domain not in DOMAINS:
             raise CaseError("unknown reset domain %r" % domain)
         during = [probe(item, at) for item in update.get("during") or []]
         out.append({"at": at, "commit": False, "reset": domain, "during": during})
+    if "wait" in update:
+        if update["wait"] != "capture":
+            raise CaseError("wait at %d: only 'capture' is known" % at)
+        out.append({"at": at, "commit": False, "wait": "capture", "until": None,
+                    "samples": 2 * ACCESS_SAMPLES})
+    for item in update.get("access") or []:
+        address, status, data = probe(item, at)
+        out.append({"at": at, "commit": False, "access": (address, status, data),
+                    "samples": ACCESS_SAMPLES * (1 if data is None else 4)})
+    if "window" in update:
+        out.append(window_command(update["window"], at))
     for item in update.get("read") or []:
         unknown = set(item) - {"address", "expect", "mask"}
         if unknown or "address" not in item or "expect" not in item:
@@ -188,19 +221,29 @@ def host_accesses(update, at):
 
 
 def probe(item, at):
-    """An access made while a reset is held: (address, status, data or None)."""
+    """An access with its status: (address, status, data or None)."""
     if set(item) == {"read", "status"}:
         return (int(item["read"]), int(item["status"]), None)
     if set(item) == {"write", "data", "status"}:
         return (int(item["write"]), int(item["status"]), int(item["data"]))
-    raise CaseError("access during the reset at %d must be {read, status} or "
-                    "{write, data, status}" % at)
+    raise CaseError("access at %d must be {read, status} or {write, data, status}" % at)
 
 
 def command_text(command):
     """stim.txt commands, without their "at N", of one timed command."""
     if command["commit"]:
         return ["commit"]
+    if "arm" in command:
+        return ["write %s %s" % (format_number(P.REGISTERS["CONTROL"]),
+                                 format_number(CONTROL_RUN | CONTROL_CAPTURE))]
+    if "wait" in command:
+        return ["wait %s %s %s %d" % (format_number(P.REGISTERS["STATUS"]),
+                                      format_number(STATUS_CAPTURE_DONE),
+                                      format_number(STATUS_CAPTURE_DONE), command["until"])]
+    if "access" in command:
+        address, status, data = command["access"]
+        text = "expect_status %s 0x%02X" % (format_number(address), status)
+        return [text if data is None else text + " " + format_number(data)]
     if "write" in command:
         address, data = command["write"]
         return ["write %s %s" % (format_number(address), format_number(data))]
@@ -219,6 +262,198 @@ def command_text(command):
     return ["queue %d" % command["queue"]]
 
 
+# ---------------------------------------------------------------------------
+# Beam capture
+# ---------------------------------------------------------------------------
+
+CONTROL_RUN         = 0x1
+CONTROL_CAPTURE     = 0x2
+STATUS_CAPTURE_DONE = 0x40
+DATA_WORDS_PER_LINE = 8
+
+# CAPTURE_DONE must read 1 within this many card samples after the last
+# captured output is due, for the beam stream, the autocorrelator's pop and
+# the report crossing.
+CAPTURE_SETTLE = 16
+
+
+def capture_length(ping):
+    return min(ping.config.window_length, P.CAPTURE_DEPTH)
+
+
+def capture_due(ping):
+    """Card sample at which the last captured output of a ping is due."""
+    return 4 * (ping.mw + capture_length(ping) - 1 + P.READ_LAG)
+
+
+def burst_samples(words):
+    """Card samples of one window burst: a word is 8 SCK periods, 0.384 samples."""
+    return ACCESS_SAMPLES + -(-words * 384 // 1000)
+
+
+def beam_words(length):
+    """Window word indices below length in every beam."""
+    return {P.CAPTURE_DEPTH * b + i for b in range(P.BEAMS) for i in range(length)}
+
+
+def window_command(spec, at):
+    """A window read: every word, the words the model knows, or ranges."""
+    words = P.BEAMS * P.CAPTURE_DEPTH
+    command = {"at": at, "commit": False, "window": spec, "words": None}
+    if spec in ("all", "known"):
+        # at most two runs of known words per beam
+        command["samples"] = burst_samples(words) + (2 * P.BEAMS - 1) * ACCESS_SAMPLES
+        return command
+    if not isinstance(spec, list) or not spec:
+        raise CaseError("window at %d must be all, known or a list of {word, count}" % at)
+    ranges = []
+    for item in spec:
+        if not isinstance(item, dict) or "word" not in item or set(item) - {"word", "count"}:
+            raise CaseError("window at %d: a range is {word, count}, count optional" % at)
+        first, count = int(item["word"]), int(item.get("count", 1))
+        if count < 1 or first < 0 or first + count > words:
+            raise CaseError("window at %d: range %d + %d outside the window" % (at, first, count))
+        ranges.append((first, count))
+    command["ranges"] = ranges
+    command["samples"] = sum(burst_samples(count) for _, count in ranges)
+    return command
+
+
+def first_header(pings, early):
+    """The first ping whose header an event at card sample early can precede."""
+    for ping in pings:
+        if ping.header_due >= early - ARM_MARGIN:
+            return ping
+    raise CaseError("no ping header follows card sample %d" % early)
+
+
+def plan_captures(pings, commands):
+    """The ping that each arming captures and the words each window read checks.
+
+    Sets "ping" of every arming and wait, "until" of every wait, and
+    "chain" (the pings captured so far) and "words" of every window read.
+    A capture becomes known only at a wait for it, because the interface
+    guarantees the words after CAPTURE_DONE alone. While a capture may be
+    writing, only the words beyond the longest ping that it can write are
+    known. A clk_est reset during a capture loses it, leaves its words
+    unknown until a later capture overwrites them, and the arming then
+    takes the first ping whose header follows the reset.
+    """
+    resets = {reset.index: reset for reset in resets_of(commands)}
+    chain, torn, active = [], set(), None
+
+    def arm(early, late, at):
+        p = captured_ping(pings, early, late)
+        first = first_header(pings, early)
+        lengths = [capture_length(q) for q in pings[pings.index(first):p + 1]]
+        return {"ping": p, "from": first.header_due - ARM_MARGIN, "at": at,
+                "written": beam_words(max(lengths))}
+
+    for index, (command, (early, start, late)) in enumerate(zip(commands,
+                                                                command_windows(commands))):
+        at = command["at"]
+        if "arm" in command:
+            if active is not None:
+                raise CaseError("arming at %d before the wait for the capture armed at %d, "
+                                "which is not modelled" % (at, active["at"]))
+            active = arm(early, late, at)
+            command["ping"] = active["ping"]
+
+        elif "reset" in command and command["reset"] == "est" and active is not None:
+            reset = resets[index]
+            captured = pings[active["ping"]]
+            due = capture_due(captured)
+            if reset.end < active["from"]:
+                continue
+            if overlaps(reset.early - RESET_MARGIN, reset.end + RESET_MARGIN,
+                        due, due + CAPTURE_SETTLE):
+                raise CaseError("clk_est reset at %d meets the end of the capture of ping %d"
+                                % (at, captured.index))
+            if reset.early < due:
+                torn |= active["written"]
+                active = arm(reset.early, reset.end, active["at"])
+
+        elif "wait" in command:
+            if active is None:
+                raise CaseError("wait at %d without an armed capture" % at)
+            captured = pings[active["ping"]]
+            until = capture_due(captured) + CAPTURE_SETTLE
+            if start > until:
+                raise CaseError("wait at %d may start at %d, after its bound %d"
+                                % (at, start, until))
+            command["until"] = until
+            command["ping"] = active["ping"]
+            chain.append(active["ping"])
+            torn -= beam_words(capture_length(captured))
+            active = None
+
+        elif "window" in command:
+            unknown = set(torn)
+            if active is not None and late >= active["from"]:
+                unknown |= active["written"]
+            everything = range(P.BEAMS * P.CAPTURE_DEPTH)
+            if command["window"] == "known":
+                words = [w for w in everything if w not in unknown]
+            elif command["window"] == "all":
+                words = list(everything)
+            else:
+                words = [w for first, count in command["ranges"]
+                         for w in range(first, first + count)]
+            open_words = sorted(set(words) & unknown)
+            if open_words:
+                raise CaseError("window read at %d asks for %d words that a capture may be "
+                                "writing, the first is word %d"
+                                % (at, len(open_words), open_words[0]))
+            if not words:
+                raise CaseError("window read at %d has no word that the model knows" % at)
+            command["words"] = words
+            command["chain"] = list(chain)
+
+
+class CaptureWindows:
+    """Expected window words after the captures of a case, and their bursts."""
+
+    def __init__(self, case, samples):
+        self.case = case
+        self.samples = samples
+        self.cache = {(): None}
+
+    def window(self, chain):
+        chain = tuple(chain)
+        if chain not in self.cache:
+            if self.samples is None:
+                self.samples = self.case.samples()
+            source = SampleArray(self.case.n0, self.samples)
+            before = self.window(chain[:-1])
+            self.cache[chain] = capture_words(source, self.case.pings, chain[-1], before)
+        words = self.cache[chain]
+        return [0] * (P.BEAMS * P.CAPTURE_DEPTH) if words is None else words
+
+    def lines(self, command):
+        """One burst per run of consecutive words, with its data lines."""
+        words = self.window(command["chain"])
+        captured = [str(self.case.pings[p].index) for p in command["chain"]]
+        if not captured:
+            out = ["# window at power-on"]
+        else:
+            out = ["# window after the capture of ping%s %s"
+                   % ("s" if len(captured) > 1 else "", ", ".join(captured))]
+        runs = []
+        for w in command["words"]:
+            if runs and w == runs[-1][0] + runs[-1][1]:
+                runs[-1][1] += 1
+            else:
+                runs.append([w, 1])
+        for first, count in runs:
+            out.append("at %d burst %s %d" % (command["at"],
+                                              format_number(P.CAPTURE_BASE + 4 * first), count))
+            values = words[first:first + count]
+            for k in range(0, count, DATA_WORDS_PER_LINE):
+                out.append("data " + " ".join("%08X" % v
+                                              for v in values[k:k + DATA_WORDS_PER_LINE]))
+        return out
+
+
 def load(path):
     with open(path) as handle:
         spec = yaml.safe_load(handle)
@@ -233,7 +468,7 @@ def write_case(case, outdir, source_name):
     samples.astype("<i2").tofile(os.path.join(outdir, "samples.bin"))
 
     with open(os.path.join(outdir, "stim.txt"), "w") as handle:
-        handle.write("\n".join(case.stim_lines(source_name)) + "\n")
+        handle.write("\n".join(case.stim_lines(source_name, samples)) + "\n")
 
     lines = ["# %s expected result queue words" % case.name]
     for ping, records in case.expected(samples):

@@ -70,6 +70,8 @@ class Ping:
 
 def command_samples(command):
     """Card samples that the host may spend on one timed command."""
+    if "samples" in command:
+        return command["samples"]
     if "reset" in command:
         return RESET_SAMPLES + ACCESS_SAMPLES * len(command.get("during") or [])
     if "queue" in command:
@@ -90,7 +92,8 @@ def command_windows(commands):
         at = command["at"]
         early = at if early is None else max(at, early)
         start = at if late is None else max(at, late)
-        late = start + command_samples(command)
+        # a bounded wait may last until its bound
+        late = max(start, command.get("until") or start) + command_samples(command)
         windows.append((early, start, late))
     return windows
 

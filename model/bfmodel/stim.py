@@ -17,6 +17,8 @@ GRAMMAR = {
     "expect_status": ("num", "num", "num?"),
     "reads":         ("len+",),
     "pings":         ("num",),
+    "burst":         ("num", "num"),
+    "data":          ("word+",),
 }
 TIMED = {
     "write":         ("num", "num"),
@@ -26,6 +28,8 @@ TIMED = {
     "read":          ("num", "num", "num?"),
     "expect_status": ("num", "num", "num?"),
     "queue":         ("num",),
+    "burst":         ("num", "num"),
+    "wait":          ("num", "num", "num", "num"),
 }
 FAULTS = {
     "crc":    ("num", "num"),
@@ -61,6 +65,10 @@ def _arguments(kinds, words, line_number):
             else:
                 out.append(("full", _number(word)))
         return out
+    if kinds and kinds[-1] == "word+":
+        if not words or not all(re.fullmatch(r"[0-9a-fA-F]{8}", word) for word in words):
+            raise StimError("line %d: data needs words of 8 hex digits" % line_number)
+        return [int(word, 16) for word in words]
     if kinds == ("snum",):
         kinds = ("num", "snum")
     required = len([k for k in kinds if not k.endswith("?")])
@@ -84,14 +92,29 @@ def _arguments(kinds, words, line_number):
 
 
 def parse(text):
-    """Commands of a stim file as (name, arguments) or ("at", n, name, arguments)."""
+    """Commands of a stim file as (name, arguments) or ("at", n, name, arguments).
+
+    The data lines of a burst are appended to the burst's arguments.
+    """
     commands = []
+    burst = None
     for line_number, raw in enumerate(text.splitlines(), 1):
         line = raw.split("#", 1)[0].strip()
         if not line:
             continue
         words = line.split()
         name, rest = words[0], words[1:]
+        if burst is not None and name != "data":
+            raise StimError("line %d: the burst before it lacks data words" % line_number)
+        if name == "data":
+            if burst is None:
+                raise StimError("line %d: data without a burst" % line_number)
+            burst[-1].extend(_arguments(GRAMMAR["data"], rest, line_number))
+            if len(burst[-1]) > burst[-2]:
+                raise StimError("line %d: more data words than the burst reads" % line_number)
+            if len(burst[-1]) == burst[-2]:
+                burst = None
+            continue
         if name == "at":
             if len(rest) < 2:
                 raise StimError("line %d: incomplete at command" % line_number)
@@ -108,6 +131,14 @@ def parse(text):
             commands.append((name, _arguments(GRAMMAR[name], rest, line_number)))
         else:
             raise StimError("line %d: unknown command %r" % (line_number, name))
+
+        # a burst collects its data lines in a list after its count
+        if (rest[1] if name == "at" else name) == "burst":
+            arguments = commands[-1][-1]
+            burst = [arguments[1], []]
+            arguments.append(burst[1])
+    if burst is not None:
+        raise StimError("the last burst lacks data words")
     return commands
 
 

@@ -20,7 +20,7 @@ WORK = run_case.BUILD / "pytest"
 
 # Short cases run in CI. TB_CASES=all runs every case file, or a comma list
 # of case names runs those.
-CI_CASES = ["short_pings", "card_crc_dropout", "commit_mid_ping", "reset_dp"]
+CI_CASES = ["short_pings", "card_crc_dropout", "commit_mid_ping", "reset_dp", "capture"]
 
 
 def selected_cases():
@@ -133,6 +133,8 @@ def test_frame_encoding(binary, short_case):
     ("short_samples", "samples.bin holds"),
     ("bad_word", "not 8 hex digits"),
     ("extra_ping", "trailers"),
+    ("short_burst", "lacks data words"),
+    ("extra_data", "bad or extra data word"),
 ])
 def test_bad_case_files(binary, short_case, tmp_path, damage, message):
     folder = tmp_path / "case"
@@ -150,6 +152,10 @@ def test_bad_case_files(binary, short_case, tmp_path, damage, message):
         expected.write_text(expected.read_text() + "12345\n")
     elif damage == "extra_ping":
         stim.write_text(stim.read_text().replace("pings 3", "pings 4"))
+    elif damage == "short_burst":
+        stim.write_text(stim.read_text() + "at 9000 burst 0x20000 2\ndata 00000000\n")
+    elif damage == "extra_data":
+        stim.write_text(stim.read_text() + "at 9000 burst 0x20000 1\ndata 00000000 00000001\n")
     out = subprocess.run([str(binary), "--case", str(folder)], capture_output=True, text=True)
     assert out.returncode != 0
     assert message in out.stdout
@@ -265,5 +271,47 @@ def test_reset_checks_fail(binary, reset_case, tmp_path, name, damage, message):
         edit_lines(stim, lambda lines: replace_line(
             lines, "at 5244 expect_status 0x00000080 0x02", "at 5244 expect_status 0x00000080 0x00"))
     passed, failed, output = run_case.run(binary, folder, WORK / f"{damage}.log", echo=False)
+    assert failed >= 1
+    assert any(message in line for line in output if "FAIL" in line), output[-8:]
+
+
+# ---------------------------------------------------------------------------
+# Beam capture
+# ---------------------------------------------------------------------------
+
+@pytest.fixture(scope="session")
+def capture_case():
+    return run_case.generate(CASES / "capture.yaml", WORK / "capture_base")
+
+
+def flip_burst_word(lines, burst, word):
+    """Invert bit 16 (I bit 0) of one expected word of a burst."""
+    index = lines.index(burst) + 1 + word // 8
+    fields = lines[index].split()
+    fields[1 + word % 8] = format(int(fields[1 + word % 8], 16) ^ 0x00010000, "08X")
+    lines[index] = " ".join(fields)
+    return lines
+
+
+@full_only
+@pytest.mark.parametrize("damage, message", [
+    # beam 2, output 300 of the window read after ping 1 is captured
+    ("window_word", "words differ, the first is word 1324 at 0x000214b0"),
+    # armed inside ping 1, so ping 2 is captured and CAPTURE_DONE comes late
+    ("arming_late", "by TIMEBASE 7672"),
+])
+def test_capture_checks_fail(binary, capture_case, tmp_path, damage, message):
+    """The capture case must fail on a wrong window word and a late arming."""
+    folder = tmp_path / "case"
+    shutil.copytree(capture_case, folder)
+    stim = folder / "stim.txt"
+    if damage == "window_word":
+        edit_lines(stim, lambda lines: flip_burst_word(
+            lines, "at 7600 burst 0x00020000 2048", 1324))
+    elif damage == "arming_late":
+        edit_lines(stim, lambda lines: replace_line(
+            lines, "at 4400 write 0x00000008 0x00000003", "at 5700 write 0x00000008 0x00000003"))
+    passed, failed, output = run_case.run(binary, folder, WORK / f"capture_{damage}.log",
+                                          echo=False)
     assert failed >= 1
     assert any(message in line for line in output if "FAIL" in line), output[-8:]

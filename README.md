@@ -76,7 +76,7 @@ passed before it was committed; the full 57-test top-level run is from
 | Crossing bounds from routed delays | every bounded row within its bound on run D (`flow/crossing_check.py`, `runs/full_device/crossings.txt`); the DELAYF control bound (row 5) is open and the SCK insertion delay is not reported |
 | QSPI budget | routed pad and fabric delays of the data, enable, input and CS_N paths are in `runs/full_device/`; the SCK insertion delay is not reported by nextpnr and stays assumed |
 | Line coverage of the RTL by the testbench, netlist smoke test, four-state Icarus run of the whole top | not run (the unit testbenches run four-state in Icarus) |
-| Beam capture buffer | built, with a unit testbench (`tests/unit/capture/`) and a model function; no top-level case yet |
+| Beam capture buffer | built, with a unit testbench (`tests/unit/capture/`), a model function and a top-level case (`tests/cases/capture.yaml`, `runs/tb/`); an arming during a capture, two armings before one header, an arming during a clk_est reset and a clk_dp reset during a capture are not tested at the top level |
 | PLL lock loss and a clk_ctl reset after power-on at the top level | no testbench command |
 | LUT estimate of the card link receiver | about 1,440 LUT4 per card against 900 estimated |
 

@@ -82,7 +82,7 @@ While the run goes, a timed command takes priority. The host estimates TIMEBASE 
 
 A reset writes its CONTROL bit with RUN kept and then polls STATUS at the minimum CS_N high time until bits 11:8 read 0, so the first access after the reset ends comes as early as the host can make it. With `hold` the polls wait for the `settle` line, and the `read` and `expect_status` lines between run inside the reset. The CONTROL write takes effect about 75 ns after its last nibble and a soft reset then shows in STATUS for about 0.6 us. The fetch of the next read comes about 0.35 us after that write, and the write of the next write transaction about 0.5 us after it, so exactly one access fits inside the reset.
 
-The commands that the verification document (section 1) adds for resets act as follows.
+The commands that the verification document (section 1) adds for resets and the beam capture act as follows.
 
 | Command          | Action                                                                     |
 |------------------|----------------------------------------------------------------------------|
@@ -90,6 +90,10 @@ The commands that the verification document (section 1) adds for resets act as f
 | `expect_status`  | one-word read, or a write followed by reads of ERROR_COUNT, LAST_ERROR and LAST_ERROR_ADDR, with the status given |
 | `queue`          | one burst from the queue window, with no QUEUE_LEVEL read first             |
 | `settle`         | the STATUS polls of a held reset                                            |
+| `burst`          | one read transaction of COUNT words at consecutive addresses, status 0x00 and every word equal to its `data` word |
+| `wait`           | reads TIMEBASE and then the register, and repeats both after a pause of 0.5 us until the register matches under the mask |
+
+A `wait` fails only on a register read that follows a TIMEBASE read above UNTIL, so a register read that may have come before the bound never fails it. The arming of a capture is a plain `write` of 0x3 to CONTROL, which keeps RUN set.
 
 ## 6 Checks
 
@@ -100,6 +104,8 @@ The checks and their outcome are listed below. The run stops at the first failur
 | Result words                           | a word differs from `expected.txt`, or is read beyond it (word index, record type, expected and read value are printed) |
 | Read status                            | a read answers a status other than 0x00 and no `expect_status` names it, also in the first access after a reset |
 | Register checks                        | a `read` differs under its mask, or an `expect_status` ends with another status |
+| Window words                           | a word of a `burst` differs from its `data` word (the count, the first four with index, address, expected and read value, and the first index are printed) |
+| Bounded wait                           | a `wait` register read after TIMEBASE passed UNTIL does not match |
 | Resynchronisation                      | after a reset of the queue or clk_est the first word read is not a header (headless fragment), or is not the header of the ping after the `resync` marker, or the host had read past the marker before the reset |
 | Aborted ping                           | in a ping after an `abort` marker the trailer comes before FEWEST or a record other than the trailer follows MOST cell records, or the trailer differs from the aborted trailer |
 | Queue read at once                     | a word follows the empty queue in a `queue` burst, or the queue runs empty inside a record |
@@ -113,9 +119,9 @@ The checks and their outcome are listed below. The run stops at the first failur
 | Eye training                           | a lane whose tap has rested for 100 us is not in the middle of its window (either neighbour of a half tap) |
 | Lane map                               | the DELAYF instances do not map one to one onto the 16 data pins       |
 | Time-out                               | simulated time passes the end of the last expected ping plus 3 ms        |
-| Case files                             | a line cannot be parsed, a file is missing or short, the trailers in `expected.txt` differ from `pings`, a marker does not stand before a header, an aborted ping has no aborted trailer or could end whole, the `resync` markers do not match the resets of the queue and clk_est in order, or a held reset has no `settle` or holds other commands |
+| Case files                             | a line cannot be parsed, a file is missing or short, a `burst` lacks `data` words or has too many, the trailers in `expected.txt` differ from `pings`, a marker does not stand before a header, an aborted ping has no aborted trailer or could end whole, the `resync` markers do not match the resets of the queue and clk_est in order, or a held reset has no `settle` or holds other commands |
 
-The downlink checks are suspended for 20 us after a clk_dl reset. A run passes only when the last word of `expected.txt` has been read with every compared word equal and every check passed. The pings lost in queue flushes are counted and printed. The last line is `N passed, M failed`, where each ping, each register check, the ID, the final error count, each card's downlink and each rested lane count as one check, and the exit code is 0 only for a pass.
+The downlink checks are suspended for 20 us after a clk_dl reset. A run passes only when the last word of `expected.txt` has been read with every compared word equal and every check passed. The pings lost in queue flushes are counted and printed. The last line is `N passed, M failed`, where each ping, each register check, each burst, each wait, the ID, the final error count, each card's downlink and each rested lane count as one check, and the exit code is 0 only for a pass.
 
 ## 7 Running
 
@@ -128,7 +134,7 @@ python3 tests/tb/run_case.py build/tb/cases/short_pings -- --verbose --wander-ps
 TB_CASES=all python3 -m pytest -q tests/tb
 ```
 
-The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping and reset_dp) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file and the reset self-checks, which damage a copy of reset_host or reset_dp and must see the run fail at the damaged rule.
+The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping, reset_dp and capture) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file and the reset and capture self-checks, which damage a copy of reset_host, reset_dp or capture and must see the run fail at the damaged rule. The capture copies have one expected window word changed and the first arming moved one ping late.
 
 The build lands in `build/tb/obj-t16/` and the logs in `build/tb/logs/`. `TRAIN_FRAMES` is 16 by default (`--train-frames`), which relocks a lane in about 2,300 card samples, the span that the dropout cases assume. Verilator runs with `--x-assign unique --x-initial unique`, and each run randomises the initial state with `+verilator+rand+reset+2` and the seed given by `--seed`. A trace needs the separate build that `--trace` selects, and `--coverage FILE` the one with line coverage. The testbench options are listed by `Vtb_top` without arguments.
 

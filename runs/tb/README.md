@@ -40,6 +40,77 @@ and failed as they should with an extra bad frame that the model did not
 expect and with `TRAIN_FRAMES = 2`, which relocks cards sooner than the
 model's relock bound.
 
+## Beam capture case
+
+`tests/cases/capture.yaml` was run alone, then in the default CI set, and
+its two self-checks were run with `TB_CASES=all`, all on the sources that
+add the case and its `burst` and `wait` commands.
+
+    python3 tests/tb/run_case.py tests/cases/capture.yaml
+
+    [ 3218.686 us] wait on 0x00000004 met after 25.725 us, TIMEBASE 7659 of at most 7672
+    [ 3546.986 us] burst of 2048 words from 0x00020000 as expected
+    [ 4569.781 us] read of 0x00020000 answered status 0x02 as expected
+    [ 4571.336 us] burst of 1 words from 0x00020190 as expected
+    [ 4572.126 us] read of 0x00000004 gave 0x00ff0045 as expected
+    [ 5272.738 us] wait on 0x00000004 met after 37.805 us, TIMEBASE 12589 of at most 12600
+    [ 5601.038 us] burst of 2048 words from 0x00020000 as expected
+    simulated 5629.4 us in 136.5 s wall, 41.2 us/s, 30482584 evaluations
+    54 passed, 0 failed
+
+The whole command took 138 s with the model already built, and the same
+case took 120 s of simulation inside the CI set. With `--seed 7` it gave
+the same 54 passed, 0 failed in 136.4 s.
+
+    python3 -m pytest -q tests/tb
+
+    41 passed, 7 skipped in 472.16s (0:07:52)
+
+Every capture of the case set CAPTURE_DONE a few card samples after its
+last captured output was due, inside the bound of *Verification* section
+1.5, as the table below shows. TIMEBASE is the value read just before the
+STATUS read that showed the bit.
+
+| Ping | N   | Last output due | TIMEBASE at the bit | Bound |
+|------|-----|-----------------|---------------------|-------|
+| 1    | 520 | 7656            | 7659                | 7672  |
+| 3    | 64  | 10024           | 10027               | 10040 |
+| 5    | 64  | 12584           | 12589               | 12600 |
+
+The first version of the case ran two pings of 576 outputs at a PERIOD of
+800 and eight pings in all. It passed (56 checks) but took 176 s of
+simulation, so it was cut before it went into the CI set.
+
+| Version                  | Pings | Simulation |
+|--------------------------|-------|------------|
+| N = 576 in pings 0 and 1 | 8     | 176.0 s    |
+| N = 520 in ping 1 only   | 6     | 136.5 s    |
+
+The self-checks damage a copy of the generated case and must see the run
+fail at the damaged rule. Both did.
+
+    TB_CASES=all python3 -m pytest -q tests/tb/test_top.py -k capture_checks_fail
+
+    [ 3546.986 us] burst word 1324 at 0x000214b0: expected 0x00010002, read 0x00000002
+    [ 3546.986 us] FAIL stim.txt line 300: burst of 2048 words from 0x00020000: 1 words differ, the first is word 1324 at 0x000214b0
+    [ 3224.729 us] FAIL stim.txt line 298: wait on 0x00000004: it read 0x00ff0005 after TIMEBASE 7674, expected 0x00000040 under mask 0x00000040 by TIMEBASE 7672
+    2 passed, 38 deselected in 160.61s (0:02:40)
+
+The first has bit 16 of window word 1324 (beam 2, output 300 of ping 1)
+inverted. The second moves the first arming from card sample 4400 to 5700,
+inside ping 1, so ping 2 is captured and CAPTURE_DONE is still clear at the
+bound of ping 1. Two damaged copies of short_pings, one with a burst short
+of its data words and one with an extra data word, are refused by the case
+reader. They were added after the CI set above was run, and
+`python3 -m pytest -q tests/tb/test_top.py -k bad_case_files` gave 7
+passed.
+
+The case does not try an arming during a capture, two armings before one
+header, an arming while clk_est is in reset, a clk_dp reset during a
+capture or a ping that the queue drops (*Verification* section 3). Ping 3
+was still in the queue at the first clk_est reset and is lost in its
+flush, so its records were not compared, while its window words were.
+
 ## What was not run
 
 No line coverage was measured, the synthesized netlist has not been
