@@ -81,9 +81,7 @@ with what it reports.
      - Every dual-clock FIFO and handshake resets on both sides together,
        the flushes of each reset are specified, and ports refuse with status
        0x02 until the reset ends (*Clocks and resets* section 3).
-     - reset_dp.yaml (CI), result in the CI log. capture.yaml (CI, the
-       capture arming and report handshakes over a clk_est reset), in
-       ``runs/tb/``. reset_est.yaml and
+     - reset_dp.yaml (CI), result in the CI log. reset_est.yaml and
        reset_host.yaml, manual, in ``runs/tb/``. tests/unit/common/ and
        tests/unit/est/ (queue, stream and domain resets), result in the CI
        log. A PLL lock loss at the top level, open.
@@ -458,3 +456,140 @@ below with their state in the design as it stands.
        bank does (*Interface* section 1.2).
      - tests/unit/host/ scenario on errors and LAST_ERROR, result in the
        CI log.
+
+5 Review of the capture buffer and recovery rules
+=================================================
+
+The plan was reviewed again after the beam capture buffer, the trailer
+recovery of the beam units, the saturating card counters, the hold and
+crossing checks and the floorplan had changed, by reading the requirements
+and the design documents alone, and its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The capture start rule of *RTL structure and interfaces* section 2.8
+       can skip the ping that *Interface* section 1.7 promises. A beam unit
+       that has missed its trailer writes the aborted trailer when the next
+       descriptor arrives, and the same descriptor starts ping q, so in
+       every beam stream the seven trailer words of ping p are followed
+       within a few cycles by the header of q (specification section 9).
+       Nothing orders the pops of different beams, so beam 0 can take the
+       first header word of q while beam 3 is still in the trailer of p.
+       With the capture armed before q, every header pop of q then finds a
+       beam inside a ping, and q is skipped although no beam had begun it
+       when the arming arrived. The ping after q is captured instead, and
+       if RUN was cleared after q, CAPTURE_DONE does not set until pings
+       run again.
+     - medium
+     - Open.
+     - Open.
+   * - S2
+     - The capture window holds no ping number, ``ms``, commit count or N,
+       and no register gives them, so the host cannot tell which ping and
+       configuration it holds or which words are stale. In a worked case,
+       with N = 2,048 running, the host writes 0x3 to CONTROL and commits
+       CELLS = 8 and CELL_LENGTH = 16 (N = 128) with the copy ending near
+       the next cut-off. By *Interface* section 5 that ping runs the old N
+       or the new one, depending on which comes first. Each beam then
+       holds either 512 words of the ping or 128 words of it followed by
+       384 words of an earlier ping, and both read alike with CAPTURE_DONE
+       set. An arming within 0.5 us of a header, and the rearming after a
+       clk_dp or clk_est reset, leave the same doubt.
+     - medium
+     - Open.
+     - Open.
+   * - S3
+     - Specification section 9 lets a descriptor reach clk_dp while the
+       previous window still runs, but only the beam unit waits for the
+       window to end, and specification section 6.1 does not say when a
+       ping stops being in progress. If that is at the end of the downlink
+       receive window (m = mw + N), a host that clears RUN during ping p
+       and sets it again at m = mw + N + 1 with START_INDEX = mw + N + 18
+       is not late, because 17 > CUTOFF. The cut-off falls at mw + N + 2
+       and the descriptor of q is in clk_dp by about n = 4 (mw + N) + 11,
+       while the beam units read outputs mw + N - 8 to mw + N - 1 of p up
+       to n_local = 4 (mw + N) + 40. The generator starts at once and
+       rewrites, over 1,140 cycles, the coefficient bank that bit 0 of the
+       ping number of q selects. After a clk_dl reset between the two
+       pings q is ping 0, so for an even p this is the bank that p still
+       reads, and with a COMMIT applied at q those eight outputs are formed
+       wholly or partly with the coefficients of q. Whether the drop
+       tracker still sends the trailer of p at n_local = 4 (mw + N) + 31
+       once it holds the descriptor of q is not stated either.
+     - medium
+     - Open.
+     - Open.
+   * - S4
+     - Rows 20 and 21 of *Clocks and resets* section 2.2 carry pointers
+       that move by more than one per update, so the routed skew bound of
+       section 2.4 does not make them safe. The write side publishes whole
+       records, so the published write pointer moves by 7, and the
+       committed read pointer moves by the count of a whole transaction
+       (*Interface* section 2.4). The Gray codes of 7 and 14 differ in bits
+       3, 2 and 0, and a clk_ctl edge inside the skew of row 20 can take
+       the mixed code of 15, a word that is not yet published. Over all
+       15-bit pointers a step of 7 can be seen up to 7 words ahead, which
+       also breaks the rule that QUEUE_LEVEL is a multiple of 7. A read of
+       a whole ping commits 7,182 words, which clk_est can see up to 8,190
+       words ahead for one cycle, so a header admitted in that cycle can
+       overwrite words that the host has not read.
+     - medium
+     - Open.
+     - Open.
+   * - S5
+     - The check of row 31 in *Clocks and resets* section 2.4 passes any
+       count delay below 10 ns measured from the SCK clock pin. That leaves
+       out the SCK input buffer (0.970 ns), the routing from bank 4 to the
+       clock network (1.6 ns assumed) and the clock tree, while CS_N reaches
+       its synchronizer over a route that no row bounds (row 33). With the
+       tree at the 7.9 ns that *Budgets* section 5.2 allows and the 1.18 ns
+       of run D, the final count arrives 11.65 ns after the last SCK edge
+       at the pins, and CS_N at 10.92 ns plus its route. The order that
+       case R5 needs therefore holds only for a CS_N route above 0.73 ns,
+       and for a count of 9.9 ns, which the check passes, only above
+       1.55 ns. The 8.8 ns that run D leaves for the SCK insertion delay is
+       also less than the 10.47 ns that the QSPI budget accepts.
+     - medium
+     - Open.
+     - Open.
+   * - S6
+     - The floorplan that gives each card and each beam its own region is
+       described neither in *Pin and bank plan* nor in *RTL structure and
+       interfaces*, nor in any other design document, although the
+       requirements list the floorplan in the hand-off. The regions, their
+       EBR and MULT18 against the needs of each unit in *Budgets* section
+       1, and the place of the autocorrelators and the capture RAMs cannot
+       be checked.
+     - low
+     - Open.
+     - Open.
+   * - S7
+     - The CARD_COUNTERS fields now stop at their maximum, but the events
+       that count are stated only in part, so the testbench cannot predict
+       them. Specification section 3.7 counts a lock loss when the clock is
+       declared missing. It is not given whether a lane that loses lock
+       after four bad frames counts, whether a card whose two lanes lose
+       lock together counts once or twice, or whether a second missing
+       declaration before the clock has been steady for 1,023 cycles counts
+       again. Nor is it given whether bits 31:24 count a ping whose drop
+       came after the window, or a ping closed by an aborted trailer, which
+       records no drop. The only clear is a clk_dp reset, which makes all
+       eight cards relock for about 3.64 ms.
+     - low
+     - Open.
+     - Open.
+
+The EBR count (108 of 208, with 4 EBR for the capture buffer at 89 % of
+their bits), the capture window map and its 11-bit address, the arming
+latency and the time to CAPTURE_DONE, the bounds and paired resets of rows
+23 to 25 and 37, the capture rows of the collision and reset tables, and
+the trailer timing of specification section 9 were worked through without
+a finding.

@@ -169,13 +169,13 @@ REGISTERS = {
 
 # shadow register values after power-on
 REGISTER_RESET = {
-    "PERIOD":      2464,
-    "TX_LENGTH":   32,
+    "PERIOD":      4800,
+    "TX_LENGTH":   64,
     "BLANKING":    64,
-    "CELLS":       64,
+    "CELLS":       128,
     "CELL_LENGTH": 16,
-    "WINDOW":      32,
-    "CODE_LENGTH": 8,
+    "WINDOW":      16,
+    "CODE_LENGTH": 16,
     "LAG_RATIO":   0,
     "CODE_LO":     0,
     "CODE_HI":     0,
