@@ -87,8 +87,8 @@ Beam unit                      128 elements per 200 clk_dp      0.64
 Autocorrelator                 80 MHz / 600 kS/s                133.3 cycles per
                                                                 sample
 Autocorrelator multiplies      20 per sample on 2 MULT18        10 cycles
-CORDIC                         2 phases x (18 + 2) per record   40 cycles per cell,
-                                                                of at least 533
+CORDIC                         2 phases x (2 + at most 103)     210 cycles per cell,
+                               per record                       of at least 533
 Demodulator multiplies         (320 + 64) per 200 cycles        1.92 per cycle on 3
 Card FIFO                      64-bit words at 9.6 MHz into     0.08
                                120 MHz

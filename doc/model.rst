@@ -253,8 +253,10 @@ samples, so any range of samples can be generated alone.
 ==========
 
 ``velocity.py`` decodes the words of a ping and takes the unwrapped
-long-lag phase of each beam, either of its strongest cell or as the
-power-weighted mean over the cells that reach half its power. The closing
+long-lag phase of each beam, either of its strongest cell, as the
+power-weighted mean over the cells that reach half its power, or of the
+weak end of the echo (the furthest cell beyond the strongest that keeps a
+thousandth of its power). The closing
 speed of a beam is ::
 
     v = phi_u / 65536 * c * fbb / (2 * f0 * Ll)
@@ -269,7 +271,9 @@ the formula reads a closing speed v as v c / (c - v).
 ``python3 -m bfmodel.velocity_stats --pings N --out DIR`` runs the
 bit-exact chain on a bottom 6 m below the array and writes the bias and
 standard deviation of every closing speed and vector component to
-``DIR/README.md`` and ``DIR/stats.json``. The committed record is in
+``DIR/README.md`` and ``DIR/stats.json``. With ``--unscaled-cordic`` it
+leaves out the upward shift of small sums in the CORDIC, for comparison
+with the design before that shift was added. The committed records are in
 ``runs/velocity``.
 
 6 Error bounds of the fixed-point chain
@@ -307,9 +311,22 @@ The CORDIC error in turns times 2**16 is at most the sum of the final
 rounding (0.5), the rounding of the arctangent table (0.281), the residual
 angle after the 18th step (0.080) and 19 truncations of at most sqrt(2)
 LSB each on a vector of size V after the input shift (0.134 for V = 2**21,
-growing as 1/V). That is 0.994 for every input of 2**21 or more. Because
-the CORDIC shifts its input down but never up, a sum below 2**21 has a
-coarser phase, for example 9.4 for ``|A| = 2**15``.
+growing as 1/V). The input shift brings every nonzero sum to V of 2**21
+or more, shifting a small sum up, so the bound is 0.994 for every input.
+Without the upward shift the bound of a sum of 2**15 would be 9.4.
+
+``tests/model/test_cordic.py`` compares the CORDIC with ``atan2`` in every
+octave of the larger part from 2**0 to the full scale of 2**45 (every
+pair below 2**5, 1,500 random pairs in each octave above), and on every
+nonzero cell sum of the first ping of the velocity scene (section 5). In
+that ping the beam noise is 0.80 to 0.84 LSB rms, the noise-only cells at
+the end of the window have lag sums of 6 to 12 bits and power sums of
+2,175 to 2,890, and the 492 nonzero lag sums range from 5 to 26 bits. Every
+phase lies within 1 LSB, the largest error over that ping being 0.71 LSB.
+The same test run without the upward shift (``chain.cordic`` with
+``scale_up=False``) fails in every octave below 2**17, and the largest error
+over the ping is then 252 LSB. The largest error of the scaled CORDIC over
+all octaves is 0.81 LSB.
 
 The unwrapped phase is compared where the float d of the specification's
 unwrap lies further than ratio times the short-lag bound plus the
@@ -355,12 +372,13 @@ criterion then fails.
 The commands below are run from the repository root with
 ``PYTHONPATH=model``.
 
-=============================================================  ===========================
-Command                                                        Result
-=============================================================  ===========================
-``python3 -m bfmodel.tables --write``                          regenerate ``rtl/tables``
-``python3 -m bfmodel.tables --check``                          fail on a stale table
-``python3 -m bfmodel.case tests/cases/short_pings.yaml DIR``   one case folder
-``python3 -m pytest -q tests/model``                           model tests
-``python3 -m bfmodel.velocity_stats --pings 400 --out DIR``    velocity statistics
-=============================================================  ===========================
+=============================================================================  ========================================
+Command                                                                        Result
+=============================================================================  ========================================
+``python3 -m bfmodel.tables --write``                                          regenerate ``rtl/tables``
+``python3 -m bfmodel.tables --check``                                          fail on a stale table
+``python3 -m bfmodel.case tests/cases/short_pings.yaml DIR``                   one case folder
+``python3 -m pytest -q tests/model``                                           model tests
+``python3 -m bfmodel.velocity_stats --pings 400 --out DIR``                    velocity statistics
+``python3 -m bfmodel.velocity_stats --pings 400 --unscaled-cordic --out DIR``  the same without the upward CORDIC shift
+=============================================================================  ========================================

@@ -659,13 +659,27 @@ The phase of a complex sum (X, Y) is computed as follows, with z in turns
 times 2**20.
 
 1. If X = Y = 0 the phase is 0.
-2. Shift X and Y right (arithmetic) by ``max(0, bitlen(max(|X|, |Y|)) - 22)``.
+2. With ``s = bitlen(max(|X|, |Y|)) - 22``, shift X and Y right (arithmetic)
+   by s if s > 0, and left by -s if s < 0.
 3. If X < 0, set X, Y = -X, -Y and z = 2**19, else z = 0.
 4. For i = 0 to 17: if Y >= 0, (X, Y, z) = (X + (Y >> i), Y - (X >> i),
    z + a[i]), else (X - (Y >> i), Y + (X >> i), z - a[i]), with
    ``a[i] = round(atan(2**-i) / (2 pi) * 2**20)``.
 5. The phase is ``rnd(z, 4)`` taken as a 16-bit two's complement number
    (turns times 2**16).
+
+Step 2 brings the larger part of every nonzero sum to 22 bits, whether the
+sum is the full-scale 2**45 or a noise-only cell of a few LSB. The phase is
+therefore within 1 LSB of ``atan2(Y, X)`` for every nonzero input (bound
+0.994 LSB, *Reference model* section 6). A negative part that the right
+shift rounds to -2**22 is the only 23-bit case, and the 26-bit iteration
+registers cover it.
+
+In the RTL the shift of step 2 takes one clk_est cycle per bit, at most 24
+down for a 46-bit sum and at most 21 up, and its decision is registered
+one cycle ahead. A phase is ready 79 cycles after its start plus one cycle
+per shifted bit, at most 103 cycles for the sums of section 8.5, so a
+small sum never takes longer than the largest.
 
 7.4 Unwrap
 ----------

@@ -433,6 +433,11 @@ shared fixtures.
    * - tests/model/test_reference.py
      - the fixed-point chain against the floating-point reference within
        the bounds of *Reference model* section 6, the CORDIC and the unwrap
+   * - tests/model/test_cordic.py
+     - the CORDIC against ``atan2`` within 1 LSB in every octave from 2**0
+       to 2**45 and on every cell sum of a ping of the velocity scene, down
+       to its noise-only cells, and the same check run without the upward
+       shift of small sums, which must fail
    * - tests/model/test_velocity.py
      - the host velocity computation against a known closing speed
 
@@ -464,7 +469,8 @@ testbenches are listed below.
    * - tests/unit/est/
      - ``est_top`` (configurations, start rule, whole-ping drops, queue,
        stream and domain resets, peek and commit, rate) and the phase
-       CORDIC
+       CORDIC against the model, from full-scale sums down to every pair
+       of parts up to 4 and each octave in between
    * - tests/unit/host/
      - ``host_top`` through its QSPI pins, in named scenarios: queue reads,
        cut words, the minimum CS_N setup, the registers, errors and

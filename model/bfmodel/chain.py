@@ -176,15 +176,23 @@ def autocorrelate(x_i, x_q, cells, cell_length, window, short_lag, long_lag):
 # ---------------------------------------------------------------------------
 
 
-def cordic(x, y):
-    """Phase of (x, y) in turns * 2**16, 16-bit two's complement value."""
+def cordic(x, y, scale_up=True):
+    """Phase of (x, y) in turns * 2**16, 16-bit two's complement value.
+
+    scale_up = False leaves out the upward shift of small sums, used only to
+    show that the accuracy test catches it.
+    """
     x = int(x)
     y = int(y)
     if x == 0 and y == 0:
         return 0
-    shift = max(0, max(abs(x), abs(y)).bit_length() - P.CORDIC_IN_BITS)
-    x >>= shift
-    y >>= shift
+    shift = max(abs(x), abs(y)).bit_length() - P.CORDIC_IN_BITS
+    if shift > 0:
+        x >>= shift
+        y >>= shift
+    elif scale_up:
+        x <<= -shift
+        y <<= -shift
     z = 0
     if x < 0:
         x, y, z = -x, -y, 1 << 19
@@ -210,15 +218,15 @@ def word(value):
     return to_unsigned(value, 32)
 
 
-def cell_records(cell_sums, clamp_cells, beam_index, ratio):
+def cell_records(cell_sums, clamp_cells, beam_index, ratio, scale_up=True):
     """7-word records of every cell of one beam."""
     records = []
     short_re, short_im = cell_sums["short"]
     long_re, long_im = cell_sums["long"]
     (power,) = cell_sums["power"]
     for c in range(len(power)):
-        phi_s = cordic(short_re[c], short_im[c])
-        phi_l = cordic(long_re[c], long_im[c])
+        phi_s = cordic(short_re[c], short_im[c], scale_up)
+        phi_l = cordic(long_re[c], long_im[c], scale_up)
         phi_u = unwrap(phi_s, phi_l, ratio)
         first = (P.TYPE_CELL << 28 | beam_index << 26 | int(clamp_cells[c]) << 25
                  | c << 16 | to_unsigned(phi_s, 16))

@@ -61,7 +61,7 @@ def cell_sums(beams, config):
     return out
 
 
-def ping_words(source, ping, rotation_sign=-1):
+def ping_words(source, ping, rotation_sign=-1, scale_up=True):
     """The 7-word records of one ping, header to trailer, and its beam samples."""
     config = ping.config
     r = config.registers
@@ -70,7 +70,7 @@ def ping_words(source, ping, rotation_sign=-1):
     per_beam = []
     for b, (_, _, clamp) in enumerate(beams):
         clamp_cells = clamp.reshape(r["CELLS"], r["CELL_LENGTH"]).any(axis=1)
-        per_beam.append(chain.cell_records(sums[b], clamp_cells, b, config.ratio))
+        per_beam.append(chain.cell_records(sums[b], clamp_cells, b, config.ratio, scale_up))
 
     records = [chain.header_words(ping.number, ping.commit_count, ping.ms, r)]
     for c in range(r["CELLS"]):

@@ -106,12 +106,13 @@ def cordic_error_bound(x=1 << 45, y=0):
     Final rounding, the rounding of the arctangent table and the residual
     angle after the last step, plus one truncation per step (and one for
     the input shift) on a vector of the size left after the input shift.
-    Inputs below 2**21 are not scaled up, so their error grows as 1/|v|.
+    That size is at least 2**21 for every nonzero input.
     """
     table = sum(abs(ATAN_EXACT[i] - T.ATAN[i]) for i in range(P.CORDIC_STEPS)) / 16.0
     residual = math.atan(2.0 ** -(P.CORDIC_STEPS - 1)) / (2 * math.pi) * 65536
     largest = max(abs(int(x)), abs(int(y)))
-    size = largest >> max(0, largest.bit_length() - P.CORDIC_IN_BITS)
+    shift = largest.bit_length() - P.CORDIC_IN_BITS
+    size = largest >> shift if shift > 0 else largest << -shift
     shifts = (P.CORDIC_STEPS + 1) * math.sqrt(2) / max(size, 1) / (2 * math.pi) * 65536
     return 0.5 + table + residual + shifts
 

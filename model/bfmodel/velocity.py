@@ -81,11 +81,23 @@ def bottom_cells(beams):
     return [int(np.argmax(beam["power"])) for beam in beams]
 
 
+TAIL_FRACTION = 1e-3
+
+
+def tail_cell(beam):
+    """Furthest cell beyond the strongest with at least TAIL_FRACTION of its power."""
+    power = beam["power"].astype(float)
+    strongest = int(np.argmax(power))
+    later = np.nonzero(power[strongest:] >= TAIL_FRACTION * power[strongest])[0]
+    return strongest + int(later[-1])
+
+
 def beam_phase(beam, method="peak"):
     """Unwrapped long-lag phase of the bottom, turns * 2**16.
 
     "peak" takes the strongest cell. "average" weights the cells whose power
-    is at least half the strongest by their power.
+    is at least half the strongest by their power. "tail" takes the weak end
+    of the echo (tail_cell).
     """
     power = beam["power"].astype(float)
     if method == "peak":
@@ -93,6 +105,8 @@ def beam_phase(beam, method="peak"):
     if method == "average":
         chosen = power >= 0.5 * power.max()
         return float(np.sum(beam["phi_u"][chosen] * power[chosen]) / power[chosen].sum())
+    if method == "tail":
+        return float(beam["phi_u"][tail_cell(beam)])
     raise ValueError("unknown bottom phase method %r" % method)
 
 

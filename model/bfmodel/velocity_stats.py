@@ -14,7 +14,7 @@ import numpy as np
 from . import params as P
 from .case import Case
 from .model import ping_words
-from .velocity import ping_velocity, statistics, true_radial
+from .velocity import TAIL_FRACTION, decode_ping, ping_velocity, statistics, tail_cell, true_radial
 
 VELOCITY = [-1.5, 0.4, 0.1]          # bottom relative to the array, m/s
 SOUND_SPEED = 1500.0
@@ -62,26 +62,38 @@ class SceneSource:
         return self.scene.samples(n_lo, n_hi)
 
 
-METHODS = ("peak", "average")
+METHODS = ("peak", "average", "tail")
 
 
-def run(pings):
+def tail_sizes(words):
+    """Tail cell of every beam and the bit length of its long-lag sum, from the record."""
+    _, beams, _ = decode_ping(words)
+    out = []
+    for beam in beams:
+        c = tail_cell(beam)
+        rounded = max(abs(int(beam["long_re"][c])), abs(int(beam["long_im"][c])))
+        out.append((c, rounded.bit_length() + P.RECORD_SHIFT if rounded else 0))
+    return out
+
+
+def run(pings, scale_up=True):
     spec = dict(SPEC, pings=pings)
     case = Case(spec, "velocity")
     source = SceneSource(case.scene())
     radial = {method: [] for method in METHODS}
     vectors = {method: [] for method in METHODS}
-    cells, saturated = [], 0
+    cells, tails, saturated = [], [], 0
     for ping in case.pings:
-        records, _ = ping_words(source, ping)
+        records, _ = ping_words(source, ping, scale_up=scale_up)
         words = [w for record in records for w in record]
         for method in METHODS:
             ping_radial, ping_vector, ping_cells = ping_velocity(words, method=method)
             radial[method].append(ping_radial)
             vectors[method].append(ping_vector)
         cells.append(ping_cells)
+        tails.append(tail_sizes(words))
         saturated += sum((record[0] >> 25) & 1 for record in records[1:-1])
-    return case, radial, vectors, np.array(cells), saturated
+    return case, radial, vectors, np.array(cells), np.array(tails), saturated
 
 
 def result_table(pings, radial, vectors):
@@ -112,11 +124,16 @@ def result_table(pings, radial, vectors):
     return rows, out, worst
 
 
-def write_record(outdir, pings, case, radial, vectors, cells, saturated, seconds):
+def write_record(outdir, pings, case, radial, vectors, cells, tails, saturated, seconds,
+                 scale_up=True):
     r = case.pings[0].config.registers
     long_lag = case.pings[0].config.long_lag
     rows, results, worst = result_table(pings, radial, vectors)
-    command = "python3 -m bfmodel.velocity_stats --pings %d --out %s" % (pings, outdir)
+    command = "python3 -m bfmodel.velocity_stats --pings %d %s--out %s" % (
+        pings, "" if scale_up else "--unscaled-cordic ", outdir)
+    sizes = tails[:, :, 1]
+    vanished = int((sizes == 0).sum())
+    sizes = sizes[sizes > 0]
 
     stats = {
         "command": command,
@@ -128,8 +145,12 @@ def write_record(outdir, pings, case, radial, vectors, cells, saturated, seconds
         "scene": SPEC["scene"],
         "true_velocity": VELOCITY,
         "true_closing_speed": true_radial(VELOCITY).tolist(),
+        "cordic": "scaled" if scale_up else "unscaled",
         "results": results,
+        "closing_speeds": {method: np.round(radial[method], 6).tolist() for method in METHODS},
         "bottom_cells": cells.tolist(),
+        "tail_cells": tails[:, :, 0].tolist(),
+        "tail_sum_bits": tails[:, :, 1].tolist(),
         "saturated_cells": int(saturated),
     }
     with open(os.path.join(outdir, "stats.json"), "w") as handle:
@@ -149,6 +170,14 @@ def write_record(outdir, pings, case, radial, vectors, cells, saturated, seconds
         % (seconds, stats["python"], stats["numpy"]),
         "`stats.json` beside this file.",
         "",
+    ]
+    if not scale_up:
+        lines += [
+            "This run leaves out the upward shift of small sums in the CORDIC, as the",
+            "design did before it was added, and serves only as a comparison.",
+            "",
+        ]
+    lines += [
         "Configuration",
         "-------------",
         "",
@@ -173,10 +202,12 @@ def write_record(outdir, pings, case, radial, vectors, cells, saturated, seconds
         "",
         "The long lag is %d samples, so one turn of phase is %.2f m/s of closing speed."
         % (long_lag, SOUND_SPEED / (2 * long_lag)),
-        "The host reads the unwrapped long-lag phase of each beam in one of two ways.",
+        "The host reads the unwrapped long-lag phase of each beam in one of three ways.",
         "\"peak\" takes the strongest cell. \"average\" weights every cell whose power is",
-        "at least half the strongest by its power. The four closing speeds are solved",
-        "for the vector by least squares.",
+        "at least half the strongest by its power. \"tail\" takes the weak end of the",
+        "echo, the furthest cell beyond the strongest whose power is at least %g of it."
+        % TAIL_FRACTION,
+        "The four closing speeds are solved for the vector by least squares.",
         "",
         "Results",
         "-------",
@@ -193,6 +224,12 @@ def write_record(outdir, pings, case, radial, vectors, cells, saturated, seconds
         % (cells.min(), cells.max(), saturated),
         "saturation bit set. The largest bias is %.1f standard errors from zero" % worst[0],
         "(%s), so a systematic error of a few mm/s is not excluded." % worst[1],
+        "The tail cell lay between cells %d and %d. Its long-lag sum, read from the"
+        % (tails[:, :, 0].min(), tails[:, :, 0].max()),
+        "record fields, had %d to %d bits (median %d), and in %d of the %d tail cells"
+        % (sizes.min(), sizes.max(), int(np.median(sizes)), vanished, tails.shape[0] * P.BEAMS),
+        "both fields rounded to zero (a sum below 2**14). The CORDIC scales every sum",
+        "to 22 bits.",
         "",
         "The spread comes from the scene itself. The echo of a beam is the sum of many",
         "scatterers, so the lag products of one cell carry self-noise, and a coded",
@@ -224,15 +261,18 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m bfmodel.velocity_stats")
     parser.add_argument("--pings", type=int, default=20)
     parser.add_argument("--out", default="runs/velocity")
+    parser.add_argument("--unscaled-cordic", action="store_true",
+                        help="leave out the upward shift of small sums, for comparison")
     args = parser.parse_args(argv)
     if args.pings < 2:
         print("need at least 2 pings for a standard deviation", file=sys.stderr)
         return 1
     os.makedirs(args.out, exist_ok=True)
     start = time.time()
-    case, radial, vectors, cells, saturated = run(args.pings)
-    stats = write_record(args.out, args.pings, case, radial, vectors, cells, saturated,
-                         time.time() - start)
+    scale_up = not args.unscaled_cordic
+    case, radial, vectors, cells, tails, saturated = run(args.pings, scale_up)
+    stats = write_record(args.out, args.pings, case, radial, vectors, cells, tails, saturated,
+                         time.time() - start, scale_up)
     for method in METHODS:
         result = stats["results"][method]
         print("%-7s vector bias (mm/s):" % method, np.round(np.array(result["vector_bias"]) * 1000, 1),

@@ -14,11 +14,11 @@ module phase_cordic (
   output logic signed [15:0] phase
 );
 
-  typedef enum logic [2:0] {IDLE, NORMALIZE, SETUP, SHIFT, FINISH} state_t;
+  typedef enum logic [2:0] {IDLE, MEASURE, NORMALIZE, SETUP, SHIFT, FINISH} state_t;
 
   state_t             state;
   logic signed [47:0] norm_x, norm_y;
-  logic               lost_x, lost_y;
+  logic               lost_x, lost_y, shift_down, shift_up;
   logic signed [25:0] vec_x, vec_y, shifted_x, shifted_y;
   logic signed [21:0] angle;
   logic        [4:0]  iteration, remaining;
@@ -28,15 +28,55 @@ module phase_cordic (
   // Scaling to 22 bits
   // =========================================================================
 
-  // The shift must follow the magnitude of the original value. A negative
-  // value shifted right rounds towards minus infinity, so the bits shifted
-  // out are kept as a sticky flag to recover floor(|X| / 2**s).
-  logic big_x, big_y;
+  // The decision for the value in norm_x and norm_y is registered. The
+  // next one is taken from the registered value alone, for the value that
+  // the current shift leaves, so no magnitude test sits behind the shift
+  // select. A value shifted down never comes back small, and a growing
+  // value stays below 2**22 and only moves its bits 21:0.
+  logic signed [47:0] scaled_x, scaled_y;
+  logic               kept_x, kept_y;
 
-  assign big_x = norm_x[47] ? !(&norm_x[47:22]) || (norm_x[21:0] == '0 && !lost_x)
-                            : |norm_x[47:22];
-  assign big_y = norm_y[47] ? !(&norm_y[47:22]) || (norm_y[21:0] == '0 && !lost_y)
-                            : |norm_y[47:22];
+  always_comb begin
+    scaled_x = norm_x;
+    scaled_y = norm_y;
+    kept_x   = lost_x;
+    kept_y   = lost_y;
+    if (shift_down) begin
+      scaled_x = norm_x >>> 1;
+      scaled_y = norm_y >>> 1;
+      kept_x   = lost_x | norm_x[0];
+      kept_y   = lost_y | norm_y[0];
+    end else if (shift_up) begin
+      scaled_x[21:0] = {norm_x[20:0], 1'b0};
+      scaled_y[21:0] = {norm_y[20:0], 1'b0};
+    end
+  end
+
+  // Too big for 22 bits, now and after one more bit down. The shift must
+  // follow the magnitude of the original value. A negative value shifted
+  // right rounds towards minus infinity, so the bits shifted out are kept
+  // as a sticky flag to recover floor(|X| / 2**s).
+  logic big_now, big_next;
+
+  assign big_now  = (norm_x[47] ? !(&norm_x[47:22]) || norm_x[21:0] == '0 : |norm_x[47:22])
+                 || (norm_y[47] ? !(&norm_y[47:22]) || norm_y[21:0] == '0 : |norm_y[47:22]);
+  assign big_next = (norm_x[47] ? !(&norm_x[47:23]) || (norm_x[22:0] == '0 && !lost_x)
+                                : |norm_x[47:23])
+                 || (norm_y[47] ? !(&norm_y[47:23]) || (norm_y[22:0] == '0 && !lost_y)
+                                : |norm_y[47:23]);
+
+  // Below 2**21 in magnitude, now and after one more bit up, so -2**21 is
+  // not small. The terms hold only where neither part is big, when bits
+  // 47:22 copy the sign. Both low fields zero means X = Y = 0, which must
+  // not grow, and a value that grows stays nonzero.
+  logic low_x, low_y, small_now, small_next;
+
+  assign low_x      = |norm_x[20:0];
+  assign low_y      = |norm_y[20:0];
+  assign small_now  = norm_x[21] == norm_x[47] && (low_x || !norm_x[47])
+                   && norm_y[21] == norm_y[47] && (low_y || !norm_y[47]) && (low_x || low_y);
+  assign small_next = norm_x[20] == norm_x[47] && (|norm_x[19:0] || !norm_x[47])
+                   && norm_y[20] == norm_y[47] && (|norm_y[19:0] || !norm_y[47]);
 
   // =========================================================================
   // Micro-rotation
@@ -104,21 +144,23 @@ module phase_cordic (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state     <= IDLE;
-      norm_x    <= '0;
-      norm_y    <= '0;
-      lost_x    <= 1'b0;
-      lost_y    <= 1'b0;
-      vec_x     <= '0;
-      vec_y     <= '0;
-      shifted_x <= '0;
-      shifted_y <= '0;
-      angle     <= '0;
-      iteration <= '0;
-      remaining <= '0;
-      is_zero   <= 1'b0;
-      done      <= 1'b0;
-      phase     <= '0;
+      state      <= IDLE;
+      norm_x     <= '0;
+      norm_y     <= '0;
+      lost_x     <= 1'b0;
+      lost_y     <= 1'b0;
+      shift_down <= 1'b0;
+      shift_up   <= 1'b0;
+      vec_x      <= '0;
+      vec_y      <= '0;
+      shifted_x  <= '0;
+      shifted_y  <= '0;
+      angle      <= '0;
+      iteration  <= '0;
+      remaining  <= '0;
+      is_zero    <= 1'b0;
+      done       <= 1'b0;
+      phase      <= '0;
     end else begin
       done <= 1'b0;
 
@@ -131,20 +173,28 @@ module phase_cordic (
         case (state)
           IDLE:
             if (start) begin
-              lost_x <= 1'b0;
-              lost_y <= 1'b0;
-              state  <= NORMALIZE;
+              lost_x     <= 1'b0;
+              lost_y     <= 1'b0;
+              shift_down <= 1'b0;
+              shift_up   <= 1'b0;
+              state      <= MEASURE;
             end
 
-          NORMALIZE:
-            if (big_x || big_y) begin
-              norm_x <= norm_x >>> 1;
-              norm_y <= norm_y >>> 1;
-              lost_x <= lost_x | norm_x[0];
-              lost_y <= lost_y | norm_y[0];
-            end else begin
-              state <= SETUP;
-            end
+          MEASURE: begin
+            shift_down <= big_now;
+            shift_up   <= !big_now && small_now;
+            state      <= NORMALIZE;
+          end
+
+          NORMALIZE: begin
+            norm_x     <= scaled_x;
+            norm_y     <= scaled_y;
+            lost_x     <= kept_x;
+            lost_y     <= kept_y;
+            shift_down <= shift_down && big_next;
+            shift_up   <= shift_up && small_next;
+            if (!shift_down && !shift_up) state <= SETUP;
+          end
 
           // The +8 of the final rounding is added here once.
           SETUP: begin

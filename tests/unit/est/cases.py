@@ -321,10 +321,31 @@ def case_cordic(bad):
         edge = -(1 << (22 + shift)) + int(rng.integers(1, 1 << shift))
         other = int(rng.integers(-(1 << (22 + shift)), 1 << (22 + shift)))
         pairs.append((edge, other) if t % 2 else (other, edge))
+    # the same with bits lost over several steps, so the sticky flag decides
+    for t in range(12000):
+        shift = int(rng.integers(2, 25))
+        edge = -(1 << (22 + shift)) + int(rng.integers(2, 1 << shift))
+        other = int(rng.integers(-(1 << (22 + shift)), 1 << (22 + shift)))
+        pairs.append((edge, other) if t % 2 else (other, edge))
     for _ in range(3000):
         bits = int(rng.integers(1, 48))
         pairs.append((int(rng.integers(-(1 << bits), 1 << bits)),
                       int(rng.integers(-(1 << bits), 1 << bits))))
+
+    # small sums, scaled up: every pair up to 4, the edges of each octave
+    # below 2**22 and random pairs in each of those octaves
+    pairs += [(x, y) for x in range(-4, 5) for y in range(-4, 5)]
+    for k in range(23):
+        edges = [1 << k, (1 << k) - 1, (1 << k) + 1]
+        edges = [e for e in edges if 0 < e < (1 << 22)]
+        edges += [-e for e in edges]
+        pairs += [(e, 0) for e in edges] + [(0, e) for e in edges] + \
+            [(e, f) for e in edges for f in edges[::2]]
+        for _ in range(150):
+            larger = int(rng.integers(1 << k, 1 << (k + 1)))
+            other = int(rng.integers(-larger, larger + 1))
+            sign = -1 if rng.random() < 0.5 else 1
+            pairs.append((sign * larger, other) if rng.random() < 0.5 else (other, sign * larger))
 
     def phase(x, y):
         if not bad:

@@ -101,9 +101,13 @@ def _stale_running(full_re, full_im, offset, n, window, lag):
 def cordic(x, y):
     if x == 0 and y == 0:
         return 0
-    shift = max(0, max(abs(x), abs(y)).bit_length() - 22)
-    x >>= shift
-    y >>= shift
+    shift = max(abs(x), abs(y)).bit_length() - 22
+    if shift > 0:
+        x >>= shift
+        y >>= shift
+    else:
+        x <<= -shift
+        y <<= -shift
     if x < 0:
         x, y, z = -x, -y, 1 << 19
     else:

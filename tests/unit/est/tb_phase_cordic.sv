@@ -20,12 +20,13 @@ module tb_phase_cordic;
 
   initial begin
     string       case_dir, line;
-    int          fd, errors, vectors, cycles;
+    int          fd, errors, vectors, cycles, longest;
     logic [47:0] x, y;
     logic [15:0] expected;
 
     errors  = 0;
     vectors = 0;
+    longest = 0;
     if (!$value$plusargs("case=%s", case_dir)) begin
       $display("TB FAIL no +case");
       $finish;
@@ -64,6 +65,7 @@ module tb_phase_cordic;
         cycles++;
       end
       vectors++;
+      if (cycles > longest) longest = cycles;
       if (!done || phase !== expected) begin
         errors++;
         if (errors <= 10)
@@ -74,7 +76,7 @@ module tb_phase_cordic;
     $fclose(fd);
 
     if (vectors == 0)     $display("TB FAIL no vectors");
-    else if (errors == 0) $display("TB PASS %0d vectors", vectors);
+    else if (errors == 0) $display("TB PASS %0d vectors, at most %0d cycles", vectors, longest);
     else                  $display("TB FAIL %0d errors", errors);
     $finish;
   end

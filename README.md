@@ -58,6 +58,7 @@ passed before it was committed; the full 57-test top-level run is from
 | Whole function at full width: 8 card links, 128 elements, 4 beams, 256 cells, result queue, QSPI host port, sequencer and downlinks | `rtl/`, `runs/tb/` |
 | RTL matches the model bit for bit on every ping record, header and trailer, including a mid-ping commit, a commit at the cut-off, card dropouts, lock loss and rejoin, 256 cells, the longest lag and window, and each domain's soft reset alone in mid-traffic | `runs/tb/` (57 of 57 at 53f21a7) |
 | Mirror azimuth at least 30 dB down from 1300 to 1700 m/s, and the wrong rotation sign fails | `tests/model/test_planewave.py`, planted fault 4 in `tests/mutants/table.csv` |
+| Cell phase within 1 LSB of atan2 for every nonzero sum from 2^0 to 2^45, small sums scaled up (*Specification* section 7.3); without the upward shift the check fails | `tests/model/test_cordic.py`, RTL against the model in `tests/unit/est/` (test `cordic`, planted fault 3 of its runner) |
 | Velocity error statistics from the scene (400 pings) | `runs/velocity/` |
 | Frozen pinout, every port on its pin with its I/O standard, card clocks on dedicated PCLKT routing | `runs/pinout/`, `doc/pinout.rst` |
 | Every unit closes out of context a third above its clock | `runs/ooc_*/` |
@@ -82,9 +83,6 @@ passed before it was committed; the full 57-test top-level run is from
 
 ### Known issues
 
-- The CORDIC does not scale small sums up before its iterations, so a
-  phase of a cell sum below 2^21 is coarser than 1 LSB (specification
-  7.3, *Reference model* section 6). The RTL and the model agree on it.
 - Check errors and lock losses in CARD_COUNTERS wrap instead of
   saturating.
 - A missing trailer stalls a beam unit until a clk_dp reset.

@@ -5,7 +5,7 @@ The bit-exact model was run from the acoustic scene, not from the RTL, with
 
     PYTHONPATH=model python3 -m bfmodel.velocity_stats --pings 400 --out runs/velocity
 
-It took 294 s on one core (Python 3.11.7, NumPy 2.4.6). Every figure is also in
+It took 429 s on one core (Python 3.11.7, NumPy 2.4.6). Every figure is also in
 `stats.json` beside this file.
 
 Configuration
@@ -32,10 +32,11 @@ calibration is unity. The registers are listed below.
 | SOUND_SPEED | 24000 |
 
 The long lag is 128 samples, so one turn of phase is 5.86 m/s of closing speed.
-The host reads the unwrapped long-lag phase of each beam in one of two ways.
+The host reads the unwrapped long-lag phase of each beam in one of three ways.
 "peak" takes the strongest cell. "average" weights every cell whose power is
-at least half the strongest by its power. The four closing speeds are solved
-for the vector by least squares.
+at least half the strongest by its power. "tail" takes the weak end of the
+echo, the furthest cell beyond the strongest whose power is at least 0.001 of it.
+The four closing speeds are solved for the vector by least squares.
 
 Results
 -------
@@ -60,10 +61,21 @@ last column is the standard error of the bias.
 | average | vx | -1500.0 | -2.2 | 67.9 | 3.4 |
 | average | vy | 400.0 | +8.7 | 71.0 | 3.5 |
 | average | vz | 100.0 | +2.6 | 27.3 | 1.4 |
+| tail | Beam 0 closing speed | 475.5 | -50.7 | 1093.8 | 54.7 |
+| tail | Beam 1 closing speed | -585.1 | -16.5 | 1176.3 | 58.8 |
+| tail | Beam 2 closing speed | -302.3 | -38.3 | 1186.9 | 59.3 |
+| tail | Beam 3 closing speed | 758.4 | -121.5 | 1016.4 | 50.8 |
+| tail | vx | -1500.0 | +83.0 | 1617.7 | 80.9 |
+| tail | vy | 400.0 | -65.4 | 1582.3 | 79.1 |
+| tail | vz | 100.0 | -65.5 | 646.9 | 32.3 |
 
 The strongest cell lay between cells 15 and 47, and 0 cell records had the
 saturation bit set. The largest bias is 2.5 standard errors from zero
 (vy, average host), so a systematic error of a few mm/s is not excluded.
+The tail cell lay between cells 55 and 57. Its long-lag sum, read from the
+record fields, had 16 to 22 bits (median 18), and in 41 of the 1600 tail cells
+both fields rounded to zero (a sum below 2**14). The CORDIC scales every sum
+to 22 bits.
 
 The spread comes from the scene itself. The echo of a beam is the sum of many
 scatterers, so the lag products of one cell carry self-noise, and a coded
