@@ -510,7 +510,14 @@ CS_N high                     asynchronous         QSPI front end and prefetch r
                                                    side
 ============================  ===================  ===================================
 
-clk_ctl has no soft reset. In clk_dl the timebase counter n and the
+clk_ctl has no soft reset. After power-on its only reset is a
+reconfiguration of the device, which a board starts by pulling PROGRAMN low
+(from the host or a supply supervisor) or by a refresh command on the
+configuration port. Every flop and RAM then returns to its initial value
+and the power-on counter runs again, so a clk_ctl reset is never alone. It
+resets every domain, clears every register to its reset value (RUN
+included) and flushes the queue, and the host must write the
+configuration, commit and set RUN again. In clk_dl the timebase counter n and the
 schedule form their own group, reset only by the power-on counter and PLL
 lock, because all units that compare sample indices depend on them. The
 schedule is RUN as the sequencer has seen it, the next ping start, the
@@ -581,6 +588,10 @@ that lose their contents, and both sides of each listed FIFO are reset.
        synchronizer
      - nothing
      - the SCK-side hand-over registers, the prefetch write side and data
+   * - clk_ctl (reconfiguration)
+     - every flop and RAM of the device, the timebase and the ping number
+     - every FIFO and handshake, the result queue, the shadow tables
+     - nothing. The cards keep their own index until the downlink returns
 
 3.3 Paired resets
 -----------------

@@ -44,9 +44,11 @@ with what it reports.
        setup of at least 10 ns is the release margin.
      - tests/unit/host/ scenarios "minimum CS_N setup, 20 ns CS_N high"
        and "read during the power-on reset", result in the CI log. An
-       access right after a soft reset in reset_dp.yaml (CI, result in the
-       CI log), reset_est.yaml, reset_dl.yaml and reset_host.yaml (manual,
-       in ``runs/tb/``). The testbench host makes every third access of each
+       access whose first SCK edge the testbench checks to lie in the first
+       clk_ctl cycle after the reset, at the minimum CS_N setup, in
+       reset_dp.yaml (CI), reset_est.yaml, reset_dl.yaml, reset_host.yaml,
+       reset_pll.yaml, reset_ctl.yaml and reset_card_clock.yaml (manual),
+       all in ``runs/tb/resets.md``. The testbench host makes every third access of each
        command at the minimum CS_N setup of 10 ns, in every top-level case. The routed release margin (``runs/full_device/``),
        open.
    * - 2
@@ -81,10 +83,11 @@ with what it reports.
      - Every dual-clock FIFO and handshake resets on both sides together,
        the flushes of each reset are specified, and ports refuse with status
        0x02 until the reset ends (*Clocks and resets* section 3).
-     - reset_dp.yaml (CI), result in the CI log. reset_est.yaml and
-       reset_host.yaml, manual, in ``runs/tb/``. tests/unit/common/ and
-       tests/unit/est/ (queue, stream and domain resets), result in the CI
-       log. A PLL lock loss at the top level, open.
+     - reset_dp.yaml (CI), reset_est.yaml, reset_host.yaml and
+       reset_pll.yaml (a PLL lock loss of 4 us while the host reads ping
+       1, with every port refused and no stale record after it), manual,
+       in ``runs/tb/resets.md``. tests/unit/common/ and tests/unit/est/
+       (queue, stream and domain resets), result in the CI log.
    * - 5
      - A clk_dl soft reset clears the sample index, so every beam waits
        about ten minutes for its next output and every card fails sequence
@@ -253,8 +256,8 @@ with what it reports.
        reset ends the open ping with an aborted trailer (specification
        section 9).
      - tests/unit/est/ (reset points), result in the CI log. reset_dp.yaml
-       (CI), result in the CI log. reset_est.yaml and reset_host.yaml,
-       manual, in ``runs/tb/``.
+       (CI), reset_est.yaml, reset_host.yaml, reset_pll.yaml and
+       reset_ctl.yaml, manual, in ``runs/tb/resets.md``.
 
 3 Faults found by the cycle model
 =================================
@@ -456,3 +459,40 @@ below with their state in the design as it stands.
        bank does (*Interface* section 1.2).
      - tests/unit/host/ scenario on errors and LAST_ERROR, result in the
        CI log.
+
+5 Faults found by the top-level reset cases
+===========================================
+
+The reset cases of *Verification* section 5 found the two RTL faults below
+in the card link receiver, both fixed in ``rtl/link/``. The run record is
+``runs/tb/resets.md``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - A card that loses lock (clock stop, or 4 missing frames) released
+       the frames already stored in its alignment buffer as missing,
+       because the release tested the card's lock at release time. The
+       card dropped up to 27 samples before its first missing frame,
+       against specification section 3.7.
+     - medium
+     - A stored frame is released on its slot's index and check alone.
+       A lane writes its slot only while it is locked (specification
+       section 3.7).
+     - reset_card_clock.yaml and a silent card in the same place, manual,
+       in ``runs/tb/resets.md``.
+   * - T2
+     - A frame cut by a clock stop after its first row left the slot with
+       the last row of the frame 64 samples older. Row 3 carried index
+       bits 31:18 only, which the two frames share, so the torn frame was
+       released good with wrong samples on channels 6, 7, 14 and 15.
+     - high
+     - Row 3 also carries index bits 10:6, and the release compares them.
+     - reset_card_clock.yaml, manual, in ``runs/tb/resets.md``.

@@ -584,3 +584,9 @@ the first clk_ctl cycle in which the STATUS reset bit reads 0 again.
      - The front end holds, and nothing is accepted.
      - A transaction whose first SCK edge comes at the minimum CS_N setup
        is served in full.
+   * - clk_ctl (reconfiguration)
+     - Reads answer status 0x02 and writes are lost, and neither is counted
+       (*Clocks and resets* section 3.5).
+     - Served with status 0x00. Every register reads its reset value
+       (ERROR_COUNT and COMMIT_COUNT 0, RUN clear). Pings start again once
+       the host has written the configuration, committed it and set RUN.

@@ -164,13 +164,26 @@ any of the following holds:
   because CONFIG_ERROR is not modelled.
 
 Soft resets in a case file follow the rules of *Verification* section
-1.4. A PLL lock loss and a clk_ctl reset cannot be expressed.
+1.4. A PLL lock loss and a reconfiguration, the one clk_ctl reset after
+power-on, start the timebase again from 0. The commands after them in the
+file count in the new timebase, and the pings are scheduled again from
+START_INDEX with ping number 0. After a reconfiguration they run the
+initial setup with commit count 1, because the host writes and commits it
+again. After a PLL lock loss they run the configuration that the last ping
+before the loss applied, with its commit count, and a commit that no ping
+has applied is lost with the snapshot. The pings whose header is written
+before the reset are kept, the last of them cut short by the queue flush,
+and every card counts as having lost lock up to the new timebase 0. A card
+sends the same samples for the same index in both timebases.
 
 3.3 Dropouts and relock
 -----------------------
 
-A ``crc`` fault makes frame n missing, and ``silent`` and ``clock`` faults
-make frames n to n + count - 1 missing. Within a ping a card is zeroed from
+A ``crc`` fault makes frame n missing, a ``silent`` fault frames n to
+n + count - 1, and a ``clock`` fault frames n - 1 to n + count - 1. The
+frame before a clock stop is lost as well, because its last bits are still
+in the IDDRX1F and the deserializer, which need card clock edges to move
+them on (specification section 3.7). Within a ping a card is zeroed from
 its first missing frame to the end of the ping. A run of 4 or more missing
 frames loses lock, and the card counts as relocked at a ping start that
 lies at least RELOCK_BOUND = 4096 card samples after the end of the run.
@@ -215,9 +228,12 @@ Case                       Purpose
 ``cells_256``              one ping of 256 cells of 4 samples
 ``long_lag_max``           Ls = 64, Ll = 512, W = 256, C = 64
 ``reset_dp``               clk_dp reset inside a window, aborted trailer
-``reset_est``              clk_est reset inside a window, ping lost
+``reset_est``              two clk_est resets inside windows, pings lost
 ``reset_dl``               clk_dl reset inside a window, schedule kept
-``reset_host``             result queue reset during a read
+``reset_host``             two result queue resets during reads
+``reset_pll``              PLL lock loss inside a window, timebase from 0
+``reset_ctl``              reconfiguration inside a window, setup again
+``reset_card_clock``       clock stop of card 3 inside a window
 =========================  ==================================================
 
 4 Acoustic scene

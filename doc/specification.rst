@@ -200,7 +200,13 @@ cycles, the capture side through its own reset synchronizer. A clock that
 runs but far too slowly is not caught here, and its frames fail the check
 instead. Detection takes less than a card sample, far inside LINK_LAG, so
 frames already stored are released normally and the card drops at its
-first missing frame (section 3.5).
+first missing frame (section 3.5). A stored frame is released good whether
+or not its card is still locked, because a lane writes the alignment
+buffer only while it is locked. The frame before the clock stop is lost,
+because its last bits are still in the IDDRX1F and the deserializer, which
+need further card clock edges. A frame cut in this way leaves the slot with
+rows of two frames 64 samples apart, so the last row of a slot carries
+index bits 10:6 beside bits 31:18 and the release finds the slot stale.
 
 The delineation search tests one bit offset per frame and moves on after
 each bad check, so a lane locks within 128 + 3 frames (54.6 us). Training

@@ -53,6 +53,15 @@ at N reset DOMAIN                   soft reset of dp, est, dl or host
 at N reset DOMAIN hold              the reset bit alone, the commands up to
                                     the next ``settle`` run inside the reset
 at N settle                         poll STATUS until bits 11:8 read 0
+at N release DOMAIN                 end a held reset of dp, est, dl, host,
+                                    pll or ctl where the testbench sees it
+                                    end, and make the next access in the
+                                    first clk_ctl cycle after it
+at N release card CARD              the same for the capture domain of a
+                                    card whose clock is stopped
+at N unlock NS [hold]               the PLL loses lock for NS nanoseconds
+at N reconfigure [hold]             the device is configured again, which
+                                    resets clk_ctl and every other domain
 at N queue WORDS                    one queue read of WORDS words at once,
                                     without QUEUE_LEVEL
 fault crc CARD N                    frame N of both lanes has a bad check
@@ -69,8 +78,26 @@ A reset writes CONTROL bit 4, 5, 6 or 7 for dp, est, dl or host (the
 result queue) with RUN kept. Without ``hold`` the host then polls STATUS
 at the minimum CS_N high time until bits 11:8 read 0. With ``hold`` only
 ``read`` and ``expect_status`` lines at the same ``n`` may follow before
-the ``settle`` that ends it. A soft reset lasts about 0.6 us, so only the
-first access after the write can be made inside it.
+the ``settle`` or ``release`` of the same domain that ends it. ``unlock``
+and ``reconfigure`` are held in the same way and end with ``release pll``
+and ``release ctl``.
+
+``release`` keeps the host off the bus until the testbench sees the reset
+end in clk_ctl, and the next access then starts at once with the minimum
+CS_N setup. The reset ends at the clk_ctl edge at which STATUS bit 8 to 11
+of the domain clears, at which bits 10:8 clear with PLL_LOCKED set after a
+lock loss, at which the power-on reset of clk_ctl ends after a
+reconfiguration, and at the first clk_ctl edge after the capture reset and
+the FIFO read side of the card are released for ``release card``. The
+first rising SCK edge of that access must come before the next clk_ctl
+rising edge, and the reset must be seen within 8 clk_ctl edges of the
+``release``, or the run fails.
+
+A soft reset lasts about 0.6 us from the CONTROL write. A read inside a
+held reset stops after its status byte and still ends after the reset, so
+a soft reset with a read inside it ends with ``settle``. A write inside it
+ends in time, and its status is read from ERROR_COUNT, LAST_ERROR and
+LAST_ERROR_ADDR after the first access that follows the ``release``.
 
 Timed commands that are due run back to back, ahead of every queue read
 and of the interrupt service, so the command that follows a reset or a
@@ -106,12 +133,16 @@ from 0 for every ping whose cut-off follows the reset.
 Marker                   Meaning
 =======================  =====================================================
 resync DOMAIN            the first ping that is read whole after a reset of
-                         the result queue (host) or of clk_est (est)
+                         the result queue (host), of clk_est (est), a PLL
+                         lock loss (pll) or a reconfiguration (ctl). The
+                         timebase starts again from 0 at a ``pll`` or
+                         ``ctl`` marker
 abort FEWEST MOST        the ping is cut by a reset of clk_dp, and its
                          trailer in the file is the aborted trailer
 =======================  =====================================================
 
-After the k-th reset of the queue or of clk_est in stim.txt, the k-th
+After the k-th reset of the queue or of clk_est, ``unlock`` or
+``reconfigure`` in stim.txt, the k-th
 ``resync`` marker, which must name the same domain, applies as follows.
 
 * The next word read must be a ping header. Any other word is a headless
@@ -144,15 +175,23 @@ An entry of ``updates`` in the case file takes the keys below beside the
 register and table changes and ``commit``. They run in the order of the
 table, after the writes and the commit of the same entry.
 
-===========  =================================================================
-Key          Contents
-===========  =================================================================
-reset        dp, est, dl or host
-during       accesses inside the reset, each ``{read: ADDR, status: S}`` or
-             ``{write: ADDR, data: D, status: S}``, written with ``hold``
-read         register checks, each ``{address, expect, mask}``, mask optional
-queue        words of one queue read at once
-===========  =================================================================
+=============  =================================================================
+Key            Contents
+=============  =================================================================
+reset          dp, est, dl, host, pll (a PLL lock loss) or ctl (a
+               reconfiguration)
+outage         for pll, the time without lock in ns
+during         accesses inside the reset, each ``{read: ADDR, status: S}`` or
+               ``{write: ADDR, data: D, status: S}``, written with ``hold``
+first_access   true to end the reset with ``release``, so that the first
+               ``read`` of the entry is made in the first clk_ctl cycle after
+               the reset. Otherwise a held reset ends with ``settle``
+release_card   a card whose capture domain is in reset at ``at`` because of a
+               ``clock`` fault. Written as ``release card CARD``, after which
+               the ``read`` checks of the entry are the first accesses
+read           register checks, each ``{address, expect, mask}``, mask optional
+queue          words of one queue read at once
+=============  =================================================================
 
 The generator times a reset at ``at`` from the host's point of view. The
 CONTROL write has acted by 4 card samples after the latest start of the
@@ -180,7 +219,17 @@ dp        the cut-off to 128 card samples after the start of any ping, and
           that starts within RELOCK_MIN of the reset drops every card whole.
           A commit that precedes the reset in file order and that no
           cut-off has taken is discarded
+pll, ctl  the header of any ping. For pll also the cut-off to 128 card
+          samples after the start of any ping. The pings whose header is
+          due before the reset are kept, and the pings after it are
+          scheduled in the new timebase (*Reference model* section 3.2),
+          with a ``resync`` marker before the first of them. Writes and
+          commits after the reset need an index of the new timebase
 ========  ===================================================================
+
+A ``release_card`` entry must lie within a ``clock`` fault of its card, or
+at most 12 card samples after it, and the wait is taken to end 24 card
+samples after the clock returns.
 
 2 Checks and where they run
 ===========================
@@ -301,8 +350,8 @@ forwarded clocks, check errors, silent cards, clock stops), a QSPI host
 model and the comparison of every word read with ``expected.txt``. The
 case files in ``tests/cases`` are listed below. CI runs four of them
 (``make tb-test``). The others run with ``TB_CASES=all make tb-test``,
-which no make target calls. No case has a run record, so the result of a
-CI case is only in the CI log.
+which no make target calls. The runs of the reset cases are recorded in
+``runs/tb/``, and the result of any other CI case is only in the CI log.
 
 .. list-table::
    :header-rows: 1
@@ -326,9 +375,10 @@ CI case is only in the CI log.
        write that must reach no ping
      - CI
    * - reset_dp.yaml
-     - clk_dp reset inside a receive window. Aborted trailer, CARD_COUNTERS
-       refused then 0, a COMMIT right after the reset, every card dropped
-       until it has relocked
+     - clk_dp reset inside a receive window. Aborted trailer, COMMIT refused
+       during it, CARD_COUNTERS 0 in the first clk_ctl cycle after it, a
+       COMMIT right after the reset, every card dropped until it has
+       relocked
      - CI
    * - card_lock_loss.yaml
      - card 5 silent for 16 samples after a window, dropped whole from the
@@ -363,16 +413,37 @@ CI case is only in the CI log.
      - manual
    * - reset_est.yaml
      - clk_est reset inside a window while the host reads. PINGS_DROPPED
-       refused, then the queue empty and the next ping whole
+       refused, then the queue empty and the next ping whole. A second
+       clk_est reset with QUEUE_LEVEL 0 in the first clk_ctl cycle after it
      - manual
    * - reset_dl.yaml
-     - clk_dl reset inside a window. COMMIT refused during it, the ping in
-       progress completes, the cards stay aligned, a commit right after it
-       runs from the next ping
+     - clk_dl reset inside a window. COMMIT refused during it, STATUS in the
+       first clk_ctl cycle after it, the ping in progress completes, the
+       cards stay aligned, a commit right after it runs from the next ping
      - manual
    * - reset_host.yaml
      - result queue reset during a read. The queue window refused, then the
-       queue empty and the next word a header
+       queue empty and the next word a header. A second queue reset with
+       QUEUE_LEVEL 0 in the first clk_ctl cycle after it
+     - manual
+   * - reset_pll.yaml
+     - PLL lock loss of 4 us inside a window. TIMEBASE, CARD_COUNTERS,
+       QUEUE_LEVEL, PINGS_DROPPED and COMMIT refused during it, TIMEBASE
+       below 256 in the first clk_ctl cycle after it, the queue flushed,
+       pings again from START_INDEX with ping number 0 and the applied
+       commit 2, every card relocked
+     - manual
+   * - reset_ctl.yaml
+     - reconfiguration inside a window. A read refused during the
+       power-on reset, ERROR_COUNT and COMMIT_COUNT 0 in the first clk_ctl
+       cycle after it, the host's setup again, pings again from START_INDEX
+       with commit count 1
+     - manual
+   * - reset_card_clock.yaml
+     - clock of card 3 stopped for 32 card samples inside a window. The
+       capture domain of card 3 reset, one lock loss in CARD_COUNTERS in
+       the first clk_ctl cycle after it, card 3 dropped from the frame
+       before the stop, relocked at the next ping
      - manual
 
 The parts of the plan below have no case yet and are open.
@@ -382,8 +453,8 @@ The parts of the plan below have no case yet and are open.
 * Drifting card clocks. The ``drift`` command exists, and no case uses it.
 * A card clock that stops for several pings and returns (``fault clock``).
 * A host that stops reading for two pings so that whole pings are dropped,
-  every command at the minimum CS_N setup and high time, and a PLL lock
-  loss. The case format has no command for them yet.
+  and every command at the minimum CS_N setup and high time. The case
+  format has no command for them yet.
 * Every register and window, stray and misaligned addresses, writes to
   read-only registers, the status codes, ERROR_COUNT, LAST_ERROR and the
   interrupt rules at the top level. The host unit testbench covers them in
@@ -478,8 +549,9 @@ testbenches are listed below.
 =============
 
 Each reset is applied alone in the middle of traffic, with records flowing
-into the queue and the host reading, and is followed by a host access in
-the first clk_ctl cycle in which its STATUS bit reads 0. The expected
+into the queue and the host reading, and is followed by a host access whose
+first SCK edge comes in the first clk_ctl cycle after the reset ends, as
+the testbench sees it in the RTL (section 1.2). The expected
 outcomes are those of *Interface* section 6 and *Clocks and resets*
 section 3. The resets, the checks and the tests that exist for them are
 listed below.
@@ -496,38 +568,47 @@ listed below.
      - inside a receive window
      - aborted trailer, no stale or duplicated record, CARD_COUNTERS refused
        then 0, next ping bit-exact after relock
-     - reset_dp.yaml. Host unit scenarios on the cut-off answer around a
-       clk_dp reset
+     - reset_dp.yaml, with the first access. Host unit scenarios on the
+       cut-off answer around a clk_dp reset
    * - clk_est
      - while records are written and read
      - queue refused then empty, no headless fragment, next ping whole
-     - reset_est.yaml, tests/unit/est/
+     - reset_est.yaml (the first access after its second reset),
+       tests/unit/est/
    * - clk_dl
      - between a cut-off and its ping start, and inside a ping
      - COMMIT refused, ping in progress complete, next scheduled ping runs
        with ping number 0, cards still aligned
-     - reset_dl.yaml (inside a ping). Between a cut-off and its ping start
-       only in tests/unit/seq/ and tests/unit/host/
+     - reset_dl.yaml (inside a ping, with the first access). Between a
+       cut-off and its ping start only in tests/unit/seq/ and
+       tests/unit/host/
    * - queue
      - during a queue read
      - the read counts nothing, QUEUE_LEVEL 0, the next record read is a
        header
-     - reset_host.yaml, tests/unit/host/, tests/unit/est/
+     - reset_host.yaml (the first access after its second reset),
+       tests/unit/host/, tests/unit/est/
    * - PLL lock loss
      - inside a receive window
      - every port behind the PLL clocks refused, timebase restarts, pings
        resume at START_INDEX
-     - open
+     - reset_pll.yaml, with the first access
    * - card clock loss
      - inside a receive window
      - only that card drops, its trailer index matches the model
-     - tests/unit/link/ (clock stop). Top level open
+     - reset_card_clock.yaml, with the first access after the capture
+       domain is released. tests/unit/link/ (clock stop)
    * - CS_N
      - in the middle of a queue word and of a write word
      - the cut word is not counted or not written, the next transaction is
        served in full
      - queue_reads.yaml and tests/unit/host/ for the queue word. The write
        word is open
+   * - clk_ctl
+     - inside a receive window, by a reconfiguration
+     - a read refused during the power-on reset, registers at their reset
+       values, the host's setup again, pings from START_INDEX
+     - reset_ctl.yaml, with the first access
 
 6 Planted bugs
 ==============
@@ -612,7 +693,9 @@ listed in *Design review* section 3. None is a top-level case yet.
 8 Status
 ========
 
-Apart from the CI cases, no test of sections 3 to 5 has a record of its
+The top-level reset cases of section 5 and their self-checks have a run
+record in ``runs/tb/``. Apart from them and the CI cases, no test of
+sections 3 to 5 has a record of its
 result outside the CI log. The records that exist are the protocol models
 (``runs/model_check/``), the pinout proof on ``bf_io_check``
 (``runs/pinout/``), the out-of-context runs of the beam units, the

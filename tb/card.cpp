@@ -145,8 +145,7 @@ void Card::downlink_bit(int bit, bool rising, uint64_t time) {
                      crc8(static_cast<u128>(shift_ >> 8), 32) == (shift_ & 0xFF);
   // The downlink is held low during a clk_dl reset, so no downlink check is
   // made for a while after one.
-  const bool after_reset = bench_.dl_reset_time != UINT64_MAX && time >= bench_.dl_reset_time &&
-                           time < bench_.dl_reset_time + 20000000;
+  const bool after_reset = bench_.downlink_quiet(time);
   if (aligned_) {
     if (shift_bits_ < 40) return;
     shift_bits_ = 0;
@@ -189,6 +188,7 @@ void Card::downlink_bit(int bit, bool rising, uint64_t time) {
   continuous_ = true;
   index_full_ = full;
   ++downlink_frames;
+  if (after_reset && last_index_ >= 0 && full + 64 < last_index_) restart_index(full, time);
 
   // The card counts on by itself during a silence, half a card sample
   // behind the downlink, so the first index after it can be two ahead. The
@@ -215,11 +215,24 @@ void Card::downlink_bit(int bit, bool rising, uint64_t time) {
   if (!after_reset) check_fields(shift_, full);
 }
 
+// A timebase that starts again from 0 after a lock loss or a reconfiguration
+// is taken as it comes, as a card would, and the backlog of the old count is
+// dropped.
+void Card::restart_index(int64_t n, uint64_t time) {
+  note(bench_, "card " + std::to_string(index_) + " follows the timebase from " +
+                   std::to_string(last_index_) + " back to " + std::to_string(n));
+  announced_.clear();
+  announced_.emplace_back(n, time);
+  last_index_ = n;
+  last_time_ = static_cast<double>(time);
+}
+
 void Card::check_fields(uint64_t frame, int64_t n) {
   const std::vector<PingInfo>& pings = bench_.kase.expected_pings;
   const PingInfo* ping = nullptr;
   for (const PingInfo& p : pings)
-    if (n >= 4 * static_cast<int64_t>(p.ms) && n < 4 * (static_cast<int64_t>(p.ms) + p.period)) {
+    if (p.epoch == bench_.epoch && n >= 4 * static_cast<int64_t>(p.ms) &&
+        n < 4 * (static_cast<int64_t>(p.ms) + p.period)) {
       ping = &p;
       break;
     }

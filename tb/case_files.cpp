@@ -193,6 +193,44 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
       if (!arity(base + 1)) return false;
       cmd.verb = verb;
       c.commands.push_back(cmd);
+    } else if (cmd.timed && verb == "release") {
+      cmd.verb = verb;
+      if (tok.size() == base + 3 && tok[base + 1] == "card") {
+        if (!num(base + 2)) return false;
+        cmd.card = static_cast<int>(val[base + 2]);
+        cmd.domain = "card";
+        if (cmd.card < 0 || cmd.card >= CARDS) {
+          error = "stim.txt line " + std::to_string(number) + ": card out of range";
+          return false;
+        }
+      } else {
+        if (!arity(base + 2)) return false;
+        cmd.domain = tok[base + 1];
+        if (cmd.domain != "dp" && cmd.domain != "est" && cmd.domain != "dl" &&
+            cmd.domain != "host" && cmd.domain != "pll" && cmd.domain != "ctl") {
+          error = "stim.txt line " + std::to_string(number) + ": unknown domain '" + cmd.domain + "'";
+          return false;
+        }
+      }
+      c.commands.push_back(cmd);
+    } else if (cmd.timed && (verb == "unlock" || verb == "reconfigure")) {
+      const size_t plain = base + (verb == "unlock" ? 2 : 1);
+      if (tok.size() != plain && !arity(plain + 1)) return false;
+      if (verb == "unlock" && (!num(base + 1) || val[base + 1] < 1)) {
+        error = "stim.txt line " + std::to_string(number) + ": unlock needs a time in ns";
+        return false;
+      }
+      if (tok.size() == plain + 1) {
+        if (tok[plain] != "hold") {
+          error = "stim.txt line " + std::to_string(number) + ": expected 'hold' in '" + text + "'";
+          return false;
+        }
+        cmd.hold = true;
+      }
+      cmd.verb = verb;
+      cmd.domain = verb == "unlock" ? "pll" : "ctl";
+      if (verb == "unlock") cmd.outage_ns = static_cast<uint64_t>(val[base + 1]);
+      c.commands.push_back(cmd);
     } else if (verb == "read" || verb == "expect_status") {
       if (tok.size() != base + 3 && !arity(base + 4)) return false;
       if (!num(base + 1) || !num(base + 2) || (tok.size() == base + 4 && !num(base + 3)))
@@ -231,13 +269,18 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
     return false;
   }
 
-  // A held reset ends at the next settle, and only accesses at the same
-  // index may run inside it.
+  // A held reset ends at the next settle or release of its domain, and only
+  // accesses at the same index may run inside it.
   const Command* held = nullptr;
   for (const Command& cmd : c.commands) {
     const std::string where = "stim.txt line " + std::to_string(cmd.line) + ": ";
+    if (held && cmd.verb == "release" && cmd.domain != held->domain) {
+      error = where + "release of " + cmd.domain + " ends the " + held->domain +
+              " reset held on line " + std::to_string(held->line);
+      return false;
+    }
     if (held) {
-      if (cmd.verb == "settle") {
+      if (cmd.verb == "settle" || cmd.verb == "release") {
         held = nullptr;
       } else if (!cmd.timed || cmd.at != held->at ||
                  (cmd.verb != "read" && cmd.verb != "expect_status")) {
@@ -248,7 +291,11 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
     } else if (cmd.verb == "settle") {
       error = where + "settle without a held reset";
       return false;
-    } else if (cmd.verb == "reset" && cmd.hold) {
+    } else if (cmd.verb == "release" && cmd.domain != "card") {
+      error = where + "release of " + cmd.domain + " without a held reset";
+      return false;
+    } else if ((cmd.verb == "reset" || cmd.verb == "unlock" || cmd.verb == "reconfigure") &&
+               cmd.hold) {
       held = &cmd;
     }
   }
@@ -311,7 +358,8 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
       int64_t most = -1;
       const bool good =
           marker.kind == MarkerKind::Resync
-              ? tok.size() == 2 && (tok[1] == "host" || tok[1] == "est")
+              ? tok.size() == 2 && (tok[1] == "host" || tok[1] == "est" || tok[1] == "pll" ||
+                                    tok[1] == "ctl")
               : tok.size() == 3 && parse_int(tok[1], fewest) && parse_int(tok[2], most) &&
                     fewest >= 0 && fewest <= most;
       if (!good) {
@@ -337,12 +385,19 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
     return false;
   }
 
+  // The timebase starts again from 0 at the ping after a resync marker of
+  // pll or ctl.
   int trailers = 0;
+  int epoch = 0;
+  size_t next_marker = 0;
   for (size_t r = 0; r < c.expected.size(); r += 7) {
     const uint32_t* w = &c.expected[r];
     const unsigned type = w[0] >> 28;
+    for (; next_marker < c.markers.size() && c.markers[next_marker].header <= r; ++next_marker)
+      if (c.markers[next_marker].domain == "pll" || c.markers[next_marker].domain == "ctl") ++epoch;
     if (type == 2) {
       PingInfo ping;
+      ping.epoch = epoch;
       ping.ms = w[2];
       ping.commit = w[1];
       ping.cells = ((w[0] >> 16) & 0xFF) + 1;
@@ -388,15 +443,16 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
   // Each reset of the queue or of clk_est resynchronises at its own marker.
   std::vector<std::string> flushes;
   for (const Command& cmd : c.commands)
-    if (cmd.verb == "reset" && (cmd.domain == "host" || cmd.domain == "est"))
+    if ((cmd.verb == "reset" && (cmd.domain == "host" || cmd.domain == "est")) ||
+        cmd.verb == "unlock" || cmd.verb == "reconfigure")
       flushes.push_back(cmd.domain);
   std::vector<std::string> resyncs;
   for (const Marker& marker : c.markers)
     if (marker.kind == MarkerKind::Resync) resyncs.push_back(marker.domain);
   if (flushes != resyncs) {
     error = "stim.txt resets the queue or clk_est " + std::to_string(flushes.size()) +
-            " times, and expected.txt does not hold a resync marker of the same domain for "
-            "each, in order";
+            " times (unlock and reconfigure included), and expected.txt does not hold a resync "
+            "marker of the same domain for each, in order";
     return false;
   }
 

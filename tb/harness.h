@@ -61,6 +61,8 @@ struct Command {
   int         status = 0;           // expect_status: status code
   bool        has_data = false;     // expect_status: a write of data
   int         words = 0;            // queue: words in one burst
+  int         card = -1;            // release: card whose capture domain ends
+  uint64_t    outage_ns = 0;        // unlock: time without lock
 };
 
 // A line of expected.txt that is not a word: "resync DOMAIN" or
@@ -72,7 +74,7 @@ struct Marker {
   int         line = 0;
   size_t      header = 0;           // word index of the ping's header
   size_t      trailer = 0;          // abort: word index of the aborted trailer
-  std::string domain;               // resync: host or est
+  std::string domain;               // resync: host, est, pll or ctl
   int         fewest = 0;           // abort: cell records allowed before it
   int         most = 0;
 };
@@ -85,6 +87,7 @@ struct Burst {
 struct PingInfo {
   uint32_t ms, commit, period, tx_length, blanking, cells, cell_length;
   uint32_t code_length, gain;
+  int      epoch = 0;               // timebase restarts before this ping
 };
 
 struct Case {
@@ -150,6 +153,7 @@ class Card {
   void     schedule();
   void     start_slot();
   void     check_fields(uint64_t frame, int64_t n);
+  void     restart_index(int64_t n, uint64_t time);
   bool     fault_at(FaultKind kind, int64_t n) const;
 
   int            index_;
@@ -184,6 +188,7 @@ struct HostTiming {
   uint64_t cs_hold = 5000;
   uint64_t cs_high = 50000;
   uint64_t poll = 2000000;
+  uint64_t release_delay = 0;       // self-check: a first access made late
 };
 
 class HostAgent;
@@ -191,7 +196,27 @@ HostAgent* host_create(Bench& bench, const HostTiming& timing);
 uint64_t   host_next_time(HostAgent* host);
 void       host_fire(HostAgent* host, Vtb_top* top);
 void       host_stop(HostAgent* host);
+void       host_wake(HostAgent* host, uint64_t time);
 bool       host_done(HostAgent* host);
+
+// ---- reset release watch --------------------------------------------------
+// The harness finds the clk_ctl edge at which a reset ends from probes of
+// the RTL, wakes the host there and checks that the host's next first SCK
+// edge comes before the following clk_ctl edge.
+enum class WatchKind { None, Status, Pll, Ctl, Capture };
+
+struct ReleaseWatch {
+  WatchKind   kind = WatchKind::None;
+  std::string name;
+  unsigned    mask = 0;             // STATUS bits 11:8 or the card bit
+  bool        seen = false;         // the reset has been seen in reset
+  int         wait_edges = 0;       // clk_ctl rising edges before it was seen
+  bool        released = false;
+  uint64_t    release_time = 0;     // clk_ctl edge of the release
+  bool        access_armed = false; // the next SCK rising edge is checked
+  int         ctl_edges = 0;        // clk_ctl rising edges after the release
+  int         releases = 0;         // first accesses checked in the run
+};
 
 // ---- bench ----------------------------------------------------------------
 struct Bench {
@@ -223,6 +248,21 @@ struct Bench {
   int64_t              dl_timing_errors = 0;
   int64_t              dl_period_errors = 0;
   bool                 irq_event = false;
+
+  // Resets of the whole PLL side and of the device
+  ReleaseWatch         watch;
+  uint64_t             pll_lost_until = 0;
+  bool                 reconfigure = false;
+  int                  epoch = 0;
+  uint64_t             quiet_start = UINT64_MAX;   // downlink checks paused
+  uint64_t             quiet_end = 0;
+  size_t               delayf_attached = 0;
+
+  bool downlink_quiet(uint64_t time) const {
+    const bool dl = dl_reset_time != UINT64_MAX && time >= dl_reset_time &&
+                    time < dl_reset_time + 20000000;
+    return dl || (time >= quiet_start && time < quiet_end);
+  }
 };
 
 std::string hex32(uint32_t value);

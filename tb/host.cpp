@@ -100,6 +100,12 @@ class HostAgent {
   void check_read(const Command& cmd);
   void expect_status(const Command& cmd);
   void service_irq();
+  void expect_flush(const std::string& domain);
+  void release(const Command& cmd);
+  void unlock(const Command& cmd);
+  void reconfigure(const Command& cmd);
+  void restart();
+  void check_write_status(const Command& cmd);
   void drain_burst(int level);
   void read_queue(int words);
   void consume(uint32_t word);
@@ -144,6 +150,16 @@ class HostAgent {
   int                    trailers_ = 0;
   size_t                 burst_index_ = 0;
   uint64_t               last_irq_check_ = 0;
+  bool                   first_access_ = false;  // next access right after a release
+  std::vector<Command>   deferred_;              // writes made inside a reset
+  bool                   restart_pending_ = false;
+  bool                   reconfigured_ = false;
+  int64_t                restart_at_ = 0;
+
+ public:
+  void wake(uint64_t time) {
+    if (state_ == State::Sleep) wake_ = time;
+  }
 };
 
 // ---- handoff --------------------------------------------------------------
@@ -227,7 +243,12 @@ uint8_t HostAgent::transact(uint8_t command, uint32_t address,
   const uint64_t setups[3] = {timing_.cs_setup_min, timing_.sck_period * 3 / 4,
                               timing_.sck_period * 5 / 4};
   const int serial = is_read ? reads_done_++ : writes_done_++;
-  const uint64_t setup = setups[serial % 3];
+  uint64_t setup = setups[serial % 3];
+  if (first_access_) {
+    first_access_ = false;
+    setup = timing_.cs_setup_min;
+    bench_.watch.access_armed = true;
+  }
   const uint64_t half = timing_.sck_period / 2;
   const uint64_t start = std::max(bench_.now + 1, last_cs_rise_ + timing_.cs_high);
 
@@ -322,6 +343,14 @@ void HostAgent::program() {
   skip_untimed();
 
   while (position_word_ < bench_.kase.expected.size()) {
+    // After a restart of the timebase the later commands count from 0, so
+    // TIMEBASE is read again once the accesses at the reset's index ran.
+    if (restart_pending_ && (next >= commands.size() || commands[next].at != restart_at_)) {
+      restart_pending_ = false;
+      timebase_ = -1;
+      if (reconfigured_) restart();
+      continue;
+    }
     // Timed commands that are due run back to back, ahead of the queue and
     // of the interrupt service, so the access after a reset comes first.
     if (next < commands.size() && timebase_ >= commands[next].at) {
@@ -439,12 +468,23 @@ void HostAgent::execute(const Command& cmd) {
     reset_domain(cmd.domain, cmd.hold);
   } else if (cmd.verb == "settle") {
     settle();
+  } else if (cmd.verb == "release") {
+    release(cmd);
+  } else if (cmd.verb == "unlock") {
+    unlock(cmd);
+  } else if (cmd.verb == "reconfigure") {
+    reconfigure(cmd);
   } else if (cmd.verb == "read") {
     check_read(cmd);
   } else if (cmd.verb == "expect_status") {
     expect_status(cmd);
   } else if (cmd.verb == "queue") {
     read_queue(cmd.words);
+  }
+  if (!holding_ && !first_access_ && !deferred_.empty()) {
+    const std::vector<Command> writes = std::move(deferred_);
+    deferred_.clear();
+    for (const Command& write_cmd : writes) check_write_status(write_cmd);
   }
   if (bench_.verbose) note(bench_, "stim.txt line " + std::to_string(cmd.line) + " done");
 }
@@ -478,20 +518,7 @@ void HostAgent::commit() {
 void HostAgent::reset_domain(const std::string& domain, bool hold) {
   const int bit = domain == "dp" ? 4 : domain == "est" ? 5 : domain == "dl" ? 6 : 7;
   if (domain == "dl") bench_.dl_reset_time = bench_.now;
-  if (domain == "host" || domain == "est") {
-    // The k-th flush of the queue resynchronises at the k-th resync marker.
-    size_t seen = 0;
-    for (size_t m = 0; m < bench_.kase.markers.size(); ++m) {
-      if (bench_.kase.markers[m].kind != MarkerKind::Resync) continue;
-      if (seen++ == resyncs_used_) resync_ = static_cast<int>(m);
-    }
-    ++resyncs_used_;
-    if (position_word_ > bench_.kase.markers[static_cast<size_t>(resync_)].header)
-      fail("the " + domain + " reset comes after the ping that follows its resync marker "
-           "(expected.txt line " +
-           std::to_string(bench_.kase.markers[static_cast<size_t>(resync_)].line) +
-           ") has been read");
-  }
+  if (domain == "host" || domain == "est") expect_flush(domain);
   write(REG_CONTROL, run_bit_ | (1u << bit));
   note(bench_, "reset " + domain);
   holding_ = true;
@@ -509,6 +536,114 @@ void HostAgent::settle() {
   holding_ = false;
   note(bench_, "STATUS shows no domain in reset, " + time_us(bench_.now - start) + " after the "
                "polls began");
+}
+
+// The k-th flush of the queue resynchronises at the k-th resync marker.
+void HostAgent::expect_flush(const std::string& domain) {
+  size_t seen = 0;
+  for (size_t m = 0; m < bench_.kase.markers.size(); ++m) {
+    if (bench_.kase.markers[m].kind != MarkerKind::Resync) continue;
+    if (seen++ == resyncs_used_) resync_ = static_cast<int>(m);
+  }
+  ++resyncs_used_;
+  if (position_word_ > bench_.kase.markers[static_cast<size_t>(resync_)].header)
+    fail("the " + domain + " reset comes after the ping that follows its resync marker "
+         "(expected.txt line " +
+         std::to_string(bench_.kase.markers[static_cast<size_t>(resync_)].line) +
+         ") has been read");
+}
+
+// ---- first access after a reset ------------------------------------------
+// The host keeps off the bus until the harness has seen the reset end in
+// clk_ctl, and its next access then starts at once with the minimum CS_N
+// setup. The pin monitor checks that its first SCK edge comes in that cycle.
+void HostAgent::release(const Command& cmd) {
+  ReleaseWatch& watch = bench_.watch;
+  const int releases = watch.releases;
+  watch = ReleaseWatch{};
+  watch.releases = releases;
+  if (cmd.domain == "card") {
+    watch.kind = WatchKind::Capture;
+    watch.mask = 1u << cmd.card;
+    watch.name = "card " + std::to_string(cmd.card) + " capture";
+  } else if (cmd.domain == "pll") {
+    watch.kind = WatchKind::Pll;
+    watch.name = "PLL lock";
+  } else if (cmd.domain == "ctl") {
+    watch.kind = WatchKind::Ctl;
+    watch.name = "clk_ctl";
+  } else {
+    const int bit = cmd.domain == "dp" ? 0 : cmd.domain == "est" ? 1 : cmd.domain == "dl" ? 2 : 3;
+    watch.kind = WatchKind::Status;
+    watch.mask = 1u << bit;
+    watch.name = cmd.domain == "host" ? "queue" : "clk_" + cmd.domain;
+  }
+
+  const uint64_t start = bench_.now;
+  wake_ = bench_.now + 2000000000;
+  state_ = State::Sleep;
+  yield();
+  if (bench_.stop) throw Aborted();
+  if (!watch.released)
+    fail("the " + watch.name + " reset has not ended " + time_us(bench_.now - start) +
+         " after the host began to wait for it");
+  holding_ = false;
+  if (timing_.release_delay) sleep(timing_.release_delay);
+  first_access_ = true;
+}
+
+// The PLL loses lock while the oscillator runs on. Every PLL domain is reset,
+// the queue is flushed and the timebase starts again from 0.
+void HostAgent::unlock(const Command& cmd) {
+  expect_flush("pll");
+  const uint64_t outage = cmd.outage_ns * 1000;
+  bench_.pll_lost_until = bench_.now + outage;
+  bench_.quiet_start = bench_.now;
+  bench_.quiet_end = bench_.now + outage + 40000000;
+  ++bench_.epoch;
+  restart_pending_ = true;
+  restart_at_ = cmd.at;
+  note(bench_, "PLL loses lock for " + time_us(outage));
+  holding_ = true;
+
+  // The loss reaches STATUS within 4 clk_ctl cycles.
+  sleep(250000);
+  if (!cmd.hold) {
+    Command end = cmd;
+    end.verb = "release";
+    release(end);
+  }
+}
+
+// A reconfiguration, which the board starts with PROGRAMN, is the one reset
+// of clk_ctl after power-on. Every register returns to its reset value, so
+// the host starts the beamformer again once the accesses at this index ran.
+void HostAgent::reconfigure(const Command& cmd) {
+  expect_flush("ctl");
+  bench_.reconfigure = true;
+  bench_.quiet_start = bench_.now;
+  bench_.quiet_end = bench_.now + 80000000;
+  ++bench_.epoch;
+  starting_ = true;
+  restart_pending_ = true;
+  reconfigured_ = true;
+  restart_at_ = cmd.at;
+  note(bench_, "device reconfiguration starts");
+  holding_ = true;
+  sleep(1);
+  if (!cmd.hold) {
+    Command end = cmd;
+    end.verb = "release";
+    release(end);
+  }
+}
+
+void HostAgent::restart() {
+  reconfigured_ = false;
+  note(bench_, "host starts the beamformer again after the reconfiguration");
+  startup();
+  for (const Command& cmd : bench_.kase.commands)
+    if (!cmd.timed) execute(cmd);
 }
 
 void HostAgent::check_read(const Command& cmd) {
@@ -530,30 +665,50 @@ void HostAgent::check_read(const Command& cmd) {
 void HostAgent::expect_status(const Command& cmd) {
   const std::string where = "stim.txt line " + std::to_string(cmd.line) + ": " +
                             (cmd.has_data ? "write to " : "read of ") + hex32(cmd.address);
-  int status = 0;
   if (cmd.has_data) {
     write(cmd.address, cmd.data);
     if (cmd.status) ++expected_errors_;
-    const uint32_t errors = read_register(REG_ERROR_COUNT);
-    const uint32_t last = read_register(REG_LAST_ERROR);
-    const uint32_t last_address = read_register(REG_LAST_ERROR_ADDR);
-    if (errors != expected_errors_)
-      fail(where + ": ERROR_COUNT is " + std::to_string(errors) + ", expected " +
-           std::to_string(expected_errors_) + ", LAST_ERROR " + hex32(last));
-    status = cmd.status == 0 ? 0 : static_cast<int>(last & 0xFF);
-    if (cmd.status && (last != (0x100u | static_cast<uint32_t>(cmd.status)) ||
-                       last_address != cmd.address))
-      fail(where + ": LAST_ERROR " + hex32(last) + " at " + hex32(last_address) +
-           ", expected a write refused with " + hex_digits(static_cast<uint32_t>(cmd.status), 2));
-  } else {
-    std::vector<uint32_t> data;
-    status = transact(CMD_READ, cmd.address, {}, 1, 0, data);
-    if (status) ++expected_errors_;
+    if (holding_) {
+      deferred_.push_back(cmd);
+      return;
+    }
+    check_write_status(cmd);
+    return;
   }
+
+  // Inside a reset the read stops after its status byte, so that it ends
+  // as early as it can.
+  std::vector<uint32_t> data;
+  const int status = transact(CMD_READ, cmd.address, {}, holding_ ? 0 : 1, 0, data);
+  if (status) ++expected_errors_;
   if (status != cmd.status)
     fail(where + " answered status " + hex_digits(static_cast<uint32_t>(status), 2) +
          ", expected " + hex_digits(static_cast<uint32_t>(cmd.status), 2) +
          (holding_ ? " during the reset" : ""));
+  check_pass(bench_);
+  note(bench_, where.substr(where.find(": ") + 2) + " answered status " +
+                   hex_digits(static_cast<uint32_t>(status), 2) + " as expected");
+}
+
+// The error registers of a write made inside a reset are read once the first
+// access after the reset has been made, so that they do not delay it.
+void HostAgent::check_write_status(const Command& cmd) {
+  const std::string where = "stim.txt line " + std::to_string(cmd.line) + ": write to " +
+                            hex32(cmd.address);
+  const uint32_t errors = read_register(REG_ERROR_COUNT);
+  const uint32_t last = read_register(REG_LAST_ERROR);
+  const uint32_t last_address = read_register(REG_LAST_ERROR_ADDR);
+  if (errors != expected_errors_)
+    fail(where + ": ERROR_COUNT is " + std::to_string(errors) + ", expected " +
+         std::to_string(expected_errors_) + ", LAST_ERROR " + hex32(last));
+  const int status = cmd.status == 0 ? 0 : static_cast<int>(last & 0xFF);
+  if (cmd.status && (last != (0x100u | static_cast<uint32_t>(cmd.status)) ||
+                     last_address != cmd.address))
+    fail(where + ": LAST_ERROR " + hex32(last) + " at " + hex32(last_address) +
+         ", expected a write refused with " + hex_digits(static_cast<uint32_t>(cmd.status), 2));
+  if (status != cmd.status)
+    fail(where + " answered status " + hex_digits(static_cast<uint32_t>(status), 2) +
+         ", expected " + hex_digits(static_cast<uint32_t>(cmd.status), 2));
   check_pass(bench_);
   note(bench_, where.substr(where.find(": ") + 2) + " answered status " +
                    hex_digits(static_cast<uint32_t>(status), 2) + " as expected");
@@ -719,4 +874,5 @@ HostAgent* host_create(Bench& bench, const HostTiming& timing) { return new Host
 uint64_t host_next_time(HostAgent* host) { return host->next_time(); }
 void host_fire(HostAgent* host, Vtb_top* top) { host->fire(top); }
 void host_stop(HostAgent* host) { host->stop(); }
+void host_wake(HostAgent* host, uint64_t time) { host->wake(time); }
 bool host_done(HostAgent* host) { return host->done(); }

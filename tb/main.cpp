@@ -8,6 +8,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <map>
 #include <memory>
 #include <string>
 
@@ -57,11 +58,17 @@ void check_fail(Bench& bench, const std::string& message) {
 }
 
 // ---- DELAYF eye model -----------------------------------------------------
+// A reconfigured model attaches its instances again, in the same order, so
+// they keep the lanes that the walk at power-on gave them.
 extern "C" int tb_delayf_attach() {
-  bench_global->delayf_lane.push_back(-1);
-  bench_global->delayf_tap.push_back(-1);
-  bench_global->delayf_moved.push_back(0);
-  return static_cast<int>(bench_global->delayf_lane.size()) - 1;
+  Bench& bench = *bench_global;
+  if (bench.delayf_attached < bench.delayf_lane.size())
+    return static_cast<int>(bench.delayf_attached++);
+  bench.delayf_lane.push_back(-1);
+  bench.delayf_tap.push_back(-1);
+  bench.delayf_moved.push_back(0);
+  ++bench.delayf_attached;
+  return static_cast<int>(bench.delayf_lane.size()) - 1;
 }
 
 extern "C" void tb_delayf_probe(int id, int level) {
@@ -86,6 +93,9 @@ extern "C" void tb_delayf_tap(int id, int tap) {
   bench_global->delayf_moved[static_cast<size_t>(id)] = bench_global->now;
 }
 
+// ---- PLL lock loss --------------------------------------------------------
+extern "C" int tb_pll_lost() { return bench_global->now < bench_global->pll_lost_until ? 1 : 0; }
+
 namespace {
 
 bool verify_delayf_map(Bench& bench) {
@@ -109,22 +119,90 @@ bool verify_delayf_map(Bench& bench) {
 constexpr uint64_t DL_MARGIN_PS = 2000;
 constexpr double   DL_PERIOD_PS = 1.0e12 / 48.0e6;
 
+bool watched_in_reset(const ReleaseWatch& watch, Vtb_top* top) {
+  switch (watch.kind) {
+    case WatchKind::Status:  return (top->probe_in_reset & watch.mask) != 0;
+    case WatchKind::Pll:     return (top->probe_in_reset & 7) != 0 || !top->probe_locked_ctl;
+    case WatchKind::Ctl:     return top->probe_rst_ctl != 0;
+    case WatchKind::Capture: return (top->probe_capture_reset & watch.mask) != 0;
+    default:                 return false;
+  }
+}
+
 struct Monitor {
   uint8_t dl_clk = 0;
   uint8_t dl_data = 0;
   uint8_t irq_n = 1;
+  uint8_t osc = 0;
+  uint8_t sck = 0;
+
+  // The release counts from the clk_ctl rising edge at which the probe first
+  // reads it, and the first SCK rising edge after the host was woken must
+  // come before the next clk_ctl rising edge.
+  void watch_release(Bench& bench) {
+    Vtb_top* top = bench.top;
+    ReleaseWatch& watch = bench.watch;
+    const bool osc_rise = top->osc_40m && !osc;
+    const bool sck_rise = top->qspi_sck && !sck;
+    osc = top->osc_40m;
+    sck = top->qspi_sck;
+    if (watch.kind == WatchKind::None) return;
+
+    // A soft reset shows in STATUS a few cycles after the host's CONTROL
+    // write has ended, so the reset must be seen within 8 clk_ctl edges.
+    if (osc_rise) {
+      if (watch.released) {
+        ++watch.ctl_edges;
+      } else if (!watch.seen) {
+        if (watched_in_reset(watch, top)) {
+          watch.seen = true;
+        } else if (++watch.wait_edges > 8) {
+          check_fail(bench, "the " + watch.name + " reset was not seen, or had already ended, "
+                            "when the host began to wait for its end, so no access can come "
+                            "in its first clk_ctl cycle");
+          return;
+        }
+      } else if (!watched_in_reset(watch, top)) {
+        watch.released = true;
+        watch.release_time = bench.now;
+        note(bench, "the " + watch.name + " reset ends at this clk_ctl edge");
+        host_wake(bench.host, bench.now + 1);
+      }
+    }
+
+    if (sck_rise && watch.access_armed) {
+      watch.access_armed = false;
+      const uint64_t after = bench.now - watch.release_time;
+      if (watch.ctl_edges != 0) {
+        check_fail(bench, "first access after the " + watch.name + " reset: its first SCK edge "
+                          "comes " + std::to_string(after) + " ps after the release, in clk_ctl "
+                          "cycle " + std::to_string(watch.ctl_edges + 1) + " after it");
+      } else {
+        check_pass(bench);
+        ++watch.releases;
+        note(bench, "first access after the " + watch.name + " reset: SCK edge 1 at " +
+                        std::to_string(after) + " ps, inside the first clk_ctl cycle");
+      }
+      const int releases = watch.releases;
+      watch = ReleaseWatch{};
+      watch.releases = releases;
+    }
+  }
 
   void sample(Bench& bench) {
     Vtb_top* top = bench.top;
     const uint64_t t = bench.now;
     const uint8_t clk = top->dl_clk_p & 3;
     const uint8_t data = top->card_dl_p;
+    watch_release(bench);
+    const bool quiet = bench.quiet_start != UINT64_MAX && t >= bench.quiet_start &&
+                       t < bench.quiet_end;
 
     for (int side = 0; side < 2; ++side) {
       const int bit = (clk >> side) & 1;
       if (bit == ((dl_clk >> side) & 1)) continue;
       for (int card = 4 * side; card < 4 * side + 4; ++card) {
-        if (bench.last_dl_change[card] && t - bench.last_dl_change[card] < DL_MARGIN_PS) {
+        if (!quiet && bench.last_dl_change[card] && t - bench.last_dl_change[card] < DL_MARGIN_PS) {
           ++bench.dl_timing_errors;
           check_fail(bench, "card " + std::to_string(card) + " downlink data changed " +
                                 std::to_string(t - bench.last_dl_change[card]) +
@@ -136,7 +214,7 @@ struct Monitor {
       if (bit) {
         const uint64_t last = bench.last_dl_rise[side];
         const double period = static_cast<double>(t - last);
-        if (last && (period < DL_PERIOD_PS - 2.0 || period > DL_PERIOD_PS + 2.0)) {
+        if (!quiet && last && (period < DL_PERIOD_PS - 2.0 || period > DL_PERIOD_PS + 2.0)) {
           ++bench.dl_period_errors;
           check_fail(bench, "dl_clk_p[" + std::to_string(side) + "] period " +
                                 std::to_string(t - last) + " ps, expected 20833");
@@ -149,7 +227,7 @@ struct Monitor {
     for (int card = 0; card < CARDS && changed; ++card) {
       if (!((changed >> card) & 1)) continue;
       const uint64_t edge = bench.last_dl_clk_edge[card / 4];
-      if (edge && t - edge < DL_MARGIN_PS) {
+      if (!quiet && edge && t - edge < DL_MARGIN_PS) {
         ++bench.dl_timing_errors;
         check_fail(bench, "card " + std::to_string(card) + " downlink data changed " +
                               std::to_string(t - edge) + " ps after a dl_clk edge");
@@ -187,7 +265,8 @@ struct Options {
                "usage: Vtb_top --case DIR [--timeout-us T] [--trace FILE.fst] [--coverage FILE]\n"
                "               [--verbose]\n"
                "               [--wander-ps A] [--latency SAMPLES] [--cs-setup-ps P]\n"
-               "               [--cs-high-ps P] [--no-lane-skew] [--edge-data]\n"
+               "               [--cs-high-ps P] [--release-delay-ps P] [--no-lane-skew]\n"
+               "               [--edge-data]\n"
                "               [+verilator+... options]\n"
                "       Vtb_top --case DIR --dump-frames CARD FIRST COUNT\n",
                message);
@@ -211,6 +290,8 @@ Options parse(int argc, char** argv) {
     else if (arg == "--latency") opt.latency = std::atoi(value().c_str());
     else if (arg == "--cs-setup-ps") opt.host.cs_setup_min = std::strtoull(value().c_str(), nullptr, 10);
     else if (arg == "--cs-high-ps") opt.host.cs_high = std::strtoull(value().c_str(), nullptr, 10);
+    else if (arg == "--release-delay-ps")
+      opt.host.release_delay = std::strtoull(value().c_str(), nullptr, 10);
     else if (arg == "--verbose") opt.verbose = true;
     else if (arg == "--no-lane-skew") opt.lane_skew = false;
     else if (arg == "--edge-data") opt.edge_data = true;
@@ -225,6 +306,46 @@ Options parse(int argc, char** argv) {
   if (opt.case_folder.empty()) usage("--case is required");
   if (opt.latency < 1 || opt.latency > 16) usage("--latency must lie in 1 to 16");
   return opt;
+}
+
+// ---- reconfiguration ------------------------------------------------------
+// A new model stands for the device after it has loaded its bitstream again:
+// every flop and RAM takes its initial value and the power-on counter runs.
+// The pins keep the levels that the harness drives.
+// Verilator adds a model only at time zero, so the new model gets a context
+// of its own, started at the current time.
+void reconfigure(Bench& bench, std::unique_ptr<VerilatedContext>& context,
+                 std::unique_ptr<Vtb_top>& top, int argc, char** argv) {
+  bench.reconfigure = false;
+  const auto card_clk = top->card_clk_p;
+  const auto card_data = top->card_data_p;
+  const auto sck = top->qspi_sck;
+  const auto io_en = top->host_io_en;
+  const auto io_out = top->host_io_out;
+  const auto osc = top->osc_40m;
+  top->final();
+  top.reset();
+  context.reset();
+  bench.delayf_attached = 0;
+  context = std::make_unique<VerilatedContext>();
+  context->commandArgs(argc, argv);
+  context->fatalOnError(false);
+  top = std::make_unique<Vtb_top>(context.get(), "TOP");
+  context->time(bench.now);
+  bench.top = top.get();
+  top->osc_40m = osc;
+  top->card_clk_p = card_clk;
+  top->card_data_p = card_data;
+  top->qspi_sck = sck;
+  top->host_io_en = io_en;
+  top->host_io_out = io_out;
+
+  // CS_N is pulsed as at time zero, so that the front end's asynchronous
+  // reset clears the random initial state that stands for configuration.
+  top->qspi_cs_n = 0;
+  top->eval();
+  top->qspi_cs_n = 1;
+  note(bench, "device reconfigured");
 }
 
 }  // namespace
@@ -261,9 +382,13 @@ int main(int argc, char** argv) {
 
   // Time-out: the end of the last expected ping, then 2 ms of readout and
   // 1 ms of start-up and link training.
+  // Every restart of the timebase adds the span of the epoch before it.
   double last_end = 0.0;
+  std::map<int, double> epoch_end;
   for (const PingInfo& ping : bench.kase.expected_pings)
-    last_end = std::max(last_end, 4.0 * (static_cast<double>(ping.ms) + ping.period) * SAMPLE_PS);
+    epoch_end[ping.epoch] = std::max(epoch_end[ping.epoch],
+                                     4.0 * (static_cast<double>(ping.ms) + ping.period) * SAMPLE_PS);
+  for (const auto& [epoch, end] : epoch_end) last_end += end;
   bench.limit = opt.timeout_us > 0.0 ? static_cast<uint64_t>(opt.timeout_us * 1e6)
                                      : static_cast<uint64_t>(last_end + 3.0e9);
 
@@ -367,6 +492,17 @@ int main(int argc, char** argv) {
     for (Card* card : bench.cards)
       if (card->next_time() == t) card->fire(top.get());
     if (host_next_time(bench.host) == t) host_fire(bench.host, top.get());
+    if (bench.reconfigure) {
+#if VM_TRACE
+      // The trace belongs to the model that is replaced.
+      if (trace) {
+        trace->close();
+        trace.reset();
+        note(bench, "trace closed at the reconfiguration");
+      }
+#endif
+      reconfigure(bench, context, top, argc, argv);
+    }
 
     top->eval();
     ++evaluations;

@@ -15,7 +15,11 @@ module tb_top #(
   input  logic [3:0]  host_io_out,
   input  logic [3:0]  host_io_en,
   output logic [3:0]  qspi_io_pad,
-  output logic        irq_n
+  output logic        irq_n,
+  output logic [3:0]  probe_in_reset,
+  output logic        probe_rst_ctl,
+  output logic        probe_locked_ctl,
+  output logic [7:0]  probe_capture_reset
 );
 
   // Board pull-ups on the QSPI data lines
@@ -26,6 +30,17 @@ module tb_top #(
   end
 
   assign qspi_io_pad = qspi_io;
+
+  // ---- reset probes -------------------------------------------------------
+  // The harness times the first access after a reset from these, so the
+  // check does not depend on the host's own STATUS reads.
+  assign probe_in_reset   = dut.resets.domain_in_reset;
+  assign probe_rst_ctl    = dut.resets.rst_ctl;
+  assign probe_locked_ctl = dut.pll_locked_ctl;
+
+  for (genvar k = 0; k < 8; k++) begin : g_capture_probe
+    assign probe_capture_reset[k] = dut.card[k].link.rst_capture || dut.card[k].link.capture_hold;
+  end
 
   bf_top #(
     .TRAIN_FRAMES (TRAIN_FRAMES)

@@ -15,7 +15,7 @@ from .config import (CaseError, Config, calibration_table, registers_from,
                      weight_table)
 from .model import SampleArray, ping_words
 from .scene import Scene
-from .schedule import apply_faults, apply_resets, build_pings
+from .schedule import check_card_releases, schedule_pings
 from .stim import format_number
 
 CASE_KEYS = {
@@ -23,8 +23,9 @@ CASE_KEYS = {
     "weights", "scene", "updates", "faults", "eye", "drift", "reads",
 }
 UPDATE_KEYS = {"at", "registers", "calibration", "calibration_set", "weights",
-               "weights_set", "commit", "reset", "during", "read", "queue"}
-DOMAINS = ("dp", "est", "dl", "host")
+               "weights_set", "commit", "reset", "during", "read", "queue",
+               "first_access", "outage", "release_card"}
+DOMAINS = ("dp", "est", "dl", "host", "pll", "ctl")
 
 # ---------------------------------------------------------------------------
 # Case description
@@ -87,12 +88,11 @@ class Case:
         self.reads = [str(v) for v in spec.get("reads") or [P.RECORD_WORDS * 8]]
         self.scene_spec = spec.get("scene") or {}
 
-        self.pings = build_pings(self.initial, self.start_index, self.ping_count,
-                                 self.commands)
-        lock_losses = apply_resets(self.pings, self.commands)
-        apply_faults(self.pings, self.faults, lock_losses)
+        check_card_releases(self.commands, self.faults)
+        self.pings = schedule_pings(self.initial, self.start_index, self.ping_count,
+                                    self.commands, self.faults)
 
-        end = 4 * self.pings[-1].next_ms
+        end = max(4 * ping.next_ms for ping in self.pings)
         n0 = spec.get("n0", "auto")
         self.n0 = 4 * self.start_index if n0 == "auto" else int(n0)
         count = spec.get("count", "auto")
@@ -101,9 +101,14 @@ class Case:
             raise CaseError("count must be positive")
 
     def transmissions(self):
-        return [{"n_tx": ping.ns, "code": ping.config.code,
-                 "code_length": ping.config.registers["CODE_LENGTH"],
-                 "tx_length": ping.config.registers["TX_LENGTH"]} for ping in self.pings]
+        # A ping after a restart of the timebase can start at the same index as
+        # one before it, and the cards then send the same samples again.
+        out = {}
+        for ping in self.pings:
+            out.setdefault(ping.ns, {"n_tx": ping.ns, "code": ping.config.code,
+                                     "code_length": ping.config.registers["CODE_LENGTH"],
+                                     "tx_length": ping.config.registers["TX_LENGTH"]})
+        return list(out.values())
 
     def scene(self):
         return Scene(self.scene_spec, self.transmissions())
@@ -164,14 +169,21 @@ def host_accesses(update, at):
     queue read.
     """
     out = []
-    if "during" in update and "reset" not in update:
+    if ("during" in update or "first_access" in update) and "reset" not in update:
         raise CaseError("update at %d has accesses during a reset but no reset" % at)
+    if ("outage" in update) != (update.get("reset") == "pll"):
+        raise CaseError("update at %d: a PLL lock loss needs its outage in ns, and only "
+                        "it takes one" % at)
     if "reset" in update:
         domain = update["reset"]
         if domain not in DOMAINS:
             raise CaseError("unknown reset domain %r" % domain)
         during = [probe(item, at) for item in update.get("during") or []]
-        out.append({"at": at, "commit": False, "reset": domain, "during": during})
+        out.append({"at": at, "commit": False, "reset": domain, "during": during,
+                    "first": bool(update.get("first_access", False)),
+                    "outage": int(update.get("outage", 0))})
+    if "release_card" in update:
+        out.append({"at": at, "commit": False, "release": int(update["release_card"])})
     for item in update.get("read") or []:
         unknown = set(item) - {"address", "expect", "mask"}
         if unknown or "address" not in item or "expect" not in item:
@@ -204,14 +216,19 @@ def command_text(command):
     if "write" in command:
         address, data = command["write"]
         return ["write %s %s" % (format_number(address), format_number(data))]
+    if "release" in command:
+        return ["release card %d" % command["release"]]
     if "reset" in command:
-        if not command["during"]:
-            return ["reset %s" % command["reset"]]
-        lines = ["reset %s hold" % command["reset"]]
+        domain = command["reset"]
+        start = {"pll": "unlock %d" % command["outage"], "ctl": "reconfigure"}.get(
+            domain, "reset %s" % domain)
+        if not command["during"] and not command["first"]:
+            return [start]
+        lines = [start + " hold"]
         for address, status, data in command["during"]:
             text = "expect_status %s 0x%02X" % (format_number(address), status)
             lines.append(text if data is None else text + " " + format_number(data))
-        return lines + ["settle"]
+        return lines + ["release %s" % domain if command["first"] else "settle"]
     if "read" in command:
         address, expect, mask = command["read"]
         text = "read %s %s" % (format_number(address), format_number(expect))

@@ -15,6 +15,13 @@ RESET_SAMPLES = 24
 RESET_MARGIN = 16
 # Queue words that the host reads in one card sample at 50 MHz, rounded down
 QUEUE_WORDS_PER_SAMPLE = 2
+# A reconfiguration holds clk_ctl in its power-on reset for 25.6 us
+POWER_ON_SAMPLES = 64
+# A card's capture domain is released 1,023 clk_dp cycles after its clock
+# returns, about 20 card samples
+CAPTURE_RELEASE_SAMPLES = 24
+# Resets after which the timebase starts again from 0
+EPOCH_RESETS = ("pll", "ctl")
 
 
 class Ping:
@@ -70,8 +77,12 @@ class Ping:
 
 def command_samples(command):
     """Card samples that the host may spend on one timed command."""
+    if "release" in command:
+        return command["samples"]
     if "reset" in command:
-        return RESET_SAMPLES + ACCESS_SAMPLES * len(command.get("during") or [])
+        extra = {"pll": -(-command.get("outage", 0) * 24 // 10000),
+                 "ctl": POWER_ON_SAMPLES}.get(command["reset"], 0)
+        return RESET_SAMPLES + extra + ACCESS_SAMPLES * len(command.get("during") or [])
     if "queue" in command:
         return ACCESS_SAMPLES + -(-command["queue"] // QUEUE_WORDS_PER_SAMPLE)
     return ACCESS_SAMPLES
@@ -123,10 +134,11 @@ def resets_of(commands):
     return [Reset(k, c, w) for k, (c, w) in enumerate(zip(commands, windows)) if "reset" in c]
 
 
-def build_pings(initial, start_index, pings, commands):
+def build_pings(initial, start_index, pings, commands, commit_count=1, commits_made=1):
     """Ping list with the configuration and commit count each one runs.
 
-    initial is the configuration committed before RUN (commit count 1).
+    initial is the configuration committed before RUN, with commit_count, and
+    commits_made commits have been accepted before the first command.
     commands are timed updates in file order, each with "at", "config"
     (the snapshot a commit would copy, or None for writes only) and "commit".
     """
@@ -136,7 +148,7 @@ def build_pings(initial, start_index, pings, commands):
 
     spans = timed_spans(commands)
     commits = []
-    count = 1
+    count = commits_made
     last_commit = None
     for position, (command, (early, late)) in enumerate(zip(commands, spans)):
         if early < 4 * start_index:
@@ -168,7 +180,6 @@ def build_pings(initial, start_index, pings, commands):
     out = []
     ms = start_index
     config = initial
-    commit_count = 1
     pending = list(commits)
     issued = 0
     passed = set()
@@ -268,6 +279,110 @@ def apply_resets(pings, commands):
     return lock_losses
 
 # ---------------------------------------------------------------------------
+# Restarts of the timebase
+# ---------------------------------------------------------------------------
+
+
+def split_epochs(commands):
+    """Timed commands of each timebase epoch, and the resets between them.
+
+    A PLL lock loss or a reconfiguration starts the timebase again from 0, so
+    the commands after it count from 0. Accesses at the index of the reset run
+    right after it and stay with it.
+    """
+    epochs = [[]]
+    breaks = []
+    for command in commands:
+        if len(breaks) == len(epochs) and command["at"] != breaks[-1]["at"]:
+            epochs.append([])
+        if len(breaks) == len(epochs) and (command["commit"] or "write" in command):
+            raise CaseError("writes at %d run after a restart of the timebase, so they need "
+                            "an index of the new timebase" % command["at"])
+        epochs[-1].append(command)
+        if command.get("reset") in EPOCH_RESETS:
+            if len(breaks) == len(epochs):
+                raise CaseError("two restarts of the timebase at %d" % command["at"])
+            breaks.append(command)
+    if len(breaks) == len(epochs):
+        epochs.append([])
+    return epochs, breaks
+
+
+def cut_epoch(pings, commands, initial, commits_made):
+    """Pings of an epoch up to its restart, and the state that the next starts from.
+
+    The pings whose header is written before the reset are kept, the last of
+    them cut short in the queue flush. A reconfiguration starts again from the
+    initial setup, which the host writes and commits again. After a PLL lock
+    loss the applied configuration runs on, and a commit that no ping has
+    applied yet is lost with the snapshot.
+    """
+    reset = [r for r in resets_of(commands) if r.domain in EPOCH_RESETS][-1]
+    for ping in pings:
+        if reset.meets(ping.header_due, ping.header_due):
+            raise CaseError("%s reset at %d meets the header of ping %d"
+                            % (reset.domain, reset.at, ping.index))
+    kept = [p for p in pings if p.header_due < reset.early]
+    if not kept or len(kept) == len(pings):
+        raise CaseError("%s reset at %d needs a ping before it and one after it"
+                        % (reset.domain, reset.at))
+    if reset.domain == "ctl":
+        return kept, initial, 1, 1
+    for ping in pings:
+        if reset.meets(4 * (ping.ms - P.CUTOFF), ping.ns + P.COMMIT_DEFER):
+            raise CaseError("PLL lock loss at %d meets the cut-off or the swap of ping %d"
+                            % (reset.at, ping.index))
+    applied = [p for p in pings if p.ns + P.COMMIT_DEFER < reset.early]
+    made = commits_made + sum(1 for c in commands if c["commit"])
+    if not applied:
+        return kept, initial, 1, made
+    return kept, applied[-1].config, applied[-1].commit_count, made
+
+
+def schedule_pings(initial, start_index, count, commands, faults):
+    """Pings of a case over every timebase epoch, with resets and dropouts."""
+    epochs, breaks = split_epochs(commands)
+    out = []
+    config, applied, made = initial, 1, 1
+    for k, epoch in enumerate(epochs):
+        pings = build_pings(config, start_index, count - len(out), epoch, applied, made)
+        lock_losses = apply_resets(pings, epoch)
+        if k:
+            # every card hunts again from the start of the timebase
+            lock_losses.append((-1, 0))
+        apply_faults(pings, faults, lock_losses)
+        if k < len(breaks):
+            pings, config, applied, made = cut_epoch(pings, epoch, initial, made)
+        if k:
+            pings[0].markers.insert(0, "resync %s" % breaks[k - 1]["reset"])
+        for ping in pings:
+            ping.index += len(out)
+        out += pings
+    if len(out) != count:
+        raise CaseError("%d pings scheduled, the case asks for %d" % (len(out), count))
+    return out
+
+
+def check_card_releases(commands, faults):
+    """Time each wait for the end of a card's capture reset.
+
+    The host must begin to wait while the card's clock is stopped or its
+    capture domain still held, and the wait ends about 20 card samples after
+    the clock returns.
+    """
+    for command in commands:
+        if "release" not in command:
+            continue
+        card, at = command["release"], command["at"]
+        stops = [f for f in faults if f["type"] == "clock" and f["card"] == card
+                 and f["n"] + 1 <= at <= f["n"] + f["count"] + RESET_MARGIN - ACCESS_SAMPLES]
+        if not stops:
+            raise CaseError("release of card %d at %d does not fall inside a clock stop of "
+                            "that card" % (card, at))
+        end = stops[0]["n"] + stops[0]["count"] + CAPTURE_RELEASE_SAMPLES
+        command["samples"] = end - at + ACCESS_SAMPLES
+
+# ---------------------------------------------------------------------------
 # Dropouts
 # ---------------------------------------------------------------------------
 
@@ -287,7 +402,10 @@ def missing_runs(faults, card):
             if kind == "clock" and fault["count"] < P.UNLOCK_FRAMES:
                 raise CaseError("a clock fault shorter than %d samples may or may not lose "
                                 "lock" % P.UNLOCK_FRAMES)
-            runs.append((fault["n"], fault["n"] + fault["count"]))
+            # The frame before a clock stop never leaves the capture pipeline,
+            # whose registers need card clock edges after its last bit.
+            first = fault["n"] - 1 if kind == "clock" else fault["n"]
+            runs.append((first, fault["n"] + fault["count"]))
         else:
             raise CaseError("unknown fault type %r" % kind)
     runs.sort()

@@ -23,6 +23,9 @@ TIMED = {
     "commit":        (),
     "reset":         ("domain", "hold?"),
     "settle":        (),
+    "release":       ("target", "num?"),
+    "unlock":        ("num", "hold?"),
+    "reconfigure":   ("hold?",),
     "read":          ("num", "num", "num?"),
     "expect_status": ("num", "num", "num?"),
     "queue":         ("num",),
@@ -33,6 +36,7 @@ FAULTS = {
     "clock":  ("num", "num", "num"),
 }
 DOMAINS = ("dp", "est", "dl", "host")
+RELEASES = DOMAINS + ("pll", "ctl", "card")
 
 
 class StimError(Exception):
@@ -73,6 +77,10 @@ def _arguments(kinds, words, line_number):
         if kind == "domain":
             if word not in DOMAINS:
                 raise StimError("line %d: unknown domain %r" % (line_number, word))
+            out.append(word)
+        elif kind == "target":
+            if word not in RELEASES:
+                raise StimError("line %d: unknown release %r" % (line_number, word))
             out.append(word)
         elif kind == "hold":
             if word != "hold":

@@ -171,6 +171,9 @@ module link_lane
   // them at the slot of the index it expects. Every row carries part of the
   // index, so a slot that mixes two frames never matches at release. Row 3
   // keeps bits 31:16 in the place of rows 0 to 2, which saves a wide mux.
+  // Row 3 also repeats bits 10:6, because it is written last: a frame cut
+  // by a clock stop leaves the row 3 of the frame 64 samples older, whose
+  // bits 31:18 are the same.
   logic [3:0] index_part;
 
   assign index_part = position[3] ? next_n[17:14] : position[2] ? next_n[13:10] : next_n[9:6];
@@ -186,7 +189,7 @@ module link_lane
       row_data[31:16] <= staged[23:8];
       if (position[3:2] == 2'd3) begin
         row_data[35:32] <= {check_now && seq_follows, next_n[20:18]};
-        row_data[15:0]  <= {next_n[31:21], 5'd0};
+        row_data[15:0]  <= {next_n[31:21], next_n[10:6]};
       end else begin
         row_data[35:32] <= index_part;
         row_data[15:0]  <= {staged[7:0], aligned};

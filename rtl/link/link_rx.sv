@@ -271,6 +271,7 @@ module link_rx
     assign r3 = rows[36 * (4 - 4 * l) +: 36];
 
     assign lane_ok[l] = r3[35] && r3[34:32] == release_n[20:18] && r3[15:5] == release_n[31:21]
+                     && r3[4:0] == release_n[10:6]
                      && r2[35:32] == release_n[17:14] && r1[35:32] == release_n[13:10]
                      && r0[35:32] == release_n[9:6];
 
@@ -288,7 +289,9 @@ module link_rx
       rel_valid <= read_last[3];
       if (read_last[3]) begin
         rel_n    <= release_n;
-        rel_good <= locked && &lane_ok;
+        // A lane writes a slot only while it is locked, so a stored frame is
+        // released good after its card has lost lock, as on a clock stop.
+        rel_good <= &lane_ok;
         for (int l = 0; l < 2; l++)
           for (int i = 0; i < 8; i++)
             rel_samples[14 * (8 * l + i) +: 14] <= lane_bits[l][111 - 14 * i -: 14];

@@ -116,10 +116,27 @@ module EHXPLLL #(
 
   wire held = (RST === 1'b1) || (STDBY === 1'b1);
 
+  // ---- lock loss ----------------------------------------------------------
+  // The harness can make the loop lose lock while CLKI runs on. LOCK falls at
+  // once, the VCO runs on slow for a few reference cycles, the outputs then
+  // stop low, and the loop relocks once the harness lets it.
+  localparam integer DRIFT_CYCLES = 4;
+  localparam real    DRIFT_SLOW   = 1.0625;
+
+  bit lost;
+
+`ifdef VERILATOR
+  import "DPI-C" function int tb_pll_lost();
+
+  always @(posedge CLKI) lost = tb_pll_lost() != 0;
+`else
+  initial lost = 1'b0;
+`endif
+
   // ---- edge generator -----------------------------------------------------
   // Every edge is placed at its exact real time from the lock instant, so the
   // outputs keep their ratios and phases with no drift in any time unit.
-  real input_period, vco_period, lock_time, first_rise, earliest, tolerance;
+  real input_period, vco_period, lock_time, first_rise, earliest, tolerance, drift_end;
   real half_period [4];
   real offset [4];
   real next_time [4];
@@ -153,7 +170,7 @@ module EHXPLLL #(
                  input_period / (2.0 * half_period[k]), 360.0 * offset[k] / divider[k]);
     locked = 1'b1;
 
-    while (!held) begin
+    while (!held && !lost) begin
       earliest = next_time[0];
       for (int k = 1; k < 4; k++) if (next_time[k] < earliest) earliest = next_time[k];
       // Edges that coincide in exact arithmetic differ in the last bits of a
@@ -163,7 +180,7 @@ module EHXPLLL #(
       /* verilator lint_off ZERODLY */
       if (earliest - $realtime > tolerance) #(earliest - $realtime);
       /* verilator lint_on ZERODLY */
-      if (held) break;
+      if (held || lost) break;
       for (int k = 0; k < 4; k++)
         if (next_time[k] <= earliest + tolerance) begin
           if (enabled[k]) clk_out[k] = ~clk_out[k];
@@ -171,6 +188,27 @@ module EHXPLLL #(
           next_time[k] = lock_time + offset[k] * vco_period
                          + real'(edge_count[k]) * half_period[k];
         end
+    end
+
+    if (lost && !held) begin
+      locked = 1'b0;
+      drift_end = $realtime + DRIFT_CYCLES * input_period;
+      for (int k = 0; k < 4; k++) next_time[k] = $realtime + half_period[k] * DRIFT_SLOW;
+      forever begin
+        earliest = next_time[0];
+        for (int k = 1; k < 4; k++) if (next_time[k] < earliest) earliest = next_time[k];
+        if (earliest >= drift_end || held) break;
+        /* verilator lint_off ZERODLY */
+        #(earliest - $realtime);
+        /* verilator lint_on ZERODLY */
+        for (int k = 0; k < 4; k++)
+          if (next_time[k] <= earliest + tolerance) begin
+            if (enabled[k]) clk_out[k] = ~clk_out[k];
+            next_time[k] += half_period[k] * DRIFT_SLOW;
+          end
+      end
+      clk_out = '0;
+      while (lost && !held) @(posedge CLKI);
     end
   end
 

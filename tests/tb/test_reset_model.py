@@ -38,7 +38,7 @@ def with_updates(name, updates, pings=None):
 
 def test_flush_marks_the_next_whole_ping():
     case = with_updates("reset_host", spec_of("reset_host")["updates"])
-    assert [p.markers for p in case.pings] == [[], [], ["resync host"], []]
+    assert [p.markers for p in case.pings] == [[], [], ["resync host"], ["resync host"]]
 
 
 def test_flush_in_the_idle_gap_marks_the_next_ping():
@@ -120,3 +120,54 @@ def test_relock_time_deciding_a_ping_is_refused():
 def test_bad_reset_keys_refused(update, reason):
     with pytest.raises(CaseError, match=reason):
         with_updates("reset_host", [update])
+
+
+# ---------------------------------------------------------------------------
+# Restarts of the timebase and clock stops
+# ---------------------------------------------------------------------------
+
+def test_pll_loss_restarts_the_schedule():
+    case = with_updates("reset_pll", spec_of("reset_pll")["updates"])
+    assert [p.number for p in case.pings] == [0, 1, 0, 1, 2]
+    assert [p.ms for p in case.pings] == [1024, 1224, 1024, 1224, 1424]
+    assert [p.commit_count for p in case.pings] == [1, 2, 2, 2, 2]
+    assert case.pings[2].markers == ["resync pll"]
+    assert all(d is None for p in case.pings for d in p.drop)
+
+
+def test_reconfiguration_starts_from_the_setup():
+    case = with_updates("reset_ctl", spec_of("reset_ctl")["updates"])
+    assert [p.number for p in case.pings] == [0, 1, 0, 1]
+    assert [p.commit_count for p in case.pings] == [1, 1, 1, 1]
+    assert case.pings[2].markers == ["resync ctl"]
+
+
+def test_pll_loss_loses_an_unapplied_commit():
+    updates = [{"at": 5000, "registers": {"SOUND_SPEED": 22400}, "commit": True},
+               {"at": 5240, "reset": "pll", "outage": 4000}]
+    case = with_updates("reset_pll", updates)
+    assert [p.commit_count for p in case.pings] == [1, 1, 1, 1, 1]
+
+
+def test_pll_loss_needs_its_outage():
+    with pytest.raises(CaseError, match="outage"):
+        with_updates("reset_pll", [{"at": 5240, "reset": "pll"}])
+
+
+def test_writes_after_a_restart_need_the_new_timebase():
+    updates = [{"at": 5240, "reset": "ctl"},
+               {"at": 5240, "registers": {"SOUND_SPEED": 22400}, "commit": True}]
+    with pytest.raises(CaseError, match="new timebase"):
+        with_updates("reset_ctl", updates)
+
+
+def test_clock_stop_loses_the_frame_before_it():
+    case = with_updates("reset_card_clock", spec_of("reset_card_clock")["updates"])
+    assert case.pings[0].drop[3] == 4359
+    assert case.pings[0].trailer_drops()[3] == 263
+    assert case.pings[1].drop[3] is None
+
+
+def test_card_release_outside_a_clock_stop_is_refused():
+    with pytest.raises(CaseError, match="inside a clock stop"):
+        with_updates("reset_card_clock", [{"at": 4500, "release_card": 3}])

@@ -47,7 +47,7 @@ def short_case():
 
 @pytest.fixture(scope="session")
 def reset_case():
-    """reset_host and reset_dp folders, generated once."""
+    """Reset case folders, generated once."""
     made = {}
 
     def make(name):
@@ -236,7 +236,7 @@ def test_bad_reset_files(binary, reset_case, tmp_path, name, damage, message):
     # fewer cell records allowed than the reset leaves in the queue
     ("reset_dp", "abort_early", "allows at most 8 before the aborted trailer"),
     ("reset_dp", "read_value", "gave 0x00000000, expected 0x00000001"),
-    ("reset_dp", "status_code", "answered status 0x02, expected 0x00"),
+    ("reset_dp", "status_code", "ERROR_COUNT is 1, expected 0"),
 ])
 def test_reset_checks_fail(binary, reset_case, tmp_path, name, damage, message):
     """Each reset check must fail the run on a case that is wrong for it."""
@@ -263,7 +263,85 @@ def test_reset_checks_fail(binary, reset_case, tmp_path, name, damage, message):
             lines, "at 5244 read 0x00000080 0x00000000", "at 5244 read 0x00000080 0x00000001"))
     elif damage == "status_code":
         edit_lines(stim, lambda lines: replace_line(
-            lines, "at 5244 expect_status 0x00000080 0x02", "at 5244 expect_status 0x00000080 0x00"))
+            lines, "at 5244 expect_status 0x0000000C 0x02 0x00000001",
+            "at 5244 expect_status 0x0000000C 0x00 0x00000001"))
     passed, failed, output = run_case.run(binary, folder, WORK / f"{damage}.log", echo=False)
+    assert failed >= 1
+    assert any(message in line for line in output if "FAIL" in line), output[-8:]
+
+
+# ---------------------------------------------------------------------------
+# First access after a reset, PLL lock loss, reconfiguration, clock stop
+# ---------------------------------------------------------------------------
+
+@pytest.mark.parametrize("name, damage, message", [
+    ("reset_pll", "marker_domain", "resync marker of the same domain"),
+    ("reset_ctl", "no_marker", "resync marker of the same domain"),
+    ("reset_dl", "release_other", "release of est ends the dl reset"),
+    ("reset_card_clock", "release_bad_card", "card out of range"),
+])
+def test_bad_release_files(binary, reset_case, tmp_path, name, damage, message):
+    folder = tmp_path / "case"
+    shutil.copytree(reset_case(name), folder)
+    stim = folder / "stim.txt"
+    expected = folder / "expected.txt"
+    if damage == "marker_domain":
+        edit_lines(expected, lambda lines: replace_line(lines, "resync pll", "resync ctl"))
+    elif damage == "no_marker":
+        edit_lines(expected, lambda lines: replace_line(lines, "resync ctl", None))
+    elif damage == "release_other":
+        edit_lines(stim, lambda lines: replace_line(lines, "at 5240 release dl",
+                                                    "at 5240 release est"))
+    elif damage == "release_bad_card":
+        edit_lines(stim, lambda lines: replace_line(lines, "at 4368 release card 3",
+                                                    "at 4368 release card 8"))
+    out = subprocess.run([str(binary), "--case", str(folder)], capture_output=True, text=True)
+    assert out.returncode != 0
+    assert message in out.stdout, out.stdout[-400:]
+    assert out.stdout.strip().splitlines()[-1] == "0 passed, 1 failed"
+
+
+@full_only
+@pytest.mark.parametrize("name, damage, extra, message", [
+    # the host waits one clk_ctl cycle too long before its first access
+    ("reset_dl", "late_access", ["--release-delay-ps", "25000"],
+     "first access after the clk_dl reset: its first SCK edge comes"),
+    # two reads inside the reset make the host miss the end of it
+    ("reset_est", "busy_host", [], "the clk_est reset was not seen, or had already ended"),
+    # a silent card keeps its clock, so its capture domain is never reset
+    ("reset_card_clock", "no_clock_stop", [], "the card 3 capture reset was not seen"),
+    # a write made inside the reset that is expected to be accepted
+    ("reset_dl", "deferred_status", [], "ERROR_COUNT is 1, expected 0"),
+    # a timebase that did not start again from 0 after the lock loss
+    ("reset_pll", "timebase_kept", [], "gave 0x000000"),
+    # a clk_ctl reset that left ERROR_COUNT as it was
+    ("reset_ctl", "errors_kept", [], "gave 0x00000000, expected 0x00000001"),
+])
+def test_release_checks_fail(binary, reset_case, tmp_path, name, damage, extra, message):
+    """Each check of the first access and of the new resets fails on a damaged run."""
+    folder = tmp_path / "case"
+    shutil.copytree(reset_case(name), folder)
+    stim = folder / "stim.txt"
+    if damage == "busy_host":
+        edit_lines(stim, lambda lines: replace_line(
+            lines, "at 6040 release est", "at 6040 expect_status 0x0000001C 0x02\n"
+                                          "at 6040 expect_status 0x0000001C 0x00\n"
+                                          "at 6040 release est"))
+    elif damage == "no_clock_stop":
+        edit_lines(stim, lambda lines: replace_line(lines, "fault clock 3 4360 32",
+                                                    "fault silent 3 4360 32"))
+    elif damage == "deferred_status":
+        edit_lines(stim, lambda lines: replace_line(
+            lines, "at 5240 expect_status 0x0000000C 0x02 0x00000001",
+            "at 5240 expect_status 0x0000000C 0x00 0x00000001"))
+    elif damage == "timebase_kept":
+        edit_lines(stim, lambda lines: replace_line(
+            lines, "at 5240 read 0x00000014 0x00000000 0xFFFFFF00",
+            "at 5240 read 0x00000014 0x00001400 0xFFFFFF00"))
+    elif damage == "errors_kept":
+        edit_lines(stim, lambda lines: replace_line(
+            lines, "at 5240 read 0x0000002C 0x00000000", "at 5240 read 0x0000002C 0x00000001"))
+    passed, failed, output = run_case.run(binary, folder, WORK / f"{damage}.log", extra=extra,
+                                          echo=False)
     assert failed >= 1
     assert any(message in line for line in output if "FAIL" in line), output[-8:]

@@ -8,7 +8,7 @@ The sources are listed below.
 
 | File                   | Contents                                                        |
 |------------------------|-----------------------------------------------------------------|
-| `tb_top.sv`            | wrapper of `bf_top` with the QSPI pull-ups and host drivers     |
+| `tb_top.sv`            | wrapper of `bf_top` with the QSPI pull-ups, host drivers and reset probes |
 | `main.cpp`             | scheduler, pin monitor, DELAYF lane map, verdict                |
 | `card.cpp`             | card emulator: clock, uplink frames, faults, downlink decoder   |
 | `host.cpp`             | QSPI host and the execution of `stim.txt`                       |
@@ -55,6 +55,7 @@ The models are written for this testbench and also compile in Icarus, where DELA
 | Model    | Behaviour                                                                                          |
 |----------|----------------------------------------------------------------------------------------------------|
 | EHXPLLL  | VCO period = CLKI period x CLKI_DIV / (CLKFB_DIV x feedback divider), output period = VCO x CLKx_DIV, phase in VCO periods = CPHASE - DIV + 1 + FPHASE / 8, taken relative to CLKOP. LOCK rises 20 CLKI cycles after the period is measured. RST or STDBY stop the outputs and clear LOCK. An output whose ENABLE parameter is not "ENABLED" stays low. The ENCLK pins, dynamic phase pins and CLKFB are ignored. FEEDBK_PATH is CLKOP, CLKOS, CLKOS2, CLKOS3 or their INT_ forms. |
+| EHXPLLL lock loss | At the first CLKI rising edge of an `unlock`, LOCK falls at once, the outputs run on 6.25 % slow for 4 CLKI cycles and then stop low. At the first CLKI edge after the outage the period is measured again and LOCK rises 22 CLKI cycles later. |
 | DELAYF   | Tap 0 to 127, set to DEL_VALUE at power-up and while LOADN is low. A rising MOVE edge steps the tap up when DIRECTION is 0 and down when it is 1, saturating at the ends. CFLAG is high at tap 127 with DIRECTION 0 and at tap 0 with DIRECTION 1. DEL_MODE is ignored and Z has no delay. |
 | DELAYF eye | Z is A inverted while the tap lies outside the lane's window `eye CARD LANE LO HI` (default 0 to 127). The check of an inverted frame differs from the inverted check by 0x03, so it always fails. |
 | IDDRX1F  | Q0 is the bit sampled on a rising SCLK edge and Q1 the bit sampled on the following falling edge, both updated on the next rising edge. RST clears both asynchronously. |
@@ -80,7 +81,18 @@ After start-up the host polls STATUS until the PLL is locked and no domain is in
 
 While the run goes, a timed command takes priority. The host estimates TIMEBASE from its last read and polls it once the estimate is within 8 card samples of the command, so a command acts within about 3 card samples after TIMEBASE reaches it. Commands that are due run back to back, before the interrupt service and the queue. Otherwise the host reads QUEUE_LEVEL and, when it is not zero, reads at most that many words with the next burst length of the `reads` line (`cK` reads K words and three nibbles of the next).
 
-A reset writes its CONTROL bit with RUN kept and then polls STATUS at the minimum CS_N high time until bits 11:8 read 0, so the first access after the reset ends comes as early as the host can make it. With `hold` the polls wait for the `settle` line, and the `read` and `expect_status` lines between run inside the reset. The CONTROL write takes effect about 75 ns after its last nibble and a soft reset then shows in STATUS for about 0.6 us. The fetch of the next read comes about 0.35 us after that write, and the write of the next write transaction about 0.5 us after it, so exactly one access fits inside the reset.
+A reset writes its CONTROL bit with RUN kept. Without `hold` it then polls STATUS at the minimum CS_N high time until bits 11:8 read 0. With `hold` the `read` and `expect_status` lines up to the `settle` or `release` run inside the reset. The CONTROL write takes effect about 75 ns after its last nibble and a soft reset then shows in STATUS for about 0.6 us. A read inside a held reset stops after its status byte, and it still ends after a soft reset does, so such a reset ends with `settle`. A write inside it ends about 0.15 us before the reset, and its status is checked from ERROR_COUNT, LAST_ERROR and LAST_ERROR_ADDR only after the first access that follows the `release`.
+
+`release` keeps the host off the bus while the harness watches the reset in the RTL (`probe_in_reset`, `probe_locked_ctl`, `probe_rst_ctl` and `probe_capture_reset` of `tb_top`). At the clk_ctl rising edge at which it sees the reset end, it wakes the host, whose next transaction then starts 2 ps later with the minimum CS_N setup, so that its first SCK edge comes 10 ns after that clk_ctl edge. The domains and their ends are listed below.
+
+| Release      | The reset ends at the clk_ctl edge at which                              |
+|--------------|--------------------------------------------------------------------------|
+| dp, est, dl, host | STATUS bit 8, 9, 10 or 11 reads 0                                   |
+| pll          | STATUS bits 10:8 read 0 and PLL_LOCKED reads 1                            |
+| ctl          | the power-on reset of clk_ctl (`rst_ctl`) has ended                       |
+| card K       | first after the capture reset and the FIFO read side of card K have ended |
+
+`unlock NS` makes the PLL model lose lock for NS ns while the oscillator runs on, waits 250 ns for STATUS to show it and, after the accesses at its index, reads TIMEBASE again, whose count has started again from 0. `reconfigure` stands for the device loading its bitstream again (PROGRAMN): the harness replaces the Verilated model by a new one in a new context at the same time, with every flop and RAM at its initial value, and pulses CS_N so that the front end leaves its random state. After the accesses at its index the host runs its start-up and the untimed commands (configuration, commit, `run`) again. Both flush the queue and need a `resync pll` or `resync ctl` marker, and the downlink checks are paused from the event for the outage plus 40 us, or for 80 us. A card whose decoded downlink index falls back by more than 64 follows the new timebase and drops its backlog.
 
 The commands that the verification document (section 1) adds for resets act as follows.
 
@@ -90,6 +102,9 @@ The commands that the verification document (section 1) adds for resets act as f
 | `expect_status`  | one-word read, or a write followed by reads of ERROR_COUNT, LAST_ERROR and LAST_ERROR_ADDR, with the status given |
 | `queue`          | one burst from the queue window, with no QUEUE_LEVEL read first             |
 | `settle`         | the STATUS polls of a held reset                                            |
+| `release`        | the wait for the end of a reset, after which the next access is the first   |
+| `unlock`         | a PLL lock loss of the given length                                         |
+| `reconfigure`    | a reconfiguration of the device, the clk_ctl reset                          |
 
 ## 6 Checks
 
@@ -100,9 +115,10 @@ The checks and their outcome are listed below. The run stops at the first failur
 | Result words                           | a word differs from `expected.txt`, or is read beyond it (word index, record type, expected and read value are printed) |
 | Read status                            | a read answers a status other than 0x00 and no `expect_status` names it, also in the first access after a reset |
 | Register checks                        | a `read` differs under its mask, or an `expect_status` ends with another status |
-| Resynchronisation                      | after a reset of the queue or clk_est the first word read is not a header (headless fragment), or is not the header of the ping after the `resync` marker, or the host had read past the marker before the reset |
+| Resynchronisation                      | after a reset of the queue or clk_est, an `unlock` or a `reconfigure` the first word read is not a header (headless fragment), or is not the header of the ping after the `resync` marker, or the host had read past the marker before the reset |
 | Aborted ping                           | in a ping after an `abort` marker the trailer comes before FEWEST or a record other than the trailer follows MOST cell records, or the trailer differs from the aborted trailer |
 | Queue read at once                     | a word follows the empty queue in a `queue` burst, or the queue runs empty inside a record |
+| First access after a reset             | after a `release` the first rising SCK edge does not come before the next clk_ctl rising edge after the reset ended, or the reset was not seen within 8 clk_ctl edges of the `release` (it had ended, or never began), or it has not ended 2 ms later |
 | Access errors                          | IRQ_N falls with IRQ bit 5 set, or ERROR_COUNT at the end differs from the baseline plus the refusals the host caused |
 | ID                                     | ID is not 0x4A4E5331                                                    |
 | Data lines                             | the lines differ from the host's value while it drives, or read other than 0xF where nobody may drive (CS_N fall, edges 12 to 26 of a read) |
@@ -115,7 +131,7 @@ The checks and their outcome are listed below. The run stops at the first failur
 | Time-out                               | simulated time passes the end of the last expected ping plus 3 ms        |
 | Case files                             | a line cannot be parsed, a file is missing or short, the trailers in `expected.txt` differ from `pings`, a marker does not stand before a header, an aborted ping has no aborted trailer or could end whole, the `resync` markers do not match the resets of the queue and clk_est in order, or a held reset has no `settle` or holds other commands |
 
-The downlink checks are suspended for 20 us after a clk_dl reset. A run passes only when the last word of `expected.txt` has been read with every compared word equal and every check passed. The pings lost in queue flushes are counted and printed. The last line is `N passed, M failed`, where each ping, each register check, the ID, the final error count, each card's downlink and each rested lane count as one check, and the exit code is 0 only for a pass.
+The downlink checks are suspended for 20 us after a clk_dl reset, and over an `unlock` or `reconfigure` as given in section 5. The downlink field checks compare with the pings of the current timebase only. A run passes only when the last word of `expected.txt` has been read with every compared word equal and every check passed. The pings lost in queue flushes are counted and printed. The last line is `N passed, M failed`, where each ping, each register check, the ID, the final error count, each card's downlink and each rested lane count as one check, and the exit code is 0 only for a pass.
 
 ## 7 Running
 
@@ -125,13 +141,14 @@ The downlink checks are suspended for 20 us after a clk_dl reset. A run passes o
 python3 tests/tb/run_case.py tests/cases/short_pings.yaml
 python3 tests/tb/run_case.py tests/cases/short_pings.yaml --trace build/tb/short_pings.fst
 python3 tests/tb/run_case.py build/tb/cases/short_pings -- --verbose --wander-ps 300
+python3 tests/tb/run_case.py build/tb/cases/reset_dl -- --release-delay-ps 25000
 TB_CASES=all python3 -m pytest -q tests/tb
 ```
 
-The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping and reset_dp) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file and the reset self-checks, which damage a copy of reset_host or reset_dp and must see the run fail at the damaged rule.
+The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping and reset_dp) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file and the reset self-checks, which damage a copy of a reset case and must see the run fail at the damaged rule: a first access one clk_ctl cycle late (`--release-delay-ps 25000`), a read inside the second reset of reset_est, a silent card in place of the clock stop, a write inside the clk_dl reset expected to be accepted, a TIMEBASE that did not start again and an ERROR_COUNT kept over the reconfiguration. The checks on damaged `release` lines and markers stop at load time and run by default.
 
 The build lands in `build/tb/obj-t16/` and the logs in `build/tb/logs/`. `TRAIN_FRAMES` is 16 by default (`--train-frames`), which relocks a lane in about 2,300 card samples, the span that the dropout cases assume. Verilator runs with `--x-assign unique --x-initial unique`, and each run randomises the initial state with `+verilator+rand+reset+2` and the seed given by `--seed`. A trace needs the separate build that `--trace` selects, and `--coverage FILE` the one with line coverage. The testbench options are listed by `Vtb_top` without arguments.
 
 ## 8 Limits
 
-The models have no propagation delays, so the testbench checks the protocols and the data and never the timing margins, which belong to the timing budgets. The eye model corrupts a whole lane outside its window rather than single bits near the edges of the eye. The PLL does not lose lock, because the oscillator never stops. Resets are written by the one QSPI host, so no reset can begin during a host read, and the first access after a soft reset comes one STATUS read after clk_ctl has seen it end. Contention on the QSPI lines is seen only where the host drives, and a target that keeps driving after CS_N rises is seen only when it drives a 0.
+The models have no propagation delays, so the testbench checks the protocols and the data and never the timing margins, which belong to the timing budgets. The eye model corrupts a whole lane outside its window rather than single bits near the edges of the eye. The oscillator never stops, and a PLL lock loss comes only from `unlock`. A reconfiguration takes no time, the pins are not released during it, and a run that reconfigures keeps line coverage and trace of the first model only up to the reconfiguration. Resets are written by the one QSPI host, so no reset can begin during a host read. A soft reset cannot have both a read inside it and a first access in its first clk_ctl cycle, because the shortest read ends after the reset does, so reset_est and reset_host make two resets each. The first access is timed from an RTL probe, which a host on a board does not have: it shows that the port serves an access in that cycle, and says nothing about how a host would find the cycle. The first access is the first SCK edge of the transaction, and its register-bus access follows about 10 clk_ctl cycles later (*Interface* section 2.2). Contention on the QSPI lines is seen only where the host drives, and a target that keeps driving after CS_N rises is seen only when it drives a 0.

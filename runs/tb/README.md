@@ -46,3 +46,7 @@ No line coverage was measured, the synthesized netlist has not been
 simulated, and the PLL model never loses lock, so a PLL lock loss and a
 clk_ctl reset after power-on are not exercised. The primitive models have
 no delays, so the testbench checks protocols and data, not timing margins.
+
+The resets, the PLL lock loss, the reconfiguration and the card clock stop
+that came later, each with a first access in the first clk_ctl cycle after
+it, are recorded in `resets.md`.
