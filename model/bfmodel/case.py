@@ -16,8 +16,8 @@ from .config import (CaseError, Config, calibration_table, registers_from,
                      weight_table)
 from .model import SampleArray, ping_words
 from .scene import Scene
-from .schedule import (ACCESS_SAMPLES, RESET_MARGIN, apply_faults, apply_resets, build_pings,
-                       command_windows, overlaps, resets_of)
+from .schedule import (ACCESS_SAMPLES, RESET_MARGIN, check_card_releases,
+                       command_windows, overlaps, resets_of, schedule_pings)
 from .stim import format_number
 
 CASE_KEYS = {
@@ -26,8 +26,8 @@ CASE_KEYS = {
 }
 UPDATE_KEYS = {"at", "registers", "calibration", "calibration_set", "weights",
                "weights_set", "commit", "arm", "reset", "during", "wait", "access", "window",
-               "read", "queue"}
-DOMAINS = ("dp", "est", "dl", "host")
+               "read", "queue", "first_access", "outage", "release_card"}
+DOMAINS = ("dp", "est", "dl", "host", "pll", "ctl")
 
 # ---------------------------------------------------------------------------
 # Case description
@@ -90,25 +90,23 @@ class Case:
         self.reads = [str(v) for v in spec.get("reads") or [P.RECORD_WORDS * 8]]
         self.scene_spec = spec.get("scene") or {}
 
-        self.pings = build_pings(self.initial, self.start_index, self.ping_count,
-                                 self.commands)
-        lock_losses = apply_resets(self.pings, self.commands)
+        check_card_releases(self.commands, self.faults)
+        self.pings = schedule_pings(self.initial, self.start_index, self.ping_count,
+                                    self.commands, self.faults)
 
         # A wait lasts until its bound, which depends on the captured ping,
         # so the schedule is built again with the bounds and must agree.
         if any(key in command for command in self.commands for key in ("arm", "wait", "window")):
             plan_captures(self.pings, self.commands)
             bounds = [command.get("until") for command in self.commands]
-            self.pings = build_pings(self.initial, self.start_index, self.ping_count,
-                                     self.commands)
-            lock_losses = apply_resets(self.pings, self.commands)
+            self.pings = schedule_pings(self.initial, self.start_index, self.ping_count,
+                                        self.commands, self.faults)
             plan_captures(self.pings, self.commands)
             if bounds != [command.get("until") for command in self.commands]:
                 raise CaseError("the wait bounds move the armings after them, so the captured "
                                 "pings are not fixed")
-        apply_faults(self.pings, self.faults, lock_losses)
 
-        end = 4 * self.pings[-1].next_ms
+        end = max(4 * ping.next_ms for ping in self.pings)
         n0 = spec.get("n0", "auto")
         self.n0 = 4 * self.start_index if n0 == "auto" else int(n0)
         count = spec.get("count", "auto")
@@ -117,9 +115,14 @@ class Case:
             raise CaseError("count must be positive")
 
     def transmissions(self):
-        return [{"n_tx": ping.ns, "code": ping.config.code,
-                 "code_length": ping.config.registers["CODE_LENGTH"],
-                 "tx_length": ping.config.registers["TX_LENGTH"]} for ping in self.pings]
+        # A ping after a restart of the timebase can start at the same index as
+        # one before it, and the cards then send the same samples again.
+        out = {}
+        for ping in self.pings:
+            out.setdefault(ping.ns, {"n_tx": ping.ns, "code": ping.config.code,
+                                     "code_length": ping.config.registers["CODE_LENGTH"],
+                                     "tx_length": ping.config.registers["TX_LENGTH"]})
+        return list(out.values())
 
     def scene(self):
         return Scene(self.scene_spec, self.transmissions())
@@ -184,16 +187,23 @@ def host_accesses(update, at):
     accesses, window read, register reads, queue read.
     """
     out = []
-    if "during" in update and "reset" not in update:
+    if ("during" in update or "first_access" in update) and "reset" not in update:
         raise CaseError("update at %d has accesses during a reset but no reset" % at)
     if update.get("arm", False):
         out.append({"at": at, "commit": False, "arm": True})
+    if ("outage" in update) != (update.get("reset") == "pll"):
+        raise CaseError("update at %d: a PLL lock loss needs its outage in ns, and only "
+                        "it takes one" % at)
     if "reset" in update:
         domain = update["reset"]
         if domain not in DOMAINS:
             raise CaseError("unknown reset domain %r" % domain)
         during = [probe(item, at) for item in update.get("during") or []]
-        out.append({"at": at, "commit": False, "reset": domain, "during": during})
+        out.append({"at": at, "commit": False, "reset": domain, "during": during,
+                    "first": bool(update.get("first_access", False)),
+                    "outage": int(update.get("outage", 0))})
+    if "release_card" in update:
+        out.append({"at": at, "commit": False, "release": int(update["release_card"])})
     if "wait" in update:
         if update["wait"] != "capture":
             raise CaseError("wait at %d: only 'capture' is known" % at)
@@ -247,14 +257,19 @@ def command_text(command):
     if "write" in command:
         address, data = command["write"]
         return ["write %s %s" % (format_number(address), format_number(data))]
+    if "release" in command:
+        return ["release card %d" % command["release"]]
     if "reset" in command:
-        if not command["during"]:
-            return ["reset %s" % command["reset"]]
-        lines = ["reset %s hold" % command["reset"]]
+        domain = command["reset"]
+        start = {"pll": "unlock %d" % command["outage"], "ctl": "reconfigure"}.get(
+            domain, "reset %s" % domain)
+        if not command["during"] and not command["first"]:
+            return [start]
+        lines = [start + " hold"]
         for address, status, data in command["during"]:
             text = "expect_status %s 0x%02X" % (format_number(address), status)
             lines.append(text if data is None else text + " " + format_number(data))
-        return lines + ["settle"]
+        return lines + ["release %s" % domain if command["first"] else "settle"]
     if "read" in command:
         address, expect, mask = command["read"]
         text = "read %s %s" % (format_number(address), format_number(expect))
