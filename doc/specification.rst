@@ -91,7 +91,10 @@ dual-clock FIFO into clk_dp. Everything else runs in clk_dp.
 
 A lane is delineated by searching bit offsets 0 to 127. An offset is
 accepted after 4 consecutive frames whose check is good and whose ``seq``
-values increase by one. A locked lane that sees 4 consecutive bad frames
+values increase by one. A hunting lane moves to the next offset after a
+frame whose check fails, and after a frame whose check is good but whose
+``seq`` does not follow that of the frame before it, and both count as bad
+frames of the hunt. A locked lane that sees 4 consecutive bad frames
 loses lock and hunts again. A card is locked when both lanes are locked and
 their ``seq`` values agree. A locked lane that receives a frame with a good
 check whose ``seq`` does not follow the previous frame releases it as

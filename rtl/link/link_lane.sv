@@ -281,7 +281,13 @@ module link_lane
           else $fatal(1, "link_lane: at_last_tap stale while counting");
     end
 `endif
-  assign slip_now  = frame_end && state == HUNTING && !check_now;
+  // A frame whose check passes but whose seq breaks the run is no better
+  // than a bad one, so the hunt slips on it too and counts it toward the
+  // tap move.
+  logic seq_break;
+
+  assign seq_break = good_run != 3'd0 && !seq_continues;
+  assign slip_now  = frame_end && state == HUNTING && (!check_now || seq_break);
   assign locked    = state == LOCKED_STATE;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
@@ -325,8 +331,8 @@ module link_lane
           if (frame_over) begin
             last_seq <= seq;
             if (check_ok) begin
-              if (good_run != 3'd0 && !seq_continues) begin
-                good_run <= 3'd1;
+              if (seq_break) begin
+                good_run <= '0;
               end else if (good_run == 3'(LOCK_FRAMES - 1)) begin
                 good_run    <= '0;
                 bad_run     <= '0;
@@ -347,7 +353,7 @@ module link_lane
 
             // A lane that finds no offset moves its sampling point and
             // hunts again, because the starting tap may sit on an edge.
-            if (!check_ok && delay_idle) begin
+            if ((!check_ok || seq_break) && delay_idle) begin
               if (hunt_frames == 9'(HUNT_FRAMES - 1)) begin
                 hunt_frames <= '0;
                 target      <= tap + 7'(HUNT_STEP);

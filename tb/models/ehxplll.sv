@@ -128,7 +128,10 @@ module EHXPLLL #(
 `ifdef VERILATOR
   import "DPI-C" function int tb_pll_lost();
 
+  // blocking, so the edge generator sees the loss at the same CLKI edge
+  /* verilator lint_off BLKSEQ */
   always @(posedge CLKI) lost = tb_pll_lost() != 0;
+  /* verilator lint_on BLKSEQ */
 `else
   initial lost = 1'b0;
 `endif
