@@ -135,7 +135,49 @@ output through a DCCA of its own, so that the PLL reference stays on the
 pad net and the global of clk_ctl carries clock loads only (*Clocks and
 resets* section 1.3).
 
-3 Verification
+3 Floorplan
+===========
+
+The floorplan keeps each card front beside its banks and gives each beam
+unit one multiplier row and the block RAM row next to it, so that no clk_dp
+path of a unit spans more than a third of the die height. It is applied
+by ``flow/floorplan.py`` through the ``--pre-place`` hook of nextpnr. Only
+the block RAMs (DP16KD) and multipliers (MULT18X18D) are held in regions.
+The logic follows them during placement, because holding logic cells as
+well left carry chains that the packer had renamed without a legal site.
+
+The LFE5U-85F has block RAM rows at y = 22, 46, 70 and 82 and multiplier
+rows at y = 10, 34 and 58, each with 52 sites. The regions, given as
+x1, y1, x2, y2 in nextpnr's grid, and their sites against the blocks
+that each holds are listed below. The four regions of one side overlap,
+and the 12 block RAMs and 12 multipliers of the four cards of a side take
+their sites from a common pool of 48 and 36.
+
+=======  ================  ===================  ========  =========  ==========  ===========
+Region   Box               Blocks held          EBR used  EBR sites  MULT used   MULT sites
+=======  ================  ===================  ========  =========  ==========  ===========
+card0    1, 26, 30, 58     card 0 link, front   3         12         3           24
+card1    1, 10, 30, 46     card 1 link, front   3         24         3           24
+card2    1, 36, 30, 68     card 2 link, front   3         12         3           12
+card3    1, 46, 30, 82     card 3 link, front   3         36         3           12
+card4    96, 26, 125, 58   card 4 link, front   3         12         3           24
+card5    96, 10, 125, 46   card 5 link, front   3         24         3           24
+card6    96, 36, 125, 68   card 6 link, front   3         12         3           12
+card7    96, 46, 125, 82   card 7 link, front   3         36         3           12
+beam0    31, 1, 62, 30     beam unit 0          7         15         12          15
+beam1    63, 1, 92, 30     beam unit 1          7         12         12          13
+beam2    31, 40, 62, 64    beam unit 2          7         15         12          15
+beam3    63, 40, 92, 64    beam unit 3          7         12         12          13
+centre   39, 1, 86, 94     generator            2         80         2           60
+=======  ================  ===================  ========  =========  ==========  ===========
+
+The autocorrelators, the result queue, the capture buffer and the host
+port (46 block RAMs and 8 multipliers) are not held, and none of them is
+on a clk_dp path. The placer puts them on the sites that the beams leave
+free, near their clk_est and clk_ctl logic. The reasons for each region
+and the runs that showed them are in ``runs/full_device/``.
+
+4 Verification
 ==============
 
 The pinout is checked at three levels. ``flow/pin_table.py check`` applies

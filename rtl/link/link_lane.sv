@@ -269,8 +269,15 @@ module link_lane
     end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk_dp or posedge rst_dp)
-    if (!rst_dp) begin
+  // checked only once a reset has been seen, because a simulator with a
+  // random initial state may clock the lane before rst_dp first rises
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) reset_seen <= 1'b1;
+    else if (reset_seen) begin
       assert (pulse_busy == (pulse_count != 4'd0))
         else $fatal(1, "link_lane: pulse_busy differs from the pulse count");
       if (delay_idle)
@@ -281,6 +288,7 @@ module link_lane
           else $fatal(1, "link_lane: at_last_tap stale while counting");
     end
 `endif
+
   // A frame whose check passes but whose seq breaks the run is no better
   // than a bad one, so the hunt slips on it too and counts it toward the
   // tap move.
