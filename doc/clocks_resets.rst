@@ -198,7 +198,9 @@ async_fifo          dual-clock FIFO with Gray-coded pointers. Every pointer
                     faster clock, so that at most one bit is in flight when
                     it is sampled
 gray_count_sync     a counter carried across as Gray code, with the same
-                    bound on each bit
+                    bound on each bit. The count must step by at most one
+                    per source clock cycle, so a pointer that moves in
+                    larger steps is carried as a count of its steps
 cdc_word            request and acknowledge toggles around a word held
                     stable. Every data bit must have a routed delay below
                     one period of the destination clock
@@ -391,15 +393,18 @@ largest skew follows it.
    * - 20
      - clk_est
      - clk_ctl
-     - result queue, published write pointer
-     - async_fifo in EBR, gray_count_sync
-     - 32 data, 15 pointer
+     - result queue, count of whole records written. The read side
+       publishes 7 words per record (section 2.5)
+     - dual-clock EBR, gray_count_sync, one step at most every 7 clk_est
+       cycles
+     - 32 data, 15 count
      - 12.5 ns
-     - 1.34 ns, skew 0.63 ns
+     - open. Run D carried the word pointer, 1.34 ns, skew 0.63 ns
    * - 21
      - clk_ctl
      - clk_est
-     - result queue committed read pointer
+     - result queue committed read pointer, sent as a copy that follows it
+       by one word per clk_ctl cycle (section 2.5)
      - gray_count_sync
      - 15
      - 12.5 ns
@@ -484,7 +489,8 @@ largest skew follows it.
      - count of queue words sent
      - gray_count_sync
      - 15
-     - 20 ns, and within 10 ns of CS_N
+     - 20 ns. CS_N is taken one clk_ctl cycle after the count
+       (section 2.4)
      - 1.18 ns, skew 0.28 ns
    * - 32
      - qspi_sck
@@ -571,11 +577,8 @@ The check fails in the following cases:
 
 * a bounded row, or one of its instances, has no routed net,
 * a routed delay or a skew is not below the bound of its row,
-* the count of words sent (row 31) takes 10 ns or more, the CS_N hold time
-  after the last SCK edge of *Interface* section 2.6. The count then
-  reaches its synchronizer in clk_ctl no later than CS_N reaches its own,
-  so CS_N is never seen before the final count, which is the bound of
-  *Design review* case R5,
+* the count of words sent (row 31) takes 24.53 ns or more (derived
+  below), which its row bound of 20 ns already excludes,
 * a crossing endpoint belongs to no row, bounded or not,
 * the report has no detailed net timing.
 
@@ -587,8 +590,48 @@ dual-clock EBR are not timed by nextpnr from the write clock to the read
 data, so only their pointers appear, and the FIFO protocol keeps a word
 written for at least two destination periods before its pointer is seen.
 The SCK insertion delay is missing from rows 26 to 34 in the same way as
-from the QSPI budget (*Budgets* section 5.4). On run D row 31 leaves
-8.8 ns for it.
+from the QSPI budget (*Budgets* section 5.4).
+
+The final step of the count of words sent is made on the last SCK edge of
+a read, and CS_N rises at least 10 ns later at the pins (*Interface*
+section 2.6). The count reaches its synchronizer after the SCK insertion
+delay and the routed delay of row 31. CS_N reaches its own after its input
+buffer and a route that no row bounds, so the order of the two is not
+known. ``host_port`` therefore takes CS_N through one stage more than the
+count, and a count that arrives up to one clk_ctl period (25 ns) after
+CS_N is still part of the commit. The count must then arrive within
+10 + 25 = 35 ns of the last SCK edge. With the SCK insertion delay at the
+10.47 ns that the QSPI budget allows (input buffer 0.970 ns, routing
+1.6 ns and clock tree 7.9 ns), the routed delay of row 31 must stay below
+24.53 ns, which the row bound of 20 ns covers. The 1.18 ns of run D would
+leave 33.8 ns for the insertion delay. The routed delay of CS_N only adds
+to the margin.
+
+2.5 Result queue
+----------------
+
+The result queue crosses no pointer that moves by more than one per cycle
+of its source clock. The writer marks the seventh word of every record,
+and the write side counts whole records. That count crosses to clk_ctl
+(row 20) and steps at most once every 7 clk_est cycles, because each
+word of a record takes a cycle of its own. The read side multiplies it by 7 into the
+published word pointer, modulo the 15-bit pointers, so words appear to the
+host in whole records and QUEUE_LEVEL is a multiple of 7 until the host
+reads part of a record. The last word of a record is written to the RAM
+on the clk_est edge that counts the record, a cycle before the count
+leaves through its Gray register, so every published word is in place
+before it can be peeked.
+
+The committed read pointer moves by the count of a whole transaction. The
+pointer sent back to clk_est (row 21) is a copy that follows it by one
+word per clk_ctl cycle, and the write side computes its room from that
+copy, so the room can only be understated while the copy catches up.
+
+Every record that the writer pushes is 7 words. Headers, trailers and
+aborted trailers leave in 7 consecutive cycles, and a cell record is
+handed over whole by its autocorrelator. A reset that cuts a record
+clears both sides of the queue at once, so no part of the record stays
+in the ring, and the writer then discards until the next header.
 
 3 Resets
 ========

@@ -542,8 +542,22 @@ and the design documents alone, and its findings are listed below.
        words ahead for one cycle, so a header admitted in that cycle can
        overwrite words that the host has not read.
      - medium
-     - Open.
-     - Open.
+     - No pointer crosses in steps larger than one. The writer marks the
+       seventh word of every record, and the write side carries the count
+       of whole records to clk_ctl, which steps at most once every 7
+       clk_est cycles. The read side publishes 7 words per record, so
+       QUEUE_LEVEL is a multiple of 7 until the host reads part of a
+       record. The committed pointer reaches clk_est through a copy that
+       follows it by one word per clk_ctl cycle. Every record is 7 words,
+       and a reset that cuts one clears both sides of the queue
+       (*Clocks and resets* section 2.5).
+     - tests/unit/est/, in every test, checks in clk_est that each pushed
+       record is 7 words with its last word marked and a record type
+       first, and in every clk_ctl cycle that the level is a multiple of 7
+       while the host has committed whole records. The level check fails
+       on the RTL that published single words. Result in the CI log. A
+       6-word aborted trailer planted with ``run.py --mutants`` (outside
+       CI) fails stream_reset. The routed figure of row 20, open.
    * - S5
      - The check of row 31 in *Clocks and resets* section 2.4 passes any
        count delay below 10 ns measured from the SCK clock pin. That leaves
@@ -558,8 +572,18 @@ and the design documents alone, and its findings are listed below.
        1.55 ns. The 8.8 ns that run D leaves for the SCK insertion delay is
        also less than the 10.47 ns that the QSPI budget accepts.
      - medium
-     - Open.
-     - Open.
+     - ``host_port`` takes CS_N through one stage more than the count, so
+       a count that reaches clk_ctl up to one clk_ctl period (25 ns) after
+       CS_N is still committed. The count must then arrive within 35 ns of
+       the last SCK edge, which any routed delay below the 20 ns of row 31
+       meets with the 10.47 ns of SCK insertion delay that the QSPI budget
+       accepts (*Clocks and resets* section 2.4). QUEUE_LEVEL now follows
+       CS_N within 7 clk_ctl cycles (*Interface* section 2.4).
+     - tests/unit/host/ scenario "sent count 24 ns behind CS_N", in which
+       the testbench delays the count 24 ns behind CS_N and checks the
+       commit 7 clk_ctl cycles after CS_N, with the planted fault
+       cs_n_with_count of its runner, result in the CI log. The routed
+       check of row 31 on the changed RTL, open.
    * - S6
      - The floorplan that gives each card and each beam its own region is
        described neither in *Pin and bank plan* nor in *RTL structure and

@@ -367,7 +367,7 @@ follow are listed below.
 * A queue reset that begins during a read voids the count of that
   transaction, whose words are flushed with the rest of the queue.
 
-QUEUE_LEVEL is updated within 6 clk_ctl cycles (150 ns) after CS_N rises.
+QUEUE_LEVEL is updated within 7 clk_ctl cycles (175 ns) after CS_N rises.
 
 2.5 CS_N
 --------
@@ -382,12 +382,15 @@ resets* section 2.3). The registers that hand a transaction to clk_ctl
 of words delivered) are outside this reset and are cleared only by the
 power-on reset of clk_ctl.
 
-clk_ctl ends a read when its two-flop synchronizer sees CS_N high. A CS_N
-high pulse too short to be seen ends the read at the start of the next
-transaction instead, which the fetch time of section 2.2 already allows
-for. clk_ctl empties the prefetch FIFO by clearing its write pointer at the
-start of every transaction and at the end of every read, while the read
-pointer is held at zero by CS_N or has not moved yet.
+clk_ctl ends a read when CS_N high has passed its two-flop synchronizer
+and one more stage. The extra stage lets the count of queue words sent
+reach clk_ctl up to one clk_ctl period after CS_N and still be committed
+(*Clocks and resets* section 2.4). A CS_N high pulse too short to be seen
+ends the read at the start of the next transaction instead, which the
+fetch time of section 2.2 already allows for. clk_ctl empties the prefetch
+FIFO by clearing its write pointer at the start of every transaction and
+at the end of every read, while the read pointer is held at zero by CS_N
+or has not moved yet.
 
 2.6 Host timing
 ---------------

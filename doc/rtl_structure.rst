@@ -172,9 +172,11 @@ commit_valid       1      advance the committed pointer by commit_count
 commit_count       15     words that fully left the pins
 =================  =====  ====================================================
 
-The queue reads its RAM at the next peek pointer in every cycle. After
-``peek_next`` (taken only while ``peek_valid``) or ``peek_restart``, the
-next word shows in the following cycle. A restart in the same cycle as a
+Words become available to the read side in whole records, when
+``result_writer`` marks the last word of a record (*Clocks and resets*
+section 2.5). The queue reads its RAM at the next peek pointer in every
+cycle. After ``peek_next`` (taken only while ``peek_valid``) or
+``peek_restart``, the next word shows in the following cycle. A restart in the same cycle as a
 commit loads the new committed pointer. A ``commit_count`` larger than
 ``level`` is clamped to ``level``, and a commit past the peek pointer moves
 the peek pointer with it. While ``queue_in_reset`` is high every request is

@@ -574,10 +574,13 @@ unless every such variant fails. The testbenches are listed below.
    * - tests/unit/est/
      - ``est_top`` (configurations, start rule, whole-ping drops, queue,
        stream and domain resets, peek and commit, rate) and the phase
-       CORDIC
+       CORDIC. Every test also checks that the queue takes records of 7
+       words and publishes whole records only (*Clocks and resets*
+       section 2.5)
    * - tests/unit/host/
      - ``host_top`` through its QSPI pins, in named scenarios: queue reads,
-       cut words, the minimum CS_N setup, the registers, errors and
+       cut words, the minimum CS_N setup, a count of words sent that
+       reaches clk_ctl 24 ns after CS_N, the registers, errors and
        interrupts, COMMIT and the copy, the cut-off answer, and the clk_dp,
        clk_dl, queue and clk_ctl resets
    * - tests/unit/seq/

@@ -28,7 +28,7 @@ BOUNDED = [
     (16, "clk_dp",        "clk_ctl",     r"counter_cross\.hold",                              False, 25.0),
     (18, "clk_dp",        "clk_est",     r"beam\[{b}\]\.stream\.wr_(gray|bin)",               True,  8.33),
     (19, "clk_est",       "clk_dp",      r"beam\[{b}\]\.stream\.rd_(gray|bin)",               True,  8.33),
-    (20, "clk_est",       "clk_ctl",     r"estimator\.queue\.write_to_ctl\.src_gray",         True,  12.5),
+    (20, "clk_est",       "clk_ctl",     r"estimator\.queue\.records_to_ctl\.src_gray",       True,  12.5),
     (21, "clk_ctl",       "clk_est",     r"estimator\.queue\.commit_to_est\.src_gray",        True,  12.5),
     (22, "clk_est",       "clk_ctl",     r"estimator\.queue\.written_to_ctl\.src_gray",       True,  12.5),
     (22, "clk_est",       "clk_ctl",     r"estimator\.queue\.dropped_to_ctl\.src_gray",       True,  12.5),
@@ -41,10 +41,12 @@ BOUNDED = [
     (34, "<async>",       "sck",         r"qspi_cs_n\$TRELLIS_IO_IN",                         False, 10.0),
 ]
 
-# The count of words sent must reach clk_ctl before CS_N can, which rises at
-# least the CS_N hold time (10 ns) after the last SCK edge of a transaction.
+# CS_N rises at least the CS_N hold time (10 ns) after the last SCK edge and
+# is taken one clk_ctl period (25 ns) after the count of words sent. The
+# count also carries the SCK insertion delay, at most 10.47 ns in the QSPI
+# budget, which this report leaves out.
 SENT_COUNT_ROW = 31
-CS_N_HOLD = 10.0
+SENT_COUNT_LIMIT = 10.0 + 25.0 - 10.47
 
 # ---- unbounded rows -------------------------------------------------------
 # Single-bit synchronizers and resets, and the DELAYF controls, whose bound
@@ -136,7 +138,7 @@ def main():
             continue
         longest = max(found[i]["max"] for i in hits)
         skew = longest - min(found[i]["min"] for i in hits) if gray else None
-        limit = min(bound, CS_N_HOLD) if row == SENT_COUNT_ROW else bound
+        limit = min(bound, SENT_COUNT_LIMIT) if row == SENT_COUNT_ROW else bound
         verdict = "PASS"
         if longest >= limit:
             verdict = "FAIL"
@@ -173,8 +175,8 @@ def main():
     print(table(["Row", "Instance", "From", "To", "Source nets", "Endpoints", "Max ns", "Skew ns", "Bound ns",
                  "Result"], rows))
     print()
-    print(f"Row {SENT_COUNT_ROW} is held to the CS_N hold time of {CS_N_HOLD:.0f} ns as well, so that the count of")
-    print("words sent reaches clk_ctl no later than CS_N.")
+    print(f"Row {SENT_COUNT_ROW} is also held to 10 + 25 - 10.47 = {SENT_COUNT_LIMIT:.2f} ns, so that the count of words")
+    print("sent reaches clk_ctl less than one clk_ctl period after CS_N.")
     print()
     print(table(["Unbounded crossings", "Endpoints", "Max ns"], counts))
     print()

@@ -65,14 +65,15 @@ module est_top
   // Record writer
   // =========================================================================
 
-  logic        queue_wr_en, queue_wr_in_reset, ping_written, ping_refused;
+  logic        queue_wr_en, queue_wr_last, queue_wr_in_reset, ping_written, ping_refused;
   logic [31:0] queue_wr_data;
   logic [14:0] queue_room;
 
   result_writer writer (
     .clk(clk_est), .rst(rst_est),
     .rec_valid, .rec_kind, .rec_data, .rec_last, .rec_ready, .flush, .stream_reset,
-    .queue_wr_en, .queue_wr_data, .queue_room, .queue_in_reset(queue_wr_in_reset),
+    .queue_wr_en, .queue_wr_last, .queue_wr_data, .queue_room,
+    .queue_in_reset(queue_wr_in_reset),
     .ping_written, .ping_dropped(ping_refused)
   );
 
@@ -82,7 +83,8 @@ module est_top
 
   result_queue queue (
     .clk_est, .rst_est,
-    .wr_en(queue_wr_en), .wr_data(queue_wr_data), .wr_room(queue_room),
+    .wr_en(queue_wr_en), .wr_last(queue_wr_last), .wr_data(queue_wr_data),
+    .wr_room(queue_room),
     .wr_in_reset(queue_wr_in_reset),
     .wr_ping_written(ping_written), .wr_ping_dropped(ping_refused),
     .clk_ctl, .rst_ctl, .queue_reset,

@@ -8,6 +8,7 @@ module result_queue
   input  logic        clk_est,
   input  logic        rst_est,
   input  logic        wr_en,
+  input  logic        wr_last,
   input  logic [31:0] wr_data,
   output logic [14:0] wr_room,
   output logic        wr_in_reset,
@@ -68,8 +69,8 @@ module result_queue
     if (wr_push) memory[wr_ptr[13:0]] <= wr_data;
 
   // The RAM is read at the next peek pointer in every cycle. A word is
-  // counted in wr_synced only after its write, so peek_data is current
-  // whenever peek_valid is set.
+  // published only after its write, so peek_data is current whenever
+  // peek_valid is set.
   always_ff @(posedge clk_ctl)
     peek_data <= memory[peek_ptr_next[13:0]];
 
@@ -77,18 +78,23 @@ module result_queue
   // Write side (clk_est)
   // =========================================================================
 
-  logic [14:0] commit_synced;
+  logic [14:0] commit_synced, records;
   logic        full;
 
   assign full    = wr_ptr == {~commit_synced[14], commit_synced[13:0]};
   assign wr_push = wr_en && !full && !est_side_rst;
 
+  // The read side sees whole records only. It is sent the count of records
+  // written, which steps by one at most every 7 cycles, because a word
+  // pointer published in steps of 7 would not cross safely as Gray code.
   always_ff @(posedge clk_est or posedge est_side_rst)
     if (est_side_rst) begin
       wr_ptr  <= '0;
+      records <= '0;
       wr_room <= '0;
     end else begin
-      if (wr_push) wr_ptr <= wr_ptr + 1'b1;
+      if (wr_push)            wr_ptr  <= wr_ptr + 1'b1;
+      if (wr_push && wr_last) records <= records + 1'b1;
       wr_room <= 15'(QUEUE_WORDS) - (wr_ptr - commit_synced);
     end
 
@@ -108,12 +114,12 @@ module result_queue
   // Crossings
   // =========================================================================
 
-  logic [14:0] wr_synced, commit_sent;
+  logic [14:0] records_synced, commit_sent;
   logic [3:0]  written_synced, dropped_synced;
 
-  gray_count_sync #(.WIDTH(15)) write_to_ctl (
-    .src_clk(clk_est), .src_rst(est_side_rst), .src_count(wr_ptr),
-    .dst_clk(clk_ctl), .dst_rst(ctl_side_rst), .dst_count(wr_synced)
+  gray_count_sync #(.WIDTH(15)) records_to_ctl (
+    .src_clk(clk_est), .src_rst(est_side_rst), .src_count(records),
+    .dst_clk(clk_ctl), .dst_rst(ctl_side_rst), .dst_count(records_synced)
   );
 
   gray_count_sync #(.WIDTH(15)) commit_to_est (
@@ -135,10 +141,15 @@ module result_queue
   // Read side (clk_ctl)
   // =========================================================================
 
-  logic [14:0] commit_ptr, peek_ptr, available, commit_step, commit_next;
+  logic [14:0] published, commit_ptr, peek_ptr, available, commit_step, commit_next;
   logic [14:0] peek_advanced, peek_ahead;
 
-  assign available     = wr_synced - commit_ptr;
+  // published words, 7 per record, modulo the 15-bit pointer
+  always_ff @(posedge clk_ctl or posedge ctl_side_rst)
+    if (ctl_side_rst) published <= '0;
+    else              published <= (records_synced << 3) - records_synced;
+
+  assign available     = published - commit_ptr;
   assign commit_step   = !commit_valid ? '0 :
                          (commit_count > available) ? available : commit_count;
   assign commit_next   = commit_ptr + commit_step;
@@ -155,8 +166,8 @@ module result_queue
     end else begin
       commit_ptr <= commit_next;
       peek_ptr   <= peek_ptr_next;
-      peek_valid <= peek_ptr_next != wr_synced;
-      level      <= wr_synced - commit_next;
+      peek_valid <= peek_ptr_next != published;
+      level      <= published - commit_next;
     end
 
   // The Gray crossing needs steps of one, so the pointer sent to the write
@@ -166,23 +177,24 @@ module result_queue
     else if (commit_sent != commit_ptr) commit_sent <= commit_sent + 1'b1;
 
   // ping events
-  // One extra stage keeps ping_complete from leading the level that
-  // already counts the trailer.
+  // Two extra stages keep ping_complete from leading the level that
+  // already counts the trailer, one for the published register and one
+  // for a record count that crosses a cycle later than the ping count.
   logic [3:0] written_seen, dropped_seen;
-  logic       complete_early;
+  logic [1:0] complete_early;
 
   always_ff @(posedge clk_ctl or posedge ctl_side_rst)
     if (ctl_side_rst) begin
       written_seen   <= '0;
       dropped_seen   <= '0;
-      complete_early <= 1'b0;
+      complete_early <= '0;
       ping_complete  <= 1'b0;
       ping_dropped   <= 1'b0;
     end else begin
       written_seen   <= written_synced;
       dropped_seen   <= dropped_synced;
-      complete_early <= written_synced != written_seen;
-      ping_complete  <= complete_early;
+      complete_early <= {complete_early[0], written_synced != written_seen};
+      ping_complete  <= complete_early[1];
       ping_dropped   <= dropped_synced != dropped_seen;
     end
 

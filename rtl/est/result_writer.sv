@@ -17,6 +17,7 @@ module result_writer
   input  logic [3:0]   stream_reset,
 
   output logic         queue_wr_en,
+  output logic         queue_wr_last,
   output logic [31:0]  queue_wr_data,
   input  logic [14:0]  queue_room,
   input  logic         queue_in_reset,
@@ -115,13 +116,15 @@ module result_writer
       admitted      <= 1'b0;
       discard       <= 1'b1;
       queue_wr_en   <= 1'b0;
+      queue_wr_last <= 1'b0;
       queue_wr_data <= '0;
       ping_written  <= 1'b0;
       ping_dropped  <= 1'b0;
     end else begin
-      queue_wr_en  <= 1'b0;
-      ping_written <= 1'b0;
-      ping_dropped <= 1'b0;
+      queue_wr_en   <= 1'b0;
+      queue_wr_last <= 1'b0;
+      ping_written  <= 1'b0;
+      ping_dropped  <= 1'b0;
 
       if (queue_in_reset) discard <= 1'b1;
 
@@ -161,6 +164,7 @@ module result_writer
 
         WRITE_HEADER: begin
           queue_wr_en   <= writing;
+          queue_wr_last <= count == 3'd6;
           queue_wr_data <= record[0];
           count         <= count + 1'b1;
           if (count == 3'd6) begin
@@ -186,6 +190,7 @@ module result_writer
             state <= ABORT;
           end else if (take) begin
             queue_wr_en   <= writing;
+            queue_wr_last <= last;
             queue_wr_data <= data;
             count         <= count + 1'b1;
             if (last) begin
@@ -211,6 +216,7 @@ module result_writer
 
         WRITE_TRAILER: begin
           queue_wr_en   <= writing;
+          queue_wr_last <= count == 3'd6;
           queue_wr_data <= record[0];
           count         <= count + 1'b1;
           if (count == 3'd6) begin
@@ -232,6 +238,7 @@ module result_writer
         // trailer with the aborted flag and no drop recorded
         ABORT: begin
           queue_wr_en   <= writing;
+          queue_wr_last <= count == 3'd6;
           queue_wr_data <= aborted_word;
           count         <= count + 1'b1;
           if (count == 3'd6) begin

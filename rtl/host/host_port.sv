@@ -69,10 +69,12 @@ module host_port
   sync_bit word_sync  (.clk(clk_ctl), .rst(rst_ctl), .d(word_toggle),  .q(word_seen));
   sync_bit stray_sync (.clk(clk_ctl), .rst(rst_ctl), .d(stray_toggle), .q(stray_seen));
 
-  // The word counters change on the last SCK edge, at least 10 ns before
-  // CS_N rises, so with equal synchronizers they are never seen later than
-  // CS_N. That holds while their routed skew stays below those 10 ns.
-  sync_bit cs_sync (.clk(clk_ctl), .rst(rst_ctl), .d(qspi_cs_n), .q(cs_n_seen));
+  // CS_N passes one stage more than the word counts, so a count that
+  // reaches clk_ctl up to one clk_ctl period after CS_N is still in the
+  // commit. The count moves on an SCK edge at least 10 ns before CS_N
+  // rises, but its path includes the SCK insertion delay and CS_N has a
+  // route of its own, so their order at the synchronizers is not known.
+  sync_bit #(.STAGES(3)) cs_sync (.clk(clk_ctl), .rst(rst_ctl), .d(qspi_cs_n), .q(cs_n_seen));
 
   for (genvar i = 0; i < 15; i++) begin : sent_sync
     sync_bit bit_sync (.clk(clk_ctl), .rst(rst_ctl), .d(sent_gray[i]), .q(sent_gray_seen[i]));

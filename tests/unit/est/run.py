@@ -49,6 +49,9 @@ MUTANTS = [
      "stream_reset"),
     ("rtl/est/result_queue.sv", "(peek_restart || commit_step > peek_ahead)",
      "(commit_step > peek_ahead)", "peek_commit"),
+    ("rtl/est/result_writer.sv",
+     "queue_wr_last <= count == 3'd6;\n          queue_wr_data <= aborted_word;",
+     "queue_wr_last <= count == 3'd5;\n          queue_wr_data <= aborted_word;", "stream_reset"),
 ]
 
 

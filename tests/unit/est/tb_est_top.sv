@@ -87,6 +87,50 @@ module tb_est_top;
     if (ping_dropped) dropped_pulses++;
   end
 
+  // ---- whole records on both sides of the queue ----
+  // clk_est: every pushed record is 7 words, marked last on its seventh,
+  // and starts with a header, cell or trailer word. Positions count from
+  // the last queue reset, so a partial record left in the ring shows here.
+  int         record_position = 0, records_pushed = 0;
+  logic [7:0] lead;
+
+  always @(posedge clk_est)
+    if (dut.queue.est_side_rst) begin
+      record_position = 0;
+    end else if (dut.queue.wr_push) begin
+      lead = dut.queue.wr_data[31:24];
+      if (dut.queue.wr_last != (record_position == 6))
+        fail($sformatf("queue word %0d of a record pushed with last %b", record_position,
+                       dut.queue.wr_last));
+      // cell, header or trailer
+      if (record_position == 0 &&
+          !((lead[7:4] == 4'h1 && !lead[0]) || lead == 8'h20 || lead[7:1] == 7'h18))
+        fail($sformatf("record pushed starting with %08h", dut.queue.wr_data));
+      if (record_position == 6) records_pushed++;
+      record_position = (record_position + 1) % 7;
+    end
+
+  // clk_ctl: the level is a multiple of 7 whenever the host has committed
+  // whole records since the queue left reset.
+  int          commit_offset = 0, level_checks = 0;
+  logic [14:0] commit_seen = '0, commit_step;
+
+  always @(posedge clk_ctl) begin
+    #1;
+    if (queue_in_reset) begin
+      commit_offset = 0;
+      commit_seen   = '0;
+    end else begin
+      commit_step   = dut.queue.commit_ptr - commit_seen;
+      commit_seen   = dut.queue.commit_ptr;
+      commit_offset = (commit_offset + int'(commit_step)) % 7;
+      if (commit_offset == 0) begin
+        level_checks++;
+        if (level % 7 != 0) fail($sformatf("level %0d after whole records", level));
+      end
+    end
+  end
+
   // No control output of the design may be unknown once its resets are out.
   always @(negedge clk_ctl)
     if (!rst_ctl && ^{level, peek_valid, pings_dropped, ping_complete, ping_dropped,
@@ -365,9 +409,13 @@ module tb_est_top;
     if (committed != expected.size())
       fail($sformatf("host committed %0d of %0d words", committed, expected.size()));
     if (level != '0) fail($sformatf("%0d words left in the queue", level));
+    if (record_position != 0)
+      fail($sformatf("%0d words of a record left in the queue", record_position));
+    if (level_checks == 0) fail("level never checked");
 
     if (real_rate != 0) $display("largest beam stream backlog %0d words", backlog_max);
-    if (errors == 0) $display("TB PASS %0d words", committed);
+    if (errors == 0) $display("TB PASS %0d words, %0d records, level checked in %0d cycles",
+                              committed, records_pushed, level_checks);
     else             $display("TB FAIL %0d errors", errors);
     $finish;
   end

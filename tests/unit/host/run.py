@@ -32,6 +32,8 @@ build_root = BUILD
 FAULTS = [
     ("count_every_word", "rtl/host/qspi_front.sv",
      "if (word_start && word_counted) begin", "if (word_start) begin"),
+    ("cs_n_with_count", "rtl/host/host_port.sv",
+     "sync_bit #(.STAGES(3)) cs_sync", "sync_bit #(.STAGES(2)) cs_sync"),
     ("status_edge", "rtl/host/qspi_front.sv",
      "if (step == 5'd15) begin", "if (step == 5'd14) begin"),
     ("no_peek_restart", "rtl/host/host_port.sv",

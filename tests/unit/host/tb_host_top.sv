@@ -405,6 +405,15 @@ module tb_host_top;
                       queue_committed, queue_expected));
   endtask
 
+  // ---- late count of sent words ------------------------------------------
+  // A copy of the count that reaches clk_ctl sent_delay after its SCK edge,
+  // forced onto the port in one scenario as a long SCK insertion delay.
+  real         sent_delay = 0.0;
+  logic [14:0] sent_gray_late = '0;
+
+  always @(dut.front.sent)
+    sent_gray_late <= #(sent_delay) dut.front.sent ^ (dut.front.sent >> 1);
+
   // ---- fetch latency monitor ---------------------------------------------
   // Time from the first prefetch write of a read to rising edge 26.
   realtime first_write_time, worst_margin = 1.0e9, worst_margin_late = 1.0e9;
@@ -737,6 +746,34 @@ module tb_host_top;
     end
     check_committed();
     cs_high = 60.0;
+    end_scenario();
+
+    // ---- count of sent words behind CS_N ----
+    // The last step of the count reaches clk_ctl 24 ns after CS_N, and the
+    // queue must have taken every word 7 clk_ctl cycles after CS_N rises.
+    begin_scenario("sent count 24 ns behind CS_N");
+    begin
+      real saved_hold, saved_high;
+      saved_hold = cs_hold;
+      saved_high = cs_high;
+      cs_hold    = 10.0;
+      sent_delay = cs_hold + 24.0;
+      force dut.port.sent_gray = sent_gray_late;
+      queue_push(150);
+      for (int i = 0; i < 24; i++) begin
+        cs_high = 50.0 + 1.5 * i;
+        read_queue(1 + i % 9, 0, i % 2 == 0);
+        #(7 * 25.0 - 0.5);
+        if (queue_committed != queue_expected)
+          error($sformatf("read %0d: %0d words committed 7 cycles after CS_N, %0d received",
+                          i, queue_committed, queue_expected));
+      end
+      check_committed();
+      release dut.port.sent_gray;
+      sent_delay = 0.0;
+      cs_hold    = saved_hold;
+      cs_high    = saved_high;
+    end
     end_scenario();
 
     // ---- slower clocks ----
