@@ -32,6 +32,8 @@ BOUNDED = [
     (21, "clk_ctl",       "clk_est",     r"estimator\.queue\.commit_to_est\.src_gray",        True,  12.5),
     (22, "clk_est",       "clk_ctl",     r"estimator\.queue\.written_to_ctl\.src_gray",       True,  12.5),
     (22, "clk_est",       "clk_ctl",     r"estimator\.queue\.dropped_to_ctl\.src_gray",       True,  12.5),
+    (24, "clk_ctl",       "clk_est",     r"estimator\.capture\.arm_cross\.hold",              False, 12.5),
+    (25, "clk_est",       "clk_ctl",     r"estimator\.capture\.report_cross\.hold",           False, 25.0),
     (26, "sck",           "clk_ctl",     r"host\.port\.",                                     False, 25.0),
     (27, "sck",           "clk_ctl",     r"host\.word_data",                                  False, 25.0),
     (29, "clk_ctl",       "sck",         r"host\.prefetch\.wr_(gray|bin)",                    True,  20.0),
@@ -55,7 +57,7 @@ SENT_COUNT_LIMIT = 10.0 + 25.0 - 10.47
 UNBOUNDED = [
     ("reset_sync and asynchronous clears", None),
     ("sync_bit toggles and levels",
-     r"^([\w.]+_toggle|card\[\d\]\.link\.activity(\[\d+\])?|(locked|dropped)(\[\d+\])?|resets\.\w+_running|tag_sync\.d)$"),
+     r"^([\w.]+_toggle|card\[\d\]\.link\.activity(\[\d+\])?|(locked|dropped)(\[\d+\])?|resets\.\w+_running|estimator\.capture\.est_running|tag_sync\.d)$"),
     ("DELAYF controls (row 5, bound open)", r"card\[\d\]\.link\.delay_(loadn|move|direction)"),
 ]
 
