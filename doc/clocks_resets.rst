@@ -625,8 +625,10 @@ clk_ctl has no soft reset. In clk_dl the timebase counter n and the
 schedule form their own group, reset only by the power-on counter and PLL
 lock, because all units that compare sample indices depend on them. The
 schedule is RUN as the sequencer has seen it, the next ping start, the
-ping in progress, the active configuration and the configuration of a ping
-whose descriptor has left. The SCK side of the QSPI crossings (rows 26 to
+ping in progress, the start and fields of the last ping that began (from
+which the earliest next START_INDEX is counted, specification section
+6.1), the active configuration and the configuration of a ping whose
+descriptor has left. The SCK side of the QSPI crossings (rows 26 to
 32) is reset by the power-on reset of clk_ctl only (section 3.3).
 
 3.2 What each reset does
@@ -670,11 +672,16 @@ that lose their contents, and both sides of each listed FIFO are reset.
        keeps its configuration and runs on both sides. If the reset meets
        the descriptor still in its crossing, which takes a few clk_dp
        cycles, clk_dp loses it. That ping then runs on the downlinks only,
-       produces no records, and its cut-off ends by the apply timer
+       produces no records, and its cut-off ends by the apply timer. The
+       next ping is numbered 0 and can name the coefficient bank of the
+       ping before it. A START_INDEX set after the reset is still tested
+       against the last ping that began (specification section 6.1), so
+       the next descriptor reaches clk_dp only after that ping's last read
+       and trailer (specification section 9)
      - the cut-off request, answer and descriptor handshakes, the RUN word
        and the late START_INDEX flag
-     - timebase, schedule, active configuration, the ping in progress in
-       clk_dp and clk_est
+     - timebase, schedule with the last ping that began, active
+       configuration, the ping in progress in clk_dp and clk_est
    * - queue
      - the committed and peek pointers. The writer discards until the
        next header, and a queue read in progress counts nothing

@@ -525,8 +525,24 @@ and the design documents alone, and its findings are listed below.
        tracker still sends the trailer of p at n_local = 4 (mw + N) + 31
        once it holds the descriptor of q is not stated either.
      - medium
-     - Open.
-     - Open.
+     - No RTL change. The sequencer counts the spacing from the last ping
+       that began, whatever RUN did, and keeps it with the schedule, which
+       only power-on and PLL lock reset, so it also holds across a clk_dl
+       reset. The START_INDEX of the case is late, and every next cut-off
+       comes at least 48 samples after the window end, 149 card samples
+       after the last read and 161 after the trailer of the previous ping,
+       whichever bank the ping number names. Specification section 6.1 now
+       states the rule against the last ping that began, section 9 gives
+       the arithmetic, and *Clocks and resets* sections 3.1 and 3.2 and
+       *Interface* sections 1.3 and 5 were brought in line.
+     - tests/unit/seq/ scenario "RUN set again after a clk_dl reset in the
+       tail of a ping" (START_INDEX at mw + N + 18, at the last late start
+       and at the first allowed one) with the planted fault
+       ``spacing_reset``, which clears the spacing on a clk_dl reset and
+       is caught, result in the CI log. restart_after_dl_reset.yaml,
+       manual, in ``runs/tb/``, where it passes on seed 2 and fails on that
+       fault at CONFIG_ERROR and, without that read, at a cell record of
+       the ping that the reset met.
    * - S4
      - Rows 20 and 21 of *Clocks and resets* section 2.2 carry pointers
        that move by more than one per update, so the routed skew bound of
@@ -584,8 +600,25 @@ and the design documents alone, and its findings are listed below.
        records no drop. The only clear is a clk_dp reset, which makes all
        eight cards relock for about 3.64 ms.
      - low
-     - Open.
-     - Open.
+     - No RTL change. Specification section 3.9 now gives the event of each
+       field as the RTL counts it. Check errors are failed checks of locked
+       lanes, each lane on its own. A lock loss is a fall of the card lock,
+       so a lane unlocked by four bad frames counts once, two lanes that
+       unlock together count once, and a repeated missing declaration
+       before the relock counts nothing. A dropped ping is a
+       trailer of the dropout tracker with the card's flag set, so a drop
+       after the window counts nothing, and neither does a ping whose only
+       trailer is the aborted one of the beam units. Only a clk_dp reset
+       clears the fields, at the cost of a relock. *Interface* section 1.2
+       cites the section, and its section 6 now counts a clock loss only
+       for a locked card.
+     - In part. tests/unit/link/ (a bad check on each card, a clock stop
+       that unlocks both lanes counted once, saturation) and reset_dp.yaml
+       (cleared by the reset, no lock loss and one dropped ping after it),
+       results in the
+       CI log. A lane unlocked by four bad frames, a repeated missing
+       declaration, a drop after the window and an aborted trailer are
+       open.
 
 The EBR count (108 of 208, with 4 EBR for the capture buffer at 89 % of
 their bits), the capture window map and its 11-bit address, the arming

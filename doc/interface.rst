@@ -82,9 +82,11 @@ Offset    Name              Access  Reset        Contents
 0x064     CODE_HI           RW sh   0            code bits 63:32
 0x068     GAIN              RW sh   0            [3:0]
 0x06C     SOUND_SPEED       RW sh   24000        [15:0] 1/16 m/s
-0x080+4k  CARD_COUNTERS[k]  R       0            [15:0] check errors, [23:16] lock losses,
-                                                 [31:24] dropped pings, card k = 0 to 7,
-                                                 each field saturating
+0x080+4k  CARD_COUNTERS[k]  R       0            card k = 0 to 7, each field saturating:
+                                                 [15:0] failed checks of locked lanes,
+                                                 [23:16] losses of card lock,
+                                                 [31:24] pings with the card dropped
+                                                 before the window end (specification 3.9)
 ========  ================  ======  ===========  ===========================================
 
 Note 1: STATUS reads the live state, 0x0000_0700 while the PLL is unlocked
@@ -113,8 +115,8 @@ while clk_est is in reset, and reads of QUEUE_LEVEL while the queue is in
 reset (section 6). The counters of CARD_COUNTERS are cleared by a reset of
 clk_dp and reach clk_ctl through a mirror that is refreshed every 1,024
 clk_dp cycles (8.5 us). A field that has reached its maximum (0xFFFF or
-0xFF) holds it until that reset. A check error is counted for each bad
-frame of a locked lane.
+0xFF) holds it until that reset. The events that each field counts are
+given in specification section 3.9.
 PINGS_DROPPED saturates at 0xFFFF and is cleared only by a reset of clk_ctl.
 ERROR_COUNT saturates.
 
@@ -147,8 +149,8 @@ with 1.
 =======  =================  ==============================================================
 Bits     Name               Effect of a write
 =======  =================  ==============================================================
-0        RUN                1 starts pings at START_INDEX, 0 stops them after the ping in
-                            progress (specification 6.1)
+0        RUN                1 starts pings at START_INDEX, 0 stops them after the pings
+                            that have begun or had their cut-off (specification 6.1)
 1        CAPTURE            1 arms the beam capture and clears CAPTURE_DONE
                             (section 1.7)
 4        reset clk_dp       1 resets clk_dp and both sides of its crossings
@@ -533,10 +535,11 @@ meet on one address or resource.
      - Bit 0 of IRQ_STATUS follows in the next cycle.
    * - START_INDEX written while RUN is set
      - No effect until RUN is cleared and set again.
-   * - RUN cleared and set within one ping
-     - The ping in progress completes. A START_INDEX less than ``TX_LENGTH
-       + BLANKING + N + 64`` samples after the start of that ping is late,
-       sets CONFIG_ERROR and starts no ping (specification section 6.1).
+   * - RUN cleared and set again
+     - A ping that has begun completes. A START_INDEX less than
+       ``TX_LENGTH + BLANKING + N + 64`` samples after the start of the
+       last ping that began is late, also across a clk_dl reset, sets
+       CONFIG_ERROR and starts no ping (specification section 6.1).
    * - CONTROL write setting several reset bits
      - The resets start together and end independently.
    * - Capture armed while a capture is being written
@@ -627,7 +630,7 @@ the first clk_ctl cycle in which the STATUS reset bit reads 0 again.
        RUN had just been set.
    * - card clock loss
      - Nothing at the host port. The card is dropped from its first missing
-       frame, and its lock-loss counter counts.
+       frame, and its lock-loss counter counts if the card was locked.
      - The card rejoins at the first ping whose first frame is good.
    * - CS_N high
      - The front end holds, and nothing is accepted.

@@ -194,8 +194,8 @@ Always seen missing                 card clock below        19.2 MHz
 
 When the clock is declared missing, both sides of the card FIFO are reset
 at once (asynchronous assertion in the capture domain), both lanes return
-to hunting, and the lock-loss counter of the card counts one unless it
-has saturated (*Interface* section 1.2). The FIFO is released on both
+to hunting, and a card that was locked loses lock, which its lock-loss
+counter counts (section 3.9). The FIFO is released on both
 sides after the clock has been steady for 1,023 clk_dp cycles, the
 capture side through its own reset synchronizer. A clock that
 runs but far too slowly is not caught here, and its frames fail the check
@@ -256,6 +256,52 @@ of up to 8 bits and every double error but one. Its Hamming distance of 4
 holds for up to 119 data bits, and the frame has 120, so the pair of frame
 bits 127 and 0 is not detected. At a bit error rate p this pair occurs
 with probability p**2 per frame, which is negligible.
+
+3.9 Card counters
+-----------------
+
+Each card has three counters in clk_dp, which the host reads as
+CARD_COUNTERS (*Interface* section 1.2). The event that increments each
+field is given below.
+
+==============  ======  ====================================================
+Field           Width   Counts
+==============  ======  ====================================================
+check errors    16      every frame with a failed CRC-8 that ends on a lane
+                        that is locked at that moment, each lane on its own
+lock losses     8       every fall of the card's lock (section 3.6)
+dropped pings   8       every trailer that the dropout tracker sends with
+                        the card's dropped flag set (section 3.5)
+==============  ======  ====================================================
+
+A frame with a good check whose ``seq`` does not follow counts towards the
+four bad frames that unlock a lane, but not as a check error. A failed
+check that unlocks a lane is still counted, and frames of a lane that is
+hunting or training are not. The two lanes can add two in one card sample.
+
+A card is locked while both lanes are locked and their indices agree, so
+a lock loss counts once however the lock ends: a lane that sees four bad
+frames, a clock declared missing (section 3.7), or lanes whose indices
+drift apart. Two lanes that lose lock together, or one after the other
+before the card has locked again, count once. A clock that is declared
+missing again before the card has relocked counts nothing, and neither does
+a clock loss while the card is still hunting or training.
+
+A ping counts for a card only if the card dropped before the end of the
+receive window, because a later drop is not recorded in the trailer. A
+card dropped for a whole ping, for example while it relocks, counts in
+every such ping. The count follows the trailer that the tracker sends at
+the release of frame ``4 * (mw + N) - 1``, not the trailer in the queue,
+so a ping that the queue drops or that a clk_est or queue reset flushes
+still counts. A ping that the beam units close with an aborted trailer
+(section 9) counts only if the tracker sent its trailer with the flag
+set. A ping whose descriptor clk_dp never received has no trailer and
+counts nothing.
+
+Every field stops at its maximum (0xFFFF, 0xFF and 0xFF). The fields are
+cleared only by a reset of clk_dp, from a soft reset or a PLL lock loss.
+That reset also unlocks every card, which relocks after about 3.64 ms
+(section 3.7), so there is no way to clear the counters of a running link.
 
 4 Demodulator, decimator and calibration
 ========================================
@@ -442,9 +488,12 @@ BLANKING``. The next ping starts at ``ms + PERIOD``. The first ping starts
 at ``START_INDEX`` after RUN is set. While RUN is clear no ping starts.
 
 The sequencer reads START_INDEX when it sees RUN set. A START_INDEX written
-while RUN is set has no effect until RUN is cleared and set again. When RUN
-is cleared, the ping in progress and a ping whose cut-off has been taken
-run to their end, and no later cut-off issues a ping.
+while RUN is set has no effect until RUN is cleared and set again. A ping
+begins at its start if its descriptor has left clk_dl. A ping whose answer
+has not arrived by then is skipped and does not begin (*Clocks and resets*
+section 3.2). When RUN is cleared, a ping that has begun and a ping whose
+cut-off has been taken run to their end, and no later cut-off issues a
+ping.
 
 START_INDEX is late in either of the cases below. A late START_INDEX
 starts no ping and sets CONFIG_ERROR, and the host must clear RUN and set
@@ -452,11 +501,23 @@ it again.
 
 * The cut-off of its ping has already passed, that is the wrapped 30-bit
   difference ``START_INDEX - m`` is not greater than CUTOFF.
-* RUN was cleared and set again while a ping was in progress or had its
-  cut-off taken, and START_INDEX lies less than ``TX_LENGTH + BLANKING + N
-  + 64`` samples after the start of that ping, counted with that ping's own
-  fields. This is the spacing that the PERIOD limit of section 6.2 gives,
-  so a new ping can never cut the ping in progress short.
+* It lies less than ``TX_LENGTH + BLANKING + N + 64`` samples after the
+  start of the last ping that began, counted with that ping's own fields.
+  This is the spacing that the PERIOD limit of section 6.2 gives, so a new
+  ping can never cut the previous one short (section 9).
+
+When RUN is set again after the cut-off of a ping has been taken, both
+tests are made at the start of that ping, with ``m`` equal to its ``ms``,
+and that ping counts as the last one that began if its descriptor has
+left. Before the first ping after power-on or PLL lock only the first test
+applies.
+
+The start and the fields of the last ping that began belong to the
+schedule, which a clk_dl reset keeps (*Clocks and resets* section 3.1),
+because clk_dp and clk_est still run that ping. The second test therefore
+holds whatever RUN and clk_dl did after that ping began, although a clk_dl
+reset restarts the ping number and the next ping can name the coefficient
+bank that the last one used.
 
 6.2 Limits
 ----------
@@ -802,10 +863,36 @@ has written the last beam sample of the window and has no trailer, it
 waits until the descriptor of the next ping has reached it and then ends
 the open ping with the aborted trailer of section 8.4, carrying the open
 ping's number. The next ping then starts normally. Such a ping keeps all
-its cell records and loses only its dropout flags and indices. A
-descriptor that arrives while the window still runs waits for the window
-to end, and the trailer that closes the ping is then chosen by the same
-rule.
+its cell records and loses only its dropout flags and indices.
+
+Every descriptor reaches clk_dp after the beam units have read the last
+output of the previous ping and after the dropout tracker has sent its
+trailer. The next ping starts at least ``TX_LENGTH + BLANKING + N + 64``
+samples after the previous one, by the PERIOD limit of section 6.2 or the
+START_INDEX rule of section 6.1, so its cut-off, the earliest point at
+which its descriptor can leave clk_dl, lies at least 48 samples after the
+window end ``mw + N``. The events are listed below in card samples after
+``4 * (mw + N)``.
+
+=====================================  ============  ==============================
+Event                                  Card samples  Derivation
+=====================================  ============  ==============================
+Trailer sent by the dropout tracker    31            frame ``4 * (mw + N) - 1``
+                                                     released after LINK_LAG
+Last output of the window due          40            ``4 * (READ_LAG - 1)``
+Last history and coefficient read      about 43      128 clk_dp cycles of element
+ends                                                 issue
+Earliest cut-off of the next ping      192           ``4 * (64 - CUTOFF)``
+=====================================  ============  ==============================
+
+The descriptor thus arrives at least 149 card samples (62 us) after the
+last read and 161 after the trailer, less the few clk_dp cycles by which
+``n_local`` lags ``n``. The generator can therefore fill either
+coefficient bank at once, including the one that the previous ping read,
+and the dropout tracker holds the next descriptor only as its pending ping
+once the trailer has left. A descriptor that arrived while the window
+still ran would wait in the beam unit for the window to end, but the
+rules above never let one arrive then.
 
 The write side publishes words to the read side in whole records, so
 QUEUE_LEVEL is a multiple of 7 until the host reads part of a record. What

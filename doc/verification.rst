@@ -459,6 +459,11 @@ record (``runs/tb/``), so the result of the others is only in the CI log.
        progress completes, the cards stay aligned, a commit right after it
        runs from the next ping
      - manual
+   * - restart_after_dl_reset.yaml
+     - clk_dl reset in the window of ping 2 after a commit, then RUN
+       cleared and set again with a START_INDEX 121 samples after the start
+       of ping 2. CONFIG_ERROR set, no further ping, ping 2 bit-exact
+     - manual
    * - reset_host.yaml
      - result queue reset during a read. The queue window refused, then the
        queue empty and the next word a header
@@ -582,7 +587,8 @@ unless every such variant fails. The testbenches are listed below.
        clk_dl, queue and clk_ctl resets
    * - tests/unit/seq/
      - ``seq_top`` with its downlinks: schedules, START_INDEX rules, RUN
-       cleared and set again, clk_dl and timebase resets
+       cleared and set again, also after a clk_dl reset in the tail of a
+       ping, clk_dl and timebase resets
    * - tests/unit/capture/
      - ``capture_buffer`` in Icarus against the capture rule of the model:
        arming, reads during and after a capture, N below and above 512,
@@ -626,8 +632,9 @@ listed below.
      - between a cut-off and its ping start, and inside a ping
      - COMMIT refused, ping in progress complete, next scheduled ping runs
        with ping number 0, cards still aligned
-     - reset_dl.yaml (inside a ping). Between a cut-off and its ping start
-       only in tests/unit/seq/ and tests/unit/host/
+     - reset_dl.yaml (inside a ping), restart_after_dl_reset.yaml (inside
+       a ping, then an early RUN restart). Between a cut-off and its ping
+       start only in tests/unit/seq/ and tests/unit/host/
    * - queue
      - during a queue read
      - the read counts nothing, QUEUE_LEVEL 0, the next record read is a

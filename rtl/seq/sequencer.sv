@@ -53,8 +53,10 @@ module sequencer
   // Schedule state
   // =========================================================================
   // The schedule (RUN as seen, the next ping start, a ping whose descriptor
-  // has left, the active configuration and the ping in progress) is reset
-  // with the timebase only. A clk_dl reset clears the cut-off machine, the
+  // has left, the active configuration, the ping in progress and the
+  // spacing from the last ping that began) is reset with the timebase only.
+  // clk_dp may still run that ping after a clk_dl reset, so a restart must
+  // keep its distance from it. A clk_dl reset clears the cut-off machine, the
   // ping number and the downlink, so a ping that has no descriptor yet is
   // skipped at its start, and the schedule moves on by the active PERIOD.
   cfg_t        answer;

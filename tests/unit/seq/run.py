@@ -61,6 +61,10 @@ FAULTS = [
      "n[1:0] == 2'b11 && clear_left != '0", "n[1:0] == 2'b00 && clear_left != '0"),
     ("descriptor_tag", "rtl/seq/sequencer.sv",
      "{answer.tag, answer.bank,", "{answer.bank, answer.tag,"),
+    ("spacing_reset", "rtl/seq/sequencer.sv",
+     "      if (ping_begins)\n        clear_left <= clear_left_now;\n",
+     "      if (rst_dl)\n        clear_left <= '0;\n"
+     "      else if (ping_begins)\n        clear_left <= clear_left_now;\n"),
 ]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")

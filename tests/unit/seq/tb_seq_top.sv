@@ -356,6 +356,7 @@ module tb_seq_top;
   logic [29:0] s;
   logic [31:0] ms_skipped;
   int          lates, first_descriptor;
+  int          restart_offsets [3] = '{43, 88, 89};
 
   // wait for the first card sample of a baseband sample, so that m stays
   // fixed for the next 80 cycles
@@ -666,6 +667,48 @@ module tb_seq_top;
         wait_samples(4 * 250);
         expect_queue_empty();
       end
+    end_scenario();
+
+    // ---- clk_dl reset in the tail of a ping, then RUN set again ----
+    // clk_dp still runs the ping, so the spacing from its start must hold
+    // across the reset. Offset 43 is mw + N + 18 of cfg_e, 88 the last
+    // late start and 89 the first allowed one, which runs as ping 0.
+    begin_scenario("RUN set again after a clk_dl reset in the tail of a ping");
+    foreach (restart_offsets[i]) begin
+      lates = late_pulses;
+      first_descriptor = descriptors_checked;
+      s = m_now() + 30'd30;
+      expect_run_on = 1'b0;
+      queue_answer(cfg_e);
+      expect_ping({2'b00, s});
+      send_run(1'b1, s);
+      while (descriptors_checked < first_descriptor + 1) @(posedge clk_dl);
+
+      // the receive window of cfg_e is s + 21 to s + 24
+      while (m_now() != s + 30'd23) @(posedge clk_dl);
+      align_to_period(5);
+      rst_dl <= 1'b1;
+      repeat (30) @(posedge clk_dl);
+      rst_dl <= 1'b0;
+      expected_ping = '0;
+
+      send_run(1'b0, s);
+      if (restart_offsets[i] == 89) begin
+        expect_run_on = 1'b1;
+        queue_answer(cfg_a);
+        expect_ping({2'b00, s + 30'(restart_offsets[i])});
+      end
+      send_run(1'b1, s + 30'(restart_offsets[i]));
+      while (m_now() != s + 30'd30) @(posedge clk_dl);
+      if (late_pulses != lates + (restart_offsets[i] < 89 ? 1 : 0))
+        error($sformatf("%0d late pulses for a start %0d samples after the ping in progress",
+                        late_pulses - lates, restart_offsets[i]));
+      if (restart_offsets[i] == 89)
+        while (descriptors_checked < first_descriptor + 2) @(posedge clk_dl);
+      stop_run();
+      wait_samples(4 * 250);
+      expect_queue_empty();
+    end
     end_scenario();
 
     $display("%0d frames, %0d descriptors and %0d cut-offs compared",
