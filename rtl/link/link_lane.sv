@@ -252,8 +252,9 @@ module link_lane
 
   // Counts move only at frame ends, and tap and target only together with
   // a load or move pulse, after which the lane waits at least nine cycles
-  // for delay_idle or two frames. Their tests can therefore be flops.
-  logic at_target, at_last_tap;
+  // for delay_idle or two frames. Their tests can therefore be flops,
+  // except best_length, which CHOOSING may read in the cycle it is set.
+  logic at_target, at_last_tap, good_last, bad_last, hunt_last, settle_last, run_empty;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
@@ -261,11 +262,21 @@ module link_lane
       last_frame     <= 1'b0;
       at_target      <= 1'b1;
       at_last_tap    <= 1'b0;
+      good_last      <= 1'b0;
+      bad_last       <= 1'b0;
+      hunt_last      <= 1'b0;
+      settle_last    <= 1'b0;
+      run_empty      <= 1'b1;
     end else begin
       run_beats_best <= run_length >= best_length;
       last_frame     <= frames == 8'(TRAIN_FRAMES - 1);
       at_target      <= tap == target;
       at_last_tap    <= tap == 7'(TAPS - 1);
+      good_last      <= good_run == 3'(LOCK_FRAMES - 1);
+      bad_last       <= bad_run == 3'(UNLOCK_FRAMES - 1);
+      hunt_last      <= hunt_frames == 9'(HUNT_FRAMES - 1);
+      settle_last    <= settle == 2'(SETTLE - 1);
+      run_empty      <= run_length == 8'd0;
     end
 
 `ifndef SYNTHESIS
@@ -286,6 +297,13 @@ module link_lane
       if (state == TRAINING && step == COUNTING)
         assert (at_last_tap == (tap == 7'(TAPS - 1)))
           else $fatal(1, "link_lane: at_last_tap stale while counting");
+      if (frame_over)
+        assert (good_last == (good_run == 3'(LOCK_FRAMES - 1)) &&
+                bad_last == (bad_run == 3'(UNLOCK_FRAMES - 1)) &&
+                hunt_last == (hunt_frames == 9'(HUNT_FRAMES - 1)) &&
+                settle_last == (settle == 2'(SETTLE - 1)) &&
+                (step != COUNTING || run_empty == (run_length == 8'd0)))
+          else $fatal(1, "link_lane: a count test is stale at a frame end");
     end
 `endif
 
@@ -341,7 +359,7 @@ module link_lane
             if (check_ok) begin
               if (seq_break) begin
                 good_run <= '0;
-              end else if (good_run == 3'(LOCK_FRAMES - 1)) begin
+              end else if (good_last) begin
                 good_run    <= '0;
                 bad_run     <= '0;
                 hunt_frames <= '0;
@@ -362,7 +380,7 @@ module link_lane
             // A lane that finds no offset moves its sampling point and
             // hunts again, because the starting tap may sit on an edge.
             if ((!check_ok || seq_break) && delay_idle) begin
-              if (hunt_frames == 9'(HUNT_FRAMES - 1)) begin
+              if (hunt_last) begin
                 hunt_frames <= '0;
                 target      <= tap + 7'(HUNT_STEP);
                 seek_back   <= 1'b1;
@@ -392,7 +410,7 @@ module link_lane
             // flight hold bits taken at the previous tap.
             SETTLING:
               if (frame_over && delay_idle) begin
-                if (settle == 2'(SETTLE - 1)) begin
+                if (settle_last) begin
                   settle    <= '0;
                   frames    <= '0;
                   tap_error <= 1'b0;
@@ -409,10 +427,10 @@ module link_lane
                 if (last_frame) begin
                   if (tap_clean) begin
                     run_length <= run_length + 1'b1;
-                    if (run_length == 8'd0) run_start <= tap;
+                    if (run_empty) run_start <= tap;
                     if (run_beats_best) begin
                       best_length <= run_length + 8'd1;
-                      best_start  <= run_length == 8'd0 ? tap : run_start;
+                      best_start  <= run_empty ? tap : run_start;
                     end
                   end else begin
                     run_length <= '0;
@@ -465,7 +483,7 @@ module link_lane
             next_n <= n_after;
             if (check_ok && seq_matches) begin
               bad_run <= '0;
-            end else if (bad_run == 3'(UNLOCK_FRAMES - 1)) begin
+            end else if (bad_last) begin
               bad_run  <= '0;
               good_run <= '0;
               trained  <= 1'b0;
