@@ -42,6 +42,10 @@ test-common:
 	iverilog -g2012 -o $(BUILD)/common/tb_async_fifo.vvp tests/unit/common/tb_async_fifo.sv \
 	  rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv
 	vvp -n $(BUILD)/common/tb_async_fifo.vvp
+	iverilog -g2012 -o $(BUILD)/common/tb_gray_count_sync.vvp tests/unit/common/tb_gray_count_sync.sv \
+	  rtl/common/gray_count_sync.sv
+	vvp -n $(BUILD)/common/tb_gray_count_sync.vvp | tee $(BUILD)/common/tb_gray_count_sync.log
+	grep -q "^PASS$$" $(BUILD)/common/tb_gray_count_sync.log
 
 tables-check:
 	$(PYTHON) -m bfmodel.tables --check

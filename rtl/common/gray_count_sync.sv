@@ -33,12 +33,25 @@ module gray_count_sync #(
       gray <= meta;
     end
 
-  // gray to binary
+  // Gray to binary as a suffix XOR, four bits per level. The plain form
+  // ^(gray >> i) was mapped as one XOR chain, 10 LUTs deep for the 32-bit
+  // timebase, and the kept levels stop the mapper from chaining them again.
+  localparam int LEVELS = (WIDTH <= 4) ? 1 : (WIDTH <= 16) ? 2 : (WIDTH <= 64) ? 3 : 4;
+
+  (* keep *) logic [WIDTH-1:0] suffix [LEVELS+1];
   logic [WIDTH-1:0] binary;
 
-  always_comb
-    for (int i = 0; i < WIDTH; i++)
-      binary[i] = ^(gray >> i);
+  always_comb begin
+    suffix[0] = gray;
+    for (int level = 0; level < LEVELS; level++)
+      for (int i = 0; i < WIDTH; i++) begin
+        suffix[level+1][i] = suffix[level][i];
+        for (int k = 1; k < 4; k++)
+          if (i + k * (1 << (2 * level)) < WIDTH)
+            suffix[level+1][i] = suffix[level+1][i] ^ suffix[level][i + k * (1 << (2 * level))];
+      end
+    binary = suffix[LEVELS];
+  end
 
   always_ff @(posedge dst_clk or posedge dst_rst)
     if (dst_rst) dst_count <= '0;

@@ -252,9 +252,24 @@ module link_lane
 
   // Counts move only at frame ends, and tap and target only together with
   // a load or move pulse, after which the lane waits at least nine cycles
-  // for delay_idle or two frames. Their tests can therefore be flops,
-  // except best_length, which CHOOSING may read in the cycle it is set.
+  // for delay_idle or two frames. Their tests can therefore be flops.
   logic at_target, at_last_tap, good_last, bad_last, hunt_last, settle_last, run_empty;
+
+  // The best run can change on the edge that enters CHOOSING, so CHOOSING
+  // acts from its second cycle, on its flops taken in the first.
+  logic       choose_settled, best_empty;
+  logic [6:0] best_middle;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      choose_settled <= 1'b0;
+      best_empty     <= 1'b1;
+      best_middle    <= '0;
+    end else begin
+      choose_settled <= state == TRAINING && step == CHOOSING;
+      best_empty     <= best_length == 8'd0;
+      best_middle    <= best_start + 7'((best_length - 8'd1) >> 1);
+    end
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
@@ -297,6 +312,10 @@ module link_lane
       if (state == TRAINING && step == COUNTING)
         assert (at_last_tap == (tap == 7'(TAPS - 1)))
           else $fatal(1, "link_lane: at_last_tap stale while counting");
+      if (state == TRAINING && step == CHOOSING && choose_settled)
+        assert (best_empty == (best_length == 8'd0) &&
+                best_middle == best_start + 7'((best_length - 8'd1) >> 1))
+          else $fatal(1, "link_lane: the best run changed inside CHOOSING");
       if (frame_over)
         assert (good_last == (good_run == 3'(LOCK_FRAMES - 1)) &&
                 bad_last == (bad_run == 3'(UNLOCK_FRAMES - 1)) &&
@@ -446,13 +465,13 @@ module link_lane
               end
 
             CHOOSING:
-              if (delay_idle) begin
-                if (best_length == 8'd0) begin
+              if (delay_idle && choose_settled) begin
+                if (best_empty) begin
                   trained  <= 1'b0;
                   good_run <= '0;
                   state    <= HUNTING;
                 end else begin
-                  target     <= best_start + 7'((best_length - 8'd1) >> 1);
+                  target     <= best_middle;
                   seek_back  <= 1'b0;
                   pulse_load <= 1'b1;
                   tap        <= '0;
