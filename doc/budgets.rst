@@ -66,8 +66,9 @@ The derived counts come from the following memories and multipliers.
   The capture buffer holds 512 outputs of 32 bits for each of the 4 beams,
   65,536 bits in all. Each beam has its own write port in clk_est, so each
   takes one EBR in 512 x 36 mode, and 4 EBR hold the buffer at 89 % of
-  their bits. Synthesized alone, the capture buffer maps to 4 DP16KD, 263
-  LUT4, 28 CCU2C and 199 flip-flops (``runs/ooc_capture_buffer/``).
+  their bits. Synthesized alone, the capture buffer maps to 4 DP16KD, 314
+  LUT4, 28 CCU2C and 434 flip-flops (``runs/ooc_capture_buffer/``, with
+  the ping identity registers and the ping counts of the start rule).
 * Host port. The calibration and weight shadow tables take one EBR each.
   The QSPI FIFOs are LUT RAM.
 

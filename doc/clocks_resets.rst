@@ -432,10 +432,11 @@ largest skew follows it.
    * - 25
      - clk_est
      - clk_ctl
-     - capture report and its tag, and the clk_est running flag that makes
+     - capture report with its tag, the ping number, commit count and word
+       count of the captured ping, and the clk_est running flag that makes
        clk_ctl send an unreported arming again
      - cdc_word, and sync_bit for the flag
-     - 16 + 1
+     - 74 + 1
      - 25 ns, none for the flag
      - open
    * - 26
@@ -661,7 +662,7 @@ that lose their contents, and both sides of each listed FIFO are reset.
      - the four beam stream FIFOs, the result queue, the capture arming
        and report handshakes
      - everything in clk_dp, clk_dl and clk_ctl, PINGS_DROPPED, the
-       capture words and CAPTURE_DONE
+       capture words, CAPTURE_DONE, CAPTURE_PING and CAPTURE_COMMIT
    * - clk_dl
      - cut-off and descriptor state machines, downlink transmitters (held
        low), ping number. A ping whose cut-off falls in the reset, or whose

@@ -489,8 +489,23 @@ and the design documents alone, and its findings are listed below.
        if RUN was cleared after q, CAPTURE_DONE does not set until pings
        run again.
      - medium
-     - Open.
-     - Open.
+     - Each beam counts the pings it has begun, modulo 4, and the capture
+       starts on a header word that opens a ping for a beam when no other
+       beam is one ping ahead of it. A beam still in the older ping stores
+       from its own next header (*RTL structure and interfaces* section
+       2.8, *Interface* section 1.7). The counts restart at every clk_est
+       and stream reset and assume that all four streams carry the same
+       headers after it. Still open: an arming made while p is being
+       captured, with N of p at most 512 and its trailer lost, rearms only
+       when the last beam closes p, by which time another beam can have
+       begun q, so q is skipped.
+     - tests/unit/capture/ test lost_trailer, in which beam 3 holds before
+       the trailer of p until beam 0 has taken the header of q. It fails
+       on the previous start rule (CAPTURE_DONE stays 0 and the window
+       keeps its power-on words) and passes now, result in the CI log.
+       The planted faults of ``run.py --mutants`` on the lagging test and
+       the ping counts are caught by late_arm, outside CI. No top-level
+       case loses a trailer, open.
    * - S2
      - The capture window holds no ping number, ``ms``, commit count or N,
        and no register gives them, so the host cannot tell which ping and
@@ -504,8 +519,20 @@ and the design documents alone, and its findings are listed below.
        set. An arming within 0.5 us of a header, and the rearming after a
        clk_dp or clk_est reset, leave the same doubt.
      - medium
-     - Open.
-     - Open.
+     - CAPTURE_PING (0x070) holds the ping number and the count of words
+       written per beam, min(N, 512), and CAPTURE_COMMIT (0x074) the
+       commit count, both from the header of the captured ping. They cross
+       in the capture report and load in the cycle that sets CAPTURE_DONE,
+       and are refused with status 0x02 during a clk_est reset
+       (*Interface* sections 1.2 and 1.7).
+     - capture.yaml reads both after every CAPTURE_DONE, once more after a
+       clk_est reset with CAPTURE_DONE set, and CAPTURE_PING during a
+       clk_est reset, all against the model, result in the CI log.
+       tests/unit/capture/ checks both at every CAPTURE_DONE, and
+       tests/unit/host/ checks the decode, the refusal and a write
+       answered 0x01, with the planted fault capture_ping_value, results
+       in the CI log. The worked case with a COMMIT
+       near the cut-off is not run.
    * - S3
      - Specification section 9 lets a descriptor reach clk_dp while the
        previous window still runs, but only the beam unit waits for the

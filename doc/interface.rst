@@ -82,6 +82,9 @@ Offset    Name              Access  Reset        Contents
 0x064     CODE_HI           RW sh   0            code bits 63:32
 0x068     GAIN              RW sh   0            [3:0]
 0x06C     SOUND_SPEED       RW sh   24000        [15:0] 1/16 m/s
+0x070     CAPTURE_PING      R       0            [15:0] ping number, [25:16] words per beam
+                                                 of the captured ping (section 1.7)
+0x074     CAPTURE_COMMIT    R       0            commit count of the captured ping
 0x080+4k  CARD_COUNTERS[k]  R       0            [15:0] check errors, [23:16] lock losses,
                                                  [31:24] dropped pings, card k = 0 to 7,
                                                  each field saturating
@@ -108,9 +111,9 @@ that the sequencer runs with commit count 0 until the first COMMIT is
 applied. Their ranges are in specification section 6.2.
 
 Reads of TIMEBASE are refused while the PLL is unlocked. Reads of
-CARD_COUNTERS are refused while clk_dp is in reset, reads of PINGS_DROPPED
-while clk_est is in reset, and reads of QUEUE_LEVEL while the queue is in
-reset (section 6). The counters of CARD_COUNTERS are cleared by a reset of
+CARD_COUNTERS are refused while clk_dp is in reset, reads of PINGS_DROPPED,
+CAPTURE_PING and CAPTURE_COMMIT while clk_est is in reset, and reads of
+QUEUE_LEVEL while the queue is in reset (section 6). The counters of CARD_COUNTERS are cleared by a reset of
 clk_dp and reach clk_ctl through a mirror that is refreshed every 1,024
 clk_dp cycles (8.5 us). A field that has reached its maximum (0xFFFF or
 0xFF) holds it until that reset. A check error is counted for each bad
@@ -220,12 +223,31 @@ the same ping. The arming reaches clk_est within 0.5 us of the last SCK
 edge of the CONTROL write. A ping whose header comes within that time may
 be captured or skipped.
 
+The beams are never more than one ping apart in their streams, and each
+counts the pings that it has begun. The capture starts when a beam takes
+the first header word of a ping that no other beam has begun, whatever
+ping the other beams are still finishing. A beam still inside the older
+ping stores from its own next header. After a lost trailer, the aborted
+trailer of one ping and the header of the next follow each other in every
+beam stream (specification section 9), so one beam can take the new header
+while another is still before the old trailer, and the new ping is
+captured all the same.
+
 CAPTURE_DONE is set when every beam has stored 512 outputs or ended its
 ping, so a ping longer than 512 outputs sets it about 0.87 ms after its
 window start (512 outputs and the read lag of specification section 5.5).
 Words beyond N keep their old values, and the bitstream sets every word
 to 0. A ping that the result queue drops for lack of room is captured all
 the same, because the capture takes the beam streams ahead of the queue.
+
+CAPTURE_PING and CAPTURE_COMMIT name the captured ping. They hold the
+ping number and the commit count of its header (specification section
+8.3) and the number of words that each beam wrote, ``min(N, 512)``, so
+words ``512*b + i`` with i at or above that number are left from earlier
+captures. Both registers are loaded in the clk_ctl cycle that sets
+CAPTURE_DONE and are valid while it is set. They keep their values until
+the next capture sets CAPTURE_DONE again, also through a clk_est reset,
+and read 0 after a clk_ctl reset.
 
 The window can be read at any time outside a clk_est reset, in bursts of
 any length at consecutive addresses. After CAPTURE_DONE every word is
@@ -554,6 +576,7 @@ meet on one address or resource.
        word, undefined. The order is free (section 1.7).
    * - Capture window read with CAPTURE_DONE set
      - The words of the captured ping, and old values beyond its N.
+       CAPTURE_PING and CAPTURE_COMMIT name that ping and its word count.
    * - COMMIT while a capture is armed or being written
      - Accepted. The captured ping runs the configuration that its header
        carries, and its N sets how many words are written.
@@ -566,7 +589,9 @@ meet on one address or resource.
        the reset ends, and the first ping whose header follows is
        captured.
    * - clk_est reset with CAPTURE_DONE set
-     - CAPTURE_DONE stays set and the words stay.
+     - CAPTURE_DONE stays set and the words, CAPTURE_PING and
+       CAPTURE_COMMIT stay. The two registers are refused with status 0x02
+       during the reset.
    * - Capture armed while clk_est is in reset
      - Accepted. The arming waits in clk_ctl, and the first ping whose
        header follows the reset is captured.
@@ -598,13 +623,14 @@ the first clk_ctl cycle in which the STATUS reset bit reads 0 again.
        ping whose cut-off follows the reset runs with the applied
        configuration.
    * - clk_est
-     - Queue window, QUEUE_LEVEL, PINGS_DROPPED and capture window reads
-       refused with 0x02. The queue is flushed and the open ping is lost
+     - Queue window, QUEUE_LEVEL, PINGS_DROPPED, CAPTURE_PING,
+       CAPTURE_COMMIT and capture window reads refused with 0x02. The queue is flushed and the open ping is lost
        without a trailer. A capture in progress is lost (section 5).
      - QUEUE_LEVEL reads 0 and PINGS_DROPPED its count from before the
        reset, both with status 0x00. The queue holds nothing until the
        header of the next ping. The capture window reads with status 0x00,
-       and CAPTURE_DONE keeps its value.
+       and CAPTURE_DONE, CAPTURE_PING and CAPTURE_COMMIT keep their
+       values.
    * - clk_dl
      - COMMIT refused with 0x02. No cut-off is made, so a ping whose
        cut-off falls in the reset does not run, nor does a ping whose answer

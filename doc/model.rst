@@ -116,6 +116,11 @@ arms the capture twice calls it as follows. ::
     first  = capture_words(source, case.pings, p1)
     second = capture_words(source, case.pings, p2, before=first)
 
+``capture_registers(pings, p)`` gives the values of CAPTURE_PING and
+CAPTURE_COMMIT once ping p has been captured, through ``identity(number,
+commit_count, N)``: the ping number in bits 15:0 and ``min(N, 512)`` in
+bits 25:16 of the first, the commit count in the second.
+
 ``captured_ping(pings, early, late)`` returns the index of the ping that
 an arming takes when its CONTROL write acts between card samples early
 and late (``schedule.timed_spans`` gives them for a timed command). It is

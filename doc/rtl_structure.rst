@@ -230,6 +230,8 @@ Signal             Width  Meaning
 =================  =====  ====================================================
 capture_arm        1      one-cycle strobe, CONTROL written with bit 1 set
 capture_done       1      STATUS bit 6, level
+capture_ping       32     CAPTURE_PING, loaded with ``capture_done``
+capture_commit     32     CAPTURE_COMMIT, loaded with ``capture_done``
 capture_address    11     word address in the window, ``bus_addr[12:2]``
 capture_data       32     the word at the address of the previous cycle
 =================  =====  ====================================================
@@ -238,9 +240,23 @@ capture_data       32     the word at the address of the previous cycle
 arming carries a 16-bit tag to clk_est through ``cdc_word``, and clk_est
 reports the tag of each capture that it completes through another
 ``cdc_word``. Only a report that carries the latest tag sets
-``capture_done``. clk_est starts a capture on the first header word that
-any beam pops while no beam is inside a ping, and each beam stores its
-samples from its own next header. A stream reset during a capture returns
-it to the armed state. After a clk_est reset, which the clk_ctl side sees
-through a flop of clk_est and ``sync_bit``, an arming that has not been
-reported is sent again.
+``capture_done``.
+
+Each beam counts, modulo 4, the pings whose first header word it has
+popped (a header word after any other kind of word). A header word that
+opens a ping for beam b starts the capture when no other beam's count is
+one ahead of beam b's, that is when no beam has begun this ping, whatever
+ping the other beams are still finishing. The beams that open the ping in
+that cycle store it at once, and every other beam stores from its own
+next opening header. The counts restart together at a clk_est reset and
+at any stream reset, because the four streams are reset together. A
+stream reset during a capture returns it to the armed state. After a
+clk_est reset, which the clk_ctl side sees through a flop of clk_est and
+``sync_bit``, an arming that has not been reported is sent again.
+
+The ping number and commit count are taken from header words 0 and 1 of
+beam 0 when beam 0 opens the captured ping, and the word count is the
+write count of beam 0. They travel in the report word, 74 bits with the
+tag, and clk_ctl loads ``capture_ping`` and ``capture_commit`` in the cycle
+that sets ``capture_done``. ``reg_bank`` refuses reads of CAPTURE_PING and
+CAPTURE_COMMIT while clk_est is in reset.

@@ -230,9 +230,11 @@ as listed below.
        capture or a ping skipped by a clk_dp reset can write
 
 ``all`` and a list of ranges are refused when they include a word that
-the model does not know, and ``known`` reads the words that it does. The
-``wait`` bound UNTIL is the card sample at which the last captured output,
-``mw + min(N, 512) - 1``, is due (``4 (mw + min(N, 512) - 1 + READ_LAG)``)
+the model does not know, and ``known`` reads the words that it does.
+Every ``wait`` is followed by reads of CAPTURE_PING and CAPTURE_COMMIT,
+whose values ``bfmodel.capture.capture_registers`` gives for the captured
+ping. The ``wait`` bound UNTIL is the card sample at which the last
+captured output, ``mw + min(N, 512) - 1``, is due (``4 (mw + min(N, 512) - 1 + READ_LAG)``)
 plus CAPTURE_SETTLE = 16 card samples (6.7 us) for the beam stream, the
 autocorrelator and the report crossing. A wait whose latest start is after
 its bound is refused, because it could not show the bound.
@@ -415,9 +417,11 @@ record (``runs/tb/``), so the result of the others is only in the CI log.
        arming and its ping and after every CAPTURE_DONE, bit-exact against
        the model, words beyond N read during a capture, a window write
        answered 0x01, CAPTURE_DONE polled with a bound, a COMMIT during
-       the capture of the long ping. A clk_est reset with CAPTURE_DONE set
-       and one inside a capture, each with the window refused during it
-       and read first after it
+       the capture of the long ping. CAPTURE_PING and CAPTURE_COMMIT
+       against the model after every CAPTURE_DONE. A clk_est reset with
+       CAPTURE_DONE set, with the window refused during it and
+       CAPTURE_PING kept after it, and one inside a capture, with
+       CAPTURE_PING refused during it, each followed by a window read
      - CI
    * - card_lock_loss.yaml
      - card 5 silent for 16 samples after a window, dropped whole from the
@@ -483,7 +487,9 @@ The parts of the plan below have no case yet and are open.
   during a capture and a capture of a ping that the queue drops. The
   generator refuses a second arming before the wait for the first.
   ``tests/unit/capture/`` covers an arming during a capture, a stream
-  reset and an arming during a clk_est reset in ``capture_buffer`` alone.
+  reset, an arming during a clk_est reset and a lost trailer in
+  ``capture_buffer`` alone. No top-level case loses a trailer while a
+  capture is armed.
 * rotation_sign_bad, short_pings compared with a model built with the
   rotation sign reversed, which must fail to show that the comparison can
   see a mirrored beam. The model side of this check is in
@@ -587,9 +593,12 @@ unless every such variant fails. The testbenches are listed below.
      - ``capture_buffer`` in Icarus against the capture rule of the model:
        arming, reads during and after a capture, N below and above 512,
        an arming inside a ping and during a capture, a stream reset and a
-       clk_est reset during a capture, an arming during a clk_est reset.
-       Each test also runs with the beams in the wrong order, which must
-       fail, and ``--mutants`` plants five faults
+       clk_est reset during a capture, an arming during a clk_est reset,
+       and a lost trailer, where one beam takes the header of the next
+       ping while another is still before the trailer of the last
+       (``lost_trailer``). CAPTURE_PING and CAPTURE_COMMIT are compared at
+       every CAPTURE_DONE. Each test also runs with the beams in the wrong
+       order, which must fail, and ``--mutants`` plants eight faults
 
 5 Reset tests
 =============

@@ -39,6 +39,25 @@ def store(window, beams):
     return out
 
 
+def identity(number, commit_count, length):
+    """CAPTURE_PING and CAPTURE_COMMIT after the capture of one ping.
+
+    number and commit_count are the ping number and commit count of the
+    header, and length is N, of which min(N, 512) outputs are stored.
+    """
+    words = min(length, P.CAPTURE_DEPTH)
+    return ((words << 16) | (number & 0xFFFF), commit_count & 0xFFFFFFFF)
+
+
+def capture_registers(pings, p):
+    """CAPTURE_PING and CAPTURE_COMMIT once ping p has been captured."""
+    ping = pings[p]
+    if ping.abort:
+        raise CaseError("ping %d is aborted by a clk_dp reset and is never captured"
+                        % ping.index)
+    return identity(ping.number, ping.commit_count, ping.config.window_length)
+
+
 def capture_words(source, pings, p, before=None):
     """The 2,048 capture window words after ping p has been captured.
 

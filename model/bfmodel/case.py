@@ -10,7 +10,7 @@ import textwrap
 import yaml
 
 from . import params as P
-from .capture import ARM_MARGIN, capture_words, captured_ping
+from .capture import ARM_MARGIN, capture_registers, capture_words, captured_ping
 from .chain import trailer_words
 from .config import (CaseError, Config, calibration_table, registers_from,
                      weight_table)
@@ -197,8 +197,9 @@ def host_accesses(update, at):
     if "wait" in update:
         if update["wait"] != "capture":
             raise CaseError("wait at %d: only 'capture' is known" % at)
+        # the wait, then CAPTURE_PING and CAPTURE_COMMIT
         out.append({"at": at, "commit": False, "wait": "capture", "until": None,
-                    "samples": 2 * ACCESS_SAMPLES})
+                    "identity": None, "samples": 4 * ACCESS_SAMPLES})
     for item in update.get("access") or []:
         address, status, data = probe(item, at)
         out.append({"at": at, "commit": False, "access": (address, status, data),
@@ -237,9 +238,13 @@ def command_text(command):
         return ["write %s %s" % (format_number(P.REGISTERS["CONTROL"]),
                                  format_number(CONTROL_RUN | CONTROL_CAPTURE))]
     if "wait" in command:
+        ping, commit = command["identity"]
         return ["wait %s %s %s %d" % (format_number(P.REGISTERS["STATUS"]),
                                       format_number(STATUS_CAPTURE_DONE),
-                                      format_number(STATUS_CAPTURE_DONE), command["until"])]
+                                      format_number(STATUS_CAPTURE_DONE), command["until"]),
+                "read %s %s" % (format_number(P.REGISTERS["CAPTURE_PING"]), format_number(ping)),
+                "read %s %s" % (format_number(P.REGISTERS["CAPTURE_COMMIT"]),
+                                format_number(commit))]
     if "access" in command:
         address, status, data = command["access"]
         text = "expect_status %s 0x%02X" % (format_number(address), status)
@@ -330,8 +335,9 @@ def first_header(pings, early):
 def plan_captures(pings, commands):
     """The ping that each arming captures and the words each window read checks.
 
-    Sets "ping" of every arming and wait, "until" of every wait, and
-    "chain" (the pings captured so far) and "words" of every window read.
+    Sets "ping" of every arming and wait, "until" and "identity" (the
+    expected CAPTURE_PING and CAPTURE_COMMIT) of every wait, and "chain"
+    (the pings captured so far) and "words" of every window read.
     A capture becomes known only at a wait for it, because the interface
     guarantees the words after CAPTURE_DONE alone. While a capture may be
     writing, only the words beyond the longest ping that it can write are
@@ -383,6 +389,7 @@ def plan_captures(pings, commands):
                                 % (at, start, until))
             command["until"] = until
             command["ping"] = active["ping"]
+            command["identity"] = capture_registers(pings, active["ping"])
             chain.append(active["ping"])
             torn -= beam_words(capture_length(captured))
             active = None

@@ -165,6 +165,8 @@ REGISTERS = {
     "CODE_HI":         0x064,
     "GAIN":            0x068,
     "SOUND_SPEED":     0x06C,
+    "CAPTURE_PING":    0x070,
+    "CAPTURE_COMMIT":  0x074,
 }
 
 # shadow register values after power-on

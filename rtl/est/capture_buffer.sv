@@ -19,6 +19,8 @@ module capture_buffer
   input  logic             rst_ctl,
   input  logic             arm,
   output logic             done,
+  output logic [31:0]      done_ping,
+  output logic [31:0]      done_commit,
   input  logic [10:0]      read_address,
   output logic [31:0]      read_data
 );
@@ -26,15 +28,22 @@ module capture_buffer
   // Every arming gets the next tag, and only the report of a capture that
   // carries the latest tag sets done. A stale report would need 65,536
   // armings during one capture, far more than the host can write in it.
-  localparam int TAG_BITS = 16;
+  localparam int TAG_BITS    = 16;
+  localparam int REPORT_BITS = TAG_BITS + 10 + 16 + 32;
 
   // =========================================================================
   // Arming and report (clk_ctl)
   // =========================================================================
 
-  logic [TAG_BITS-1:0] arm_tag, report_tag;
-  logic                waiting, send_pending, arm_busy, report_valid;
-  logic                est_running, est_seen;
+  logic [TAG_BITS-1:0]    arm_tag, report_tag;
+  logic [REPORT_BITS-1:0] report_word;
+  logic [9:0]             report_words;
+  logic [15:0]            report_number;
+  logic [31:0]            report_commit;
+  logic                   waiting, send_pending, arm_busy, report_valid;
+  logic                   est_running, est_seen;
+
+  assign {report_tag, report_words, report_number, report_commit} = report_word;
 
   // A clk_est reset loses the arming and any report in flight, so the
   // arming is sent again once the domain runs, unless done was already set.
@@ -44,19 +53,25 @@ module capture_buffer
 
   sync_bit est_view (.clk(clk_ctl), .rst(rst_ctl), .d(est_running), .q(est_seen));
 
+  // The ping identity is loaded together with done, so it always names the
+  // ping that the window holds while done is set.
   always_ff @(posedge clk_ctl or posedge rst_ctl)
     if (rst_ctl) begin
       arm_tag      <= '0;
       waiting      <= 1'b0;
       done         <= 1'b0;
+      done_ping    <= '0;
+      done_commit  <= '0;
       send_pending <= 1'b0;
     end else begin
       if (send_pending && est_seen && !arm_busy) send_pending <= 1'b0;
       if (waiting && !est_seen)                  send_pending <= 1'b1;
 
       if (waiting && report_valid && report_tag == arm_tag) begin
-        waiting <= 1'b0;
-        done    <= 1'b1;
+        waiting     <= 1'b0;
+        done        <= 1'b1;
+        done_ping   <= {6'h00, report_words, report_number};
+        done_commit <= report_commit;
       end
 
       if (arm) begin
@@ -73,6 +88,9 @@ module capture_buffer
 
   logic                armed_valid, report_pending, report_busy;
   logic [TAG_BITS-1:0] armed_tag, run_tag;
+  logic [15:0]         run_number;
+  logic [31:0]         run_commit;
+  logic [9:0]          run_words;
 
   cdc_word #(.WIDTH(TAG_BITS)) arm_cross (
     .src_clk(clk_ctl), .src_rst(rst_ctl), .src_send(send_pending && est_seen),
@@ -80,11 +98,47 @@ module capture_buffer
     .dst_clk(clk_est), .dst_rst(rst_est), .dst_valid(armed_valid), .dst_data(armed_tag)
   );
 
-  cdc_word #(.WIDTH(TAG_BITS)) report_cross (
+  cdc_word #(.WIDTH(REPORT_BITS)) report_cross (
     .src_clk(clk_est), .src_rst(rst_est), .src_send(report_pending),
-    .src_data(run_tag), .src_busy(report_busy),
-    .dst_clk(clk_ctl), .dst_rst(rst_ctl), .dst_valid(report_valid), .dst_data(report_tag)
+    .src_data({run_tag, run_words, run_number, run_commit}), .src_busy(report_busy),
+    .dst_clk(clk_ctl), .dst_rst(rst_ctl), .dst_valid(report_valid), .dst_data(report_word)
   );
+
+  // =========================================================================
+  // Ping boundaries of each beam (clk_est)
+  // =========================================================================
+
+  logic [3:0] header_pop, sample_pop, trailer_pop;
+  logic [3:0] in_header, opening, lagging, opens;
+  logic [1:0] pings_begun [BEAMS];
+
+  for (genvar b = 0; b < BEAMS; b++) begin : boundary
+    assign header_pop[b]  = stream_pop[b] && stream_data[36*b+34 +: 2] == KIND_HEADER;
+    assign sample_pop[b]  = stream_pop[b] && stream_data[36*b+34 +: 2] == KIND_SAMPLE;
+    assign trailer_pop[b] = stream_pop[b] && stream_data[36*b+34 +: 2] == KIND_TRAILER;
+    assign opening[b]     = header_pop[b] && !in_header[b];
+
+    always_ff @(posedge clk_est or posedge rst_est)
+      if (rst_est)              in_header[b] <= 1'b0;
+      else if (stream_reset[b]) in_header[b] <= 1'b0;
+      else if (stream_pop[b])   in_header[b] <= header_pop[b];
+
+    // Pings begun, modulo 4. Every stream resets together, so the counts
+    // restart together.
+    always_ff @(posedge clk_est or posedge rst_est)
+      if (rst_est)            pings_begun[b] <= '0;
+      else if (|stream_reset) pings_begun[b] <= '0;
+      else if (opening[b])    pings_begun[b] <= pings_begun[b] + 1'b1;
+
+    // another beam has already begun the ping that this header opens
+    always_comb begin
+      lagging[b] = 1'b0;
+      for (int c = 0; c < BEAMS; c++)
+        if (c != b && pings_begun[c] == pings_begun[b] + 2'd1) lagging[b] = 1'b1;
+    end
+
+    assign opens[b] = opening[b] && !lagging[b];
+  end
 
   // =========================================================================
   // Capture control (clk_est)
@@ -95,20 +149,17 @@ module capture_buffer
   state_t              state;
   logic [TAG_BITS-1:0] next_tag, go_tag;
   logic                rearm, newer, go, abort, complete;
-  logic [3:0]          header_pop, sample_pop, trailer_pop;
-  logic [3:0]          in_ping, finished;
-
-  for (genvar b = 0; b < BEAMS; b++) begin : kind
-    assign header_pop[b]  = stream_pop[b] && stream_data[36*b+34 +: 2] == KIND_HEADER;
-    assign sample_pop[b]  = stream_pop[b] && stream_data[36*b+34 +: 2] == KIND_SAMPLE;
-    assign trailer_pop[b] = stream_pop[b] && stream_data[36*b+34 +: 2] == KIND_TRAILER;
-  end
+  logic [3:0]          begun, closed;
+  logic [9:0]          index [BEAMS];
+  logic                first_taken, commit_next;
 
   // A capture starts on the first header word of a ping that no beam has
-  // begun, so all four beams store the same ping.
-  assign go       = state == ARMED && |header_pop && in_ping == '0 && !(|stream_reset);
+  // begun, whatever ping the other beams are still finishing. Each beam
+  // stores the samples from its own next header, so all four store the
+  // same ping.
+  assign go       = state == ARMED && |opens && !(|stream_reset);
   assign abort    = state == RUNNING && |stream_reset;
-  assign complete = state == RUNNING && &finished && !abort;
+  assign complete = state == RUNNING && &closed && !abort;
   assign go_tag   = armed_valid ? armed_tag : next_tag;
   assign newer    = armed_valid && armed_tag != run_tag;
 
@@ -153,6 +204,25 @@ module capture_buffer
       endcase
     end
 
+  // ---- ping identity from the header of beam 0 ----
+  // Words 0 and 1 of the header hold the ping number and the commit count.
+  assign first_taken = go ? opens[0] : state == RUNNING && opening[0] && !begun[0];
+
+  always_ff @(posedge clk_est or posedge rst_est)
+    if (rst_est) begin
+      run_number  <= '0;
+      run_commit  <= '0;
+      commit_next <= 1'b0;
+    end else begin
+      if (stream_pop[0]) commit_next <= 1'b0;
+      if (first_taken) begin
+        run_number  <= stream_data[15:0];
+        commit_next <= 1'b1;
+      end else if (commit_next && header_pop[0]) begin
+        run_commit <= stream_data[31:0];
+      end
+    end
+
   // =========================================================================
   // Storage, one EBR per beam
   // =========================================================================
@@ -161,39 +231,29 @@ module capture_buffer
   logic [1:0]      read_beam;
 
   for (genvar b = 0; b < BEAMS; b++) begin : beam
-    logic [8:0]  index;
-    logic        open_ping, begun, closed, write;
+    logic        write;
     logic [31:0] memory [CAPTURE_DEPTH];
     logic [31:0] word_q;
 
-    // ping boundaries of this beam
-    always_ff @(posedge clk_est or posedge rst_est)
-      if (rst_est)                                open_ping <= 1'b0;
-      else if (stream_reset[b] || trailer_pop[b]) open_ping <= 1'b0;
-      else if (header_pop[b])                     open_ping <= 1'b1;
-
-    assign write = state == RUNNING && begun && !closed && sample_pop[b];
+    assign write = state == RUNNING && begun[b] && !closed[b] && sample_pop[b];
 
     always_ff @(posedge clk_est or posedge rst_est)
       if (rst_est) begin
-        begun  <= 1'b0;
-        closed <= 1'b0;
-        index  <= '0;
+        begun[b]  <= 1'b0;
+        closed[b] <= 1'b0;
+        index[b]  <= '0;
       end else if (go) begin
-        begun  <= header_pop[b];
-        closed <= 1'b0;
-        index  <= '0;
+        begun[b]  <= opens[b];
+        closed[b] <= 1'b0;
+        index[b]  <= '0;
       end else if (state == RUNNING) begin
-        if (header_pop[b])           begun  <= 1'b1;
-        if (begun && trailer_pop[b]) closed <= 1'b1;
+        if (opening[b])                 begun[b]  <= 1'b1;
+        if (begun[b] && trailer_pop[b]) closed[b] <= 1'b1;
         if (write) begin
-          index <= index + 1'b1;
-          if (index == 9'(CAPTURE_DEPTH - 1)) closed <= 1'b1;
+          index[b] <= index[b] + 1'b1;
+          if (index[b] == 10'(CAPTURE_DEPTH - 1)) closed[b] <= 1'b1;
         end
       end
-
-    assign in_ping[b]  = open_ping;
-    assign finished[b] = closed;
 
     // The bitstream clears the buffer, so words that no capture has
     // written read 0.
@@ -201,13 +261,16 @@ module capture_buffer
       for (int i = 0; i < CAPTURE_DEPTH; i++) memory[i] = '0;
 
     always_ff @(posedge clk_est)
-      if (write) memory[index] <= stream_data[36*b +: 32];
+      if (write) memory[index[b][8:0]] <= stream_data[36*b +: 32];
 
     always_ff @(posedge clk_ctl)
       word_q <= memory[read_address[8:0]];
 
     assign beam_words[32*b +: 32] = word_q;
   end
+
+  // Every beam of a whole ping writes min(N, 512) words.
+  assign run_words = index[0];
 
   // =========================================================================
   // Read port (clk_ctl)

@@ -32,6 +32,8 @@ module est_top
 
   input  logic           capture_arm,
   output logic           capture_done,
+  output logic [31:0]    capture_ping,
+  output logic [31:0]    capture_commit,
   input  logic [10:0]    capture_address,
   output logic [31:0]    capture_data
 );
@@ -101,6 +103,7 @@ module est_top
     .stream_data(stream_rd_data), .stream_pop(stream_rd_en), .stream_reset,
     .clk_ctl, .rst_ctl,
     .arm(capture_arm), .done(capture_done),
+    .done_ping(capture_ping), .done_commit(capture_commit),
     .read_address(capture_address), .read_data(capture_data)
   );
 

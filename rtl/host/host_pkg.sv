@@ -89,6 +89,8 @@ package host_pkg;
   localparam logic [7:0] REG_CODE_HI         = 8'h64;
   localparam logic [7:0] REG_GAIN            = 8'h68;
   localparam logic [7:0] REG_SOUND_SPEED     = 8'h6C;
+  localparam logic [7:0] REG_CAPTURE_PING    = 8'h70;
+  localparam logic [7:0] REG_CAPTURE_COMMIT  = 8'h74;
   localparam logic [7:0] REG_CARD_COUNTERS   = 8'h80;
 
   localparam logic [31:0] ID_VALUE = 32'h4A4E_5331;

@@ -36,6 +36,8 @@ module host_top
   // beam capture
   output logic                capture_arm,
   input  logic                capture_done,
+  input  logic [31:0]         capture_ping,
+  input  logic [31:0]         capture_commit,
   output logic [10:0]         capture_address,
   input  logic [31:0]         capture_data,
 
@@ -119,7 +121,8 @@ module host_top
     .bus_ack, .bus_rdata, .bus_status, .bus_counted,
     .level, .peek_restart, .peek_valid, .peek_data, .peek_next, .queue_in_reset,
     .pings_dropped, .ping_complete, .ping_dropped,
-    .capture_arm, .capture_done, .capture_address, .capture_data,
+    .capture_arm, .capture_done, .capture_ping, .capture_commit,
+    .capture_address, .capture_data,
     .cal_wr_en, .cal_wr_bank, .cal_wr_element, .cal_wr_data,
     .wgt_wr_en, .wgt_wr_bank, .wgt_wr_addr, .wgt_wr_data,
     .cfg_req, .cfg_send, .cfg_data, .cfg_busy, .apply_done, .apply_tag, .start_late,

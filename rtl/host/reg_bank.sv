@@ -35,6 +35,8 @@ module reg_bank
   // beam capture
   output logic                capture_arm,
   input  logic                capture_done,
+  input  logic [31:0]         capture_ping,
+  input  logic [31:0]         capture_commit,
   output logic [10:0]         capture_address,
   input  logic [31:0]         capture_data,
 
@@ -184,6 +186,16 @@ module reg_bank
       REG_LAST_ERROR: begin
         reg_value     = {23'h0, last_error};
         reg_read_only = 1'b1;
+      end
+      REG_CAPTURE_PING: begin
+        reg_value     = capture_ping;
+        reg_read_only = 1'b1;
+        reg_refused   = est_in_reset;
+      end
+      REG_CAPTURE_COMMIT: begin
+        reg_value     = capture_commit;
+        reg_read_only = 1'b1;
+        reg_refused   = est_in_reset;
       end
       REG_PERIOD:          reg_value = {8'h0, period};
       REG_TX_LENGTH:       reg_value = {20'h0, tx_length};

@@ -266,8 +266,17 @@ module link_lane
     end
 
 `ifndef SYNTHESIS
+  // The checks start once rst_dp has risen. With a random initial state
+  // the first clk_dp edge can come before it, because a reset that is high
+  // from time zero gives no edge in simulation.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge rst_dp) reset_seen <= 1'b1;
+
   always_ff @(posedge clk_dp or posedge rst_dp)
-    if (!rst_dp) begin
+    if (!rst_dp && reset_seen) begin
       assert (pulse_busy == (pulse_count != 4'd0))
         else $fatal(1, "link_lane: pulse_busy differs from the pulse count");
       if (delay_idle)

@@ -347,6 +347,7 @@ module bf_top
   logic [15:0] pings_dropped;
   logic        ping_complete, ping_dropped, queue_in_reset;
   logic        capture_arm, capture_done;
+  logic [31:0] capture_ping, capture_commit;
   logic [10:0] capture_address;
   logic [31:0] capture_data;
 
@@ -357,7 +358,8 @@ module bf_top
     .level, .peek_restart, .peek_valid, .peek_data, .peek_next,
     .commit_valid, .commit_count,
     .pings_dropped, .ping_complete, .ping_dropped, .queue_in_reset,
-    .capture_arm, .capture_done, .capture_address, .capture_data
+    .capture_arm, .capture_done, .capture_ping, .capture_commit,
+    .capture_address, .capture_data
   );
 
   // =========================================================================
@@ -416,7 +418,8 @@ module bf_top
     .level, .peek_restart, .peek_valid, .peek_data, .peek_next,
     .commit_valid, .commit_count, .pings_dropped, .ping_complete, .ping_dropped,
     .queue_in_reset,
-    .capture_arm, .capture_done, .capture_address, .capture_data,
+    .capture_arm, .capture_done, .capture_ping, .capture_commit,
+    .capture_address, .capture_data,
     .cal_wr_en, .cal_wr_bank, .cal_wr_element, .cal_wr_data,
     .wgt_wr_en, .wgt_wr_bank, .wgt_wr_addr, .wgt_wr_data,
     .cfg_req(cfg_req_ctl), .cfg_send, .cfg_data, .cfg_busy,

@@ -8,8 +8,8 @@ import pytest
 from bfmodel import chain
 from bfmodel import params as P
 from bfmodel.arith import to_signed
-from bfmodel.capture import (ARM_MARGIN, WINDOW_WORDS, capture_words, captured_ping,
-                             power_on_window, store)
+from bfmodel.capture import (ARM_MARGIN, WINDOW_WORDS, capture_registers, capture_words,
+                             captured_ping, identity, power_on_window, store)
 from bfmodel.config import CaseError
 from bfmodel.model import SampleArray, beam_samples, ping_words
 
@@ -57,6 +57,12 @@ def test_short_ping_keeps_old_words():
         assert words[512 * b + 100:512 * (b + 1)] == before[512 * b + 100:512 * (b + 1)]
 
 
+def test_identity_fields():
+    assert identity(0x1234, 0xDEADBEEF, 600) == (0x0200_1234, 0xDEADBEEF)
+    assert identity(0x11234, 5, 64) == (0x0040_1234, 5)
+    assert identity(7, 1 << 32, 512) == (0x0200_0007, 0)
+
+
 def test_bad_window_refused():
     with pytest.raises(ValueError):
         store([0] * 100, synthetic_beams(4))
@@ -65,6 +71,15 @@ def test_bad_window_refused():
 
 
 # ---- a case ping -------------------------------------------------------------
+
+def test_capture_registers_follow_the_header(short_pings):
+    case, _ = short_pings
+    for p, ping in enumerate(case.pings):
+        ping_word, commit = capture_registers(case.pings, p)
+        assert ping_word & 0xFFFF == ping.number
+        assert ping_word >> 16 == min(ping.config.window_length, P.CAPTURE_DEPTH)
+        assert commit == ping.commit_count
+
 
 def test_capture_is_the_autocorrelator_input(short_pings):
     """The captured words give back the cell records of the ping."""

@@ -40,9 +40,26 @@ def test_armings_waits_and_chains(spec):
     assert [c["ping"] for c in waits] == [1, 3, 5]
     assert [c["until"] for c in waits] == \
         [capture_due(case.pings[p]) + CAPTURE_SETTLE for p in (1, 3, 5)]
+    # ping number, 512 or 64 words, commit count
+    assert [c["identity"] for c in waits] == \
+        [(0x0200_0001, 2), (0x0040_0003, 3), (0x0040_0005, 3)]
     assert [c["chain"] for c in commands_with(case, "window")] == \
         [[], [1], [1], [1], [1, 3], [1, 3], [1, 3], [1, 3, 5]]
     assert [p.markers for p in case.pings] == [[], [], [], [], ["resync est"], ["resync est"]]
+
+
+def test_capture_registers_read_after_every_wait(spec):
+    case = Case(copy.deepcopy(spec), "capture")
+    lines = case.stim_lines("capture.yaml", case.samples())
+    waits = [i for i, line in enumerate(lines) if " wait " in line]
+    assert len(waits) == 3
+    for index, command in zip(waits, commands_with(case, "wait")):
+        ping, commit = command["identity"]
+        at = lines[index].split()[1]
+        assert lines[index + 1] == "at %s read 0x%08X 0x%08X" % (
+            at, P.REGISTERS["CAPTURE_PING"], ping)
+        assert lines[index + 2] == "at %s read 0x%08X 0x%08X" % (
+            at, P.REGISTERS["CAPTURE_COMMIT"], commit)
 
 
 def test_window_words_come_from_the_model(spec):

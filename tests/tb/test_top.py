@@ -299,9 +299,12 @@ def flip_burst_word(lines, burst, word):
     ("window_word", "words differ, the first is word 1324 at 0x000214b0"),
     # armed inside ping 1, so ping 2 is captured and CAPTURE_DONE comes late
     ("arming_late", "by TIMEBASE 7672"),
+    # ping number 2 expected in CAPTURE_PING instead of 1
+    ("identity", "read of 0x00000070 gave 0x02000001, expected 0x02000002"),
 ])
 def test_capture_checks_fail(binary, capture_case, tmp_path, damage, message):
-    """The capture case must fail on a wrong window word and a late arming."""
+    """The capture case must fail on a wrong window word, a late arming and a wrong
+    CAPTURE_PING."""
     folder = tmp_path / "case"
     shutil.copytree(capture_case, folder)
     stim = folder / "stim.txt"
@@ -311,6 +314,9 @@ def test_capture_checks_fail(binary, capture_case, tmp_path, damage, message):
     elif damage == "arming_late":
         edit_lines(stim, lambda lines: replace_line(
             lines, "at 4400 write 0x00000008 0x00000003", "at 5700 write 0x00000008 0x00000003"))
+    elif damage == "identity":
+        edit_lines(stim, lambda lines: replace_line(
+            lines, "at 7600 read 0x00000070 0x02000001", "at 7600 read 0x00000070 0x02000002"))
     passed, failed, output = run_case.run(binary, folder, WORK / f"capture_{damage}.log",
                                           echo=False)
     assert failed >= 1

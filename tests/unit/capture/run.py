@@ -22,7 +22,7 @@ ROOT = HERE.parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from bfmodel import params as P  # noqa: E402
-from bfmodel.capture import WINDOW_WORDS, power_on_window, store  # noqa: E402
+from bfmodel.capture import WINDOW_WORDS, identity, power_on_window, store  # noqa: E402
 
 BUILD = ROOT / "build" / "capture" / "tb"
 RTL = ["rtl/bf_pkg.sv", "rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv",
@@ -38,10 +38,15 @@ MUTANTS = [
      "", "est_reset"),
     ("rtl/est/capture_buffer.sv", "assign abort    = state == RUNNING && |stream_reset;",
      "assign abort    = 1'b0;", "stream_reset"),
-    ("rtl/est/capture_buffer.sv", "assign go       = state == ARMED && |header_pop && in_ping == '0",
-     "assign go       = state == ARMED && |header_pop", "late_arm"),
-    ("rtl/est/capture_buffer.sv", "if (index == 9'(CAPTURE_DEPTH - 1)) closed <= 1'b1;", "",
+    ("rtl/est/capture_buffer.sv", "assign opens[b] = opening[b] && !lagging[b];",
+     "assign opens[b] = opening[b];", "late_arm"),
+    ("rtl/est/capture_buffer.sv", "if (index[b] == 10'(CAPTURE_DEPTH - 1)) closed[b] <= 1'b1;", "",
      "basic"),
+    ("rtl/est/capture_buffer.sv", "else if (opening[b])    pings_begun[b] <= pings_begun[b] + 1'b1;",
+     "", "late_arm"),
+    ("rtl/est/capture_buffer.sv", "commit_next <= 1'b1;", "commit_next <= 1'b0;", "basic"),
+    ("rtl/est/capture_buffer.sv", "assign run_words = index[0];",
+     "assign run_words = 10'(CAPTURE_DEPTH);", "short"),
 ]
 
 
@@ -61,6 +66,7 @@ class Bench:
         self.unknown = set()
         self.armed = False
         self.done = False
+        self.identity = (0, 0)
         self.number = 0
 
     def arm(self):
@@ -68,16 +74,23 @@ class Bench:
         self.armed = True
         self.done = False
 
-    def ping(self, length, arm_at=-1, abort_at=-1, reset_at=-1, reads=False, skew=0):
+    def ping(self, length, arm_at=-1, abort_at=-1, reset_at=-1, reads=False, skew=0,
+             follow=False, hold=False):
         """One ping of random beam outputs with an optional event at a sample of beam 0.
 
-        skew delays the stream of beam 3 by that many clk_est cycles.
+        skew delays the stream of beam 3 by that many clk_est cycles. With
+        follow the next ping streams right behind this one, and with hold
+        beam 3 takes the trailer of this ping only after beam 0 has taken
+        the first header word of the next.
         """
         outputs = [[self.random.randrange(-32768, 32768) for _ in range(length)]
                    for _ in range(2 * P.BEAMS)]
         clamps = [self.random.randrange(16) for _ in range(length)]
-        self.stim.append("ping %d %d %d %d %d %d %d" % (self.number, length, arm_at, abort_at,
-                                                        reset_at, int(reads), skew))
+        commit = self.random.randrange(1 << 32)
+        self.stim.append("ping %d %d %d %d %d %d %d %x %d %d"
+                         % (self.number, length, arm_at, abort_at, reset_at, int(reads), skew,
+                            commit, int(follow), int(hold)))
+        number = self.number
         beams = [(outputs[2 * b], outputs[2 * b + 1]) for b in range(P.BEAMS)]
         for i in range(length):
             words = store(power_on_window(), [([b[0][i]], [b[1][i]]) for b in beams])
@@ -108,6 +121,7 @@ class Bench:
                 return
             self.armed = False
             self.done = True
+            self.identity = identity(number, commit, length)
 
     def reset_est(self, arm=False):
         self.stim.append("reset_est %d" % int(arm))
@@ -116,7 +130,7 @@ class Bench:
             self.done = False
 
     def check_done(self):
-        self.stim.append("done %d" % int(self.done))
+        self.stim.append("done %d %x %x" % ((int(self.done),) + self.identity))
 
     def check(self, label):
         self.stim.append("check " + label)
@@ -212,6 +226,19 @@ def test_reset_after_done(bench):
     bench.check("armed during a clk_est reset")
 
 
+def test_lost_trailer(bench):
+    # p's trailer and q's header back to back, beam 3 still before p's trailer
+    bench.ping(300, arm_at=50, follow=True, hold=True)
+    bench.ping(200)
+    bench.check_done()
+    bench.check("ping after a lost trailer")
+    bench.arm()
+    bench.ping(600, follow=True, hold=True)
+    bench.ping(100)
+    bench.check_done()
+    bench.check("armed before back-to-back pings")
+
+
 TESTS = {
     "basic": test_basic,
     "short": test_short,
@@ -220,6 +247,7 @@ TESTS = {
     "stream_reset": test_stream_reset,
     "est_reset": test_est_reset,
     "reset_after_done": test_reset_after_done,
+    "lost_trailer": test_lost_trailer,
 }
 
 

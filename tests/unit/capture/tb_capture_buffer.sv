@@ -23,6 +23,7 @@ module tb_capture_buffer;
   logic [4*36-1:0] stream_data;
   logic [3:0]      stream_pop, stream_reset = '0;
   logic            arm = 1'b0, done;
+  logic [31:0]     done_ping, done_commit;
   logic [10:0]     read_address = '0;
   logic [31:0]     read_data;
 
@@ -33,7 +34,7 @@ module tb_capture_buffer;
 
   capture_buffer dut (
     .clk_est, .rst_est, .stream_data, .stream_pop, .stream_reset,
-    .clk_ctl, .rst_ctl, .arm, .done, .read_address, .read_data
+    .clk_ctl, .rst_ctl, .arm, .done, .done_ping, .done_commit, .read_address, .read_data
   );
 
   // =========================================================================
@@ -41,11 +42,16 @@ module tb_capture_buffer;
   // =========================================================================
 
   localparam int MAX_SAMPLES = 1024;
+  localparam int SLOTS       = 2;
 
+  // pings streamed back to back, one slot each
   string       folder;
   int          stim, expected, errors = 0, checks = 0;
-  logic [31:0] sample_word [BEAMS*MAX_SAMPLES];
-  logic [3:0]  sample_clamp [MAX_SAMPLES];
+  logic [31:0] sample_word [SLOTS*BEAMS*MAX_SAMPLES];
+  logic [3:0]  sample_clamp [SLOTS*MAX_SAMPLES];
+  int          slot_length [SLOTS], slot_number [SLOTS];
+  logic [31:0] slot_commit [SLOTS];
+  int          slots = 0;
 
   task automatic error(input string text);
     errors++;
@@ -92,30 +98,43 @@ module tb_capture_buffer;
   // Ping streams
   // =========================================================================
 
-  int ping_length, beam0_samples;
-  bit cut, streaming;
+  int beam0_samples, total_samples;
+  bit cut, streaming, second_header;
 
-  task automatic stream_beam(input int b, input int number, input int delay);
-    int total;
-    total = 7 + ping_length + 7;
+  // With hold, beam 3 stops before the first trailer word of the first
+  // ping until beam 0 has taken the first header word of the second, as
+  // after a lost trailer.
+  task automatic stream_beam(input int b, input int delay, input bit hold);
+    int length, total;
     repeat (delay + $urandom_range(0, 24)) @(negedge clk_est);
-    for (int w = 0; w < total; w++) begin
-      @(negedge clk_est);
+    for (int k = 0; k < slots; k++) begin
+      length = slot_length[k];
+      total  = 7 + length + 7;
+      for (int w = 0; w < total; w++) begin
+        if (hold && k == 0 && w == 7 + length) wait (second_header);
+        @(negedge clk_est);
+        if (cut) break;
+        if (w == 0)
+          beam_word[b] = {KIND_HEADER, 2'b00, TYPE_HEADER, 4'h0, 8'h07, 16'(slot_number[k])};
+        else if (w == 1)
+          beam_word[b] = {KIND_HEADER, 2'b00, slot_commit[k]};
+        else if (w < 7)
+          beam_word[b] = {KIND_HEADER, 2'b00, 32'(w * 3 + b)};
+        else if (w < 7 + length)
+          beam_word[b] = {KIND_SAMPLE, sample_clamp[k * MAX_SAMPLES + w - 7][b], 1'b0,
+                          sample_word[(k * BEAMS + b) * MAX_SAMPLES + w - 7]};
+        else
+          beam_word[b] = {KIND_TRAILER, 2'b00,
+                          w == 7 + length ? {TYPE_TRAILER, 12'h000, 16'(slot_number[k])} :
+                                            32'(w)};
+        beam_pop[b] = 1'b1;
+        @(negedge clk_est);
+        beam_pop[b] = 1'b0;
+        if (b == 0 && w >= 7 && w < 7 + length) beam0_samples++;
+        if (b == 0 && k == 1 && w == 0) second_header = 1'b1;
+        repeat ($urandom_range(0, 3)) @(negedge clk_est);
+      end
       if (cut) break;
-      if (w < 7)
-        beam_word[b] = {KIND_HEADER, 2'b00,
-                        w == 0 ? {TYPE_HEADER, 4'h0, 8'h07, 16'(number)} : 32'(w * 3 + b)};
-      else if (w < 7 + ping_length)
-        beam_word[b] = {KIND_SAMPLE, sample_clamp[w - 7][b], 1'b0,
-                        sample_word[b * MAX_SAMPLES + w - 7]};
-      else
-        beam_word[b] = {KIND_TRAILER, 2'b00,
-                        w == 7 + ping_length ? {TYPE_TRAILER, 12'h000, 16'(number)} : 32'(w)};
-      beam_pop[b] = 1'b1;
-      @(negedge clk_est);
-      beam_pop[b] = 1'b0;
-      if (b == 0 && w >= 7 && w < 7 + ping_length) beam0_samples++;
-      repeat ($urandom_range(0, 3)) @(negedge clk_est);
     end
   endtask
 
@@ -147,16 +166,19 @@ module tb_capture_buffer;
     end
   endtask
 
-  task automatic run_ping(input int number, input int arm_at, input int abort_at,
-                          input int reset_at, input bit reads, input int skew);
+  task automatic run_ping(input int arm_at, input int abort_at, input int reset_at,
+                          input bit reads, input int skew, input bit hold);
     cut           = 1'b0;
+    second_header = 1'b0;
     beam0_samples = 0;
+    total_samples = 0;
+    for (int k = 0; k < slots; k++) total_samples += slot_length[k];
     streaming     = 1'b1;
     fork
-      stream_beam(0, number, 0);
-      stream_beam(1, number, 0);
-      stream_beam(2, number, 0);
-      stream_beam(3, number, skew);
+      stream_beam(0, 0, 1'b0);
+      stream_beam(1, 0, 1'b0);
+      stream_beam(2, 0, 1'b0);
+      stream_beam(3, skew, hold);
       if (reads) read_during_ping();
       if (arm_at >= 0) begin
         wait (beam0_samples >= arm_at);
@@ -171,11 +193,12 @@ module tb_capture_buffer;
         cut_streams(1'b1);
       end
       begin
-        wait (cut || beam0_samples == ping_length);
+        wait (cut || beam0_samples == total_samples);
         repeat (200 + skew) @(negedge clk_est);
         streaming = 1'b0;
       end
     join
+    slots = 0;
     repeat (50) @(negedge clk_est);
   endtask
 
@@ -186,7 +209,10 @@ module tb_capture_buffer;
   initial begin
     string line, command;
     int    number, length, arm_at, abort_at, reset_at, reads, skew, level, count;
+    int    follow, hold, first_arm_at, first_abort_at, first_reset_at, first_reads;
+    int    first_skew, first_hold;
     logic [31:0] word [BEAMS];
+    logic [31:0] commit, ping_value;
     logic [3:0]  clamp;
 
     for (int b = 0; b < BEAMS; b++) begin
@@ -219,8 +245,11 @@ module tb_capture_buffer;
         repeat (20) @(negedge clk_ctl);
 
       end else if (command == "ping") begin
-        if ($sscanf(line, "ping %d %d %d %d %d %d %d", number, length, arm_at, abort_at,
-                    reset_at, reads, skew) != 7 || length > MAX_SAMPLES) begin
+        // a ping with follow set waits for the next one, and both stream
+        // back to back
+        if ($sscanf(line, "ping %d %d %d %d %d %d %d %h %d %d", number, length, arm_at,
+                    abort_at, reset_at, reads, skew, commit, follow, hold) != 10 ||
+            length > MAX_SAMPLES || slots == SLOTS) begin
           error($sformatf("bad line: %s", line));
           break;
         end
@@ -230,17 +259,37 @@ module tb_capture_buffer;
             error($sformatf("ping %0d: sample line %0d not read", number, i));
             break;
           end
-          for (int b = 0; b < BEAMS; b++) sample_word[b * MAX_SAMPLES + i] = word[b];
-          sample_clamp[i] = clamp;
+          for (int b = 0; b < BEAMS; b++)
+            sample_word[(slots * BEAMS + b) * MAX_SAMPLES + i] = word[b];
+          sample_clamp[slots * MAX_SAMPLES + i] = clamp;
         end
-        ping_length = length;
-        run_ping(number, arm_at, abort_at, reset_at, reads != 0, skew);
+        slot_length[slots] = length;
+        slot_number[slots] = number;
+        slot_commit[slots] = commit;
+        if (slots == 0) begin
+          first_arm_at   = arm_at;
+          first_abort_at = abort_at;
+          first_reset_at = reset_at;
+          first_reads    = reads;
+          first_skew     = skew;
+          first_hold     = hold;
+        end
+        slots++;
+        if (follow == 0)
+          run_ping(first_arm_at, first_abort_at, first_reset_at, first_reads != 0, first_skew,
+                   first_hold != 0);
 
       end else if (command == "done") begin
-        void'($sscanf(line, "done %d", level));
+        if ($sscanf(line, "done %d %h %h", level, ping_value, commit) != 3) begin
+          error($sformatf("bad line: %s", line));
+          break;
+        end
         repeat (64) @(negedge clk_ctl);
         if (done !== 1'(level))
           error($sformatf("CAPTURE_DONE is %b, expected %0d", done, level));
+        else if (level != 0 && (done_ping !== ping_value || done_commit !== commit))
+          error($sformatf("capture identity %08h %08h, expected %08h %08h",
+                          done_ping, done_commit, ping_value, commit));
         checks++;
 
       end else if (command == "check") begin

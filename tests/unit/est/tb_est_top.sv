@@ -52,7 +52,8 @@ module tb_est_top;
     .level, .peek_restart, .peek_valid, .peek_data, .peek_next,
     .commit_valid, .commit_count,
     .pings_dropped, .ping_complete, .ping_dropped, .queue_in_reset,
-    .capture_arm(1'b0), .capture_done(), .capture_address(11'd0), .capture_data()
+    .capture_arm(1'b0), .capture_done(), .capture_ping(), .capture_commit(),
+    .capture_address(11'd0), .capture_data()
   );
 
   // =========================================================================

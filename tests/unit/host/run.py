@@ -75,6 +75,8 @@ FAULTS = [
      "bus_rdata  <= access_capture ? capture_data :", "bus_rdata  <= 1'b0 ? capture_data :"),
     ("capture_arm_bit", "rtl/host/reg_bank.sv",
      "capture_arm <= bus_wdata[1];", "capture_arm <= bus_wdata[0];"),
+    ("capture_ping_value", "rtl/host/reg_bank.sv",
+     "reg_value     = capture_ping;", "reg_value     = capture_commit;"),
 ]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")

@@ -62,6 +62,7 @@ module tb_host_top;
 
   // capture window with the one-cycle read latency of its EBR
   logic         capture_arm, capture_done = 1'b0;
+  logic [31:0]  capture_ping = 32'h0, capture_commit = 32'h0;
   logic [10:0]  capture_address;
   logic [31:0]  capture_data;
   int           capture_armings = 0;
@@ -82,7 +83,8 @@ module tb_host_top;
     .level, .peek_restart, .peek_valid, .peek_data, .peek_next,
     .commit_valid, .commit_count, .pings_dropped, .ping_complete, .ping_dropped,
     .queue_in_reset,
-    .capture_arm, .capture_done, .capture_address, .capture_data,
+    .capture_arm, .capture_done, .capture_ping, .capture_commit,
+    .capture_address, .capture_data,
     .cal_wr_en, .cal_wr_bank, .cal_wr_element, .cal_wr_data,
     .wgt_wr_en, .wgt_wr_bank, .wgt_wr_addr, .wgt_wr_data,
     .cfg_req, .cfg_send, .cfg_data, .cfg_busy, .apply_done, .apply_tag, .start_late,
@@ -655,7 +657,15 @@ module tb_host_top;
     write_register(REG_CONTROL, 32'h0);
     expect_equal(32'(capture_armings), 32'd1, "armings after CONTROL 0");
     @(negedge clk_ctl) capture_done = 1'b1;
+    capture_ping   = 32'h0200_A5C3;
+    capture_commit = 32'h8000_0007;
     expect_register(REG_STATUS, 32'h00FF_0041);
+    read_words(REG_CAPTURE_PING, 2, ST_OK);
+    expect_equal(read_buffer[0], 32'h0200_A5C3, "CAPTURE_PING");
+    expect_equal(read_buffer[1], 32'h8000_0007, "CAPTURE_COMMIT");
+    write_register(REG_CAPTURE_PING, 32'h0);
+    expect_errors(1, REG_CAPTURE_PING, 9'h101);
+    expect_register(REG_CAPTURE_PING, 32'h0200_A5C3);
     @(negedge clk_ctl) capture_done = 1'b0;
     expect_register(REG_STATUS, 32'h00FF_0001);
     end_scenario();
@@ -770,8 +780,8 @@ module tb_host_top;
     expect_errors(2, 32'h0100_0004, 9'h001);
     read_words(WIN_CAL + 32'h200, 1, ST_UNMAPPED);
     expect_errors(1, WIN_CAL + 32'h200);
-    write_register(32'h0000_0070, 32'h5);
-    expect_errors(1, 32'h0000_0070, 9'h101);
+    write_register(32'h0000_0078, 32'h5);
+    expect_errors(1, 32'h0000_0078, 9'h101);
     write_register(WIN_QUEUE + 32'h10, 32'h5);
     expect_errors(1, WIN_QUEUE + 32'h10);
     // a burst that runs through a hole answers zero there, and each hole
@@ -873,12 +883,15 @@ module tb_host_top;
     read_words(REG_PINGS_DROPPED, 1, ST_REFUSED);
     read_words(REG_QUEUE_LEVEL, 1, ST_REFUSED);
     read_words(WIN_QUEUE, 1, ST_REFUSED);
+    read_words(REG_CAPTURE_PING, 1, ST_REFUSED);
+    read_words(REG_CAPTURE_COMMIT, 1, ST_REFUSED);
     read_words(WIN_CAPTURE, 1, ST_REFUSED);
-    expect_errors(6, WIN_CAPTURE, 9'h002);
+    expect_errors(8, WIN_CAPTURE, 9'h002);
     @(negedge clk_ctl) pll_locked = 1'b1;
     @(negedge clk_ctl) domain_in_reset = 4'b0000;
     expect_register(REG_TIMEBASE, 32'h89AB_CDEF);
     expect_register(REG_PINGS_DROPPED, 32'd517);
+    expect_register(REG_CAPTURE_COMMIT, 32'h8000_0007);
     @(negedge clk_ctl) cards_locked  = 8'hFF;
     @(negedge clk_ctl) cards_dropped = 8'h00;
     @(negedge clk_ctl) tag_error     = 1'b0;

@@ -134,7 +134,7 @@ python3 tests/tb/run_case.py build/tb/cases/short_pings -- --verbose --wander-ps
 TB_CASES=all python3 -m pytest -q tests/tb
 ```
 
-The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping, reset_dp and capture) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file and the reset and capture self-checks, which damage a copy of reset_host, reset_dp or capture and must see the run fail at the damaged rule. The capture copies have one expected window word changed and the first arming moved one ping late.
+The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping, reset_dp and capture) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file and the reset and capture self-checks, which damage a copy of reset_host, reset_dp or capture and must see the run fail at the damaged rule. The capture copies have one expected window word changed, the first arming moved one ping late, or the first expected CAPTURE_PING changed.
 
 The build lands in `build/tb/obj-t16/` and the logs in `build/tb/logs/`. `TRAIN_FRAMES` is 16 by default (`--train-frames`), which relocks a lane in about 2,300 card samples, the span that the dropout cases assume. Verilator runs with `--x-assign unique --x-initial unique`, and each run randomises the initial state with `+verilator+rand+reset+2` and the seed given by `--seed`. A trace needs the separate build that `--trace` selects, and `--coverage FILE` the one with line coverage. The testbench options are listed by `Vtb_top` without arguments.
 

@@ -111,6 +111,64 @@ capture or a ping that the queue drops (*Verification* section 3). Ping 3
 was still in the queue at the first clk_est reset and is lost in its
 flush, so its records were not compared, while its window words were.
 
+## Capture start rule and identity registers
+
+The capture now starts on a header that opens a ping no beam has begun,
+and CAPTURE_PING and CAPTURE_COMMIT (*Interface* section 1.2) name the
+captured ping. `capture.yaml` reads both after every CAPTURE_DONE, once
+more after the clk_est reset with CAPTURE_DONE set, and CAPTURE_PING during
+the second clk_est reset. On the final sources:
+
+    python3 tests/tb/run_case.py tests/cases/capture.yaml
+
+    [ 3219.466 us] read of 0x00000070 gave 0x02000001 as expected
+    [ 3220.256 us] read of 0x00000074 gave 0x00000002 as expected
+    [ 4205.873 us] read of 0x00000070 gave 0x00400003 as expected
+    [ 4572.358 us] read of 0x00000070 gave 0x00400003 as expected
+    [ 4673.461 us] read of 0x00000070 answered status 0x02 as expected
+    [ 5273.205 us] read of 0x00000070 gave 0x00400005 as expected
+    simulated 5630.6 us in 122.1 s wall, 46.1 us/s, 30489148 evaluations
+    61 passed, 0 failed
+
+A copy of the generated case with the first expected CAPTURE_PING changed
+to 0x02000002 failed at that read, as it must. The damage is now the third
+capture self-check of `tests/tb/test_top.py`, and all three failed their
+damaged copies at the damaged rule.
+
+    [ 3219.466 us] FAIL stim.txt line 300: read of 0x00000070 gave 0x02000001, expected 0x02000002 under mask 0xffffffff
+
+    TB_CASES=all python3 -m pytest -q tests/tb/test_top.py -k capture_checks_fail
+
+    3 passed, 40 deselected in 211.90s (0:03:31)
+
+The first build of these sources failed every case 0.54 us after start,
+at the first clk_dp edge, in an assertion of `link_lane`:
+
+    [537500] %Fatal: link_lane.sv:272: Assertion failed in TOP.tb_top.dut.card[1].link.lane[1].receiver: link_lane: pulse_busy differs from the pulse count
+
+The reset of clk_dp is high from time zero, which gives no edge in
+simulation, so with the random initial state of seed 1 the lane's reset
+copy could still read 0 at the first clk_dp edge, and the assertion
+checked registers that had not been reset. The change in the capture
+buffer only moved the random values. `short_pings.yaml` passed with
+`--seed 2` on the same build (29 passed). The assertions of `link_lane`
+now start once its rst_dp has risen, after which short_pings passed with
+seed 1 (29 passed, 64.5 s of simulation) and the CI set passed on the
+final sources (the skipped tests are the manual cases and self-checks).
+
+    python3 -m pytest -q tests/tb
+
+    43 passed, 8 skipped in 494.48s (0:08:14)
+
+| Case or set | Before the assertion change | After |
+|---|---|---|
+| short_pings.yaml, seed 1 | failed at 0.54 us | 29 passed |
+| capture.yaml, seed 1 | failed at 0.54 us | 61 passed |
+| CI set | not run | 43 passed, 8 skipped |
+
+The other manual cases were not run, and no case loses a trailer while a
+capture is armed.
+
 ## What was not run
 
 No line coverage was measured, the synthesized netlist has not been
