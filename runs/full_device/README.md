@@ -123,6 +123,9 @@ unknown; run D stays the best routed result.
 | E | registered pairing test, per-card regions | 100.8 MHz placer estimate | not reached | routing stalled, stopped |
 | G | as E, seed 2 | 120.82 MHz | 14 of 14 | passes by 0.056 ns |
 | I | as E with run D's floorplan, seed 2 | 121.26 MHz | 14 of 14 | passes by 0.086 ns |
+| J | capture buffer and counters, one region per beam, seed 1 | 123.24 MHz | 14 of 14 | passes by 0.219 ns |
+| K | as J, seed 3 | 115.75 MHz | 14 of 14 | fails by 0.306 ns |
+| L | as J, seed 2 | 100.96 MHz | 14 of 14 | fails by 1.572 ns |
 
 ## Runs F to I: the registered pairing test routed
 
@@ -164,6 +167,42 @@ run G each beam's block RAMs lay on three or four of the four block RAM
 rows and its multipliers on one or two of the three multiplier rows, so
 one beam pipeline spanned up to 60 rows. Each beam now has its own region
 with one multiplier row and the block RAM row beside it.
+
+## Runs J to M: one region per beam
+
+Runs J, K and L placed one netlist (RTL of commit 7b86103: the capture
+buffer, the saturating counters, the lost-trailer rule and the lane tests
+that followed run G, without the CORDIC scaling) with the per-beam
+regions, on seeds 1, 3 and 2.
+
+| Run | Seed | Floorplan | Routed clk_dp | Limiting path |
+|---|---|---|---|---|
+| J | 1 | per card, per beam | 123.24 MHz, +0.219 ns | Gray to binary of the timebase in clk_dp, a chain of 10 LUTs |
+| K | 3 | per card, per beam | 115.75 MHz, -0.306 ns | card 2 lane state, 10 LUTs over 15 rows |
+| L | 2 | per card, per beam | 100.96 MHz, -1.572 ns | card 0 lane state, 11 LUTs, 7.71 ns of routing over 28 rows |
+| M | 1 | as J, and every link flip-flop held in its card region | - | HeAP found no legal site for a lane LUT after 10,001 attempts |
+
+Every run routed, every other clock and hold passed, and every global was
+routed. Run J, the committed seed, met 120 MHz with the largest margin so
+far. Its crossing check failed only because `flow/crossing_check.py` did
+not yet list the three crossings of the capture buffer, which it now does.
+
+    J  clk_dp  120.0  120.00  123.24  +0.219  PASS
+    K  clk_dp  120.0  120.00  115.75  -0.306  FAIL
+    L  clk_dp  120.0  120.00  100.96  -1.572  FAIL
+
+On two of three seeds the lane state machine of one card receiver was
+the limit. Its next-state logic tests counts against their limits inside
+the case statement, and HeAP spread one lane's flops over up to 28 rows.
+Holding the link flip-flops in their card region (run M) left a LUT that
+the packer had paired with one of them without a legal site, as the logic
+regions of run C had done. The count tests (good run, bad run, hunt
+frames, settle count, empty run) are now flops, since every count moves
+only at a frame end and is read at the next, and the choice of the middle
+tap is taken in the first cycle of CHOOSING and used in the second. Each
+of these has a simulation assertion that it equals the test it replaces.
+The Gray to binary conversion of `gray_count_sync` is written in kept
+four-bit levels, three LUTs deep for 32 bits.
 
 ## Run D: hold and crossings
 
