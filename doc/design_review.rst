@@ -639,8 +639,13 @@ and the design documents alone, and its findings are listed below.
        1, and the place of the autocorrelators and the capture RAMs cannot
        be checked.
      - low
-     - Open.
-     - Open.
+     - *Pin and bank plan* section 3 describes the floorplan: what is held
+       (block RAMs and multipliers only) and why, every region with its
+       block RAM and multiplier sites against the blocks it holds, and
+       the 46 block RAMs and 8 multipliers of the autocorrelators, queue,
+       capture buffer and host port that are left to the placer.
+     - Document change. The regions are those of ``flow/floorplan.py``,
+       used by the runs in ``runs/full_device/``.
    * - S7
      - The CARD_COUNTERS fields now stop at their maximum, but the events
        that count are stated only in part, so the testbench cannot predict
