@@ -420,9 +420,13 @@ below with their state in the design as it stands.
        count of sent words can reach clk_ctl after CS_N rises, so one word
        short is committed.
      - medium
-     - The bound is a routed-delay check of the crossing table: the count
-       must settle at least one clk_ctl period before CS_N is seen.
-     - ``runs/full_device/`` routed figure, open.
+     - CS_N reaches the commit logic through one more clk_ctl stage than
+       the count of sent words, so the count has 25 ns more (row S5). The
+       routed delay of the count is held to 24.53 ns by
+       ``flow/crossing_check.py`` (*Clocks and resets* section 2.4).
+     - tests/unit/host/ scenario with the count 24 ns behind CS_N and the
+       planted fault cs_n_with_count, result in the CI log. Routed figure
+       in ``runs/full_device/crossings.txt``.
    * - R6
      - The aborted trailer rule names a reset "during a receive window",
        while cells and the trailer of a ping can still be in flight after
