@@ -12,7 +12,7 @@ TB_MODELS := $(wildcard tb/models/*.sv)
 YOSYS_CELLS = $(shell yosys-config --datdir)/ecp5
 
 .PHONY: ci mutants lint lint-verilator lint-yosys lint-icarus test-common model-test unit-test tb-test \
-        tables-check full seeds model
+        tables-check full seeds model tb-full
 
 # ---- CI ------------------------------------------------------------------
 # The unit testbenches, the top-level cases and synthesis run side by side.
@@ -54,6 +54,10 @@ unit-test:
 
 tb-test:
 	$(PYTHON) -m pytest -q tests/tb
+
+# Full-length pings, outside CI (about an hour)
+tb-full:
+	TB_FULL=1 $(PYTHON) -m pytest -q tests/tb -k test_full_case
 
 # ---- planted faults --------------------------------------------------------
 mutants:

@@ -157,14 +157,21 @@ Burst             Transactions  Readout
 whole ping        1             1.150 ms
 ================  ============  ==========
 
-The last cell record is ready about 24 us after the end of the receive
-window (READ_LAG of 11 samples, 18.3 us, plus about 4 us for the beam unit,
-the autocorrelator, the CORDIC and the queue pointer), an estimate that the
-full-length run must confirm. The 2 ms deadline assumes bursts of at least
-7 records. A host that starts within 0.7 ms of the end of the window
-(assumed host figure) then meets it with 1.239 ms of readout. With one
-record per transaction the readout alone is 1.775 ms, which leaves the
-host only 0.2 ms.
+The last cell record was estimated to be ready about 24 us after the end
+of the receive window (READ_LAG of 11 samples, 18.3 us, plus about 4 us for
+the beam unit, the autocorrelator, the CORDIC and the queue pointer). The
+full-length run of ``runs/tb/full_scale/`` (five pings of 256 cells of 64
+samples, W = 256, Ll = 512) measured 20.9 us to the last cell record and
+21.2 us to the trailer in QUEUE_LEVEL, the same in every ping, so the
+estimate holds with 3 us to spare. The 2 ms deadline assumes bursts of at
+least 7 records. A host that starts within 0.7 ms of the end of the window
+(assumed host figure) then meets it with 1.239 ms of readout. The same run
+read each full ping in 7-record bursts in 1.240 ms, and its last trailer
+word reached the host 1.264 ms after the end of the window with the host
+answering IRQ_N at once. With the host answering 0.68 ms after IRQ_N, so
+starting 0.70 ms after the end of the window, it arrived after 1.944 ms,
+56 us inside the deadline. With one record per transaction the readout
+alone is 1.775 ms, which leaves the host only 0.2 ms.
 
 5 QSPI I/O timing
 =================

@@ -170,15 +170,24 @@ with what it reports.
        cell (specification section 8.5).
      - tests/unit/beam/ (full-scale waves that drive the beam clamp),
        result in the CI log. long_lag_max.yaml and cells_256.yaml, manual,
-       in ``runs/tb/``. A full-scale ping at the top level, open.
+       in ``runs/tb/``. full_scale.yaml, five full-size pings (256 cells,
+       W = 256, C = 64, Ll = 512) on four beams bit-exact, ``make
+       tb-full``, in ``runs/tb/full_scale/``. No cell of that run
+       saturates, so a full-scale echo that drives the beam clamp at the
+       top level is open.
    * - 10d
      - One record per transaction takes the readout to about 1.9 ms, which
        leaves the host nearly nothing of the 2 ms.
      - medium
      - The deadline assumes bursts of at least 7 records, 1.239 ms for a
        full ping (*Budgets* section 4.2).
-     - queue_reads.yaml (burst lengths), manual, in ``runs/tb/``. The
-       full-length readout run, open.
+     - queue_reads.yaml (burst lengths), manual, in ``runs/tb/``.
+       full_scale.yaml, drained on interrupts in 7-record bursts: every full
+       ping read in 1.240 ms and its last trailer word 1.264 ms after the
+       window end, 1.944 ms with the host starting 0.70 ms after it,
+       ``make tb-full``, in ``runs/tb/full_scale/``. irq_thresholds.yaml
+       (CI) checks the interrupts that start the readout at the IRQ_N pin,
+       result in the CI log.
    * - 10e
      - The oscillator was not on a pin with a dedicated path to the PLL.
      - low

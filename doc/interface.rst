@@ -441,7 +441,8 @@ Bit    Source              Set when
 5      access error        an access ends with a status other than 0x00
 =====  ==================  ==================================================
 
-Bit 1 is never set before the trailer can be read. If an event and a write
+Bit 1 is set within 2 clk_ctl cycles after QUEUE_LEVEL first counts the
+trailer, and never before the trailer can be read. If an event and a write
 of 1 to the same bit fall in one clk_ctl cycle, the bit stays set.
 
 5 Collisions and ordering

@@ -63,6 +63,9 @@ reads LEN [LEN ...]                 queue read burst lengths in words, used
                                     word K+1 after 3 nibbles
 pings N                             trailers in expected.txt, aborted ones
                                     included
+drain irq WORDS THRESHOLD           drain the queue on interrupts, with
+                                    QUEUE_THRESHOLD = THRESHOLD words and
+                                    reads of WORDS words, instead of polling
 ==================================  ==========================================
 
 A reset writes CONTROL bit 4, 5, 6 or 7 for dp, est, dl or host (the
@@ -87,6 +90,36 @@ of 0 at the start of a record marks an empty queue, since no record begins
 with 0, and every later word of that burst must then be 0 as well. A run of
 0 words from the middle of a record is reported as a partial record in the
 queue, which the write side must never publish.
+
+The case file's ``drain`` key, ``{burst: WORDS, threshold: WORDS}``, writes
+the ``drain`` line, which no case with timed commands may hold. The host
+then enables IRQ bits 0 and 1, waits for IRQ_N to fall at the pin, reads
+IRQ_STATUS and writes back bits 0 and 1 as read, reads QUEUE_LEVEL and
+reads that many words in bursts of WORDS. The testbench checks IRQ_N at
+every clk_ctl edge against the rules of *Interface* section 4 with the
+bounds below, and the latency of every ping against the 2 ms of the
+readout rule (*Specification* section 6.2).
+
+=========================================  ==============================
+Event                                      IRQ_N, in clk_ctl cycles
+=========================================  ==============================
+QUEUE_LEVEL reaches QUEUE_THRESHOLD        low within 2
+QUEUE_LEVEL falls below it                 high within 2, unless bit 1
+                                           is set
+Trailer counted in QUEUE_LEVEL             low within 4 (bit 1 within 2,
+                                           then IRQ_N within 2), never
+                                           before
+Last rising SCK edge of the IRQ_STATUS     high within 10 (write crossing
+write that clears bit 1                    3, bus access 5, IRQ_N 2),
+                                           never before, unless bit 0
+                                           holds it
+=========================================  ==============================
+
+The latency of a ping runs from the end of its receive window, taken as
+the instant at which card 0 decodes the downlink frame of card sample
+``4 (mw + N)`` with rx_window 0, to the last rising SCK edge of its trailer
+at the pins. It must not exceed 2 ms, and the trailer must be read before
+card 0 decodes the ping_start frame of the next ping.
 
 1.3 expected.txt
 ----------------
@@ -233,12 +266,15 @@ check that cannot run counts as failed.
      - CI
      - every mutant is caught by at least one check
    * - Full-length runs
-     - Verilator runs of full pings (256 cells, 4 beams) showing element bus
-       load 0.64, 128 of 200 beam unit cycles, the autocorrelator within its
-       133 cycles per sample and a full-ping readout of 1.239 ms at 50 MHz in
-       7-record bursts
+     - Verilator runs of full pings (256 cells, 4 beams): full_scale.yaml
+       through ``make tb-full``, drained on interrupts in 7-record bursts at
+       50 MHz, and the rates of the element bus (0.64), the beam unit (128
+       of 200 cycles) and the autocorrelator (within 133 cycles per sample)
      - full
-     - every rate as stated, last cell within 2 ms of the window end
+     - every record bit-exact, every ping's trailer read within 2 ms of the
+       window end and before the next ping, a full-ping readout within the
+       1.239 ms of *Budgets* section 4.2, every rate as stated. The three
+       datapath rates are not measured yet
    * - Timing
      - nextpnr-ecp5 place and route of the whole design on the committed
        seed and three others, all four reported in ``runs/full_device/``,
@@ -299,10 +335,10 @@ timer that models the clock tree is available. The I/O hold margins of
 The testbench runs in Verilator with eight card emulators (frames, drifting
 forwarded clocks, check errors, silent cards, clock stops), a QSPI host
 model and the comparison of every word read with ``expected.txt``. The
-case files in ``tests/cases`` are listed below. CI runs four of them
-(``make tb-test``). The others run with ``TB_CASES=all make tb-test``,
-which no make target calls. No case has a run record, so the result of a
-CI case is only in the CI log.
+case files in ``tests/cases`` are listed below. CI runs five of them
+(``make tb-test``). The manual ones run with ``TB_CASES=all make
+tb-test``, which no make target calls, and full_scale with ``make
+tb-full``. The result of a CI case is only in the CI log.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +410,19 @@ CI case is only in the CI log.
      - result queue reset during a read. The queue window refused, then the
        queue empty and the next word a header
      - manual
+   * - irq_thresholds.yaml
+     - the short pings drained on interrupts with QUEUE_THRESHOLD at 25
+       records, a level that rests between cells. The threshold and
+       ping-complete interrupts at the IRQ_N pin against QUEUE_LEVEL, both
+       clear rules, and every ping's latency
+     - CI
+   * - full_scale.yaml
+     - five pings of 256 cells of 64 samples on four beams, W = 256, Ls =
+       64, Ll = 512, at the shortest period of the readout rule (18,816
+       samples), drained on interrupts with QUEUE_THRESHOLD at one whole ping
+       in 7-record bursts. Every record bit-exact and every ping's latency,
+       recorded in ``runs/tb/full_scale/``
+     - full
 
 The parts of the plan below have no case yet and are open.
 
@@ -386,8 +435,11 @@ The parts of the plan below have no case yet and are open.
   loss. The case format has no command for them yet.
 * Every register and window, stray and misaligned addresses, writes to
   read-only registers, the status codes, ERROR_COUNT, LAST_ERROR and the
-  interrupt rules at the top level. The host unit testbench covers them in
-  ``host_top`` alone.
+  interrupts other than the queue threshold and ping complete at the top
+  level. The host unit testbench covers them in ``host_top`` alone.
+* A full-size ping read by a host that starts as late as the 0.7 ms that
+  *Budgets* section 4.2 allows. The full-size run starts every readout as
+  soon as IRQ_N falls.
 * rotation_sign_bad, short_pings compared with a model built with the
   rotation sign reversed, which must fail to show that the comparison can
   see a mirrored beam. The model side of this check is in
@@ -627,4 +679,8 @@ now holds the full-device runs. ``make mutants`` runs the planted faults of
 the pinout constraints, and three drawn rows are listed as equivalent with
 their reasons. The
 derivation scripts in ``doc/derive/`` have been run, and their output is
-in the documents that cite them.
+in the documents that cite them. ``runs/tb/full_scale/`` records the
+full-length run of full_scale.yaml (``make tb-full``), a run of its first
+two pings with a late host, and the checks of the interrupt drain seen to
+fail on a wrong threshold and a late host. The datapath rates of the
+full-length runs are not measured yet.

@@ -23,7 +23,8 @@ RTL_FILES    ?= $(PACKAGES) $(filter $(ROOT)/rtl/common/%,$(ALL_RTL)) \
 endif
 MODEL_FILES  := $(sort $(wildcard $(TB)/models/*.sv))
 TB_FILES     := $(TB)/tb_top.sv
-CPP_FILES    := $(TB)/main.cpp $(TB)/card.cpp $(TB)/host.cpp $(TB)/case_files.cpp
+CPP_FILES    := $(TB)/main.cpp $(TB)/card.cpp $(TB)/host.cpp $(TB)/case_files.cpp \
+                $(TB)/drain_monitor.cpp
 
 VFLAGS       := --cc --exe --build --timing -j $(JOBS) \
                 --top-module tb_top -Mdir $(BUILD) -o Vtb_top \

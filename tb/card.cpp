@@ -213,6 +213,7 @@ void Card::downlink_bit(int bit, bool rising, uint64_t time) {
     stream_start_ = time + static_cast<uint64_t>(settings_.latency * SAMPLE_PS);
 
   if (!after_reset) check_fields(shift_, full);
+  if (index_ == 0) drain_downlink(bench_, shift_, full, time);
 }
 
 void Card::check_fields(uint64_t frame, int64_t n) {

@@ -37,6 +37,21 @@ std::string strip(const std::string& line) {
   return text.substr(first, last - first + 1);
 }
 
+// drain irq WORDS THRESHOLD
+bool parse_drain(const std::vector<std::string>& tok, int number, Drain& drain,
+                 std::string& error) {
+  int64_t words = 0;
+  int64_t threshold = 0;
+  if (tok.size() != 4 || tok[1] != "irq" || !parse_int(tok[2], words) ||
+      !parse_int(tok[3], threshold) || words < 1 || words > 16384 || threshold < 0 ||
+      threshold > 0x7FFF) {
+    error = "stim.txt line " + std::to_string(number) + ": expected 'drain irq WORDS THRESHOLD'";
+    return false;
+  }
+  drain = {true, static_cast<int>(words), static_cast<uint32_t>(threshold)};
+  return true;
+}
+
 }  // namespace
 
 bool load_case(const std::string& folder, Case& c, std::string& error) {
@@ -154,6 +169,8 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
         burst.words = static_cast<int>(words);
         c.bursts.push_back(burst);
       }
+    } else if (!cmd.timed && verb == "drain") {
+      if (!parse_drain(tok, number, c.drain, error)) return false;
     } else if (!cmd.timed && verb == "pings") {
       if (!arity(2) || !num(1)) return false;
       c.pings = static_cast<int>(val[1]);
@@ -257,6 +274,12 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
     return false;
   }
   if (c.bursts.empty()) c.bursts.push_back({128, false});
+  for (const Command& cmd : c.commands)
+    if (c.drain.irq && cmd.timed) {
+      error = "stim.txt line " + std::to_string(cmd.line) + ": timed commands are not run "
+              "by the interrupt drain";
+      return false;
+    }
 
   // ---- samples.bin --------------------------------------------------------
   if (c.count < 0) {

@@ -82,6 +82,13 @@ struct Burst {
   bool cut;
 };
 
+// Interrupt-driven drain of the result queue (stim.txt "drain irq")
+struct Drain {
+  bool     irq = false;
+  int      burst = 0;                 // words per queue read
+  uint32_t threshold = 0;             // QUEUE_THRESHOLD, 0 leaves bit 0 off
+};
+
 struct PingInfo {
   uint32_t ms, commit, period, tx_length, blanking, cells, cell_length;
   uint32_t code_length, gain;
@@ -103,6 +110,7 @@ struct Case {
   std::vector<Marker>  markers;
   std::vector<PingInfo> expected_pings;
   bool                 resets_dl = false;
+  Drain                drain;
 
   int16_t sample(int64_t n, int element) const {
     if (n < n0 || n >= n0 + count) return 0;
@@ -184,6 +192,7 @@ struct HostTiming {
   uint64_t cs_hold = 5000;
   uint64_t cs_high = 50000;
   uint64_t poll = 2000000;
+  uint64_t irq_delay = 0;             // drain irq: IRQ_N low to the service
 };
 
 class HostAgent;
@@ -192,6 +201,17 @@ uint64_t   host_next_time(HostAgent* host);
 void       host_fire(HostAgent* host, Vtb_top* top);
 void       host_stop(HostAgent* host);
 bool       host_done(HostAgent* host);
+
+// ---- IRQ_N and latency monitor of the interrupt drain ----------------------
+struct DrainMonitor;
+DrainMonitor* drain_create(Bench& bench);
+void          drain_clock(DrainMonitor* monitor);
+void          drain_arm(Bench& bench);
+void          drain_downlink(Bench& bench, uint64_t frame, int64_t n, uint64_t time);
+void          drain_cleared(Bench& bench, uint32_t bits, uint64_t last_edge);
+void          drain_word(Bench& bench, size_t index, uint64_t first_edge, uint64_t last_edge);
+void          drain_finish(DrainMonitor* monitor);
+void          drain_delete(DrainMonitor* monitor);
 
 // ---- bench ----------------------------------------------------------------
 struct Bench {
@@ -205,6 +225,7 @@ struct Bench {
   int                  failed = 0;
   std::vector<Card*>   cards;
   HostAgent*           host = nullptr;
+  DrainMonitor*        drain = nullptr;
 
   // DELAYF instances by attach order
   std::vector<int>     delayf_lane;

@@ -24,6 +24,7 @@ constexpr uint32_t REG_TIMEBASE        = 0x014;
 constexpr uint32_t REG_QUEUE_LEVEL     = 0x018;
 constexpr uint32_t REG_IRQ_STATUS      = 0x020;
 constexpr uint32_t REG_IRQ_ENABLE      = 0x024;
+constexpr uint32_t REG_QUEUE_THRESHOLD = 0x028;
 constexpr uint32_t REG_ERROR_COUNT     = 0x02C;
 constexpr uint32_t REG_LAST_ERROR_ADDR = 0x030;
 constexpr uint32_t REG_LAST_ERROR      = 0x034;
@@ -32,6 +33,8 @@ constexpr uint32_t REG_CODE_HI         = 0x064;
 constexpr uint32_t QUEUE_WINDOW        = 0x10000;
 constexpr uint32_t ID_VALUE            = 0x4A4E5331;
 constexpr uint32_t IRQ_ACCESS_ERROR    = 1u << 5;
+constexpr uint32_t IRQ_QUEUE_LEVEL     = 1u << 0;
+constexpr uint32_t IRQ_PING_DONE       = 1u << 1;
 
 constexpr uint8_t CMD_READ  = 0xEB;
 constexpr uint8_t CMD_WRITE = 0x02;
@@ -63,6 +66,7 @@ class HostAgent {
       case State::Start: return 0;
       case State::Sleep: return wake_;
       case State::Busy:  return events_[position_].time;
+      case State::WaitIrq: return bench_.top->irq_n ? UINT64_MAX : bench_.now;
       default:           return UINT64_MAX;
     }
   }
@@ -72,7 +76,7 @@ class HostAgent {
   bool done() const { return state_ == State::Done; }
 
  private:
-  enum class State { Start, Sleep, Busy, Done };
+  enum class State { Start, Sleep, Busy, WaitIrq, Done };
 
   // ---- thread handoff -----------------------------------------------------
   // The host program runs on its own thread, but exactly one of the two
@@ -107,6 +111,12 @@ class HostAgent {
   bool at_record_start() const;
   void diagnose();
   int64_t estimated_timebase() const;
+
+  // ---- interrupt drain (host thread) --------------------------------------
+  void    drain_setup();
+  void    drain_on_interrupts();
+  void    wait_irq();
+  uint64_t rising_edge_time(int edge) const;
 
   Bench&                 bench_;
   HostTiming             timing_;
@@ -310,6 +320,7 @@ int64_t HostAgent::estimated_timebase() const {
 // ---- program --------------------------------------------------------------
 void HostAgent::program() {
   startup();
+  if (bench_.kase.drain.irq) drain_setup();
 
   for (const Command& cmd : bench_.kase.commands)
     if (!cmd.timed) execute(cmd);
@@ -320,6 +331,7 @@ void HostAgent::program() {
     while (next < commands.size() && !commands[next].timed) ++next;
   };
   skip_untimed();
+  if (bench_.kase.drain.irq) drain_on_interrupts();
 
   while (position_word_ < bench_.kase.expected.size()) {
     // Timed commands that are due run back to back, ahead of the queue and
@@ -712,6 +724,63 @@ void HostAgent::diagnose() {
   std::string counters = "CARD_COUNTERS";
   for (uint32_t word : data) counters += " " + hex32(word);
   note(bench_, counters);
+}
+
+// ---- interrupt drain --------------------------------------------------------
+void HostAgent::drain_setup() {
+  write(REG_QUEUE_THRESHOLD, bench_.kase.drain.threshold);
+  write(REG_IRQ_ENABLE, IRQ_ACCESS_ERROR | IRQ_PING_DONE | IRQ_QUEUE_LEVEL);
+  drain_arm(bench_);
+  note(bench_, "interrupt drain: QUEUE_THRESHOLD " + std::to_string(bench_.kase.drain.threshold) +
+                   ", bursts of " + std::to_string(bench_.kase.drain.burst) + " words");
+}
+
+// IRQ_STATUS is written back as read before the queue is read, so a trailer
+// that arrives during the drain sets bit 1 again and IRQ_N stays low. The
+// write of bit 0 has no effect, which the pin monitor sees if it had one.
+void HostAgent::drain_on_interrupts() {
+  const int burst = bench_.kase.drain.burst;
+  const size_t total = bench_.kase.expected.size();
+  while (position_word_ < total) {
+    wait_irq();
+    const uint32_t pending = read_register(REG_IRQ_STATUS);
+    if (pending & IRQ_ACCESS_ERROR) {
+      bench_.irq_event = true;
+      service_irq();
+    }
+    const uint32_t clear = pending & (IRQ_PING_DONE | IRQ_QUEUE_LEVEL);
+    if (clear) {
+      write(REG_IRQ_STATUS, clear);
+      drain_cleared(bench_, clear, events_[events_.size() - 3].time);
+    }
+
+    int level = static_cast<int>(read_register(REG_QUEUE_LEVEL));
+    while (level > 0 && position_word_ < total) {
+      std::vector<uint32_t> data;
+      const int left = static_cast<int>(total - position_word_);
+      read(QUEUE_WINDOW, std::min({burst, level, left}), data);
+      for (size_t w = 0; w < data.size(); ++w) {
+        drain_word(bench_, position_word_, events_[0].time,
+                   rising_edge_time(36 + 8 * static_cast<int>(w)));
+        consume(data[w]);
+      }
+      level -= static_cast<int>(data.size());
+    }
+  }
+}
+
+void HostAgent::wait_irq() {
+  if (bench_.top->irq_n) {
+    state_ = State::WaitIrq;
+    yield();
+    if (bench_.stop) throw Aborted();
+  }
+  if (timing_.irq_delay) sleep(timing_.irq_delay);
+}
+
+// Rising SCK edge k of the last transaction, counted from 1
+uint64_t HostAgent::rising_edge_time(int edge) const {
+  return events_[static_cast<size_t>(2 * edge - 1)].time;
 }
 
 // ---- interface ------------------------------------------------------------

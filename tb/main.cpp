@@ -188,6 +188,7 @@ struct Options {
                "               [--verbose]\n"
                "               [--wander-ps A] [--latency SAMPLES] [--cs-setup-ps P]\n"
                "               [--cs-high-ps P] [--no-lane-skew] [--edge-data]\n"
+               "               [--irq-delay-us D]\n"
                "               [+verilator+... options]\n"
                "       Vtb_top --case DIR --dump-frames CARD FIRST COUNT\n",
                message);
@@ -211,6 +212,7 @@ Options parse(int argc, char** argv) {
     else if (arg == "--latency") opt.latency = std::atoi(value().c_str());
     else if (arg == "--cs-setup-ps") opt.host.cs_setup_min = std::strtoull(value().c_str(), nullptr, 10);
     else if (arg == "--cs-high-ps") opt.host.cs_high = std::strtoull(value().c_str(), nullptr, 10);
+    else if (arg == "--irq-delay-us") opt.host.irq_delay = static_cast<uint64_t>(std::atof(value().c_str()) * 1e6);
     else if (arg == "--verbose") opt.verbose = true;
     else if (arg == "--no-lane-skew") opt.lane_skew = false;
     else if (arg == "--edge-data") opt.edge_data = true;
@@ -308,6 +310,7 @@ int main(int argc, char** argv) {
     bench.cards.push_back(new Card(card, bench, settings));
   }
   bench.host = host_create(bench, opt.host);
+  if (bench.kase.drain.irq) bench.drain = drain_create(bench);
 
   top->osc_40m = 0;
   top->card_clk_p = 0;
@@ -371,6 +374,7 @@ int main(int argc, char** argv) {
     top->eval();
     ++evaluations;
     monitor.sample(bench);
+    if (t + OSC_HALF_PS == osc_next && top->osc_40m) drain_clock(bench.drain);
 #if VM_TRACE
     if (trace) trace->dump(t);
 #endif
@@ -380,6 +384,7 @@ int main(int argc, char** argv) {
   host_stop(bench.host);
   const double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
   for (Card* card : bench.cards) card->finish();
+  drain_finish(bench.drain);
   // A lane whose tap has rested for 100 us has finished training and must
   // sit in the middle of its clean window.
   for (size_t id = 0; id < bench.delayf_lane.size(); ++id) {
@@ -411,6 +416,7 @@ int main(int argc, char** argv) {
 #endif
   for (Card* card : bench.cards) delete card;
   delete bench.host;
+  drain_delete(bench.drain);
 
   if (bench.passed == 0 && bench.failed == 0) {
     std::printf("FAIL no check ran\n");

@@ -15,7 +15,12 @@ module tb_top #(
   input  logic [3:0]  host_io_out,
   input  logic [3:0]  host_io_en,
   output logic [3:0]  qspi_io_pad,
-  output logic        irq_n
+  output logic        irq_n,
+
+  // Taps for the IRQ_N monitor, since the pins do not show when a word is
+  // counted in QUEUE_LEVEL
+  output logic [14:0] queue_level,
+  output logic [14:0] queue_committed
 );
 
   // Board pull-ups on the QSPI data lines
@@ -40,5 +45,8 @@ module tb_top #(
     .qspi_io     (qspi_io),
     .irq_n       (irq_n)
   );
+
+  assign queue_level     = dut.level;
+  assign queue_committed = dut.estimator.queue.commit_ptr;
 
 endmodule

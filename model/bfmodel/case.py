@@ -20,7 +20,7 @@ from .stim import format_number
 
 CASE_KEYS = {
     "description", "start_index", "pings", "n0", "count", "registers", "calibration",
-    "weights", "scene", "updates", "faults", "eye", "drift", "reads",
+    "weights", "scene", "updates", "faults", "eye", "drift", "reads", "drain",
 }
 UPDATE_KEYS = {"at", "registers", "calibration", "calibration_set", "weights",
                "weights_set", "commit", "reset", "during", "read", "queue"}
@@ -85,6 +85,7 @@ class Case:
         self.eye = [list(map(int, line)) for line in spec.get("eye") or []]
         self.drift = [list(line) for line in spec.get("drift") or []]
         self.reads = [str(v) for v in spec.get("reads") or [P.RECORD_WORDS * 8]]
+        self.drain = drain_line(spec.get("drain"))
         self.scene_spec = spec.get("scene") or {}
 
         self.pings = build_pings(self.initial, self.start_index, self.ping_count,
@@ -129,6 +130,8 @@ class Case:
                 lines.append("fault %s %d %d %d" % (fault["type"], fault["card"], fault["n"],
                                                     fault["count"]))
         lines.append("reads " + " ".join(self.reads))
+        if self.drain:
+            lines.append(self.drain)
         lines.append("pings %d" % self.ping_count)
 
         for address, data in self.initial.writes():
@@ -185,6 +188,18 @@ def host_accesses(update, at):
             raise CaseError("queue read at %d of %d words" % (at, words))
         out.append({"at": at, "commit": False, "queue": words})
     return out
+
+
+def drain_line(spec):
+    """stim.txt line of the interrupt drain, {burst: WORDS, threshold: WORDS}."""
+    if spec is None:
+        return None
+    if not isinstance(spec, dict) or set(spec) != {"burst", "threshold"}:
+        raise CaseError("drain takes burst and threshold, both in words")
+    burst, threshold = int(spec["burst"]), int(spec["threshold"])
+    if not 1 <= burst <= P.QUEUE_WORDS or not 0 <= threshold < 1 << 15:
+        raise CaseError("drain burst %d or threshold %d out of range" % (burst, threshold))
+    return "drain irq %d %d" % (burst, threshold)
 
 
 def probe(item, at):

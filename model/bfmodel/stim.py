@@ -17,6 +17,7 @@ GRAMMAR = {
     "expect_status": ("num", "num", "num?"),
     "reads":         ("len+",),
     "pings":         ("num",),
+    "drain":         ("irq", "num", "num"),
 }
 TIMED = {
     "write":         ("num", "num"),
@@ -74,9 +75,9 @@ def _arguments(kinds, words, line_number):
             if word not in DOMAINS:
                 raise StimError("line %d: unknown domain %r" % (line_number, word))
             out.append(word)
-        elif kind == "hold":
-            if word != "hold":
-                raise StimError("line %d: expected 'hold', got %r" % (line_number, word))
+        elif kind in ("hold", "irq"):
+            if word != kind:
+                raise StimError("line %d: expected %r, got %r" % (line_number, kind, word))
             out.append(word)
         else:
             out.append(_number(word, signed=(kind == "snum")))

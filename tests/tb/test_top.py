@@ -20,13 +20,18 @@ WORK = run_case.BUILD / "pytest"
 
 # Short cases run in CI. TB_CASES=all runs every case file, or a comma list
 # of case names runs those.
-CI_CASES = ["short_pings", "card_crc_dropout", "commit_mid_ping", "reset_dp"]
+CI_CASES = ["short_pings", "card_crc_dropout", "commit_mid_ping", "reset_dp", "irq_thresholds"]
+
+# Full-length cases run only with TB_FULL=1 (make tb-full), never with
+# TB_CASES=all, because each takes about an hour.
+FULL_CASES = ["full_scale"]
+FULL_TIMEOUT_S = 7200
 
 
 def selected_cases():
     choice = os.environ.get("TB_CASES", "")
     if choice == "all":
-        return sorted(p.stem for p in CASES.glob("*.yaml"))
+        return sorted(p.stem for p in CASES.glob("*.yaml") if p.stem not in FULL_CASES)
     if choice:
         return [name.strip() for name in choice.split(",") if name.strip()]
     return CI_CASES
@@ -76,6 +81,15 @@ def test_cases_exist():
 @pytest.mark.parametrize("name", selected_cases())
 def test_case(name, binary):
     passed, failed, lines = run_case.run_case(CASES / f"{name}.yaml", WORK / name, echo=False)
+    failures = [line for line in lines if "FAIL" in line]
+    assert failed == 0 and passed > 0, "\n".join(failures + lines[-3:])
+
+
+@pytest.mark.skipif(os.environ.get("TB_FULL", "") != "1", reason="runs with TB_FULL=1")
+@pytest.mark.parametrize("name", FULL_CASES)
+def test_full_case(name, binary):
+    passed, failed, lines = run_case.run_case(CASES / f"{name}.yaml", WORK / name,
+                                              timeout_s=FULL_TIMEOUT_S, echo=False)
     failures = [line for line in lines if "FAIL" in line]
     assert failed == 0 and passed > 0, "\n".join(failures + lines[-3:])
 
@@ -267,3 +281,41 @@ def test_reset_checks_fail(binary, reset_case, tmp_path, name, damage, message):
     passed, failed, output = run_case.run(binary, folder, WORK / f"{damage}.log", echo=False)
     assert failed >= 1
     assert any(message in line for line in output if "FAIL" in line), output[-8:]
+
+
+# ---------------------------------------------------------------------------
+# Interrupt drain
+# ---------------------------------------------------------------------------
+
+@pytest.fixture(scope="session")
+def irq_case():
+    return run_case.generate(CASES / "irq_thresholds.yaml", WORK / "irq_thresholds_base")
+
+
+@full_only
+@pytest.mark.parametrize("damage, extra, message", [
+    # the design runs a threshold one cell (four records) above the monitor's
+    ("threshold", (), "IRQ_N high 2 clk_ctl cycles after QUEUE_LEVEL reached 175"),
+    # a host that serves the interrupt 2.1 ms late misses the deadline
+    ("late_host", ("--irq-delay-us", "2100"), "more than 2 ms"),
+])
+def test_drain_checks_fail(binary, irq_case, tmp_path, damage, extra, message):
+    """The IRQ_N and latency checks must fail the run on a wrong threshold or a late host."""
+    folder = tmp_path / "case"
+    shutil.copytree(irq_case, folder)
+    if damage == "threshold":
+        edit_lines(folder / "stim.txt",
+                   lambda lines: replace_line(lines, "commit", "write 0x00000028 0x000000CB\ncommit"))
+    passed, failed, output = run_case.run(binary, folder, WORK / f"drain_{damage}.log",
+                                          extra=extra, echo=False)
+    assert failed >= 1
+    assert any(message in line for line in output if "FAIL" in line), output[-12:]
+
+
+def test_drain_line_refused(binary, irq_case, tmp_path):
+    folder = tmp_path / "case"
+    shutil.copytree(irq_case, folder)
+    edit_lines(folder / "stim.txt", lambda lines: lines + ["at 2000 commit"])
+    out = subprocess.run([str(binary), "--case", str(folder)], capture_output=True, text=True)
+    assert out.returncode != 0
+    assert "timed commands are not run by the interrupt drain" in out.stdout

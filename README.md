@@ -41,7 +41,8 @@ Outside CI:
 | `make seeds` | the committed seed and three others side by side |
 | `make ooc UNIT=... FREQ=...` | one unit out of context |
 | `make model` | the Murphi models (needs the `rumur` package) |
-| `TB_CASES=all make tb-test` | every top-level case |
+| `TB_CASES=all make tb-test` | every top-level case but the full-size one |
+| `make tb-full` | the full-size pings of `tests/cases/full_scale.yaml`, drained on interrupts, with the readout latency of every ping (about an hour; record in `runs/tb/full_scale/`) |
 
 ## Status
 
@@ -59,6 +60,7 @@ passed before it was committed; the full 57-test top-level run is from
 | RTL matches the model bit for bit on every ping record, header and trailer, including a mid-ping commit, a commit at the cut-off, card dropouts, lock loss and rejoin, 256 cells, the longest lag and window, and each domain's soft reset alone in mid-traffic | `runs/tb/` (57 of 57 at 53f21a7) |
 | Mirror azimuth at least 30 dB down from 1300 to 1700 m/s, and the wrong rotation sign fails | `tests/model/test_planewave.py`, planted fault 4 in `tests/mutants/table.csv` |
 | Velocity error statistics from the scene (400 pings) | `runs/velocity/` |
+| Full-size pings (256 cells, 4 beams, W = 256, Ll = 512) bit-exact and read within 2 ms of the window end at 50 MHz in 7-record bursts: 1.264 ms with the host answering IRQ_N at once, 1.944 ms with it starting 0.70 ms late; queue-threshold and ping-complete interrupts checked at the IRQ_N pin | `runs/tb/full_scale/` |
 | Frozen pinout, every port on its pin with its I/O standard, card clocks on dedicated PCLKT routing | `runs/pinout/`, `doc/pinout.rst` |
 | Every unit closes out of context a third above its clock | `runs/ooc_*/` |
 | On the full device every clock but clk_dp meets its target (setup; run D) | `runs/full_device/` |
@@ -72,6 +74,7 @@ passed before it was committed; the full 57-test top-level run is from
 |---|---|
 | clk_dp at 120 MHz on the full device | not met: best routed figure 110.8 MHz (run D, `runs/full_device/`, RTL of 8c5794c); limited by a lane pairing compare in a card receiver whose logic spread over 54 rows. The fix and a per-card floorplan are committed; their run (E) stalled in routing and has no figure yet. Four attempts are recorded there |
 | Hold timing | not analysed: nextpnr-ecp5 0.11.1 reports setup only |
+| Full-length datapath rates (element bus load 0.64, 128 of 200 beam unit cycles, autocorrelator within 133 cycles per sample) | not measured; `make tb-full` measures the readout and its latency only |
 | Timing on three further seeds | not run |
 | Crossing bounds from routed delays | not extracted yet |
 | QSPI budget | routed pad and fabric delays of the data, enable, input and CS_N paths are in `runs/full_device/`; the SCK insertion delay is not reported by nextpnr and stays assumed |
@@ -88,3 +91,10 @@ passed before it was committed; the full 57-test top-level run is from
 - Check errors and lock losses in CARD_COUNTERS wrap instead of
   saturating.
 - A missing trailer stalls a beam unit until a clk_dp reset.
+- QUEUE_LEVEL counts a record word by word while the record is written,
+  because the write pointer that crosses to clk_ctl advances with every
+  word written rather than once per record, so it can show part of a
+  record for a few clk_ctl cycles (173 words seen in
+  the damaged-threshold run of irq_thresholds). The specification
+  (section 9) and *Interface* section 1.6 state whole records, and a
+  host that reads QUEUE_LEVEL words can end a read inside a record.

@@ -13,6 +13,7 @@ The sources are listed below.
 | `card.cpp`             | card emulator: clock, uplink frames, faults, downlink decoder   |
 | `host.cpp`             | QSPI host and the execution of `stim.txt`                       |
 | `case_files.cpp`       | reader of `samples.bin`, `stim.txt` and `expected.txt`          |
+| `drain_monitor.cpp`    | IRQ_N rules and readout latency of the interrupt drain          |
 | `harness.h`            | shared declarations                                             |
 | `models/*.sv`          | EHXPLLL, DELAYF, IDDRX1F, ODDRX1F and DCCA models               |
 | `Makefile`             | Verilator build                                                 |
@@ -82,6 +83,8 @@ While the run goes, a timed command takes priority. The host estimates TIMEBASE 
 
 A reset writes its CONTROL bit with RUN kept and then polls STATUS at the minimum CS_N high time until bits 11:8 read 0, so the first access after the reset ends comes as early as the host can make it. With `hold` the polls wait for the `settle` line, and the `read` and `expect_status` lines between run inside the reset. The CONTROL write takes effect about 75 ns after its last nibble and a soft reset then shows in STATUS for about 0.6 us. The fetch of the next read comes about 0.35 us after that write, and the write of the next write transaction about 0.5 us after it, so exactly one access fits inside the reset.
 
+A case with a `drain irq WORDS THRESHOLD` line is drained on interrupts instead. After start-up the host writes QUEUE_THRESHOLD and enables IRQ bits 0 (queue threshold), 1 (ping complete) and 5, before the commands of the case run. It then waits for IRQ_N to fall at the pin, without any QSPI access, and serves each interrupt in the same way: it reads IRQ_STATUS and writes back the bits 0 and 1 it found, reads QUEUE_LEVEL, and reads that many words in bursts of WORDS, or fewer for the last burst. The case generator writes the line from the `drain` key of the case file (verification document, section 1.2). The host serves an interrupt as soon as IRQ_N falls, or `--irq-delay-us` later, and the interrupt drain runs no timed commands, so the reader refuses a case that has both.
+
 The commands that the verification document (section 1) adds for resets act as follows.
 
 | Command          | Action                                                                     |
@@ -113,9 +116,15 @@ The checks and their outcome are listed below. The run stops at the first failur
 | Eye training                           | a lane whose tap has rested for 100 us is not in the middle of its window (either neighbour of a half tap) |
 | Lane map                               | the DELAYF instances do not map one to one onto the 16 data pins       |
 | Time-out                               | simulated time passes the end of the last expected ping plus 3 ms        |
+| IRQ_N, interrupt drain                 | IRQ_N is high 2 clk_ctl cycles after QUEUE_LEVEL reached QUEUE_THRESHOLD, or 4 cycles after a trailer was counted in QUEUE_LEVEL while bit 1 has not been cleared, or low with neither source, where a source ends 2 cycles after the level falls below the threshold and 10 cycles after the last rising SCK edge of the host's IRQ_STATUS write |
+| Readout latency, interrupt drain       | the last SCK edge of a ping's last trailer word comes more than 2 ms after the end of its receive window, or after the next ping has started |
 | Case files                             | a line cannot be parsed, a file is missing or short, the trailers in `expected.txt` differ from `pings`, a marker does not stand before a header, an aborted ping has no aborted trailer or could end whole, the `resync` markers do not match the resets of the queue and clk_est in order, or a held reset has no `settle` or holds other commands |
 
-The downlink checks are suspended for 20 us after a clk_dl reset. A run passes only when the last word of `expected.txt` has been read with every compared word equal and every check passed. The pings lost in queue flushes are counted and printed. The last line is `N passed, M failed`, where each ping, each register check, the ID, the final error count, each card's downlink and each rested lane count as one check, and the exit code is 0 only for a pass.
+The IRQ_N monitor samples the pin at every rising edge of `osc_40m`, which is clk_ctl, and takes QUEUE_LEVEL and the committed read pointer of the result queue from two taps that `tb_top.sv` wires to `bf_top` by hierarchical name, because the pins do not show when a word is counted. Their sum gives the words that QUEUE_LEVEL has shown, so the cycle in which a trailer is counted follows from `expected.txt`. The 10-cycle bound of a clear covers the register write crossing to clk_ctl (3 cycles), the register bus access (5) and IRQ_N (2), as for a read fetch in the interface document, section 2.2.
+
+The end of a receive window is the time at which card 0 decodes the first downlink frame with rx_window 0 after a window, for card sample 4 (mw + N), and the next ping's start is the frame with ping_start. Both come from the downlink fields that the cards see, not from the sequencer's own timing. At the end of a drained run the monitor prints one line per ping with the end of the window and, after it, the time at which the last cell record and the trailer were counted in QUEUE_LEVEL, the time at which IRQ_N was low with the trailer counted, the last SCK edge of the trailer and the readout time from the CS_N fall of the read that took the header, followed by the worst delays it saw for each IRQ_N rule.
+
+The downlink checks are suspended for 20 us after a clk_dl reset. A run passes only when the last word of `expected.txt` has been read with every compared word equal and every check passed. The pings lost in queue flushes are counted and printed. The last line is `N passed, M failed`, where each ping, each register check, the ID, the final error count, each card's downlink, each rested lane and each ping's latency in a drained run count as one check, and the exit code is 0 only for a pass.
 
 ## 7 Running
 
@@ -128,10 +137,15 @@ python3 tests/tb/run_case.py build/tb/cases/short_pings -- --verbose --wander-ps
 TB_CASES=all python3 -m pytest -q tests/tb
 ```
 
-The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping and reset_dp) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file and the reset self-checks, which damage a copy of reset_host or reset_dp and must see the run fail at the damaged rule.
+The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping, reset_dp and irq_thresholds) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file except full_scale, the reset self-checks, which damage a copy of reset_host or reset_dp and must see the run fail at the damaged rule, and the drain self-checks, which must see the IRQ_N check fail on a QUEUE_THRESHOLD one cell above the monitor's and the latency check fail on a host that serves its interrupts 2.1 ms late. full_scale takes about an hour and runs only with `TB_FULL=1`, which `make tb-full` sets.
+
+```
+make tb-full
+python3 tests/tb/run_case.py tests/cases/full_scale.yaml --timeout-s 7200
+```
 
 The build lands in `build/tb/obj-t16/` and the logs in `build/tb/logs/`. `TRAIN_FRAMES` is 16 by default (`--train-frames`), which relocks a lane in about 2,300 card samples, the span that the dropout cases assume. Verilator runs with `--x-assign unique --x-initial unique`, and each run randomises the initial state with `+verilator+rand+reset+2` and the seed given by `--seed`. A trace needs the separate build that `--trace` selects, and `--coverage FILE` the one with line coverage. The testbench options are listed by `Vtb_top` without arguments.
 
 ## 8 Limits
 
-The models have no propagation delays, so the testbench checks the protocols and the data and never the timing margins, which belong to the timing budgets. The eye model corrupts a whole lane outside its window rather than single bits near the edges of the eye. The PLL does not lose lock, because the oscillator never stops. Resets are written by the one QSPI host, so no reset can begin during a host read, and the first access after a soft reset comes one STATUS read after clk_ctl has seen it end. Contention on the QSPI lines is seen only where the host drives, and a target that keeps driving after CS_N rises is seen only when it drives a 0.
+The models have no propagation delays, so the testbench checks the protocols and the data and never the timing margins, which belong to the timing budgets. The eye model corrupts a whole lane outside its window rather than single bits near the edges of the eye. The PLL does not lose lock, because the oscillator never stops. Resets are written by the one QSPI host, so no reset can begin during a host read, and the first access after a soft reset comes one STATUS read after clk_ctl has seen it end. Contention on the QSPI lines is seen only where the host drives, and a target that keeps driving after CS_N rises is seen only when it drives a 0. The IRQ_N monitor reads two signals inside `bf_top` by name, so a netlist run needs a build without it, and it knows IRQ bits 0 and 1 only, so an access error in a drained case fails its rule. It also assumes that no second trailer is counted within 10 cycles of a clear. The host of the interrupt drain reacts at once or after a fixed delay and never at random, and it never reads the queue while an interrupt is still to be served.

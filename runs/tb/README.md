@@ -40,6 +40,15 @@ and failed as they should with an extra bad frame that the model did not
 expect and with `TRAIN_FRAMES = 2`, which relocks cards sooner than the
 model's relock bound.
 
+## Interrupt drain and full-size pings
+
+`irq_thresholds` (CI) drains the short pings on interrupts and checks the
+queue-threshold and ping-complete interrupts at the IRQ_N pin against
+QUEUE_LEVEL, and `full_scale` (`make tb-full`, outside CI) runs five
+full-size pings with the readout latency of each. Their runs, the checks
+seen to fail on bad input and the per-ping figures are in
+[`full_scale/`](full_scale/README.md).
+
 ## What was not run
 
 No line coverage was measured, the synthesized netlist has not been
