@@ -86,6 +86,13 @@ struct Burst {
   bool cut;
 };
 
+// Interrupt-driven drain of the result queue (stim.txt "drain irq")
+struct Drain {
+  bool     irq = false;
+  int      burst = 0;                 // words per queue read
+  uint32_t threshold = 0;             // QUEUE_THRESHOLD, 0 leaves bit 0 off
+};
+
 struct PingInfo {
   uint32_t ms, commit, period, tx_length, blanking, cells, cell_length;
   uint32_t code_length, gain;
@@ -108,6 +115,7 @@ struct Case {
   std::vector<Marker>  markers;
   std::vector<PingInfo> expected_pings;
   bool                 resets_dl = false;
+  Drain                drain;
 
   int16_t sample(int64_t n, int element) const {
     if (n < n0 || n >= n0 + count) return 0;
@@ -191,6 +199,7 @@ struct HostTiming {
   uint64_t cs_high = 50000;
   uint64_t poll = 2000000;
   uint64_t release_delay = 0;       // self-check: a first access made late
+  uint64_t irq_delay = 0;             // drain irq: IRQ_N low to the service
 };
 
 class HostAgent;
@@ -220,6 +229,17 @@ struct ReleaseWatch {
   int         releases = 0;         // first accesses checked in the run
 };
 
+// ---- IRQ_N and latency monitor of the interrupt drain ----------------------
+struct DrainMonitor;
+DrainMonitor* drain_create(Bench& bench);
+void          drain_clock(DrainMonitor* monitor);
+void          drain_arm(Bench& bench);
+void          drain_downlink(Bench& bench, uint64_t frame, int64_t n, uint64_t time);
+void          drain_cleared(Bench& bench, uint32_t bits, uint64_t last_edge);
+void          drain_word(Bench& bench, size_t index, uint64_t first_edge, uint64_t last_edge);
+void          drain_finish(DrainMonitor* monitor);
+void          drain_delete(DrainMonitor* monitor);
+
 // ---- bench ----------------------------------------------------------------
 struct Bench {
   Case                 kase;
@@ -232,6 +252,7 @@ struct Bench {
   int                  failed = 0;
   std::vector<Card*>   cards;
   HostAgent*           host = nullptr;
+  DrainMonitor*        drain = nullptr;
 
   // DELAYF instances by attach order
   std::vector<int>     delayf_lane;

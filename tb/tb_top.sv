@@ -19,7 +19,12 @@ module tb_top #(
   output logic [3:0]  probe_in_reset,
   output logic        probe_rst_ctl,
   output logic        probe_locked_ctl,
-  output logic [7:0]  probe_capture_reset
+  output logic [7:0]  probe_capture_reset,
+
+  // Taps for the IRQ_N monitor, since the pins do not show when a word is
+  // counted in QUEUE_LEVEL
+  output logic [14:0] queue_level,
+  output logic [14:0] queue_committed
 );
 
   // Board pull-ups on the QSPI data lines
@@ -55,5 +60,8 @@ module tb_top #(
     .qspi_io     (qspi_io),
     .irq_n       (irq_n)
   );
+
+  assign queue_level     = dut.level;
+  assign queue_committed = dut.estimator.queue.commit_ptr;
 
 endmodule

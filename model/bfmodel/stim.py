@@ -19,6 +19,7 @@ GRAMMAR = {
     "pings":         ("num",),
     "burst":         ("num", "num"),
     "data":          ("word+",),
+    "drain":         ("irq", "num", "num"),
 }
 TIMED = {
     "write":         ("num", "num"),
@@ -90,9 +91,9 @@ def _arguments(kinds, words, line_number):
             if word not in RELEASES:
                 raise StimError("line %d: unknown release %r" % (line_number, word))
             out.append(word)
-        elif kind == "hold":
-            if word != "hold":
-                raise StimError("line %d: expected 'hold', got %r" % (line_number, word))
+        elif kind in ("hold", "irq"):
+            if word != kind:
+                raise StimError("line %d: expected %r, got %r" % (line_number, kind, word))
             out.append(word)
         else:
             out.append(_number(word, signed=(kind == "snum")))

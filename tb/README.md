@@ -13,6 +13,7 @@ The sources are listed below.
 | `card.cpp`             | card emulator: clock, uplink frames, faults, downlink decoder   |
 | `host.cpp`             | QSPI host and the execution of `stim.txt`                       |
 | `case_files.cpp`       | reader of `samples.bin`, `stim.txt` and `expected.txt`          |
+| `drain_monitor.cpp`    | IRQ_N rules and readout latency of the interrupt drain          |
 | `harness.h`            | shared declarations                                             |
 | `models/*.sv`          | EHXPLLL, DELAYF, IDDRX1F, ODDRX1F and DCCA models               |
 | `Makefile`             | Verilator build                                                 |
@@ -94,6 +95,8 @@ A reset writes its CONTROL bit with RUN kept. Without `hold` it then polls STATU
 
 `unlock NS` makes the PLL model lose lock for NS ns while the oscillator runs on, waits 250 ns for STATUS to show it and, after the accesses at its index, reads TIMEBASE again, whose count has started again from 0. `reconfigure` stands for the device loading its bitstream again (PROGRAMN): the harness replaces the Verilated model by a new one in a new context at the same time, with every flop and RAM at its initial value, and pulses CS_N so that the front end leaves its random state. After the accesses at its index the host runs its start-up and the untimed commands (configuration, commit, `run`) again. Both flush the queue and need a `resync pll` or `resync ctl` marker, and the downlink checks are paused from the event for the outage plus 40 us, or for 80 us. A card whose decoded downlink index falls back by more than 64 follows the new timebase and drops its backlog.
 
+A case with a `drain irq WORDS THRESHOLD` line is drained on interrupts instead. After start-up the host writes QUEUE_THRESHOLD and enables IRQ bits 0 (queue threshold), 1 (ping complete) and 5, before the commands of the case run. It then waits for IRQ_N to fall at the pin, without any QSPI access, and serves each interrupt in the same way: it reads IRQ_STATUS and writes back the bits 0 and 1 it found, reads QUEUE_LEVEL, and reads that many words in bursts of WORDS, or fewer for the last burst. The case generator writes the line from the `drain` key of the case file (verification document, section 1.2). The host serves an interrupt as soon as IRQ_N falls, or `--irq-delay-us` later, and the interrupt drain runs no timed commands, so the reader refuses a case that has both.
+
 The commands that the verification document (section 1) adds for resets and the beam capture act as follows.
 
 | Command          | Action                                                                     |
@@ -135,7 +138,13 @@ The checks and their outcome are listed below. The run stops at the first failur
 | Eye training                           | a lane whose tap has rested for 100 us is not in the middle of its window (either neighbour of a half tap) |
 | Lane map                               | the DELAYF instances do not map one to one onto the 16 data pins       |
 | Time-out                               | simulated time passes the end of the last expected ping plus 3 ms        |
+| IRQ_N, interrupt drain                 | IRQ_N is high 2 clk_ctl cycles after QUEUE_LEVEL reached QUEUE_THRESHOLD, or 4 cycles after a trailer was counted in QUEUE_LEVEL while bit 1 has not been cleared, or low with neither source, where a source ends 2 cycles after the level falls below the threshold and 10 cycles after the last rising SCK edge of the host's IRQ_STATUS write |
+| Readout latency, interrupt drain       | the last SCK edge of a ping's last trailer word comes more than 2 ms after the end of its receive window, or after the next ping has started |
 | Case files                             | a line cannot be parsed, a file is missing or short, a `burst` lacks `data` words or has too many, the trailers in `expected.txt` differ from `pings`, a marker does not stand before a header, an aborted ping has no aborted trailer or could end whole, the `resync` markers do not match the resets of the queue and clk_est in order, or a held reset has no `settle` or holds other commands |
+
+The IRQ_N monitor samples the pin at every rising edge of `osc_40m`, which is clk_ctl, and takes QUEUE_LEVEL and the committed read pointer of the result queue from two taps that `tb_top.sv` wires to `bf_top` by hierarchical name, because the pins do not show when a word is counted. Their sum gives the words that QUEUE_LEVEL has shown, so the cycle in which a trailer is counted follows from `expected.txt`. The 10-cycle bound of a clear covers the register write crossing to clk_ctl (3 cycles), the register bus access (5) and IRQ_N (2), as for a read fetch in the interface document, section 2.2.
+
+The end of a receive window is the time at which card 0 decodes the first downlink frame with rx_window 0 after a window, for card sample 4 (mw + N), and the next ping's start is the frame with ping_start. Both come from the downlink fields that the cards see, not from the sequencer's own timing. At the end of a drained run the monitor prints one line per ping with the end of the window and, after it, the time at which the last cell record and the trailer were counted in QUEUE_LEVEL, the time at which IRQ_N was low with the trailer counted, the last SCK edge of the trailer and the readout time from the CS_N fall of the read that took the header, followed by the worst delays it saw for each IRQ_N rule.
 
 The downlink checks are suspended for 20 us after a clk_dl reset, and over an `unlock` or `reconfigure` as given in section 5. The downlink field checks compare with the pings of the current timebase only. A run passes only when the last word of `expected.txt` has been read with every compared word equal and every check passed. The pings lost in queue flushes are counted and printed. The last line is `N passed, M failed`, where each ping, each register check, each burst, each wait, the ID, the final error count, each card's downlink and each rested lane count as one check, and the exit code is 0 only for a pass.
 
@@ -151,10 +160,15 @@ python3 tests/tb/run_case.py build/tb/cases/reset_dl -- --release-delay-ps 25000
 TB_CASES=all python3 -m pytest -q tests/tb
 ```
 
-The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping, reset_dp and capture) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file and the reset self-checks, which damage a copy of a reset case or of capture and must see the run fail at the damaged rule: a first access one clk_ctl cycle late (`--release-delay-ps 25000`), a read inside the second reset of reset_est, a silent card in place of the clock stop, a write inside the clk_dl reset expected to be accepted, a TIMEBASE that did not start again and an ERROR_COUNT kept over the reconfiguration. The checks on damaged `release` lines and markers stop at load time and run by default. The capture copies have one expected window word changed, the first arming moved one ping late, or the first expected CAPTURE_PING changed.
+The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping, reset_dp, capture and irq_thresholds) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file except full_scale, the reset self-checks, which damage a copy of a reset case or of capture and must see the run fail at the damaged rule: a first access one clk_ctl cycle late (`--release-delay-ps 25000`), a read inside the second reset of reset_est, a silent card in place of the clock stop, a write inside the clk_dl reset expected to be accepted, a TIMEBASE that did not start again and an ERROR_COUNT kept over the reconfiguration. The checks on damaged `release` lines and markers stop at load time and run by default. The capture copies have one expected window word changed, the first arming moved one ping late, or the first expected CAPTURE_PING changed. The drain self-checks must see the IRQ_N check fail on a QUEUE_THRESHOLD one cell above the monitor's and the latency check fail on a host that serves its interrupts 2.1 ms late. full_scale takes about an hour and runs only with `TB_FULL=1`, which `make tb-full` sets.
+
+```
+make tb-full
+python3 tests/tb/run_case.py tests/cases/full_scale.yaml --timeout-s 7200
+```
 
 The build lands in `build/tb/obj-t16/` and the logs in `build/tb/logs/`. `TRAIN_FRAMES` is 16 by default (`--train-frames`), which relocks a lane in about 2,300 card samples, the span that the dropout cases assume. Verilator runs with `--x-assign unique --x-initial unique`, and each run randomises the initial state with `+verilator+rand+reset+2` and the seed given by `--seed`. A trace needs the separate build that `--trace` selects, and `--coverage FILE` the one with line coverage. The testbench options are listed by `Vtb_top` without arguments.
 
 ## 8 Limits
 
-The models have no propagation delays, so the testbench checks the protocols and the data and never the timing margins, which belong to the timing budgets. The eye model corrupts a whole lane outside its window rather than single bits near the edges of the eye. The oscillator never stops, and a PLL lock loss comes only from `unlock`. A reconfiguration takes no time, the pins are not released during it, and a run that reconfigures keeps line coverage and trace of the first model only up to the reconfiguration. Resets are written by the one QSPI host, so no reset can begin during a host read. A soft reset cannot have both a read inside it and a first access in its first clk_ctl cycle, because the shortest read ends after the reset does, so reset_est and reset_host make two resets each. The first access is timed from an RTL probe, which a host on a board does not have: it shows that the port serves an access in that cycle, and says nothing about how a host would find the cycle. The first access is the first SCK edge of the transaction, and its register-bus access follows about 10 clk_ctl cycles later (*Interface* section 2.2). Contention on the QSPI lines is seen only where the host drives, and a target that keeps driving after CS_N rises is seen only when it drives a 0.
+The models have no propagation delays, so the testbench checks the protocols and the data and never the timing margins, which belong to the timing budgets. The eye model corrupts a whole lane outside its window rather than single bits near the edges of the eye. The oscillator never stops, and a PLL lock loss comes only from `unlock`. A reconfiguration takes no time, the pins are not released during it, and a run that reconfigures keeps line coverage and trace of the first model only up to the reconfiguration. Resets are written by the one QSPI host, so no reset can begin during a host read. A soft reset cannot have both a read inside it and a first access in its first clk_ctl cycle, because the shortest read ends after the reset does, so reset_est and reset_host make two resets each. The first access is timed from an RTL probe, which a host on a board does not have: it shows that the port serves an access in that cycle, and says nothing about how a host would find the cycle. The first access is the first SCK edge of the transaction, and its register-bus access follows about 10 clk_ctl cycles later (*Interface* section 2.2). Contention on the QSPI lines is seen only where the host drives, and a target that keeps driving after CS_N rises is seen only when it drives a 0. The IRQ_N monitor reads two signals inside `bf_top` by name, so a netlist run needs a build without it, and it knows IRQ bits 0 and 1 only, so an access error in a drained case fails its rule. It also assumes that no second trailer is counted within 10 cycles of a clear. The host of the interrupt drain reacts at once or after a fixed delay and never at random, and it never reads the queue while an interrupt is still to be served.

@@ -169,6 +169,15 @@ final sources (the skipped tests are the manual cases and self-checks).
 The other manual cases were not run, and no case loses a trailer while a
 capture is armed.
 
+## Interrupt drain and full-size pings
+
+`irq_thresholds` (CI) drains the short pings on interrupts and checks the
+queue-threshold and ping-complete interrupts at the IRQ_N pin against
+QUEUE_LEVEL, and `full_scale` (`make tb-full`, outside CI) runs five
+full-size pings with the readout latency of each. Their runs, the checks
+seen to fail on bad input and the per-ping figures are in
+[`full_scale/`](full_scale/README.md).
+
 ## What was not run
 
 No line coverage was measured, the synthesized netlist has not been
