@@ -19,8 +19,9 @@ the row names where its result can be seen. "Result in the CI log" means
 that CI runs it and no run record keeps the result. "Manual, in
 ``runs/tb/``" marks a top-level case that runs only with ``TB_CASES=all make
 tb-test`` (*Verification* section 3), whose latest full run is recorded
-there. A run record in ``runs/`` is cited
-with what it reports.
+there. "CI in rotation" marks a reset case that CI runs on two days in
+eight, also recorded there. A run record in ``runs/`` is cited with what it
+reports.
 
 1 Findings of the first pass
 ============================
@@ -44,9 +45,8 @@ with what it reports.
        setup of at least 10 ns is the release margin.
      - tests/unit/host/ scenarios "minimum CS_N setup, 20 ns CS_N high"
        and "read during the power-on reset", result in the CI log. An
-       access right after a soft reset in reset_dp.yaml (CI, result in the
-       CI log), reset_est.yaml, reset_dl.yaml and reset_host.yaml (manual,
-       in ``runs/tb/``). The testbench host makes every third access of each
+       access right after a soft reset in reset_dp.yaml, reset_est.yaml,
+       reset_dl.yaml and reset_host.yaml (CI in rotation, in ``runs/tb/``). The testbench host makes every third access of each
        command at the minimum CS_N setup of 10 ns, in every top-level case. The routed release margin (``runs/full_device/``),
        open.
    * - 2
@@ -81,8 +81,8 @@ with what it reports.
      - Every dual-clock FIFO and handshake resets on both sides together,
        the flushes of each reset are specified, and ports refuse with status
        0x02 until the reset ends (*Clocks and resets* section 3).
-     - reset_dp.yaml (CI), result in the CI log. reset_est.yaml and
-       reset_host.yaml, manual, in ``runs/tb/``. tests/unit/common/ and
+     - reset_dp.yaml, reset_est.yaml and reset_host.yaml, CI in rotation,
+       in ``runs/tb/``. tests/unit/common/ and
        tests/unit/est/ (queue, stream and domain resets), result in the CI
        log. A PLL lock loss at the top level, open.
    * - 5
@@ -95,8 +95,8 @@ with what it reports.
      - tests/unit/seq/ scenarios "clk_dl reset while a ping transmits",
        "clk_dl reset over a cut-off", "clk_dl reset between descriptor and
        ping start" and "clk_dl reset between cut-off and answer", result in
-       the CI log. reset_dl.yaml (a reset inside a ping), manual, in ``runs/tb/``
-       record.
+       the CI log. reset_dl.yaml (a reset inside a ping), CI in rotation,
+       in ``runs/tb/``.
    * - 6
      - With the mixer exp(-j 2 pi f0 t), a rotation of +2 pi frac(D) points
        each beam at its mirror azimuth, so horizontal velocity comes out
@@ -194,8 +194,9 @@ with what it reports.
      - medium
      - A header is written only if the whole ping fits, otherwise the ping
        is dropped whole and counted (specification section 9).
-     - tests/unit/est/ (whole-ping drops), result in the CI log. A host
-       stalled for two pings at the top level, open.
+     - tests/unit/est/ (whole-ping drops), result in the CI log.
+       host_stall.yaml (CI), a host that reads nothing for two full pings,
+       in ``runs/tb/``.
    * - 11a
      - Three EBR per autocorrelator may be too few for the product history
        and the largest long lag.
@@ -252,9 +253,8 @@ with what it reports.
      - The queue's writer discards until the next header, and a clk_dp
        reset ends the open ping with an aborted trailer (specification
        section 9).
-     - tests/unit/est/ (reset points), result in the CI log. reset_dp.yaml
-       (CI), result in the CI log. reset_est.yaml and reset_host.yaml,
-       manual, in ``runs/tb/``.
+     - tests/unit/est/ (reset points), result in the CI log. reset_dp.yaml,
+       reset_est.yaml and reset_host.yaml, CI in rotation, in ``runs/tb/``.
 
 3 Faults found by the cycle model
 =================================
@@ -379,7 +379,10 @@ below with their state in the design as it stands.
        least 16 clk_ctl cycles (400 ns), longer than the answer takes to
        become a descriptor. The register bank then keeps its inactive
        bank, so the next COMMIT copies into a bank that no ping reads.
-     - No test isolates the case, open.
+       Specification section 6.3 states the outcome.
+     - reset_dp_cutoff.yaml (CI in rotation), a reset placed 60 ns after
+       the cut-off index, which a trace shows landing 100 ns after the
+       answer and 21 ns before the descriptor was sent, in ``runs/tb/``.
    * - R2
      - STATUS bit 8 read as "every side of every clk_dp crossing has left
        reset" stays set while one card has no clock, so COMMIT is refused
@@ -389,8 +392,8 @@ below with their state in the design as it stands.
        own crossings only, never the card capture FIFOs. *Clocks and
        resets* section 3 states it.
      - tests/unit/link/ (clock stop of one card while the other runs),
-       result in the CI log. A top-level case with a card absent from
-       power-on, open.
+       result in the CI log. card_absent.yaml (CI), card 6 without a
+       clock from power-on, in ``runs/tb/``.
    * - R3
      - A CONTROL write that sets the clk_dl reset bit and changes RUN in
        the same word may lose the RUN change in the reset crossing.
@@ -398,20 +401,23 @@ below with their state in the design as it stands.
      - Held in the RTL: the register bank sends RUN and START_INDEX again
        when clk_dl leaves reset, and the top level keeps a send that meets
        a busy crossing pending.
-     - reset_dl.yaml checks RUNNING after the reset, manual, in
-       ``runs/tb/``. The combined write itself, open.
+     - reset_dl.yaml checks RUNNING after the reset, CI in rotation, in
+       ``runs/tb/``. reset_dl_run.yaml (CI in rotation), RUN cleared and
+       later set in the same CONTROL word as the clk_dl reset bit, in
+       ``runs/tb/``.
    * - R4
      - After a clk_est reset a beam unit that was not writing in the few
        cycles of the stream reset goes on with its ping, and the fresh
        autocorrelator receives samples without a header.
      - medium
-     - The record writer discards until the next header (specification
-       section 9). Whether the autocorrelator drops samples that reach it
-       before a header is neither stated nor tested, open.
-     - reset_est.yaml (resync to the next header), manual, in
+     - The record writer discards until the next header, and every
+       autocorrelator discards stream words until a header, so the open
+       ping is lost whole (specification section 9).
+     - reset_est.yaml (resync to the next header), CI in rotation, in
        ``runs/tb/``. tests/unit/est/ stream reset cases, result in the CI
-       log. A reset placed between two samples of a window at the top
-       level, open.
+       log. reset_est_sample.yaml (CI in rotation), a reset whose stream
+       reset a trace shows 292 ns after one sample write and 875 ns before
+       the next, in ``runs/tb/``.
    * - R5
      - With an SCK clock tree near the 7.9 ns the QSPI budget allows, the
        count of sent words can reach clk_ctl after CS_N rises, so one word
@@ -440,9 +446,13 @@ below with their state in the design as it stands.
        after a clk_dp reset can apply at the first ping after it, and a
        repeated answer after a RUN restart can carry an earlier COMMIT.
      - low
-     - The collision table in *Interface* section 5 is to be amended with
-       both exceptions. Not done yet, open.
-     - Open.
+     - *Interface* section 5 lists both exceptions as rows of the
+       collision table, and section 6 refers the clk_dp row to the first.
+     - The first: reset_dp.yaml (a COMMIT right after the reset runs from
+       the next ping) and, for a dropped descriptor, reset_dp_cutoff.yaml.
+       The second: reset_dl_repeat.yaml (CI in rotation), a clk_dl reset
+       placed between a cut-off answer and its arrival in clk_dl and a RUN
+       restart 50 us later. All in ``runs/tb/``.
    * - R9
      - Relock time understated: training costs 128 x (TRAIN_FRAMES + 2)
        frames, 3.52 ms, and a relock about 3.64 ms.

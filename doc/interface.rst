@@ -114,7 +114,9 @@ CARD_COUNTERS are refused while clk_dp is in reset, reads of PINGS_DROPPED
 while clk_est is in reset, and reads of QUEUE_LEVEL while the queue is in
 reset (section 6). The counters of CARD_COUNTERS are cleared by a reset of
 clk_dp and reach clk_ctl through a mirror that is refreshed every 1,024
-clk_dp cycles (8.5 us). The dropped-ping count saturates at 255. The
+clk_dp cycles (8.5 us). The dropped-ping count of a card moves when the
+trailer that flags the card leaves the beam units, after the last cell of
+the ping, and saturates at 255. The
 check-error and lock-loss counts wrap, because their saturation is not
 built yet. A check error is counted for each bad frame of a locked lane.
 PINGS_DROPPED saturates at 0xFFFF and is cleared only by a reset of clk_ctl.
@@ -483,6 +485,19 @@ meet on one address or resource.
      - Accepted. The snapshot was taken at COMMIT.
    * - COMMIT while clk_dl or clk_dp is in reset
      - Refused with status 0x02.
+   * - COMMIT accepted after a clk_dp reset
+     - The reset ends COMMIT_BUSY, so the COMMIT is accepted in the first
+       cycle after it, unless a cut-off request is held. If its copy ends
+       before the next cut-off, it applies at the first ping after the
+       reset. This is the one case in which that ping does not run the
+       configuration applied before the reset (section 6).
+   * - clk_dp reset between a cut-off answer and the descriptor's arrival
+       in clk_dp
+     - The descriptor is dropped. The ping keeps its ping number and moves
+       the schedule on by the answered PERIOD but writes no word, the
+       snapshot is discarded, and the next ping runs the applied
+       configuration from its own bank, unless the row above applies
+       (specification section 6.3).
    * - Cut-off request while clk_dp is in reset
      - Held and answered in the first clk_ctl cycle after the reset.
        COMMIT_BUSY is set meanwhile, so a COMMIT in that cycle is refused
@@ -496,6 +511,14 @@ meet on one address or resource.
      - Answered with the open answer under a new tag, and the apply timer
        restarts. COMMIT is refused with status 0x04 until the report that
        carries the new tag arrives or the timer ends.
+   * - RUN cleared and set again within the apply timer of a cut-off whose
+       answer a clk_dl reset has lost
+     - The first cut-off of the restarted schedule finds the lost one open
+       and repeats its answer, with the configuration and commit count
+       taken at the lost cut-off. A COMMIT accepted just before the lost
+       cut-off, whose copy ended only after it, is therefore not taken at
+       the restarted cut-off either, unlike the row on a COMMIT accepted a
+       few cycles before the cut-off. It applies at the cut-off after.
    * - Queue read while the queue, or clk_est, is in reset
      - Refused with status 0x02, the words read 0 and none counts.
    * - Queue reset during a queue read
@@ -548,7 +571,8 @@ the first clk_ctl cycle in which the STATUS reset bit reads 0 again.
        cut-off request was held, which is answered in this cycle and makes
        COMMIT refused with 0x04 until the report of its ping. The first
        ping whose cut-off follows the reset runs with the applied
-       configuration.
+       configuration, unless a COMMIT accepted after the reset has been
+       copied before that cut-off (section 5).
    * - clk_est
      - Queue window, QUEUE_LEVEL, PINGS_DROPPED and capture window reads
        refused with 0x02. The queue is flushed and the open ping is lost

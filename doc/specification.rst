@@ -561,7 +561,17 @@ eligible or was taken at a cut-off and not yet applied, and ends
 COMMIT_BUSY unless a cut-off request is held. The applied configuration and
 its bank stay active, the inactive bank does not change, and clk_dp learns
 the bank again from the next descriptor. A new configuration needs a new
-COMMIT after the reset.
+COMMIT after the reset. Such a COMMIT is accepted as soon as the reset has
+ended, and it applies at the first ping after the reset if its copy ends
+before that ping's cut-off.
+
+A clk_dp reset that begins after a cut-off has been answered and before the
+descriptor has reached clk_dp drops the descriptor, because the descriptor
+handshake is reset on both sides and the sequencer sends each descriptor
+once. The sequencer still counts that ping in the ping number and moves its
+schedule on by the answered PERIOD, but clk_dp never runs it, so it writes
+no word to the result queue. Its snapshot is discarded like any other, so
+the ping after it runs the applied configuration from the applied bank.
 
 While a copy runs, STATUS shows COPY_BUSY and writes to the calibration and
 weight shadow tables are refused busy, so a copy always takes the tables as
@@ -791,6 +801,13 @@ header. A reset of clk_dp while a ping is open ends the ping with an aborted
 trailer. A ping is open from its header entering the beam stream until its
 trailer has left it, so a reset after the window but before the trailer
 also aborts it.
+
+A reset of clk_est clears the autocorrelators but not the beam units, which
+go on with the ping in progress. After the reset every autocorrelator
+discards each word of its beam stream that is not a header, so the samples
+and the trailer of that ping never reach a record, and the ping is lost
+whole, without a trailer. The next ping whose header enters the stream after
+the reset is computed from its own samples alone (section 7.1).
 
 The write side publishes words to the read side in whole records, so
 QUEUE_LEVEL is a multiple of 7 until the host reads part of a record. What

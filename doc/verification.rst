@@ -36,6 +36,8 @@ n0 N                                first card sample of samples.bin
 count N                             rows in samples.bin
 eye CARD LANE LO HI                 DELAYF taps LO to HI capture cleanly
 drift CARD PPM                      card clock offset in parts per million
+absent CARD                         card CARD drives no clock and no lane
+                                    from power-on
 write ADDR DATA                     host write
 commit                              host write to COMMIT, repeated while busy
 run START                           write START_INDEX, then CONTROL.RUN = 1
@@ -55,6 +57,11 @@ at N reset DOMAIN hold              the reset bit alone, the commands up to
 at N settle                         poll STATUS until bits 11:8 read 0
 at N queue WORDS                    one queue read of WORDS words at once,
                                     without QUEUE_LEVEL
+at N reset DOMAIN +PS               the reset placed by time: the last SCK
+                                    edge of its CONTROL write comes PS
+                                    picoseconds after index N began
+at N write ADDR DATA +PS            the write placed by time in the same way
+at N stall M                        no queue read until TIMEBASE >= M
 fault crc CARD N                    frame N of both lanes has a bad check
 fault silent CARD N COUNT           no frames for samples N to N+COUNT-1
 fault clock CARD N COUNT            clock and frames stop for those samples
@@ -75,6 +82,21 @@ first access after the write can be made inside it.
 Timed commands that are due run back to back, ahead of every queue read
 and of the interrupt service, so the command that follows a reset or a
 ``settle`` is the host's first access after the reset has ended.
+
+A placed reset or write takes its time from the downlink. Index N begins,
+for this purpose, when card 0 has received the last bit of the downlink
+frame that carries N, which comes 15.6 ns after the timebase of clk_dl has
+moved to N. The host extrapolates that instant from the latest frame at
+416,667 ps per card sample and starts the write so that its last SCK edge
+lands there plus PS, to the picosecond. A timed command can start up to
+about 3 card samples after TIMEBASE has reached N, and the write itself
+takes about 0.4 us, so PS must exceed about 1.7 us, and the run fails if
+the write can no longer be placed. A CONTROL write that sets a reset bit,
+written with ``write``, is followed by the same STATUS polls as ``reset``.
+
+A stall stops only the queue reads. Timed commands and the interrupt service
+go on, and the host reads TIMEBASE every 2 us near the end of the stall, so
+queue reads resume within a few card samples after TIMEBASE reaches M.
 
 Every read must answer status 0x00 unless an ``expect_status`` names
 another code. A refusal (0x02) after STATUS has shown the domain out of
@@ -137,22 +159,32 @@ its normal trailer.
 The run ends when the last word of the file has been compared. The
 ``pings`` line counts the trailers in the file, aborted ones included.
 
-1.4 Resets in a case file
--------------------------
+1.4 Resets, RUN and host behaviour in a case file
+-------------------------------------------------
 
 An entry of ``updates`` in the case file takes the keys below beside the
 register and table changes and ``commit``. They run in the order of the
-table, after the writes and the commit of the same entry.
+table, after the writes and the commit of the same entry. A case file also
+takes ``absent``, a list of cards that have no clock from power-on (stim
+command ``absent``).
 
-===========  =================================================================
-Key          Contents
-===========  =================================================================
-reset        dp, est, dl or host
-during       accesses inside the reset, each ``{read: ADDR, status: S}`` or
-             ``{write: ADDR, data: D, status: S}``, written with ``hold``
-read         register checks, each ``{address, expect, mask}``, mask optional
-queue        words of one queue read at once
-===========  =================================================================
+============  ================================================================
+Key           Contents
+============  ================================================================
+reset         dp, est, dl or host
+offset_ps     places the reset, or the CONTROL write that combines a RUN
+              change with a clk_dl reset, by time (stim ``+PS``)
+run           true or false, a CONTROL write of RUN, combined with a clk_dl
+              reset in the same word when ``reset: dl`` is given
+start_index   START_INDEX, written before a CONTROL write that sets RUN
+during        accesses inside the reset, each ``{read: ADDR, status: S}`` or
+              ``{write: ADDR, data: D, status: S}``, written with ``hold``
+access        accesses outside a reset with their status, in the same form,
+              written as ``expect_status``
+stall         the index up to which the host reads no queue word
+read          register checks, each ``{address, expect, mask}``, mask optional
+queue         words of one queue read at once
+============  ================================================================
 
 The generator times a reset at ``at`` from the host's point of view. The
 CONTROL write has acted by 4 card samples after the latest start of the
@@ -179,8 +211,38 @@ dp        the cut-off to 128 card samples after the start of any ping, and
           *Reference model* section 3.3 decides each later ping, so a ping
           that starts within RELOCK_MIN of the reset drops every card whole.
           A commit that precedes the reset in file order and that no
-          cut-off has taken is discarded
+          cut-off has taken is discarded. A reset placed at a cut-off index
+          whose write ends 20 to 80 ns after that index began (section
+          1.2) lands between the cut-off answer and the descriptor's
+          arrival in clk_dp, as traces show (``runs/tb/``). The ping then
+          writes no word but keeps its ping number, the schedule moves on
+          by the answered PERIOD, and the answered snapshot is discarded
+dl,       a reset, with or without a RUN clear in the same word, placed 0 to
+placed    20 ns after a cut-off index lands after the cut-off has been taken
+          in clk_ctl and before its answer reaches clk_dl. The answer is
+          lost, no ping runs for that cut-off, the schedule moves on by the
+          running PERIOD, and the cut-off stays open. The first cut-off
+          within the apply timer (245.8 card samples) repeats the open
+          answer and takes no snapshot, and one after it is served as usual.
+          A cut-off within 16 card samples of the timer's end is refused
 ========  ===================================================================
+
+A RUN change is refused within 16 card samples of a cut-off or a ping
+start, except after a lost answer. A RUN clear stops the schedule after
+the ping whose cut-off has been taken, and a RUN set restarts it at
+START_INDEX, which must lie beyond the cut-off and the ping in progress by
+the rules of specification section 6.1. A commit written 12 to 28 card
+samples before a cut-off meets that cut-off with its copy still running and
+applies at the next one.
+
+The queue admission of every ping is computed for two hosts, one that
+reads nothing from the earliest start of a stall to 16 card samples after
+its end and otherwise reads 2 words per card sample, and one that reads
+without delay outside the stall. A ping whose header finds too little room
+for both is dropped, and one that fits for both is kept. A case in which the
+two differ, or in which a header is due within 16 card samples of either end
+of a stall, is refused. A dropped ping keeps its ping number and writes no
+word.
 
 2 Checks and where they run
 ===========================
@@ -299,10 +361,19 @@ timer that models the clock tree is available. The I/O hold margins of
 The testbench runs in Verilator with eight card emulators (frames, drifting
 forwarded clocks, check errors, silent cards, clock stops), a QSPI host
 model and the comparison of every word read with ``expected.txt``. The
-case files in ``tests/cases`` are listed below. CI runs four of them
-(``make tb-test``). The others run with ``TB_CASES=all make tb-test``,
-which no make target calls. No case has a run record, so the result of a
-CI case is only in the CI log.
+case files in ``tests/cases`` are listed below. CI (``make tb-test``) runs
+the six cases marked CI and two of the eight reset cases marked rotated,
+which are taken by the day of the year (day d runs entries d mod 8 and
+d + 3 mod 8 of the list reset_dp, reset_est, reset_dl, reset_host,
+reset_dp_cutoff, reset_dl_run, reset_est_sample, reset_dl_repeat). The
+summary line of the run names them, and ``TB_RESET_DAY=d`` repeats a day's
+choice, so each reset case runs on two days in eight. Together the CI cases show drifting card
+clocks and narrow eyes, check errors and dropouts, an absent card, a host
+stall with a dropped ping, stray accesses and refused accesses during
+resets. They run three at a time, the longest first. The cases marked
+manual run with ``TB_CASES=all make tb-test``, which no make target calls.
+The runs are recorded in ``runs/tb/``, and a CI case's latest result is
+otherwise only in the CI log.
 
 .. list-table::
    :header-rows: 1
@@ -325,11 +396,56 @@ CI case is only in the CI log.
        ping 0 (sound speed and a calibration trim), then an uncommitted
        write that must reach no ping
      - CI
+   * - card_drift.yaml
+     - card clocks from -300 to +300 ppm, 150 ps of wander and six lanes
+       with a narrow DELAYF eye, the cards sending noise from power-on.
+       Each lane rests in the middle of its eye, five pings bit-exact
+     - CI
+   * - card_absent.yaml
+     - card 6 without a clock from power-on. Every ping runs with card 6
+       zeroed and flagged at drop index 0, STATUS shows it unlocked and
+       dropped, its dropped-ping count moves with each trailer, a commit is
+       accepted, and a stray read and a write to ID answer status 0x01
+     - CI
+   * - host_stall.yaml
+     - the host reads nothing for two pings of 256 cells. The third ping
+       is dropped whole, PINGS_DROPPED goes from 0 to 1, and the header of
+       the fourth follows the trailer of the second
+     - CI
    * - reset_dp.yaml
      - clk_dp reset inside a receive window. Aborted trailer, CARD_COUNTERS
        refused then 0, a COMMIT right after the reset, every card dropped
        until it has relocked
-     - CI
+     - CI, rotated
+   * - reset_dp_cutoff.yaml
+     - clk_dp reset placed between the cut-off answer of a ping that
+       applies a commit and the descriptor's arrival in clk_dp. That ping
+       writes nothing, COMMIT_BUSY is clear right after the reset, the next
+       ping runs the old configuration from its own bank, and a later
+       commit is copied into the other bank and runs from the ping after
+     - CI, rotated
+   * - reset_dl_run.yaml
+     - RUN cleared and later set again, each in the same CONTROL word as
+       the clk_dl reset bit. RUNNING follows, no ping runs in between, and
+       pings restart at START_INDEX with ping number 0
+     - CI, rotated
+   * - reset_est_sample.yaml
+     - clk_est reset placed between the stream writes of two beam samples
+       of a window, so the fresh autocorrelators receive samples and a
+       trailer without a header. The open ping lost whole, the next whole
+     - CI, rotated
+   * - reset_dl_repeat.yaml
+     - a commit whose copy still runs at a cut-off, then RUN cleared and
+       clk_dl reset in one write placed between the cut-off answer and its
+       arrival in clk_dl, and RUN set again within the apply timer.
+       COMMIT_BUSY stays set until the restarted ping reports, which runs
+       the repeated answer with the earlier commit, and the next ping takes
+       the later commit (*Interface* section 5)
+     - CI, rotated
+   * - card_eye_hunt.yaml
+     - five lanes whose eye excludes their starting tap, on the zero
+       payload that cards send before the first ping. Fails (section 8)
+     - manual
    * - card_lock_loss.yaml
      - card 5 silent for 16 samples after a window, dropped whole from the
        next ping, relocked by the one after
@@ -364,30 +480,28 @@ CI case is only in the CI log.
    * - reset_est.yaml
      - clk_est reset inside a window while the host reads. PINGS_DROPPED
        refused, then the queue empty and the next ping whole
-     - manual
+     - CI, rotated
    * - reset_dl.yaml
      - clk_dl reset inside a window. COMMIT refused during it, the ping in
        progress completes, the cards stay aligned, a commit right after it
        runs from the next ping
-     - manual
+     - CI, rotated
    * - reset_host.yaml
      - result queue reset during a read. The queue window refused, then the
        queue empty and the next word a header
-     - manual
+     - CI, rotated
 
 The parts of the plan below have no case yet and are open.
 
 * A full-scale ping in which the beam clamp acts. The beam unit testbench
   drives the clamp (section 5), but no top-level case does.
-* Drifting card clocks. The ``drift`` command exists, and no case uses it.
 * A card clock that stops for several pings and returns (``fault clock``).
-* A host that stops reading for two pings so that whole pings are dropped,
-  every command at the minimum CS_N setup and high time, and a PLL lock
+* Every command at the minimum CS_N setup and high time, and a PLL lock
   loss. The case format has no command for them yet.
-* Every register and window, stray and misaligned addresses, writes to
-  read-only registers, the status codes, ERROR_COUNT, LAST_ERROR and the
-  interrupt rules at the top level. The host unit testbench covers them in
-  ``host_top`` alone.
+* Every register and window, misaligned addresses, the status codes,
+  LAST_ERROR and the interrupt rules at the top level. card_absent.yaml
+  makes one stray read and one write to a read-only register, and the host
+  unit testbench covers the rest in ``host_top`` alone.
 * rotation_sign_bad, short_pings compared with a model built with the
   rotation sign reversed, which must fail to show that the comparison can
   see a mirrored beam. The model side of this check is in
@@ -496,18 +610,21 @@ listed below.
      - inside a receive window
      - aborted trailer, no stale or duplicated record, CARD_COUNTERS refused
        then 0, next ping bit-exact after relock
-     - reset_dp.yaml. Host unit scenarios on the cut-off answer around a
-       clk_dp reset
+     - reset_dp.yaml, and reset_dp_cutoff.yaml for a reset placed between
+       a cut-off answer and its descriptor. Host unit scenarios on the
+       cut-off answer around a clk_dp reset
    * - clk_est
      - while records are written and read
      - queue refused then empty, no headless fragment, next ping whole
-     - reset_est.yaml, tests/unit/est/
+     - reset_est.yaml, reset_est_sample.yaml (placed between two beam
+       samples), tests/unit/est/
    * - clk_dl
      - between a cut-off and its ping start, and inside a ping
      - COMMIT refused, ping in progress complete, next scheduled ping runs
        with ping number 0, cards still aligned
-     - reset_dl.yaml (inside a ping). Between a cut-off and its ping start
-       only in tests/unit/seq/ and tests/unit/host/
+     - reset_dl.yaml (inside a ping), reset_dl_run.yaml (with a RUN change
+       in the same CONTROL word, between pings). Between a cut-off and its
+       ping start only in tests/unit/seq/ and tests/unit/host/
    * - queue
      - during a queue read
      - the read counts nothing, QUEUE_LEVEL 0, the next record read is a
@@ -521,7 +638,9 @@ listed below.
    * - card clock loss
      - inside a receive window
      - only that card drops, its trailer index matches the model
-     - tests/unit/link/ (clock stop). Top level open
+     - tests/unit/link/ (clock stop). card_absent.yaml for a card whose
+       clock never runs. A clock loss inside a window at the top level,
+       open
    * - CS_N
      - in the middle of a queue word and of a write word
      - the cut word is not counted or not written, the next transaction is
@@ -612,8 +731,16 @@ listed in *Design review* section 3. None is a top-level case yet.
 8 Status
 ========
 
-Apart from the CI cases, no test of sections 3 to 5 has a record of its
-result outside the CI log. The records that exist are the protocol models
+The top-level cases are recorded in ``runs/tb/``. One case there fails
+and stays listed. card_eye_hunt.yaml starts five lanes outside their DELAYF
+eye while the cards send constant frames. A hunting lane whose frames pass
+the check at an offset where ``seq`` does not continue neither slips nor
+counts them toward the 256 bad frames that move its tap (specification
+section 3.2), so it is still at its first tap when the payload changes at
+the first ping, and the first ping's records differ from the model. The
+model tests and unit testbenches of section 4 have no record of their
+result outside the CI log. The other records that exist are the protocol
+models
 (``runs/model_check/``), the pinout proof on ``bf_io_check``
 (``runs/pinout/``), the out-of-context runs of the beam units, the
 demodulators, the estimator, the host port and sequencer, the card link

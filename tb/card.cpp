@@ -23,6 +23,11 @@ double Card::edge_time(int64_t edge) const {
 }
 
 void Card::schedule() {
+  if (settings_.absent) {
+    next_time_ = UINT64_MAX;
+    return;
+  }
+
   // Data is centred between the clock edges, a quarter clock period early.
   // With edge_data the bit is applied in the same step as its clock edge,
   // which samples it in a zero-delay model and halves the steps.
@@ -189,6 +194,10 @@ void Card::downlink_bit(int bit, bool rising, uint64_t time) {
   continuous_ = true;
   index_full_ = full;
   ++downlink_frames;
+  if (index_ == 0) {
+    bench_.dl_frame_index = full;
+    bench_.dl_frame_time = time;
+  }
 
   // The card counts on by itself during a silence, half a card sample
   // behind the downlink, so the first index after it can be two ahead. The

@@ -158,7 +158,16 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
       if (!arity(2) || !num(1)) return false;
       c.pings = static_cast<int>(val[1]);
     } else if (verb == "write") {
-      if (!arity(base + 3) || !num(base + 1) || !num(base + 2)) return false;
+      const bool placed = cmd.timed && tok.size() == base + 4;
+      if ((!placed && !arity(base + 3)) || !num(base + 1) || !num(base + 2)) return false;
+      if (placed) {
+        int64_t offset = -1;
+        if (tok[base + 3][0] != '+' || !parse_int(tok[base + 3].substr(1), offset) || offset < 0) {
+          error = "stim.txt line " + std::to_string(number) + ": expected '+PS' in '" + text + "'";
+          return false;
+        }
+        cmd.offset_ps = offset;
+      }
       cmd.verb = verb;
       cmd.address = static_cast<uint32_t>(val[base + 1]);
       cmd.data = static_cast<uint32_t>(val[base + 2]);
@@ -173,22 +182,47 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
       cmd.data = static_cast<uint32_t>(val[1]);
       c.commands.push_back(cmd);
     } else if (cmd.timed && verb == "reset") {
-      if (tok.size() != base + 2 && !arity(base + 3)) return false;
+      if (tok.size() < base + 2 || tok.size() > base + 4) {
+        error = "stim.txt line " + std::to_string(number) + ": wrong argument count in '" + text + "'";
+        return false;
+      }
       cmd.verb = verb;
       cmd.domain = tok[base + 1];
       if (cmd.domain != "dp" && cmd.domain != "est" && cmd.domain != "dl" && cmd.domain != "host") {
         error = "stim.txt line " + std::to_string(number) + ": unknown domain '" + cmd.domain + "'";
         return false;
       }
-      if (tok.size() == base + 3) {
-        if (tok[base + 2] != "hold") {
-          error = "stim.txt line " + std::to_string(number) + ": expected 'hold' in '" + text + "'";
+      for (size_t i = base + 2; i < tok.size(); ++i) {
+        int64_t offset = -1;
+        if (tok[i] == "hold" && !cmd.hold) {
+          cmd.hold = true;
+        } else if (tok[i][0] == '+' && cmd.offset_ps < 0 && parse_int(tok[i].substr(1), offset) &&
+                   offset >= 0) {
+          cmd.offset_ps = offset;
+        } else {
+          error = "stim.txt line " + std::to_string(number) + ": expected 'hold' or '+PS' in '" +
+                  text + "'";
           return false;
         }
-        cmd.hold = true;
       }
       if (cmd.domain == "dl") c.resets_dl = true;
       c.commands.push_back(cmd);
+    } else if (cmd.timed && verb == "stall") {
+      if (!arity(base + 2) || !num(base + 1)) return false;
+      if (val[base + 1] <= cmd.at) {
+        error = "stim.txt line " + std::to_string(number) + ": a stall must end after it begins";
+        return false;
+      }
+      cmd.verb = verb;
+      cmd.until = val[base + 1];
+      c.commands.push_back(cmd);
+    } else if (!cmd.timed && verb == "absent") {
+      if (!arity(2) || !num(1)) return false;
+      if (val[1] < 0 || val[1] >= CARDS) {
+        error = "stim.txt line " + std::to_string(number) + ": absent card out of range";
+        return false;
+      }
+      c.absent[val[1]] = true;
     } else if (cmd.timed && verb == "settle") {
       if (!arity(base + 1)) return false;
       cmd.verb = verb;

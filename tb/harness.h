@@ -61,6 +61,8 @@ struct Command {
   int         status = 0;           // expect_status: status code
   bool        has_data = false;     // expect_status: a write of data
   int         words = 0;            // queue: words in one burst
+  int64_t     offset_ps = -1;       // reset: last SCK edge this long after index at
+  int64_t     until = 0;            // stall: no queue read before this index
 };
 
 // A line of expected.txt that is not a word: "resync DOMAIN" or
@@ -95,6 +97,7 @@ struct Case {
   int                  eye_lo[LANES];
   int                  eye_hi[LANES];
   double               drift_ppm[CARDS] = {};
+  bool                 absent[CARDS] = {};
   std::vector<Fault>   faults;
   std::vector<Command> commands;
   std::vector<Burst>   bursts;
@@ -128,6 +131,7 @@ struct CardSettings {
   int      latency = 4;             // card samples after the downlink index
   int      lane_skew = 0;           // lane 1 late by this many bits
   bool     edge_data = false;       // data change with the clock edge
+  bool     absent = false;          // no clock and no frames from power-on
 };
 
 class Card {
@@ -215,6 +219,11 @@ struct Bench {
   // Commit count to transmit code, from the host's shadow writes
   std::map<uint32_t, uint64_t> code_of_commit;
   uint64_t             dl_reset_time = UINT64_MAX;
+
+  // Latest downlink frame decoded by a card, as the time reference of a
+  // placed reset
+  int64_t              dl_frame_index = -1;
+  uint64_t             dl_frame_time = 0;
 
   // Pin monitor
   uint64_t             last_dl_clk_edge[2] = {0, 0};

@@ -96,6 +96,8 @@ class HostAgent {
   void execute(const Command& cmd);
   void commit();
   void reset_domain(const std::string& domain, bool hold);
+  void place_write(int64_t index, int64_t offset_ps);
+  bool stalled();
   void settle();
   void check_read(const Command& cmd);
   void expect_status(const Command& cmd);
@@ -144,6 +146,7 @@ class HostAgent {
   int                    trailers_ = 0;
   size_t                 burst_index_ = 0;
   uint64_t               last_irq_check_ = 0;
+  int64_t                stall_until_ = -1;
 };
 
 // ---- handoff --------------------------------------------------------------
@@ -347,6 +350,16 @@ void HostAgent::program() {
       }
     }
 
+    if (stalled()) {
+      uint64_t pause = timing_.poll;
+      if (next < commands.size()) {
+        const double lead = static_cast<double>(commands[next].at - 8 - estimated_timebase());
+        pause = std::min<uint64_t>(pause, static_cast<uint64_t>(std::max(1.0, lead) * SAMPLE_PS));
+      }
+      sleep(pause);
+      continue;
+    }
+
     const uint32_t level = read_register(REG_QUEUE_LEVEL);
     if (level == 0) {
       uint64_t pause = timing_.poll;
@@ -427,6 +440,8 @@ void HostAgent::execute(const Command& cmd) {
     const uint64_t deadline = bench_.now + 200000000;
     while (copying && (read_register(REG_STATUS) & (1u << 5)))
       if (bench_.now > deadline) fail("COPY_BUSY stays set for 200 us");
+    if (cmd.offset_ps >= 0) place_write(cmd.at, cmd.offset_ps);
+    if (cmd.address == REG_CONTROL && (data & 0x40)) bench_.dl_reset_time = bench_.now;
     write(cmd.address, data);
     if (cmd.address == REG_CONTROL && (data & 0xF0)) settle();
   } else if (cmd.verb == "commit") {
@@ -436,6 +451,7 @@ void HostAgent::execute(const Command& cmd) {
     run_bit_ = 1;
     write(REG_CONTROL, run_bit_);
   } else if (cmd.verb == "reset") {
+    if (cmd.offset_ps >= 0) place_write(cmd.at, cmd.offset_ps);
     reset_domain(cmd.domain, cmd.hold);
   } else if (cmd.verb == "settle") {
     settle();
@@ -445,6 +461,9 @@ void HostAgent::execute(const Command& cmd) {
     expect_status(cmd);
   } else if (cmd.verb == "queue") {
     read_queue(cmd.words);
+  } else if (cmd.verb == "stall") {
+    stall_until_ = cmd.until;
+    note(bench_, "queue reads stall until TIMEBASE reaches " + std::to_string(cmd.until));
   }
   if (bench_.verbose) note(bench_, "stim.txt line " + std::to_string(cmd.line) + " done");
 }
@@ -496,6 +515,45 @@ void HostAgent::reset_domain(const std::string& domain, bool hold) {
   note(bench_, "reset " + domain);
   holding_ = true;
   if (!hold) settle();
+}
+
+// The write is started so that its last SCK edge comes offset_ps after
+// card sample index began in clk_dl. That instant is taken from the end of
+// the downlink frame that carries the index, extrapolated from the latest
+// frame card 0 has decoded.
+void HostAgent::place_write(int64_t index, int64_t offset_ps) {
+  if (bench_.dl_frame_index < 0) fail("a placed reset needs a decoded downlink frame");
+  const double reference = static_cast<double>(bench_.dl_frame_time) +
+                           static_cast<double>(index - bench_.dl_frame_index) * SAMPLE_PS;
+  const uint64_t setups[3] = {timing_.cs_setup_min, timing_.sck_period * 3 / 4,
+                              timing_.sck_period * 5 / 4};
+  const uint64_t lead = setups[writes_done_ % 3] + 17 * timing_.sck_period;
+  const double start = reference + static_cast<double>(offset_ps) - static_cast<double>(lead);
+  const double earliest =
+      static_cast<double>(std::max(bench_.now + 1, last_cs_rise_ + timing_.cs_high));
+  if (start < earliest)
+    fail("the reset placed " + std::to_string(offset_ps) + " ps after index " +
+         std::to_string(index) + " would have to start " +
+         time_us(static_cast<uint64_t>(earliest - start)) + " ago");
+  const uint64_t begin = static_cast<uint64_t>(std::llround(start));
+  if (begin > bench_.now + 1) sleep(begin - 1 - bench_.now);
+  note(bench_, "CONTROL write placed to end " + std::to_string(offset_ps) + " ps after index " +
+                   std::to_string(index) + " (frame reference " +
+                   time_us(static_cast<uint64_t>(reference)) + ")");
+}
+
+// Queue reads wait while a stall runs, and TIMEBASE is read again to see
+// its end.
+bool HostAgent::stalled() {
+  if (stall_until_ < 0) return false;
+  if (estimated_timebase() >= stall_until_ - 8) {
+    timebase_ = read_register(REG_TIMEBASE);
+    timebase_time_ = bench_.now;
+  }
+  if (timebase_ < stall_until_) return true;
+  note(bench_, "stall ends at TIMEBASE " + std::to_string(timebase_));
+  stall_until_ = -1;
+  return false;
 }
 
 // Poll at the minimum CS_N high time, so the first access after the reset

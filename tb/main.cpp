@@ -8,6 +8,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <fstream>
 #include <memory>
 #include <string>
 
@@ -238,6 +239,15 @@ int main(int argc, char** argv) {
   bench_global = &bench;
   bench.verbose = opt.verbose;
 
+  // The RTL loads its tables by paths relative to the repository root, and a
+  // missing table leaves a ROM at its random initial state with only a
+  // warning, so a run from elsewhere is refused.
+  if (!std::ifstream("rtl/tables/fir_taps.hex")) {
+    std::printf("FAIL rtl/tables/fir_taps.hex not found, run from the repository root\n"
+                "0 passed, 1 failed\n");
+    return 1;
+  }
+
   std::string error;
   if (!load_case(opt.case_folder, bench.kase, error)) {
     std::printf("FAIL case files: %s\n0 passed, 1 failed\n", error.c_str());
@@ -305,6 +315,7 @@ int main(int argc, char** argv) {
     settings.latency = opt.latency;
     settings.lane_skew = opt.lane_skew ? (card * 5) % 7 : 0;
     settings.edge_data = opt.edge_data;
+    settings.absent = bench.kase.absent[card];
     bench.cards.push_back(new Card(card, bench, settings));
   }
   bench.host = host_create(bench, opt.host);
@@ -385,6 +396,10 @@ int main(int argc, char** argv) {
   for (size_t id = 0; id < bench.delayf_lane.size(); ++id) {
     const int lane = bench.delayf_lane[id];
     if (lane < 0) continue;
+    if (bench.kase.absent[lane / 2]) {
+      std::printf("lane %2d: card absent, no training\n", lane);
+      continue;
+    }
     const int lo = bench.kase.eye_lo[lane];
     const int hi = bench.kase.eye_hi[lane];
     const int tap = bench.delayf_tap[id];

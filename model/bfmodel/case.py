@@ -15,15 +15,16 @@ from .config import (CaseError, Config, calibration_table, registers_from,
                      weight_table)
 from .model import SampleArray, ping_words
 from .scene import Scene
-from .schedule import apply_faults, apply_resets, build_pings
+from .schedule import apply_faults, apply_resets, apply_stalls, build_pings
 from .stim import format_number
 
 CASE_KEYS = {
     "description", "start_index", "pings", "n0", "count", "registers", "calibration",
-    "weights", "scene", "updates", "faults", "eye", "drift", "reads",
+    "weights", "scene", "updates", "faults", "eye", "drift", "reads", "absent",
 }
 UPDATE_KEYS = {"at", "registers", "calibration", "calibration_set", "weights",
-               "weights_set", "commit", "reset", "during", "read", "queue"}
+               "weights_set", "commit", "reset", "during", "read", "queue", "offset_ps",
+               "run", "start_index", "stall", "access"}
 DOMAINS = ("dp", "est", "dl", "host")
 
 # ---------------------------------------------------------------------------
@@ -82,17 +83,28 @@ class Case:
             self.faults.append({"type": fault["type"], "card": int(fault["card"]),
                                 "n": int(fault["n"]), "count": int(fault.get("count", 1))})
 
+        self.absent = sorted({int(card) for card in spec.get("absent") or []})
+        if any(not 0 <= card < P.CARDS for card in self.absent):
+            raise CaseError("absent card out of range")
         self.eye = [list(map(int, line)) for line in spec.get("eye") or []]
         self.drift = [list(line) for line in spec.get("drift") or []]
         self.reads = [str(v) for v in spec.get("reads") or [P.RECORD_WORDS * 8]]
         self.scene_spec = spec.get("scene") or {}
 
-        self.pings = build_pings(self.initial, self.start_index, self.ping_count,
-                                 self.commands)
-        lock_losses = apply_resets(self.pings, self.commands)
-        apply_faults(self.pings, self.faults, lock_losses)
+        # Every ping of the schedule, then the ones that reach the queue. A
+        # ping whose descriptor a clk_dp reset lost, or that the queue had
+        # no room for, keeps its number but writes no word.
+        self.schedule = build_pings(self.initial, self.start_index, self.ping_count,
+                                    self.commands)
+        lock_losses = apply_resets(self.schedule, self.commands)
+        apply_faults(self.schedule, self.faults, lock_losses, self.absent)
+        apply_stalls(self.schedule, self.commands)
+        self.pings = [p for p in self.schedule if not p.lost and not p.dropped]
+        self.ping_count = len(self.pings)
+        if not self.pings:
+            raise CaseError("no ping reaches the queue")
 
-        end = 4 * self.pings[-1].next_ms
+        end = 4 * self.schedule[-1].next_ms
         n0 = spec.get("n0", "auto")
         self.n0 = 4 * self.start_index if n0 == "auto" else int(n0)
         count = spec.get("count", "auto")
@@ -103,7 +115,7 @@ class Case:
     def transmissions(self):
         return [{"n_tx": ping.ns, "code": ping.config.code,
                  "code_length": ping.config.registers["CODE_LENGTH"],
-                 "tx_length": ping.config.registers["TX_LENGTH"]} for ping in self.pings]
+                 "tx_length": ping.config.registers["TX_LENGTH"]} for ping in self.schedule]
 
     def scene(self):
         return Scene(self.scene_spec, self.transmissions())
@@ -122,6 +134,7 @@ class Case:
                   "count %d" % self.count]
         lines += ["eye %d %d %d %d" % tuple(line) for line in self.eye]
         lines += ["drift %d %s" % (int(card), ppm) for card, ppm in self.drift]
+        lines += ["absent %d" % card for card in self.absent]
         for fault in self.faults:
             if fault["type"] == "crc":
                 lines.append("fault crc %d %d" % (fault["card"], fault["n"]))
@@ -160,18 +173,49 @@ class Case:
 def host_accesses(update, at):
     """Timed commands of an update beside its writes and commit.
 
-    They run in the order reset, accesses during the reset, register reads,
-    queue read.
+    They run in the order RUN change or reset, accesses during the reset,
+    other accesses, stall, register reads, queue read.
     """
     out = []
     if "during" in update and "reset" not in update:
         raise CaseError("update at %d has accesses during a reset but no reset" % at)
-    if "reset" in update:
+    if "offset_ps" in update and "reset" not in update:
+        raise CaseError("update at %d places a write by time without a reset" % at)
+    if "start_index" in update and "run" not in update:
+        raise CaseError("update at %d writes START_INDEX without a RUN change" % at)
+    if "run" in update:
+        # RUN and a reset bit in one CONTROL word
+        run = bool(update["run"])
+        domain = update.get("reset")
+        if domain not in (None, "dl") or "during" in update:
+            raise CaseError("update at %d: a RUN change combines with a plain clk_dl reset "
+                            "only" % at)
+        offset = update.get("offset_ps")
+        command = {"at": at, "commit": False, "run": run,
+                   "start_index": update.get("start_index"),
+                   "offset_ps": None if offset is None else int(offset)}
+        if domain:
+            command.update({"reset": domain, "during": []})
+        out.append(command)
+    elif "reset" in update:
         domain = update["reset"]
         if domain not in DOMAINS:
             raise CaseError("unknown reset domain %r" % domain)
         during = [probe(item, at) for item in update.get("during") or []]
-        out.append({"at": at, "commit": False, "reset": domain, "during": during})
+        offset = update.get("offset_ps")
+        if offset is not None and (int(offset) < 0 or during):
+            raise CaseError("update at %d: a placed reset takes a positive offset and no "
+                            "accesses inside it" % at)
+        out.append({"at": at, "commit": False, "reset": domain, "during": during,
+                    "offset_ps": None if offset is None else int(offset)})
+    for item in update.get("access") or []:
+        address, status, data = probe(item, at)
+        out.append({"at": at, "commit": False, "access": (address, status, data)})
+    if "stall" in update:
+        until = int(update["stall"])
+        if until <= at:
+            raise CaseError("stall at %d must end after it begins" % at)
+        out.append({"at": at, "commit": False, "stall": until})
     for item in update.get("read") or []:
         unknown = set(item) - {"address", "expect", "mask"}
         if unknown or "address" not in item or "expect" not in item:
@@ -188,23 +232,40 @@ def host_accesses(update, at):
 
 
 def probe(item, at):
-    """An access made while a reset is held: (address, status, data or None)."""
+    """An access with its expected status: (address, status, data or None)."""
     if set(item) == {"read", "status"}:
         return (int(item["read"]), int(item["status"]), None)
     if set(item) == {"write", "data", "status"}:
         return (int(item["write"]), int(item["status"]), int(item["data"]))
-    raise CaseError("access during the reset at %d must be {read, status} or "
-                    "{write, data, status}" % at)
+    raise CaseError("access at %d must be {read, status} or {write, data, status}" % at)
 
 
 def command_text(command):
     """stim.txt commands, without their "at N", of one timed command."""
     if command["commit"]:
         return ["commit"]
+    if "run" in command:
+        lines = []
+        if command["start_index"] is not None:
+            lines.append("write %s %s" % (format_number(P.REGISTERS["START_INDEX"]),
+                                          format_number(int(command["start_index"]))))
+        data = int(command["run"]) | (0x40 if command.get("reset") == "dl" else 0)
+        text = "write %s %s" % (format_number(P.REGISTERS["CONTROL"]), format_number(data))
+        if command.get("offset_ps") is not None:
+            text += " +%d" % command["offset_ps"]
+        return lines + [text]
+    if "stall" in command:
+        return ["stall %d" % command["stall"]]
+    if "access" in command:
+        address, status, data = command["access"]
+        text = "expect_status %s 0x%02X" % (format_number(address), status)
+        return [text if data is None else text + " " + format_number(data)]
     if "write" in command:
         address, data = command["write"]
         return ["write %s %s" % (format_number(address), format_number(data))]
     if "reset" in command:
+        if command.get("offset_ps") is not None:
+            return ["reset %s +%d" % (command["reset"], command["offset_ps"])]
         if not command["during"]:
             return ["reset %s" % command["reset"]]
         lines = ["reset %s hold" % command["reset"]]

@@ -206,6 +206,9 @@ COMMIT_MARGIN     = 256
 # been acknowledged, and counts as made COMMIT_DEFER samples after the start.
 COMMIT_DEFER      = 128
 
+# Length of one card sample in picoseconds, the unit of a reset placed by time
+SAMPLE_PS         = 1e12 / FS
+
 # A card that lost lock is relocked RELOCK_BOUND card samples after its
 # fault ends and certainly not within RELOCK_MIN.
 RELOCK_BOUND      = 4096

@@ -15,6 +15,21 @@ RESET_SAMPLES = 24
 RESET_MARGIN = 16
 # Queue words that the host reads in one card sample at 50 MHz, rounded down
 QUEUE_WORDS_PER_SAMPLE = 2
+# The host's queue reads resume within this many card samples after a stall
+STALL_SLACK = 16
+# A clk_dp reset whose CONTROL write ends this many picoseconds after the
+# downlink frame of a cut-off index lands between the cut-off answer and the
+# descriptor's arrival in clk_dp (measured in the traces of runs/tb/)
+DESCRIPTOR_LOSS_PS = (20000, 80000)
+# A clk_dl reset placed the same way 0 to 20 ns after a cut-off index lands
+# after the cut-off has been taken in clk_ctl and before the answer has
+# reached clk_dl, so the answer is lost and the cut-off stays open.
+ANSWER_LOSS_PS = (0, 20000)
+# The apply timer, 4,096 clk_ctl cycles, in card samples
+APPLY_TIMER_SAMPLES = 4096 * 25e-9 * P.FS
+# A commit at 12 to 28 card samples before a cut-off writes COMMIT before the
+# cut-off, and its copy (30.7 card samples) still runs at the cut-off.
+CLOSE_COMMIT = (12, 28)
 
 
 class Ping:
@@ -27,6 +42,8 @@ class Ping:
         self.drop = [None] * P.CARDS        # card sample where the card drops
         self.abort = None                   # (fewest, most) cell records before
         self.markers = []                   # expected.txt lines before the ping
+        self.lost = False                   # descriptor lost in a clk_dp reset
+        self.dropped = False                # no room in the result queue
 
     @property
     def ns(self):
@@ -70,11 +87,22 @@ class Ping:
 
 def command_samples(command):
     """Card samples that the host may spend on one timed command."""
+    if "run" in command:
+        writes = 2 if command.get("start_index") is not None else 1
+        return (ACCESS_SAMPLES * writes + (RESET_SAMPLES if "reset" in command else 0) +
+                placed_samples(command))
     if "reset" in command:
-        return RESET_SAMPLES + ACCESS_SAMPLES * len(command.get("during") or [])
+        return (RESET_SAMPLES + ACCESS_SAMPLES * len(command.get("during") or []) +
+                placed_samples(command))
     if "queue" in command:
         return ACCESS_SAMPLES + -(-command["queue"] // QUEUE_WORDS_PER_SAMPLE)
     return ACCESS_SAMPLES
+
+
+def placed_samples(command):
+    """Card samples that a reset placed by time waits before its write."""
+    offset = command.get("offset_ps")
+    return 0 if offset is None else int(offset / P.SAMPLE_PS) + 1
 
 
 def timed_spans(commands):
@@ -110,9 +138,15 @@ class Reset:
         self.index = index
         self.domain = command["reset"]
         self.at = command["at"]
+        self.offset_ps = command.get("offset_ps")
         self.early = window[0]
         self.acts = window[1] + ACCESS_SAMPLES
         self.end = window[2]
+        if self.offset_ps is not None:
+            # the write ends at a known time after the index
+            self.early = self.at + int(self.offset_ps / P.SAMPLE_PS)
+            self.acts = self.early + 1
+            self.end = self.acts + RESET_SAMPLES
 
     def meets(self, low, high):
         return overlaps(self.early - RESET_MARGIN, self.end + RESET_MARGIN, low, high)
@@ -164,6 +198,8 @@ def build_pings(initial, start_index, pings, commands):
     # reset, and a commit that comes before a clk_dp reset in the file and
     # has not been taken at a cut-off is lost with the snapshot.
     resets = resets_of(commands)
+    windows = command_windows(commands)
+    run_changes = [(c, w) for c, w in zip(commands, windows) if "run" in c]
 
     out = []
     ms = start_index
@@ -172,19 +208,70 @@ def build_pings(initial, start_index, pings, commands):
     pending = list(commits)
     issued = 0
     passed = set()
-    for number in range(pings):
+    running = True
+    last_started = None
+    open_answer = None
+    while len(out) < pings:
         cutoff = 4 * (ms - P.CUTOFF)
         ns = 4 * ms
 
+        # RUN changes that act before this cut-off. A clear stops the
+        # schedule, and a set restarts it at its START_INDEX.
+        restarted = False
+        while run_changes and run_changes[0][1][2] + RESET_MARGIN < cutoff:
+            command, (early, _, late) = run_changes.pop(0)
+            if command["run"]:
+                if not running:
+                    ms = restart_start(command, late, last_started)
+                    restarted = True
+                running = True
+            else:
+                running = False
+        if restarted:
+            continue
+        if not running:
+            if not any(c["run"] for c, _ in run_changes):
+                raise CaseError("RUN stays clear after %d pings of %d" % (len(out), pings))
+            command, (early, _, late) = run_changes.pop(0)
+            while not command["run"]:
+                command, (early, _, late) = run_changes.pop(0)
+            ms = restart_start(command, late, last_started)
+            running = True
+            continue
+
         # A clk_dl reset restarts the ping number, and a clk_dp reset
-        # discards a snapshot that no cut-off has taken yet.
+        # discards a snapshot that no cut-off has taken yet. A clk_dp reset
+        # placed just after a cut-off loses that ping's descriptor, and a
+        # clk_dl reset placed there loses its answer.
+        lost = None
+        answer_lost = False
         for k, reset in enumerate(resets):
+            if reset.domain == "dl" and reset.offset_ps is not None and reset.early == cutoff:
+                low, high = ANSWER_LOSS_PS
+                residual = reset.offset_ps - (cutoff - reset.at) * P.SAMPLE_PS
+                if not low <= residual <= high:
+                    raise CaseError("clk_dl reset at %d +%d ps ends its write %d ps after the "
+                                    "cut-off, outside the %d to %d ps that lose the answer"
+                                    % (reset.at, reset.offset_ps, residual, low, high))
+                answer_lost = True
+                continue
+            if reset.domain == "dp" and reset.offset_ps is not None and reset.early == cutoff \
+                    and k not in passed:
+                low, high = DESCRIPTOR_LOSS_PS
+                residual = reset.offset_ps - (cutoff - reset.at) * P.SAMPLE_PS
+                if not low <= residual <= high:
+                    raise CaseError("clk_dp reset at %d +%d ps ends its write %d ps after the "
+                                    "cut-off, outside the %d to %d ps that lose the descriptor"
+                                    % (reset.at, reset.offset_ps, residual, low, high))
+                lost = k
+                passed.add(k)
+                continue
             if reset.domain == "dl" and reset.meets(cutoff, ns):
                 raise CaseError("clk_dl reset at %d meets the cut-off or the start of ping %d"
-                                % (reset.at, number))
+                                % (reset.at, len(out)))
             if reset.domain == "dp" and reset.meets(cutoff, ns + P.COMMIT_DEFER):
                 raise CaseError("clk_dp reset at %d meets the cut-off or the swap of ping %d"
-                                % (reset.at, number))
+                                % (reset.at, len(out)))
             if k in passed or reset.domain not in ("dp", "dl") or reset.end >= cutoff:
                 continue
             passed.add(k)
@@ -198,18 +285,89 @@ def build_pings(initial, start_index, pings, commands):
                 # COMMIT answers busy from the cut-off until the swap has been
                 # acknowledged, and the host repeats it until it is taken.
                 commit["late"] = max(commit["late"], ns + P.COMMIT_DEFER)
+            elif CLOSE_COMMIT[0] <= cutoff - commit["at"] <= CLOSE_COMMIT[1] and \
+                    commit["early"] == commit["at"]:
+                # copy still running at the cut-off, eligible from the next
+                commit["late"] = cutoff - P.COMMIT_MARGIN
             elif commit["late"] >= cutoff - P.COMMIT_MARGIN and commit["early"] < cutoff:
                 raise CaseError("commit at %d is within %d card samples before the cut-off %d "
-                                "of ping %d" % (commit["at"], P.COMMIT_MARGIN, cutoff, number))
-        taken = [c for c in pending if c["late"] + P.COMMIT_MARGIN < cutoff]
+                                "of ping %d" % (commit["at"], P.COMMIT_MARGIN, cutoff, len(out)))
+
+        # A RUN change between a lost answer's cut-off and its ping start
+        # only decides where the schedule restarts.
+        for command, (early, _, late) in run_changes:
+            if placed_index(command) == cutoff or answer_lost:
+                continue
+            if overlaps(early - RESET_MARGIN, late + RESET_MARGIN, cutoff, ns):
+                raise CaseError("RUN change at %d meets the cut-off or the start of the ping at "
+                                "ms %d" % (command["at"], ms))
+
+        # A cut-off that finds one still open repeats its answer and takes
+        # no snapshot. The apply timer closes an open cut-off otherwise.
+        repeat = False
+        if open_answer is not None:
+            age = cutoff - open_answer["cutoff"]
+            if abs(age - APPLY_TIMER_SAMPLES) < RESET_MARGIN:
+                raise CaseError("cut-off at %d comes near the end of the apply timer of the "
+                                "cut-off at %d" % (cutoff, open_answer["cutoff"]))
+            repeat = age < APPLY_TIMER_SAMPLES
+            if repeat:
+                answer, answer_count = open_answer["config"], open_answer["count"]
+            open_answer = None
+        taken = [] if repeat else [c for c in pending if c["late"] + P.COMMIT_MARGIN < cutoff]
+        if not repeat:
+            answer, answer_count = config, commit_count
         if taken:
-            config = taken[-1]["config"]
-            commit_count = taken[-1]["count"]
+            answer = taken[-1]["config"]
+            answer_count = taken[-1]["count"]
             pending = [c for c in pending if c not in taken]
-        out.append(Ping(issued & 0xFFFF, ms, config, commit_count, number))
+        ping = Ping(issued & 0xFFFF, ms, answer, answer_count, len(out))
+        out.append(ping)
         issued += 1
-        ms += config.registers["PERIOD"]
+        if answer_lost:
+            # The answer never reaches clk_dl, so no ping runs, the schedule
+            # moves on by the running PERIOD and the cut-off stays open. A
+            # snapshot that the lost answer took stays eligible.
+            ping.lost = True
+            open_answer = {"cutoff": cutoff, "config": answer, "count": answer_count}
+            pending = sorted(pending + taken, key=lambda c: c["index"])
+            ms += config.registers["PERIOD"]
+            continue
+        last_started = ping
+        if lost is not None:
+            # The sequencer runs the ping on the downlinks with the answered
+            # PERIOD, clk_dp never sees it, and the snapshot is discarded, so
+            # the applied configuration stays.
+            ping.lost = True
+            pending = [c for c in pending if c["index"] > resets[lost].index]
+        else:
+            config, commit_count = answer, answer_count
+        ms += answer.registers["PERIOD"]
     return out
+
+
+def placed_index(command):
+    """Cut-off index that a command placed by time aims at, or None."""
+    offset = command.get("offset_ps")
+    return None if offset is None else command["at"] + int(offset / P.SAMPLE_PS)
+
+
+def restart_start(command, late, last_started):
+    """START_INDEX of a RUN set, checked against the late rules."""
+    start = command["start_index"]
+    if start is None:
+        raise CaseError("RUN set at %d without a START_INDEX" % command["at"])
+    if 4 * (start - P.CUTOFF) <= late + RESET_MARGIN:
+        raise CaseError("START_INDEX %d at %d is late or too close to its cut-off"
+                        % (start, command["at"]))
+    if last_started is not None:
+        r = last_started.config.registers
+        clear = last_started.ms + r["TX_LENGTH"] + r["BLANKING"] + \
+            last_started.config.window_length + P.PERIOD_MARGIN
+        if start < clear:
+            raise CaseError("START_INDEX %d at %d is late, it comes before %d"
+                            % (start, command["at"], clear))
+    return start
 
 # ---------------------------------------------------------------------------
 # Resets
@@ -300,16 +458,23 @@ def missing_runs(faults, card):
     return merged
 
 
-def apply_faults(pings, faults, lock_losses=()):
+def apply_faults(pings, faults, lock_losses=(), absent=()):
     """Set ping.drop for every card from the faults.
 
     lock_losses are runs [start, end) in which every card loses lock, as a
-    clk_dp reset makes them do.
+    clk_dp reset makes them do. An absent card never locks, so it drops at
+    the start of every ping.
     """
     for fault in faults:
         if not 0 <= fault["card"] < P.CARDS:
             raise CaseError("fault card %d out of range" % fault["card"])
+        if fault["card"] in absent:
+            raise CaseError("fault on absent card %d" % fault["card"])
     for card in range(P.CARDS):
+        if card in absent:
+            for ping in pings:
+                ping.drop[card] = ping.ns
+            continue
         runs = missing_runs(faults, card)
         unlocking = [r for r in runs if r[1] - r[0] >= P.UNLOCK_FRAMES] + list(lock_losses)
         for ping in pings:
@@ -335,3 +500,89 @@ def apply_faults(pings, faults, lock_losses=()):
             first = [max(s, start) for s, e in runs if s < end and e > start]
             if first:
                 ping.drop[card] = min(first)
+
+# ---------------------------------------------------------------------------
+# Queue room
+# ---------------------------------------------------------------------------
+
+
+def ping_words_due(ping):
+    """(card sample, words) at which each record of a ping is written."""
+    r = ping.config.registers
+    out = [(ping.header_due, P.RECORD_WORDS)]
+    out += [(ping.cell_due(c), P.BEAMS * P.RECORD_WORDS) for c in range(r["CELLS"])]
+    out.append((ping.cell_due(r["CELLS"] - 1), P.RECORD_WORDS))
+    return out
+
+
+def unread_words(admitted, now, stalls, writes_early, reads_fast):
+    """Queue words written by now and not yet read, with a bound on each side.
+
+    The host reads QUEUE_WORDS_PER_SAMPLE words per card sample outside a
+    stall (or without limit when reads_fast), and none inside one.
+    """
+    events = []
+    for ping in admitted:
+        for due, words in ping_words_due(ping):
+            time = due if writes_early else due + RESET_MARGIN
+            if time <= now:
+                events.append((time, words))
+    events.sort()
+    unread = 0
+    clock = events[0][0] if events else now
+    for time, words in events + [(now, 0)]:
+        idle = [s for s in stalls if overlaps(s[0], s[1], clock, time)]
+        if reads_fast:
+            if not any(low <= clock and time <= high for low, high in idle):
+                unread = 0
+        else:
+            free = time - clock
+            for low, high in idle:
+                free -= min(time, high) - max(clock, low)
+            unread = max(0, unread - QUEUE_WORDS_PER_SAMPLE * max(0, free))
+        unread += words
+        clock = time
+    return unread
+
+
+def apply_stalls(pings, commands):
+    """Mark the pings that find no room in the queue at their header.
+
+    The write side admits a ping only if the whole ping fits, so a host that
+    stops reading makes whole pings drop. The decision must come out the
+    same for the earliest and the latest timing of the host, otherwise the
+    case is refused.
+    """
+    windows = command_windows(commands)
+    long_stalls = []
+    short_stalls = []
+    for command, (early, start, late) in zip(commands, windows):
+        if "stall" not in command:
+            continue
+        long_stalls.append((early, command["stall"] + STALL_SLACK))
+        short_stalls.append((late, command["stall"]))
+    if not long_stalls:
+        return
+    admitted = []
+    for ping in pings:
+        if ping.lost:
+            continue
+        header = ping.header_due
+        for low, high in long_stalls:
+            if overlaps(low - RESET_MARGIN, low + RESET_MARGIN, header, header) or \
+                    overlaps(high - 2 * STALL_SLACK, high + RESET_MARGIN, header, header):
+                raise CaseError("the header of ping %d is due near the start or end of a stall"
+                                % ping.index)
+        r = ping.config.registers
+        need = (2 + P.BEAMS * r["CELLS"]) * P.RECORD_WORDS
+        most = unread_words(admitted, header, long_stalls, True, False)
+        least = unread_words(admitted, header, short_stalls, False, True)
+        fits_least = P.QUEUE_WORDS - most >= need
+        fits_most = P.QUEUE_WORDS - least >= need
+        if fits_least != fits_most:
+            raise CaseError("ping %d may or may not find room in the queue (%d to %d words "
+                            "unread, %d needed)" % (ping.index, least, most, need))
+        if fits_least:
+            admitted.append(ping)
+        else:
+            ping.dropped = True

@@ -10,6 +10,7 @@ GRAMMAR = {
     "count":         ("num",),
     "eye":           ("num", "num", "num", "num"),
     "drift":         ("snum",),
+    "absent":        ("num",),
     "write":         ("num", "num"),
     "commit":        (),
     "run":           ("num",),
@@ -19,13 +20,14 @@ GRAMMAR = {
     "pings":         ("num",),
 }
 TIMED = {
-    "write":         ("num", "num"),
+    "write":         ("num", "num", "offset?"),
     "commit":        (),
-    "reset":         ("domain", "hold?"),
+    "reset":         ("domain", "hold?", "offset?"),
     "settle":        (),
     "read":          ("num", "num", "num?"),
     "expect_status": ("num", "num", "num?"),
     "queue":         ("num",),
+    "stall":         ("num",),
 }
 FAULTS = {
     "crc":    ("num", "num"),
@@ -67,6 +69,8 @@ def _arguments(kinds, words, line_number):
     if not required <= len(words) <= len(kinds):
         raise StimError("line %d: expected %d arguments, got %d"
                         % (line_number, len(kinds), len(words)))
+    if kinds == TIMED["reset"] and len(words) == 2 and words[1][:1] == "+":
+        kinds = ("domain", "offset")
     out = []
     for kind, word in zip(kinds, words):
         kind = kind.rstrip("?")
@@ -78,6 +82,10 @@ def _arguments(kinds, words, line_number):
             if word != "hold":
                 raise StimError("line %d: expected 'hold', got %r" % (line_number, word))
             out.append(word)
+        elif kind == "offset":
+            if word[:1] != "+":
+                raise StimError("line %d: expected '+PS', got %r" % (line_number, word))
+            out.append(_number(word[1:]))
         else:
             out.append(_number(word, signed=(kind == "snum")))
     return out

@@ -6,6 +6,8 @@ import os
 import shutil
 import subprocess
 import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import numpy as np
@@ -18,9 +20,24 @@ ROOT = run_case.ROOT
 CASES = ROOT / "tests" / "cases"
 WORK = run_case.BUILD / "pytest"
 
-# Short cases run in CI. TB_CASES=all runs every case file, or a comma list
-# of case names runs those.
-CI_CASES = ["short_pings", "card_crc_dropout", "commit_mid_ping", "reset_dp"]
+# Cases of every CI run, and the reset cases of which CI takes two a day.
+# TB_CASES=all runs every case file, or a comma list of case names runs
+# those. TB_RESET_DAY repeats the reset choice of another day of the year.
+CI_CASES = ["short_pings", "card_crc_dropout", "commit_mid_ping", "card_drift", "card_absent",
+            "host_stall"]
+RESET_CASES = ["reset_dp", "reset_est", "reset_dl", "reset_host", "reset_dp_cutoff",
+               "reset_dl_run", "reset_est_sample", "reset_dl_repeat"]
+RESETS_PER_RUN = 2
+JOBS = int(os.environ.get("TB_JOBS", "3"))
+
+
+def reset_day():
+    return int(os.environ.get("TB_RESET_DAY", time.gmtime().tm_yday))
+
+
+def rotated_resets(day):
+    first = day % len(RESET_CASES)
+    return [RESET_CASES[(first + k * 3) % len(RESET_CASES)] for k in range(RESETS_PER_RUN)]
 
 
 def selected_cases():
@@ -29,7 +46,7 @@ def selected_cases():
         return sorted(p.stem for p in CASES.glob("*.yaml"))
     if choice:
         return [name.strip() for name in choice.split(",") if name.strip()]
-    return CI_CASES
+    return CI_CASES + rotated_resets(reset_day())
 
 
 @pytest.fixture(scope="session")
@@ -73,9 +90,44 @@ def test_cases_exist():
     assert selected_cases() and not missing, f"case files missing: {missing}"
 
 
+def simulated_span(folder):
+    """Card samples that a generated case covers, to start long runs first."""
+    values = {}
+    for line in (folder / "stim.txt").read_text().splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] in ("n0", "count"):
+            values[words[0]] = int(words[1])
+    return values.get("n0", 0) + values.get("count", 0)
+
+
+@pytest.fixture(scope="session")
+def case_results(binary):
+    """Every selected case run once, up to TB_JOBS at a time, longest first."""
+    folders = {}
+    results = {}
+    for name in selected_cases():
+        path = CASES / f"{name}.yaml"
+        if not path.is_file():
+            continue
+        try:
+            folders[name] = run_case.generate(path, WORK / name)
+        except run_case.RunError as error:
+            results[name] = (0, 1, ["FAIL " + str(error)])
+
+    def one(name):
+        return name, run_case.run(binary, folders[name], run_case.BUILD / "logs" / f"{name}.log",
+                                  echo=False)
+
+    order = sorted(folders, key=lambda name: -simulated_span(folders[name]))
+    with ThreadPoolExecutor(max_workers=max(1, JOBS)) as pool:
+        for name, result in pool.map(one, order):
+            results[name] = result
+    return results
+
+
 @pytest.mark.parametrize("name", selected_cases())
-def test_case(name, binary):
-    passed, failed, lines = run_case.run_case(CASES / f"{name}.yaml", WORK / name, echo=False)
+def test_case(name, case_results):
+    passed, failed, lines = case_results[name]
     failures = [line for line in lines if "FAIL" in line]
     assert failed == 0 and passed > 0, "\n".join(failures + lines[-3:])
 
@@ -105,7 +157,8 @@ def test_frame_encoding(binary, short_case):
     decoded = 0
     for card in range(8):
         out = subprocess.run([str(binary), "--case", str(short_case), "--dump-frames", str(card),
-                              str(first), str(count)], capture_output=True, text=True, check=True)
+                              str(first), str(count)], capture_output=True, text=True, check=True,
+                              cwd=ROOT)
         rows = out.stdout.split("\n")[:-1]
         assert len(rows) == count
         for row in rows:
@@ -150,7 +203,8 @@ def test_bad_case_files(binary, short_case, tmp_path, damage, message):
         expected.write_text(expected.read_text() + "12345\n")
     elif damage == "extra_ping":
         stim.write_text(stim.read_text().replace("pings 3", "pings 4"))
-    out = subprocess.run([str(binary), "--case", str(folder)], capture_output=True, text=True)
+    out = subprocess.run([str(binary), "--case", str(folder)], capture_output=True, text=True,
+                         cwd=ROOT)
     assert out.returncode != 0
     assert message in out.stdout
     assert out.stdout.strip().splitlines()[-1] == "0 passed, 1 failed"
@@ -221,7 +275,8 @@ def test_bad_reset_files(binary, reset_case, tmp_path, name, damage, message):
         edit_lines(expected, lambda lines: replace_line(lines, "31000001", "30000001"))
     elif damage == "bad_marker":
         edit_lines(expected, lambda lines: replace_line(lines, "abort 12 12", "abort 12"))
-    out = subprocess.run([str(binary), "--case", str(folder)], capture_output=True, text=True)
+    out = subprocess.run([str(binary), "--case", str(folder)], capture_output=True, text=True,
+                         cwd=ROOT)
     assert out.returncode != 0
     assert message in out.stdout, out.stdout[-400:]
     assert out.stdout.strip().splitlines()[-1] == "0 passed, 1 failed"
@@ -237,6 +292,8 @@ def test_bad_reset_files(binary, reset_case, tmp_path, name, damage, message):
     ("reset_dp", "abort_early", "allows at most 8 before the aborted trailer"),
     ("reset_dp", "read_value", "gave 0x00000000, expected 0x00000001"),
     ("reset_dp", "status_code", "answered status 0x02, expected 0x00"),
+    # a placed reset whose write would have had to start before the command ran
+    ("reset_dp_cutoff", "unplaceable", "would have to start"),
 ])
 def test_reset_checks_fail(binary, reset_case, tmp_path, name, damage, message):
     """Each reset check must fail the run on a case that is wrong for it."""
@@ -264,6 +321,9 @@ def test_reset_checks_fail(binary, reset_case, tmp_path, name, damage, message):
     elif damage == "status_code":
         edit_lines(stim, lambda lines: replace_line(
             lines, "at 5244 expect_status 0x00000080 0x02", "at 5244 expect_status 0x00000080 0x00"))
+    elif damage == "unplaceable":
+        edit_lines(stim, lambda lines: replace_line(
+            lines, "at 4824 reset dp +3393333", "at 4824 reset dp +100000"))
     passed, failed, output = run_case.run(binary, folder, WORK / f"{damage}.log", echo=False)
     assert failed >= 1
     assert any(message in line for line in output if "FAIL" in line), output[-8:]

@@ -63,7 +63,7 @@ passed before it was committed; the full 57-test top-level run is from
 | Every unit closes out of context a third above its clock | `runs/ooc_*/` |
 | On the full device every clock but clk_dp meets its target (setup; run D) | `runs/full_device/` |
 | Commit protocol and card link rules model-checked, including a cycle model of the register bank | `runs/model_check/` |
-| CI: three-tool lint, model tests, unit testbenches, short top-level cases (including a clk_dp reset), synthesis, packing, planted faults | `make ci` |
+| CI: three-tool lint, model tests, unit testbenches, short top-level cases (drifting card clocks, a dropout, an absent card, a host stall, stray accesses and two reset cases a day in rotation), synthesis, packing, planted faults | `make ci` |
 | Design review of the plan and of the changed plan, with the second review's three cases | `doc/design_review.rst` |
 
 ### Open
@@ -88,3 +88,12 @@ passed before it was committed; the full 57-test top-level run is from
 - Check errors and lock losses in CARD_COUNTERS wrap instead of
   saturating.
 - A missing trailer stalls a beam unit until a clk_dp reset.
+- A hunting lane whose frames pass the check at a bit offset where `seq`
+  does not continue neither slips nor counts them toward the 256 frames
+  that move its tap, so it stays on that offset while the payload allows
+  it (specification 3.2). `tests/cases/card_eye_hunt.yaml` fails on it:
+  lanes that start outside their DELAYF eye see the inverted constant
+  frames sent before the first ping, are not locked at ping 0, and the
+  first cell records differ (`runs/tb/`). The inversion comes from the
+  testbench's eye model, and a lane outside its eye in hardware sees
+  random errors instead.

@@ -48,6 +48,8 @@ The frame of card sample n holds the samples of row `n - n0` of `samples.bin`, o
 
 A zero slot never passes the check, because the check of 120 zero bits from the initial value 0xFF is not zero.
 
+A card named by an `absent` line never drives its clock or its lanes, from time zero on. It still decodes its downlink, and its two lanes are left out of the eye training check.
+
 ## 4 Primitive models
 
 The models are written for this testbench and also compile in Icarus, where DELAYF has no eye model. Their assumptions are listed below.
@@ -90,6 +92,12 @@ The commands that the verification document (section 1) adds for resets act as f
 | `expect_status`  | one-word read, or a write followed by reads of ERROR_COUNT, LAST_ERROR and LAST_ERROR_ADDR, with the status given |
 | `queue`          | one burst from the queue window, with no QUEUE_LEVEL read first             |
 | `settle`         | the STATUS polls of a held reset                                            |
+| `reset ... +PS`, `write ... +PS` | the write starts so that its last SCK edge comes PS ps after index N began |
+| `stall`          | no queue read until TIMEBASE reaches the given index                        |
+
+A placed reset or write takes index N to begin when card 0 has received the last bit of the downlink frame that carries N (15.6 ns after clk_dl's timebase moved to N). The host extrapolates that instant from the latest frame at 416,667 ps per card sample and sleeps until the write can start on time. The run fails if the write can no longer be placed, so PS must cover the up to 3 card samples by which a timed command trails TIMEBASE and the 0.4 us of the write itself. A `write` to CONTROL that sets a reset bit is followed by the same STATUS polls as `reset`, and one that sets bit 6 suspends the downlink checks as a `reset dl` does.
+
+During a stall the timed commands and the interrupt service go on. Near its end the host reads TIMEBASE every 2 us, so queue reads resume a few card samples after TIMEBASE has reached the index.
 
 ## 6 Checks
 
@@ -128,10 +136,10 @@ python3 tests/tb/run_case.py build/tb/cases/short_pings -- --verbose --wander-ps
 TB_CASES=all python3 -m pytest -q tests/tb
 ```
 
-The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping and reset_dp) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file and the reset self-checks, which damage a copy of reset_host or reset_dp and must see the run fail at the damaged rule.
+The default pytest run takes the CI cases of the verification document, section 3, and the self-checks that need no simulation or stop early. Two of the eight reset cases run in each CI run, chosen by the day of the year, and the summary line of the run names them. `TB_RESET_DAY=N` repeats the choice of day N. The cases run up to `TB_JOBS` at a time (3 by default), the longest first, and each is reported as its own test. `TB_CASES=all` runs every case file and adds the reset self-checks, which damage a copy of reset_host, reset_dp or reset_dp_cutoff and must see the run fail at the damaged rule.
 
 The build lands in `build/tb/obj-t16/` and the logs in `build/tb/logs/`. `TRAIN_FRAMES` is 16 by default (`--train-frames`), which relocks a lane in about 2,300 card samples, the span that the dropout cases assume. Verilator runs with `--x-assign unique --x-initial unique`, and each run randomises the initial state with `+verilator+rand+reset+2` and the seed given by `--seed`. A trace needs the separate build that `--trace` selects, and `--coverage FILE` the one with line coverage. The testbench options are listed by `Vtb_top` without arguments.
 
 ## 8 Limits
 
-The models have no propagation delays, so the testbench checks the protocols and the data and never the timing margins, which belong to the timing budgets. The eye model corrupts a whole lane outside its window rather than single bits near the edges of the eye. The PLL does not lose lock, because the oscillator never stops. Resets are written by the one QSPI host, so no reset can begin during a host read, and the first access after a soft reset comes one STATUS read after clk_ctl has seen it end. Contention on the QSPI lines is seen only where the host drives, and a target that keeps driving after CS_N rises is seen only when it drives a 0.
+The models have no propagation delays, so the testbench checks the protocols and the data and never the timing margins, which belong to the timing budgets. The eye model corrupts a whole lane outside its window rather than single bits near the edges of the eye. Its inversion fails the check at the frame's own offset, but on the constant frames that cards send before `n0` it can pass the check at another bit offset in every frame, which case files with narrow eyes avoid by starting the samples at `n0: 0`. The PLL does not lose lock, because the oscillator never stops. Resets are written by the one QSPI host, so no reset can begin during a host read, and the first access after a soft reset comes one STATUS read after clk_ctl has seen it end. Contention on the QSPI lines is seen only where the host drives, and a target that keeps driving after CS_N rises is seen only when it drives a 0.

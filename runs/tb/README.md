@@ -46,3 +46,9 @@ No line coverage was measured, the synthesized netlist has not been
 simulated, and the PLL model never loses lock, so a PLL lock loss and a
 clk_ctl reset after power-on are not exercised. The primitive models have
 no delays, so the testbench checks protocols and data, not timing margins.
+
+## Cases for the open review rows
+
+The cases added for review rows R1 to R4, R8 and 10f, the drifting card
+clocks and the lane hunt fault, and a later run of every case, are recorded
+in `review_rows.md`.
