@@ -43,7 +43,7 @@ def capture_words(source, pings, p, before=None):
     """The 2,048 capture window words after ping p has been captured.
 
     source is the SampleArray of the case, SampleArray(case.n0, samples),
-    pings is case.pings and p an index into it. before holds the window
+    pings is case.running and p an index into it. before holds the window
     words before the capture, either the result of an earlier call for an
     earlier ping or None for the power-on window of zeros. Words at
     i >= min(N, 512) of every beam keep their values from before.

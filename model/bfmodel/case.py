@@ -22,11 +22,12 @@ from .stim import format_number
 
 CASE_KEYS = {
     "description", "start_index", "pings", "n0", "count", "registers", "calibration",
-    "weights", "scene", "updates", "faults", "eye", "drift", "reads",
+    "weights", "scene", "updates", "faults", "eye", "drift", "reads", "absent",
 }
 UPDATE_KEYS = {"at", "registers", "calibration", "calibration_set", "weights",
                "weights_set", "commit", "arm", "reset", "during", "wait", "access", "window",
-               "read", "queue", "first_access", "outage", "release_card"}
+               "read", "queue", "first_access", "outage", "release_card", "offset_ps", "run",
+               "start_index", "stall"}
 DOMAINS = ("dp", "est", "dl", "host", "pll", "ctl")
 
 # ---------------------------------------------------------------------------
@@ -44,8 +45,8 @@ class Case:
         self.name = name
         self.description = str(spec.get("description", "")).strip()
         self.start_index = int(spec["start_index"])
-        self.ping_count = int(spec["pings"])
-        if self.ping_count < 1:
+        self.scheduled = int(spec["pings"])
+        if self.scheduled < 1:
             raise CaseError("a case needs at least one ping")
 
         # configuration committed before RUN
@@ -85,28 +86,33 @@ class Case:
             self.faults.append({"type": fault["type"], "card": int(fault["card"]),
                                 "n": int(fault["n"]), "count": int(fault.get("count", 1))})
 
+        self.absent = sorted({int(card) for card in spec.get("absent") or []})
+        if any(not 0 <= card < P.CARDS for card in self.absent):
+            raise CaseError("absent card out of range")
         self.eye = [list(map(int, line)) for line in spec.get("eye") or []]
         self.drift = [list(line) for line in spec.get("drift") or []]
         self.reads = [str(v) for v in spec.get("reads") or [P.RECORD_WORDS * 8]]
         self.scene_spec = spec.get("scene") or {}
 
+        # Every ping of the schedule, then the ones that run in clk_dp and the
+        # ones that reach the queue. A ping whose descriptor or answer a reset
+        # lost, or that the queue had no room for, keeps its number but writes
+        # no word.
         check_card_releases(self.commands, self.faults)
-        self.pings = schedule_pings(self.initial, self.start_index, self.ping_count,
-                                    self.commands, self.faults)
+        self.schedule_all()
 
         # A wait lasts until its bound, which depends on the captured ping,
         # so the schedule is built again with the bounds and must agree.
         if any(key in command for command in self.commands for key in ("arm", "wait", "window")):
-            plan_captures(self.pings, self.commands)
+            plan_captures(self.running, self.commands)
             bounds = [command.get("until") for command in self.commands]
-            self.pings = schedule_pings(self.initial, self.start_index, self.ping_count,
-                                        self.commands, self.faults)
-            plan_captures(self.pings, self.commands)
+            self.schedule_all()
+            plan_captures(self.running, self.commands)
             if bounds != [command.get("until") for command in self.commands]:
                 raise CaseError("the wait bounds move the armings after them, so the captured "
                                 "pings are not fixed")
 
-        end = max(4 * ping.next_ms for ping in self.pings)
+        end = max(4 * ping.next_ms for ping in self.schedule)
         n0 = spec.get("n0", "auto")
         self.n0 = 4 * self.start_index if n0 == "auto" else int(n0)
         count = spec.get("count", "auto")
@@ -114,11 +120,28 @@ class Case:
         if self.count < 1:
             raise CaseError("count must be positive")
 
+    def schedule_all(self):
+        self.schedule = schedule_pings(self.initial, self.start_index, self.scheduled,
+                                       self.commands, self.faults, self.absent)
+        self.running = [p for p in self.schedule if not p.lost]
+        self.pings = []
+        carried = []
+        for ping in self.schedule:
+            if ping.lost or ping.dropped:
+                carried += [m for m in ping.markers if m.startswith("resync")]
+                continue
+            ping.markers[:0] = carried
+            carried = []
+            self.pings.append(ping)
+        if not self.pings:
+            raise CaseError("no ping reaches the queue")
+        self.ping_count = len(self.pings)
+
     def transmissions(self):
         # A ping after a restart of the timebase can start at the same index as
         # one before it, and the cards then send the same samples again.
         out = {}
-        for ping in self.pings:
+        for ping in self.schedule:
             out.setdefault(ping.ns, {"n_tx": ping.ns, "code": ping.config.code,
                                      "code_length": ping.config.registers["CODE_LENGTH"],
                                      "tx_length": ping.config.registers["TX_LENGTH"]})
@@ -141,6 +164,7 @@ class Case:
                   "count %d" % self.count]
         lines += ["eye %d %d %d %d" % tuple(line) for line in self.eye]
         lines += ["drift %d %s" % (int(card), ppm) for card, ppm in self.drift]
+        lines += ["absent %d" % card for card in self.absent]
         for fault in self.faults:
             if fault["type"] == "crc":
                 lines.append("fault crc %d %d" % (fault["card"], fault["n"]))
@@ -183,25 +207,49 @@ class Case:
 def host_accesses(update, at):
     """Timed commands of an update beside its writes and commit.
 
-    They run in the order arming, reset, accesses during the reset, wait,
-    accesses, window read, register reads, queue read.
+    They run in the order arming, RUN change or reset, accesses during the
+    reset, wait, other accesses, window read, stall, register reads, queue
+    read.
     """
     out = []
     if ("during" in update or "first_access" in update) and "reset" not in update:
         raise CaseError("update at %d has accesses during a reset but no reset" % at)
+    if "offset_ps" in update and "reset" not in update:
+        raise CaseError("update at %d places a write by time without a reset" % at)
+    if "start_index" in update and "run" not in update:
+        raise CaseError("update at %d writes START_INDEX without a RUN change" % at)
     if update.get("arm", False):
         out.append({"at": at, "commit": False, "arm": True})
     if ("outage" in update) != (update.get("reset") == "pll"):
         raise CaseError("update at %d: a PLL lock loss needs its outage in ns, and only "
                         "it takes one" % at)
-    if "reset" in update:
+    if "run" in update:
+        # RUN and a reset bit in one CONTROL word
+        run = bool(update["run"])
+        domain = update.get("reset")
+        if domain not in (None, "dl") or "during" in update or "first_access" in update:
+            raise CaseError("update at %d: a RUN change combines with a plain clk_dl reset "
+                            "only" % at)
+        offset = update.get("offset_ps")
+        command = {"at": at, "commit": False, "run": run,
+                   "start_index": update.get("start_index"),
+                   "offset_ps": None if offset is None else int(offset)}
+        if domain:
+            command.update({"reset": domain, "during": [], "first": False, "outage": 0})
+        out.append(command)
+    elif "reset" in update:
         domain = update["reset"]
         if domain not in DOMAINS:
             raise CaseError("unknown reset domain %r" % domain)
         during = [probe(item, at) for item in update.get("during") or []]
+        offset = update.get("offset_ps")
+        first = bool(update.get("first_access", False))
+        if offset is not None and (int(offset) < 0 or during or first or domain in ("pll", "ctl")):
+            raise CaseError("update at %d: a placed reset is a soft reset with a positive "
+                            "offset and no accesses inside it" % at)
         out.append({"at": at, "commit": False, "reset": domain, "during": during,
-                    "first": bool(update.get("first_access", False)),
-                    "outage": int(update.get("outage", 0))})
+                    "first": first, "outage": int(update.get("outage", 0)),
+                    "offset_ps": None if offset is None else int(offset)})
     if "release_card" in update:
         out.append({"at": at, "commit": False, "release": int(update["release_card"])})
     if "wait" in update:
@@ -215,6 +263,11 @@ def host_accesses(update, at):
                     "samples": ACCESS_SAMPLES * (1 if data is None else 4)})
     if "window" in update:
         out.append(window_command(update["window"], at))
+    if "stall" in update:
+        until = int(update["stall"])
+        if until <= at:
+            raise CaseError("stall at %d must end after it begins" % at)
+        out.append({"at": at, "commit": False, "stall": until})
     for item in update.get("read") or []:
         unknown = set(item) - {"address", "expect", "mask"}
         if unknown or "address" not in item or "expect" not in item:
@@ -231,7 +284,7 @@ def host_accesses(update, at):
 
 
 def probe(item, at):
-    """An access with its status: (address, status, data or None)."""
+    """An access with its expected status: (address, status, data or None)."""
     if set(item) == {"read", "status"}:
         return (int(item["read"]), int(item["status"]), None)
     if set(item) == {"write", "data", "status"}:
@@ -250,6 +303,18 @@ def command_text(command):
         return ["wait %s %s %s %d" % (format_number(P.REGISTERS["STATUS"]),
                                       format_number(STATUS_CAPTURE_DONE),
                                       format_number(STATUS_CAPTURE_DONE), command["until"])]
+    if "run" in command:
+        lines = []
+        if command["start_index"] is not None:
+            lines.append("write %s %s" % (format_number(P.REGISTERS["START_INDEX"]),
+                                          format_number(int(command["start_index"]))))
+        data = int(command["run"]) | (0x40 if command.get("reset") == "dl" else 0)
+        text = "write %s %s" % (format_number(P.REGISTERS["CONTROL"]), format_number(data))
+        if command.get("offset_ps") is not None:
+            text += " +%d" % command["offset_ps"]
+        return lines + [text]
+    if "stall" in command:
+        return ["stall %d" % command["stall"]]
     if "access" in command:
         address, status, data = command["access"]
         text = "expect_status %s 0x%02X" % (format_number(address), status)
@@ -261,6 +326,8 @@ def command_text(command):
         return ["release card %d" % command["release"]]
     if "reset" in command:
         domain = command["reset"]
+        if command.get("offset_ps") is not None:
+            return ["reset %s +%d" % (domain, command["offset_ps"])]
         start = {"pll": "unlock %d" % command["outage"], "ctl": "reconfigure"}.get(
             domain, "reset %s" % domain)
         if not command["during"] and not command["first"]:
@@ -440,14 +507,14 @@ class CaptureWindows:
                 self.samples = self.case.samples()
             source = SampleArray(self.case.n0, self.samples)
             before = self.window(chain[:-1])
-            self.cache[chain] = capture_words(source, self.case.pings, chain[-1], before)
+            self.cache[chain] = capture_words(source, self.case.running, chain[-1], before)
         words = self.cache[chain]
         return [0] * (P.BEAMS * P.CAPTURE_DEPTH) if words is None else words
 
     def lines(self, command):
         """One burst per run of consecutive words, with its data lines."""
         words = self.window(command["chain"])
-        captured = [str(self.case.pings[p].index) for p in command["chain"]]
+        captured = [str(self.case.running[p].index) for p in command["chain"]]
         if not captured:
             out = ["# window at power-on"]
         else:

@@ -128,7 +128,9 @@ module EHXPLLL #(
 `ifdef VERILATOR
   import "DPI-C" function int tb_pll_lost();
 
+  /* verilator lint_off BLKSEQ */
   always @(posedge CLKI) lost = tb_pll_lost() != 0;
+  /* verilator lint_on BLKSEQ */
 `else
   initial lost = 1'b0;
 `endif

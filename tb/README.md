@@ -48,6 +48,8 @@ The frame of card sample n holds the samples of row `n - n0` of `samples.bin`, o
 
 A zero slot never passes the check, because the check of 120 zero bits from the initial value 0xFF is not zero.
 
+A card named by an `absent` line never drives its clock or its lanes, from time zero on. It still decodes its downlink, and its two lanes are left out of the eye training check.
+
 ## 4 Primitive models
 
 The models are written for this testbench and also compile in Icarus, where DELAYF has no eye model. Their assumptions are listed below.
@@ -94,7 +96,7 @@ A reset writes its CONTROL bit with RUN kept. Without `hold` it then polls STATU
 
 `unlock NS` makes the PLL model lose lock for NS ns while the oscillator runs on, waits 250 ns for STATUS to show it and, after the accesses at its index, reads TIMEBASE again, whose count has started again from 0. `reconfigure` stands for the device loading its bitstream again (PROGRAMN): the harness replaces the Verilated model by a new one in a new context at the same time, with every flop and RAM at its initial value, and pulses CS_N so that the front end leaves its random state. After the accesses at its index the host runs its start-up and the untimed commands (configuration, commit, `run`) again. Both flush the queue and need a `resync pll` or `resync ctl` marker, and the downlink checks are paused from the event for the outage plus 40 us, or for 80 us. A card whose decoded downlink index falls back by more than 64 follows the new timebase and drops its backlog.
 
-The commands that the verification document (section 1) adds for resets and the beam capture act as follows.
+The commands that the verification document (section 1) adds for resets, stalls and the beam capture act as follows.
 
 | Command          | Action                                                                     |
 |------------------|----------------------------------------------------------------------------|
@@ -107,8 +109,14 @@ The commands that the verification document (section 1) adds for resets and the 
 | `release`        | the wait for the end of a reset, after which the next access is the first   |
 | `unlock`         | a PLL lock loss of the given length                                         |
 | `reconfigure`    | a reconfiguration of the device, the clk_ctl reset                          |
+| `reset ... +PS`, `write ... +PS` | the write starts so that its last SCK edge comes PS ps after index N began |
+| `stall`          | no queue read until TIMEBASE reaches the given index                        |
 
 A `wait` fails only on a register read that follows a TIMEBASE read above UNTIL, so a register read that may have come before the bound never fails it. The arming of a capture is a plain `write` of 0x3 to CONTROL, which keeps RUN set.
+
+A placed reset or write takes index N to begin when card 0 has received the last bit of the downlink frame that carries N (15.6 ns after clk_dl's timebase moved to N). The host extrapolates that instant from the latest frame at 416,667 ps per card sample and sleeps until the write can start on time. The run fails if the write can no longer be placed, so PS must cover the up to 3 card samples by which a timed command trails TIMEBASE and the 0.4 us of the write itself. A `write` to CONTROL that sets a reset bit is followed by the same STATUS polls as `reset`, and one that sets bit 6 suspends the downlink checks as a `reset dl` does.
+
+During a stall the timed commands and the interrupt service go on. Near its end the host reads TIMEBASE every 2 us, so queue reads resume a few card samples after TIMEBASE has reached the index.
 
 ## 6 Checks
 
@@ -151,10 +159,10 @@ python3 tests/tb/run_case.py build/tb/cases/reset_dl -- --release-delay-ps 25000
 TB_CASES=all python3 -m pytest -q tests/tb
 ```
 
-The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping, reset_dp and capture) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file and the reset self-checks, which damage a copy of a reset case or of capture and must see the run fail at the damaged rule: a first access one clk_ctl cycle late (`--release-delay-ps 25000`), a read inside the second reset of reset_est, a silent card in place of the clock stop, a write inside the clk_dl reset expected to be accepted, a TIMEBASE that did not start again and an ERROR_COUNT kept over the reconfiguration. The checks on damaged `release` lines and markers stop at load time and run by default. The capture copies have one expected window word changed and the first arming moved one ping late.
+The default pytest run takes the CI cases of the verification document, section 3, and the self-checks that need no simulation or stop early. Two of the reset cases (every `reset_*` case file, eleven in all) run in each CI run, chosen by the day of the year, and the summary line of the run names them. `TB_RESET_DAY=N` repeats the choice of day N. The cases run up to `TB_JOBS` at a time (3 by default), the longest first, and each is reported as its own test. `TB_CASES=all` runs every case file and adds the reset self-checks, which damage a copy of a reset case or of capture and must see the run fail at the damaged rule: a first access one clk_ctl cycle late (`--release-delay-ps 25000`), a read inside the second reset of reset_est, a silent card in place of the clock stop, a write inside the clk_dl reset expected to be accepted, a TIMEBASE that did not start again, an ERROR_COUNT kept over the reconfiguration and a placed reset of reset_dp_cutoff that can no longer be placed. The checks on damaged `release` lines and markers stop at load time and run by default. The capture copies have one expected window word changed and the first arming moved one ping late.
 
 The build lands in `build/tb/obj-t16/` and the logs in `build/tb/logs/`. `TRAIN_FRAMES` is 16 by default (`--train-frames`), which relocks a lane in about 2,300 card samples, the span that the dropout cases assume. Verilator runs with `--x-assign unique --x-initial unique`, and each run randomises the initial state with `+verilator+rand+reset+2` and the seed given by `--seed`. A trace needs the separate build that `--trace` selects, and `--coverage FILE` the one with line coverage. The testbench options are listed by `Vtb_top` without arguments.
 
 ## 8 Limits
 
-The models have no propagation delays, so the testbench checks the protocols and the data and never the timing margins, which belong to the timing budgets. The eye model corrupts a whole lane outside its window rather than single bits near the edges of the eye. The oscillator never stops, and a PLL lock loss comes only from `unlock`. A reconfiguration takes no time, the pins are not released during it, and a run that reconfigures keeps line coverage and trace of the first model only up to the reconfiguration. Resets are written by the one QSPI host, so no reset can begin during a host read. A soft reset cannot have both a read inside it and a first access in its first clk_ctl cycle, because the shortest read ends after the reset does, so reset_est and reset_host make two resets each. The first access is timed from an RTL probe, which a host on a board does not have: it shows that the port serves an access in that cycle, and says nothing about how a host would find the cycle. The first access is the first SCK edge of the transaction, and its register-bus access follows about 10 clk_ctl cycles later (*Interface* section 2.2). Contention on the QSPI lines is seen only where the host drives, and a target that keeps driving after CS_N rises is seen only when it drives a 0.
+The models have no propagation delays, so the testbench checks the protocols and the data and never the timing margins, which belong to the timing budgets. The eye model corrupts a whole lane outside its window rather than single bits near the edges of the eye. Its inversion fails the check at the frame's own offset, but on the constant frames that cards send before `n0` it can pass the check at another bit offset in every frame, which case files with narrow eyes avoid by starting the samples at `n0: 0`. The oscillator never stops, and a PLL lock loss comes only from `unlock`. A reconfiguration takes no time, the pins are not released during it, and a run that reconfigures keeps line coverage and trace of the first model only up to the reconfiguration. Resets are written by the one QSPI host, so no reset can begin during a host read. A soft reset cannot have both a read inside it and a first access in its first clk_ctl cycle, because the shortest read ends after the reset does, so reset_est and reset_host make two resets each. The first access is timed from an RTL probe, which a host on a board does not have: it shows that the port serves an access in that cycle, and says nothing about how a host would find the cycle. The first access is the first SCK edge of the transaction, and its register-bus access follows about 10 clk_ctl cycles later (*Interface* section 2.2). Contention on the QSPI lines is seen only where the host drives, and a target that keeps driving after CS_N rises is seen only when it drives a 0.
