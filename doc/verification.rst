@@ -36,6 +36,8 @@ n0 N                                first card sample of samples.bin
 count N                             rows in samples.bin
 eye CARD LANE LO HI                 DELAYF taps LO to HI capture cleanly
 drift CARD PPM                      card clock offset in parts per million
+absent CARD                         card CARD drives no clock and no lane
+                                    from power-on
 write ADDR DATA                     host write
 commit                              host write to COMMIT, repeated while busy
 run START                           write START_INDEX, then CONTROL.RUN = 1
@@ -73,6 +75,12 @@ data WORD [WORD ...]                expected words of the burst above, in
 at N wait ADDR EXPECT MASK UNTIL    poll ADDR until it equals EXPECT in the
                                     bits of MASK. Fails when a poll made
                                     after TIMEBASE passed UNTIL does not
+                                    match
+at N reset DOMAIN +PS               the reset placed by time: the last SCK
+                                    edge of its CONTROL write comes PS
+                                    picoseconds after index N began
+at N write ADDR DATA +PS            the write placed by time in the same way
+at N stall M                        no queue read until TIMEBASE >= M
 fault crc CARD N                    frame N of both lanes has a bad check
 fault silent CARD N COUNT           no frames for samples N to N+COUNT-1
 fault clock CARD N COUNT            clock and frames stop for those samples
@@ -119,6 +127,21 @@ LAST_ERROR_ADDR after the first access that follows the ``release``.
 Timed commands that are due run back to back, ahead of every queue read
 and of the interrupt service, so the command that follows a reset or a
 ``settle`` is the host's first access after the reset has ended.
+
+A placed reset or write takes its time from the downlink. Index N begins,
+for this purpose, when card 0 has received the last bit of the downlink
+frame that carries N, which comes 15.6 ns after the timebase of clk_dl has
+moved to N. The host extrapolates that instant from the latest frame at
+416,667 ps per card sample and starts the write so that its last SCK edge
+lands there plus PS, to the picosecond. A timed command can start up to
+about 3 card samples after TIMEBASE has reached N, and the write itself
+takes about 0.4 us, so PS must exceed about 1.7 us, and the run fails if
+the write can no longer be placed. A CONTROL write that sets a reset bit,
+written with ``write``, is followed by the same STATUS polls as ``reset``.
+
+A stall stops only the queue reads. Timed commands and the interrupt service
+go on, and the host reads TIMEBASE every 2 us near the end of the stall, so
+queue reads resume within a few card samples after TIMEBASE reaches M.
 
 Every read must answer status 0x00 unless an ``expect_status`` names
 another code. A refusal (0x02) after STATUS has shown the domain out of
@@ -215,20 +238,28 @@ its normal trailer.
 The run ends when the last word of the file has been compared. The
 ``pings`` line counts the trailers in the file, aborted ones included.
 
-1.4 Resets and accesses in a case file
---------------------------------------
+1.4 Resets, accesses, RUN and host behaviour in a case file
+-----------------------------------------------------------
 
 An entry of ``updates`` in the case file takes the keys below beside the
 register and table changes and ``commit``. They run in the order of the
-table, after the writes and the commit of the same entry.
+table, after the writes and the commit of the same entry. A case file also
+takes ``absent``, a list of cards that have no clock from power-on (stim
+command ``absent``).
 
 =============  =================================================================
 Key            Contents
 =============  =================================================================
 arm            ``true`` arms the beam capture, a write of 0x3 to CONTROL
+run            true or false, a CONTROL write of RUN, combined with a clk_dl
+               reset in the same word when ``reset: dl`` is given
+start_index    START_INDEX, written before a CONTROL write that sets RUN
 reset          dp, est, dl, host, pll (a PLL lock loss) or ctl (a
                reconfiguration)
 outage         for pll, the time without lock in ns
+offset_ps      places a reset of dp, est, dl or host, or the CONTROL write
+               that combines a RUN change with a clk_dl reset, by time (stim
+               ``+PS``)
 during         accesses inside the reset, each ``{read: ADDR, status: S}`` or
                ``{write: ADDR, data: D, status: S}``, written with ``hold``
 first_access   true to end the reset with ``release``, so that the first
@@ -238,9 +269,11 @@ release_card   a card whose capture domain is in reset at ``at`` because of a
                ``clock`` fault. Written as ``release card CARD``, after which
                the ``read`` checks of the entry are the first accesses
 wait           ``capture``, a bounded wait for CAPTURE_DONE (section 1.5)
-access         accesses with their status, in the form of ``during``
+access         accesses outside a reset with their status, in the form of
+               ``during``, written as ``expect_status``
 window         capture window read: ``all``, ``known`` or a list of ranges
                ``{word, count}``, count 1 when omitted (section 1.5)
+stall          the index up to which the host reads no queue word
 read           register checks, each ``{address, expect, mask}``, mask optional
 queue          words of one queue read at once
 =============  =================================================================
@@ -270,7 +303,20 @@ dp        the cut-off to 128 card samples after the start of any ping, and
           *Reference model* section 3.3 decides each later ping, so a ping
           that starts within RELOCK_MIN of the reset drops every card whole.
           A commit that precedes the reset in file order and that no
-          cut-off has taken is discarded
+          cut-off has taken is discarded. A reset placed at a cut-off index
+          whose write ends 20 to 80 ns after that index began (section
+          1.2) lands between the cut-off answer and the descriptor's
+          arrival in clk_dp, as traces show (``runs/tb/``). The ping then
+          writes no word but keeps its ping number, the schedule moves on
+          by the answered PERIOD, and the answered snapshot is discarded
+dl,       a reset, with or without a RUN clear in the same word, placed 0 to
+placed    20 ns after a cut-off index lands after the cut-off has been taken
+          in clk_ctl and before its answer reaches clk_dl. The answer is
+          lost, no ping runs for that cut-off, the schedule moves on by the
+          running PERIOD, and the cut-off stays open. The first cut-off
+          within the apply timer (245.8 card samples) repeats the open
+          answer and takes no snapshot, and one after it is served as usual.
+          A cut-off within 16 card samples of the timer's end is refused
 pll, ctl  the header of any ping. For pll also the cut-off to 128 card
           samples after the start of any ping. The pings whose header is
           due before the reset are kept, and the pings after it are
@@ -282,6 +328,23 @@ pll, ctl  the header of any ping. For pll also the cut-off to 128 card
 A ``release_card`` entry must lie within a ``clock`` fault of its card, or
 at most 12 card samples after it, and the wait is taken to end 24 card
 samples after the clock returns.
+
+A RUN change is refused within 16 card samples of a cut-off or a ping
+start, except after a lost answer. A RUN clear stops the schedule after
+the ping whose cut-off has been taken, and a RUN set restarts it at
+START_INDEX, which must lie beyond the cut-off and the ping in progress by
+the rules of specification section 6.1. A commit written 12 to 28 card
+samples before a cut-off meets that cut-off with its copy still running and
+applies at the next one.
+
+The queue admission of every ping is computed for two hosts, one that
+reads nothing from the earliest start of a stall to 16 card samples after
+its end and otherwise reads 2 words per card sample, and one that reads
+without delay outside the stall. A ping whose header finds too little room
+for both is dropped, and one that fits for both is kept. A case in which the
+two differ, or in which a header is due within 16 card samples of either end
+of a stall, is refused. A dropped ping keeps its ping number and writes no
+word.
 
 1.5 Beam capture in a case file
 -------------------------------
@@ -464,11 +527,23 @@ about 10 s and runs in ``make ci``.
 The testbench runs in Verilator with eight card emulators (frames, drifting
 forwarded clocks, check errors, silent cards, clock stops), a QSPI host
 model and the comparison of every word read with ``expected.txt``. The
-case files in ``tests/cases`` are listed below. CI runs five of them
-(``make tb-test``). The others run with ``TB_CASES=all make tb-test``,
-which no make target calls, and full_scale with ``make tb-full``. The runs
-of the reset cases and of capture.yaml are recorded in ``runs/tb/``, and
-the result of any other CI case is only in the CI log.
+case files in ``tests/cases`` are listed below. CI (``make tb-test``) runs
+the eight cases marked CI and two of the eleven reset cases marked
+rotated, which are taken by the day of the year. Day d runs entries d mod
+11 and d + 3 mod 11 of the reset case files in name order (reset_card_clock,
+reset_ctl, reset_dl, reset_dl_repeat, reset_dl_run, reset_dp,
+reset_dp_cutoff, reset_est, reset_est_sample, reset_host, reset_pll). The
+summary line of the run names them, and ``TB_RESET_DAY=d`` repeats a day's
+choice, so each reset case runs on two days in eleven. Together the CI
+cases show drifting card clocks and narrow eyes, check errors and
+dropouts, an absent card, a host stall with a dropped ping, stray
+accesses, the beam capture, the interrupts at IRQ_N, and refused accesses and a first access in
+the first clk_ctl cycle around each reset. They run three at a time, the
+longest first. The cases marked manual run with ``TB_CASES=all make
+tb-test``, which no make target calls, and full_scale with ``make
+tb-full``. The runs are recorded in
+``runs/tb/``, and a CI case's latest result is otherwise only in the CI
+log.
 
 .. list-table::
    :header-rows: 1
@@ -491,11 +566,21 @@ the result of any other CI case is only in the CI log.
        ping 0 (sound speed and a calibration trim), then an uncommitted
        write that must reach no ping
      - CI
-   * - reset_dp.yaml
-     - clk_dp reset inside a receive window. Aborted trailer, COMMIT refused
-       during it, CARD_COUNTERS 0 in the first clk_ctl cycle after it, a
-       COMMIT right after the reset, every card dropped until it has
-       relocked
+   * - card_drift.yaml
+     - card clocks from -300 to +300 ppm, 150 ps of wander and six lanes
+       with a narrow DELAYF eye, the cards sending noise from power-on.
+       Each lane rests in the middle of its eye, five pings bit-exact
+     - CI
+   * - card_absent.yaml
+     - card 6 without a clock from power-on. Every ping runs with card 6
+       zeroed and flagged at drop index 0, STATUS shows it unlocked and
+       dropped, its dropped-ping count moves with each trailer, a commit is
+       accepted, and a stray read and a write to ID answer status 0x01
+     - CI
+   * - host_stall.yaml
+     - the host reads nothing for two pings of 256 cells. The third ping
+       is dropped whole, PINGS_DROPPED goes from 0 to 1, and the header of
+       the fourth follows the trailer of the second
      - CI
    * - capture.yaml
      - beam capture armed inside ping 0 and inside ping 2, taking the next
@@ -510,6 +595,77 @@ the result of any other CI case is only in the CI log.
        CAPTURE_PING kept after it, and one inside a capture, with
        CAPTURE_PING refused during it, each followed by a window read
      - CI
+   * - reset_dp.yaml
+     - clk_dp reset inside a receive window. Aborted trailer, COMMIT refused
+       during it, CARD_COUNTERS 0 in the first clk_ctl cycle after it, a
+       COMMIT right after the reset, every card dropped until it has
+       relocked
+     - CI, rotated
+   * - reset_est.yaml
+     - clk_est reset inside a window while the host reads. PINGS_DROPPED
+       refused, then the queue empty and the next ping whole. A second
+       clk_est reset with QUEUE_LEVEL 0 in the first clk_ctl cycle after it
+     - CI, rotated
+   * - reset_dl.yaml
+     - clk_dl reset inside a window. COMMIT refused during it, STATUS in the
+       first clk_ctl cycle after it, the ping in progress completes, the
+       cards stay aligned, a commit right after it runs from the next ping
+     - CI, rotated
+   * - reset_host.yaml
+     - result queue reset during a read. The queue window refused, then the
+       queue empty and the next word a header. A second queue reset with
+       QUEUE_LEVEL 0 in the first clk_ctl cycle after it
+     - CI, rotated
+   * - reset_pll.yaml
+     - PLL lock loss of 4 us inside a window. TIMEBASE, CARD_COUNTERS,
+       QUEUE_LEVEL, PINGS_DROPPED and COMMIT refused during it, TIMEBASE
+       below 256 in the first clk_ctl cycle after it, the queue flushed,
+       pings again from START_INDEX with ping number 0 and the applied
+       commit 2, every card relocked
+     - CI, rotated
+   * - reset_ctl.yaml
+     - reconfiguration inside a window. A read refused during the
+       power-on reset, ERROR_COUNT and COMMIT_COUNT 0 in the first clk_ctl
+       cycle after it, the host's setup again, pings again from START_INDEX
+       with commit count 1
+     - CI, rotated
+   * - reset_card_clock.yaml
+     - clock of card 3 stopped for 32 card samples inside a window. The
+       capture domain of card 3 reset, one lock loss in CARD_COUNTERS in
+       the first clk_ctl cycle after it, card 3 dropped from the frame
+       before the stop, relocked at the next ping
+     - CI, rotated
+   * - reset_dp_cutoff.yaml
+     - clk_dp reset placed between the cut-off answer of a ping that
+       applies a commit and the descriptor's arrival in clk_dp. That ping
+       writes nothing, COMMIT_BUSY is clear right after the reset, the next
+       ping runs the old configuration from its own bank, and a later
+       commit is copied into the other bank and runs from the ping after
+     - CI, rotated
+   * - reset_dl_run.yaml
+     - RUN cleared and later set again, each in the same CONTROL word as
+       the clk_dl reset bit. RUNNING follows, no ping runs in between, and
+       pings restart at START_INDEX with ping number 0
+     - CI, rotated
+   * - reset_est_sample.yaml
+     - clk_est reset placed between the stream writes of two beam samples
+       of a window, so the fresh autocorrelators receive samples and a
+       trailer without a header. The open ping lost whole, the next whole
+     - CI, rotated
+   * - reset_dl_repeat.yaml
+     - a commit whose copy still runs at a cut-off, then RUN cleared and
+       clk_dl reset in one write placed between the cut-off answer and its
+       arrival in clk_dl, and RUN set again within the apply timer.
+       COMMIT_BUSY stays set until the restarted ping reports, which runs
+       the repeated answer with the earlier commit, and the next ping takes
+       the later commit (*Interface* section 5)
+     - CI, rotated
+   * - card_eye_hunt.yaml
+     - five lanes whose eye excludes their starting tap, on the zero
+       payload that cards send before the first ping. Each lane must leave
+       its first tap, train to the middle of its eye and be locked at
+       ping 0, and both pings are bit-exact
+     - manual
    * - card_lock_loss.yaml
      - card 5 silent for 16 samples after a window, dropped whole from the
        next ping, relocked by the one after
@@ -541,44 +697,10 @@ the result of any other CI case is only in the CI log.
    * - long_lag_max.yaml
      - Ls = 64, Ll = 512, W = 256 and C = 64, the widest cell sums
      - manual
-   * - reset_est.yaml
-     - clk_est reset inside a window while the host reads. PINGS_DROPPED
-       refused, then the queue empty and the next ping whole. A second
-       clk_est reset with QUEUE_LEVEL 0 in the first clk_ctl cycle after it
-     - manual
-   * - reset_dl.yaml
-     - clk_dl reset inside a window. COMMIT refused during it, STATUS in the
-       first clk_ctl cycle after it, the ping in progress completes, the
-       cards stay aligned, a commit right after it runs from the next ping
-     - manual
    * - restart_after_dl_reset.yaml
      - clk_dl reset in the window of ping 2 after a commit, then RUN
        cleared and set again with a START_INDEX 121 samples after the start
        of ping 2. CONFIG_ERROR set, no further ping, ping 2 bit-exact
-     - manual
-   * - reset_host.yaml
-     - result queue reset during a read. The queue window refused, then the
-       queue empty and the next word a header. A second queue reset with
-       QUEUE_LEVEL 0 in the first clk_ctl cycle after it
-     - manual
-   * - reset_pll.yaml
-     - PLL lock loss of 4 us inside a window. TIMEBASE, CARD_COUNTERS,
-       QUEUE_LEVEL, PINGS_DROPPED and COMMIT refused during it, TIMEBASE
-       below 256 in the first clk_ctl cycle after it, the queue flushed,
-       pings again from START_INDEX with ping number 0 and the applied
-       commit 2, every card relocked
-     - manual
-   * - reset_ctl.yaml
-     - reconfiguration inside a window. A read refused during the
-       power-on reset, ERROR_COUNT and COMMIT_COUNT 0 in the first clk_ctl
-       cycle after it, the host's setup again, pings again from START_INDEX
-       with commit count 1
-     - manual
-   * - reset_card_clock.yaml
-     - clock of card 3 stopped for 32 card samples inside a window. The
-       capture domain of card 3 reset, one lock loss in CARD_COUNTERS in
-       the first clk_ctl cycle after it, card 3 dropped from the frame
-       before the stop, relocked at the next ping
      - manual
    * - irq_thresholds.yaml
      - the short pings drained on interrupts with QUEUE_THRESHOLD at 25
@@ -598,15 +720,13 @@ The parts of the plan below have no case yet and are open.
 
 * A full-scale ping in which the beam clamp acts. The beam unit testbench
   drives the clamp (section 5), but no top-level case does.
-* Drifting card clocks. The ``drift`` command exists, and no case uses it.
 * A card clock that stops for several pings and returns (``fault clock``).
-* A host that stops reading for two pings so that whole pings are dropped,
-  and every command at the minimum CS_N setup and high time. The case
-  format has no command for them yet.
-* Every register and window, stray and misaligned addresses, writes to
-  read-only registers, the status codes, ERROR_COUNT, LAST_ERROR and the
-  interrupts other than the queue threshold and ping complete at the top
-  level. The host unit testbench covers them in ``host_top`` alone.
+* Every command at the minimum CS_N setup and high time. The case format
+  has no command for it yet.
+* Every register and window, misaligned addresses, the status codes,
+  LAST_ERROR and the interrupt rules at the top level. card_absent.yaml
+  makes one stray read and one write to a read-only register, and the host
+  unit testbench covers the rest in ``host_top`` alone.
 * The beam capture collisions of *Interface* section 5 that capture.yaml
   leaves out: an arming while a capture is being written, two armings
   before one header, an arming while clk_est is in reset, a clk_dp reset
@@ -762,22 +882,26 @@ listed below.
      - inside a receive window
      - aborted trailer, no stale or duplicated record, CARD_COUNTERS refused
        then 0, next ping bit-exact after relock
-     - reset_dp.yaml, with the first access. Host unit scenarios on the
-       cut-off answer around a clk_dp reset
+     - reset_dp.yaml, with the first access, and reset_dp_cutoff.yaml for
+       a reset placed between a cut-off answer and its descriptor. Host
+       unit scenarios on the cut-off answer around a clk_dp reset
    * - clk_est
      - while records are written and read
      - queue refused then empty, no headless fragment, next ping whole.
        For the capture, the window refused then read, CAPTURE_DONE kept,
        and a lost capture taken again from the next ping
-     - reset_est.yaml (the first access after its second reset), capture.yaml (a reset inside a capture and one with
-       CAPTURE_DONE set), tests/unit/est/, tests/unit/capture/
+     - reset_est.yaml (the first access after its second reset),
+       reset_est_sample.yaml (placed between two beam samples),
+       capture.yaml (a reset inside a capture and one with CAPTURE_DONE
+       set), tests/unit/est/, tests/unit/capture/
    * - clk_dl
      - between a cut-off and its ping start, and inside a ping
      - COMMIT refused, ping in progress complete, next scheduled ping runs
        with ping number 0, cards still aligned
      - reset_dl.yaml (inside a ping, with the first access),
        restart_after_dl_reset.yaml (inside a ping, then an early RUN
-       restart). Between a cut-off and its ping start only in
+       restart), reset_dl_run.yaml (with a RUN change in the same CONTROL
+       word, between pings). Between a cut-off and its ping start only in
        tests/unit/seq/ and tests/unit/host/
    * - queue
      - during a queue read
@@ -794,7 +918,8 @@ listed below.
      - inside a receive window
      - only that card drops, its trailer index matches the model
      - reset_card_clock.yaml, with the first access after the capture
-       domain is released. tests/unit/link/ (clock stop)
+       domain is released. card_absent.yaml for a card whose clock never
+       runs. tests/unit/link/ (clock stop)
    * - CS_N
      - in the middle of a queue word and of a write word
      - the cut word is not counted or not written, the next transaction is
@@ -890,10 +1015,13 @@ listed in *Design review* section 3. None is a top-level case yet.
 8 Status
 ========
 
-The top-level reset cases of section 5 and their self-checks have a run
-record in ``runs/tb/``. Apart from them and the CI cases, no test of
-sections 3 to 5 has a record of its
-result outside the CI log. The records that exist are the protocol models
+The top-level cases, among them the reset cases of section 5 with their
+self-checks, are recorded in ``runs/tb/``. card_eye_hunt.yaml failed
+there on a fault of the lane hunt (*Design review* row T3), which is
+fixed, and the case now passes. The model
+tests and unit testbenches of sections 4 and 5 have no record of their
+result outside the CI log. The other records that exist are the protocol
+models
 (``runs/model_check/``), the pinout proof on ``bf_io_check``
 (``runs/pinout/``), the out-of-context runs of the beam units, the
 demodulators, the estimator, the host port and sequencer, the card link,

@@ -66,7 +66,7 @@ passed before it was committed; the full 57-test top-level run is from
 | Every unit closes out of context a third above its clock | `runs/ooc_*/` |
 | On the full device every clock but clk_dp meets its target (setup, and hold as nextpnr times it; run D) | `runs/full_device/` |
 | Commit protocol and card link rules model-checked, including a cycle model of the register bank | `runs/model_check/` |
-| CI: three-tool lint, model tests, unit testbenches, short top-level cases (including a clk_dp reset), synthesis, packing, planted faults | `make ci` |
+| CI: three-tool lint, model tests, unit testbenches, short top-level cases (drifting card clocks, a dropout, an absent card, a host stall, stray accesses, a beam capture and two reset cases a day in rotation), synthesis, packing, planted faults | `make ci` |
 | Design review of the plan and of the changed plan, with the second review's three cases | `doc/design_review.rst` |
 
 ### Open

@@ -49,6 +49,8 @@ The frame of card sample n holds the samples of row `n - n0` of `samples.bin`, o
 
 A zero slot never passes the check, because the check of 120 zero bits from the initial value 0xFF is not zero.
 
+A card named by an `absent` line never drives its clock or its lanes, from time zero on. It still decodes its downlink, and its two lanes are left out of the eye training check.
+
 ## 4 Primitive models
 
 The models are written for this testbench and also compile in Icarus, where DELAYF has no eye model. Their assumptions are listed below.
@@ -97,7 +99,7 @@ A reset writes its CONTROL bit with RUN kept. Without `hold` it then polls STATU
 
 A case with a `drain irq WORDS THRESHOLD` line is drained on interrupts instead. After start-up the host writes QUEUE_THRESHOLD and enables IRQ bits 0 (queue threshold), 1 (ping complete) and 5, before the commands of the case run. It then waits for IRQ_N to fall at the pin, without any QSPI access, and serves each interrupt in the same way: it reads IRQ_STATUS and writes back the bits 0 and 1 it found, reads QUEUE_LEVEL, and reads that many words in bursts of WORDS, or fewer for the last burst. The case generator writes the line from the `drain` key of the case file (verification document, section 1.2). The host serves an interrupt as soon as IRQ_N falls, or `--irq-delay-us` later, and the interrupt drain runs no timed commands, so the reader refuses a case that has both.
 
-The commands that the verification document (section 1) adds for resets and the beam capture act as follows.
+The commands that the verification document (section 1) adds for resets, stalls and the beam capture act as follows.
 
 | Command          | Action                                                                     |
 |------------------|----------------------------------------------------------------------------|
@@ -110,8 +112,14 @@ The commands that the verification document (section 1) adds for resets and the 
 | `release`        | the wait for the end of a reset, after which the next access is the first   |
 | `unlock`         | a PLL lock loss of the given length                                         |
 | `reconfigure`    | a reconfiguration of the device, the clk_ctl reset                          |
+| `reset ... +PS`, `write ... +PS` | the write starts so that its last SCK edge comes PS ps after index N began |
+| `stall`          | no queue read until TIMEBASE reaches the given index                        |
 
 A `wait` fails only on a register read that follows a TIMEBASE read above UNTIL, so a register read that may have come before the bound never fails it. The arming of a capture is a plain `write` of 0x3 to CONTROL, which keeps RUN set.
+
+A placed reset or write takes index N to begin when card 0 has received the last bit of the downlink frame that carries N (15.6 ns after clk_dl's timebase moved to N). The host extrapolates that instant from the latest frame at 416,667 ps per card sample and sleeps until the write can start on time. The run fails if the write can no longer be placed, so PS must cover the up to 3 card samples by which a timed command trails TIMEBASE and the 0.4 us of the write itself. A `write` to CONTROL that sets a reset bit is followed by the same STATUS polls as `reset`, and one that sets bit 6 suspends the downlink checks as a `reset dl` does.
+
+During a stall the timed commands and the interrupt service go on. Near its end the host reads TIMEBASE every 2 us, so queue reads resume a few card samples after TIMEBASE has reached the index.
 
 ## 6 Checks
 
@@ -160,7 +168,7 @@ python3 tests/tb/run_case.py build/tb/cases/reset_dl -- --release-delay-ps 25000
 TB_CASES=all python3 -m pytest -q tests/tb
 ```
 
-The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping, reset_dp, capture and irq_thresholds) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file except full_scale, the reset self-checks, which damage a copy of a reset case or of capture and must see the run fail at the damaged rule: a first access one clk_ctl cycle late (`--release-delay-ps 25000`), a read inside the second reset of reset_est, a silent card in place of the clock stop, a write inside the clk_dl reset expected to be accepted, a TIMEBASE that did not start again and an ERROR_COUNT kept over the reconfiguration. The checks on damaged `release` lines and markers stop at load time and run by default. The capture copies have one expected window word changed, the first arming moved one ping late, or the first expected CAPTURE_PING changed. The drain self-checks must see the IRQ_N check fail on a QUEUE_THRESHOLD one cell above the monitor's and the latency check fail on a host that serves its interrupts 2.1 ms late. full_scale takes about an hour and runs only with `TB_FULL=1`, which `make tb-full` sets.
+The default pytest run takes the CI cases of the verification document, section 3, and the self-checks that need no simulation or stop early. Two of the reset cases (every `reset_*` case file, eleven in all) run in each CI run, chosen by the day of the year, and the summary line of the run names them. `TB_RESET_DAY=N` repeats the choice of day N. The cases run up to `TB_JOBS` at a time (3 by default), the longest first, and each is reported as its own test. `TB_CASES=all` runs every case file except full_scale and adds the reset self-checks, which damage a copy of a reset case or of capture and must see the run fail at the damaged rule: a first access one clk_ctl cycle late (`--release-delay-ps 25000`), a read inside the second reset of reset_est, a silent card in place of the clock stop, a write inside the clk_dl reset expected to be accepted, a TIMEBASE that did not start again, an ERROR_COUNT kept over the reconfiguration and a placed reset of reset_dp_cutoff that can no longer be placed. The checks on damaged `release` lines and markers stop at load time and run by default. The capture copies have one expected window word changed, the first arming moved one ping late, or the first expected CAPTURE_PING changed. The drain self-checks must see the IRQ_N check fail on a QUEUE_THRESHOLD one cell above the monitor's and the latency check fail on a host that serves its interrupts 2.1 ms late. full_scale takes about an hour and runs only with `TB_FULL=1`, which `make tb-full` sets.
 
 ```
 make tb-full
