@@ -12,12 +12,12 @@ TB_MODELS := $(wildcard tb/models/*.sv)
 YOSYS_CELLS = $(shell yosys-config --datdir)/ecp5
 
 .PHONY: ci mutants lint lint-verilator lint-yosys lint-icarus test-common model-test unit-test tb-test \
-        tables-check full seeds model
+        tables-check full seeds model fourstate coverage netlist-smoke
 
 # ---- CI ------------------------------------------------------------------
 # The unit testbenches, the top-level cases and synthesis run side by side.
 ci:
-	$(MAKE) lint tables-check test-common model-test hold-selftest
+	$(MAKE) lint tables-check test-common model-test hold-selftest fourstate
 	$(MAKE) -j3 --output-sync=target unit-test tb-test synth
 	$(MAKE) pack mutants
 
@@ -54,6 +54,16 @@ unit-test:
 
 tb-test:
 	$(PYTHON) -m pytest -q tests/tb
+
+fourstate:
+	$(PYTHON) tests/fourstate/run.py
+
+# ---- release checks (outside CI) -----------------------------------------
+coverage:
+	$(PYTHON) tests/tb/coverage.py all --seed 2 --jobs 2
+
+netlist-smoke:
+	$(PYTHON) tests/netlist/run.py
 
 # ---- planted faults --------------------------------------------------------
 mutants:

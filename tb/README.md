@@ -18,6 +18,8 @@ The sources are listed below.
 | `Makefile`             | Verilator build                                                 |
 | `../tests/tb/run_case.py` | case generation, cached build and run with a verdict         |
 | `../tests/tb/test_top.py` | pytest cases and harness self-checks                         |
+| `../tests/tb/coverage.py` | line coverage of `rtl/` over a set of cases                  |
+| `../tests/netlist/run.py` | a case on the synthesized netlist                            |
 
 ## 2 Scheduler and clocks
 
@@ -126,11 +128,15 @@ python3 tests/tb/run_case.py tests/cases/short_pings.yaml
 python3 tests/tb/run_case.py tests/cases/short_pings.yaml --trace build/tb/short_pings.fst
 python3 tests/tb/run_case.py build/tb/cases/short_pings -- --verbose --wander-ps 300
 TB_CASES=all python3 -m pytest -q tests/tb
+python3 tests/tb/coverage.py all --seed 2 --uncovered
+python3 tests/netlist/run.py tests/cases/short_pings.yaml
 ```
 
 The default pytest run takes the CI cases (short_pings, card_crc_dropout, commit_mid_ping and reset_dp) and the self-checks that need no simulation or stop early. `TB_CASES=all` adds every case file and the reset self-checks, which damage a copy of reset_host or reset_dp and must see the run fail at the damaged rule.
 
 The build lands in `build/tb/obj-t16/` and the logs in `build/tb/logs/`. `TRAIN_FRAMES` is 16 by default (`--train-frames`), which relocks a lane in about 2,300 card samples, the span that the dropout cases assume. Verilator runs with `--x-assign unique --x-initial unique`, and each run randomises the initial state with `+verilator+rand+reset+2` and the seed given by `--seed`. A trace needs the separate build that `--trace` selects, and `--coverage FILE` the one with line coverage. The testbench options are listed by `Vtb_top` without arguments.
+
+`coverage.py` runs the CI cases, `all` of them or the cases named, two at a time (`--jobs`) in the coverage build, merges their data with `verilator_coverage` and prints the line coverage of every file of `rtl/`, failing below 90 %. `--uncovered` lists the lines missed, and `--merge-only` reports on the data of an earlier run. `netlist/run.py` synthesizes `bf_top` with `TRAIN_FRAMES` = 16 and runs a case on the netlist with the ECP5 cell models of the installed Yosys and the project's DP16KD and MULT18X18D models in `tests/netlist/`. Its build lands in `build/netlist/` and takes about 20 minutes.
 
 ## 8 Limits
 

@@ -42,7 +42,8 @@ model's relock bound.
 
 ## What was not run
 
-No line coverage was measured, the synthesized netlist has not been
-simulated, and the PLL model never loses lock, so a PLL lock loss and a
-clk_ctl reset after power-on are not exercised. The primitive models have
+Line coverage, the netlist smoke test and the four-state run were not
+part of this run. They have their own records in `runs/coverage/`,
+`runs/netlist/` and `runs/fourstate/`. The PLL model never loses lock,
+so a PLL lock loss and a clk_ctl reset after power-on are not exercised. The primitive models have
 no delays, so the testbench checks protocols and data, not timing margins.

@@ -1,0 +1,78 @@
+# Line coverage of the RTL
+
+Every case of `tests/cases/` was run through the top-level testbench built
+with Verilator line coverage (`COVERAGE=1`, `--coverage-line`), and the
+data were merged with `verilator_coverage`. `tests/tb/coverage.py` counts a
+source line of `rtl/` as coverable when a line or branch point of Verilator
+spans it, and as covered when one such point has a count above zero. A line
+is covered when any instance of its module reaches it.
+
+    python3 tests/tb/coverage.py all --seed 2 --jobs 2 --uncovered
+
+Verilator 5.046, RTL of commit 7b86103. The 16 cases took 694 s of wall
+clock at two cases at a time, after a build of 165 s. Every case passed.
+The full output is `report_all.txt`, and the CI set alone, merged from the
+same data, is `report_ci.txt`.
+
+## Result
+
+The totals are listed below. The target is 90 % of the RTL's lines.
+
+| Set | Cases | Lines | Covered | Line coverage |
+|---|---|---|---|---|
+| CI (short_pings, card_crc_dropout, commit_mid_ping, reset_dp) | 4 | 2,648 | 2,505 | 94.6 % |
+| every case file | 16 | 2,648 | 2,519 | 95.1 % |
+
+The files below 99 % over every case are listed with the cause of their
+uncovered lines.
+
+| File | Lines | Covered | Uncovered lines and cause |
+|---|---|---|---|
+| rtl/est/capture_buffer.sv | 78 | 59.0 % | no top-level case arms the beam capture (a listed open item). The buffer has its own unit testbench |
+| rtl/est/result_writer.sv | 126 | 89.7 % | a beam stream reset while a header or trailer is collected, and a ping dropped for lack of queue room. No case fills the queue |
+| rtl/host/host_port.sv | 137 | 89.8 % | the error log of a fetched-ahead word and of an unknown command. The host model sends neither |
+| rtl/link/link_lane.sv | 240 | 92.5 % | a sequence break while hunting, a hunt that finds no offset and a training run that finds no eye. No case narrows the eye or breaks a lane's sequence |
+| rtl/host/reg_bank.sv | 386 | 93.3 % | the unmapped, misaligned, read-only, busy and refused statuses other than those of the reset cases, table reads, a late START_INDEX and a rejected snapshot. The host unit testbench drives them |
+| rtl/seq/sequencer.sv | 152 | 95.4 % | RUN cleared, and RUN cleared and set within a ping. No case clears RUN |
+| rtl/beam/coef_gen.sv | 116 | 96.6 % | the body of `quarter_index`, although its callers in a clocked block run. The same shows for `clamp` in demod.sv. This looks like a counting artefact of functions in Verilator and was not investigated further |
+| rtl/host/qspi_front.sv | 87 | 97.7 % | an unknown command |
+| rtl/beam/beam_unit.sv | 134 | 97.8 % | a lost trailer (the aborted trailer of a beam unit) and the default state, which only `tests/unit/beam/` reaches |
+| rtl/est/result_queue.sv | 55 | 98.2 % | PINGS_DROPPED saturating |
+| rtl/demod/demod.sv | 213 | 98.6 % | the body of `clamp` (see coef_gen.sv) |
+
+The CI set alone leaves 14 more lines uncovered than every case together.
+
+## Limits of the figure
+
+* Verilator counts statement blocks and branches. Continuous assignments
+  and instances carry no point, so `est_top.sv`, `host_top.sv`,
+  `seq_top.sv`, `bf_clocks.sv` and the packages have no coverable line,
+  and the structural part of `bf_top.sv` is not counted.
+* `bf_io_check.sv` is not part of `bf_top` and has no coverable line. The
+  `ifdef SYNTHESIS` bodies of `beam_cells.sv`, `beam_mult.sv` and
+  `beam_ram.sv` are not compiled in simulation.
+* Combinational blocks are evaluated once when the model settles, so a
+  line of an `always_comb` block counts as covered even when no case
+  makes it matter.
+* Only line coverage is measured, no toggle, branch-condition or FSM
+  coverage.
+
+## Seed 1 fails in the coverage build
+
+The runs use seed 2. With seed 1, the seed of CI, the coverage build stops
+at 0.54 us, on the first clk_dp edge:
+
+    [537500] %Fatal: link_lane.sv:272: Assertion failed in TOP.tb_top.dut.card[1].link.lane[1].receiver: link_lane: pulse_busy differs from the pulse count
+
+The assertion in `link_lane.sv` is evaluated whenever its rst_dp reads 0.
+rst_dp comes from a `reset_sync` whose flops start from the random initial
+state, and Verilator gives the reset input, high from time zero, no edge.
+On the first clk_dp edge the chain is set, but the lane's assertion samples
+the random value it held before, and the pulse counter it checks is random
+too. Whether that fails depends only on the initial state, so every case
+fails the same way at seed 1 in this build. Seeds 2 and 3 pass. The plain
+build that CI uses fails short_pings the same way at seed 1 on the same
+commit (run for this record, `run_case.py tests/cases/short_pings.yaml`),
+so the CI cases fail there too. The assertion must be held off until its
+reset has been seen once. This is listed as a known issue, and the
+coverage must be run again at seed 1 once the assertion is fixed.
