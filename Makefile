@@ -12,12 +12,12 @@ TB_MODELS := $(wildcard tb/models/*.sv)
 YOSYS_CELLS = $(shell yosys-config --datdir)/ecp5
 
 .PHONY: ci mutants lint lint-verilator lint-yosys lint-icarus test-common model-test unit-test tb-test \
-        tables-check full seeds model tb-full
+        tables-check full seeds model tb-full fourstate coverage netlist-smoke
 
 # ---- CI ------------------------------------------------------------------
 # The unit testbenches, the top-level cases and synthesis run side by side.
 ci:
-	$(MAKE) lint tables-check test-common model-test hold-selftest
+	$(MAKE) lint tables-check test-common model-test hold-selftest fourstate
 	$(MAKE) -j3 --output-sync=target unit-test tb-test synth
 	$(MAKE) pack mutants
 
@@ -62,6 +62,16 @@ tb-test:
 # Full-length pings, outside CI (about an hour)
 tb-full:
 	TB_FULL=1 $(PYTHON) -m pytest -q tests/tb -k test_full_case
+
+fourstate:
+	$(PYTHON) tests/fourstate/run.py
+
+# ---- release checks (outside CI) -----------------------------------------
+coverage:
+	$(PYTHON) tests/tb/coverage.py all --jobs 2
+
+netlist-smoke:
+	$(PYTHON) tests/netlist/run.py
 
 # ---- planted faults --------------------------------------------------------
 mutants:

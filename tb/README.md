@@ -19,6 +19,8 @@ The sources are listed below.
 | `Makefile`             | Verilator build                                                 |
 | `../tests/tb/run_case.py` | case generation, cached build and run with a verdict         |
 | `../tests/tb/test_top.py` | pytest cases and harness self-checks                         |
+| `../tests/tb/coverage.py` | line coverage of `rtl/` over a set of cases                  |
+| `../tests/netlist/run.py` | a case on the synthesized netlist                            |
 
 ## 2 Scheduler and clocks
 
@@ -166,6 +168,8 @@ python3 tests/tb/run_case.py tests/cases/short_pings.yaml --trace build/tb/short
 python3 tests/tb/run_case.py build/tb/cases/short_pings -- --verbose --wander-ps 300
 python3 tests/tb/run_case.py build/tb/cases/reset_dl -- --release-delay-ps 25000
 TB_CASES=all python3 -m pytest -q tests/tb
+python3 tests/tb/coverage.py all --seed 2 --uncovered
+python3 tests/netlist/run.py tests/cases/short_pings.yaml
 ```
 
 The default pytest run takes the CI cases of the verification document, section 3, and the self-checks that need no simulation or stop early. Two of the reset cases (every `reset_*` case file, eleven in all) run in each CI run, chosen by the day of the year, and the summary line of the run names them. `TB_RESET_DAY=N` repeats the choice of day N. The cases run up to `TB_JOBS` at a time (3 by default), the longest first, and each is reported as its own test. `TB_CASES=all` runs every case file except full_scale and adds the reset self-checks, which damage a copy of a reset case or of capture and must see the run fail at the damaged rule: a first access one clk_ctl cycle late (`--release-delay-ps 25000`), a read inside the second reset of reset_est, a silent card in place of the clock stop, a write inside the clk_dl reset expected to be accepted, a TIMEBASE that did not start again, an ERROR_COUNT kept over the reconfiguration and a placed reset of reset_dp_cutoff that can no longer be placed. The checks on damaged `release` lines and markers stop at load time and run by default. The capture copies have one expected window word changed, the first arming moved one ping late, or the first expected CAPTURE_PING changed. The drain self-checks must see the IRQ_N check fail on a QUEUE_THRESHOLD one cell above the monitor's and the latency check fail on a host that serves its interrupts 2.1 ms late. full_scale takes about an hour and runs only with `TB_FULL=1`, which `make tb-full` sets.
@@ -176,6 +180,8 @@ python3 tests/tb/run_case.py tests/cases/full_scale.yaml --timeout-s 7200
 ```
 
 The build lands in `build/tb/obj-t16/` and the logs in `build/tb/logs/`. `TRAIN_FRAMES` is 16 by default (`--train-frames`), which relocks a lane in about 2,300 card samples, the span that the dropout cases assume. Verilator runs with `--x-assign unique --x-initial unique`, and each run randomises the initial state with `+verilator+rand+reset+2` and the seed given by `--seed`. A trace needs the separate build that `--trace` selects, and `--coverage FILE` the one with line coverage. The testbench options are listed by `Vtb_top` without arguments.
+
+`coverage.py` runs the CI cases, `all` of them or the cases named, two at a time (`--jobs`) in the coverage build, merges their data with `verilator_coverage` and prints the line coverage of every file of `rtl/`, failing below 90 %. `--uncovered` lists the lines missed, and `--merge-only` reports on the data of an earlier run. `netlist/run.py` synthesizes `bf_top` with `TRAIN_FRAMES` = 16 and runs a case on the netlist with the ECP5 cell models of the installed Yosys and the project's DP16KD and MULT18X18D models in `tests/netlist/`. Its build lands in `build/netlist/` and takes about 20 minutes.
 
 ## 8 Limits
 

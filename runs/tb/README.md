@@ -180,9 +180,10 @@ seen to fail on bad input and the per-ping figures are in
 
 ## What was not run
 
-No line coverage was measured, the synthesized netlist has not been
-simulated, and the PLL model never loses lock, so a PLL lock loss and a
-clk_ctl reset after power-on are not exercised. The primitive models have
+Line coverage, the netlist smoke test and the four-state run were not
+part of this run. They have their own records in `runs/coverage/`,
+`runs/netlist/` and `runs/fourstate/`. The PLL model never loses lock,
+so a PLL lock loss and a clk_ctl reset after power-on are not exercised. The primitive models have
 no delays, so the testbench checks protocols and data, not timing margins.
 
 The resets, the PLL lock loss, the reconfiguration and the card clock stop
