@@ -25,6 +25,26 @@ module capture_buffer
   output logic [31:0]      read_data
 );
 
+  // Stream taps, registered so that the capture decisions stay off the
+  // autocorrelators' paths from the stream FIFOs. Every decision sees the
+  // streams one cycle late, which moves nothing that the host can see.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4*36-1:0] tap_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]      tap_pop, tap_reset;
+
+  always_ff @(posedge clk_est or posedge rst_est)
+    if (rst_est) begin
+      tap_pop   <= '0;
+      tap_reset <= '0;
+    end else begin
+      tap_pop   <= stream_pop;
+      tap_reset <= stream_reset;
+    end
+
+  always_ff @(posedge clk_est)
+    tap_data <= stream_data;
+
   // Every arming gets the next tag, and only the report of a capture that
   // carries the latest tag sets done. A stale report would need 65,536
   // armings during one capture, far more than the host can write in it.
@@ -113,21 +133,21 @@ module capture_buffer
   logic [1:0] pings_begun [BEAMS];
 
   for (genvar b = 0; b < BEAMS; b++) begin : boundary
-    assign header_pop[b]  = stream_pop[b] && stream_data[36*b+34 +: 2] == KIND_HEADER;
-    assign sample_pop[b]  = stream_pop[b] && stream_data[36*b+34 +: 2] == KIND_SAMPLE;
-    assign trailer_pop[b] = stream_pop[b] && stream_data[36*b+34 +: 2] == KIND_TRAILER;
+    assign header_pop[b]  = tap_pop[b] && tap_data[36*b+34 +: 2] == KIND_HEADER;
+    assign sample_pop[b]  = tap_pop[b] && tap_data[36*b+34 +: 2] == KIND_SAMPLE;
+    assign trailer_pop[b] = tap_pop[b] && tap_data[36*b+34 +: 2] == KIND_TRAILER;
     assign opening[b]     = header_pop[b] && !in_header[b];
 
     always_ff @(posedge clk_est or posedge rst_est)
       if (rst_est)              in_header[b] <= 1'b0;
-      else if (stream_reset[b]) in_header[b] <= 1'b0;
-      else if (stream_pop[b])   in_header[b] <= header_pop[b];
+      else if (tap_reset[b]) in_header[b] <= 1'b0;
+      else if (tap_pop[b])   in_header[b] <= header_pop[b];
 
     // Pings begun, modulo 4. Every stream resets together, so the counts
     // restart together.
     always_ff @(posedge clk_est or posedge rst_est)
       if (rst_est)            pings_begun[b] <= '0;
-      else if (|stream_reset) pings_begun[b] <= '0;
+      else if (|tap_reset) pings_begun[b] <= '0;
       else if (opening[b])    pings_begun[b] <= pings_begun[b] + 1'b1;
 
     // another beam has already begun the ping that this header opens
@@ -157,8 +177,8 @@ module capture_buffer
   // begun, whatever ping the other beams are still finishing. Each beam
   // stores the samples from its own next header, so all four store the
   // same ping.
-  assign go       = state == ARMED && |opens && !(|stream_reset);
-  assign abort    = state == RUNNING && |stream_reset;
+  assign go       = state == ARMED && |opens && !(|tap_reset);
+  assign abort    = state == RUNNING && |tap_reset;
   assign complete = state == RUNNING && &closed && !abort;
   assign go_tag   = armed_valid ? armed_tag : next_tag;
   assign newer    = armed_valid && armed_tag != run_tag;
@@ -214,12 +234,12 @@ module capture_buffer
       run_commit  <= '0;
       commit_next <= 1'b0;
     end else begin
-      if (stream_pop[0]) commit_next <= 1'b0;
+      if (tap_pop[0]) commit_next <= 1'b0;
       if (first_taken) begin
-        run_number  <= stream_data[15:0];
+        run_number  <= tap_data[15:0];
         commit_next <= 1'b1;
       end else if (commit_next && header_pop[0]) begin
-        run_commit <= stream_data[31:0];
+        run_commit <= tap_data[31:0];
       end
     end
 
@@ -261,7 +281,7 @@ module capture_buffer
       for (int i = 0; i < CAPTURE_DEPTH; i++) memory[i] = '0;
 
     always_ff @(posedge clk_est)
-      if (write) memory[index[b][8:0]] <= stream_data[36*b +: 32];
+      if (write) memory[index[b][8:0]] <= tap_data[36*b +: 32];
 
     always_ff @(posedge clk_ctl)
       word_q <= memory[read_address[8:0]];

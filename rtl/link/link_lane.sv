@@ -316,6 +316,9 @@ module link_lane
         assert (best_empty == (best_length == 8'd0) &&
                 best_middle == best_start + 7'((best_length - 8'd1) >> 1))
           else $fatal(1, "link_lane: the best run changed inside CHOOSING");
+      // no pulse is issued in HUNTING, and none is left when a frame ends
+      if (state == HUNTING && frame_over)
+        assert (delay_idle) else $fatal(1, "link_lane: delay line busy at a hunting frame end");
       if (frame_over)
         assert (good_last == (good_run == 3'(LOCK_FRAMES - 1)) &&
                 bad_last == (bad_run == 3'(UNLOCK_FRAMES - 1)) &&
@@ -398,7 +401,7 @@ module link_lane
 
             // A lane that finds no offset moves its sampling point and
             // hunts again, because the starting tap may sit on an edge.
-            if ((!check_ok || seq_break) && delay_idle) begin
+            if (!check_ok || seq_break) begin
               if (hunt_last) begin
                 hunt_frames <= '0;
                 target      <= tap + 7'(HUNT_STEP);
