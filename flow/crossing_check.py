@@ -15,7 +15,8 @@ BEAMS = range(4)
 # ---- bounded rows of the crossing table -----------------------------------
 # Row, launch clock, capture clock, source nets, Gray-coded, bound in ns.
 # The source is the net that drives the crossing endpoint, so a pointer bit
-# that synthesis shares with the binary count is found under either name.
+# that synthesis shares with the binary count is found under either name,
+# and one that it names after its synchronizer under that name.
 BOUNDED = [
     (1,  "card_clk[{k}]", "clk_dp",      r"card\[{k}\]\.link\.capture_fifo\.wr_(gray|bin)",   True,  6.51),
     (2,  "clk_dp",        "card_clk[{k}]", r"card\[{k}\]\.link\.capture_fifo\.rd_(gray|bin)", True,  6.51),
@@ -37,7 +38,7 @@ BOUNDED = [
     (26, "sck",           "clk_ctl",     r"host\.port\.",                                     False, 25.0),
     (27, "sck",           "clk_ctl",     r"host\.word_data",                                  False, 25.0),
     (29, "clk_ctl",       "sck",         r"host\.prefetch\.wr_(gray|bin)",                    True,  20.0),
-    (30, "sck",           "clk_ctl",     r"host\.prefetch\.rd_(gray|bin)",                    True,  20.0),
+    (30, "sck",           "clk_ctl",     r"host\.prefetch\.(rd_(gray|bin)|pointer_sync\[\d+\]\.to_write\.stage)", True, 20.0),
     (31, "sck",           "clk_ctl",     r"host\.sent_gray",                                  True,  20.0),
     (32, "sck",           "clk_ctl",     r"host\.delivered_gray",                             True,  20.0),
     (34, "<async>",       "sck",         r"qspi_cs_n\$TRELLIS_IO_IN",                         False, 10.0),
