@@ -204,6 +204,40 @@ of these has a simulation assertion that it equals the test it replaces.
 The Gray to binary conversion of `gray_count_sync` is written in kept
 four-bit levels, three LUTs deep for 32 bits.
 
+## Seeds round 2: every change of the session, committed seed fails
+
+`make seeds` placed the RTL of commit e520fda (CORDIC scaling, whole-record
+queue, later CS_N stage, capture start rule and registers, the link
+fixes of *Design review* section 6, the kept Gray conversion and the
+CHOOSING flops) on seeds 1 to 4. Seeds 1 and 3 routed. Seeds 2 and 4 were
+stopped in routing at 7,800 and 35,600 unrouted arcs to start the next
+round, so they have no figures.
+
+| Seed | clk_dp | clk_est | Other clocks, hold | Routed | Crossings |
+|---|---|---|---|---|---|
+| 1 | 110.89 MHz, -0.685 ns | 83.83 MHz | pass | 103,425 nets | pass |
+| 3 | 123.78 MHz, +0.254 ns | 81.63 MHz | pass | 103,425 nets | pass |
+
+On seed 1 the limit was again a lane state path, card 1 lane 0, from the
+load and move pulses of the delay line through the hunting decision (11
+LUTs, 1.52 and 1.71 ns of routing between rows 19 and 35). In the hunt no
+pulse is issued, and every pulse has ended before the next frame end, so
+the hunting decision no longer looks at the delay line flags, with an
+assertion at every hunting frame end that the line is idle. On seed 3 the
+limit was a demodulator multiplier of card 0 placed 25 rows from its
+registers (3.07 ns in the multiplier, 2.51 and 2.11 ns of routing).
+
+clk_est fell from 91 to 101 MHz in runs J to L to 82 to 84 MHz. Its
+limit on both seeds ran from the read data of the beam stream FIFOs
+through the start rule of the capture buffer into the enable of an
+autocorrelator, 12.25 ns with 2.11 to 2.98 ns routes between the beam
+and estimator areas. The capture buffer now takes the stream words through
+a register stage, so its decisions are off the autocorrelators' paths.
+
+The crossing check first failed on both seeds on a prefetch pointer bit
+that synthesis had named after its synchronizer, and was corrected to find
+it under that name.
+
 ## Run D: hold and crossings
 
 nextpnr-ecp5 0.11.1 does analyse hold, but prints a hold section only for a
