@@ -167,8 +167,9 @@ of the receive window (READ_LAG of 11 samples, 18.3 us, plus about 4 us for
 the beam unit, the autocorrelator, the CORDIC and the queue pointer). The
 full-length run of ``runs/tb/full_scale/`` (five pings of 256 cells of 64
 samples, W = 256, Ll = 512) measured 20.9 us to the last cell record and
-21.2 us to the trailer in QUEUE_LEVEL, the same in every ping, so the
-estimate holds with 3 us to spare. The 2 ms deadline assumes bursts of at
+21.2 us to the trailer in QUEUE_LEVEL, the same in every ping, and 21.3
+and 21.5 us on the RTL of commit 4ed1667 with the CORDIC scaling (section
+6 of that record), so the estimate holds with 2.7 us to spare. The 2 ms deadline assumes bursts of at
 least 7 records. A host that starts within 0.7 ms of the end of the window
 (assumed host figure) then meets it with 1.239 ms of readout. The same run
 read each full ping in 7-record bursts in 1.240 ms, and its last trailer

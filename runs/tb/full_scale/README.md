@@ -106,14 +106,44 @@ case was moved to 25 records for that reason.
 
 ## 5 Findings and what was not checked
 
-QUEUE_LEVEL counts the words of a record one by one as they are written,
-because the write pointer that crosses to clk_ctl moves with every word.
-The monitor saw QUEUE_LEVEL at 173, 24 records and 5 words, in the damaged
-threshold run. *Specification* section 9 and *Interface* section 1.6 say
-that the queue publishes whole records. It is listed as a known issue in
-the README, and the RTL is unchanged.
+The runs above saw QUEUE_LEVEL count the words of a record one by one as
+they were written (173, 24 records and 5 words, in the damaged threshold
+run), against *Specification* section 9 and *Interface* section 1.6. The
+queue now publishes whole records through a record count (*Clocks and
+resets* section 2.5), and the run of section 6 is on that RTL.
 
 Not checked: the element bus load, the beam unit and autocorrelator rates
 of the full-length runs; a full-scale echo that drives the beam clamp at
 full size; a host that reads during the window at full size; seeds other
 than 1 for full_scale; IRQ bits 2 to 5 at the pin in a drained run.
+
+## 6 Run on the RTL of commit 4ed1667
+
+full_scale was run again on the RTL of commit 4ed1667, which adds the
+whole-record queue, the later CS_N stage, the CORDIC scaling, the capture
+start rule and registers and the link fixes to the RTL of the runs above.
+It ran in a clean worktree with two build jobs while four place-and-route
+runs shared the machine.
+
+    python3 tests/tb/run_case.py tests/cases/full_scale.yaml --timeout-s 7200 --jobs 2
+
+    ping  window end   last cell  trailer    IRQ_N      last word  readout    to next start
+          us           +us        +us        +us        +us        us         us
+    0     30852.407    21.255     21.505     21.530     1263.945   1240.440   976.055
+    1     62212.407    21.255     21.505     21.530     1263.965   1240.440   976.035
+    2     93572.407    21.255     21.505     21.530     1263.955   1240.440   976.045
+    3     124932.407   21.255     21.505     21.530     1263.945   1240.440   976.055
+    4     156292.407   21.280     21.530     21.555     1263.990   1240.440   not reached
+    IRQ_N fell 5 times and rose 5 times, QUEUE_LEVEL reached the threshold 5 times
+    simulated 157558.0 us in 3773.1 s wall, 41.8 us/s, 844436063 evaluations
+    36 passed, 0 failed
+
+Every ping was bit-exact and its last record word reached the pins
+1.264 ms after the end of its receive window, 0.976 ms before the next
+ping started. The last cell record is ready 21.3 us after the window end,
+0.4 us later than in the runs above, because the CORDIC now takes up to 24
+more cycles per cell. The late-host run of section 3 was not repeated on
+this RTL. The RTL changed once more after 4ed1667 (commit 892b350: the
+capture buffer's stream register stage and the hunting lane's decision),
+which this case does not exercise beyond the lane hunt at start-up, and
+full_scale was not run again on it.
