@@ -14,7 +14,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import run_case  # noqa: E402
-from test_top import CI_CASES  # noqa: E402
+from test_top import CI_CASES, FULL_CASES  # noqa: E402
 
 ROOT = run_case.ROOT
 CASES = ROOT / "tests" / "cases"
@@ -30,7 +30,8 @@ def choose(names):
     if names == ["ci"]:
         return list(CI_CASES)
     if names == ["all"]:
-        return sorted(p.stem for p in CASES.glob("*.yaml"))
+        # the full-length cases take an hour each, as in TB_CASES=all
+        return sorted(p.stem for p in CASES.glob("*.yaml") if p.stem not in FULL_CASES)
     missing = [n for n in names if not (CASES / f"{n}.yaml").is_file()]
     if missing:
         raise run_case.RunError(f"no case file for {', '.join(missing)}")

@@ -76,3 +76,28 @@ commit (run for this record, `run_case.py tests/cases/short_pings.yaml`),
 so the CI cases fail there too. The assertion must be held off until its
 reset has been seen once. This is listed as a known issue, and the
 coverage must be run again at seed 1 once the assertion is fixed.
+
+## Run on the RTL of commit 4ed1667
+
+Every case file but full_scale (30 cases) was run again with seed 1 on the
+RTL of commit 4ed1667, which adds the capture case, the reset and review
+cases and the RTL changes of the capture buffer, the queue, the CORDIC and
+the link receiver. full_scale is left out of `all`, as it is of
+`TB_CASES=all`, because it takes over an hour in the coverage build. Every
+case passed, and `report_all.txt` and `report_ci.txt` now hold this run.
+
+    make coverage
+    python3 tests/tb/coverage.py all --merge-only
+    python3 tests/tb/coverage.py ci --merge-only
+
+| Set | Cases | Lines | Covered | Line coverage |
+|---|---|---|---|---|
+| CI, without the two rotated reset cases | 8 | 2,838 | 2,721 | 95.9 % |
+| every case file but full_scale | 30 | 2,838 | 2,749 | 96.9 % |
+
+The least covered files are now the capture buffer (86.4 %: an arming
+during a capture, a clk_dp reset during a capture and the lost trailer
+cases, which only its unit testbench reaches) and the host port (89.8 %,
+as above). The seed 1 failure of the first run is gone, because the lane
+assertions start after the first reset. The RTL changed once more after
+4ed1667 (commit 892b350), and coverage was not run again on it.
