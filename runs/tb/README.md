@@ -274,3 +274,50 @@ there with a lint comment, which leaves the model's behaviour as it was.
 The full set was not run at seed 1, and no case was run on a third seed.
 The seed 1 failure stays open until the lane assertion waits for the
 lane's own reset.
+
+## Every case on the RTL of commit 892b350
+
+The whole set was run on the last RTL of the session (commit 892b350) in a
+clean worktree, three cases at a time, seed 1, while four place-and-route
+runs shared the machine. full_scale runs only with `make tb-full` and is
+recorded in `full_scale/`.
+
+    TB_CASES=all TB_JOBS=3 python3 -m pytest -q tests/tb
+
+    97 passed, 1 skipped in 1903.05s (0:31:43)
+
+The 97 tests are the 30 case files below and the self-checks of the
+damaged copies. Every case passed, card_eye_hunt among them.
+
+| Case | Simulated | Wall | Result |
+|---|---|---|---|
+| capture | 5630.9 us|129.9 s | 61 passed, 0 failed |
+| card_absent | 2615.8 us|77.1 s | 31 passed, 0 failed |
+| card_crc_dropout | 2616.0 us|77.2 s | 29 passed, 0 failed |
+| card_drift | 3951.1 us|98.4 s | 31 passed, 0 failed |
+| card_eye_hunt | 2282.8 us|57.3 s | 28 passed, 0 failed |
+| card_lock_loss | 5616.1 us|144.7 s | 29 passed, 0 failed |
+| cells_256 | 3601.7 us|73.0 s | 27 passed, 0 failed |
+| commit_mid_ping | 3283.2 us|70.9 s | 29 passed, 0 failed |
+| cutoff_commit | 3283.3 us|96.1 s | 29 passed, 0 failed |
+| host_stall | 9122.4 us|218.6 s | 31 passed, 0 failed |
+| irq_thresholds | 2627.4 us|69.8 s | 32 passed, 0 failed |
+| long_lag_max | 5202.5 us|133.3 s | 27 passed, 0 failed |
+| plane_beam0_azimuth | 2283.3 us|62.5 s | 28 passed, 0 failed |
+| plane_beam0_mirror | 2283.3 us|62.9 s | 28 passed, 0 failed |
+| queue_reads | 2618.2 us|74.9 s | 29 passed, 0 failed |
+| reset_card_clock | 3784.7 us|91.5 s | 31 passed, 0 failed |
+| reset_ctl | 4492.7 us|112.0 s | 34 passed, 0 failed |
+| reset_dl | 2950.0 us|87.0 s | 35 passed, 0 failed |
+| reset_dl_repeat | 2666.1 us|80.4 s | 31 passed, 0 failed |
+| reset_dl_run | 3411.3 us|111.2 s | 32 passed, 0 failed |
+| reset_dp | 4449.2 us|115.4 s | 36 passed, 0 failed |
+| reset_dp_cutoff | 4451.0 us|108.8 s | 30 passed, 0 failed |
+| reset_est | 2950.7 us|85.0 s | 33 passed, 0 failed |
+| reset_est_sample | 2950.6 us|85.8 s | 31 passed, 0 failed |
+| reset_host | 2950.7 us|92.7 s | 32 passed, 0 failed |
+| reset_pll | 4804.6 us|128.5 s | 40 passed, 0 failed |
+| restart_after_dl_reset | 2618.0 us|75.4 s | 33 passed, 0 failed |
+| short_pings | 2616.7 us|68.1 s | 29 passed, 0 failed |
+| sound_speed_limits | 3616.1 us|93.2 s | 28 passed, 0 failed |
+| window_change | 3282.0 us|85.9 s | 29 passed, 0 failed |
