@@ -44,6 +44,14 @@ BOUNDED = [
     (34, "<async>",       "sck",         r"qspi_cs_n\$TRELLIS_IO_IN",                         False, 10.0),
 ]
 
+# A source net that synthesis names after its sink is still found by the
+# file of the capturing register, read from the routed design: every
+# SCK-side hand-over register that host_port reads in clk_ctl belongs to
+# row 26.
+ENDPOINT_FILES = {
+    26: r"rtl/host/host_port\.sv:",
+}
+
 # CS_N rises at least the CS_N hold time (10 ns) after the last SCK edge and
 # is taken one clk_ctl period (25 ns) after the count of words sent. The
 # count also carries the SCK insertion delay, at most 10.47 ns in the QSPI
@@ -105,6 +113,7 @@ def table(header, rows):
 def main():
     parser = argparse.ArgumentParser(description="Routed delays of the clock crossings against their bounds.")
     parser.add_argument("report", help="JSON written by nextpnr --report with --detailed-timing-report")
+    parser.add_argument("--routed", help="routed design JSON, for the source file of each capturing register")
     args = parser.parse_args()
 
     errors = []
@@ -123,14 +132,32 @@ def main():
     found = crossings(report)
     claimed = set()
 
+    cell_files = {}
+    if args.routed:
+        try:
+            design = json.loads(Path(args.routed).read_text())
+        except (OSError, ValueError) as error:
+            print(f"ERROR: {args.routed}: {error}", file=sys.stderr)
+            print("crossing_check: FAIL")
+            return 1
+        for module in design.get("modules", {}).values():
+            for cell, body in module.get("cells", {}).items():
+                cell_files[cell] = body.get("attributes", {}).get("src", "")
+        if not cell_files:
+            print(f"ERROR: {args.routed}: no cells", file=sys.stderr)
+            print("crossing_check: FAIL")
+            return 1
+
     # bounded rows
     rows = []
     for row, instance, launch, capture, pattern, gray, bound in instances():
         source = re.compile(pattern)
         name = f"row {row} {instance}".rstrip()
+        endpoint_file = re.compile(ENDPOINT_FILES[row]) if row in ENDPOINT_FILES and cell_files else None
         hits = [i for i, c in enumerate(found)
                 if c["launch"] == launch and c["capture"] == capture and c["port"] != "LSR"
-                and source.match(c["net"])]
+                and (source.match(c["net"])
+                     or endpoint_file is not None and endpoint_file.match(cell_files.get(c["cell"], "")))]
         if row == 34:
             hits = [i for i, c in enumerate(found)
                     if c["launch"] == launch and c["capture"] == capture and source.match(c["net"])]

@@ -39,7 +39,9 @@ OOC_RUNS        ?= runs/ooc_$(UNIT)
 SYNTH_DIR       := $(FLOW_OUT)/synth/$(FLOW_TOP)
 NETLIST         := $(SYNTH_DIR)/$(FLOW_TOP).json
 PACK_DIR        := $(FLOW_OUT)/pack/$(FLOW_TOP)
-FULL_DIR        ?= $(FLOW_OUT)/full
+# The committed seed is placed and routed once, in its seed folder, for both
+# make full and make seeds.
+FULL_DIR        ?= $(FLOW_OUT)/seeds/seed_$(FLOW_SEED)
 SEED_DIRS       := $(foreach s,$(FLOW_SEED) $(FLOW_SEEDS),$(FLOW_OUT)/seeds/seed_$(s))
 OOC_DIR         := $(FLOW_OUT)/ooc/$(UNIT)
 OOC_LPF         := $(wildcard flow/ooc/$(UNIT).lpf)
@@ -118,7 +120,7 @@ $(1)/$(FLOW_TOP).bit: $(1)/bit.sha256
 	mv $$@.tmp $$@
 endef
 
-$(eval $(call place_and_route,$(FULL_DIR),$(FLOW_SEED)))
+$(if $(filter $(FULL_DIR),$(SEED_DIRS)),,$(eval $(call place_and_route,$(FULL_DIR),$(FLOW_SEED))))
 $(foreach s,$(FLOW_SEED) $(FLOW_SEEDS),$(eval $(call place_and_route,$(FLOW_OUT)/seeds/seed_$(s),$(s))))
 
 # ===========================================================================
@@ -133,7 +135,7 @@ full: $(FULL_DIR)/routed.json $(FULL_DIR)/$(FLOW_TOP).bit
 	@status=0; \
 	$(PYTHON) flow/timing_report.py $(FULL_DIR) --clocks $(FLOW_CLOCKS) > $(FULL_DIR)/timing.txt || status=1; \
 	$(PYTHON) flow/route_check.py $(FULL_DIR)/routed.json > $(FULL_DIR)/route_check.txt 2>&1 || status=1; \
-	$(if $(CROSSING_TOP),$(PYTHON) flow/crossing_check.py $(FULL_DIR)/report.json > $(FULL_DIR)/crossings.txt 2>&1 || status=1, \
+	$(if $(CROSSING_TOP),$(PYTHON) flow/crossing_check.py $(FULL_DIR)/report.json --routed $(FULL_DIR)/routed.json > $(FULL_DIR)/crossings.txt 2>&1 || status=1, \
 	  echo "crossing_check: not run, the crossing table is that of bf_top" > $(FULL_DIR)/crossings.txt); \
 	$(PYTHON) flow/pin_table.py placed --lpf $(FLOW_LPF) --routed $(FULL_DIR)/routed.json \
 	  --config $(FULL_DIR)/$(FLOW_TOP).config > $(FULL_DIR)/pins.txt || status=1; \
@@ -158,7 +160,7 @@ seeds: $(NETLIST)
 	@status=0; \
 	for dir in $(SEED_DIRS); do \
 	  $(PYTHON) flow/route_check.py $$dir/routed.json > $$dir/route_check.txt 2>&1 || status=1; \
-	  $(PYTHON) flow/crossing_check.py $$dir/report.json > $$dir/crossings.txt 2>&1 || status=1; \
+	  $(PYTHON) flow/crossing_check.py $$dir/report.json --routed $$dir/routed.json > $$dir/crossings.txt 2>&1 || status=1; \
 	done; \
 	$(PYTHON) flow/timing_report.py --seeds --clocks $(FLOW_CLOCKS) $(SEED_DIRS) \
 	  > $(FLOW_OUT)/seeds/summary.txt 2>&1 || status=1; \
