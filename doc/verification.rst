@@ -1103,15 +1103,15 @@ models
 (``runs/pinout/``), the out-of-context runs of the beam units, the
 demodulators, the estimator, the host port and sequencer, the card link,
 the capture buffer and ``bf_resets`` (``runs/ooc_*``), and the velocity
-statistics of the model (``runs/velocity/``). There is no full-device run yet, so the timing
-of the whole design, the crossing bounds, the interface budgets, the
-coverage, the netlist smoke test, the four-state run and the full-length
-runs were open when this section was first written; ``runs/full_device/``
-now holds the full-device runs. The four-state run passes and runs in CI
-(``runs/fourstate/``). Line coverage is 95.1 % over every case file and
-94.6 % over the CI cases (``runs/coverage/``, seed 2, because at seed 1
-every case stops on an assertion of ``link_lane`` that acts before its
-reset). The netlist smoke test passes on the whole top with short_pings
+statistics of the model (``runs/velocity/``). ``runs/full_device/`` holds
+the full-device runs. On the RTL of commit 892b350, ``make seeds`` routed
+seeds 2 (the committed seed) and 3, where every clock but clk_dp met its
+target with hold, every global was routed and every crossing was within
+its bound, while seeds 1 and 4 stalled in routing. clk_dp reached 113.47
+and 111.66 MHz against 120 MHz, so the timing row of section 2 is not met.
+The four-state run passes and runs in CI (``runs/fourstate/``). Line
+coverage is 96.9 % over every case file but full_scale and 95.9 % over the
+CI cases at seed 1 on the RTL of 4ed1667 (``runs/coverage/``). The netlist smoke test passes on the whole top with short_pings
 (``runs/netlist/``). ``make mutants`` runs the planted faults of
 ``tests/mutants/table.csv`` in CI: four rows are checked, one of them in
 the pinout constraints, and three drawn rows are listed as equivalent with

@@ -24,8 +24,8 @@ DEVICE          := --85k --package CABGA554 --speed 8
 PLACER          ?= heap
 ROUTER          ?= router1
 FLOORPLAN       ?= flow/floorplan.py
-FLOW_SEED       ?= 1
-FLOW_SEEDS      ?= 2 3 4
+FLOW_SEED       ?= 2
+FLOW_SEEDS      ?= 1 3 4
 FLOW_JOBS       ?= 4
 PNR_TIMEOUT     ?= 3600
 # Further nextpnr options for a trial run, for example a router2 heat map.

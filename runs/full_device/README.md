@@ -238,6 +238,69 @@ The crossing check first failed on both seeds on a prefetch pointer bit
 that synthesis had named after its synchronizer, and was corrected to find
 it under that name.
 
+## Seeds round 3: the committed seed stalls, clk_dp missed on every seed
+
+`make seeds` placed the RTL of commit 892b350 (round 2 with the capture
+buffer's stream register stage and the hunting lane's decision without
+the delay line flags) on seeds 1 to 4.
+
+| Seed | clk_dp | clk_est | Other clocks, hold | Routed | Limiting clk_dp path |
+|---|---|---|---|---|---|
+| 1 | - | - | - | no, router1 stalled near 160,000 unrouted arcs after 150,000 iterations and was stopped | - |
+| 2 | 113.47 MHz, -0.480 ns | 108.58 MHz | pass | 103,574 nets | card 0 demodulator multiplier, 2.81 and 2.54 ns of routing |
+| 3 | 111.66 MHz, -0.623 ns | 102.29 MHz | pass | all nets | card 0 demodulator multiplier, 2.83 and 2.67 ns of routing |
+| 4 | - | - | - | no, stopped by the 5,400 s limit of the flow near 16,200 unrouted arcs (router1 had stalled there for 4,000 iterations) | - |
+
+The register stage of the capture buffer brought clk_est back to 102 to
+109 MHz. The lane state paths no longer limit clk_dp on any routed seed.
+On seeds 2 and 3 the limit is now card 0's demodulator: its multiplier
+sits on the multiplier row of the card region, while HeAP pulled the
+registers that feed it and that it feeds 25 rows up, towards beam units 0
+and 1 in the top centre, so 5.35 to 5.49 ns of the 8.8 ns path is routing
+around 3.07 ns through the multiplier, which is used without its own
+registers. Holding those registers in the card region failed in run M.
+The fix that follows from it is to register the demodulator's products in
+the multiplier block or beside it, which moves the demodulator pipeline by
+one or two cycles. It was not made in this session.
+
+The crossing check failed on seed 2 on a host-port register that reads a
+held command word, whose source net synthesis had named after its sink.
+It now reads the routed design and counts every SCK-launched endpoint in
+`host_port` under row 26, and passes on every routed seed.
+
+## Summary of clk_dp
+
+Every attempt below was routed to the end, and each met every other clock
+and hold on every seed that routed.
+
+| Attempt | RTL | Change | Seeds routed | clk_dp per seed | Seeds at 120 MHz |
+|---|---|---|---|---|---|
+| D | 8c5794c | floorplan per side, HeAP | 1 | 110.82 | 0 |
+| F to I | 6cdd1c0 | registered lane pairing test, per-card regions | 2 and 2 | 120.82 (per card), 121.26 (per side) | 1 of 1 per floorplan |
+| J to L | 7b86103 | one region per beam, lane count tests as flops | 1, 3, 2 | 123.24, 115.75, 100.96 | 1 of 3 |
+| round 2 | e520fda | Gray conversion in kept levels, CHOOSING on flops | 1, 3 | 110.89, 123.78 | 1 of 2 |
+| round 3 | 892b350 | capture stream register stage, hunting without pulse flags | 2, 3 | 113.47, 111.66 | 0 of 2 (seeds 1 and 4 not routed) |
+
+clk_dp at 120 MHz on the committed seed and on one of three others is
+therefore not met. Each netlist met it on at most one seed, and the
+limiting paths moved from the lane pairing test to the lane state machine
+and then to the demodulator multipliers, in each case a path whose logic
+HeAP spreads away from its block RAM or multiplier. The best routed figure
+on the final RTL is 113.47 MHz (seed 2, 0.480 ns short).
+
+The committed seed is now 2, the best routed seed of the final RTL, since
+seed 1 no longer routes with router1. `make full` reuses the seed folder of
+`make seeds`, and `timing.txt`, `route_check.txt`, `crossings.txt`,
+`pins.txt`, `qspi.txt`, `stat.txt`, `versions.txt` and `placement.png` in
+this folder are from seed 2 of round 3. `seeds.txt` holds the report of
+all four seeds:
+
+    seed_2  -0.480                none at or below 0  3       FAIL
+    seed_1  -                     not read            1       FAIL
+    seed_3  -0.623                none at or below 0  3       FAIL
+    seed_4  -                     not read            1       FAIL
+    timing_report: committed seed fails, 0 of 3 other seeds pass: FAIL
+
 ## Run D: hold and crossings
 
 nextpnr-ecp5 0.11.1 does analyse hold, but prints a hold section only for a
@@ -265,8 +328,8 @@ of row 26, and the count of words sent (row 31) takes 1.18 ns against the
 
 ## Not checked
 
-Only seed 1 (and seed 2 for run C) was routed, so the release rule of the
-committed seed and one of three others is not met. The hold margins of run
-D have not been compared with a data sheet figure for the skew of the
+clk_dp misses 120 MHz on every routed seed of the final RTL, so the release
+rule of the committed seed and one of three others is not met (see the
+summary above). The hold margins have not been compared with a data sheet figure for the skew of the
 primary clock network, the hold of the downlink outputs at the card is not
 budgeted, and the bound of the DELAYF controls (crossing row 5) is open.
