@@ -38,13 +38,13 @@ Outside CI:
 
 | Command | Runs |
 |---|---|
-| `make full` | full-device synthesis, place and route on the committed seed, timing of every clock, utilization, bitstream, placement picture; figures into `runs/full_device/` |
+| `make full` | full-device synthesis, place and route on the committed seed (2, in the seed folder that `make seeds` shares), timing and hold of every clock, routed crossings, utilization, bitstream, placement picture; figures into `runs/full_device/` |
 | `make seeds` | the committed seed and three others side by side |
 | `make ooc UNIT=... FREQ=...` | one unit out of context |
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `TB_CASES=all make tb-test` | every top-level case but the full-size one |
 | `make tb-full` | the full-size pings of `tests/cases/full_scale.yaml`, drained on interrupts, with the readout latency of every ping (about an hour; record in `runs/tb/full_scale/`) |
-| `make coverage` | line coverage of `rtl/` over every case file, at least 90 % (`tests/tb/coverage.py`) |
+| `make coverage` | line coverage of `rtl/` over every case file but the full-size one, at least 90 % (`tests/tb/coverage.py`) |
 | `make netlist-smoke` | short_pings on the synthesized netlist with the Yosys ECP5 cell models (`tests/netlist/run.py`) |
 
 ## Status
