@@ -146,7 +146,9 @@ reports.
        data use A/B or C/D pairs, and A/B pairs are kept for the outputs.
      - ``runs/pinout/``, which reports every card clock of ``bf_io_check``
        routed from its PCLKT wire into a DCC on dedicated wires only. The
-       same check on ``bf_top`` in ``runs/full_device/``, open.
+       same check on ``bf_top`` in ``runs/full_device/pins.txt`` (seed 2
+       of the RTL of commit 892b350), every card clock on its PCLKT wire
+       into an LDCC or RDCC.
    * - 10a
      - A header written at the ping start cannot carry a dropout that
        arises later in the ping.
@@ -201,7 +203,9 @@ reports.
        section 2.3).
      - ``runs/pinout/``, which reports the oscillator of ``bf_io_check``
        routed to the PLL reference and into a DCC on dedicated wires only,
-       with the PLL at EHXPLL_UL. ``runs/full_device/``, open.
+       with the PLL at EHXPLL_UL. ``runs/full_device/pins.txt`` (seed 2
+       of the RTL of commit 892b350): A12 through G_JPCLKT00 and TDCC2 to
+       the PLL, placed at EHXPLL_UL.
    * - 10f
      - A queue that the host does not drain would drop parts of pings.
      - medium
