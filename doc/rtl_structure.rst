@@ -272,7 +272,10 @@ the multiplier array. Its product leaves two cycles after the operands are
 presented. Datapath registers that are read only under a valid flag have
 no reset, so that they pack into the multiplier and block RAM registers and
 the reset copies of ``bf_resets`` drive fewer loads. Valid flags, counters
-and state keep their asynchronous reset.
+and state keep their asynchronous reset. Where several instances of one
+unit register the same shared input, each copy is kept (``keep`` on its
+process) so that Yosys does not merge them into one register that the
+placer would have to put between the units.
 
 A block RAM on clk_dp is read in every cycle rather than under a read
 enable, because Yosys implements an enabled read with a hold multiplexer
@@ -281,7 +284,8 @@ output register of the DP16KD in ``beam_ram``, the multiplier input
 registers in ``demod``, or a fabric register in ``link_rx``.
 
 The changes that brought the demodulator and the beam unit to these rules
-kept every latency. They are listed below.
+kept every latency but that of the beam trailer, which now leaves a cycle
+later. They are listed below.
 
 ===========  ==========================================  ======================  ========
 Module       Change                                      Registers moved         Latency
@@ -294,6 +298,10 @@ demod        history in two RAMs (``no_rw_check``), one  none                   
              per half word, read in every cycle
 beam_unit    header and trailer word selected by the     none                    0 cycles
              word count instead of shifted
+beam_unit    trailer match registered, words loaded      trailer data into a     1 cycle
+             from a copy a cycle later                   copy per unit           (trailer)
+beam_unit    shared inputs (element bus, timebase,       none, kept from         0 cycles
+             descriptor) in registers of its own         merging
 link_rx      alignment RAM read in every cycle           none                    0 cycles
 ===========  ==========================================  ======================  ========
 

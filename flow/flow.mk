@@ -51,7 +51,7 @@ YOSYS_VERSION    = $(shell $(YOSYS) -V 2>&1)
 NEXTPNR_VERSION  = $(shell $(NEXTPNR) --version 2>&1)
 ECPPACK_VERSION  = $(shell $(ECPPACK) --version 2>&1)
 
-.PHONY: synth pack full seeds seeds-report ooc pinout-check hold-selftest flow-always
+.PHONY: synth pack full seeds seeds-report ooc congestion pinout-check hold-selftest flow-always
 
 flow-always:
 
@@ -213,6 +213,28 @@ $(OOC_DIR)/pnr/report.json: $(OOC_DIR)/pnr/inputs.sha256
 	  --report $@.tmp --log $(OOC_DIR)/pnr/nextpnr.log > /dev/null 2>&1; echo $$? > $(OOC_DIR)/pnr/nextpnr.status
 	@test -s $@.tmp || { grep -E "^ERROR" $(OOC_DIR)/pnr/nextpnr.log; exit 1; }
 	mv $@.tmp $@
+
+# ===========================================================================
+# Congestion map of one seed
+# ===========================================================================
+
+# router2 writes its heat map after every iteration. The run is stopped by
+# CONGESTION_TIME, and the summary reads iteration CONGESTION_ITER, with
+# the tile counts that flow/density.py writes before routing.
+CONGESTION_SEED ?= 1
+CONGESTION_TIME ?= 1800
+CONGESTION_ITER ?= 5
+CONGESTION_DIR  := $(FLOW_OUT)/congestion/seed_$(CONGESTION_SEED)
+
+congestion: $(NETLIST)
+	rm -rf $(CONGESTION_DIR); mkdir -p $(CONGESTION_DIR)
+	-DENSITY_OUT=$(CONGESTION_DIR)/density.csv timeout $(CONGESTION_TIME) $(NEXTPNR) $(DEVICE) \
+	  --json $(NETLIST) --lpf $(FLOW_LPF) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
+	  --pre-route flow/density.py --placer $(PLACER) --router router2 --seed $(CONGESTION_SEED) \
+	  --router2-heatmap $(CONGESTION_DIR)/heat --log $(CONGESTION_DIR)/nextpnr.log > /dev/null 2>&1
+	$(PYTHON) flow/heat_summary.py $(CONGESTION_DIR)/heat $(CONGESTION_ITER) \
+	  --density $(CONGESTION_DIR)/density.csv > $(CONGESTION_DIR)/summary.txt
+	cat $(CONGESTION_DIR)/summary.txt
 
 # ===========================================================================
 # Pinout proof on the I/O-only top

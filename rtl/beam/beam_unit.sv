@@ -46,6 +46,10 @@ module beam_unit
   // Element bus into the history
   // =========================================================================
 
+  // Every input that the four units share is registered in a copy of the
+  // unit's own. keep stops Yosys merging the copies of the four units,
+  // because one merged register pulled the control of every unit into one
+  // area, the most congested of the die.
   logic        bus_valid_r;
   logic [6:0]  bus_element_r;
   logic [7:0]  bus_m_r;
@@ -54,23 +58,26 @@ module beam_unit
   logic [8:0]  hist_wr_addr;
   logic [35:0] hist_wr_data;
 
-  always_ff @(posedge clk_dp or posedge rst_dp) begin
-    if (rst_dp) begin
-      bus_valid_r <= 1'b0;
-      hist_wr_en  <= 4'd0;
-    end else begin
-      bus_valid_r <= bus_valid;
-      hist_wr_en  <= bus_valid_r ? 4'd1 << bus_m_r[1:0] : 4'd0;
-    end
-  end
+  (* keep *)
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) bus_valid_r <= 1'b0;
+    else        bus_valid_r <= bus_valid;
 
+  (* keep *)
   always_ff @(posedge clk_dp) begin
     bus_element_r <= bus_element;
     bus_m_r       <= bus_m;
     bus_i_r       <= bus_i;
     bus_q_r       <= bus_q;
-    hist_wr_addr  <= {bus_element_r, bus_m_r[3:2]};
-    hist_wr_data  <= {bus_m_r[7:4], bus_i_r, bus_q_r};
+  end
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) hist_wr_en <= 4'd0;
+    else        hist_wr_en <= bus_valid_r ? 4'd1 << bus_m_r[1:0] : 4'd0;
+
+  always_ff @(posedge clk_dp) begin
+    hist_wr_addr <= {bus_element_r, bus_m_r[3:2]};
+    hist_wr_data <= {bus_m_r[7:4], bus_i_r, bus_q_r};
   end
 
   // =========================================================================
@@ -90,9 +97,9 @@ module beam_unit
     else if (take_desc)  pending_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk_dp) begin
+  (* keep *)
+  always_ff @(posedge clk_dp)
     if (desc_valid) pending_desc <= desc_data[223:0];
-  end
 
   // Fields of the descriptor that runs
   logic [15:0]  ping_number;
@@ -113,10 +120,12 @@ module beam_unit
 
   assign due = due_r && due_fresh;
 
-  always_ff @(posedge clk_dp) begin
+  (* keep *)
+  always_ff @(posedge clk_dp)
     n_local_r <= n_local;
-    due_r     <= $signed(n_local_r - due_n) >= 0;
-  end
+
+  always_ff @(posedge clk_dp)
+    due_r <= $signed(n_local_r - due_n) >= 0;
 
   // =========================================================================
   // Window sequencer
@@ -141,8 +150,8 @@ module beam_unit
   logic         issuing;
   logic [6:0]   issue_element;
   logic [7:0]   issue_index;
-  logic         trailer_have;
-  logic [223:0] header_words, trailer_words;
+  logic         trailer_have, trailer_pend, trailer_pend_abort, trailer_aborted;
+  logic [223:0] header_words, trailer_words, trailer_buf;
   logic [31:0]  header_next, trailer_next;
 
   logic         out_valid;
@@ -162,21 +171,28 @@ module beam_unit
   assign out_accept = out_valid && (!stream_full || stream_in_reset);
   assign out_free   = !out_valid || out_accept;
 
-  // Only the trailer of the running ping is taken, once
+  // Only the trailer of the running ping is taken, once. The match is
+  // registered in trailer_pend, which alone enables the 224 trailer
+  // flip-flops a cycle later from the registered copy trailer_buf, so that
+  // no compare or state decode drives that enable. trailer_have follows
+  // with the words, and no second match or abort starts while one is
+  // pending. An aborted trailer is not stored but selected at the output.
   assign take_desc     = state == ST_IDLE && pending_valid;
-  assign trailer_match = trailer_valid && state != ST_IDLE && !trailer_have &&
+  assign trailer_match = trailer_valid && state != ST_IDLE && !trailer_have && !trailer_pend &&
                          trailer_data[15:0] == ping_number;
   assign start_output  = state == ST_SAMPLES && due && !in_flight && !last_issued;
 
   // The trailer normally arrives before the last output of the window. If
   // it is still missing at the window end, the next descriptor closes the
   // ping with the aborted trailer, so the unit never waits for a clk_dp reset.
-  assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_match && pending_valid;
+  assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_pend && !trailer_match && pending_valid;
 
   // Next stream word, selected by the word count rather than shifted, so
   // that the stream handshake enables only the output register.
   assign header_next  = header_words[32 * word_count +: 32];
-  assign trailer_next = trailer_words[32 * word_count +: 32];
+  assign trailer_next = !trailer_aborted   ? trailer_words[32 * word_count +: 32] :
+                        word_count == 3'd0 ? {TYPE_TRAILER, 3'b000, 1'b1, 8'h00, ping_number} :
+                                             32'hFFFF_FFFF;
 
   always_comb begin
     out_load = 1'b0;
@@ -199,18 +215,20 @@ module beam_unit
 
   always_ff @(posedge clk_dp or posedge rst_dp) begin
     if (rst_dp) begin
-      state         <= ST_IDLE;
-      load_step     <= 2'd0;
-      word_count    <= 3'd0;
-      due_fresh     <= 1'b0;
-      last_issued   <= 1'b0;
-      in_flight     <= 1'b0;
-      issuing       <= 1'b0;
-      issue_element <= 7'd0;
-      sample_hold   <= 1'b0;
-      trailer_have  <= 1'b0;
-      out_valid     <= 1'b0;
-      tag_error     <= 1'b0;
+      state           <= ST_IDLE;
+      load_step       <= 2'd0;
+      word_count      <= 3'd0;
+      due_fresh       <= 1'b0;
+      last_issued     <= 1'b0;
+      in_flight       <= 1'b0;
+      issuing         <= 1'b0;
+      issue_element   <= 7'd0;
+      sample_hold     <= 1'b0;
+      trailer_have    <= 1'b0;
+      trailer_pend    <= 1'b0;
+      trailer_aborted <= 1'b0;
+      out_valid       <= 1'b0;
+      tag_error       <= 1'b0;
     end else begin
       due_fresh <= 1'b1;
 
@@ -231,7 +249,11 @@ module beam_unit
         in_flight   <= 1'b0;
       end
 
-      if (trailer_match || trailer_abort) trailer_have <= 1'b1;
+      trailer_pend <= trailer_match || trailer_abort;
+      if (trailer_pend) begin
+        trailer_have    <= 1'b1;
+        trailer_aborted <= trailer_pend_abort;
+      end
 
       if (tag_mismatch) tag_error <= 1'b1;
 
@@ -308,11 +330,8 @@ module beam_unit
       header_words <= pending_desc;
     end
 
-    if (trailer_match) begin
-      trailer_words <= trailer_data;
-    end else if (trailer_abort) begin
-      trailer_words <= {{6{32'hFFFF_FFFF}}, TYPE_TRAILER, 3'b000, 1'b1, 8'h00, ping_number};
-    end
+    trailer_pend_abort <= trailer_abort;
+    if (trailer_pend) trailer_words <= trailer_buf;
 
     if (state == ST_LOAD) begin
       case (load_step)
@@ -341,6 +360,12 @@ module beam_unit
 
     if (out_load) out_data <= out_next;
   end
+
+  // trailer_data may change in the cycle after trailer_valid, so the
+  // words are loaded from a copy taken in every cycle
+  (* keep *)
+  always_ff @(posedge clk_dp)
+    trailer_buf <= trailer_data;
 
   assign stream_wr_en   = out_valid && !stream_full && !stream_in_reset;
   assign stream_wr_data = out_data;

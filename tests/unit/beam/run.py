@@ -118,7 +118,7 @@ MUTANTS = [
     ('rotation sign', 'rtl/beam/coef_gen.sv', 'assign ws_negated = -ws_round;',
      'assign ws_negated = ws_round;', 'nominal'),
     ('no trailer recovery', 'rtl/beam/beam_unit.sv',
-     'assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_match && pending_valid;',
+     'assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_pend && !trailer_match && pending_valid;',
      "assign trailer_abort = 1'b0;", 'lost_trailer'),
 ]
 
