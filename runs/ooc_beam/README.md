@@ -96,6 +96,14 @@ stream word, so the stream handshake enables only the 36-bit output
 register (`runs/ooc_beam/run.sh beam_unit 1 heap`): 194.25 MHz, against
 160 MHz asked.
 
+On the RTL of 07b5d50 the trailer match is a flip-flop that enables the
+trailer words a cycle later from a copy of the trailer data, an aborted
+trailer is selected at the output, and the inputs shared by the four units
+are registered in kept copies. The same command gave 208.29 MHz with 2,224
+LUT4 and 2,621 flip-flops, and the worst path is now the word count through
+the output word multiplexer into `out_data` (1.12 ns logic, 3.69 ns
+routing, 4.80 ns).
+
 ## 4 Not checked
 
 - nextpnr reports no path inside a registered MULT18X18D, from its input
