@@ -12,6 +12,10 @@ module tb_host_top;
   localparam logic [31:0] VERSION_ADDRESS = 32'h0000_0038;
   localparam logic [31:0] VERSION_RELEASE = 32'h0001_0000;
 
+  // QSPI command bytes as the interface gives them
+  localparam logic [7:0] QSPI_READ  = 8'hEB;
+  localparam logic [7:0] QSPI_WRITE = 8'h02;
+
   // =========================================================================
   // Clock, reset and DUT
   // =========================================================================
@@ -267,7 +271,14 @@ module tb_host_top;
   int          transactions = 0;
   realtime     edge26_time;
   bit          aborting = 1'b0;   // clk_ctl reset during the transaction
+  bit          drive_forbidden = 1'b0;
 
+  // The target drives IO only from edge 26 of a read until CS_N rises, so
+  // any output enable during a write or a stray command is an error.
+  always @(posedge dut_oe or posedge drive_forbidden)
+    if (dut_oe && drive_forbidden) error("target drives IO during a write or an unknown command");
+
+  // A negative extra_nibbles ends the transaction that many edges early.
   task automatic transaction(input logic [7:0] command, input logic [31:0] address,
                              input int words, input int extra_nibbles,
                              input bit min_setup, output logic [7:0] status);
@@ -275,8 +286,8 @@ module tb_host_top;
     int  count, edges;
     real setup, half, wait_high;
 
-    is_read = command == CMD_READ;
-    known   = command == CMD_READ || command == CMD_WRITE;
+    is_read = command == QSPI_READ;
+    known   = command == QSPI_READ || command == QSPI_WRITE;
     count   = 0;
     nibbles[count++] = command[7:4];
     nibbles[count++] = command[3:0];
@@ -285,7 +296,8 @@ module tb_host_top;
       for (int w = 0; w < words; w++)
         for (int i = 7; i >= 0; i--) nibbles[count++] = write_buffer[w][4*i +: 4];
     for (int i = 0; i < extra_nibbles && !is_read; i++) nibbles[count++] = 4'(i + 1);
-    edges = is_read ? 28 + 8 * words + extra_nibbles : count;
+    edges = is_read ? 28 + 8 * words + extra_nibbles
+                    : count + (extra_nibbles < 0 ? extra_nibbles : 0);
 
     // every third access at the minimum CS_N setup
     case (setup_choice % 3)
@@ -300,16 +312,16 @@ module tb_host_top;
     wait_high = last_rise + cs_high - $realtime;
     if (wait_high > 0.0) #(wait_high);
 
-    cs_n     = 1'b0;
-    host_oe  = 1'b1;
-    host_out = nibbles[0];
+    cs_n            = 1'b0;
+    drive_forbidden = !is_read;
+    host_oe         = 1'b1;
+    host_out        = nibbles[0];
     #(setup - 0.5);
     for (int e = 1; e <= edges; e++) begin
       if (is_read && known && e >= 12 && e <= 26 && dut_oe)
         error($sformatf("target drives IO before edge 26 (edge %0d)", e));
       if (is_read && known && e >= 27 && !dut_oe && !aborting)
         error($sformatf("target does not drive IO at edge %0d", e));
-      if (!known && dut_oe) error("target drives IO for an unknown command");
       if (is_read && e >= 27) sampled[e - 27] = pad;
       if (e == 26) edge26_time = $realtime + 0.5;
       #0.5 sck = 1'b1;
@@ -324,6 +336,7 @@ module tb_host_top;
     last_rise = $realtime;
     #0.5;
     if (dut_oe) error("target still drives IO after CS_N rose");
+    drive_forbidden = 1'b0;
 
     transactions++;
     status = is_read && edges >= 28 ? {sampled[0], sampled[1]} : 8'hXX;
@@ -386,6 +399,56 @@ module tb_host_top;
 
   task automatic wait_ctl(input int cycles);
     repeat (cycles) @(posedge clk_ctl);
+  endtask
+
+  // ---- command decode helpers --------------------------------------------
+  task automatic expect_access_error(input logic want, input string when);
+    logic [31:0] flags;
+    read_register(REG_IRQ_STATUS, flags);
+    if (flags[5] !== want) error($sformatf("IRQ_STATUS bit 5 %b %s", flags[5], when));
+  endtask
+
+  // Log an error unlike that of a stray command, so that the stray one
+  // must rewrite LAST_ERROR_ADDR and LAST_ERROR, then clear IRQ_STATUS bit 5.
+  task automatic prepare_error_log();
+    write_register(VERSION_ADDRESS, 32'h0);
+    expect_errors(1, VERSION_ADDRESS, 9'h101);
+    write_register(REG_IRQ_STATUS, 32'h20);
+    expect_access_error(1'b0, "after its write-one-to-clear");
+  endtask
+
+  // A transaction that CS_N ends right after the given rising edge
+  task automatic cut_transaction(input logic [7:0] command, input logic [31:0] address,
+                                 input int last_edge, input bit min_setup);
+    logic [7:0] status;
+    if (command == QSPI_READ) transaction(command, address, 0, last_edge - 28, min_setup, status);
+    else                      transaction(command, address, 0, last_edge - 10, min_setup, status);
+  endtask
+
+  // A command other than 0xEB or 0x02, followed by an address and four
+  // words that would make a valid write of four registers, and long enough
+  // for a read to have driven IO. Nothing may change, and the command is
+  // counted with status 0x01 and address 0.
+  task automatic stray_command(input logic [7:0] command, input logic [31:0] address,
+                               input bit min_setup);
+    logic [31:0] original [4];
+    logic [7:0]  status;
+    read_words(address, 4, ST_OK);
+    for (int w = 0; w < 4; w++) begin
+      original[w]     = read_buffer[w];
+      write_buffer[w] = ~read_buffer[w];
+    end
+    prepare_error_log();
+
+    transaction(command, address, 4, 0, min_setup, status);
+    wait_ctl(8);
+
+    read_words(address, 4, ST_OK);
+    for (int w = 0; w < 4; w++)
+      expect_equal(read_buffer[w], original[w],
+                   $sformatf("word %08h after command %02h", address + 32'(4 * w), command));
+    expect_errors(1, 32'h0, 9'h001);
+    expect_access_error(1'b1, $sformatf("after command %02h", command));
   endtask
 
   // ---- queue helpers -----------------------------------------------------
@@ -861,6 +924,78 @@ module tb_host_top;
     expect_register(REG_CELLS, 32'd44);
     expect_register(REG_WINDOW, shadow[5]);
     shadow[3] = 32'd44;
+    end_scenario();
+
+    // ---- command decode ----
+    begin_scenario("commands 0x02 and 0xEB");
+    write_register(REG_IRQ_STATUS, 32'h20);
+    read_register(REG_ERROR_COUNT, error_base);
+    write_buffer[0] = 32'h5AC3_0F96;
+    write_buffer[1] = 32'hA53C_F069;
+    transaction(QSPI_WRITE, REG_CODE_LO, 2, 0, 1'b1, status);
+    wait_ctl(8);
+    shadow[8] = 32'h5AC3_0F96;
+    shadow[9] = 32'hA53C_F069;
+    transaction(QSPI_READ, REG_CODE_LO, 2, 0, 1'b1, status);
+    expect_equal(32'(status), 32'(ST_OK), "status of the 0xEB read");
+    expect_equal(read_buffer[0], shadow[8], "CODE_LO by 0xEB");
+    expect_equal(read_buffer[1], shadow[9], "CODE_HI by 0xEB");
+    expect_errors(0, 0);
+    expect_access_error(1'b0, "after a valid write and read");
+    end_scenario();
+
+    begin
+      logic [7:0] strays [10];
+      strays = '{8'hE2, 8'h0B, 8'hEA, 8'h03, 8'h0E, 8'hE0, 8'h00, 8'hFF, 8'hBE, 8'h20};
+      for (int i = 0; i < 10; i++) begin
+        begin_scenario($sformatf("command 0x%02h ignored and counted", strays[i]));
+        stray_command(strays[i], i % 2 == 0 ? 32'(REG_CODE_LO) : WIN_CAL + 32'h40, i % 2 == 0);
+        end_scenario();
+      end
+
+      // The transaction ends on the edge that completes the command.
+      begin_scenario("stray commands cut after edge 2");
+      for (int i = 0; i < 10; i++) begin
+        prepare_error_log();
+        cut_transaction(strays[i], 32'h0, 2, i % 2 == 1);
+        wait_ctl(8);
+        expect_errors(1, 32'h0, 9'h001);
+        expect_access_error(1'b1, $sformatf("after command %02h cut after edge 2", strays[i]));
+      end
+      // two in a row at the shortest CS_N high time
+      prepare_error_log();
+      cs_high = 50.0;
+      cut_transaction(8'hE2, 32'h0, 2, 1'b1);
+      cut_transaction(8'h0B, 32'h0, 2, 1'b1);
+      cs_high = 60.0;
+      wait_ctl(8);
+      expect_errors(2, 32'h0, 9'h001);
+      end_scenario();
+    end
+
+    // A valid command cut before its address is complete is no access, and
+    // a write cut before its first data nibble writes no word. The address
+    // is unmapped in every prefix, so an access started on part of it
+    // would be counted.
+    begin_scenario("valid commands cut after edge 2 and in the address");
+    write_register(REG_IRQ_STATUS, 32'h20);
+    read_register(REG_ERROR_COUNT, error_base);
+    begin
+      int last_edges [4];
+      last_edges = '{2, 3, 6, 9};
+      for (int k = 0; k < 4; k++) begin
+        cut_transaction(QSPI_READ, 32'hFFFF_FFFC, last_edges[k], k % 2 == 0);
+        cut_transaction(QSPI_WRITE, 32'hFFFF_FFFC, last_edges[k], k % 2 == 1);
+        cut_transaction(QSPI_WRITE, REG_CODE_LO, last_edges[k], 1'b1);
+      end
+    end
+    cut_transaction(QSPI_WRITE, REG_CODE_LO, 10, 1'b1);
+    cut_transaction(QSPI_WRITE, 32'hFFFF_FFFC, 10, 1'b0);
+    wait_ctl(8);
+    expect_errors(0, 0);
+    expect_access_error(1'b0, "after valid commands cut short");
+    expect_register(REG_CODE_LO, shadow[8]);
+    expect_register(REG_CODE_HI, shadow[9]);
     end_scenario();
 
     // ---- interrupts ----
