@@ -314,7 +314,8 @@ queue are 0 and do not count.
 The host drives command, address and write data on the falling edge, and
 the target samples them on the rising edge. A command other than 0xEB and
 0x02 makes the target ignore the rest of the transaction and leave the data
-lines undriven. It is counted with status 0x01 and address 0.
+lines undriven. It is counted on edge 2, with status 0x01, address 0 and
+LAST_ERROR bit 8 clear, even when CS_N rises right after that edge.
 
 2.1 Response launch
 -------------------
@@ -366,7 +367,9 @@ status byte is 0x02 and all data words of the transaction are 0.
 ---------------
 
 The status byte is the code of section 1.8 for the first word of the read.
-Each later word of a burst is decoded on its own address. A later word
+The first word is fetched once the address is complete on edge 10, and an
+error of that word is counted then, even when CS_N rises before the status
+byte is sent. Each later word of a burst is decoded on its own address. A later word
 that meets an error reads as 0 and is counted as an error, and the status
 byte does not show it, so a host that needs per-word status reads
 LAST_ERROR after the burst. Later words are fetched ahead of the pins, and
