@@ -447,11 +447,15 @@ def unrouted_cause(run_dir):
         why = "no exit status, nextpnr was stopped from outside the flow"
     else:
         status = status_file.read_text().strip()
-        why = {"124": "stopped by the time limit of the flow (status 124)"}.get(
+        why = {"124": "stopped by the time limit of the flow (status 124)",
+               "143": "stopped from outside the flow (SIGTERM, status 143)"}.get(
             status, f"nextpnr exited with status {status}")
     if not log_file.exists():
         return f"no routed design, {why}, no log"
     log_text = log_file.read_text()
+    error = next((line for line in log_text.splitlines() if line.startswith("ERROR:")), None)
+    if error:
+        return f"no routed design, {why}, {error}"
     router1 = ROUTER1_LINE.findall(log_text)
     router2 = ROUTER2_LINE.findall(log_text)
     if router1:
