@@ -378,6 +378,74 @@ trailer flag one cycle later, and to keep each unit's match logic its
 own. It was not made, because a further round did not fit in the time
 left for the release.
 
+## Round 6: registered trailer load, unmerged beam inputs
+
+The trailer-word enable that limited seed 3 of round 5 came from a compare
+and state decode that Yosys had merged across the four beam units. A
+router2 heat map of release seed 1, made with the commands of `make
+congestion` (`round6/congestion_release_seed1.txt`), put the overuse at
+columns 52 to 71 and rows 12 to 31, between multiplier row 10 and block
+RAM row 22 where beams 0 and 1 meet, and the logic placed there belonged
+to all four beam units, beams 2 and 3 included, whose multipliers and
+block RAMs lie 15 to 35 rows further down:
+
+    # hottest 8 x 8 windows: overuse, columns x, rows y
+       1248  x  56- 63  y  16- 23
+    # logic cells placed in x 52-67, y 12-27, by unit
+        748  beam[1].unit
+        585  beam[0].unit
+        491  beam[2].unit
+        350  beam[3].unit
+
+Synthesis had merged every register that the four units load from the
+same inputs (descriptor, trailer, timebase and element bus), so each unit's
+header, trailer and history-write logic hung on one register placed
+between the units. The RTL of 07b5d50 therefore:
+
+- registers the trailer match in `trailer_pend`, which alone enables the
+  224 trailer flip-flops a cycle later from a copy of the trailer data,
+  and selects an aborted trailer at the output instead of storing it (the
+  trailer leaves one cycle later, *RTL structure* section 3);
+- keeps each unit's copy of its shared inputs (`keep` on the process), so
+  that Yosys no longer merges them.
+
+The beam unit tests passed (35), and out of context at 160 MHz the beam
+unit went from 194.25 to 208.29 MHz (`runs/ooc_beam/`).
+
+`make seeds` placed the netlist (29,062 LUT4, 41,073 flip-flops) on seeds 1
+to 4. Seed 1 stopped in HeAP's legaliser with one flip-flop unplaced
+(`round6/seed1_legaliser.txt`):
+
+    Info: Running main analytical placer, max placement attempts per cell = 10000.
+    ERROR: Unable to find legal placement for cell 'beam[0].unit.cells_minus1_TRELLIS_FF_Q_5' ...
+
+nextpnr 0.11.1 computes that limit as cells^2 / 8 in a 32-bit int, which
+wraps above 46,340 cells and leaves 10,000 attempts. The flow now passes
+`--placer-heap-cell-placement-timeout 0`, which only removes the error
+check, so a seed that never reaches the limit is placed the same, and seed
+1 was placed again with it. router2's map of seed 4 of this netlist
+(`round6/congestion_seed4.txt`) still peaks at columns 60 to 71 and rows 8
+to 23, with 10,687 overused wires at iteration 5 against 13,457 for
+release seed 1.
+
+| Seed | clk_dp | clk_est | Other clocks, hold | HeAP, router1 | Limiting clk_dp path |
+|---|---|---|---|---|---|
+| 2 (committed) | 126.23 MHz, +0.411 ns | 110.00 MHz | pass | 517 s, 5,658 s | beam 3 output load enable, state logic spread over rows 7 to 40 |
+| 4 | 123.29 MHz, +0.222 ns | 112.70 MHz | pass | 466 s, 2,641 s | beam 0 output word multiplexer into `out_data` |
+| 1 | - | - | - | 718 s, stopped | stopped by hand at 110,241 unrouted arcs after 2,480 s of router1 |
+| 3 | - | - | - | 667 s, stopped | stopped by hand at 115,392 unrouted arcs after 3,554 s of router1 |
+
+The committed seed and seed 4 meet every clock and hold, route and
+crossing checks pass on both (`round6/seeds.txt`, `round6/timing_seed2.txt`,
+`round6/timing_seed4.txt`), and the 50 worst clk_dp endpoints of both are
+at least 0.22 ns positive (`round6/worst_clk_dp_seed*.txt`). The release
+rule for clk_dp, the committed seed and one of three others, is met on
+this netlist. Seeds 1 and 3 were stopped by hand, far from the end, to
+leave the machine to round 7, while eight nextpnr runs shared it and
+router1 took up to 30 s per thousand iterations; they would not have
+finished within the limit at that pace. The trailer class of round 5 and
+the stream FIFO flag of round 4 are gone from the worst endpoints.
+
 ## Summary of clk_dp
 
 Every attempt below was routed to the end, and each met every other clock
