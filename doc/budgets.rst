@@ -257,58 +257,23 @@ would leave 7.79 ns less t_g. The shortest path is 3.301 + 3.599 + 1.819 +
 
 The host drives the data lines 0 to 7 ns after its falling SCK edge
 (*Interface* section 2.6), and the device samples them on the next rising
-edge, 10 ns after it. At most one LUT4 lies between a data pin and an SCK
-flip-flop. The loads of the four input buffers are listed below.
-
-=========================================  =====  ===============  ====================
-Load                                       LUTs   Flip-flop input  Taken on
-=========================================  =====  ===============  ====================
-Shifter (``shift_in[3:0]``)                0      data             every rising edge
-Address (``start_addr[3:0]``)              0      data             edge 10
-Write word (``word_data[3:0]``)            0      data             8th nibble of a word
-First nibble is 0xE, first nibble is 0x0   1      data             edge 1
-Unknown command toggles 0 and 1, low       1      clock enable     edge 2
-nibble other than 0xB, other than 0x2
-=========================================  =====  ===============  ====================
-
-The command byte is decoded on edge 3 from the shifter, so the phase and
-the read flag of the front end take no logic from the pins. Nothing that
-the command selects happens before edge 10. An unknown command must still
-be counted when CS_N rises right after edge 2, so it is taken on edge 2,
-with one toggle for each class of first nibble (0xE, 0x0 and any other).
-The low nibble reaches toggles 0 and 1 only through their clock enables,
-and their data inputs combine each toggle's own state with the registered
-first-nibble flags and the flag that marks edge 2. The third toggle takes
-no pin. One toggle for every unknown command would need the four pins,
-the first-nibble class and the edge flag at once, which no single LUT4
-holds, even with the clock enable used. The three toggles are separate
-crossings into clk_ctl (*Clocks and resets* section 2.2, row 28).
-
-Synthesized alone with ``synth_ecp5 -nowidelut`` (Yosys 0.69), host_top
-has 12 flip-flop inputs driven by the pins with no LUT and 4 through one
-LUT4, as counted by ``flow/input_depth.py`` in the Yosys netlist. The RTL
-of 07b5d50, which decoded the command from the pins on edge 2, has 4
-levels in the same count.
-
-The routed figures below are those of seed 2 of the RTL of 892b350, which
-had the decode on edge 2. There the input buffer output reached the first
+edge, 10 ns after it. The input buffer output reaches the first
 flip-flops in 2.635 to 3.555 ns, and the worst path into the SCK domain
-ran 5.270 ns through five LUTs of the command decode in qspi_front to a
+runs 5.270 ns through five LUTs of the command decode in ``host_port`` to a
 flip-flop (setup 0, hold 0.232 ns, Trellis speed 8).
 
-The latest data arrived 7 + 0.5 + 0.970 + 5.270 = 13.740 ns after the
+The latest data arrive 7 + 0.5 + 0.970 + 5.270 = 13.740 ns after the
 falling edge and the earliest clock at 10 + 3.301 = 13.301 ns plus t_g, so
-the setup slack was t_g less 0.44 ns. The routed part of the hold path is
+the setup slack is t_g less 0.44 ns. The routed part of the hold path is
 taken as zero, because the shortest path through the decode is not
 reported. The next data then reach the flip-flop at least 20 + 0.3 +
 0.921 = 21.221 ns after the falling edge, against a clock at most 10 +
 3.687 = 13.687 ns plus t_g, which leaves 7.30 ns less t_g.
 
-The routed pad to flip-flop figure of the one-LUT structure comes from
-the next full-device run. The setup slack is (10 + 3.301) - (7 + 0.5 +
-0.970) = 4.831 ns plus t_g less that figure, so it holds for any t_g as
-long as the figure stays below 4.831 ns. With the 3.555 ns of the first
-flip-flops of 892b350 it would be t_g plus 1.28 ns.
+Note that this setup needs the primary network to add at least 0.44 ns. A
+register stage between the pins and the decode would bound the input path
+by the 3.555 ns of the first flip-flops and raise the slack to t_g plus
+1.28 ns.
 
 5.4 CS_N release
 ----------------
@@ -351,11 +316,10 @@ from the device pin between 0.921 + 2.080 + 0.44 = 3.44 ns and 0.970 +
 2.217 + 6.88 = 10.07 ns. That range rests on the assumption that the
 primary network stays within it, until a figure for the network is found.
 The lower limit comes from the routed input path through the command
-decode of those RTL versions. The decode now leaves at most one LUT
-between a pin and an SCK flip-flop (section 5.3), and the limit that it
-sets is open until the next full-device run. The routed delays of the
-prefetch FIFO are crossings and are bounded in *Clocks and resets*
-section 2.2 (rows 29 and 30).
+decode, and the register stage of section 5.3, or the IOLOGIC input
+registers, would remove it. The routed delays of the prefetch FIFO are
+crossings and are bounded in *Clocks and resets* section 2.2 (rows 29 and
+30).
 
 6 Card capture eye
 ==================
