@@ -104,12 +104,12 @@ pack: $(PACK_DIR)/pack.log
 define place_and_route
 $(1)/inputs.sha256: $(NETLIST) flow-always
 	@$(PYTHON) flow/stamp.py $$@ $(NETLIST) $(FLOW_LPF) $(FLOORPLAN) \
-	  --text "$(DEVICE) --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --seed $(2) $(PNR_EXTRA)" --text "$$(NEXTPNR_VERSION)"
+	  --text "$(DEVICE) --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(2) $(PNR_EXTRA)" --text "$$(NEXTPNR_VERSION)"
 
 $(1)/routed.json: $(1)/inputs.sha256
 	rm -f $$@ $(1)/nextpnr.status $(1)/report.json $(1)/$(FLOW_TOP).config $(1)/$(FLOW_TOP).bit
 	timeout $(PNR_TIMEOUT) $(NEXTPNR) $(DEVICE) --json $(NETLIST) --lpf $(FLOW_LPF) \
-	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --seed $(2) $(PNR_EXTRA) \
+	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(2) $(PNR_EXTRA) \
 	  --report $(1)/report.json --detailed-timing-report \
 	  --textcfg $(1)/$(FLOW_TOP).config --write $(1)/routed.tmp.json --log $(1)/nextpnr.log \
 	  > /dev/null 2>&1; echo $$$$? > $(1)/nextpnr.status
@@ -147,7 +147,7 @@ full: $(FULL_DIR)/routed.json $(FULL_DIR)/$(FLOW_TOP).bit
 	$(PYTHON) flow/placement_png.py $(FULL_DIR)/routed.json $(FULL_DIR)/placement.png --title $(FLOW_TOP) || status=1; \
 	$(PYTHON) flow/qspi_figures.py $(FULL_DIR)/report.json > $(FULL_DIR)/qspi.txt || status=1; \
 	{ echo "$(YOSYS_VERSION)"; echo "$(NEXTPNR_VERSION)"; echo "$(ECPPACK_VERSION)"; \
-	  echo "synth_ecp5 $(SYNTH_OPTS)"; echo "nextpnr-ecp5 $(DEVICE) --pre-place $(FLOORPLAN) --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --seed $(FLOW_SEED) $(PNR_EXTRA)"; \
+	  echo "synth_ecp5 $(SYNTH_OPTS)"; echo "nextpnr-ecp5 $(DEVICE) --pre-place $(FLOORPLAN) --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(FLOW_SEED) $(PNR_EXTRA)"; \
 	  echo "nextpnr exit status $$(cat $(FULL_DIR)/nextpnr.status)"; } > $(FULL_DIR)/versions.txt; \
 	mkdir -p $(FLOW_RUNS); \
 	cp $(FULL_DIR)/timing.txt $(FULL_DIR)/route_check.txt $(FULL_DIR)/crossings.txt $(FULL_DIR)/pins.txt \
@@ -235,7 +235,7 @@ congestion: $(NETLIST)
 	rm -rf $(CONGESTION_DIR); mkdir -p $(CONGESTION_DIR)
 	-DENSITY_OUT=$(CONGESTION_DIR)/density.csv timeout $(CONGESTION_TIME) $(NEXTPNR) $(DEVICE) \
 	  --json $(NETLIST) --lpf $(FLOW_LPF) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
-	  --pre-route flow/density.py --placer $(PLACER) $(PLACER_OPTS) --router router2 --seed $(CONGESTION_SEED) \
+	  --pre-route flow/density.py --placer $(strip $(PLACER) $(PLACER_OPTS)) --router router2 --seed $(CONGESTION_SEED) \
 	  --router2-heatmap $(CONGESTION_DIR)/heat --log $(CONGESTION_DIR)/nextpnr.log > /dev/null 2>&1
 	$(PYTHON) flow/heat_summary.py $(CONGESTION_DIR)/heat $(CONGESTION_ITER) \
 	  --density $(CONGESTION_DIR)/density.csv > $(CONGESTION_DIR)/summary.txt
