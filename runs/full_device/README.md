@@ -446,6 +446,37 @@ router1 took up to 30 s per thousand iterations; they would not have
 finished within the limit at that pace. The trailer class of round 5 and
 the stream FIFO flag of round 4 are gone from the worst endpoints.
 
+## Round 7: QSPI command decode off the pins, withdrawn
+
+The netlist of 85e0c8e is that of round 6 with the QSPI command byte
+decoded on edge 3 from the shifter, so that no more than one LUT lies
+between a QSPI data pin and an SCK flip-flop (four levels before, counted
+in the Yosys netlist by the `flow/input_depth.py` of that commit). `make
+seeds FLOW_OUT=build/r7` placed it while round 6 was still routing, so
+that up to eight nextpnr runs shared the machine.
+
+| Seed | clk_dp | Other clocks, hold | HeAP, router1 | Result |
+|---|---|---|---|---|
+| 2 (committed) | 135.35 MHz, +0.945 ns | pass | 593 s, 3,769 s | routed; the last 1,200 arcs took 1,500 s at up to 320 s per thousand iterations |
+| 3 | - | - | 749 s, stopped | stopped by the 7,200 s limit at 12,222 unrouted arcs after 500,000 iterations |
+| 1 | - | - | 574 s, stopped | stopped by hand at 126,331 arcs after 3,522 s of router1, when it could not finish within the limit at its pace |
+| 4 | - | - | 639 s, stopped | stopped by hand at 97,215 arcs after 3,392 s of router1, likewise |
+
+On seed 2 the worst pad to SCK register path was 3.761 ns, against 4.546
+ns on seed 2 of round 6 and 5.112 ns in round 5, and clk_dp had 0.945 ns to
+spare (`round7/timing_seed2.txt`, `round7/qspi_seed2.txt`,
+`round7/worst_clk_dp_seed2.txt`). While seed 2 was still crawling, the
+change was withdrawn from the RTL (45a87e9), so that the release stays on
+the netlist of round 6, which had met the release rule, and seeds 1 and 3
+of round 6 were placed again. Seed 2 then finished, but with seed 3
+stopped by the limit this netlist does not meet the rule either, and the
+decode stays an open item for the next netlist round.
+
+A trial with `--placer-heap-beta 0.75` on seed 1 of this netlist left
+186,441 arcs after 50,000 router1 iterations, exactly as seed 1 with the
+default did, so the setting did not change HeAP's placement here. It was
+stopped, and the flow keeps the default.
+
 ## Summary of clk_dp
 
 Every attempt below was routed to the end, and each met every other clock

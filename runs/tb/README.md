@@ -416,3 +416,21 @@ self-checks of the damaged copies. The skipped test is the full-size case,
 which runs only with `TB_FULL=1` (`make tb-full`). The same set had passed
 on commit ded6b3a (RTL of be5ab63, before the stream FIFO change and the
 three new cases), 99 passed and 1 skipped.
+
+## Every case on the RTL of 07b5d50
+
+The RTL of 07b5d50 registers the trailer match of the beam units, so the
+trailer leaves one cycle later, and keeps each unit's copy of its shared
+inputs. The whole set was run on commit 45a87e9, whose `rtl/` equals that
+of 07b5d50, three cases at a time, seed 1, while four place-and-route runs
+shared the machine.
+
+    TB_CASES=all nice -n 15 make tb-test
+
+    100 passed, 1 skipped in 1863.56s (0:31:03)
+
+The CI set had passed on 07b5d50 itself (61 passed, 18 skipped). The
+full-size run, line coverage, the netlist smoke test and the four-state
+run of the records in `runs/tb/full_scale/`, `runs/coverage/` and
+`runs/netlist/` are those of the RTL of e839a40 and were not repeated on
+this RTL; the four-state run is part of CI.
