@@ -303,23 +303,29 @@ CS_N release                    6.83 + t_g      any
 ==============================  ==============  ===================
 
 The figures above are from seed 2 of the RTL of 892b350. On the committed
-seed of the release run (RTL of e839a40, ``runs/full_device/qspi.txt``)
-the flip-flop to pad paths are at most 3.243 ns (data) and 3.669 ns
-(enable), the first input flip-flops are reached in at most 2.772 ns, the
-worst pad to SCK register path is 5.112 ns and CS_N reaches its loads in
-at most 3.064 ns. Each is below the figure used above, so every slack of
-the table holds for that run as well. The SCK route to the DCCA was not
-read again on it.
+seed of the release run (seed 2 of the RTL of 07b5d50,
+``runs/full_device/qspi.txt``) the flip-flop to pad paths are 3.109 to
+3.683 ns (data) and 4.081 to 4.552 ns (enable), the first input
+flip-flops are reached in at most 3.040 ns, the worst pad to SCK register
+path is 4.546 ns and CS_N reaches its loads in at most 3.937 ns. The
+enable path is 0.164 ns above the figure of section 5.2 and the shortest
+data path 0.490 ns below it, so on that seed the read data slacks are
+6.72 ns less t_g (setup) and 7.03 ns plus t_g (hold). The pad to SCK
+register path is 0.724 ns below the figure of section 5.3, so the command
+setup slack is t_g plus 0.28 ns. The other slacks of the table hold as
+they are. The SCK route to the DCCA was not read again on that seed.
 
-The budget holds for t_g between 0.44 and 6.88 ns, an SCK insertion delay
-from the device pin between 0.921 + 2.080 + 0.44 = 3.44 ns and 0.970 +
-2.217 + 6.88 = 10.07 ns. That range rests on the assumption that the
-primary network stays within it, until a figure for the network is found.
-The lower limit comes from the routed input path through the command
-decode, and the register stage of section 5.3, or the IOLOGIC input
-registers, would remove it. The routed delays of the prefetch FIFO are
-crossings and are bounded in *Clocks and resets* section 2.2 (rows 29 and
-30).
+The released image therefore holds the budget for t_g between 0 and
+6.72 ns, an SCK insertion delay from the device pin between 0.921 + 2.080
+= 3.00 ns and 0.970 + 2.217 + 6.72 = 9.91 ns. That range rests on the
+assumption that the primary network stays within it, until a figure for
+the network is found. The command setup margin of 0.28 ns depends on the
+placement of the command decode, which lies between the pins and the
+first SCK flip-flops (5.112 ns in the release run of e839a40, where the
+lower limit was 0.44 ns). Taking the decode off that path (section 5.3)
+would bound it by the first flip-flops on every seed. The routed delays
+of the prefetch FIFO are crossings and are bounded in *Clocks and resets*
+section 2.2 (rows 29 and 30).
 
 6 Card capture eye
 ==================

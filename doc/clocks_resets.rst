@@ -247,12 +247,12 @@ dual-clock EBR      a RAM written in one domain and read in the other. No
 
 All crossings of the design are listed below. The routed figure of each
 bounded row is the largest routed delay over its instances on the
-committed seed of the release run (seed 2, RTL of e839a40,
+committed seed of the release run (seed 2, RTL of 07b5d50,
 ``runs/full_device/crossings.txt``), from ``flow/crossing_check.py``
 (section 2.4), and for a Gray-coded row the largest skew follows it. The
 rows without a bound are counted there as two groups: the reset
-synchronizers and asynchronous clears (304 endpoints, at most 5.04 ns) and
-the single-bit synchronizers (50 endpoints, at most 1.91 ns).
+synchronizers and asynchronous clears (304 endpoints, at most 5.61 ns) and
+the single-bit synchronizers (50 endpoints, at most 2.70 ns).
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +273,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - async_fifo, 16 deep, 8 instances
      - 64 data
      - 6.51 ns
-     - 1.34 ns, skew 0.64 ns
+     - 1.18 ns, skew 0.47 ns
    * - 2
      - clk_dp
      - clk_card[k]
@@ -281,7 +281,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - async_fifo
      - pointer
      - 6.51 ns
-     - 1.61 ns, skew 0.88 ns
+     - 1.77 ns, skew 0.78 ns
    * - 3
      - clk_card[k]
      - clk_dp
@@ -306,7 +306,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
        DIRECTION tied to 0 (section 2.6)
      - 3 per lane
      - 33.3 ns, one pulse
-     - 2.12 ns
+     - 1.90 ns
    * - 6
      - clk_dl
      - clk_dp
@@ -314,7 +314,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - gray_count_sync
      - 32
      - 8.33 ns
-     - 1.99 ns, skew 0.68 ns
+     - 2.49 ns, skew 1.64 ns
    * - 7
      - clk_dl
      - clk_ctl
@@ -322,7 +322,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - gray_count_sync
      - 32
      - 20.8 ns
-     - 1.75 ns, skew 0.89 ns
+     - 2.44 ns, skew 1.55 ns
    * - 8
      - clk_ctl
      - clk_dl
@@ -330,7 +330,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - cdc_word
      - 31
      - 20.8 ns
-     - 2.10 ns
+     - 1.94 ns
    * - 9
      - clk_dl
      - clk_ctl
@@ -354,7 +354,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - cdc_word
      - 215 (cfg_t)
      - 20.8 ns
-     - 2.25 ns
+     - 2.36 ns
    * - 12
      - clk_dl
      - clk_dp
@@ -362,7 +362,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - cdc_word
      - 227
      - 8.33 ns
-     - 1.74 ns
+     - 2.24 ns
    * - 13
      - clk_dp
      - clk_ctl
@@ -370,7 +370,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - cdc_word
      - 2
      - 25 ns
-     - 1.56 ns
+     - 0.92 ns
    * - 14
      - clk_ctl
      - clk_dp
@@ -394,7 +394,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - cdc_word, every 1,024 clk_dp cycles
      - 256
      - 25 ns
-     - 1.74 ns
+     - 1.95 ns
    * - 17
      - clk_dp
      - clk_ctl
@@ -410,7 +410,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - async_fifo, 512 deep, 4 instances
      - 36 data
      - 8.33 ns
-     - 1.80 ns, skew 0.96 ns
+     - 2.19 ns, skew 0.89 ns
    * - 19
      - clk_est
      - clk_dp
@@ -418,7 +418,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - async_fifo
      - pointer
      - 8.33 ns
-     - 1.74 ns, skew 0.89 ns
+     - 2.07 ns, skew 0.94 ns
    * - 20
      - clk_est
      - clk_ctl
@@ -428,7 +428,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
        cycles
      - 32 data, 15 count
      - 12.5 ns
-     - 1.11 ns, skew 0.42 ns
+     - 1.41 ns, skew 0.57 ns
    * - 21
      - clk_ctl
      - clk_est
@@ -437,7 +437,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - gray_count_sync
      - 15
      - 12.5 ns
-     - 1.17 ns, skew 0.45 ns
+     - 1.33 ns, skew 0.48 ns
    * - 22
      - clk_est
      - clk_ctl
@@ -445,7 +445,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - gray_count_sync
      - 4 + 4
      - 12.5 ns
-     - 1.33 ns, skew 0.45 ns
+     - 1.13 ns, skew 0.28 ns
    * - 23
      - clk_est
      - clk_ctl
@@ -462,7 +462,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - cdc_word
      - 16
      - 12.5 ns
-     - 1.39 ns
+     - 1.24 ns
    * - 25
      - clk_est
      - clk_ctl
@@ -472,7 +472,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - cdc_word, and sync_bit for the flag
      - 74 + 1
      - 25 ns, none for the flag
-     - 2.13 ns
+     - 1.83 ns
    * - 26
      - qspi_sck
      - clk_ctl
@@ -480,7 +480,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - held word, to edge 10 of the next transaction
      - 33
      - 25 ns
-     - 12.34 ns
+     - 11.80 ns
    * - 27
      - qspi_sck
      - clk_ctl
@@ -504,7 +504,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - prefetch_fifo, 4 deep, sides cleared apart (section 3.3)
      - 41 data
      - 20 ns
-     - 1.24 ns, skew 0.35 ns
+     - 1.16 ns, skew 0.31 ns
    * - 30
      - qspi_sck
      - clk_ctl
@@ -512,7 +512,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - prefetch_fifo
      - pointer
      - 20 ns
-     - 1.12 ns, skew 0.27 ns
+     - 0.97 ns, skew 0.12 ns
    * - 31
      - qspi_sck
      - clk_ctl
@@ -521,7 +521,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - 15
      - 20 ns. CS_N is taken one clk_ctl cycle after the count
        (section 2.4)
-     - 1.21 ns, skew 0.50 ns
+     - 1.40 ns, skew 0.69 ns
    * - 32
      - qspi_sck
      - clk_ctl
@@ -529,7 +529,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - gray_count_sync
      - 8
      - 20 ns
-     - 1.18 ns, skew 0.32 ns
+     - 1.13 ns, skew 0.42 ns
    * - 33
      - qspi_cs_n
      - clk_ctl
@@ -546,7 +546,7 @@ the single-bit synchronizers (50 endpoints, at most 1.91 ns).
      - asynchronous, the reset exception
      - 1
      - release before the first SCK edge, within 10 ns
-     - 3.06 ns, pad to the clears
+     - 3.94 ns, pad to the clears
    * - 35
      - PLL LOCK
      - clk_ctl
@@ -633,10 +633,10 @@ count, and a count that arrives up to one clk_ctl period (25 ns) after
 CS_N is still part of the commit. The count must then arrive within
 10 + 25 = 35 ns of the last SCK edge. The check takes the SCK insertion
 delay as 10.47 ns and holds row 31 below 24.53 ns, which the row bound of
-20 ns covers. The QSPI budget accepts at most 10.07 ns (input buffer
-0.970 ns, route to the DCCA 2.217 ns and primary network 6.88 ns,
-*Budgets* section 5.5), so the check is 0.40 ns stricter than the budget
-needs. The 1.46 ns of seed 2 of the RTL of 892b350 would leave 33.5 ns for
+20 ns covers. The QSPI budget accepts at most 9.91 ns on the released
+image (input buffer 0.970 ns, route to the DCCA 2.217 ns and primary
+network 6.72 ns, *Budgets* section 5.5), so the check is 0.56 ns stricter
+than the budget needs. The 1.46 ns of seed 2 of the RTL of 892b350 would leave 33.5 ns for
 the insertion delay. The routed delay of CS_N only adds to the margin.
 
 2.5 Result queue
