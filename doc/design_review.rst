@@ -138,7 +138,8 @@ reports.
      - Read data are launched on the rising edge one bit ahead
        (*Interface* section 2.1). With the routed delays the budget
        leaves 6.88 ns less the delay of the primary network
-       (*Budgets* section 5.2).
+       (*Budgets* section 5.2), and 6.72 ns on the committed seed of
+       the RTL of 07b5d50 (*Budgets* section 5.5).
      - ``runs/full_device/qspi.txt`` (routed pad and fabric delays of
        seed 2 of the RTL of 892b350) and the SCK route to the DCCA in
        ``runs/full_device/budgets_note.md``. The delay of the primary
@@ -243,10 +244,12 @@ reports.
        was not available. The QSPI budget now takes the routed SCK route
        to the DCCA (2.080 to 2.217 ns) and the routed pad and fabric
        arrivals, and holds for a primary network delay between 0.44 and
-       6.88 ns (*Budgets* section 5.5). The lower limit comes from the
-       command decode between the pins and the first SCK flip-flops
-       (5.270 ns), which a register stage ahead of the decode would
-       remove. The range is an assumption until a figure is found.
+       6.88 ns on seed 2 of 892b350, and between 0 and 6.72 ns on the
+       committed seed of the RTL of 07b5d50 (*Budgets* section 5.5). The
+       lower limit comes from the command decode between the pins and the
+       first SCK flip-flops (5.270 ns on 892b350, 4.546 ns on 07b5d50),
+       which a decode with one LUT from the pins would bound on every
+       seed. The range is an assumption until a figure is found.
      - ``runs/full_device/qspi.txt`` and
        ``runs/full_device/budgets_note.md`` (seed 2 of the RTL of
        892b350). A figure for the primary network delay, open.
