@@ -356,20 +356,22 @@ Status section of the README keeps the current list.
 
    * - Item
      - State
-   * - clk_dp at 120 MHz
-     - Met on the committed seed (132.52 MHz, section 7.1). Seed 3
-       misses by 0.100 ns on a beam unit's trailer-word enable, and seeds
-       1 and 4 did not route within the 7,200 s limit, so the rule of the
-       committed seed and one of three others is not met.
+   * - Every seed routed
+     - The committed seed and seed 4 route within the 7,200 s limit and
+       meet every clock and hold (section 7.1). Seeds 1 and 3 met the
+       limit in router1, which is slowed by congestion where the control
+       of the four beam units gathers in the top centre of the die.
    * - Hold margin against clock skew
      - nextpnr times the primary clock network without skew. No skew
        figure for speed grade 8 was found, so the margin of section 7.1
        rests on the assumption of *Clocks and resets* section 1.4.
    * - QSPI command inputs
      - The command decode lies between the pins and the first SCK
-       flip-flops, so the QSPI budget holds for a primary clock network
-       delay between 0.44 and 6.88 ns only (*Budgets* section 5). A
-       register stage ahead of the decode would remove the lower limit.
+       flip-flops (4.546 ns on the committed seed), so the QSPI budget
+       holds for a primary clock network delay between 0 and 6.72 ns,
+       with a command setup margin of 0.28 ns that depends on the
+       placement (*Budgets* section 5.5). A decode with one LUT from the
+       pins would bound that path on every seed.
    * - Downlink timing at the card
      - The card's setup and hold are not given by the requirements, and
        the budget uses assumed card figures. The 90 degree offset of the
@@ -391,5 +393,9 @@ Status section of the README keeps the current list.
        so a fault that a model shares with the hand-placed cells would
        not show in the netlist smoke test.
    * - Place and route time
-     - router1 takes 30 to 80 minutes on a seed, so a seed can meet the
-       7,200 s limit before it routes, above all on a shared machine.
+     - router1 takes 44 to 95 minutes on a seed that routes, so a seed
+       can meet the 7,200 s limit before it routes, above all on a shared
+       machine.
+   * - VERSION
+     - The image reads 0x0001_0000 like the earlier image of e839a40, so
+       the bitstream hash of section 3 tells them apart.

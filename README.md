@@ -41,6 +41,7 @@ Outside CI:
 | `make seeds` | synthesis, then placement and routing of the committed seed (2) and seeds 1, 3 and 4 side by side, each within 7,200 s; timing, hold, route and crossing checks of every seed into `runs/full_device/seeds.txt` |
 | `make full` | the reports of the committed seed (timing and hold of every clock, routed crossings, utilization, bitstream, pins, QSPI figures, placement picture) into `runs/full_device/`, reusing the seed folder of `make seeds` |
 | `make ooc UNIT=... FREQ=...` | one unit out of context |
+| `make congestion CONGESTION_SEED=n` | placement of one seed with router2's heat map and the per-tile counts before routing, summarized by `flow/heat_summary.py` |
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `TB_CASES=all make tb-test` | every top-level case but the full-size one |
 | `make tb-full` | the full-size pings of `tests/cases/full_scale.yaml`, drained on interrupts, with the readout latency of every ping and the datapath rates (about 80 minutes; records in `runs/tb/full_scale/` and `runs/tb/rates.md`) |
@@ -51,27 +52,29 @@ Outside CI:
 
 ## Status
 
-Every figure below names the commit or the run record it comes from.
-Release 1.0 is built from commit e839a40, the last change of the RTL, the
-constraints and the floorplan. The release run was made on a clean clone
-of that commit. The commits after it change only documents, run records,
-report scripts and the testbench's netlist build, none of which enters the
-bitstream, and the report scripts were run again on the release run's
-routed designs.
+Every figure below names the commit or the run record it comes from. The
+image is built from the RTL of commit 07b5d50 (round 6 of
+`runs/full_device/README.md`), with the constraints and floorplan of that
+commit. The commits after it change documents, run records, tests and flow
+scripts; `rtl/` is the same, and the one placement option added since
+(`--placer-heap-cell-placement-timeout 0`) only removes an error check
+that seeds 2 and 4 never reached. It replaces the earlier 1.0 image of
+e839a40 (SHA-256 `e513912e...`), and like it reads VERSION 1.0.
 
-### Release 1.0
+### Release image
 
 | Check | Result | Record |
 |---|---|---|
-| `.ci/run` on a clean clone with an empty build folder and an empty HOME | passed in 17.7 min (commit e839a40) | this section |
-| `make seeds` in the same clone (committed seed 2 and seeds 1, 3, 4) | seeds 2 and 3 routed; seeds 1 and 4 met the flow's limit of 7,200 s in router1 with 10,909 and 17,147 arcs unrouted | `runs/full_device/seeds.txt`, `runs/full_device/README.md` |
-| clk_dp and every other clock, hold, routed crossings on the committed seed | every clock and hold pass on seed 2: clk_dp 132.52 MHz (+0.787 ns), clk_est 105.26 MHz, 101,141 nets routed, every crossing within its bound. Seed 3 misses clk_dp by 0.100 ns (118.58 MHz) with every other clock and hold passing | `runs/full_device/timing.txt`, `crossings.txt` |
-| Bitstream of the committed seed | SHA-256 `e513912ea1e64b9abe71eb9a26779b883375cf5f6ba6a7455a9efab20bce2c82`, 1,350,270 bytes | `runs/full_device/handoff_tables.rst` |
-| `TB_CASES=all` | 100 passed, 1 skipped (the full-size case) on commit f23a2ca | `runs/tb/README.md` |
-| `make tb-full` | 38 passed: five full-size pings bit-exact, last word 1.264 ms after each window end, rates within budget | `runs/tb/full_scale/`, `runs/tb/rates.md` |
-| `make coverage` | 97.7 % of `rtl/` lines over every case file but full_scale (33 cases passed), 96.4 % over the CI set | `runs/coverage/` |
-| `make netlist-smoke` | short_pings on the synthesized netlist, 30 passed, 0 failed | `runs/netlist/` |
-| `make fourstate` | passed in the release CI run | `runs/fourstate/` |
+| `.ci/run` on a clean clone with an empty build folder and an empty HOME | passed in 16.9 min on commit 0dc5cdf (RTL of 07b5d50); its synthesized netlist is byte for byte the one that the seeds placed (SHA-256 `61666b57...`) | this section |
+| `make seeds` (committed seed 2 and seeds 1, 3, 4) | seeds 2 and 4 routed within the 7,200 s limit; seeds 1 and 3 did not (the first runs stopped by hand to free the machine, the runs made again stopped by the limit at 57,589 and 76,445 unrouted arcs) | `runs/full_device/seeds.txt`, `runs/full_device/README.md` rounds 6 and 7 |
+| clk_dp and every other clock, hold, routed crossings | every clock and hold pass on the committed seed 2: clk_dp 126.23 MHz (+0.411 ns), clk_est 110.00 MHz, 102,172 nets routed, every crossing within its bound. Seed 4 passes as well, clk_dp 123.29 MHz (+0.222 ns) | `runs/full_device/timing.txt`, `crossings.txt`, `round6/` |
+| Bitstream of the committed seed | SHA-256 `78733fb48f749bf787696ef7b96706207f9ff0daa1ffa3cd86d082db024673f1`, 1,367,748 bytes | `runs/full_device/handoff_tables.rst` |
+| `TB_CASES=all` | 100 passed, 1 skipped (the full-size case) on commit 45a87e9 (RTL of 07b5d50) | `runs/tb/README.md` |
+| CI set of top-level cases and every unit testbench | 61 passed and 18 skipped (top level), every unit testbench passed, in the CI run above (RTL of 07b5d50) | this section |
+| `make tb-full` | on the RTL of e839a40, before the trailer change: 38 passed, five full-size pings bit-exact, last word 1.264 ms after each window end, rates within budget; not repeated on 07b5d50 | `runs/tb/full_scale/`, `runs/tb/rates.md` |
+| `make coverage` | on the RTL of e839a40: 97.7 % of `rtl/` lines over every case file but full_scale, 96.4 % over the CI set; not repeated on 07b5d50 | `runs/coverage/` |
+| `make netlist-smoke` | on the netlist of e839a40: short_pings, 30 passed, 0 failed; not repeated on 07b5d50 | `runs/netlist/` |
+| `make fourstate` | passed in the CI run above | `runs/fourstate/` |
 | `make model` | three models, no error found (commit 60c07f8, models unchanged since) | `runs/model_check/` |
 
 ### Met
@@ -82,8 +85,8 @@ routed designs.
 | RTL matches the model bit for bit on every ping record, header and trailer, and on the capture window, including a mid-ping commit, a commit at the cut-off, card dropouts, an absent card, drifting card clocks with narrow eyes, lock loss and rejoin, a host stall with a whole ping dropped, 256 cells, the longest lag and window, and a full-scale coded echo | `runs/tb/` |
 | Beam capture collisions at the top level against the model: an arming during a capture, two armings before one header, an arming inside a clk_est reset, a clk_dp reset during a capture | `tests/cases/capture_collisions.yaml`, `capture_dp_reset.yaml`, `runs/tb/README.md` |
 | Every reset and loss alone in mid-traffic (clk_ctl by reconfiguration, clk_dp, clk_est, clk_dl, queue, a card's capture domain by a clock stop, PLL lock loss), each with a host access whose first SCK edge is checked to fall in the first clk_ctl cycle after the reset | `tests/cases/reset_*.yaml`, `runs/tb/resets.md` |
-| Full-size pings (256 cells, 4 beams, W = 256, Ll = 512) bit-exact and read within 2 ms of the window end at 50 MHz in 7-record bursts, drained on interrupts: last word 1.264 ms after every window end on the release RTL | `runs/tb/full_scale/` |
-| Datapath rates at full size against *Budgets* section 2: element bus load 0.640 (budget 0.64), 128 beam cycles per 200-cycle output, 29.1 to 29.6 autocorrelator cycles per sample (budget 133.3), release RTL | `runs/tb/rates.md`, `runs/tb/full_scale/` |
+| Full-size pings (256 cells, 4 beams, W = 256, Ll = 512) bit-exact and read within 2 ms of the window end at 50 MHz in 7-record bursts, drained on interrupts: last word 1.264 ms after every window end on the RTL of e839a40 | `runs/tb/full_scale/` |
+| Datapath rates at full size against *Budgets* section 2: element bus load 0.640 (budget 0.64), 128 beam cycles per 200-cycle output, 29.1 to 29.6 autocorrelator cycles per sample (budget 133.3), RTL of e839a40 | `runs/tb/rates.md`, `runs/tb/full_scale/` |
 | CARD_COUNTERS fields and PINGS_DROPPED driven to saturation at their full widths, held at all ones | `runs/tb/saturation.md` (unit testbenches, CI) |
 | VERSION (0x038) reads 0x0001_0000 beside ID, checked in the host unit and at the top level | *Interface* section 1.2 |
 | Queue-threshold and ping-complete interrupts set and cleared at their stated levels, checked at the IRQ_N pin | `tests/cases/irq_thresholds.yaml` (CI) |
@@ -91,14 +94,14 @@ routed designs.
 | Cell phase within 1 LSB of atan2 for every nonzero sum from 2^0 to 2^45 | `tests/model/test_cordic.py`, `tests/unit/est/` |
 | Velocity error statistics from the scene (400 pings) | `runs/velocity/` |
 | Frozen pinout, every port on its pin with its I/O standard, card clocks on dedicated PCLKT routing | `runs/pinout/`, `doc/pinout.rst` |
-| Every changed unit closes out of context at 160 MHz: demodulator 176.6 to 177.7 MHz, beam unit 194.3 MHz, link receiver 172.5 MHz (RTL of be5ab63) | `runs/ooc_*/` |
-| On the committed seed of the release run every clock meets its target with hold, clk_dp at 132.52 MHz against 120, every global routed | `runs/full_device/timing.txt`, `route_check.txt` |
+| Every changed unit closes out of context at 160 MHz: demodulator 176.6 to 177.7 MHz, link receiver 172.5 MHz (RTL of be5ab63), beam unit 208.3 MHz (RTL of 07b5d50) | `runs/ooc_*/` |
+| clk_dp at 120 MHz on the committed seed and one of three others: 126.23 MHz on seed 2 and 123.29 MHz on seed 4, with every other clock and hold, every global routed, route and crossing checks passing on both | `runs/full_device/timing.txt`, `route_check.txt`, `round6/` |
 | Hold analysed by nextpnr on every clock and reported per clock, with a self-test that must fail on a design built to violate hold | `flow/timing_report.py`, `make hold-selftest` (CI) |
 | Every clock crossing listed, and every routed crossing endpoint matched to a row of the crossing table and within its bound, the DELAYF controls (row 5) included | `flow/crossing_check.py`, `runs/full_device/crossings.txt` |
 | QSPI, downlink and DELAYF budgets from routed figures, with the figures that no source gives named as assumptions | *Budgets* section 5, *Clocks and resets* sections 1.4 and 2.2, `runs/full_device/budgets_note.md` |
 | Commit protocol and card link rules model-checked | `runs/model_check/` |
-| Line coverage of `rtl/` at least 90 %: 97.7 % over every case file but the full-size one, 96.4 % over the CI set (RTL of e839a40) | `runs/coverage/` |
-| Four-state run of `bf_top` and netlist smoke test on the release RTL | `runs/fourstate/`, `runs/netlist/` |
+| Line coverage of `rtl/` at least 90 %: 97.7 % over every case file but the full-size one, 96.4 % over the CI set (RTL of e839a40, not repeated on 07b5d50) | `runs/coverage/` |
+| Four-state run of `bf_top` (CI) and netlist smoke test (RTL of e839a40) | `runs/fourstate/`, `runs/netlist/` |
 | Design review of the plan, of the changed plan and of the capture buffer and recovery rules, every row with its fix and test or the reason it stays open | `doc/design_review.rst` |
 | Hand-off document with the rebuild command, bitstream hash, pins, clocks, registers, timing of every seed and resources | `doc/handoff.rst` |
 
@@ -106,12 +109,11 @@ routed designs.
 
 | Item | State |
 |---|---|
-| clk_dp at 120 MHz on the committed seed and one of three others | not met. The committed seed passes with 0.787 ns to spare, seed 3 misses by 0.100 ns on beam 1's trailer-word enable, whose match logic synthesis shares between the beam units (24 rows of routing), and seeds 1 and 4 did not route within the limit. The fix that follows, a registered trailer load in each unit, is described in `runs/full_device/README.md`, round 5 |
-| Every seed routed within the flow's limit | not met: router1 needed 59 and 61 minutes on seeds 2 and 3 and stopped at the 7,200 s limit on seeds 1 and 4 (2 of 4 routed, round 4 likewise). router2, tried on seeds 1 and 4 of the release netlist, still had 9,600 to 10,700 overused wires after 13 to 15 iterations when it was stopped |
+| Every seed routed within the flow's limit | not met after four further attempts (rounds 4 to 7). On the released RTL seeds 2 and 4 routed within the 7,200 s limit (router1 5,658 s and 2,641 s); seeds 1 and 3, placed again while four runs shared the machine, met the limit at 57,589 and 76,445 unrouted arcs. What limits router1 is the congestion in the top centre of the die, columns 56 to 75 and rows 4 to 31, where the control of all four beam units gathers around the descriptor and trailer registers they share (`runs/full_device/round6/congestion_*.txt`). Routing time varies from 44 to over 100 minutes between seeds of one netlist |
 | Hold margin against clock skew | no primary-clock skew figure for speed grade 8 was found in the sources available here; the margin (0.327 ns on clk_dp and 0.342 to 0.407 ns on the other clocks of the committed seed) rests on the assumption stated in *Clocks and resets* section 1.4 |
-| QSPI command inputs | the command decode sits between the pins and the first SCK flip-flops (5.27 ns routed on the budget's run, 5.11 ns on the release's committed seed), so the budget holds only for a primary clock network delay between 0.44 and 6.88 ns, a range no source gives (*Budgets* section 5); a register stage ahead of the decode would remove the lower limit |
+| QSPI command inputs | the command decode sits between the pins and the first SCK flip-flops. On the committed seed that path is 4.546 ns, so the budget holds for a primary clock network delay from 0 to 6.72 ns with 0.28 ns of command setup margin, which depends on the placement (*Budgets* section 5.5). A decode with one LUT from the pins (85e0c8e) gave 3.761 ns in round 7, but its netlist did not meet the release rule and it was withdrawn |
 | Downlink at the card | the requirements give no card setup or hold, so the budget uses assumed card figures and leaves 2.60 ns for four device terms that no source gives |
-| DELAYF control pulses | the bound is met (2.13 ns against 33.3 ns on the committed seed), but the DELAYF minimum pulse width is assumed |
+| DELAYF control pulses | the bound is met (1.90 ns against 33.3 ns on the committed seed), but the DELAYF minimum pulse width is assumed |
 | Beam clamp at the top level | no echo at the pins can reach it (31,681 of 32,767 with a clipped coded echo and the largest gain), so it is exercised only by `tests/unit/beam/` |
 | LUT estimate of the card link receiver | about 1,440 LUT4 per card against 900 estimated |
 
@@ -132,9 +134,15 @@ routed designs.
 - The saturation tests force the counters' event inputs rather than
   driving frames and trailers, so the real event paths are covered only by
   the exact-count runs.
-- router1 takes 30 to 80 minutes on a seed, and more when the machine is
-  shared, so a seed can meet the flow's limit of 7,200 s before it routes
-  (`runs/full_device/README.md`, round 4).
+- router1 takes 44 to 95 minutes on a seed that routes, and more when the
+  machine is shared, so a seed can meet the flow's limit of 7,200 s before
+  it routes (`runs/full_device/README.md`, rounds 6 and 7).
+- The image of 07b5d50 reads VERSION 0x0001_0000 like the earlier image
+  of e839a40, so only the bitstream hash tells the two apart. The next
+  change of the RTL moves VERSION on.
+- nextpnr 0.11.1 computes HeAP's per-cell attempt limit in a 32-bit int
+  that wraps for this design, so the flow passes
+  `--placer-heap-cell-placement-timeout 0` (`flow/flow.mk`).
 - The DELAYF model of the top-level testbench (`tb/models/delayf.sv`)
   steps on the rising edge of MOVE, the unit model on the falling edge.
   Neither is the device's own model, and at the pulse widths of the

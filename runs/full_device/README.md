@@ -337,16 +337,16 @@ with four words free, and `tests/unit/common/tb_async_fifo.sv` passes. The
 next endpoints of seed 1 were trailer-word enables of beams 1 and 3
 (+0.167 to +0.5 ns, 20 to 32 rows), left as they are.
 
-## Round 5: the release run
+## Round 5: the release run of e839a40
 
 The release run placed the RTL of e839a40 (round 4 with the stream FIFO's
 read pointer converted a cycle ahead) on a clean clone of that commit with
 an empty build folder, after its `.ci/run` had passed with an empty HOME
 in 17.7 minutes. `make seeds` then ran the four seeds with the flow's limit
 of 7,200 s while the full-size run and a netlist run shared the machine.
-The figures of this folder (`timing.txt`, `crossings.txt`, `pins.txt`,
-`qspi.txt`, `route_check.txt`, `stat.txt`, `versions.txt`,
-`placement.png`, `seeds.txt`) are from this run, copied from the clone.
+Its figures (`timing.txt`, `crossings.txt`, `pins.txt`, `qspi.txt`,
+`route_check.txt`, `stat.txt`, `versions.txt`, `placement.png`,
+`seeds.txt`) were those of this folder until round 6 replaced them.
 
 | Seed | clk_dp | clk_est | Other clocks, hold | Placement, routing | Limiting clk_dp path |
 |---|---|---|---|---|---|
@@ -446,6 +446,13 @@ router1 took up to 30 s per thousand iterations; they would not have
 finished within the limit at that pace. The trailer class of round 5 and
 the stream FIFO flag of round 4 are gone from the worst endpoints.
 
+Seeds 1 and 3 were placed again with `make -f flow/flow.mk
+build/seeds/seed_1/routed.json build/seeds/seed_3/routed.json` on the same
+netlist, while the two reruns of round 7 and, for 17 minutes, a CI run
+shared the machine. Both met the 7,200 s limit in router1, at 57,589 and
+76,445 unrouted arcs after 421,000 and 422,000 iterations (`seeds.txt`),
+against 439,000 and 605,000 iterations for the whole of seeds 4 and 2.
+
 ## Round 7: QSPI command decode off the pins, withdrawn
 
 The netlist of 85e0c8e is that of round 6 with the QSPI command byte
@@ -472,6 +479,12 @@ of round 6 were placed again. Seed 2 then finished, but with seed 3
 stopped by the limit this netlist does not meet the rule either, and the
 decode stays an open item for the next netlist round.
 
+Seeds 1 and 4 were then placed again with the flow's command on the
+netlist of round 7, beside the reruns of round 6. At 108,558 and 79,714
+unrouted arcs after 5,621 and 5,551 s of router1 they were stopped by
+hand, when the round 6 reruns had met the limit, since at their pace
+they could not finish within it.
+
 A trial with `--placer-heap-beta 0.75` on seed 1 of this netlist left
 186,441 arcs after 50,000 router1 iterations, exactly as seed 1 with the
 default did, so the setting did not change HeAP's placement here. It was
@@ -479,8 +492,8 @@ stopped, and the flow keeps the default.
 
 ## Summary of clk_dp
 
-Every attempt below was routed to the end, and each met every other clock
-and hold on every seed that routed.
+Every attempt below was routed to the end on the seeds listed, and each
+met every other clock and hold on every seed that routed.
 
 | Attempt | RTL | Change | Seeds routed | clk_dp per seed | Seeds at 120 MHz |
 |---|---|---|---|---|---|
@@ -490,44 +503,47 @@ and hold on every seed that routed.
 | round 2 | e520fda | Gray conversion in kept levels, CHOOSING on flops | 1, 3 | 110.89, 123.78 | 1 of 2 |
 | round 3 | 892b350 | capture stream register stage, hunting without pulse flags | 2, 3 | 113.47, 111.66 | 0 of 2 (seeds 1 and 4 not routed) |
 | round 4 | be5ab63 | registered demodulator multipliers, history RAMs without enable, datapath without reset, beams 2 and 3 on row 34 | 1, 3 | 113.83, 133.01 | 1 of 2 (seeds 2 and 4 stopped by the limit) |
-| round 5, release | e839a40 | stream FIFO flag a cycle later | 2, 3 | 132.52, 118.58 | 1 of 2, the committed seed (seeds 1 and 4 stopped by the limit) |
+| round 5 | e839a40 | stream FIFO flag a cycle later | 2, 3 | 132.52, 118.58 | 1 of 2, the committed seed (seeds 1 and 4 stopped by the limit) |
+| round 6, release | 07b5d50 | registered trailer load, unmerged beam inputs | 2, 4 | 126.23, 123.29 | 2 of 2, the committed seed and seed 4 (seeds 1 and 3 stopped by the limit) |
+| round 7 | 85e0c8e | round 6 with the QSPI decode off the pins | 2 | 135.35 | 1 of 1 (seed 3 stopped by the limit, seeds 1 and 4 stopped by hand) |
 
-On the release RTL the committed seed meets clk_dp with 0.787 ns to
-spare, and every other clock and hold pass on both routed seeds. The
-release rule, 120 MHz on the committed seed and on one of three others,
-is still not met: seed 3 misses by 0.100 ns on the trailer-word enable of
-beam 1, and seeds 1 and 4 did not route within the flow's limit. The
-registered demodulator multipliers removed the class that had limited
-rounds 2 and 3, and no demodulator path is among the 50 worst endpoints
-of any routed seed since. The next fixes are the registered trailer load
-of round 5 and a cut in router1's time, whose congestion no longer shows
-over one multiplier row but still stops two seeds of four.
+On the RTL of 07b5d50 the committed seed meets clk_dp with 0.411 ns to
+spare and seed 4 with 0.222 ns, so the release rule, 120 MHz on the
+committed seed and on one of three others, is met, with every other clock
+and hold passing on both. The registered trailer load removed the class
+that limited seed 3 of round 5, and no path of the 50 worst endpoints of
+either seed is below +0.2 ns. Every seed routed within the
+limit is not met: seeds 1 and 3, placed again while the two reruns of
+round 7 shared the machine, met the 7,200 s limit at 57,589 and 76,445
+unrouted arcs after 421,000 and 422,000 router1 iterations. After four
+further attempts (rounds 4 to 7) this stays a listed miss. Its cause is
+the congestion in the top centre, where each beam unit's 224-bit header
+and trailer words still hang on registers that all four units load; a
+narrower word path from those registers to the units (one 32-bit word at
+a time into each unit's stream) is the next change, and it was not made.
 
-router2 was tried on seeds 1 and 4 of the release netlist outside the
-flow (`--router router2`). After placement it still had 10,725 and 9,646
-overused wires at iterations 13 and 15, after about 15 minutes of
-routing, when it was stopped to leave the machine to the release run, so
-it gave no evidence that it would route those seeds sooner.
+The release files of this folder (`timing.txt`, `route_check.txt`,
+`crossings.txt`, `pins.txt`, `qspi.txt`, `stat.txt`, `versions.txt`,
+`placement.png`) are those of `make full PLACER_OPTS=` on seed 2 of round
+6, which reused its routed design (the empty option keeps the stamp of
+the run, made before the option existed, so nothing was placed again).
+`seeds.txt` is the seeds summary of the same build folder. `.ci/run` on
+a clean clone of 0dc5cdf synthesized a netlist identical byte for byte to
+the one that the seeds placed.
 
-`make full` was run in the release clone after `make seeds`, and
-`timing.txt`, `route_check.txt`, `crossings.txt`, `pins.txt`, `qspi.txt`,
-`stat.txt`, `versions.txt` and `placement.png` in this folder are from its
-committed seed. `make seeds` stopped without its summary when the limit
-stopped seeds 1 and 4, so the summary step now runs whatever the seeds
-do, and `seeds.txt` was written by it (`make -f flow/flow.mk
-seeds-report`) on the same build folder:
+Before round 6, router2 was tried on seeds 1 and 4 of the release netlist
+of round 5 outside the flow (`--router router2`), and again on seed 1 with
+its heat map (`round6/congestion_release_seed1.txt`). It still had 9,600
+to 10,700 overused wires after 13 to 15 iterations and was not converging,
+so the flow keeps router1.
 
-    seed_2  +0.787                none at or below 0  0       PASS
-    seed_1  -                     -                   2       FAIL
-    seed_3  -0.100                none at or below 0  3       FAIL
-    seed_4  -                     -                   2       FAIL
-    timing_report: committed seed passes, 0 of 3 other seeds pass: FAIL
-
-The crossing check first failed on the committed seed: synthesis had named
-the Gray write pointer nets of the beam stream FIFOs after a LUT of the new
-almost-full count, so row 18 found no source and 40 endpoints were
-unlisted. The check now also matches a crossing by the cell that drives
-its net, and passes on every routed seed of rounds 4 and 5.
+In round 5 `make full` was run in the release clone of e839a40 after
+`make seeds`, whose summary step then stopped when the limit stopped seeds
+1 and 4; the summary step now runs whatever the seeds do. The crossing
+check first failed there on the committed seed, because synthesis had
+named the Gray write pointer nets of the beam stream FIFOs after a LUT of
+the new almost-full count. It now also matches a crossing by the cell that
+drives its net, and passes on every routed seed of rounds 4 to 7.
 
 ## Run D: hold and crossings
 
@@ -556,10 +572,11 @@ of row 26, and the count of words sent (row 31) takes 1.18 ns against the
 
 ## Not checked
 
-The release rule for clk_dp (the committed seed and one of three others)
-is not met, and two of four seeds do not route within the flow's limit
-(rounds 4 and 5 above). No primary-clock skew figure for speed grade 8 was
+Seeds 1 and 3 of the released RTL did not route within the flow's
+limit, and of round 7 only the committed seed routed (rounds 6 and 7). No primary-clock skew figure for speed grade 8 was
 found, so the hold margins rest on the assumption of *Clocks and resets*
 section 1.4. The downlink budget at the card uses assumed card figures,
 and the DELAYF minimum pulse width is assumed (`budgets_note.md`). The
-router2 trial was stopped before it finished.
+router2 trials were stopped before they finished. The SCK route to the
+DCCA was read on seed 2 of 892b350 only. The full-size run, coverage and
+the netlist smoke test were not repeated on the RTL of 07b5d50.
