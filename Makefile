@@ -19,7 +19,7 @@ YOSYS_CELLS = $(shell yosys-config --datdir)/ecp5
 ci:
 	$(MAKE) lint tables-check test-common model-test hold-selftest fourstate
 	$(MAKE) -j3 --output-sync=target unit-test tb-test synth
-	$(MAKE) pack mutants
+	$(MAKE) pack mutants input-depth
 
 # ---- lint ----------------------------------------------------------------
 lint: lint-verilator lint-yosys lint-icarus

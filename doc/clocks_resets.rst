@@ -492,9 +492,11 @@ the single-bit synchronizers (50 endpoints, at most 2.70 ns).
    * - 28
      - qspi_sck
      - clk_ctl
-     - unknown command toggle
-     - sync_bit
-     - 1
+     - unknown command toggles, one for a first nibble of 0xE, one for
+       0x0 and one for any other
+     - sync_bit each. At most one moves per transaction, and the edges 2
+       of two transactions are at least 90 ns apart
+     - 3
      - none
      - not needed
    * - 29
@@ -838,7 +840,7 @@ inside a transaction. They are reset as follows.
 
 * The SCK-side hand-over registers (start toggle and address, write word
   and its toggle, the counts of words sent and delivered, the unknown
-  command toggle) are reset asynchronously by the power-on reset of
+  command toggles) are reset asynchronously by the power-on reset of
   clk_ctl and released without a synchronizer. The release is safe only
   while no transaction runs. A transaction that spans the end of the
   power-on reset can be lost or, if the release meets one of its SCK

@@ -123,12 +123,54 @@ coef_gen       SOUND_SPEED from bits 191:176 and the bank index at the
                selects the coefficient bank that it fills
 dp_ping        ``ms`` and the tag, returned with ``apply_done`` through a
                2-bit ``cdc_word``
-beam_unit      bits 224:0, of which 223:0 go into the beam stream as the
-               header
+beam_unit      bits 223:0, as a word train (section 2.4), which go into the
+               beam stream as the header
 drop_tracker   bits 224:0
 =============  ================================================================
 
-2.4 Beam stream (beam_unit to acorr, clk_dp to clk_est)
+2.4 Header and trailer word trains (word_feed to beam_unit)
+-----------------------------------------------------------
+
+The descriptor header (bits 223:0) and the trailer of ``drop_tracker``
+reach the four beam units as trains of seven 32-bit words, one train bus
+each, so that no register set of 224 bits is loaded by all four units. A
+``word_feed`` sends word 0 first, one word per cycle, starting two cycles
+after its load strobe. The descriptor feed reads the ``cdc_word`` output,
+which holds until the next descriptor. The trailer feed keeps its own copy,
+because the trailer words of ``drop_tracker`` change at the next release.
+A load during a train starts the train again at word 0.
+
+The train bus carries the fields below.
+
+===========  =====  ==========================================================
+Signal       Width  Contents
+===========  =====  ==========================================================
+word_valid   1      word present
+word_index   3      word number k, 0 to 6
+word         32     bits ``32k+31:32k`` of the header or trailer
+===========  =====  ==========================================================
+
+Each beam unit registers both buses in a copy of its own and writes the
+words into LUT RAM: the header into one of two slots of 8 words, the
+trailer into a RAM of 8 words. The unit follows the rules below.
+
+* A header train is taken from word 0 to word 6. The descriptor is pending
+  from the cycle after word 6, and a word 0 withdraws a pending descriptor
+  that has not been taken, which the new train then replaces. Words that
+  arrive without their word 0, for example after a reset of the unit
+  during a train, are not taken.
+* The header slot that a train writes is never the slot of the running
+  ping, whose words leave in ST_HEADER.
+* A trailer train is taken when its word 0 matches the ping number of the
+  running ping and no trailer has been taken for it. The trailer is
+  present from the cycle after word 6. A trailer abort (specification
+  section 9) is not started while a matched train is being written.
+
+The train adds latency to the descriptor and the trailer inside the beam
+unit (section 3). Only stream timing changes, the words of the beam stream
+do not.
+
+2.5 Beam stream (beam_unit to acorr, clk_dp to clk_est)
 -------------------------------------------------------
 
 Each beam has its own ``async_fifo`` of 36-bit words, 512 deep.
@@ -148,13 +190,13 @@ side is reset during a window the clk_est side sees its FIFO reset and
 closes the ping with an aborted trailer. Both rules are in specification
 section 9.
 
-2.5 Records (acorr to result_writer)
+2.6 Records (acorr to result_writer)
 ------------------------------------
 
 Each autocorrelator hands over whole 7-word records with a valid and ready
 handshake, header and trailer included, in clk_est.
 
-2.6 Result queue read side (clk_ctl)
+2.7 Result queue read side (clk_ctl)
 ------------------------------------
 
 The queue is read by peeking. The committed read pointer moves only by the
@@ -182,7 +224,7 @@ commit loads the new committed pointer. A ``commit_count`` larger than
 the peek pointer with it. While ``queue_in_reset`` is high every request is
 ignored and ``level`` and ``peek_valid`` read 0.
 
-2.7 Register bus (host_port to reg_bank, clk_ctl)
+2.8 Register bus (host_port to reg_bank, clk_ctl)
 -------------------------------------------------
 
 One access at a time. ``bus_req`` is held until ``bus_ack``, which lasts
@@ -218,7 +260,7 @@ log-only request with the status that the fetch returned. It logs an
 unknown command the same way with status 0x01 and address 0. An error of a
 word that was prefetched but never sent is therefore not counted.
 
-2.8 Beam capture (est_top to reg_bank)
+2.9 Beam capture (est_top to reg_bank)
 --------------------------------------
 
 ``capture_buffer`` sits in ``est_top`` and takes every word that an
@@ -284,8 +326,8 @@ output register of the DP16KD in ``beam_ram``, the multiplier input
 registers in ``demod``, or a fabric register in ``link_rx``.
 
 The changes that brought the demodulator and the beam unit to these rules
-kept every latency but that of the beam trailer, which now leaves a cycle
-later. They are listed below.
+kept every latency but those of the beam header and trailer inside the
+beam unit. They are listed below.
 
 ===========  ==========================================  ======================  ========
 Module       Change                                      Registers moved         Latency
@@ -298,8 +340,10 @@ demod        history in two RAMs (``no_rw_check``), one  none                   
              per half word, read in every cycle
 beam_unit    header and trailer word selected by the     none                    0 cycles
              word count instead of shifted
-beam_unit    trailer match registered, words loaded      trailer data into a     1 cycle
-             from a copy a cycle later                   copy per unit           (trailer)
+beam_unit    header and trailer as 32-bit word trains    header and trailer      9 cycles
+             into LUT RAM (section 2.4)                  words into LUT RAM      (descriptor),
+                                                                                 8 cycles
+                                                                                 (trailer)
 beam_unit    shared inputs (element bus, timebase,       none, kept from         0 cycles
              descriptor) in registers of its own         merging
 link_rx      alignment RAM read in every cycle           none                    0 cycles

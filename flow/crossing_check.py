@@ -74,7 +74,7 @@ SENT_COUNT_LIMIT = 10.0 + 25.0 - 10.47
 UNBOUNDED = [
     ("reset_sync and asynchronous clears", None),
     ("sync_bit toggles and levels",
-     r"^([\w.]+_toggle|card\[\d\]\.link\.activity(\[\d+\])?|(locked|dropped)(\[\d+\])?|resets\.\w+_running|estimator\.capture\.est_running|tag_sync\.d)$"),
+     r"^([\w.]+_toggle(\[\d+\])?|card\[\d\]\.link\.activity(\[\d+\])?|(locked|dropped)(\[\d+\])?|resets\.\w+_running|estimator\.capture\.est_running|tag_sync\.d)$"),
 ]
 
 

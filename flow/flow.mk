@@ -56,7 +56,7 @@ YOSYS_VERSION    = $(shell $(YOSYS) -V 2>&1)
 NEXTPNR_VERSION  = $(shell $(NEXTPNR) --version 2>&1)
 ECPPACK_VERSION  = $(shell $(ECPPACK) --version 2>&1)
 
-.PHONY: synth pack full seeds seeds-report ooc congestion pinout-check hold-selftest flow-always
+.PHONY: synth input-depth pack full seeds seeds-report ooc congestion pinout-check hold-selftest flow-always
 
 flow-always:
 
@@ -76,6 +76,10 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(NETLIST)
 	@sed -n '/cells$$/,/^$$/p' $(SYNTH_DIR)/stat.txt
+
+# QSPI data pins reach the SCK flip-flops through one LUT at most
+input-depth: $(NETLIST)
+	$(PYTHON) flow/input_depth.py $(NETLIST) --top bf_top --inputs qspi_io --clock sck --limit 1
 
 # ===========================================================================
 # Pack-only fit check

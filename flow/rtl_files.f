@@ -31,6 +31,7 @@ rtl/beam/beam_rom.sv
 rtl/beam/beam_mult.sv
 rtl/beam/beam_cells.sv
 rtl/beam/beam_datapath.sv
+rtl/beam/word_feed.sv
 rtl/beam/beam_unit.sv
 rtl/beam/coef_gen.sv
 

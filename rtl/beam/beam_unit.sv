@@ -21,18 +21,18 @@ module beam_unit
   input  logic [15:0]  bus_q,
 
   input  logic [31:0]  n_local,
-  input  logic         desc_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [224:0] desc_data,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         desc_word_valid,
+  input  logic [2:0]   desc_word_index,
+  input  logic [31:0]  desc_word,
 
   input  logic         coef_wr_en,
   input  logic         coef_wr_bank,
   input  logic [6:0]   coef_wr_element,
   input  logic [40:0]  coef_wr_data,
 
-  input  logic         trailer_valid,
-  input  logic [223:0] trailer_data,
+  input  logic         trailer_word_valid,
+  input  logic [2:0]   trailer_word_index,
+  input  logic [31:0]  trailer_word,
 
   output logic         stream_wr_en,
   output logic [35:0]  stream_wr_data,
@@ -84,22 +84,97 @@ module beam_unit
   // Descriptors
   // =========================================================================
 
-  // A descriptor waits here until the previous window has closed. Within
-  // the limits on PERIOD the next one arrives only after that, so one entry
-  // is enough, and a later arrival replaces a waiting one.
-  logic         pending_valid;
-  logic [223:0] pending_desc;
-  logic         take_desc;
-
-  always_ff @(posedge clk_dp or posedge rst_dp) begin
-    if (rst_dp)          pending_valid <= 1'b0;
-    else if (desc_valid) pending_valid <= 1'b1;
-    else if (take_desc)  pending_valid <= 1'b0;
-  end
+  // The header and trailer arrive as trains of seven 32-bit words (word
+  // index 0 first) and are kept in LUT RAM, so that no wide word is shared
+  // between the units. A train that is cut short by a reset of the unit or
+  // started again at word 0 is not taken.
+  logic        desc_valid_r, trailer_valid_r;
+  logic [2:0]  desc_index_r, trailer_index_r;
+  logic [31:0] desc_word_r, trailer_word_r;
 
   (* keep *)
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      desc_valid_r    <= 1'b0;
+      trailer_valid_r <= 1'b0;
+    end else begin
+      desc_valid_r    <= desc_word_valid;
+      trailer_valid_r <= trailer_word_valid;
+    end
+
+  (* keep *)
+  always_ff @(posedge clk_dp) begin
+    desc_index_r    <= desc_word_index;
+    desc_word_r     <= desc_word;
+    trailer_index_r <= trailer_word_index;
+    trailer_word_r  <= trailer_word;
+  end
+
+  // A descriptor waits until the previous window has closed. Within the
+  // limits on PERIOD the next one arrives only after that, so one entry is
+  // enough, and a later arrival replaces a waiting one. The header RAM has
+  // two slots, the one of the running ping (run_slot) and the other, which
+  // a new descriptor is written into.
+  logic        pending_valid;
+  logic        take_desc;
+  logic        desc_loading, desc_first, desc_last;
+  logic        run_slot, desc_slot;
+  logic        header_wr_en;
+  logic [3:0]  header_wr_addr;
+  logic [31:0] header_wr_data;
+  logic [31:0] header_ram [16];
+  logic [31:0] header_next;
+
+  assign desc_first = desc_valid_r && desc_index_r == 3'd0;
+  assign desc_last  = desc_valid_r && desc_index_r == 3'd6 && desc_loading;
+
+  always_ff @(posedge clk_dp or posedge rst_dp) begin
+    if (rst_dp) begin
+      pending_valid <= 1'b0;
+      desc_loading  <= 1'b0;
+      desc_slot     <= 1'b0;
+      run_slot      <= 1'b0;
+      header_wr_en  <= 1'b0;
+    end else begin
+      header_wr_en <= desc_first || (desc_valid_r && desc_loading);
+
+      if (take_desc) run_slot <= !run_slot;
+
+      if (desc_first) begin
+        desc_loading <= 1'b1;
+        desc_slot    <= take_desc ? run_slot : !run_slot;
+      end else if (desc_last) begin
+        desc_loading <= 1'b0;
+      end
+
+      if (desc_first)     pending_valid <= 1'b0;
+      else if (desc_last) pending_valid <= 1'b1;
+      else if (take_desc) pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    header_wr_addr <= {desc_first ? (take_desc ? run_slot : !run_slot) : desc_slot, desc_index_r};
+    header_wr_data <= desc_word_r;
+    if (header_wr_en) header_ram[header_wr_addr] <= header_wr_data;
+  end
+
+  // Fields of the waiting descriptor
+  logic [15:0]  pend_ping_number;
+  logic [7:0]   pend_cells_minus1;
+  logic [31:0]  pend_ping_start;
+  logic [15:0]  pend_tx_length, pend_blanking;
+  logic [7:0]   pend_cell_length;
+
   always_ff @(posedge clk_dp)
-    if (desc_valid) pending_desc <= desc_data[223:0];
+    if (desc_first || (desc_valid_r && desc_loading))
+      case (desc_index_r)
+        3'd0: {pend_cells_minus1, pend_ping_number} <= desc_word_r[23:0];
+        3'd2: pend_ping_start                       <= desc_word_r;
+        3'd3: {pend_tx_length, pend_blanking}       <= desc_word_r;
+        3'd4: pend_cell_length                      <= desc_word_r[31:24];
+        default: ;
+      endcase
 
   // Fields of the descriptor that runs
   logic [15:0]  ping_number;
@@ -150,9 +225,12 @@ module beam_unit
   logic         issuing;
   logic [6:0]   issue_element;
   logic [7:0]   issue_index;
-  logic         trailer_have, trailer_pend, trailer_pend_abort, trailer_aborted;
-  logic [223:0] header_words, trailer_words, trailer_buf;
-  logic [31:0]  header_next, trailer_next;
+  logic         trailer_have, trailer_loading, trailer_aborted;
+  logic         trailer_wr_en;
+  logic [2:0]   trailer_wr_addr;
+  logic [31:0]  trailer_wr_data;
+  logic [31:0]  trailer_ram [8];
+  logic [31:0]  trailer_next;
 
   logic         out_valid;
   logic [35:0]  out_data;
@@ -171,26 +249,26 @@ module beam_unit
   assign out_accept = out_valid && (!stream_full || stream_in_reset);
   assign out_free   = !out_valid || out_accept;
 
-  // Only the trailer of the running ping is taken, once. The match is
-  // registered in trailer_pend, which alone enables the 224 trailer
-  // flip-flops a cycle later from the registered copy trailer_buf, so that
-  // no compare or state decode drives that enable. trailer_have follows
-  // with the words, and no second match or abort starts while one is
-  // pending. An aborted trailer is not stored but selected at the output.
+  // Only the trailer of the running ping is taken, once. Its word 0 is
+  // matched, words 1 to 6 follow while trailer_loading is set, and
+  // trailer_have is set with the last one. The RAM write is registered, so
+  // that the compare drives no write enable. An aborted trailer is not
+  // stored but selected at the output.
   assign take_desc     = state == ST_IDLE && pending_valid;
-  assign trailer_match = trailer_valid && state != ST_IDLE && !trailer_have && !trailer_pend &&
-                         trailer_data[15:0] == ping_number;
+  assign trailer_match = trailer_valid_r && trailer_index_r == 3'd0 && state != ST_IDLE &&
+                         !trailer_have && trailer_word_r[15:0] == ping_number;
   assign start_output  = state == ST_SAMPLES && due && !in_flight && !last_issued;
 
   // The trailer normally arrives before the last output of the window. If
   // it is still missing at the window end, the next descriptor closes the
   // ping with the aborted trailer, so the unit never waits for a clk_dp reset.
-  assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_pend && !trailer_match && pending_valid;
+  assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_loading && !trailer_match &&
+                         pending_valid;
 
-  // Next stream word, selected by the word count rather than shifted, so
-  // that the stream handshake enables only the output register.
-  assign header_next  = header_words[32 * word_count +: 32];
-  assign trailer_next = !trailer_aborted   ? trailer_words[32 * word_count +: 32] :
+  // Next stream word, read from the RAM at the word count, so that the
+  // stream handshake enables only the output register
+  assign header_next  = header_ram[{run_slot, word_count}];
+  assign trailer_next = !trailer_aborted   ? trailer_ram[word_count] :
                         word_count == 3'd0 ? {TYPE_TRAILER, 3'b000, 1'b1, 8'h00, ping_number} :
                                              32'hFFFF_FFFF;
 
@@ -225,8 +303,9 @@ module beam_unit
       issue_element   <= 7'd0;
       sample_hold     <= 1'b0;
       trailer_have    <= 1'b0;
-      trailer_pend    <= 1'b0;
+      trailer_loading <= 1'b0;
       trailer_aborted <= 1'b0;
+      trailer_wr_en   <= 1'b0;
       out_valid       <= 1'b0;
       tag_error       <= 1'b0;
     end else begin
@@ -249,10 +328,18 @@ module beam_unit
         in_flight   <= 1'b0;
       end
 
-      trailer_pend <= trailer_match || trailer_abort;
-      if (trailer_pend) begin
+      // Trailer words
+      trailer_wr_en <= trailer_match || (trailer_valid_r && trailer_loading && trailer_index_r != 3'd0);
+      if (trailer_valid_r && trailer_index_r == 3'd0) begin
+        trailer_loading <= trailer_match;
+      end else if (trailer_valid_r && trailer_loading && trailer_index_r == 3'd6) begin
+        trailer_loading <= 1'b0;
         trailer_have    <= 1'b1;
-        trailer_aborted <= trailer_pend_abort;
+        trailer_aborted <= 1'b0;
+      end
+      if (trailer_abort) begin
+        trailer_have    <= 1'b1;
+        trailer_aborted <= 1'b1;
       end
 
       if (tag_mismatch) tag_error <= 1'b1;
@@ -319,19 +406,18 @@ module beam_unit
 
   // Window arithmetic
   always_ff @(posedge clk_dp) begin
-    // Header and trailer leave word 0 first
     if (take_desc) begin
-      ping_number  <= pending_desc[15:0];
-      cells_minus1 <= pending_desc[23:16];
-      ping_start   <= pending_desc[95:64];
-      tx_length    <= pending_desc[127:112];
-      blanking     <= pending_desc[111:96];
-      cell_length  <= pending_desc[159:152];
-      header_words <= pending_desc;
+      ping_number  <= pend_ping_number;
+      cells_minus1 <= pend_cells_minus1;
+      ping_start   <= pend_ping_start;
+      tx_length    <= pend_tx_length;
+      blanking     <= pend_blanking;
+      cell_length  <= pend_cell_length;
     end
 
-    trailer_pend_abort <= trailer_abort;
-    if (trailer_pend) trailer_words <= trailer_buf;
+    trailer_wr_addr <= trailer_index_r;
+    trailer_wr_data <= trailer_word_r;
+    if (trailer_wr_en) trailer_ram[trailer_wr_addr] <= trailer_wr_data;
 
     if (state == ST_LOAD) begin
       case (load_step)
@@ -360,12 +446,6 @@ module beam_unit
 
     if (out_load) out_data <= out_next;
   end
-
-  // trailer_data may change in the cycle after trailer_valid, so the
-  // words are loaded from a copy taken in every cycle
-  (* keep *)
-  always_ff @(posedge clk_dp)
-    trailer_buf <= trailer_data;
 
   assign stream_wr_en   = out_valid && !stream_full && !stream_in_reset;
   assign stream_wr_data = out_data;

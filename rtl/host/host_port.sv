@@ -18,7 +18,7 @@ module host_port
   input  logic [31:0]              word_data,
   input  logic [14:0]              sent_gray,
   input  logic [7:0]               delivered_gray,
-  input  logic                     stray_toggle,
+  input  logic [2:0]               stray_toggle,
 
   // prefetch write side
   output logic                     fifo_clear,
@@ -60,14 +60,14 @@ module host_port
   // =========================================================================
   logic start_seen, start_last, start_event;
   logic word_seen, word_last, word_event;
-  logic stray_seen, stray_last, stray_event;
+  logic [2:0] stray_seen, stray_last;
+  logic stray_event;
   logic cs_n_seen;
   logic [14:0] sent_gray_seen, sent;
   logic [7:0]  delivered_gray_seen, delivered;
 
   sync_bit start_sync (.clk(clk_ctl), .rst(rst_ctl), .d(start_toggle), .q(start_seen));
   sync_bit word_sync  (.clk(clk_ctl), .rst(rst_ctl), .d(word_toggle),  .q(word_seen));
-  sync_bit stray_sync (.clk(clk_ctl), .rst(rst_ctl), .d(stray_toggle), .q(stray_seen));
 
   // CS_N passes one stage more than the word counts, so a count that
   // reaches clk_ctl up to one clk_ctl period after CS_N is still in the
@@ -75,6 +75,13 @@ module host_port
   // rises, but its path includes the SCK insertion delay and CS_N has a
   // route of its own, so their order at the synchronizers is not known.
   sync_bit #(.STAGES(3)) cs_sync (.clk(clk_ctl), .rst(rst_ctl), .d(qspi_cs_n), .q(cs_n_seen));
+
+  // One toggle per class of unknown command. At most one moves in a
+  // transaction, and the edges 2 of two transactions are at least 90 ns
+  // apart, so two toggles never move in the same clk_ctl cycle.
+  for (genvar i = 0; i < 3; i++) begin : stray_sync
+    sync_bit bit_sync (.clk(clk_ctl), .rst(rst_ctl), .d(stray_toggle[i]), .q(stray_seen[i]));
+  end
 
   for (genvar i = 0; i < 15; i++) begin : sent_sync
     sync_bit bit_sync (.clk(clk_ctl), .rst(rst_ctl), .d(sent_gray[i]), .q(sent_gray_seen[i]));
@@ -94,7 +101,7 @@ module host_port
     if (rst_ctl) begin
       start_last <= 1'b0;
       word_last  <= 1'b0;
-      stray_last <= 1'b0;
+      stray_last <= '0;
     end else begin
       start_last <= start_seen;
       word_last  <= word_seen;

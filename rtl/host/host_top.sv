@@ -79,7 +79,7 @@ module host_top
   logic [31:0]              start_addr, word_data;
   logic [14:0]              sent_gray;
   logic [7:0]               delivered_gray;
-  logic                     stray_toggle;
+  logic [2:0]               stray_toggle;
   logic                     fifo_empty, fifo_pop, fifo_clear, fifo_write;
   logic [PREFETCH_BITS-1:0] fifo_read_data, fifo_write_data;
   logic [$clog2(PREFETCH_DEPTH):0] fifo_used;

@@ -20,7 +20,7 @@ module qspi_front
   output logic [31:0]              word_data,
   output logic [14:0]              sent_gray,
   output logic [7:0]               delivered_gray,
-  output logic                     stray_toggle,
+  output logic [2:0]               stray_toggle,
 
   input  logic                     fifo_empty,
   input  logic [PREFETCH_BITS-1:0] fifo_data,
@@ -45,16 +45,24 @@ module qspi_front
   logic        word_counted;
   logic        word_fetched;
   logic        stopped;
+  logic        low_next;
+  logic        high_read;
+  logic        high_write;
 
   logic [31:0] word_in;
   logic [7:0]  command;
+  logic        command_known;
   logic [7:0]  head_status;
   logic        head_counted;
   logic [31:0] head_word;
   logic        word_start;
 
   assign word_in = {shift_in, qspi_io_in};
-  assign command = word_in[7:0];
+
+  // Both command nibbles are in the shifter from edge 3 on
+  assign command       = shift_in[7:0];
+  assign command_known = command == CMD_READ || command == CMD_WRITE;
+
   assign {head_status, head_counted, head_word} = fifo_data;
 
   // First nibble of every response word, on rising edge 28 + 8w
@@ -72,25 +80,39 @@ module qspi_front
       word_counted <= 1'b0;
       word_fetched <= 1'b0;
       stopped      <= 1'b0;
+      low_next     <= 1'b0;
+      high_read    <= 1'b0;
+      high_write   <= 1'b0;
       qspi_io_out  <= '0;
       qspi_io_oe   <= 1'b0;
     end else begin
       shift_in <= word_in[27:0];
       step     <= step + 1'b1;
 
+      // first nibble flags for edge 2
+      low_next <= phase == COMMAND && step == 5'd0;
+      if (phase == COMMAND && step == 5'd0) begin
+        high_read  <= qspi_io_in == CMD_READ[7:4];
+        high_write <= qspi_io_in == CMD_WRITE[7:4];
+      end
+
       case (phase)
         // ---- edges 1 and 2 ----
         COMMAND:
           if (step == 5'd1) begin
-            step    <= '0;
-            is_read <= command == CMD_READ;
-            if (command == CMD_READ || command == CMD_WRITE) phase <= ADDRESS;
-            else                                             phase <= IGNORE;
+            step  <= '0;
+            phase <= ADDRESS;
           end
 
         // ---- edges 3 to 10 ----
+        // The command byte is decoded from the shifter on edge 3, not from
+        // the pins on edge 2, to keep logic off the pad to flip-flop path.
+        // Nothing is driven or handed over before edge 10.
         ADDRESS:
-          if (step == 5'd7) begin
+          if (step == 5'd0) begin
+            is_read <= command == CMD_READ;
+            if (!command_known) phase <= IGNORE;
+          end else if (step == 5'd7) begin
             step <= '0;
             if (is_read) phase <= DUMMY;
             else         phase <= WRITE;
@@ -161,11 +183,18 @@ module qspi_front
       sent_gray      <= '0;
       delivered      <= '0;
       delivered_gray <= '0;
-      stray_toggle   <= 1'b0;
+      stray_toggle   <= '0;
     end else begin
-      // unknown command on edge 2
-      if (phase == COMMAND && step == 5'd1 && command != CMD_READ && command != CMD_WRITE)
-        stray_toggle <= ~stray_toggle;
+      // An unknown command must count even if CS_N rises right after edge
+      // 2, so the toggles take it from the pins there. The low nibble only
+      // enables a toggle and the rest of the condition goes into its data
+      // input, because the whole condition as one enable would not fit a
+      // single LUT4. Each class of first nibble has a toggle of its own.
+      if (qspi_io_in != CMD_READ[3:0])
+        stray_toggle[0] <= stray_toggle[0] ^ (low_next && high_read);
+      if (qspi_io_in != CMD_WRITE[3:0])
+        stray_toggle[1] <= stray_toggle[1] ^ (low_next && high_write);
+      stray_toggle[2] <= stray_toggle[2] ^ (low_next && !high_read && !high_write);
 
       // address complete on edge 10
       if (phase == ADDRESS && step == 5'd7) begin

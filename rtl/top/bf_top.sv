@@ -309,6 +309,21 @@ module bf_top
     .gen_done
   );
 
+  // The header and trailer reach the beam units as 32-bit word trains
+  logic        desc_word_valid, trailer_word_valid;
+  logic [2:0]  desc_word_index, trailer_word_index;
+  logic [31:0] desc_word, trailer_word;
+
+  word_feed #(.HOLD(1'b0)) desc_feed (
+    .clk(clk_dp), .rst(rst_dp), .load(desc_valid), .data(desc_data[223:0]),
+    .word_valid(desc_word_valid), .word_index(desc_word_index), .word(desc_word)
+  );
+
+  word_feed trailer_feed (
+    .clk(clk_dp), .rst(rst_tracker), .load(trailer_valid), .data(trailer_data),
+    .word_valid(trailer_word_valid), .word_index(trailer_word_index), .word(trailer_word)
+  );
+
   logic [3:0]        stream_wr_en, stream_almost_full, stream_wr_in_reset, tag_error;
   logic [4*36-1:0]   stream_wr_data, stream_rd_data;
   logic [3:0]        stream_rd_en, stream_empty, stream_rd_in_reset;
@@ -317,10 +332,10 @@ module bf_top
     beam_unit #(.BEAM(b)) unit (
       .clk_dp, .rst_dp(rst_beam[b]),
       .bus_valid, .bus_element, .bus_m, .bus_i, .bus_q,
-      .n_local(n_local_beam[b]), .desc_valid, .desc_data(desc_data[224:0]),
+      .n_local(n_local_beam[b]), .desc_word_valid, .desc_word_index, .desc_word,
       .coef_wr_en(coef_wr_en && coef_wr_beam == 2'(b)), .coef_wr_bank,
       .coef_wr_element, .coef_wr_data,
-      .trailer_valid, .trailer_data,
+      .trailer_word_valid, .trailer_word_index, .trailer_word,
       .stream_wr_en(stream_wr_en[b]), .stream_wr_data(stream_wr_data[36*b +: 36]),
       .stream_full(stream_almost_full[b]), .stream_in_reset(stream_wr_in_reset[b]),
       .tag_error(tag_error[b])

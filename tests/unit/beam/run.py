@@ -16,7 +16,8 @@ BUILD = pathlib.Path('build/beam/unit')
 HERE = pathlib.Path('tests/unit/beam')
 
 RTL = ['rtl/bf_pkg.sv', 'rtl/common/sync_bit.sv', 'rtl/beam/beam_ram.sv', 'rtl/beam/beam_rom.sv',
-       'rtl/beam/beam_mult.sv', 'rtl/beam/beam_datapath.sv', 'rtl/beam/beam_unit.sv',
+       'rtl/beam/beam_mult.sv', 'rtl/beam/beam_datapath.sv', 'rtl/beam/word_feed.sv',
+       'rtl/beam/beam_unit.sv',
        'rtl/beam/coef_gen.sv']
 
 # Declares DP16KD to the Yosys reader only
@@ -118,8 +119,8 @@ MUTANTS = [
     ('rotation sign', 'rtl/beam/coef_gen.sv', 'assign ws_negated = -ws_round;',
      'assign ws_negated = ws_round;', 'nominal'),
     ('no trailer recovery', 'rtl/beam/beam_unit.sv',
-     'assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_pend && !trailer_match && pending_valid;',
-     "assign trailer_abort = 1'b0;", 'lost_trailer'),
+     'assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_loading && !trailer_match &&',
+     "assign trailer_abort = 1'b0 &&", 'lost_trailer'),
 ]
 
 

@@ -167,6 +167,31 @@ module tb_beam;
     .gen_done        (gen_done)
   );
 
+  // Word trains as in bf_top
+  logic         desc_word_valid, trailer_word_valid;
+  logic [2:0]   desc_word_index, trailer_word_index;
+  logic [31:0]  desc_word, trailer_word;
+
+  word_feed #(.HOLD(1'b0)) u_desc_feed (
+    .clk        (clk_dp),
+    .rst        (rst_dp),
+    .load       (desc_valid),
+    .data       (desc_data[223:0]),
+    .word_valid (desc_word_valid),
+    .word_index (desc_word_index),
+    .word       (desc_word)
+  );
+
+  word_feed u_trailer_feed (
+    .clk        (clk_dp),
+    .rst        (rst_dp),
+    .load       (trailer_valid),
+    .data       (trailer_data),
+    .word_valid (trailer_word_valid),
+    .word_index (trailer_word_index),
+    .word       (trailer_word)
+  );
+
   for (genvar b = 0; b < 4; b++) begin : g_beam
     beam_unit #(.BEAM(b), .INTERP_FILE(INTERP_FILE)) u_beam (
       .clk_dp          (clk_dp),
@@ -177,14 +202,16 @@ module tb_beam;
       .bus_i           (bus_i),
       .bus_q           (bus_q),
       .n_local         (n_local),
-      .desc_valid      (desc_valid),
-      .desc_data       (desc_data[224:0]),
+      .desc_word_valid (desc_word_valid),
+      .desc_word_index (desc_word_index),
+      .desc_word       (desc_word),
       .coef_wr_en      (coef_wr_en && coef_wr_beam == 2'(b)),
       .coef_wr_bank    (coef_wr_bank),
       .coef_wr_element (coef_wr_element),
       .coef_wr_data    (coef_wr_data),
-      .trailer_valid   (trailer_valid),
-      .trailer_data    (trailer_data),
+      .trailer_word_valid (trailer_word_valid),
+      .trailer_word_index (trailer_word_index),
+      .trailer_word       (trailer_word),
       .stream_wr_en    (stream_wr_en[b]),
       .stream_wr_data  (stream_wr_data[b]),
       .stream_full     (stream_full[b]),

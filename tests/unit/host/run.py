@@ -95,6 +95,18 @@ FAULTS = [
      "capture_arm <= bus_wdata[1];", "capture_arm <= bus_wdata[0];"),
     ("capture_ping_value", "rtl/host/reg_bank.sv",
      "reg_value     = capture_ping;", "reg_value     = capture_commit;"),
+    ("accept_high_0", "rtl/host/qspi_front.sv",
+     "command == CMD_READ || command == CMD_WRITE;",
+     "command == CMD_READ || command[7:4] == CMD_WRITE[7:4];"),
+    ("stray_write_counted", "rtl/host/qspi_front.sv",
+     "if (qspi_io_in != CMD_WRITE[3:0])", "if (qspi_io_in != CMD_READ[3:0])"),
+    ("accept_low_b", "rtl/host/qspi_front.sv",
+     "assign command_known = command == CMD_READ",
+     "assign command_known = command[3:0] == CMD_READ[3:0]"),
+    ("stray_e2_uncounted", "rtl/host/qspi_front.sv",
+     "if (qspi_io_in != CMD_READ[3:0])", "if (qspi_io_in == 4'hF)"),
+    ("stray_0b_uncounted", "rtl/host/qspi_front.sv",
+     "if (qspi_io_in != CMD_WRITE[3:0])", "if (qspi_io_in == 4'hF)"),
 ]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")

@@ -8,9 +8,9 @@ module tb_host_top;
   import bf_pkg::*;
   import host_pkg::*;
 
-  // VERSION as the register map gives it, release 1.0
+  // VERSION as the register map gives it, release 1.1
   localparam logic [31:0] VERSION_ADDRESS = 32'h0000_0038;
-  localparam logic [31:0] VERSION_RELEASE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_RELEASE = 32'h0001_0001;
 
   // QSPI command bytes as the interface gives them
   localparam logic [7:0] QSPI_READ  = 8'hEB;

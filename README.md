@@ -30,7 +30,8 @@ is SystemVerilog and is matched bit for bit by a Python model.
 `-g2012`, checks the generated tables, runs the model tests, the
 four-state Icarus run of `bf_top`, every unit testbench and the short
 top-level testbench cases against the model,
-synthesizes the whole design and packs it for the device. `.ci/run`
+synthesizes the whole design, packs it for the device and checks that no
+QSPI data pin reaches an SCK flip-flop through more than one LUT. `.ci/run`
 installs the Python packages and runs it. The tools themselves (Yosys,
 nextpnr-ecp5, ecppack, Verilator, Icarus) are taken from the machine.
 
