@@ -315,6 +315,20 @@ register path is 0.724 ns below the figure of section 5.3, so the command
 setup slack is t_g plus 0.28 ns. The other slacks of the table hold as
 they are. The SCK route to the DCCA was not read again on that seed.
 
+On the committed seed of round 8 (seed 2 of the RTL of b705e35, with the
+command decode one LUT from the pins) the flip-flop to pad paths are
+3.543 to 3.802 ns (data) and 4.354 to 4.775 ns (enable), the first input
+flip-flops are reached in at most 4.377 ns, the worst pad to SCK register
+path is 4.691 ns and CS_N reaches its loads in at most 4.071 ns. The
+enable path is 0.223 ns longer than on the 1.0 image, so the read data
+setup slack is 6.50 ns less t_g, and the shortest data path 0.434 ns
+longer, so the hold slack is 7.46 ns plus t_g. The pad to SCK register
+path is 0.579 ns below the figure of section 5.3, so the command setup
+slack of this seed is t_g plus 0.14 ns. It holds the budget for t_g between
+0 and 6.50 ns. The decode is off the path, but the routes from the pads
+set it, so the margin still depends on the placement. The paragraph below
+is that of the 1.0 image.
+
 The released image therefore holds the budget for t_g between 0 and
 6.72 ns, an SCK insertion delay from the device pin between 0.921 + 2.080
 = 3.00 ns and 0.970 + 2.217 + 6.72 = 9.91 ns. That range rests on the

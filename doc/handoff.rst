@@ -399,3 +399,46 @@ Status section of the README keeps the current list.
    * - VERSION
      - The image reads 0x0001_0000 like the earlier image of e839a40, so
        the bitstream hash of section 3 tells them apart.
+
+9 Choice of the long lag
+========================
+
+LAG_RATIO selects the long lag Ll as 2, 3, 4 or 8 times the short lag Ls
+(CODE_LENGTH), and the host can change it with every commit. One turn of
+phase at lag L is c / (2 L) of closing speed. The long lag alone reads a
+closing speed only within half its own turn, and the short lag's phase
+extends that to half the short-lag turn, as long as the short-lag phase
+error times the ratio stays below half a turn. A cell whose unwrapped phase
+lies more than half a long-lag turn from the truth has taken the wrong turn
+and is off by a whole long-lag turn.
+
+The model was run on the velocity scene of ``runs/velocity/`` at every
+ratio with 200 pings each (commit b705e35, ``runs/velocity/lag_ratio/``,
+for example ``PYTHONPATH=model python3 -m bfmodel.velocity_stats --pings 200
+--lag-ratio 3 --out runs/velocity/lag_ratio/ratio_3``). Its results for the
+average host, with CODE_LENGTH 32 and c = 1500 m/s, are listed below in
+mm/s. The bottom moves at (-1.50, 0.40, 0.10) m/s, so no beam closes faster
+than 0.76 m/s.
+
+=========  ====  ===========  ===========  ======  ======  ======  ================
+LAG_RATIO  Ll    Long turn    Short turn   vx std  vy std  vz std  Wrong-turn cells
+=========  ====  ===========  ===========  ======  ======  ======  ================
+0          64    11.72 m/s    23.44 m/s    68.3    69.8    28.0    0 of 25,234
+1          96    7.81 m/s     23.44 m/s    70.0    70.8    28.5    0 of 25,234
+2          128   5.86 m/s     23.44 m/s    71.7    71.5    29.0    0 of 25,234
+3          256   2.93 m/s     23.44 m/s    82.7    76.7    31.8    8 of 25,234
+=========  ====  ===========  ===========  ======  ======  ======  ================
+
+The wrong-turn count covers the half-power cells that the average host
+weights. No strongest cell of the 800 per run took a wrong turn. The biases
+were below 12 mm/s, within about two standard errors of zero.
+
+In this scene the precision does not improve with a longer lag, because
+the spread comes from the echo itself (scatterer self-noise), and
+LAG_RATIO 3 is both the least precise and the only setting with wrong
+turns. A host that needs the widest unwrap margin should therefore use
+LAG_RATIO 0. At LAG_RATIO 2 with the bottom at (-7.0, 1.5, 0.2) m/s, beam 3
+closes at 3.18 m/s, beyond half its long-lag turn, and every cell still
+took the right turn, while the vx spread grew to 178 mm/s. Only one
+geometry, depth and noise level were run, and no case near the short
+lag's limit of 11.72 m/s.

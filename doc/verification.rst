@@ -747,6 +747,12 @@ log.
    * - long_lag_max.yaml
      - Ls = 64, Ll = 512, W = 256 and C = 64, the widest cell sums
      - manual
+   * - lag_ratio_steps.yaml
+     - LAG_RATIO stepped through 0, 1, 2 and 3 by four commits over a
+       576-sample window with Ls = 64, so Ll runs from 128 to 512. One
+       commit inside a window, one at a cut-off that meets COMMIT_BUSY and
+       is repeated, one during a transmission
+     - manual
    * - echo_full_scale.yaml
      - a coded echo from the direction of beam 0, clipped at the 14-bit
        full scale on every element, with cr = ci = 32767. Beam 0 reaches
@@ -897,7 +903,14 @@ unless every such variant fails. The testbenches are listed below.
        clamp, a descriptor that waits for the previous window, a clk_dp
        reset in a window, and a lost trailer with the next descriptor
        arriving after the window and inside it (``lost_trailer``,
-       ``lost_pending``)
+       ``lost_pending``). ``tb_word_train.sv`` drives ``word_feed`` alone,
+       with HOLD set and clear, and loads about one cycle in four, so that
+       many land during a train. It checks every cycle against the train
+       rules of *RTL structure* section 2.4 (word k in the cycle 2 + k after
+       the load, a load restarting at word 0, the held copy against the
+       live data). The beam unit's own train rules are covered only by the
+       cases above, which load whole trains, so a trailer abort during a
+       matched train is not exercised
    * - tests/unit/est/
      - ``est_top`` (configurations, start rule, whole-ping drops, queue,
        stream and domain resets, peek and commit, rate) and the phase

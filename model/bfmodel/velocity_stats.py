@@ -76,9 +76,49 @@ def tail_sizes(words):
     return out
 
 
-def run(pings, scale_up=True):
-    spec = dict(SPEC, pings=pings)
+def scene_spec(lag_ratio=None, velocity=None):
+    """SPEC with another LAG_RATIO or bottom velocity, same seed and levels."""
+    if lag_ratio is None and velocity is None:
+        return SPEC
+    registers = dict(SPEC["registers"])
+    bottom = dict(SPEC["scene"]["bottom"])
+    if lag_ratio is not None:
+        registers["LAG_RATIO"] = lag_ratio
+    if velocity is not None:
+        bottom["velocity"] = list(velocity)
+    scene = dict(SPEC["scene"], bottom=bottom)
+    return dict(SPEC, registers=registers, scene=scene)
+
+
+def true_phase(closing_speed, long_lag):
+    """Long-lag phase of a closing speed, turns * 2**16, not wrapped."""
+    return closing_speed * 2.0 * P.F0 * long_lag / (SOUND_SPEED * P.FBB) * 65536.0
+
+
+def wrong_turns(words, truth, long_lag):
+    """Cells whose phi_u lies more than half a long-lag turn from the truth.
+
+    Counted per beam for the strongest cell and for the half-power cells that
+    the average host uses.
+    """
+    _, beams, _ = decode_ping(words)
+    peak, average, used = [], 0, 0
+    for beam, speed in zip(beams, truth):
+        error = np.abs(beam["phi_u"].astype(float) - true_phase(speed, long_lag))
+        power = beam["power"].astype(float)
+        peak.append(int(error[int(np.argmax(power))] > 32768))
+        chosen = power >= 0.5 * power.max()
+        average += int((error[chosen] > 32768).sum())
+        used += int(chosen.sum())
+    return peak, average, used
+
+
+def run(pings, scale_up=True, spec=SPEC):
+    spec = dict(spec, pings=pings)
     case = Case(spec, "velocity")
+    truth = true_radial(spec["scene"]["bottom"]["velocity"])
+    long_lag = case.pings[0].config.long_lag
+    turns = {"peak": [], "average": 0, "average_cells": 0}
     source = SceneSource(case.scene())
     radial = {method: [] for method in METHODS}
     vectors = {method: [] for method in METHODS}
@@ -92,18 +132,23 @@ def run(pings, scale_up=True):
             vectors[method].append(ping_vector)
         cells.append(ping_cells)
         tails.append(tail_sizes(words))
+        peak, average, used = wrong_turns(words, truth, long_lag)
+        turns["peak"].append(peak)
+        turns["average"] += average
+        turns["average_cells"] += used
         saturated += sum((record[0] >> 25) & 1 for record in records[1:-1])
+    run.turns = turns
     return case, radial, vectors, np.array(cells), np.array(tails), saturated
 
 
-def result_table(pings, radial, vectors):
-    truth_radial = true_radial(VELOCITY)
+def result_table(pings, radial, vectors, velocity=VELOCITY):
+    truth_radial = true_radial(velocity)
     rows = []
     out = {}
     worst = (0.0, "")
     for method in METHODS:
         radial_bias, radial_std = statistics(radial[method], truth_radial)
-        vector_bias, vector_std = statistics(vectors[method], VELOCITY)
+        vector_bias, vector_std = statistics(vectors[method], velocity)
         out[method] = {
             "closing_speed_bias": radial_bias.tolist(),
             "closing_speed_std": radial_std.tolist(),
@@ -111,7 +156,7 @@ def result_table(pings, radial, vectors):
             "vector_std": vector_std.tolist(),
         }
         names = ["Beam %d closing speed" % b for b in range(P.BEAMS)] + ["v" + a for a in "xyz"]
-        truth = list(truth_radial) + list(VELOCITY)
+        truth = list(truth_radial) + list(velocity)
         bias = list(radial_bias) + list(vector_bias)
         std = list(radial_std) + list(vector_std)
         for name, t, m, d in zip(names, truth, bias, std):
@@ -125,12 +170,20 @@ def result_table(pings, radial, vectors):
 
 
 def write_record(outdir, pings, case, radial, vectors, cells, tails, saturated, seconds,
-                 scale_up=True):
+                 scale_up=True, lag_ratio=None, velocity=None, turns=None):
     r = case.pings[0].config.registers
     long_lag = case.pings[0].config.long_lag
-    rows, results, worst = result_table(pings, radial, vectors)
-    command = "python3 -m bfmodel.velocity_stats --pings %d %s--out %s" % (
-        pings, "" if scale_up else "--unscaled-cordic ", outdir)
+    changed = lag_ratio is not None or velocity is not None
+    if velocity is None:
+        velocity = VELOCITY
+    rows, results, worst = result_table(pings, radial, vectors, velocity)
+    options = ""
+    if lag_ratio is not None:
+        options += "--lag-ratio %d " % lag_ratio
+    if changed and velocity != VELOCITY:
+        options += "--velocity %g %g %g " % tuple(velocity)
+    command = "python3 -m bfmodel.velocity_stats --pings %d %s%s--out %s" % (
+        pings, options, "" if scale_up else "--unscaled-cordic ", outdir)
     sizes = tails[:, :, 1]
     vanished = int((sizes == 0).sum())
     sizes = sizes[sizes > 0]
@@ -142,9 +195,9 @@ def write_record(outdir, pings, case, radial, vectors, cells, tails, saturated, 
         "python": platform.python_version(),
         "numpy": np.__version__,
         "registers": r,
-        "scene": SPEC["scene"],
-        "true_velocity": VELOCITY,
-        "true_closing_speed": true_radial(VELOCITY).tolist(),
+        "scene": scene_spec(lag_ratio, velocity if changed else None)["scene"],
+        "true_velocity": velocity,
+        "true_closing_speed": true_radial(velocity).tolist(),
         "cordic": "scaled" if scale_up else "unscaled",
         "results": results,
         "closing_speeds": {method: np.round(radial[method], 6).tolist() for method in METHODS},
@@ -153,6 +206,19 @@ def write_record(outdir, pings, case, radial, vectors, cells, tails, saturated, 
         "tail_sum_bits": tails[:, :, 1].tolist(),
         "saturated_cells": int(saturated),
     }
+    if changed:
+        short_lag = r["CODE_LENGTH"]
+        peak = np.array(turns["peak"])
+        stats["lags"] = {
+            "short_lag": short_lag,
+            "long_lag": long_lag,
+            "short_ambiguity": SOUND_SPEED / (2 * short_lag),
+            "long_ambiguity": SOUND_SPEED / (2 * long_lag),
+            "wrong_turn_peak_beams": int(peak.sum()),
+            "peak_beams": int(peak.size),
+            "wrong_turn_average_cells": turns["average"],
+            "average_cells": turns["average_cells"],
+        }
     with open(os.path.join(outdir, "stats.json"), "w") as handle:
         json.dump(stats, handle, indent=2)
         handle.write("\n")
@@ -182,7 +248,7 @@ def write_record(outdir, pings, case, radial, vectors, cells, tails, saturated, 
         "-------------",
         "",
         "A flat bottom lies %.1f m below the array and moves at (%.2f, %.2f, %.2f) m/s"
-        % ((DEPTH,) + tuple(VELOCITY)),
+        % ((DEPTH,) + tuple(velocity)),
         "relative to it. The true and the committed sound speed are both %.0f m/s."
         % SOUND_SPEED,
         "Each beam sees %d point scatterers spread over its footprint and drawn anew for"
@@ -202,6 +268,15 @@ def write_record(outdir, pings, case, radial, vectors, cells, tails, saturated, 
         "",
         "The long lag is %d samples, so one turn of phase is %.2f m/s of closing speed."
         % (long_lag, SOUND_SPEED / (2 * long_lag)),
+    ] + ([
+        "The short lag is %d samples, whose turn is %.2f m/s. A cell took the wrong"
+        % (r["CODE_LENGTH"], SOUND_SPEED / (2 * r["CODE_LENGTH"])),
+        "turn when its phi_u lay more than half a long-lag turn from the true phase.",
+        "This happened in %d of the %d strongest cells and in %d of the %d half-power"
+        % (stats["lags"]["wrong_turn_peak_beams"], stats["lags"]["peak_beams"],
+           turns["average"], turns["average_cells"]),
+        "cells.",
+    ] if changed else []) + [
         "The host reads the unwrapped long-lag phase of each beam in one of three ways.",
         "\"peak\" takes the strongest cell. \"average\" weights every cell whose power is",
         "at least half the strongest by its power. \"tail\" takes the weak end of the",
@@ -261,6 +336,10 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m bfmodel.velocity_stats")
     parser.add_argument("--pings", type=int, default=20)
     parser.add_argument("--out", default="runs/velocity")
+    parser.add_argument("--lag-ratio", type=int, choices=range(4),
+                        help="LAG_RATIO register, 2 by default")
+    parser.add_argument("--velocity", type=float, nargs=3, metavar=("VX", "VY", "VZ"),
+                        help="bottom velocity relative to the array, m/s")
     parser.add_argument("--unscaled-cordic", action="store_true",
                         help="leave out the upward shift of small sums, for comparison")
     args = parser.parse_args(argv)
@@ -270,9 +349,11 @@ def main(argv=None):
     os.makedirs(args.out, exist_ok=True)
     start = time.time()
     scale_up = not args.unscaled_cordic
-    case, radial, vectors, cells, tails, saturated = run(args.pings, scale_up)
+    spec = scene_spec(args.lag_ratio, args.velocity)
+    case, radial, vectors, cells, tails, saturated = run(args.pings, scale_up, spec)
     stats = write_record(args.out, args.pings, case, radial, vectors, cells, tails, saturated,
-                         time.time() - start, scale_up)
+                         time.time() - start, scale_up, args.lag_ratio, args.velocity,
+                         run.turns)
     for method in METHODS:
         result = stats["results"][method]
         print("%-7s vector bias (mm/s):" % method, np.round(np.array(result["vector_bias"]) * 1000, 1),

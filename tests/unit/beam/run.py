@@ -23,6 +23,7 @@ RTL = ['rtl/bf_pkg.sv', 'rtl/common/sync_bit.sv', 'rtl/beam/beam_ram.sv', 'rtl/b
 # Declares DP16KD to the Yosys reader only
 CELLS = 'rtl/beam/beam_cells.sv'
 TB = str(HERE / 'tb_beam.sv')
+TRAIN_TB = str(HERE / 'tb_word_train.sv')
 
 # Synthesis view: the EBR and DSP primitives, on this folder's own models
 PRIMITIVES = [str(HERE / 'models' / 'dp16kd.sv'), str(HERE / 'models' / 'mult18x18d.sv')]
@@ -57,7 +58,7 @@ def record(name, ok, detail=''):
 def sim_result(output):
     """A simulation passes only on its own PASS line and a zero error count."""
     lines = output.splitlines()
-    summary = [line for line in lines if line.startswith(('tb_beam:', 'model_check:'))]
+    summary = [line for line in lines if line.startswith(('tb_beam:', 'tb_word_train:', 'model_check:'))]
     verdict = [line for line in lines if line.startswith('RESULT:')]
     ok = bool(verdict) and verdict[-1] == 'RESULT: PASS'
     return ok, (summary[-1] if summary else 'no summary line')
@@ -93,17 +94,17 @@ def make_cases():
         record(f'case {name}', ok, out.strip().splitlines()[-1] if out.strip() else '')
 
 
-def verilator_build(name, interp, sources, options=()):
+def verilator_build(name, interp, sources, options=(), top='tb_beam'):
     mdir = BUILD / f'obj_{name}'
+    bench = [TB, f'-GINTERP_FILE="{interp}"'] if top == 'tb_beam' else [TRAIN_TB]
     ok, out = run(['verilator', '--binary', '--timing', '-Wno-fatal', '-j', '3',
-                   '--top-module', 'tb_beam', f'-GINTERP_FILE="{interp}"',
-                   '-Mdir', str(mdir)] + list(options) + sources + [TB], 900,
+                   '--top-module', top, '-Mdir', str(mdir)] + list(options) + sources + bench, 900,
                   BUILD / f'build_{name}.log')
     # A port or width mismatch between testbench and design must not pass
     suspect = [line for line in out.splitlines() if line.startswith(('%Warning-PIN', '%Warning-WIDTH'))]
     ok = ok and not suspect
     record(f'verilator build {name}', ok, suspect[0] if suspect else '')
-    return mdir / 'Vtb_beam' if ok else None
+    return mdir / f'V{top}' if ok else None
 
 
 def simulate(label, command, timeout):
@@ -114,13 +115,21 @@ def simulate(label, command, timeout):
     return ok and passed
 
 
-# name, source, line, faulty line, case that must fail
+# name, source, line, faulty line, case that must fail ('word_train' is tb_word_train)
 MUTANTS = [
+    ('feed holds no copy', 'rtl/beam/word_feed.sv', 'if (load) held <= data;', 'held <= data;',
+     'word_train'),
+    ('feed ignores load in train', 'rtl/beam/word_feed.sv', 'if (load) begin',
+     'if (load && !active) begin', 'word_train'),
     ('rotation sign', 'rtl/beam/coef_gen.sv', 'assign ws_negated = -ws_round;',
      'assign ws_negated = ws_round;', 'nominal'),
     ('no trailer recovery', 'rtl/beam/beam_unit.sv',
      'assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_loading && !trailer_match &&',
      "assign trailer_abort = 1'b0 &&", 'lost_trailer'),
+    ('header slot inverted', 'rtl/beam/beam_unit.sv', 'desc_slot    <= take_desc ? run_slot : !run_slot;',
+     'desc_slot    <= take_desc ? !run_slot : run_slot;', 'nominal'),
+    ('trailer of any ping', 'rtl/beam/beam_unit.sv', "!trailer_have && trailer_word_r[15:0] == ping_number;",
+     "!trailer_have;", 'nominal'),
 ]
 
 
@@ -168,6 +177,13 @@ def main():
                 continue
             simulate(f'verilator {view} {name}', [str(binary), f'+case={BUILD / name}'], 600)
 
+    # Word trains of word_feed alone
+    binary = verilator_build('word_train', '', RTL, top='tb_word_train')
+    if binary is None:
+        record('verilator word_train', False, 'no binary')
+    else:
+        simulate('verilator word_train', [str(binary)], 120)
+
     # Four-state run
     if not args.no_icarus:
         vvp = BUILD / 'tb_beam.vvp'
@@ -184,9 +200,14 @@ def main():
             record(f'mutant {name}', False, 'line to mutate not found')
             continue
         label = f'mutant_{name.replace(" ", "_")}'
-        binary = verilator_build(label, 'rtl/tables/interp.hex', sources)
+        if case == 'word_train':
+            binary = verilator_build(label, '', sources, top='tb_word_train')
+            command = [str(binary)]
+        else:
+            binary = verilator_build(label, 'rtl/tables/interp.hex', sources)
+            command = [str(binary), f'+case={BUILD / case}']
         if binary is not None:
-            ok, out = run([str(binary), f'+case={BUILD / case}'], 600, BUILD / f'{label}.log')
+            ok, out = run(command, 600, BUILD / f'{label}.log')
             survived, summary = sim_result(out)
             record(f'mutant {name} caught', not survived and 'RESULT: FAIL' in out, summary)
 

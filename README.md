@@ -62,6 +62,29 @@ scripts; `rtl/` is the same, and the one placement option added since
 that seeds 2 and 4 never reached. It replaces the earlier 1.0 image of
 e839a40 (SHA-256 `e513912e...`), and like it reads VERSION 1.0.
 
+### Release 1.1 candidate (RTL of b705e35)
+
+The RTL of b705e35 sends the beam header and trailer as 32-bit word trains
+into LUT RAM in each beam unit, decodes the QSPI command one LUT from the
+pins and reads VERSION 0x0001_0001. Round 8 of `runs/full_device/README.md`
+placed it with `make seeds` (the files of `runs/full_device/` are now from
+that round). It is a candidate: the clean-clone release run and the release
+checks below were not made on it.
+
+| Check | Result on the RTL of b705e35 |
+|---|---|
+| `make seeds` | seeds 2, 1 and 3 routed (router1 2,058, 846 and 2,974 s); seed 4 stopped by the 7,200 s limit at 59,240 unrouted arcs |
+| clk_dp | committed seed 2 141.72 MHz (+1.277 ns), seed 1 134.10 MHz, seed 3 143.33 MHz; every other clock and hold pass on all three; route_check and crossing_check pass on all three |
+| Bitstream of seed 2 | SHA-256 `a5e49c3a6b25ab389066edd6740cd6e13772655abc2ea8027831ee5f6aa54097`, 1,345,404 bytes (`make full`) |
+| QSPI | pad to SCK register 4.691 ns; command setup slack t_g + 0.14 ns, budget held for t_g from 0 to 6.50 ns (*Budgets* section 5.5) |
+| Unit testbenches | beam 43 passed (with the word-train bench and four planted faults), host 31 passed |
+| CI set of top-level cases | 61 passed, 18 skipped |
+| `lag_ratio_steps` top-level case | passed bit-exact (31 checks) in a copy of the testbench with the VERSION constant of 1.1; not in the CI set (114 s of simulation) and not rerun in this tree |
+| LAG_RATIO velocity figures | 200 pings per ratio, `runs/velocity/lag_ratio/`, host guidance in *Hand-off* section 9 |
+| Not run on this RTL | `.ci/run` on a clean clone, `TB_CASES=all`, `make tb-full`, `make coverage`, `make netlist-smoke`, `make model`, `make congestion`, hand-off tables |
+
+The image below stays the release until those are made.
+
 ### Release image
 
 | Check | Result | Record |
@@ -110,7 +133,7 @@ e839a40 (SHA-256 `e513912e...`), and like it reads VERSION 1.0.
 
 | Item | State |
 |---|---|
-| Every seed routed within the flow's limit | not met after four further attempts (rounds 4 to 7). On the released RTL seeds 2 and 4 routed within the 7,200 s limit (router1 5,658 s and 2,641 s); seeds 1 and 3, placed again while four runs shared the machine, met the limit at 57,589 and 76,445 unrouted arcs. What limits router1 is the congestion in the top centre of the die, columns 56 to 75 and rows 4 to 31, where the control of all four beam units gathers around the descriptor and trailer registers they share (`runs/full_device/round6/congestion_*.txt`). Routing time varies from 44 to over 100 minutes between seeds of one netlist |
+| Every seed routed within the flow's limit | on the RTL of b705e35 (round 8) three of four seeds route, the committed seed with router1 at 2,058 s; seed 4 stopped at the 7,200 s limit at 59,240 unrouted arcs and has no heat map yet. Before that, not met after four further attempts (rounds 4 to 7). On the released RTL seeds 2 and 4 routed within the 7,200 s limit (router1 5,658 s and 2,641 s); seeds 1 and 3, placed again while four runs shared the machine, met the limit at 57,589 and 76,445 unrouted arcs. What limits router1 is the congestion in the top centre of the die, columns 56 to 75 and rows 4 to 31, where the control of all four beam units gathers around the descriptor and trailer registers they share (`runs/full_device/round6/congestion_*.txt`). Routing time varies from 44 to over 100 minutes between seeds of one netlist |
 | Hold margin against clock skew | no primary-clock skew figure for speed grade 8 was found in the sources available here; the margin (0.327 ns on clk_dp and 0.342 to 0.407 ns on the other clocks of the committed seed) rests on the assumption stated in *Clocks and resets* section 1.4 |
 | QSPI command inputs | the command decode sits between the pins and the first SCK flip-flops. On the committed seed that path is 4.546 ns, so the budget holds for a primary clock network delay from 0 to 6.72 ns with 0.28 ns of command setup margin, which depends on the placement (*Budgets* section 5.5). A decode with one LUT from the pins (85e0c8e) gave 3.761 ns in round 7, but its netlist did not meet the release rule and it was withdrawn |
 | Downlink at the card | the requirements give no card setup or hold, so the budget uses assumed card figures and leaves 2.60 ns for four device terms that no source gives |

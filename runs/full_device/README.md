@@ -490,6 +490,47 @@ A trial with `--placer-heap-beta 0.75` on seed 1 of this netlist left
 default did, so the setting did not change HeAP's placement here. It was
 stopped, and the flow keeps the default.
 
+## Round 8: header and trailer as word trains, QSPI decode off the pins
+
+The netlist of b705e35 (SHA-256 `519740d3...`) sends the descriptor header
+and the trailer to the beam units as trains of 32-bit words into LUT RAM
+(*RTL structure* section 2.4), which removes the 224-bit registers that all
+four units loaded and that the heat maps of round 6 put at the centre of the
+congestion. It also carries the one-LUT QSPI command decode of 85e0c8e again
+and reads VERSION 1.1. Synthesis went from 29,062 to 28,257 LUT4 and from
+41,073 to 39,553 flip-flops, with 64 more TRELLIS_DPR16X4.
+
+`make seeds` ran the four seeds side by side with no other nextpnr run on
+the machine (15 cores). Helper simulations and model runs of up to about
+ten cores ran beside them for part of the time, so router1 times are not
+strictly comparable with a run alone. `make congestion` was not run on this
+netlist before the round, for lack of session time.
+
+| Seed | HeAP s | Router1 s | clk_dp MHz | Slack ns | Hold | Crossings |
+|---|---|---|---|---|---|---|
+| 2 (committed) | 337 | 2,058 | 141.72 | +1.277 | pass | pass |
+| 1 | 203 | 846 | 134.10 | +0.876 | pass | pass |
+| 3 | 225 | 2,974 | 143.33 | +1.356 | pass | pass |
+| 4 | 274 | stopped by the 7,200 s limit at 59,240 unrouted arcs | - | - | - | - |
+
+Round 6 on the RTL of 07b5d50 gave router1 5,658 s (seed 2) and 2,641 s
+(seed 4) and did not finish seeds 1 and 3. Three of four seeds now route,
+and the committed seed needs 2,058 s, 29 % of the limit. Seed 4 fell from
+about 112,000 to 59,240 unrouted arcs between 3,900 s and 6,590 s, so it
+was converging but slowly. No heat map of it was made, so its congestion
+is not located. On every routed seed every other clock passes; the
+committed seed's figures are in `timing.txt`, seeds 1 and 3 in `round8/`.
+
+The QSPI pad to SCK register path of the committed seed is 4.691 ns,
+longer than the 3.761 ns of round 7 and the 4.546 ns of round 6, although
+the decode is one LUT deep (`make input-depth` passes), so the path is
+set by routing from the pads. *Budgets* section 5.5 gives the margins.
+
+Files: `round8/pnr_times.txt`, `round8/timing_seed1.txt`,
+`round8/timing_seed3.txt`, `round8/seed4_last_router1_line.txt`,
+`seeds.txt`; the committed seed's reports are the top-level files of this
+folder.
+
 ## Summary of clk_dp
 
 Every attempt below was routed to the end on the seeds listed, and each
@@ -506,6 +547,7 @@ met every other clock and hold on every seed that routed.
 | round 5 | e839a40 | stream FIFO flag a cycle later | 2, 3 | 132.52, 118.58 | 1 of 2, the committed seed (seeds 1 and 4 stopped by the limit) |
 | round 6, release | 07b5d50 | registered trailer load, unmerged beam inputs | 2, 4 | 126.23, 123.29 | 2 of 2, the committed seed and seed 4 (seeds 1 and 3 stopped by the limit) |
 | round 7 | 85e0c8e | round 6 with the QSPI decode off the pins | 2 | 135.35 | 1 of 1 (seed 3 stopped by the limit, seeds 1 and 4 stopped by hand) |
+| round 8 | b705e35 | header and trailer as 32-bit word trains into LUT RAM, QSPI decode off the pins | 2, 1, 3 | 141.72, 134.10, 143.33 | 3 of 3 (seed 4 stopped by the limit at 59,240 arcs) |
 
 On the RTL of 07b5d50 the committed seed meets clk_dp with 0.411 ns to
 spare and seed 4 with 0.222 ns, so the release rule, 120 MHz on the
@@ -522,9 +564,14 @@ and trailer words still hang on registers that all four units load; a
 narrower word path from those registers to the units (one 32-bit word at
 a time into each unit's stream) is the next change, and it was not made.
 
-The release files of this folder (`timing.txt`, `route_check.txt`,
+On the RTL of b705e35 (round 8) the word trains brought three of four
+seeds inside the limit, the committed seed at 141.72 MHz with router1 at
+2,058 s. Seed 4 did not route within 7,200 s, so every seed routed is still
+not met. The files of this folder (`timing.txt`, `route_check.txt`,
 `crossings.txt`, `pins.txt`, `qspi.txt`, `stat.txt`, `versions.txt`,
-`placement.png`) are those of `make full PLACER_OPTS=` on seed 2 of round
+`placement.png`, `seeds.txt`) are now those of `make seeds` and `make
+full` on seed 2 of round 8. The paragraph below describes the files of
+round 6 as they were. They were those of `make full PLACER_OPTS=` on seed 2 of round
 6, which reused its routed design (the empty option keeps the stamp of
 the run, made before the option existed, so nothing was placed again).
 `seeds.txt` is the seeds summary of the same build folder. `.ci/run` on
