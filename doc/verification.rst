@@ -555,7 +555,7 @@ The testbench runs in Verilator with eight card emulators (frames, drifting
 forwarded clocks, check errors, silent cards, clock stops), a QSPI host
 model and the comparison of every word read with ``expected.txt``. The
 case files in ``tests/cases`` are listed below. CI (``make tb-test``) runs
-the eight cases marked CI and two of the eleven reset cases marked
+the ten cases marked CI and two of the eleven reset cases marked
 rotated, which are chosen by a key that a rerun of the same checkout
 reproduces. The key is the SHA-256 of the files that the testbench build
 digests (``rtl/``, ``tb/``, ``flow/rtl_files.f``) and of the case files
@@ -752,7 +752,7 @@ log.
        576-sample window with Ls = 64, so Ll runs from 128 to 512. One
        commit inside a window, one at a cut-off that meets COMMIT_BUSY and
        is repeated, one during a transmission
-     - manual
+     - CI
    * - echo_full_scale.yaml
      - a coded echo from the direction of beam 0, clipped at the 14-bit
        full scale on every element, with cr = ci = 32767. Beam 0 reaches
@@ -908,9 +908,32 @@ unless every such variant fails. The testbenches are listed below.
        many land during a train. It checks every cycle against the train
        rules of *RTL structure* section 2.4 (word k in the cycle 2 + k after
        the load, a load restarting at word 0, the held copy against the
-       live data). The beam unit's own train rules are covered only by the
-       cases above, which load whole trains, so a trailer abort during a
-       matched train is not exercised
+       live data). The cases above load whole trains only. The beam unit's
+       own train rules are tested by ``tb_word_rules.sv`` (next row)
+   * - tests/unit/beam/ (train rules)
+     - ``tb_word_rules.sv`` drives ``beam_unit`` alone with hand-made header
+       and trailer trains, one run per rule of *RTL structure* section 2.4.
+       Every run compares the beam stream word for word and checks the
+       pending descriptor and the trailer flag in the cycles that the rules
+       give. In ``replaced`` a word 0 withdraws a pending descriptor, a
+       train is restarted after its word 3, and a window closes while the
+       replacing train is written, so only the new header leaves, once. In
+       ``headless`` words 1 to 6 alone and a train cut by a reset of the
+       unit are not taken, and a whole train after them is. In
+       ``header_slot`` a train is written while the running header leaves,
+       with the stream taking one word in four, and the header stays that
+       of the running ping. In ``abort_blocked`` a descriptor completes
+       while the matched trailer of a ping waiting in ST_TRAILER is written,
+       and the real trailer must leave instead of the aborted one. In
+       ``trailer_mismatch`` trailers of other pings are ignored in
+       ST_SAMPLES and ST_TRAILER, a second trailer of the running ping is
+       ignored, and a ping with no matching trailer is closed by the next
+       descriptor with the aborted trailer. Each run must fail on a fault
+       planted in ``beam_unit`` for it, in the same order: the abort no
+       longer blocked by ``trailer_loading``, a word 0 that keeps a pending
+       descriptor, words 1 to 6 taken without word 0, the header read from
+       the slot being written, and a trailer train loaded whatever its ping
+       number
    * - tests/unit/est/
      - ``est_top`` (configurations, start rule, whole-ping drops, queue,
        stream and domain resets, peek and commit, rate) and the phase
@@ -923,7 +946,7 @@ unless every such variant fails. The testbenches are listed below.
        cut words, the minimum CS_N setup, a count of words sent that
        reaches clk_ctl 24 ns after CS_N, the registers, errors and
        interrupts, COMMIT and the copy, the cut-off answer, and the clk_dp,
-       clk_dl, queue and clk_ctl resets. VERSION reads 0x0001_0000 after
+       clk_dl, queue and clk_ctl resets. VERSION reads 0x0001_0001 after
        reset and inside a burst, and a write to it is answered 0x01 and
        changes nothing. ``tb_pings_dropped.sv`` drives the dropped-ping
        input of ``result_queue`` once per clk_est cycle, 65,576 times, and

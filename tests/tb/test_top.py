@@ -25,7 +25,7 @@ WORK = run_case.BUILD / "pytest"
 # names runs those. TB_RESET_KEY=KEY repeats the reset choice of the run
 # whose summary line printed KEY.
 CI_CASES = ["short_pings", "card_crc_dropout", "commit_mid_ping", "capture", "card_drift",
-            "card_absent", "host_stall", "irq_thresholds", "echo_full_scale"]
+            "card_absent", "host_stall", "irq_thresholds", "echo_full_scale", "lag_ratio_steps"]
 RESET_CASES = sorted(p.stem for p in CASES.glob("reset_*.yaml"))
 RESETS_PER_RUN = 2
 JOBS = int(os.environ.get("TB_JOBS", "3"))

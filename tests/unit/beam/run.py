@@ -24,6 +24,8 @@ RTL = ['rtl/bf_pkg.sv', 'rtl/common/sync_bit.sv', 'rtl/beam/beam_ram.sv', 'rtl/b
 CELLS = 'rtl/beam/beam_cells.sv'
 TB = str(HERE / 'tb_beam.sv')
 TRAIN_TB = str(HERE / 'tb_word_train.sv')
+RULES_TB = str(HERE / 'tb_word_rules.sv')
+BENCHES = {'tb_word_train': TRAIN_TB, 'tb_word_rules': RULES_TB}
 
 # Synthesis view: the EBR and DSP primitives, on this folder's own models
 PRIMITIVES = [str(HERE / 'models' / 'dp16kd.sv'), str(HERE / 'models' / 'mult18x18d.sv')]
@@ -32,6 +34,9 @@ PRIMITIVES = [str(HERE / 'models' / 'dp16kd.sv'), str(HERE / 'models' / 'mult18x
 CASES = [('nominal', 1, 'nominal'), ('nominal_b', 3, 'nominal'), ('stress', 2, 'stress'),
          ('pending', 4, 'pending'), ('reset', 5, 'reset'), ('lost_trailer', 6, 'lost_trailer'),
          ('lost_pending', 7, 'lost_pending')]
+
+# Directed train rules of tb_word_rules, one run each
+RULES = ['replaced', 'headless', 'header_slot', 'abort_blocked', 'trailer_mismatch']
 
 results = []
 
@@ -58,7 +63,8 @@ def record(name, ok, detail=''):
 def sim_result(output):
     """A simulation passes only on its own PASS line and a zero error count."""
     lines = output.splitlines()
-    summary = [line for line in lines if line.startswith(('tb_beam:', 'tb_word_train:', 'model_check:'))]
+    prefixes = ('tb_beam:', 'tb_word_train:', 'tb_word_rules:', 'model_check:')
+    summary = [line for line in lines if line.startswith(prefixes)]
     verdict = [line for line in lines if line.startswith('RESULT:')]
     ok = bool(verdict) and verdict[-1] == 'RESULT: PASS'
     return ok, (summary[-1] if summary else 'no summary line')
@@ -96,7 +102,7 @@ def make_cases():
 
 def verilator_build(name, interp, sources, options=(), top='tb_beam'):
     mdir = BUILD / f'obj_{name}'
-    bench = [TB, f'-GINTERP_FILE="{interp}"'] if top == 'tb_beam' else [TRAIN_TB]
+    bench = [TB, f'-GINTERP_FILE="{interp}"'] if top == 'tb_beam' else [BENCHES[top]]
     ok, out = run(['verilator', '--binary', '--timing', '-Wno-fatal', '-j', '3',
                    '--top-module', top, '-Mdir', str(mdir)] + list(options) + sources + bench, 900,
                   BUILD / f'build_{name}.log')
@@ -115,7 +121,8 @@ def simulate(label, command, timeout):
     return ok and passed
 
 
-# name, source, line, faulty line, case that must fail ('word_train' is tb_word_train)
+# name, source, line, faulty line, case that must fail ('word_train' is tb_word_train,
+# 'rules:R' is rule R of tb_word_rules)
 MUTANTS = [
     ('feed holds no copy', 'rtl/beam/word_feed.sv', 'if (load) held <= data;', 'held <= data;',
      'word_train'),
@@ -130,6 +137,19 @@ MUTANTS = [
      'desc_slot    <= take_desc ? !run_slot : run_slot;', 'nominal'),
     ('trailer of any ping', 'rtl/beam/beam_unit.sv', "!trailer_have && trailer_word_r[15:0] == ping_number;",
      "!trailer_have;", 'nominal'),
+    ('abort not blocked while loading', 'rtl/beam/beam_unit.sv',
+     'assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_loading && !trailer_match &&',
+     'assign trailer_abort = state == ST_TRAILER && !trailer_have && !trailer_match &&', 'rules:abort_blocked'),
+    ('word 0 keeps pending descriptor', 'rtl/beam/beam_unit.sv', "if (desc_first)     pending_valid <= 1'b0;",
+     "if (1'b0)           pending_valid <= 1'b0;", 'rules:replaced'),
+    ('words taken without word 0', 'rtl/beam/beam_unit.sv',
+     "assign desc_last  = desc_valid_r && desc_index_r == 3'd6 && desc_loading;",
+     "assign desc_last  = desc_valid_r && desc_index_r == 3'd6;", 'rules:headless'),
+    ('header read from written slot', 'rtl/beam/beam_unit.sv',
+     'assign header_next  = header_ram[{run_slot, word_count}];',
+     'assign header_next  = header_ram[{desc_slot, word_count}];', 'rules:header_slot'),
+    ('mismatched trailer loads', 'rtl/beam/beam_unit.sv', 'trailer_loading <= trailer_match;',
+     "trailer_loading <= 1'b1;", 'rules:trailer_mismatch'),
 ]
 
 
@@ -184,6 +204,14 @@ def main():
     else:
         simulate('verilator word_train', [str(binary)], 120)
 
+    # Train rules of the beam unit, directed
+    binary = verilator_build('word_rules', '', RTL, top='tb_word_rules')
+    for rule in RULES:
+        if binary is None:
+            record(f'verilator word_rules {rule}', False, 'no binary')
+        else:
+            simulate(f'verilator word_rules {rule}', [str(binary), f'+rule={rule}'], 120)
+
     # Four-state run
     if not args.no_icarus:
         vvp = BUILD / 'tb_beam.vvp'
@@ -203,6 +231,9 @@ def main():
         if case == 'word_train':
             binary = verilator_build(label, '', sources, top='tb_word_train')
             command = [str(binary)]
+        elif case.startswith('rules:'):
+            binary = verilator_build(label, '', sources, top='tb_word_rules')
+            command = [str(binary), f'+rule={case.split(":", 1)[1]}']
         else:
             binary = verilator_build(label, 'rtl/tables/interp.hex', sources)
             command = [str(binary), f'+case={BUILD / case}']
