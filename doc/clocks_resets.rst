@@ -784,7 +784,9 @@ that lose their contents, and both sides of each listed FIFO are reset.
        low), ping number. A ping whose cut-off falls in the reset, or whose
        answer has not arrived, is skipped and the schedule moves on by the
        active PERIOD. A ping whose descriptor has left before the reset
-       keeps its configuration and runs on both sides. If the reset meets
+       keeps its configuration and runs on both sides, because the clk_dp
+       register of the descriptor crossing has no reset and keeps the
+       words that the header train is still sending. If the reset meets
        the descriptor still in its crossing, which takes a few clk_dp
        cycles, clk_dp loses it. That ping then runs on the downlinks only,
        produces no records, and its cut-off ends by the apply timer. The

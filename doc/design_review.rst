@@ -791,3 +791,273 @@ found the three RTL faults below in the card link receiver, all fixed in
      - The hunt slips on a frame whose check is good but whose ``seq``
        breaks the run, and counts it as a bad frame of the hunt.
      - card_eye_hunt.yaml, manual, in ``runs/tb/review_rows.md``.
+
+7 Review of the header and trailer word trains
+==============================================
+
+This review read the customer requirements and the changed plan. The change
+is in *RTL structure* sections 2.3 to 2.5 and the beam unit rows of
+sections 1 and 3. Where the rules point to them, *Specification* section 9
+and *Clocks and resets* sections 2 and 3 were also read. The cases were
+worked in clk_dp cycles. The descriptor strobe (or the trailer send) is in
+cycle t, word k is on the train bus in cycle t+2+k and in the unit's own
+copy in cycle t+3+k. A card sample is 50 clk_dp cycles (120 MHz against
+2.4 MS/s). The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 38 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - Clock domain clk_dl is reset during a header train. The tracker,
+       ``coef_gen`` and ``dp_ping`` take descriptor 12 at t. The
+       descriptor feed does not copy it and reads the ``cdc_word`` output
+       as it sends word k at t+2+k. CONTROL bit 6 then resets clk_dl, and
+       the reset reaches the clk_dp side at t+5. *Clocks and resets*
+       section 3.3 clears both sides of every handshake, and section 3.2
+       says that a ping whose descriptor has left runs on both sides. If
+       that clears the output register, words 3 to 6 of the train carry
+       the reset value. All four units then make descriptor 12 pending at
+       t+10 with a correct ping number and a wrong header, which goes into
+       every beam stream. The tracker holds the right descriptor. The
+       model cannot produce this header. *RTL structure* section 2.4
+       assumes that the output holds until the next descriptor, and this
+       assumption conflicts with the reset plan.
+     - medium
+     - The descriptor feed loads its own copy of bits 223:0 at the strobe,
+       as the trailer feed does. That is 224 flops in one place, and no
+       unit loads a 224-bit register, so the aim of the change is kept.
+       The other way is to state in *Clocks and resets* section 3.2 that
+       the clk_dp output register of the descriptor crossing has no reset
+       and changes only when a descriptor arrives. Test a clk_dl reset
+       whose clk_dp side asserts in each cycle from t to t+10, and compare
+       the four headers with the model.
+     - Fixed. The clk_dp register of the descriptor crossing has no reset
+       (``cdc_word`` with DATA_RESET 0), *RTL structure* section 2.4 and
+       *Clocks and resets* section 3.2 say so. tests/unit/beam/
+       ``tb_desc_path`` sweeps a clk_dl reset over 44 offsets from the
+       strobe to past word 6 and checks every train word, and the planted
+       fault "descriptor cleared by reset" fails it with 72 errors. A
+       clk_dl reset inside the one cycle of the strobe itself clears the
+       strobe, so every clk_dp user loses that descriptor together, as
+       *Clocks and resets* section 3.2 states for a descriptor still in
+       its crossing
+   * - W2
+     - *Specification* section 9 says that the tracker and the beam units
+       take every descriptor in the same clk_dp cycle. It also says that
+       the aborted trailer waits until the next descriptor has reached
+       the unit. With the train, the tracker takes the descriptor at t,
+       but the units have it pending only at t+10. A check written from
+       section 9 that the tracker and the units hold the same pending ping
+       fails for 9 cycles after every descriptor. The text also does not
+       say whether "reached" means the strobe or pending.
+     - low
+     - Change *Specification* section 9 to give the offset. The units
+       then rely on W1 and W8 to show that no event in that offset removes
+       the ping from only one side. Define "reached" as pending. Test with
+       an assertion that compares the pending ping of the tracker at t
+       with that of the units at t+10.
+     - Text fixed in *Specification* section 9 (pending in the unit ten
+       cycles after the tracker takes it, "reached" read as pending). No
+       assertion compares the pending ping of the tracker and the units;
+       every top-level case matches the model bit for bit, which a ping
+       held by one side only would break
+   * - W3
+     - A trailer train whose word 0 matches loses a later word. Train A
+       for ping 12 gives a matched word 0 in cycle c and words 1 to 3
+       through c+3. In c+4, word 0 of train B (ping 13) arrives, followed
+       by its words 1 to 6. B does not match and is not taken, but no rule
+       ends A. A unit that writes by ``word_index`` while A is being
+       written stores B's words 1 to 6 over A's. It then declares a
+       trailer present at c+11 that carries ping 12's number and ping 13's
+       dropout words. A unit that waits for A's word 4 never leaves "being
+       written", so the abort of section 9 is never started and the ping
+       never closes. The beam stream then stops until a clk_dp reset. A
+       header train that misses word 4 becomes pending in the same way,
+       with word 4 of an older descriptor. This needs the feed and the
+       unit to fall out of step. The plan itself allows for that when it
+       mentions a reset of the unit during a train.
+     - low
+     - Add to *RTL structure* section 2.4 that a train is taken only if
+       words 0 to 6 arrive in seven consecutive cycles with their indices
+       in order. Any other word, such as a gap, a repeated index or a new
+       word 0, ends the train in progress and discards it. No trailer is
+       then taken, and no descriptor becomes pending. A matched train is
+       "being written" for at most seven cycles. Test with a gap at each
+       word and a non-matching word 0 in the middle of a matched train.
+       Check that no trailer is present and that the abort follows once
+       the next descriptor is pending.
+     - No change. ``word_feed`` sends words 0 to 6 in seven consecutive
+       cycles and restarts at word 0 on a load, and the units and the
+       feeds share the reset of clk_dp, so a gap cannot reach a unit.
+       tests/unit/beam/ ``tb_word_rules`` runs "replaced" and "headless"
+       show a restarted train and words without their word 0. A gap
+       inside a matched trailer train is not tested and stays open
+   * - W4
+     - A matched trailer arrives after the abort has started. Ping 12
+       writes its last sample with no trailer. Descriptor 13 is pending at
+       c1, and the aborted trailer leaves from c1 to c1+6. Word 0 of ping
+       12's trailer arrives at c1+2. Because no trailer has been taken for
+       ping 12, the train is taken and the trailer is present at c1+9. If
+       that flag survives the take of ping 13, ping 13 closes with ping
+       12's trailer, and its own trailer is refused because one was
+       already taken. The rule also does not say which wins when the
+       matched word 0 and the abort condition fall in the same cycle.
+     - low
+     - The abort counts as the trailer of the open ping from the cycle
+       that it starts. A matched word 0 in the cycle of the abort
+       condition defers the abort, as the rule already states, and one in
+       any later cycle is not taken. The taken and present flags clear
+       when the next descriptor is taken. Section 9 makes this path
+       defensive, so no ping at the pins is lost today. Test by delaying a
+       trailer so that its word 0 falls in each cycle from c1-1 to the
+       take of the next ping.
+     - No change needed in the RTL. The abort sets the trailer-present
+       flag, which blocks any later match, and the ping number changes
+       at the take, so a late trailer of ping 12 is not taken. The
+       ``tb_word_rules`` run "abort_blocked" and its planted fault cover
+       the same-cycle case. A trailer arriving after the abort has started
+       has no directed test
+   * - W5
+     - A take and a word 0 fall in the same cycle. *RTL structure*
+       section 2.4 uses "taken" but never defines it. Descriptor 13 is
+       pending in slot 1, and the running slot is 0. In cycle c the unit
+       takes descriptor 13, and word 0 of descriptor 14 arrives. If the
+       train's slot is chosen as "not running" before the take is seen,
+       word 0 of descriptor 14 is written into slot 1 as ping 13's header
+       leaves from it. All four streams then carry ping number 14 for ping
+       13, and the trailer of 13 fails to match. If the withdrawal wins
+       instead, the unit starts a ping from a descriptor that it has just
+       withdrawn. The timing of *Specification* section 9 keeps
+       descriptors a ping period apart, but the withdrawal rule exists
+       only for the case in which they are not.
+     - low
+     - Define "taken" as the cycle in which the pending descriptor becomes
+       the running ping (the start of ST_HEADER). A take and a word 0 in
+       one cycle give the take priority. The train then writes the other
+       slot, chosen from the running slot after the take. Test by forcing
+       word 0 into the cycle of the take and into the cycles on each side.
+     - Rule written in *RTL structure* section 2.4 as the RTL has it: the
+       take has priority and the train writes the slot that the take
+       leaves. ``tb_word_rules`` "header_slot" writes a train during
+       ST_HEADER and catches a planted fault that reads the written slot.
+       A word 0 forced into the cycle of the take has no directed test
+   * - W6
+     - The latency cannot be checked as written. Both feeds start two
+       cycles after their strobes, and every unit registers both buses in
+       the same way. Word 6 is on the bus at t+8 and in the copy at t+9,
+       so "pending from the cycle after word 6" means t+9 or t+10. The
+       table in *RTL structure* section 3 gives 9 cycles for the
+       descriptor and 8 for the trailer. Both figures are relative to a
+       design that the plan no longer describes, and section 2.4 gives no
+       reason for a one-cycle difference.
+     - low
+     - State the absolute figures once, in section 2.4. Give the cycle
+       after the descriptor strobe from which the descriptor is pending,
+       and the cycle after the trailer send from which the trailer is
+       present, with word 6 counted as registered in the unit. Keep the relative figures in the section 3 table only as a
+       note. Test with a unit testbench assertion on both figures.
+     - Absolute figures written in *RTL structure* section 2.4 (pending
+       and present from t+10). ``tb_word_rules`` "replaced" checks the
+       descriptor pending exactly two cycles after word 6 on the bus, and
+       "abort_blocked" the trailer present at the same offset
+   * - W7
+     - It is unclear which descriptor bits the unit takes as registers.
+       The user table in *RTL structure* section 2.3 gives the beam unit
+       bits 223:0 as a train only. The section 3 table still lists the
+       "descriptor" among the shared inputs that the unit registers.
+       Suppose the unit still loads the fields of its window (``mw``,
+       ``N``) at t+1. Then from t+1 to t+9 it holds the new window with
+       the old header. If a second descriptor replaces a pending one, as
+       section 2.4 allows, a take in those cycles starts the window of
+       the second descriptor with the header of the first.
+     - low
+     - Take every field that the unit needs from the train. Capture
+       ``mw`` and ``N`` as their words pass, into registers that become
+       valid when the descriptor becomes pending and are withdrawn with
+       it. Remove "descriptor" from the section 3 row, or name the bits
+       that still come as registers and say that they load when the
+       descriptor becomes pending. Test with the replacement case of W5,
+       and check that the window and the header come from one descriptor.
+     - Fixed in the text. The unit takes its window fields from the header
+       words, valid with the pending descriptor, as *RTL structure*
+       section 2.4 now states, and the section 3 row names the trains, not
+       the descriptor. ``tb_word_rules`` "replaced" checks that the header
+       that leaves is that of the replacing train
+   * - W8
+     - No reset is named for the feeds. After a clk_dp reset, the clk_dl
+       side of the descriptor crossing can leave reset first and have a
+       request waiting. The clk_dp side can then strobe in cycle r, the
+       first cycle after its release. The tracker takes the descriptor in
+       cycle r. If the descriptor feed's reset copy releases at r+1, the
+       feed misses its load strobe and no unit ever gets the header. The
+       tracker then runs a ping that the units do not have, and its
+       trailer is ignored. The customer requirements ask for exactly this
+       access in the first cycle after each reset.
+     - low
+     - State in *RTL structure* section 2.4 that both feeds are reset by a
+       copy of rst_dp that releases in the same cycle as the tracker and
+       the units (*Specification* section 9), and that ``word_valid``
+       keeps its asynchronous reset. Test a descriptor strobe in the first
+       clk_dp cycle after a clk_dp reset, and check the four headers.
+     - No change. The feeds are reset by rst_dp, which releases no later
+       than the tracker and unit copies, and the crossing's clk_dp side is
+       reset by a copy of the same depth, so no strobe comes before the
+       units leave reset (*RTL structure* section 2.4). The top-level
+       cases reset_dp and reset_dp_cutoff send descriptors after a clk_dp
+       reset, but not in its first cycle
+
+The following cases were worked and gave no finding.
+
+* The added latency was checked against the budgets. By *Specification*
+  section 9, the descriptor reaches clk_dp at the earliest cut-off. That
+  is at least 16 baseband samples (64 card samples, 3,200 clk_dp cycles)
+  before its ping starts, because 4 x (64 - CUTOFF) = 192. The train
+  takes 9 or 10 of those cycles. The trailer is sent 9 card samples (450
+  cycles) before the last output is read and is present about 8 cycles
+  later. Neither the header nor the trailer enters the stream later than
+  before, so the 2 ms readout and the stream rates are unchanged. No word
+  is added to the beam stream, so the FIFO depth of 512 is unchanged.
+* Two descriptors can arrive close together. If descriptor 14 strobes at
+  t+5 during the train of 13, the units see words 0 to 2 of 13, then
+  mixed words, then word 0 of 14 at t+7. Word 0 restarts the train, 13
+  never becomes pending, and 14 is pending seven cycles later. The round
+  trip of ``cdc_word`` keeps strobes about 10 cycles apart in any case.
+* A header slot can be written while the running header leaves. This was
+  checked with ping 12 running in slot 0 and descriptor 13 arriving during
+  the window, after the trailer, and during the wait for an abort. Every
+  train writes slot 1, the ping number of the aborted trailer stays in
+  slot 0, and the write address is never the ST_HEADER read address. The
+  one exception, a take in the same cycle as a word 0, is W5.
+* A header train can overlap a trailer train. They use separate buses and
+  separate RAMs. They interact only through the abort rule, which is
+  covered by W4.
+* The trailer feed is reloaded only by the next trailer send, a ping
+  later. Releases are 50 cycles apart and the train ends at t+8. The
+  feed's own copy keeps the words through the next release.
+* A trailer train can arrive before the last sample. It is present about
+  440 cycles before the last output is read, and ST_TRAILER reads a RAM
+  that is no longer written.
+* A clk_dp reset can fall during a train. The feeds, the units, the tracker
+  and the descriptor handshake all clear. The descriptor is lost from every
+  user, and an open ping is closed by the clk_est side (*RTL structure*
+  section 2.5). A clk_est reset does not reach the trains.
+* After a reset, the slot pointer, the pending flag and the trailer flags
+  are state with a reset. A slot is read only after a train has written
+  it, and ``word_valid`` gates every write, so the four-state run sees no
+  unknown value from the LUT RAM.
+
+The following cases were not worked. The review did not check whether
+trailer word 0 holds only the ping number, because the trailer layout in
+*Specification* section 8.4 was not read. It did not check the smallest
+``N`` against the cycle in which the unit takes its ping, because that
+limit is in *Specification* section 6.2. The change only delays the
+trailer, which helps here. It did not check the LUT and slice cost of the
+two LUT RAMs per unit or the routing of the two 36-bit buses to the four
+units, because the plan gives no figures for them. Nor did it check how the
+tracker treats a descriptor that replaces a pending one.

@@ -136,7 +136,8 @@ reach the four beam units as trains of seven 32-bit words, one train bus
 each, so that no register set of 224 bits is loaded by all four units. A
 ``word_feed`` sends word 0 first, one word per cycle, starting two cycles
 after its load strobe. The descriptor feed reads the ``cdc_word`` output,
-which holds until the next descriptor. The trailer feed keeps its own copy,
+which holds until the next descriptor. That register has no reset, so a
+clk_dl reset during the train does not clear the words still to be sent. The trailer feed keeps its own copy,
 because the trailer words of ``drop_tracker`` change at the next release.
 A load during a train starts the train again at word 0.
 
@@ -165,6 +166,17 @@ trailer into a RAM of 8 words. The unit follows the rules below.
   running ping and no trailer has been taken for it. The trailer is
   present from the cycle after word 6. A trailer abort (specification
   section 9) is not started while a matched train is being written.
+
+With the load strobe in cycle t, word k is on the train bus in cycle
+t+2+k and in the unit's copy in cycle t+3+k. The descriptor is pending and
+the trailer present from cycle t+10. A take of the pending descriptor and a
+word 0 in the same cycle give the take priority, and the new train writes
+the slot that the take leaves. The window fields of the unit (ping number,
+start, lengths) are captured from the header words and become valid with
+the pending descriptor. The feeds are reset by rst_dp, and a descriptor
+strobe comes only after the copies of rst_dp of the tracker and the units
+have released, because the crossing's own clk_dp side is reset by a copy
+of the same depth.
 
 The train adds latency to the descriptor and the trailer inside the beam
 unit (section 3). Only stream timing changes, the words of the beam stream
@@ -344,8 +356,8 @@ beam_unit    header and trailer as 32-bit word trains    header and trailer     
              into LUT RAM (section 2.4)                  words into LUT RAM      (descriptor),
                                                                                  8 cycles
                                                                                  (trailer)
-beam_unit    shared inputs (element bus, timebase,       none, kept from         0 cycles
-             descriptor) in registers of its own         merging
+beam_unit    shared inputs (element bus, timebase, word  none, kept from         0 cycles
+             trains) in registers of its own             merging
 link_rx      alignment RAM read in every cycle           none                    0 cycles
 ===========  ==========================================  ======================  ========
 

@@ -900,16 +900,18 @@ which sends it at the release of frame ``4 * (mw + N) - 1``, nine card
 samples before the unit reads the last output of the window. A trailer
 whose ping number is not that of the unit's ping is ignored. If the unit
 has written the last beam sample of the window and has no trailer, it
-waits until the descriptor of the next ping has reached it and then ends
+waits until the descriptor of the next ping is pending in it and then ends
 the open ping with the aborted trailer of section 8.4, carrying the open
 ping's number. The next ping then starts normally. Such a ping keeps all
 its cell records and loses only its dropout flags and indices.
 
 No event at the pins can withhold a trailer, so this rule is defensive.
-The dropout tracker and the beam units take every descriptor in the same
-clk_dp cycle and are reset by copies of rst_dp that release together, so a
-reset, a PLL lock loss or a descriptor lost in its crossing removes the
-ping from both. The tracker sends the trailer on the release strobe, which
+The dropout tracker takes every descriptor in the cycle of its strobe, and
+the beam units have it pending ten clk_dp cycles later, after its word
+train (*RTL structure* section 2.4). Both are reset by copies of rst_dp
+that release together, and the descriptor word is kept through a clk_dl
+reset, so a reset, a PLL lock loss or a descriptor lost in its crossing
+removes the ping from both or from neither. The tracker sends the trailer on the release strobe, which
 follows ``n_local`` whatever the cards and their clocks do (section 3.4),
 and the timing below brings every descriptor to clk_dp before its ping
 starts and after the trailer of the ping before it. The beam unit

@@ -934,6 +934,22 @@ unless every such variant fails. The testbenches are listed below.
        descriptor, words 1 to 6 taken without word 0, the header read from
        the slot being written, and a trailer train loaded whatever its ping
        number
+   * - tests/unit/beam/ (descriptor path)
+     - ``tb_desc_path.sv`` drives ``cdc_word`` (227 bits, DATA_RESET clear)
+       into ``word_feed`` (HOLD clear) as ``desc_cross`` and ``desc_feed``
+       of ``bf_top``, on clocks 1 ps off 48 and 120 MHz so that their phase
+       drifts. Normal descriptors must give one ``desc_valid`` and a train
+       equal to bits 223:0. A clk_dl reset is then swept over the train in
+       steps of a quarter clk_dp period, from the ``desc_valid`` cycle to
+       after word 6, and every train that was loaded must still carry the
+       sent words. A reset inside the ``desc_valid`` cycle may lose the
+       descriptor whole, since no clk_dp flop has sampled it yet. A clk_dp
+       reset alone, idle and inside a train, and either reset meeting a
+       request in flight must give no ``desc_valid`` of their own, and 64
+       quiet clk_dp cycles follow every reset. A descriptor sent in the
+       first free clk_dl cycle after both resets must arrive whole. The
+       run must fail on a copy of ``cdc_word`` whose output is cleared in
+       reset
    * - tests/unit/est/
      - ``est_top`` (configurations, start rule, whole-ping drops, queue,
        stream and domain resets, peek and commit, rate) and the phase

@@ -3,7 +3,9 @@
 // ===========================================================================
 
 module cdc_word #(
-  parameter int WIDTH = 32
+  parameter int WIDTH      = 32,
+  // DATA_RESET = 0 keeps dst_data through a reset of either side
+  parameter bit DATA_RESET = 1'b1
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -51,14 +53,22 @@ module cdc_word #(
     if (dst_side_rst) begin
       ack_toggle <= 1'b0;
       dst_valid  <= 1'b0;
-      dst_data   <= '0;
     end else begin
       dst_valid <= 1'b0;
       if (req_seen != ack_toggle) begin
         ack_toggle <= req_seen;
         dst_valid  <= 1'b1;
-        dst_data   <= hold;
       end
     end
+
+  // Both toggles are held at 0 in reset, so no word is loaded there.
+  if (DATA_RESET) begin : data_reset
+    always_ff @(posedge dst_clk or posedge dst_side_rst)
+      if (dst_side_rst)                 dst_data <= '0;
+      else if (req_seen != ack_toggle)  dst_data <= hold;
+  end else begin : data_kept
+    always_ff @(posedge dst_clk)
+      if (req_seen != ack_toggle) dst_data <= hold;
+  end
 
 endmodule

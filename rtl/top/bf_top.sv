@@ -144,7 +144,9 @@ module bf_top
   assign run_dl         = run_word[30];
   assign start_index_dl = run_word[29:0];
 
-  cdc_word #(.WIDTH(227)) desc_cross (
+  // The descriptor feed reads desc_data for nine cycles after desc_valid,
+  // so a clk_dl reset inside that train must not clear it.
+  cdc_word #(.WIDTH(227), .DATA_RESET(1'b0)) desc_cross (
     .src_clk(clk_dl), .src_rst(rst_dl), .src_send(desc_send), .src_data(desc_data_dl),
     .src_busy(desc_busy),
     .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_valid(desc_valid), .dst_data(desc_data)

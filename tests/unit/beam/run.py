@@ -25,7 +25,12 @@ CELLS = 'rtl/beam/beam_cells.sv'
 TB = str(HERE / 'tb_beam.sv')
 TRAIN_TB = str(HERE / 'tb_word_train.sv')
 RULES_TB = str(HERE / 'tb_word_rules.sv')
-BENCHES = {'tb_word_train': TRAIN_TB, 'tb_word_rules': RULES_TB}
+DESC_TB = str(HERE / 'tb_desc_path.sv')
+BENCHES = {'tb_word_train': TRAIN_TB, 'tb_word_rules': RULES_TB, 'tb_desc_path': DESC_TB}
+
+# Descriptor crossing and feed of bf_top
+DESC_RTL = ['rtl/common/sync_bit.sv', 'rtl/common/reset_sync.sv', 'rtl/common/cdc_word.sv',
+            'rtl/beam/word_feed.sv']
 
 # Synthesis view: the EBR and DSP primitives, on this folder's own models
 PRIMITIVES = [str(HERE / 'models' / 'dp16kd.sv'), str(HERE / 'models' / 'mult18x18d.sv')]
@@ -63,7 +68,7 @@ def record(name, ok, detail=''):
 def sim_result(output):
     """A simulation passes only on its own PASS line and a zero error count."""
     lines = output.splitlines()
-    prefixes = ('tb_beam:', 'tb_word_train:', 'tb_word_rules:', 'model_check:')
+    prefixes = ('tb_beam:', 'tb_word_train:', 'tb_word_rules:', 'tb_desc_path:', 'model_check:')
     summary = [line for line in lines if line.startswith(prefixes)]
     verdict = [line for line in lines if line.startswith('RESULT:')]
     ok = bool(verdict) and verdict[-1] == 'RESULT: PASS'
@@ -122,7 +127,7 @@ def simulate(label, command, timeout):
 
 
 # name, source, line, faulty line, case that must fail ('word_train' is tb_word_train,
-# 'rules:R' is rule R of tb_word_rules)
+# 'rules:R' is rule R of tb_word_rules, 'desc_path' is tb_desc_path)
 MUTANTS = [
     ('feed holds no copy', 'rtl/beam/word_feed.sv', 'if (load) held <= data;', 'held <= data;',
      'word_train'),
@@ -150,10 +155,12 @@ MUTANTS = [
      'assign header_next  = header_ram[{desc_slot, word_count}];', 'rules:header_slot'),
     ('mismatched trailer loads', 'rtl/beam/beam_unit.sv', 'trailer_loading <= trailer_match;',
      "trailer_loading <= 1'b1;", 'rules:trailer_mismatch'),
+    ('descriptor cleared by reset', 'rtl/common/cdc_word.sv', 'if (DATA_RESET) begin : data_reset',
+     "if (1'b1) begin : data_reset", 'desc_path'),
 ]
 
 
-def mutant_sources(name, source, original, faulty):
+def mutant_sources(name, source, original, faulty, design=RTL):
     """The sources with one line of one file replaced."""
     file_name = pathlib.Path(source).name
     path = ROOT / BUILD / f'mutant_{name.replace(" ", "_")}' / file_name
@@ -162,7 +169,7 @@ def mutant_sources(name, source, original, faulty):
     if text.count(original) != 1:
         return None
     path.write_text(text.replace(original, faulty))
-    return [str(path) if item == source else item for item in RTL]
+    return [str(path) if item == source else item for item in design]
 
 
 def main():
@@ -204,6 +211,13 @@ def main():
     else:
         simulate('verilator word_train', [str(binary)], 120)
 
+    # Descriptor crossing into its feed, with resets of either side
+    binary = verilator_build('desc_path', '', DESC_RTL, top='tb_desc_path')
+    if binary is None:
+        record('verilator desc_path', False, 'no binary')
+    else:
+        simulate('verilator desc_path', [str(binary)], 120)
+
     # Train rules of the beam unit, directed
     binary = verilator_build('word_rules', '', RTL, top='tb_word_rules')
     for rule in RULES:
@@ -223,13 +237,17 @@ def main():
 
     # Each planted fault must be caught
     for name, source, original, faulty, case in MUTANTS:
-        sources = mutant_sources(name, source, original, faulty)
+        sources = mutant_sources(name, source, original, faulty,
+                                 DESC_RTL if case == 'desc_path' else RTL)
         if sources is None:
             record(f'mutant {name}', False, 'line to mutate not found')
             continue
         label = f'mutant_{name.replace(" ", "_")}'
         if case == 'word_train':
             binary = verilator_build(label, '', sources, top='tb_word_train')
+            command = [str(binary)]
+        elif case == 'desc_path':
+            binary = verilator_build(label, '', sources, top='tb_desc_path')
             command = [str(binary)]
         elif case.startswith('rules:'):
             binary = verilator_build(label, '', sources, top='tb_word_rules')
