@@ -531,6 +531,58 @@ Files: `round8/pnr_times.txt`, `round8/timing_seed1.txt`,
 `seeds.txt`; the committed seed's reports are the top-level files of this
 folder.
 
+## Round 9: congestion maps of the word-train netlist, two placement trials
+
+`make congestion` ran on the netlist of b705e35 for all four seeds side by
+side (1,800 s each, router2 heat map at iteration 5,
+`round9/congestion_seed*.txt`). Yosys names many LUTs after a register that
+they only reach through other logic, so the cell names of the heat summary
+do not tell which unit owns the logic of a window. `flow/window_sources.py`
+now lists the RTL lines of the cells that a placed design (`nextpnr
+--no-route --write`, same seed and options) puts in a window, taking a
+LUT's lines from the flip-flops that it drives. The two hottest places are
+listed below.
+
+| Seeds | Window | Logic placed there (cells by RTL file) |
+|---|---|---|
+| 2, 3 (hottest), 1, 4 | x 52 to 75, y 4 to 31 | beam_unit 1,623, sequencer 1,035, drop_tracker 959, cdc_word 724 (the descriptor and configuration crossings), beam_datapath 284, word_feed 219 (seed 2, 6,325 cells) |
+| 4, 1 (hottest) | x 64 to 79, y 44 to 55 | reg_bank 1,194 (cut-off answer and applied configuration, register read multiplexer, snapshot), cdc_word 118, gray_count_sync 80, result_queue 68, capture_buffer 45 (seed 4, 1,820 cells) |
+
+    # seed 4, iteration 5: overuse 18,967
+       946  x  68- 75  y  44- 51
+       861  x  72- 79  y  44- 51
+    # seed 2, iteration 5: overuse 24,775
+      1112  x  56- 63  y  12- 19
+      1087  x  56- 63  y  16- 23
+
+The flip-flops of the placed designs show the cause of the top centre: the
+logic of the beam units does not stay beside their block RAMs and
+multipliers, which alone are constrained. On seed 4 the datapath registers
+of beam 1 lie at columns 37 to 59, in the columns of beam 0, while its
+multipliers are at columns 69 to 88, and the control of beams 2 and 3 has
+its median at rows 16 and 23 although their macros are on rows 34 and 46.
+The estimator macros are left free as well, and HeAP put the capture
+buffer and up to 12 queue RAMs on row 22 and estimator multipliers on rows
+10 and 34, among the beams.
+
+Two placement changes were tried on the seeds and rejected:
+
+| Trial | Change | Result |
+|---|---|---|
+| beam flip-flops in their regions | every TRELLIS_FF of `beam[b].unit.` constrained to the region of beam b | HeAP's main analytical placer had not finished after 1,500 s on any of the four seeds (164 to 250 s without the constraint); stopped, not kept |
+| estimator and host macros below row 55 | region (20, 55, 105, 94) for the block RAMs and multipliers of `estimator.` and `host.` | router2 overuse at iteration 5: seed 1 26,168 (17,165 without), seed 2 30,109 (24,775), seed 3 19,931 (25,509); seed 4 did not reach iteration 5 within 1,100 s. The hot spot moved to x 68 to 87, y 32 to 71. Worse on two of three seeds, not kept (`round9/readout_trial_seed*.txt`) |
+
+The second trial placed the netlist of dea7ae9, which differs from that of
+b705e35 only in the reset of the descriptor crossing's clk_dp register
+(28,129 against 28,296 LUT4 in the synthesis report of this machine), so
+its overuse is compared with the maps of b705e35 as an estimate only. The
+flow keeps the floorplan of round 8, and the release placement of round 10
+uses it unchanged. No RTL change against the congestion was made in this
+round: the next class, the beam logic spreading from its macros into the
+top centre, is not fixed, and the two attempts above are attempts one and
+two of the three that the release allows before every seed routed becomes
+a listed miss.
+
 ## Summary of clk_dp
 
 Every attempt below was routed to the end on the seeds listed, and each

@@ -260,3 +260,8 @@ a window in which COMMIT is still accepted), clk_est and queue resets,
 CONFIG_ERROR, the coefficient banks of the beam units, and a clk_ctl reset
 after power-on. The sizes are 3 commits, 3 pings, 1 clk_dp reset and 2
 clk_dl resets, and the larger runs above go one step further.
+
+`make model` was run again on commit dea7ae9 (the RTL of release 1.1; no
+model changed since 60c07f8), with rumur 2025.02.02 installed from Debian on
+this machine: every model reported `No error found`, commit_cycle.m with
+481,712 states in 14 s, and the whole target took 21 s.
