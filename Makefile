@@ -76,6 +76,8 @@ netlist-smoke:
 # ---- planted faults --------------------------------------------------------
 mutants:
 	$(PYTHON) tests/mutants/plant.py run
+	$(PYTHON) tests/unit/capture/run.py --mutants
+	$(PYTHON) tests/unit/est/run.py --mutants
 
 # ---- implementation ------------------------------------------------------
 -include flow/flow.mk

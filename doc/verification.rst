@@ -1238,7 +1238,10 @@ CI cases at seed 1 on the RTL of 4ed1667 (``runs/coverage/``). The netlist smoke
 (``runs/netlist/``). ``make mutants`` runs the planted faults of
 ``tests/mutants/table.csv`` in CI: four rows are checked, one of them in
 the pinout constraints, and three drawn rows are listed as equivalent with
-their reasons. The
+their reasons. It also runs the eight planted faults of
+``tests/unit/capture/run.py --mutants`` and the eight of
+``tests/unit/est/run.py --mutants``, so that a fault whose text no longer
+matches the RTL fails CI (one capture fault had gone stale this way). The
 derivation scripts in ``doc/derive/`` have been run, and their output is
 in the documents that cite them. ``runs/tb/full_scale/`` records the
 full-length run of full_scale.yaml (``make tb-full``), a run of its first

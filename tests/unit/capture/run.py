@@ -36,7 +36,7 @@ MUTANTS = [
      "assign newer    = 1'b0;", "rearm"),
     ("rtl/est/capture_buffer.sv", "if (waiting && !est_seen)                  send_pending <= 1'b1;",
      "", "est_reset"),
-    ("rtl/est/capture_buffer.sv", "assign abort    = state == RUNNING && |stream_reset;",
+    ("rtl/est/capture_buffer.sv", "assign abort    = state == RUNNING && |tap_reset;",
      "assign abort    = 1'b0;", "stream_reset"),
     ("rtl/est/capture_buffer.sv", "assign opens[b] = opening[b] && !lagging[b];",
      "assign opens[b] = opening[b];", "late_arm"),
