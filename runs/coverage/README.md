@@ -118,3 +118,19 @@ case passed, in 1,829 s at two cases at a time. `report_all.txt` and
 The capture buffer is at 99.1 % with the top-level collision cases. The least covered file is the host port (89.8 %, as above), then
 the result writer (90.9 %). The demodulator has fewer coverable lines
 than before (176), because its datapath registers lost their reset.
+
+## Run on the RTL of release 1.1 (commit dea7ae9)
+
+`make coverage` (every case file but full_scale, 34 cases, seed 1, two at a
+time) ran on the RTL of dea7ae9 in 930 s of wall clock after its build, and
+every case passed. The output is `report_dea7ae9.txt`; it was run without
+`--uncovered`, so no CI-set figure and no list of uncovered lines were
+made for this RTL.
+
+| Set | Lines | Covered | Line coverage |
+|---|---|---|---|
+| every case file but full_scale | 2,790 | 2,728 | 97.8 % |
+
+The least covered files are again the host port (89.8 %) and the result
+writer (90.9 %), for the causes given above. beam_unit.sv is at 98.3 % with
+the word-train RAMs.

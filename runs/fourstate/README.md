@@ -105,3 +105,8 @@ simulation without that edge can see.
 e839a40, whose demodulator, element bus and released-sample registers have
 no reset: `PASS 35 reads, outputs defined from 25.725 us to 69.517 us`,
 and both planted reset faults caught (qspi_oe_reset, downlink_shifter_reset).
+
+## Release 1.1
+
+`make fourstate` passed on the RTL of dea7ae9 in 23 s (worktree of that
+commit), and again inside the clean-clone `.ci/run` of the release.

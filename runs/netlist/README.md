@@ -112,3 +112,10 @@ model reported up to date.
   `generator.sound_raw` and `beam[3].unit.pending_desc`), which comes from
   the flattening of vectors and slows the model only.
 * The flow's netlist has `TRAIN_FRAMES` = 64 and was not simulated.
+
+## Run on the RTL of release 1.1 (commit dea7ae9)
+
+`make netlist-smoke` synthesized the RTL of dea7ae9 (164 s), built the
+netlist testbench (553 s, on a machine loaded by three other simulations)
+and ran short_pings on it: 2,617.5 us simulated in 239 s, 30 passed, 0
+failed.

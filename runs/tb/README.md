@@ -434,3 +434,15 @@ full-size run, line coverage, the netlist smoke test and the four-state
 run of the records in `runs/tb/full_scale/`, `runs/coverage/` and
 `runs/netlist/` are those of the RTL of e839a40 and were not repeated on
 this RTL; the four-state run is part of CI.
+
+## Every case on the RTL of release 1.1 (commit dea7ae9)
+
+`TB_CASES=all make tb-test` ran in a worktree of dea7ae9 with its own build
+folder, beside the coverage, netlist and full-size runs of the same commit
+(load about 7):
+
+    101 passed, 1 skipped in 1208.55s (0:20:08)
+
+The skipped test is the full-size case, which `make tb-full` ran (36 min,
+38 passed, `full_scale/`). The set now holds lag_ratio_steps, which is also
+in the CI set. Every reset case ran, not only the two of the rotation.

@@ -166,3 +166,23 @@ end, within the 2 ms of the requirement, and the rates stayed within
 *Budgets* section 2 (`runs/tb/rates.md`): element bus load 0.640, 128.00
 beam cycles per output every 200.00 cycles, 29.12 to 29.45 autocorrelator
 cycles per sample against 133.3.
+
+## Release 1.1 (commit dea7ae9)
+
+`make tb-full` ran full_scale with the rate counters on the RTL of dea7ae9,
+seed 1, in 36:05 on a machine shared with three other simulations, and
+kept its output (`output_dea7ae9.txt`). Every ping was bit-exact, 38 checks
+passed and none failed.
+
+    ping  window end   last cell  trailer    IRQ_N      last word  readout    to next start
+          us           +us        +us        +us        +us        us         us
+    0     30852.407    21.255     21.505     21.530     1263.960   1240.440   976.040
+    4     156292.407   21.280     21.530     21.555     1263.980   1240.440   not reached
+
+The figures are those of e839a40 to the nanosecond. The word trains delay
+the header and trailer inside the beam unit by about ten clk_dp cycles,
+which the trailer's 450-cycle lead and the readout rule absorb, so the last
+word of every ping still reaches the pins 1.264 ms after its window end.
+The rates are unchanged: element bus load 0.64000, 128.00 beam cycles per
+output every 200.00 cycles, 29.12 to 29.45 autocorrelator cycles per
+sample against 133.3.
