@@ -326,8 +326,19 @@ longer, so the hold slack is 7.46 ns plus t_g. The pad to SCK register
 path is 0.579 ns below the figure of section 5.3, so the command setup
 slack of this seed is t_g plus 0.14 ns. It holds the budget for t_g between
 0 and 6.50 ns. The decode is off the path, but the routes from the pads
-set it, so the margin still depends on the placement. The paragraph below
-is that of the 1.0 image.
+set it, so the margin still depends on the placement.
+
+On the committed seed of the release 1.1 run (seed 2 of the RTL of dea7ae9,
+``runs/full_device/qspi.txt``) the flip-flop to pad paths are 3.318 to
+3.824 ns (data) and 3.834 to 4.334 ns (enable), the first input flip-flops
+are reached in at most 3.469 ns, the worst pad to SCK register path is
+3.926 ns and CS_N reaches its loads in at most 3.447 ns. The enable path is
+0.218 ns shorter than on the 1.0 image, so the read data setup slack is
+6.94 ns less t_g, and the shortest data path 0.209 ns longer, so the hold
+slack is 7.24 ns plus t_g. The pad to SCK register path is 1.344 ns below
+the figure of section 5.3, so the command setup slack of the release image
+is t_g plus 0.90 ns, and the budget holds for t_g between 0 and 6.94 ns.
+The paragraph below is that of the 1.0 image.
 
 The released image therefore holds the budget for t_g between 0 and
 6.72 ns, an SCK insertion delay from the device pin between 0.921 + 2.080

@@ -247,9 +247,12 @@ dual-clock EBR      a RAM written in one domain and read in the other. No
 
 All crossings of the design are listed below. The routed figure of each
 bounded row is the largest routed delay over its instances on the
-committed seed of the release run (seed 2, RTL of 07b5d50,
-``runs/full_device/crossings.txt``), from ``flow/crossing_check.py``
-(section 2.4), and for a Gray-coded row the largest skew follows it. The
+committed seed of the release 1.0 run (seed 2, RTL of 07b5d50), from
+``flow/crossing_check.py`` (section 2.4), and for a Gray-coded row the
+largest skew follows it. The figures were not copied again from the release
+1.1 run, whose ``runs/full_device/crossings.txt`` passes every bound on all
+four seeds (row 31, for example, 1.381 ns with 0.683 ns of skew against
+20 ns). The
 rows without a bound are counted there as two groups: the reset
 synchronizers and asynchronous clears (304 endpoints, at most 5.61 ns) and
 the single-bit synchronizers (50 endpoints, at most 2.70 ns).

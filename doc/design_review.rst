@@ -1061,3 +1061,66 @@ trailer, which helps here. It did not check the LUT and slice cost of the
 two LUT RAMs per unit or the routing of the two 36-bit buses to the four
 units, because the plan gives no figures for them. Nor did it check how the
 tracker treats a descriptor that replaces a pending one.
+
+
+8 State on the release 1.1 RTL
+==============================
+
+The release checks were run on the RTL of dea7ae9 (VERSION 0x0001_0001),
+each in a worktree of that commit with an empty build folder, and ``.ci/run``
+and ``make seeds`` in a clean clone of the release commit. The table below
+gives the rows that each group of checks closes and its result. A row sits
+in the group of the widest check that it needs, and ``make ci`` is part of
+every group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Rows
+     - Release checks
+     - Result
+   * - 10f, R2, R6, R7, R10, S1, S2, W1 to W8
+     - ``make ci`` (unit testbenches with their planted faults, the CI set
+       of top-level cases, and since d3fda01 the planted faults of the
+       capture and estimator units)
+     - passed in the clean-clone ``.ci/run`` of the release (README,
+       Release 1.1). Beam unit 65 passed, capture faults 8 of 8 and
+       estimator faults 8 of 8 caught
+   * - 2, 4, 5, 6, 7, 10b, A, C, R1, R3, R4, R8, S3, T1, T2, T3
+     - ``make ci`` and ``TB_CASES=all make tb-test``, which runs all eleven
+       reset cases and the manual cases
+     - 101 passed, 1 skipped (the full-size case), ``runs/tb/README.md``
+   * - 3, M1 to M6
+     - ``make ci`` and ``make model``
+     - three models, no error found (``runs/model_check/README.md``)
+   * - 10a, B
+     - ``make ci``, ``TB_CASES=all make tb-test`` and ``make model``
+     - as the two rows above
+   * - 10c, 10d
+     - ``make ci``, ``TB_CASES=all make tb-test`` and ``make tb-full``
+     - 38 passed, five full-size pings bit-exact, last word 1.264 ms after
+       every window end (``runs/tb/full_scale/``). The 1.944 ms of a host
+       that starts 0.70 ms late comes from a run on an earlier RTL and was
+       not repeated
+   * - 1, 8, 9, 10e, 11a, R5, S4, S5
+     - ``make ci``, ``TB_CASES=all make tb-test`` for the reset cases of
+       row 1, and ``make seeds`` with ``make full`` on the committed seed
+     - the crossing, QSPI and resource figures of the release seed in
+       ``runs/full_device/`` (``crossings.txt``, ``qspi.txt``,
+       ``stat.txt``) and *Budgets* section 5.5. The figures written inside
+       rows 1, 8, 11b, S4 and S5 come from earlier runs and are kept as the
+       record of those runs
+
+The rows below are not closed by a run.
+
+* 11b, and the primary network term of row 8, because no figure for the
+  primary clock network delay was found. *Budgets* section 5.5 gives the
+  range of that delay over which the QSPI budget holds on the release seed.
+* R9 and S6, which changed documents only.
+* S7 in part, because a lane unlocked by four bad frames, a repeated
+  missing declaration, a drop after the window and an aborted trailer have
+  no top-level test.
+* The cases that rows S1 and S2 state as open stay open. The top-level runs
+  of rows S3 and T1 on the faulty RTL were made once and are not repeated.
+

@@ -356,22 +356,22 @@ Status section of the README keeps the current list.
 
    * - Item
      - State
-   * - Every seed routed
-     - The committed seed and seed 4 route within the 7,200 s limit and
-       meet every clock and hold (section 7.1). Seeds 1 and 3 met the
-       limit in router1, which is slowed by congestion where the control
-       of the four beam units gathers in the top centre of the die.
+   * - Routing time
+     - All four seeds route within the 7,200 s limit and meet every clock
+       and hold (section 7.1), seed 4 in 3,439 s of router1. The top centre
+       of the die stays congested where the logic of the four beam units
+       spreads from its block RAMs and multipliers, so a change of the
+       netlist can put a seed past the limit again.
    * - Hold margin against clock skew
      - nextpnr times the primary clock network without skew. No skew
        figure for speed grade 8 was found, so the margin of section 7.1
        rests on the assumption of *Clocks and resets* section 1.4.
-   * - QSPI command inputs
-     - The command decode lies between the pins and the first SCK
-       flip-flops (4.546 ns on the committed seed), so the QSPI budget
-       holds for a primary clock network delay between 0 and 6.72 ns,
-       with a command setup margin of 0.28 ns that depends on the
-       placement (*Budgets* section 5.5). A decode with one LUT from the
-       pins would bound that path on every seed.
+   * - QSPI clock network delay
+     - The command decode is one LUT from the pins, and the worst pad to
+       SCK register path of the committed seed is 3.926 ns. The QSPI
+       budget holds for a primary clock network delay between 0 and
+       6.94 ns, with a command setup margin of 0.90 ns plus that delay
+       (*Budgets* section 5.5). No figure for the delay itself was found.
    * - Downlink timing at the card
      - The card's setup and hold are not given by the requirements, and
        the budget uses assumed card figures. The 90 degree offset of the
@@ -393,9 +393,8 @@ Status section of the README keeps the current list.
        so a fault that a model shares with the hand-placed cells would
        not show in the netlist smoke test.
    * - Place and route time
-     - router1 takes 44 to 95 minutes on a seed that routes, so a seed
-       can meet the 7,200 s limit before it routes, above all on a shared
-       machine.
+     - router1 took 15 to 57 minutes per seed in the release run, with
+       nothing else on the machine, and takes longer on a shared machine.
 
 9 Choice of the long lag
 ========================

@@ -1227,14 +1227,12 @@ models
 demodulators, the estimator, the host port and sequencer, the card link,
 the capture buffer and ``bf_resets`` (``runs/ooc_*``), and the velocity
 statistics of the model (``runs/velocity/``). ``runs/full_device/`` holds
-the full-device runs. On the RTL of commit 892b350, ``make seeds`` routed
-seeds 2 (the committed seed) and 3, where every clock but clk_dp met its
-target with hold, every global was routed and every crossing was within
-its bound, while seeds 1 and 4 stalled in routing. clk_dp reached 113.47
-and 111.66 MHz against 120 MHz, so the timing row of section 2 is not met.
-The four-state run passes and runs in CI (``runs/fourstate/``). Line
-coverage is 96.9 % over every case file but full_scale and 95.9 % over the
-CI cases at seed 1 on the RTL of 4ed1667 (``runs/coverage/``). The netlist smoke test passes on the whole top with short_pings
+the full-device runs. On the RTL of release 1.1 (commit dea7ae9), ``make
+seeds`` in a clean clone routed all four seeds within the limit, and every
+clock, hold, global and crossing met its target on each of them, clk_dp at
+134.32 MHz on the committed seed 2. The four-state run passes and runs in
+CI (``runs/fourstate/``). Line coverage is 97.8 % over every case file but
+full_scale at seed 1 on the RTL of dea7ae9 (``runs/coverage/``). The netlist smoke test passes on the whole top with short_pings
 (``runs/netlist/``). ``make mutants`` runs the planted faults of
 ``tests/mutants/table.csv`` in CI: four rows are checked, one of them in
 the pinout constraints, and three drawn rows are listed as equivalent with

@@ -54,45 +54,55 @@ Outside CI:
 ## Status
 
 Every figure below names the commit or the run record it comes from. The
-image is built from the RTL of commit 07b5d50 (round 6 of
-`runs/full_device/README.md`), with the constraints and floorplan of that
-commit. The commits after it change documents, run records, tests and flow
-scripts; `rtl/` is the same, and the one placement option added since
-(`--placer-heap-cell-placement-timeout 0`) only removes an error check
-that seeds 2 and 4 never reached. It replaces the earlier 1.0 image of
-e839a40 (SHA-256 `e513912e...`), and like it reads VERSION 1.0.
+image is release 1.1, built from the RTL of commit dea7ae9 with the
+constraints and floorplan of that commit, and it reads VERSION 0x0001_0001.
+The release run was a clean clone of commit d3fda01 (the same `rtl/`,
+`constraints/` and `flow/` as dea7ae9 but for the planted-fault list of
+`make mutants`) with an empty build folder and an empty HOME, which ran
+`.ci/run` and then `make seeds` with nothing else on the machine. The
+commits after d3fda01 change documents and run records only. Release 1.0
+(RTL of 07b5d50) is kept below for comparison.
 
-### Release 1.1 candidate (RTL of b705e35)
+### Release 1.1 (RTL of dea7ae9)
 
-The RTL of b705e35 sends the beam header and trailer as 32-bit word trains
-into LUT RAM in each beam unit, decodes the QSPI command one LUT from the
-pins and reads VERSION 0x0001_0001. Round 8 of `runs/full_device/README.md`
-placed it with `make seeds` (the files of `runs/full_device/` are now from
-that round). It is a candidate: the clean-clone release run and the release
-checks below were not made on it.
+| Check | Result | Record |
+|---|---|---|
+| `.ci/run`, clean clone of d3fda01, empty build folder and HOME | passed in 14.6 min (lint, tables, 141 model tests, four-state, every unit testbench, CI set 62 passed and 18 skipped, synthesis, pack, planted faults, input depth). Netlist SHA-256 `7f9cfc43...`, 28,129 LUT4, 39,553 flip-flops | this section |
+| `make seeds` in the same clone, alone on the machine | every seed routed within the 7,200 s limit: HeAP 121 to 153 s, router1 1,136 s (seed 2), 918 s (seed 1), 1,028 s (seed 3) and 3,439 s (seed 4); route_check 100,484 nets, 0 unrouted, and crossing_check pass on all four | `runs/full_device/seeds.txt`, `runs/full_device/README.md` round 10 |
+| clk_dp and every other clock, hold, routed crossings | every clock and hold pass on all four seeds. clk_dp 134.32 MHz (+0.888 ns) on the committed seed 2, 129.58, 132.78 and 136.41 MHz on seeds 1, 3 and 4. Hold margin +0.407 ns on clk_dp of the committed seed, +0.342 ns on the card clocks | `runs/full_device/timing.txt`, `crossings.txt`, `round10/` |
+| Bitstream of the committed seed 2 | SHA-256 `93fdef44e02e600f53522d7d9bb78898bc1e3250345e7b0538b8f58fa63fb15f`, 1,333,073 bytes, from `make full` in the same clone | `runs/full_device/handoff_tables.rst` |
+| QSPI | pad to SCK register 3.926 ns with the decode one LUT from the pins (`make input-depth` in CI). Command setup slack t_g + 0.90 ns, read setup 6.94 ns less t_g, hold 7.24 ns plus t_g, so the budget holds for a primary network delay t_g from 0 to 6.94 ns | *Budgets* section 5.5, `runs/full_device/qspi.txt` |
+| `TB_CASES=all` | 101 passed, 1 skipped (the full-size case), RTL of dea7ae9 | `runs/tb/README.md` |
+| `make tb-full` | 38 passed, five full-size pings bit-exact, last word 1.264 ms after every window end, rates within budget, RTL of dea7ae9 | `runs/tb/full_scale/` |
+| `make coverage` | 97.8 % of `rtl/` lines over every case file but full_scale, every case passed, RTL of dea7ae9 | `runs/coverage/` |
+| `make netlist-smoke` | short_pings on the netlist of dea7ae9, 30 passed, 0 failed | `runs/netlist/` |
+| `make fourstate` | passed on dea7ae9 and in the `.ci/run` above | `runs/fourstate/` |
+| `make model` | three models, no error found, on dea7ae9 | `runs/model_check/` |
+| Design review | every row of `doc/design_review.rst` mapped to the check that closes it on this RTL, or stated as not closed, in its section 8. A review of the word-train change (section 7, W1 to W8) found one medium fault, fixed in dea7ae9 | `doc/design_review.rst` |
+| LAG_RATIO for the host | velocity statistics at every ratio and one fast case (200 pings each, commit b705e35), lag_ratio_steps bit-exact in the CI set | *Hand-off* section 9, `runs/velocity/lag_ratio/` |
 
-| Check | Result on the RTL of b705e35 |
-|---|---|
-| `make seeds` | seeds 2, 1 and 3 routed (router1 2,058, 846 and 2,974 s); seed 4 stopped by the 7,200 s limit at 59,240 unrouted arcs |
-| clk_dp | committed seed 2 141.72 MHz (+1.277 ns), seed 1 134.10 MHz, seed 3 143.33 MHz; every other clock and hold pass on all three; route_check and crossing_check pass on all three |
-| Bitstream of seed 2 | SHA-256 `a5e49c3a6b25ab389066edd6740cd6e13772655abc2ea8027831ee5f6aa54097`, 1,345,404 bytes (`make full`) |
-| QSPI | pad to SCK register 4.691 ns; command setup slack t_g + 0.14 ns, budget held for t_g from 0 to 6.50 ns (*Budgets* section 5.5) |
-| Unit testbenches | beam 43 passed (with the word-train bench and four planted faults), host 31 passed |
-| CI set of top-level cases | 61 passed, 18 skipped |
-| `lag_ratio_steps` top-level case | passed bit-exact (31 checks) in a copy of the testbench with the VERSION constant of 1.1; not in the CI set (114 s of simulation) and not rerun in this tree |
-| LAG_RATIO velocity figures | 200 pings per ratio, `runs/velocity/lag_ratio/`, host guidance in *Hand-off* section 9 |
-| Not run on this RTL | `.ci/run` on a clean clone, `TB_CASES=all`, `make tb-full`, `make coverage`, `make netlist-smoke`, `make model`, `make congestion`, hand-off tables |
+Against the candidate figures of round 8 (RTL of b705e35), the release
+netlist differs only by the descriptor register without reset (design
+review W1), and its seeds route differently: seed 4, which round 8 stopped
+at the limit, routed in 3,439 s, and the committed seed went from 141.72 to
+134.32 MHz and from 2,058 to 1,136 s of router1. Round 8 ran beside helper
+simulations and this run alone, so part of the time difference is the
+machine. No congestion fix lies between the two, so the four routed seeds
+show that this netlist routes, not that the top-centre congestion is gone
+(`runs/full_device/README.md`, rounds 9 and 10).
 
-The image below stays the release until those are made.
+### Release 1.0 (RTL of 07b5d50)
 
-### Release image
+The files of `runs/full_device/` that this table cites for 1.0 are those
+of commit 3ba8655, before round 8 replaced them. `round6/` keeps the seed
+records of the 1.0 run.
 
 | Check | Result | Record |
 |---|---|---|
 | `.ci/run` on a clean clone with an empty build folder and an empty HOME | passed in 16.9 min on commit 0dc5cdf (RTL of 07b5d50); its synthesized netlist is byte for byte the one that the seeds placed (SHA-256 `61666b57...`) | this section |
-| `make seeds` (committed seed 2 and seeds 1, 3, 4) | seeds 2 and 4 routed within the 7,200 s limit; seeds 1 and 3 did not (the first runs stopped by hand to free the machine, the runs made again stopped by the limit at 57,589 and 76,445 unrouted arcs) | `runs/full_device/seeds.txt`, `runs/full_device/README.md` rounds 6 and 7 |
-| clk_dp and every other clock, hold, routed crossings | every clock and hold pass on the committed seed 2: clk_dp 126.23 MHz (+0.411 ns), clk_est 110.00 MHz, 102,172 nets routed, every crossing within its bound. Seed 4 passes as well, clk_dp 123.29 MHz (+0.222 ns) | `runs/full_device/timing.txt`, `crossings.txt`, `round6/` |
-| Bitstream of the committed seed | SHA-256 `78733fb48f749bf787696ef7b96706207f9ff0daa1ffa3cd86d082db024673f1`, 1,367,748 bytes | `runs/full_device/handoff_tables.rst` |
+| `make seeds` (committed seed 2 and seeds 1, 3, 4) | seeds 2 and 4 routed within the 7,200 s limit; seeds 1 and 3 did not (the first runs stopped by hand to free the machine, the runs made again stopped by the limit at 57,589 and 76,445 unrouted arcs) | `round6/seeds.txt`, `runs/full_device/README.md` rounds 6 and 7 |
+| clk_dp and every other clock, hold, routed crossings | every clock and hold pass on the committed seed 2: clk_dp 126.23 MHz (+0.411 ns), clk_est 110.00 MHz, 102,172 nets routed, every crossing within its bound. Seed 4 passes as well, clk_dp 123.29 MHz (+0.222 ns) | `round6/`, `timing.txt` and `crossings.txt` at 3ba8655 |
+| Bitstream of the committed seed | SHA-256 `78733fb48f749bf787696ef7b96706207f9ff0daa1ffa3cd86d082db024673f1`, 1,367,748 bytes | `handoff_tables.rst` at 3ba8655 |
 | `TB_CASES=all` | 100 passed, 1 skipped (the full-size case) on commit 45a87e9 (RTL of 07b5d50) | `runs/tb/README.md` |
 | CI set of top-level cases and every unit testbench | 61 passed and 18 skipped (top level), every unit testbench passed, in the CI run above (RTL of 07b5d50) | this section |
 | `make tb-full` | on the RTL of e839a40, before the trailer change: 38 passed, five full-size pings bit-exact, last word 1.264 ms after each window end, rates within budget; not repeated on 07b5d50 | `runs/tb/full_scale/`, `runs/tb/rates.md` |
@@ -109,33 +119,33 @@ The image below stays the release until those are made.
 | RTL matches the model bit for bit on every ping record, header and trailer, and on the capture window, including a mid-ping commit, a commit at the cut-off, card dropouts, an absent card, drifting card clocks with narrow eyes, lock loss and rejoin, a host stall with a whole ping dropped, 256 cells, the longest lag and window, and a full-scale coded echo | `runs/tb/` |
 | Beam capture collisions at the top level against the model: an arming during a capture, two armings before one header, an arming inside a clk_est reset, a clk_dp reset during a capture | `tests/cases/capture_collisions.yaml`, `capture_dp_reset.yaml`, `runs/tb/README.md` |
 | Every reset and loss alone in mid-traffic (clk_ctl by reconfiguration, clk_dp, clk_est, clk_dl, queue, a card's capture domain by a clock stop, PLL lock loss), each with a host access whose first SCK edge is checked to fall in the first clk_ctl cycle after the reset | `tests/cases/reset_*.yaml`, `runs/tb/resets.md` |
-| Full-size pings (256 cells, 4 beams, W = 256, Ll = 512) bit-exact and read within 2 ms of the window end at 50 MHz in 7-record bursts, drained on interrupts: last word 1.264 ms after every window end on the RTL of e839a40 | `runs/tb/full_scale/` |
-| Datapath rates at full size against *Budgets* section 2: element bus load 0.640 (budget 0.64), 128 beam cycles per 200-cycle output, 29.1 to 29.6 autocorrelator cycles per sample (budget 133.3), RTL of e839a40 | `runs/tb/rates.md`, `runs/tb/full_scale/` |
+| Full-size pings (256 cells, 4 beams, W = 256, Ll = 512) bit-exact and read within 2 ms of the window end at 50 MHz in 7-record bursts, drained on interrupts: last word 1.264 ms after every window end on the RTL of dea7ae9 (and of e839a40) | `runs/tb/full_scale/` |
+| Datapath rates at full size against *Budgets* section 2: element bus load 0.640 (budget 0.64), 128 beam cycles per 200-cycle output, 29.1 to 29.6 autocorrelator cycles per sample (budget 133.3), RTL of dea7ae9 | `runs/tb/rates.md`, `runs/tb/full_scale/` |
 | CARD_COUNTERS fields and PINGS_DROPPED driven to saturation at their full widths, held at all ones | `runs/tb/saturation.md` (unit testbenches, CI) |
-| VERSION (0x038) reads 0x0001_0000 beside ID, checked in the host unit and at the top level | *Interface* section 1.2 |
+| VERSION (0x038) reads 0x0001_0001 beside ID, checked in the host unit and at the top level | *Interface* section 1.2 |
 | Queue-threshold and ping-complete interrupts set and cleared at their stated levels, checked at the IRQ_N pin | `tests/cases/irq_thresholds.yaml` (CI) |
 | Mirror azimuth at least 30 dB down from 1300 to 1700 m/s, and the wrong rotation sign fails | `tests/model/test_planewave.py`, planted fault 4 in `tests/mutants/table.csv` |
 | Cell phase within 1 LSB of atan2 for every nonzero sum from 2^0 to 2^45 | `tests/model/test_cordic.py`, `tests/unit/est/` |
 | Velocity error statistics from the scene (400 pings) | `runs/velocity/` |
 | Frozen pinout, every port on its pin with its I/O standard, card clocks on dedicated PCLKT routing | `runs/pinout/`, `doc/pinout.rst` |
-| Every changed unit closes out of context at 160 MHz: demodulator 176.6 to 177.7 MHz, link receiver 172.5 MHz (RTL of be5ab63), beam unit 208.3 MHz (RTL of 07b5d50) | `runs/ooc_*/` |
-| clk_dp at 120 MHz on the committed seed and one of three others: 126.23 MHz on seed 2 and 123.29 MHz on seed 4, with every other clock and hold, every global routed, route and crossing checks passing on both | `runs/full_device/timing.txt`, `route_check.txt`, `round6/` |
+| Every changed unit closes out of context at 160 MHz: demodulator 176.6 to 177.7 MHz, link receiver 172.5 MHz (RTL of be5ab63), beam unit 190.0 MHz (RTL of dea7ae9, with the word trains) | `runs/ooc_*/` |
+| clk_dp at 120 MHz, every other clock and hold, every global routed, route and crossing checks, on all four seeds of one netlist within the 7,200 s limit: 134.32 MHz on the committed seed 2, 129.58, 132.78 and 136.41 MHz on seeds 1, 3 and 4 (RTL of dea7ae9; release 1.0 met it on seeds 2 and 4 only) | `runs/full_device/timing.txt`, `seeds.txt`, `round10/` |
 | Hold analysed by nextpnr on every clock and reported per clock, with a self-test that must fail on a design built to violate hold | `flow/timing_report.py`, `make hold-selftest` (CI) |
 | Every clock crossing listed, and every routed crossing endpoint matched to a row of the crossing table and within its bound, the DELAYF controls (row 5) included | `flow/crossing_check.py`, `runs/full_device/crossings.txt` |
 | QSPI, downlink and DELAYF budgets from routed figures, with the figures that no source gives named as assumptions | *Budgets* section 5, *Clocks and resets* sections 1.4 and 2.2, `runs/full_device/budgets_note.md` |
 | Commit protocol and card link rules model-checked | `runs/model_check/` |
-| Line coverage of `rtl/` at least 90 %: 97.7 % over every case file but the full-size one, 96.4 % over the CI set (RTL of e839a40, not repeated on 07b5d50) | `runs/coverage/` |
-| Four-state run of `bf_top` (CI) and netlist smoke test (RTL of e839a40) | `runs/fourstate/`, `runs/netlist/` |
-| Design review of the plan, of the changed plan and of the capture buffer and recovery rules, every row with its fix and test or the reason it stays open | `doc/design_review.rst` |
+| Line coverage of `rtl/` at least 90 %: 97.8 % over every case file but the full-size one (RTL of dea7ae9) | `runs/coverage/` |
+| Four-state run of `bf_top` (CI) and netlist smoke test (RTL of dea7ae9) | `runs/fourstate/`, `runs/netlist/` |
+| Design review of the plan, of the changed plan, of the capture buffer and recovery rules and of the word trains, every row with its fix and test or the reason it stays open, and mapped to the release check that closes it on the RTL of dea7ae9 | `doc/design_review.rst` |
 | Hand-off document with the rebuild command, bitstream hash, pins, clocks, registers, timing of every seed and resources | `doc/handoff.rst` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Every seed routed within the flow's limit | on the RTL of b705e35 (round 8) three of four seeds route, the committed seed with router1 at 2,058 s; seed 4 stopped at the 7,200 s limit at 59,240 unrouted arcs and has no heat map yet. Before that, not met after four further attempts (rounds 4 to 7). On the released RTL seeds 2 and 4 routed within the 7,200 s limit (router1 5,658 s and 2,641 s); seeds 1 and 3, placed again while four runs shared the machine, met the limit at 57,589 and 76,445 unrouted arcs. What limits router1 is the congestion in the top centre of the die, columns 56 to 75 and rows 4 to 31, where the control of all four beam units gathers around the descriptor and trailer registers they share (`runs/full_device/round6/congestion_*.txt`). Routing time varies from 44 to over 100 minutes between seeds of one netlist |
-| Hold margin against clock skew | no primary-clock skew figure for speed grade 8 was found in the sources available here; the margin (0.327 ns on clk_dp and 0.342 to 0.407 ns on the other clocks of the committed seed) rests on the assumption stated in *Clocks and resets* section 1.4 |
-| QSPI command inputs | the command decode sits between the pins and the first SCK flip-flops. On the committed seed that path is 4.546 ns, so the budget holds for a primary clock network delay from 0 to 6.72 ns with 0.28 ns of command setup margin, which depends on the placement (*Budgets* section 5.5). A decode with one LUT from the pins (85e0c8e) gave 3.761 ns in round 7, but its netlist did not meet the release rule and it was withdrawn |
+| Congestion in the top centre | every seed of the release netlist routes (seed 4 in 3,439 s, 48 % of the limit), but router2's maps of the word-train netlist still peak at columns 52 to 75, rows 4 to 31, where the logic of the four beam units spreads from its block RAMs and multipliers among the sequencer, the dropout tracker and the descriptor crossing, and on seeds 4 and 1 over the host registers (`runs/full_device/round9/`). Two placement trials against it (beam flip-flops in their regions, estimator macros in the lower half) were rejected from their maps, and no fix was made, so a change of the netlist can again put a seed past the limit |
+| Hold margin against clock skew | no primary-clock skew figure for speed grade 8 was found in the sources available here; the margin (0.407 ns on clk_dp and 0.342 to 0.407 ns on the other clocks of the committed seed of release 1.1) rests on the assumption stated in *Clocks and resets* section 1.4 |
+| QSPI primary clock network delay | no figure for the delay t_g of the SCK network was found. With the decode one LUT from the pins, the committed seed of release 1.1 holds the budget for t_g from 0 to 6.94 ns, with a command setup slack of t_g + 0.90 ns that still depends on the routes from the pads (*Budgets* section 5.5) |
 | Downlink at the card | the requirements give no card setup or hold, so the budget uses assumed card figures and leaves 2.60 ns for four device terms that no source gives |
 | DELAYF control pulses | the bound is met (1.90 ns against 33.3 ns on the committed seed), but the DELAYF minimum pulse width is assumed |
 | Beam clamp at the top level | no echo at the pins can reach it (31,681 of 32,767 with a clipped coded echo and the largest gain), so it is exercised only by `tests/unit/beam/` |
@@ -158,12 +168,19 @@ The image below stays the release until those are made.
 - The saturation tests force the counters' event inputs rather than
   driving frames and trailers, so the real event paths are covered only by
   the exact-count runs.
-- router1 takes 44 to 95 minutes on a seed that routes, and more when the
-  machine is shared, so a seed can meet the flow's limit of 7,200 s before
-  it routes (`runs/full_device/README.md`, rounds 6 and 7).
-- The image of 07b5d50 reads VERSION 0x0001_0000 like the earlier image
-  of e839a40, so only the bitstream hash tells the two apart. The next
-  change of the RTL moves VERSION on.
+- router1 took 15 to 57 minutes per seed in the release run with nothing
+  else on the machine, and has taken up to the flow's limit of 7,200 s on
+  earlier netlists and on a shared machine (`runs/full_device/README.md`,
+  rounds 6 to 10).
+- Four cases of the word-train review have no directed test: a gap
+  inside a matched trailer train (W3), a matched trailer that arrives after
+  the abort has started (W4), a header word 0 in the cycle of the take
+  (W5) and a descriptor strobe in the first clk_dp cycle after a reset
+  (W8). The RTL handles each by the rule of *RTL structure* section 2.4,
+  read from the code, and `doc/design_review.rst` section 7 gives the
+  reasoning.
+- The LAG_RATIO statistics used 200 pings per ratio, one scene, and the
+  fast case ran at ratio 2 only (*Hand-off* section 9).
 - nextpnr 0.11.1 computes HeAP's per-cell attempt limit in a 32-bit int
   that wraps for this design, so the flow passes
   `--placer-heap-cell-placement-timeout 0` (`flow/flow.mk`).

@@ -583,6 +583,49 @@ top centre, is not fixed, and the two attempts above are attempts one and
 two of the three that the release allows before every seed routed becomes
 a listed miss.
 
+## Round 10: release 1.1, every seed routed
+
+The release run was a clean clone of d3fda01 (RTL of dea7ae9, floorplan of
+round 8) with an empty build folder and an empty HOME. `.ci/run` passed in
+14.6 min, and `make seeds` then placed the netlist (SHA-256 `7f9cfc43...`,
+28,129 LUT4, 39,553 flip-flops) on the four seeds side by side with nothing
+else on the machine. `make full` and `make handoff HANDOFF_COMMIT=d3fda01`
+followed in the same clone, and the files of this folder are theirs.
+
+| Seed | HeAP s | Router1 s | clk_dp MHz | Slack ns | Other clocks, hold | Route, crossings |
+|---|---|---|---|---|---|---|
+| 2 (committed) | 151 | 1,136 | 134.32 | +0.888 | pass | pass (100,484 nets) |
+| 1 | 153 | 918 | 129.58 | +0.616 | pass | pass |
+| 3 | 122 | 1,028 | 132.78 | +0.802 | pass | pass |
+| 4 | 131 | 3,439 | 136.41 | +1.002 | pass | pass |
+
+Every seed routed within the 7,200 s limit, the longest (seed 4) in 48 %
+of it. Against round 8 on the netlist of b705e35, which ran beside helper
+simulations, router1 of the committed seed went from 2,058 to 1,136 s and
+seed 4 from the limit at 59,240 arcs to 3,439 s. The netlist differs from
+that of round 8 only by the descriptor crossing's register without reset
+(design review W1). No change against the congestion was made in between
+(round 9), so the gain cannot be given to a fix: it is the spread of
+router1 between netlists that differ slightly, and the rounds differ in
+machine load as well. Seed 4 converged slowly as in round 8 (44,931 arcs
+after 1,423 s, 17,684 after 2,349 s, 4,628 after 3,252 s), so the top
+centre congestion of round 9 remains and a small change of the netlist can
+again put a seed past the limit.
+
+The bitstream of seed 2 has the SHA-256
+`93fdef44e02e600f53522d7d9bb78898bc1e3250345e7b0538b8f58fa63fb15f`
+(1,333,073 bytes). The QSPI figures of the committed seed (`qspi.txt`) are
+3.318 to 3.824 ns from flip-flop to data pad, 3.834 to 4.334 ns for the
+enables, at most 3.469 ns from a pad to the first input flip-flops, 3.926
+ns from a pad to an SCK register and at most 3.447 ns for CS_N
+(*Budgets* section 5.5). The hold margin is +0.407 ns on clk_dp of the
+committed seed and +0.327 ns on seeds 1 and 3.
+
+Files: `round10/pnr_times.txt`, `round10/timing_seed1.txt`,
+`round10/timing_seed3.txt`, `round10/timing_seed4.txt`, `seeds.txt`,
+`handoff_tables.rst`, and the committed seed's reports at the top of this
+folder.
+
 ## Summary of clk_dp
 
 Every attempt below was routed to the end on the seeds listed, and each
@@ -600,6 +643,7 @@ met every other clock and hold on every seed that routed.
 | round 6, release | 07b5d50 | registered trailer load, unmerged beam inputs | 2, 4 | 126.23, 123.29 | 2 of 2, the committed seed and seed 4 (seeds 1 and 3 stopped by the limit) |
 | round 7 | 85e0c8e | round 6 with the QSPI decode off the pins | 2 | 135.35 | 1 of 1 (seed 3 stopped by the limit, seeds 1 and 4 stopped by hand) |
 | round 8 | b705e35 | header and trailer as 32-bit word trains into LUT RAM, QSPI decode off the pins | 2, 1, 3 | 141.72, 134.10, 143.33 | 3 of 3 (seed 4 stopped by the limit at 59,240 arcs) |
+| round 10, release 1.1 | dea7ae9 | descriptor crossing register without reset (no congestion change) | 2, 1, 3, 4 | 134.32, 129.58, 132.78, 136.41 | 4 of 4, every seed routed |
 
 On the RTL of 07b5d50 the committed seed meets clk_dp with 0.411 ns to
 spare and seed 4 with 0.222 ns, so the release rule, 120 MHz on the
@@ -619,11 +663,14 @@ a time into each unit's stream) is the next change, and it was not made.
 On the RTL of b705e35 (round 8) the word trains brought three of four
 seeds inside the limit, the committed seed at 141.72 MHz with router1 at
 2,058 s. Seed 4 did not route within 7,200 s, so every seed routed is still
-not met. The files of this folder (`timing.txt`, `route_check.txt`,
+not met on that netlist. On the RTL of dea7ae9 (round 10, release 1.1) all
+four seeds routed within the limit and met every clock and hold, so every
+seed routed is met for the release netlist, without a fix of the remaining
+congestion. The files of this folder (`timing.txt`, `route_check.txt`,
 `crossings.txt`, `pins.txt`, `qspi.txt`, `stat.txt`, `versions.txt`,
-`placement.png`, `seeds.txt`) are now those of `make seeds` and `make
-full` on seed 2 of round 8. The paragraph below describes the files of
-round 6 as they were. They were those of `make full PLACER_OPTS=` on seed 2 of round
+`placement.png`, `seeds.txt`, `handoff_tables.rst`) are now those of `make
+seeds`, `make full` and `make handoff` on seed 2 of round 10. The paragraph
+below describes the files of round 6 as they were. They were those of `make full PLACER_OPTS=` on seed 2 of round
 6, which reused its routed design (the empty option keeps the stamp of
 the run, made before the option existed, so nothing was placed again).
 `seeds.txt` is the seeds summary of the same build folder. `.ci/run` on

@@ -104,6 +104,13 @@ LUT4 and 2,621 flip-flops, and the worst path is now the word count through
 the output word multiplexer into `out_data` (1.12 ns logic, 3.69 ns
 routing, 4.80 ns).
 
+On the RTL of dea7ae9 (header and trailer as word trains into LUT RAM,
+release 1.1) the same command gave 190.01 MHz against 160 MHz asked, with
+2,005 TRELLIS_COMB, 2,060 flip-flops and 16 LUT RAM write cells. The worst
+path (5.26 ns) runs from the stream-full flag through the output load
+decode to an enable of the sample counters. The unit stays more than a
+third faster than its 120 MHz clock.
+
 ## 4 Not checked
 
 - nextpnr reports no path inside a registered MULT18X18D, from its input
