@@ -892,12 +892,25 @@ copy in cycle t+3+k. A card sample is 50 clk_dp cycles (120 MHz against
        word and a non-matching word 0 in the middle of a matched train.
        Check that no trailer is present and that the abort follows once
        the next descriptor is pending.
-     - No change. ``word_feed`` sends words 0 to 6 in seven consecutive
-       cycles and restarts at word 0 on a load, and the units and the
-       feeds share the reset of clk_dp, so a gap cannot reach a unit.
+     - Fixed in the RTL of release 1.2 as proposed. The unit counts the
+       words of a train in progress, and a gap or a word out of order ends
+       the train, so that no trailer is taken and no descriptor becomes
+       pending (*RTL structure* section 2.4). The feeds never send such a
+       train, but a reset of one unit during a train, or a fault, can. The
+       release 1.1 RTL failed the gap test below, taking a trailer that had
+       lost one of words 1 to 5 with a stale RAM word, and keeping
+       ``trailer_loading`` set without word 6, which stopped the stream.
        tests/unit/beam/ ``tb_word_rules`` runs "replaced" and "headless"
-       show a restarted train and words without their word 0. A gap
-       inside a matched trailer train is not tested and stays open
+       show a restarted train and words without their word 0. The run
+       "trailer_restart" puts word 0 of the next ping's train after each of
+       words 0 to 5 of a matched train and catches the planted fault "new
+       word 0 keeps matched trailer". The run "trailer_gap" drops each of
+       words 1 to 6 of a matched train and checks that no trailer is
+       present and that the aborted trailer closes the ping once the next
+       descriptor is pending. It catches the planted fault "gap keeps
+       trailer train". The run "header_gap" drops each of words 1 to 6 of
+       a header train, checks that no descriptor becomes pending, and
+       catches the planted fault "gap keeps header train"
    * - W4
      - A matched trailer arrives after the abort has started. Ping 12
        writes its last sample with no trailer. Descriptor 13 is pending at
@@ -921,8 +934,11 @@ copy in cycle t+3+k. A card sample is 50 clk_dp cycles (120 MHz against
        flag, which blocks any later match, and the ping number changes
        at the take, so a late trailer of ping 12 is not taken. The
        ``tb_word_rules`` run "abort_blocked" and its planted fault cover
-       the same-cycle case. A trailer arriving after the abort has started
-       has no directed test
+       the same-cycle case. The run "late_trailer" moves trailer word 0
+       from one cycle before the abort condition to two cycles after the
+       take of the next ping, which falls eight cycles after the abort
+       condition, and catches the planted fault "trailer matched in
+       ST_IDLE"
    * - W5
      - A take and a word 0 fall in the same cycle. *RTL structure*
        section 2.4 uses "taken" but never defines it. Descriptor 13 is
@@ -946,7 +962,9 @@ copy in cycle t+3+k. A card sample is 50 clk_dp cycles (120 MHz against
        take has priority and the train writes the slot that the take
        leaves. ``tb_word_rules`` "header_slot" writes a train during
        ST_HEADER and catches a planted fault that reads the written slot.
-       A word 0 forced into the cycle of the take has no directed test
+       The run "take_word0" puts word 0 of a third descriptor from two
+       cycles before the take to two cycles after it and catches the
+       planted fault "word 0 slot ignores take"
    * - W6
      - The latency cannot be checked as written. Both feeds start two
        cycles after their strobes, and every unit registers both buses in
@@ -1010,7 +1028,13 @@ copy in cycle t+3+k. A card sample is 50 clk_dp cycles (120 MHz against
        reset by a copy of the same depth, so no strobe comes before the
        units leave reset (*RTL structure* section 2.4). The top-level
        cases reset_dp and reset_dp_cutoff send descriptors after a clk_dp
-       reset, but not in its first cycle
+       reset. tests/unit/beam/ ``tb_reset_release`` strobes a descriptor
+       in the first cycle after the tracker copy of rst_dp releases. This
+       follows the power-on reset and twelve clk_dp resets, which fall in
+       a header train, ST_WAIT, ST_HEADER, ST_SAMPLES, ST_TRAILER or an idle
+       unit. It checks that all four units have the descriptor pending ten
+       cycles later and that every beam stream carries its header, and
+       catches the planted fault "descriptor pending from reset"
 
 The following cases were worked and gave no finding.
 

@@ -155,11 +155,16 @@ Each beam unit registers both buses in a copy of its own and writes the
 words into LUT RAM: the header into one of two slots of 8 words, the
 trailer into a RAM of 8 words. The unit follows the rules below.
 
-* A header train is taken from word 0 to word 6. The descriptor is pending
-  from the cycle after word 6, and a word 0 withdraws a pending descriptor
-  that has not been taken, which the new train then replaces. Words that
-  arrive without their word 0, for example after a reset of the unit
-  during a train, are not taken.
+* A train is taken only if words 0 to 6 arrive in seven consecutive
+  cycles with their indices in order. A gap, a repeated index or any other
+  word out of order ends the train in progress and discards it, and a new
+  word 0 starts a new train. A train is therefore being written for at
+  most seven cycles.
+* A header train that is taken makes its descriptor pending from the cycle
+  after word 6, and a word 0 withdraws a pending descriptor that has not
+  been taken, which the new train then replaces. Words that arrive without
+  their word 0, for example after a reset of the unit during a train, are
+  not taken.
 * The header slot that a train writes is never the slot of the running
   ping, whose words leave in ST_HEADER.
 * A trailer train is taken when its word 0 matches the ping number of the
@@ -169,8 +174,10 @@ trailer into a RAM of 8 words. The unit follows the rules below.
 
 With the load strobe in cycle t, word k is on the train bus in cycle
 t+2+k and in the unit's copy in cycle t+3+k. The descriptor is pending and
-the trailer present from cycle t+10. A take of the pending descriptor and a
-word 0 in the same cycle give the take priority, and the new train writes
+the trailer present from cycle t+10. An idle unit takes the pending
+descriptor in the cycle in which it leaves ST_IDLE for ST_LOAD, three load
+cycles and the wait for the window start before ST_HEADER. A take of the
+pending descriptor and a word 0 in the same cycle give the take priority, and the new train writes
 the slot that the take leaves. The window fields of the unit (ping number,
 start, lengths) are captured from the header words and become valid with
 the pending descriptor. The feeds are reset by rst_dp, and a descriptor

@@ -928,12 +928,27 @@ unless every such variant fails. The testbenches are listed below.
        ``trailer_mismatch`` trailers of other pings are ignored in
        ST_SAMPLES and ST_TRAILER, a second trailer of the running ping is
        ignored, and a ping with no matching trailer is closed by the next
-       descriptor with the aborted trailer. Each run must fail on a fault
-       planted in ``beam_unit`` for it, in the same order: the abort no
-       longer blocked by ``trailer_loading``, a word 0 that keeps a pending
+       descriptor with the aborted trailer. In ``trailer_restart`` word 0
+       of the next ping's trailer follows each of words 0 to 5 of a matched
+       train, and the ping must be closed with the aborted trailer once the
+       next descriptor is pending. ``trailer_gap`` expects the same when
+       one of words 1 to 6 is lost. In ``late_trailer`` the trailer of a
+       ping waiting in ST_TRAILER arrives with its word 0 from one cycle
+       before the abort condition to two cycles after the take of the next
+       ping. The ping is closed by its own trailer up to the cycle of the
+       abort condition and by the aborted one after it, and the next ping
+       by its own. In ``take_word0`` a header word 0 arrives from two
+       cycles before the take of a pending descriptor to two cycles after
+       it. Before the take it withdraws that descriptor, and from the take
+       on both headers leave intact. Each run must fail on a fault planted
+       in ``beam_unit`` for it, in the same order: the abort no longer
+       blocked by ``trailer_loading``, a word 0 that keeps a pending
        descriptor, words 1 to 6 taken without word 0, the header read from
-       the slot being written, and a trailer train loaded whatever its ping
-       number
+       the slot being written, a trailer train loaded whatever its ping
+       number, a new word 0 that does not end a matched train, a trailer
+       matched in ST_IDLE, and a word 0 whose slot ignores the take.
+       ``trailer_gap`` fails on the RTL and is a known miss of the runner
+       (*Design review* section 7, W3)
    * - tests/unit/beam/ (descriptor path)
      - ``tb_desc_path.sv`` drives ``cdc_word`` (227 bits, DATA_RESET clear)
        into ``word_feed`` (HOLD clear) as ``desc_cross`` and ``desc_feed``
@@ -950,6 +965,18 @@ unless every such variant fails. The testbenches are listed below.
        first free clk_dl cycle after both resets must arrive whole. The
        run must fail on a copy of ``cdc_word`` whose output is cleared in
        reset
+   * - tests/unit/beam/ (reset release)
+     - ``tb_reset_release.sv`` wires ``word_feed`` and four ``beam_unit``
+       as ``desc_feed``, ``trailer_feed`` and the beam units of ``bf_top``,
+       with the same copies of rst_dp, and its descriptor strobe stands for
+       ``desc_cross``. The power-on reset and twelve clk_dp resets are
+       applied, which cut a ping in its header train, ST_WAIT, ST_HEADER,
+       ST_SAMPLES or ST_TRAILER, or reset idle units. After each, a
+       descriptor is strobed in the first cycle in which the tracker copy
+       of rst_dp is released. Every unit must have it pending ten cycles
+       later, and every beam stream must carry its header, two samples and
+       its trailer. The run must fail on a copy of ``beam_unit`` that
+       leaves reset with a descriptor pending
    * - tests/unit/est/
      - ``est_top`` (configurations, start rule, whole-ping drops, queue,
        stream and domain resets, peek and commit, rate) and the phase

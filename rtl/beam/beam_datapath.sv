@@ -82,6 +82,8 @@ module beam_datapath #(
     else     coef_wr_en_r <= coef_wr_en;
   end
 
+  // keep stops Yosys merging this copy with those of the other units
+  (* keep *)
   always_ff @(posedge clk) begin
     coef_wr_addr_r <= coef_wr_addr;
     coef_wr_data_r <= coef_wr_data;

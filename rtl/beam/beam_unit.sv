@@ -117,7 +117,8 @@ module beam_unit
   // a new descriptor is written into.
   logic        pending_valid;
   logic        take_desc;
-  logic        desc_loading, desc_first, desc_last;
+  logic        desc_loading, desc_first, desc_last, desc_break;
+  logic [2:0]  desc_expect;
   logic        run_slot, desc_slot;
   logic        header_wr_en;
   logic [3:0]  header_wr_addr;
@@ -125,13 +126,17 @@ module beam_unit
   logic [31:0] header_ram [16];
   logic [31:0] header_next;
 
+  // A train is taken only if words 0 to 6 arrive in consecutive cycles in
+  // order. Any other word or a gap ends the train without a pending entry.
   assign desc_first = desc_valid_r && desc_index_r == 3'd0;
-  assign desc_last  = desc_valid_r && desc_index_r == 3'd6 && desc_loading;
+  assign desc_break = desc_loading && !desc_first && !(desc_valid_r && desc_index_r == desc_expect);
+  assign desc_last  = desc_valid_r && desc_index_r == 3'd6 && desc_loading && !desc_break;
 
   always_ff @(posedge clk_dp or posedge rst_dp) begin
     if (rst_dp) begin
       pending_valid <= 1'b0;
       desc_loading  <= 1'b0;
+      desc_expect   <= 3'd0;
       desc_slot     <= 1'b0;
       run_slot      <= 1'b0;
       header_wr_en  <= 1'b0;
@@ -142,9 +147,12 @@ module beam_unit
 
       if (desc_first) begin
         desc_loading <= 1'b1;
+        desc_expect  <= 3'd1;
         desc_slot    <= take_desc ? run_slot : !run_slot;
-      end else if (desc_last) begin
+      end else if (desc_last || desc_break) begin
         desc_loading <= 1'b0;
+      end else if (desc_loading) begin
+        desc_expect  <= desc_expect + 3'd1;
       end
 
       if (desc_first)     pending_valid <= 1'b0;
@@ -226,6 +234,7 @@ module beam_unit
   logic [6:0]   issue_element;
   logic [7:0]   issue_index;
   logic         trailer_have, trailer_loading, trailer_aborted;
+  logic [2:0]   trailer_expect;
   logic         trailer_wr_en;
   logic [2:0]   trailer_wr_addr;
   logic [31:0]  trailer_wr_data;
@@ -245,19 +254,26 @@ module beam_unit
   logic         tag_mismatch;
   logic         start_output;
   logic         trailer_match, trailer_abort;
+  logic         trailer_first, trailer_last, trailer_break;
 
   assign out_accept = out_valid && (!stream_full || stream_in_reset);
   assign out_free   = !out_valid || out_accept;
 
   // Only the trailer of the running ping is taken, once. Its word 0 is
-  // matched, words 1 to 6 follow while trailer_loading is set, and
-  // trailer_have is set with the last one. The RAM write is registered, so
+  // matched, words 1 to 6 follow in consecutive cycles while trailer_loading
+  // is set, and trailer_have is set with the last one. A gap or a word out
+  // of order ends the train untaken. The RAM write is registered, so
   // that the compare drives no write enable. An aborted trailer is not
   // stored but selected at the output.
   assign take_desc     = state == ST_IDLE && pending_valid;
   assign trailer_match = trailer_valid_r && trailer_index_r == 3'd0 && state != ST_IDLE &&
                          !trailer_have && trailer_word_r[15:0] == ping_number;
   assign start_output  = state == ST_SAMPLES && due && !in_flight && !last_issued;
+
+  assign trailer_first = trailer_valid_r && trailer_index_r == 3'd0;
+  assign trailer_break = trailer_loading && !trailer_first &&
+                         !(trailer_valid_r && trailer_index_r == trailer_expect);
+  assign trailer_last  = trailer_valid_r && trailer_index_r == 3'd6 && trailer_loading && !trailer_break;
 
   // The trailer normally arrives before the last output of the window. If
   // it is still missing at the window end, the next descriptor closes the
@@ -304,6 +320,7 @@ module beam_unit
       sample_hold     <= 1'b0;
       trailer_have    <= 1'b0;
       trailer_loading <= 1'b0;
+      trailer_expect  <= 3'd0;
       trailer_aborted <= 1'b0;
       trailer_wr_en   <= 1'b0;
       out_valid       <= 1'b0;
@@ -330,12 +347,17 @@ module beam_unit
 
       // Trailer words
       trailer_wr_en <= trailer_match || (trailer_valid_r && trailer_loading && trailer_index_r != 3'd0);
-      if (trailer_valid_r && trailer_index_r == 3'd0) begin
+      if (trailer_first) begin
         trailer_loading <= trailer_match;
-      end else if (trailer_valid_r && trailer_loading && trailer_index_r == 3'd6) begin
+        trailer_expect  <= 3'd1;
+      end else if (trailer_last) begin
         trailer_loading <= 1'b0;
         trailer_have    <= 1'b1;
         trailer_aborted <= 1'b0;
+      end else if (trailer_break) begin
+        trailer_loading <= 1'b0;
+      end else if (trailer_loading) begin
+        trailer_expect  <= trailer_expect + 3'd1;
       end
       if (trailer_abort) begin
         trailer_have    <= 1'b1;

@@ -26,11 +26,16 @@ TB = str(HERE / 'tb_beam.sv')
 TRAIN_TB = str(HERE / 'tb_word_train.sv')
 RULES_TB = str(HERE / 'tb_word_rules.sv')
 DESC_TB = str(HERE / 'tb_desc_path.sv')
-BENCHES = {'tb_word_train': TRAIN_TB, 'tb_word_rules': RULES_TB, 'tb_desc_path': DESC_TB}
+RELEASE_TB = str(HERE / 'tb_reset_release.sv')
+BENCHES = {'tb_word_train': TRAIN_TB, 'tb_word_rules': RULES_TB, 'tb_desc_path': DESC_TB,
+           'tb_reset_release': RELEASE_TB}
 
 # Descriptor crossing and feed of bf_top
 DESC_RTL = ['rtl/common/sync_bit.sv', 'rtl/common/reset_sync.sv', 'rtl/common/cdc_word.sv',
             'rtl/beam/word_feed.sv']
+
+# Feeds and four units behind the reset copies of bf_top
+RELEASE_RTL = RTL + ['rtl/common/reset_sync.sv']
 
 # Synthesis view: the EBR and DSP primitives, on this folder's own models
 PRIMITIVES = [str(HERE / 'models' / 'dp16kd.sv'), str(HERE / 'models' / 'mult18x18d.sv')]
@@ -41,9 +46,17 @@ CASES = [('nominal', 1, 'nominal'), ('nominal_b', 3, 'nominal'), ('stress', 2, '
          ('lost_pending', 7, 'lost_pending')]
 
 # Directed train rules of tb_word_rules, one run each
-RULES = ['replaced', 'headless', 'header_slot', 'abort_blocked', 'trailer_mismatch']
+RULES = ['replaced', 'headless', 'header_slot', 'abort_blocked', 'trailer_mismatch', 'trailer_restart',
+         'trailer_gap', 'header_gap', 'late_trailer', 'take_word0']
+
+# Runs that fail on the current RTL, with the reason. Each is reported as a
+# miss while it ends with its own failing verdict. It fails the suite if it
+# passes, so that the list is kept up to date, or if it gives no verdict.
+KNOWN_MISSES = {
+}
 
 results = []
+misses = []
 
 
 def run(command, timeout, log=None):
@@ -68,7 +81,8 @@ def record(name, ok, detail=''):
 def sim_result(output):
     """A simulation passes only on its own PASS line and a zero error count."""
     lines = output.splitlines()
-    prefixes = ('tb_beam:', 'tb_word_train:', 'tb_word_rules:', 'tb_desc_path:', 'model_check:')
+    prefixes = ('tb_beam:', 'tb_word_train:', 'tb_word_rules:', 'tb_desc_path:', 'tb_reset_release:',
+                'model_check:')
     summary = [line for line in lines if line.startswith(prefixes)]
     verdict = [line for line in lines if line.startswith('RESULT:')]
     ok = bool(verdict) and verdict[-1] == 'RESULT: PASS'
@@ -126,8 +140,23 @@ def simulate(label, command, timeout):
     return ok and passed
 
 
+def simulate_known_miss(label, command, timeout, reason):
+    start = time.time()
+    ok, out = run(command, timeout, BUILD / f'{label.replace(" ", "_")}.log')
+    passed, summary = sim_result(out)
+    verdict = [line for line in out.splitlines() if line.startswith('RESULT:')]
+    if ok and passed:
+        record(label, False, f'listed in KNOWN_MISSES but passes: {summary}')
+    elif ok and verdict and verdict[-1] == 'RESULT: FAIL':
+        misses.append(label)
+        print(f'MISS  {label}  {summary}, {time.time() - start:.0f} s, {reason}', flush=True)
+    else:
+        record(label, False, f'no verdict: {summary}')
+
+
 # name, source, line, faulty line, case that must fail ('word_train' is tb_word_train,
-# 'rules:R' is rule R of tb_word_rules, 'desc_path' is tb_desc_path)
+# 'rules:R' is rule R of tb_word_rules, 'desc_path' is tb_desc_path, 'reset_release' is
+# tb_reset_release)
 MUTANTS = [
     ('feed holds no copy', 'rtl/beam/word_feed.sv', 'if (load) held <= data;', 'held <= data;',
      'word_train'),
@@ -148,7 +177,7 @@ MUTANTS = [
     ('word 0 keeps pending descriptor', 'rtl/beam/beam_unit.sv', "if (desc_first)     pending_valid <= 1'b0;",
      "if (1'b0)           pending_valid <= 1'b0;", 'rules:replaced'),
     ('words taken without word 0', 'rtl/beam/beam_unit.sv',
-     "assign desc_last  = desc_valid_r && desc_index_r == 3'd6 && desc_loading;",
+     "assign desc_last  = desc_valid_r && desc_index_r == 3'd6 && desc_loading && !desc_break;",
      "assign desc_last  = desc_valid_r && desc_index_r == 3'd6;", 'rules:headless'),
     ('header read from written slot', 'rtl/beam/beam_unit.sv',
      'assign header_next  = header_ram[{run_slot, word_count}];',
@@ -157,6 +186,21 @@ MUTANTS = [
      "trailer_loading <= 1'b1;", 'rules:trailer_mismatch'),
     ('descriptor cleared by reset', 'rtl/common/cdc_word.sv', 'if (DATA_RESET) begin : data_reset',
      "if (1'b1) begin : data_reset", 'desc_path'),
+    ('new word 0 keeps matched trailer', 'rtl/beam/beam_unit.sv', 'trailer_loading <= trailer_match;',
+     'trailer_loading <= trailer_match || trailer_loading;', 'rules:trailer_restart'),
+    ('gap keeps trailer train', 'rtl/beam/beam_unit.sv', 'assign trailer_break = trailer_loading && !trailer_first &&',
+     "assign trailer_break = 1'b0 &&", 'rules:trailer_gap'),
+    ('gap keeps header train', 'rtl/beam/beam_unit.sv',
+     'assign desc_break = desc_loading && !desc_first && !(desc_valid_r && desc_index_r == desc_expect);',
+     "assign desc_break = 1'b0;", 'rules:header_gap'),
+    ('trailer matched in ST_IDLE', 'rtl/beam/beam_unit.sv',
+     "assign trailer_match = trailer_valid_r && trailer_index_r == 3'd0 && state != ST_IDLE &&",
+     "assign trailer_match = trailer_valid_r && trailer_index_r == 3'd0 &&", 'rules:late_trailer'),
+    ('word 0 slot ignores take', 'rtl/beam/beam_unit.sv',
+     "header_wr_addr <= {desc_first ? (take_desc ? run_slot : !run_slot) : desc_slot, desc_index_r};",
+     "header_wr_addr <= {desc_first ? !run_slot : desc_slot, desc_index_r};", 'rules:take_word0'),
+    ('descriptor pending from reset', 'rtl/beam/beam_unit.sv', "      pending_valid <= 1'b0;",
+     "      pending_valid <= 1'b1;", 'reset_release'),
 ]
 
 
@@ -221,10 +265,20 @@ def main():
     # Train rules of the beam unit, directed
     binary = verilator_build('word_rules', '', RTL, top='tb_word_rules')
     for rule in RULES:
+        label = f'verilator word_rules {rule}'
         if binary is None:
-            record(f'verilator word_rules {rule}', False, 'no binary')
+            record(label, False, 'no binary')
+        elif f'rules:{rule}' in KNOWN_MISSES:
+            simulate_known_miss(label, [str(binary), f'+rule={rule}'], 120, KNOWN_MISSES[f'rules:{rule}'])
         else:
-            simulate(f'verilator word_rules {rule}', [str(binary), f'+rule={rule}'], 120)
+            simulate(label, [str(binary), f'+rule={rule}'], 120)
+
+    # Descriptor strobe in the first cycle after a clk_dp reset, four units
+    binary = verilator_build('reset_release', '', RELEASE_RTL, top='tb_reset_release')
+    if binary is None:
+        record('verilator reset_release', False, 'no binary')
+    else:
+        simulate('verilator reset_release', [str(binary)], 120)
 
     # Four-state run
     if not args.no_icarus:
@@ -237,8 +291,8 @@ def main():
 
     # Each planted fault must be caught
     for name, source, original, faulty, case in MUTANTS:
-        sources = mutant_sources(name, source, original, faulty,
-                                 DESC_RTL if case == 'desc_path' else RTL)
+        design = {'desc_path': DESC_RTL, 'reset_release': RELEASE_RTL}.get(case, RTL)
+        sources = mutant_sources(name, source, original, faulty, design)
         if sources is None:
             record(f'mutant {name}', False, 'line to mutate not found')
             continue
@@ -248,6 +302,9 @@ def main():
             command = [str(binary)]
         elif case == 'desc_path':
             binary = verilator_build(label, '', sources, top='tb_desc_path')
+            command = [str(binary)]
+        elif case == 'reset_release':
+            binary = verilator_build(label, '', sources, top='tb_reset_release')
             command = [str(binary)]
         elif case.startswith('rules:'):
             binary = verilator_build(label, '', sources, top='tb_word_rules')
@@ -262,7 +319,7 @@ def main():
 
     passed = sum(ok for _, ok in results)
     failed = len(results) - passed
-    print(f'{passed} passed, {failed} failed')
+    print(f'{passed} passed, {failed} failed, {len(misses)} known misses')
     return 0 if failed == 0 and passed > 0 else 1
 
 

@@ -6,11 +6,12 @@
 
 module tb_word_rules;
 
-  localparam int MAX_CYCLES = 20000;
+  localparam int MAX_CYCLES = 60000;
   localparam int MAX_STREAM = 256;
   localparam int SHOW       = 10;
 
   localparam logic [2:0] ST_IDLE    = 3'd0;
+  localparam logic [2:0] ST_LOAD    = 3'd1;
   localparam logic [2:0] ST_WAIT    = 3'd2;
   localparam logic [2:0] ST_HEADER  = 3'd3;
   localparam logic [2:0] ST_SAMPLES = 3'd4;
@@ -70,11 +71,13 @@ module tb_word_rules;
   // =========================================================================
 
   string rule;
+  string pass_name = "";
   int    checks = 0, errors = 0;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= SHOW) $display("ERROR in cycle %0d: %s", cycle, message);
+    if (errors <= SHOW)
+      $display("ERROR in cycle %0d: %s%s", cycle, pass_name == "" ? "" : {pass_name, ": "}, message);
   endtask
 
   task automatic check(input logic good, input string message);
@@ -227,6 +230,47 @@ module tb_word_rules;
     repeat (count) @(negedge clk);
   endtask
 
+  // First cycle from first to last in which the unit takes its pending
+  // descriptor, or -1
+  function automatic int take_cycle(input int first, input int last);
+    for (int c = first; c <= last; c++)
+      if (state_log[c] == ST_IDLE && pending_log[c] === 1'b1) return c;
+    return -1;
+  endfunction
+
+  function automatic string signed_text(input int value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  // Swept rules reset the unit before every pass, so that a pass that
+  // stops the stream does not hide the passes after it.
+  int pass_checks, pass_errors;
+
+  task automatic begin_pass(input string name);
+    pass_name     = name;
+    rst           = 1'b1;
+    desc_valid    = 1'b0;
+    trailer_valid = 1'b0;
+    stream_full   = 1'b0;
+    n_local       = 32'd0;
+    idle(3);
+    rst          = 1'b0;
+    stream_count = 0;
+    expect_count = 0;
+    pass_checks  = checks;
+    pass_errors  = errors;
+    idle(2);
+  endtask
+
+  task automatic end_pass();
+    for (int c = 0; c < 2000 && !(u_beam.state == ST_IDLE && !u_beam.pending_valid); c++)
+      @(negedge clk);
+    idle(40);
+    check(stream_count == expect_count,
+          $sformatf("%0d stream words, expected %0d", stream_count, expect_count));
+    $display("pass %s: %0d checks, %0d errors", pass_name, checks - pass_checks, errors - pass_errors);
+  endtask
+
   // =========================================================================
   // Rules
   // =========================================================================
@@ -342,6 +386,43 @@ module tb_word_rules;
     expect_trailer(trailer(16'd32, 8'h35));
     wait_state(16'd32, ST_SAMPLES, "ST_SAMPLES");
     send_trailer(trailer(16'd32, 8'h35), 0, 6, 0);
+  endtask
+
+  // A header train with an idle cycle in place of one word, then the whole
+  // train of the same descriptor
+  task automatic rule_header_gap();
+    for (int lost = 1; lost <= 6; lost++) begin
+      logic [15:0]  ping;
+      logic [223:0] words;
+      int           from;
+
+      ping  = 16'(260 + lost);
+      words = header(ping, 8'(40 + lost));
+
+      begin_pass($sformatf("ping %0d header without word %0d", ping, lost));
+      n_local = N_AHEAD;
+      from = cycle;
+      send_header(words, 0, lost - 1, 0);
+      idle(1);
+      if (lost < 6) send_header(words, lost + 1, 6, 0);
+      idle(40);
+      check_flag("pending_valid of a train with a gap", 0, from, cycle - 1, 1'b0);
+      checks++;
+      for (int c = from; c < cycle; c++)
+        if (state_log[c] != ST_IDLE) begin
+          fail($sformatf("unit left ST_IDLE in cycle %0d on a train with a gap", c));
+          break;
+        end
+
+      send_header(words, 0, 6, 0);
+      expect_header(words);
+      expect_samples(2);
+      expect_trailer(trailer(ping, 8'(40 + lost)));
+      wait_state(ping, ST_SAMPLES, "ST_SAMPLES");
+      send_trailer(trailer(ping, 8'(40 + lost)), 0, 6, 0);
+      end_pass();
+    end
+    pass_name = "";
   endtask
 
   // A train written while the running header leaves
@@ -490,6 +571,258 @@ module tb_word_rules;
     send_trailer(trailer(16'd8, 8'hB4), 0, 6, 0);
   endtask
 
+  // A matched trailer train cut by word 0 of a train for the next ping
+  task automatic rule_trailer_restart();
+    for (int cut = 1; cut <= 6; cut++) begin
+      logic [15:0]  ping;
+      logic [7:0]   marker;
+      logic [223:0] running, next, matched, other;
+      int           from, pending_from;
+
+      ping    = 16'(100 + 2 * cut);
+      marker  = 8'(16 + cut);
+      running = header(ping, marker);
+      next    = header(ping + 16'd1, marker + 8'h40);
+      matched = trailer(ping, marker);
+      other   = trailer(ping + 16'd1, marker + 8'h80);
+
+      begin_pass($sformatf("word 0 of ping %0d after word %0d", ping + 16'd1, cut - 1));
+      n_local = N_AHEAD;
+      send_header(running, 0, 6, 0);
+      expect_header(running);
+      expect_samples(2);
+      expect_aborted(ping);
+
+      // Words 0 to cut - 1, then the other train in the next cycle
+      wait_state(ping, ST_SAMPLES, "ST_SAMPLES");
+      from = cycle;
+      send_trailer(matched, 0, cut - 1, 0);
+      send_trailer(other, 0, 6, 0);
+
+      wait_state(ping, ST_TRAILER, "ST_TRAILER");
+      idle(10);
+      check_flag("trailer_have of a cut train", 1, from, cycle - 1, 1'b0);
+
+      send_header(next, 0, 6, 0);
+      pending_from = header_at[6] + 2;
+      idle(3);
+      check_flag("trailer_have before the abort", 1, from, pending_from, 1'b0);
+      check_flag("trailer_have after the abort", 1, pending_from + 1, pending_from + 1, 1'b1);
+      expect_header(next);
+      expect_samples(2);
+      expect_trailer(trailer(ping + 16'd1, marker + 8'h40));
+      wait_state(ping + 16'd1, ST_SAMPLES, "ST_SAMPLES");
+      send_trailer(trailer(ping + 16'd1, marker + 8'h40), 0, 6, 0);
+      end_pass();
+    end
+    pass_name = "";
+  endtask
+
+  // A matched trailer train that loses one word. The ping before leaves its
+  // own words in the trailer RAM, so a train stored with the hole shows.
+  task automatic rule_trailer_gap();
+    for (int lost = 1; lost <= 6; lost++) begin
+      logic [15:0]  ping;
+      logic [7:0]   marker;
+      logic [223:0] earlier, running, next, matched;
+      int           from, pending_from;
+
+      ping    = 16'(200 + 3 * lost);
+      marker  = 8'(80 + lost);
+      earlier = header(ping - 16'd1, marker + 8'h20);
+      running = header(ping, marker);
+      next    = header(ping + 16'd1, marker + 8'h40);
+      matched = trailer(ping, marker);
+
+      begin_pass($sformatf("ping %0d trailer without word %0d", ping, lost));
+      n_local = N_AHEAD;
+      send_header(earlier, 0, 6, 0);
+      expect_header(earlier);
+      expect_samples(2);
+      expect_trailer(trailer(ping - 16'd1, marker + 8'h20));
+      wait_state(ping - 16'd1, ST_SAMPLES, "ST_SAMPLES");
+      send_trailer(trailer(ping - 16'd1, marker + 8'h20), 0, 6, 0);
+      wait_state(16'd0, ST_IDLE, "ST_IDLE");
+
+      send_header(running, 0, 6, 0);
+      expect_header(running);
+      expect_samples(2);
+      expect_aborted(ping);
+
+      // The lost word leaves an idle cycle in its place
+      wait_state(ping, ST_SAMPLES, "ST_SAMPLES");
+      from = cycle;
+      send_trailer(matched, 0, lost - 1, 0);
+      idle(1);
+      if (lost < 6) send_trailer(matched, lost + 1, 6, 0);
+
+      wait_state(ping, ST_TRAILER, "ST_TRAILER");
+      idle(10);
+      check_flag("trailer_have of a train with a gap", 1, from, cycle - 1, 1'b0);
+
+      send_header(next, 0, 6, 0);
+      pending_from = header_at[6] + 2;
+      idle(3);
+      check_flag("trailer_have after the abort", 1, pending_from + 1, pending_from + 1, 1'b1);
+      expect_header(next);
+      expect_samples(2);
+      expect_trailer(trailer(ping + 16'd1, marker + 8'h40));
+      wait_state(ping + 16'd1, ST_SAMPLES, "ST_SAMPLES");
+      send_trailer(trailer(ping + 16'd1, marker + 8'h40), 0, 6, 0);
+      end_pass();
+    end
+    pass_name = "";
+  endtask
+
+  // The trailer of the open ping with its word 0 swept from one cycle
+  // before the abort condition to past the take of the next ping
+  localparam int LATE_FIRST = -1;
+  localparam int LATE_LAST  = 10;
+
+  task automatic rule_late_trailer();
+    int take_offset = -1;
+
+    for (int late = LATE_FIRST; late <= LATE_LAST; late++) begin
+      logic [15:0]  ping;
+      logic [7:0]   marker;
+      logic [223:0] running, next, own;
+      int           abort_at, take;
+
+      ping    = 16'(300 + 2 * (late - LATE_FIRST));
+      marker  = 8'(96 + late - LATE_FIRST);
+      running = header(ping, marker);
+      next    = header(ping + 16'd1, marker + 8'h40);
+      own     = trailer(ping, marker);
+
+      begin_pass($sformatf("ping %0d trailer word 0 at abort %s", ping, signed_text(late)));
+      n_local = N_AHEAD;
+      send_header(running, 0, 6, 0);
+      expect_header(running);
+      expect_samples(2);
+      if (late <= 0) expect_trailer(own);
+      else           expect_aborted(ping);
+      wait_state(ping, ST_TRAILER, "ST_TRAILER");
+      idle(10);
+      check_flag("trailer_have", 1, cycle - 9, cycle - 1, 1'b0);
+      expect_header(next);
+      expect_samples(2);
+      expect_trailer(trailer(ping + 16'd1, marker + 8'h40));
+
+      // Header words from c, so the abort condition is in c + 8, and
+      // trailer word 0 in the unit's copy in c + 8 + late
+      fork
+        send_header(next, 0, 6, 0);
+        send_trailer(own, 0, 6, 7 + late);
+      join
+      abort_at = header_at[6] + 2;
+      check(trailer_at[0] + 1 == abort_at + late,
+            $sformatf("trailer word 0 in cycle %0d, expected %0d", trailer_at[0] + 1, abort_at + late));
+      check(pending_log[abort_at] === 1'b1 && state_log[abort_at] == ST_TRAILER,
+            $sformatf("cycle %0d: pending %b state %0d, abort condition not reached", abort_at,
+                      pending_log[abort_at], state_log[abort_at]));
+      wait_state(ping + 16'd1, ST_SAMPLES, "ST_SAMPLES");
+      idle(10);
+      take = take_cycle(abort_at, cycle - 1);
+      check(take >= 0, "no take of the next ping");
+      if (take >= 0) check_flag("trailer_have of the next ping", 1, take + 1, cycle - 1, 1'b0);
+      if (late > 0 && take >= 0) take_offset = take - abort_at;
+
+      send_trailer(trailer(ping + 16'd1, marker + 8'h40), 0, 6, 0);
+      end_pass();
+    end
+
+    pass_name = "";
+    check(take_offset >= 1 && take_offset <= LATE_LAST,
+          $sformatf("take %0d cycles after the abort condition, outside the sweep", take_offset));
+    $display("take of the next ping %0d cycles after the abort condition", take_offset);
+  endtask
+
+  // A header word 0 in the cycles around the take of the pending descriptor.
+  // Pass 0 finds the take, the others put word 0 at -2 to +2 from it.
+  task automatic rule_take_word0();
+    int delta = -1;
+
+    for (int pass = 0; pass <= 5; pass++) begin
+      logic [15:0]  ping;
+      logic [7:0]   marker;
+      logic [223:0] running, next, third;
+      int           offset, sent, take;
+      bit           third_sent;
+
+      offset  = pass - 3;
+      ping    = 16'(400 + 3 * pass);
+      marker  = 8'(144 + 3 * pass);
+      running = header(ping, marker);
+      next    = header(ping + 16'd1, marker + 8'd1);
+      third   = header(ping + 16'd2, marker + 8'd2);
+
+      begin_pass(pass == 0 ? "take alone" :
+                 $sformatf("word 0 of ping %0d at take %s", ping + 16'd2, signed_text(offset)));
+      n_local = N_AHEAD;
+      send_header(running, 0, 6, 0);
+      expect_header(running);
+      expect_samples(2);
+      expect_trailer(trailer(ping, marker));
+
+      // The next descriptor and the trailer while the window runs, and the
+      // third train timed from the trailer
+      wait_state(ping, ST_SAMPLES, "ST_SAMPLES");
+      send_header(next, 0, 6, 0);
+      sent = cycle;
+      send_trailer(trailer(ping, marker), 0, 6, 0);
+      third_sent = pass == 0;
+      if (pass > 0)
+        fork
+          begin
+            send_header(third, 0, 6, delta + offset - 8);
+            third_sent = 1'b1;
+          end
+        join_none
+
+      // Hold the next ping in ST_WAIT after its take, so that its header
+      // leaves only after the third train has been written
+      wait_state(ping, ST_TRAILER, "ST_TRAILER");
+      n_local = 32'd0;
+      for (int c = 0; c < 2000 && !third_sent; c++) @(negedge clk);
+      idle(12);
+      take = take_cycle(sent, cycle - 1);
+
+      if (pass == 0) begin
+        check(take >= 0, "no take after the trailer");
+        delta = take - sent;
+        $display("take of the pending descriptor %0d cycles after trailer word 0", delta);
+      end else begin
+        check(header_at[0] + 1 == sent + delta + offset,
+              $sformatf("word 0 in cycle %0d, take expected in %0d", header_at[0] + 1, sent + delta));
+        if (offset >= 0)
+          check(take == sent + delta && state_log[take + 1] == ST_LOAD,
+                $sformatf("take in cycle %0d, expected %0d", take, sent + delta));
+        else
+          check(pending_log[sent + delta] === 1'b0 && state_log[sent + delta] == ST_IDLE,
+                $sformatf("cycle %0d: pending %b state %0d, descriptor not withdrawn", sent + delta,
+                          pending_log[sent + delta], state_log[sent + delta]));
+      end
+      n_local = N_AHEAD;
+
+      if (pass == 0 || offset >= 0) begin
+        expect_header(next);
+        expect_samples(2);
+        expect_trailer(trailer(ping + 16'd1, marker + 8'd1));
+        wait_state(ping + 16'd1, ST_SAMPLES, "ST_SAMPLES");
+        send_trailer(trailer(ping + 16'd1, marker + 8'd1), 0, 6, 0);
+      end
+      if (pass > 0) begin
+        expect_header(third);
+        expect_samples(2);
+        expect_trailer(trailer(ping + 16'd2, marker + 8'd2));
+        wait_state(ping + 16'd2, ST_SAMPLES, "ST_SAMPLES");
+        send_trailer(trailer(ping + 16'd2, marker + 8'd2), 0, 6, 0);
+      end
+      end_pass();
+    end
+    pass_name = "";
+  endtask
+
   // =========================================================================
   // Sequence
   // =========================================================================
@@ -506,6 +839,11 @@ module tb_word_rules;
       "header_slot":      rule_header_slot();
       "abort_blocked":    rule_abort_blocked();
       "trailer_mismatch": rule_trailer_mismatch();
+      "trailer_restart":  rule_trailer_restart();
+      "trailer_gap":      rule_trailer_gap();
+      "header_gap":       rule_header_gap();
+      "late_trailer":     rule_late_trailer();
+      "take_word0":       rule_take_word0();
       default:            fail($sformatf("unknown rule '%s'", rule));
     endcase
 
