@@ -12,7 +12,7 @@ TB_MODELS := $(wildcard tb/models/*.sv)
 YOSYS_CELLS = $(shell yosys-config --datdir)/ecp5
 
 .PHONY: ci mutants lint lint-verilator lint-yosys lint-icarus test-common model-test unit-test tb-test \
-        tables-check full seeds model tb-full fourstate coverage netlist-smoke
+        tables-check full seeds model tb-full tb-late-host fourstate coverage netlist-smoke
 
 # ---- CI ------------------------------------------------------------------
 # The unit testbenches, the top-level cases and synthesis run side by side.
@@ -49,6 +49,7 @@ test-common:
 
 tables-check:
 	$(PYTHON) -m bfmodel.tables --check
+	$(PYTHON) flow/crossing_table.py --check
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -63,12 +64,16 @@ tb-test:
 tb-full:
 	TB_FULL=1 $(PYTHON) -m pytest -q tests/tb -k test_full_case
 
+# Two full-size pings with the host 680 us late, outside CI (15 to 30 min)
+tb-late-host:
+	$(PYTHON) tests/tb/late_host.py
+
 fourstate:
 	$(PYTHON) tests/fourstate/run.py
 
 # ---- release checks (outside CI) -----------------------------------------
 coverage:
-	$(PYTHON) tests/tb/coverage.py all --jobs 2
+	$(PYTHON) tests/tb/coverage.py all --jobs 2 --record runs/coverage
 
 netlist-smoke:
 	$(PYTHON) tests/netlist/run.py

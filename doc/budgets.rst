@@ -179,8 +179,11 @@ read each full ping in 7-record bursts in 1.240 ms, and its last trailer
 word reached the host 1.264 ms after the end of the window with the host
 answering IRQ_N at once. With the host answering 0.68 ms after IRQ_N, so
 starting 0.70 ms after the end of the window, it arrived after 1.944 ms,
-56 us inside the deadline. With one record per transaction the readout
-alone is 1.775 ms, which leaves the host only 0.2 ms.
+56 us inside the deadline, in both pings of the late-host run on the RTL
+of dea7ae9 (``make tb-late-host`` at commit ca8a4de, recorded with its
+commit in ``runs/tb/full_scale/late_host.txt``). With one record per
+transaction the readout alone is 1.775 ms, which leaves the host only
+0.2 ms.
 
 5 QSPI I/O timing
 =================

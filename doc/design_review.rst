@@ -201,10 +201,11 @@ reports.
      - queue_reads.yaml (burst lengths), manual, in ``runs/tb/``.
        full_scale.yaml, drained on interrupts in 7-record bursts: every full
        ping read in 1.240 ms and its last trailer word 1.264 ms after the
-       window end, 1.944 ms with the host starting 0.70 ms after it,
-       ``make tb-full``, in ``runs/tb/full_scale/``. irq_thresholds.yaml
-       (CI) checks the interrupts that start the readout at the IRQ_N pin,
-       result in the CI log.
+       window end (``make tb-full``), 1.944 ms with the host starting
+       0.70 ms after it (``make tb-late-host``), in
+       ``runs/tb/full_scale/``. irq_thresholds.yaml (CI) checks the
+       interrupts that start the readout at the IRQ_N pin, result in the
+       CI log.
    * - 10e
      - The oscillator was not on a pin with a dedicated path to the PLL.
      - low
@@ -1122,11 +1123,13 @@ every group.
      - ``make ci``, ``TB_CASES=all make tb-test`` and ``make model``
      - as the two rows above
    * - 10c, 10d
-     - ``make ci``, ``TB_CASES=all make tb-test`` and ``make tb-full``
+     - ``make ci``, ``TB_CASES=all make tb-test``, ``make tb-full`` and
+       ``make tb-late-host``
      - 38 passed, five full-size pings bit-exact, last word 1.264 ms after
-       every window end (``runs/tb/full_scale/``). The 1.944 ms of a host
-       that starts 0.70 ms late comes from a run on an earlier RTL and was
-       not repeated
+       every window end (``runs/tb/full_scale/``). With the host starting
+       0.70 ms late, 31 passed and the last word came 1.944 ms after each
+       of two window ends (``runs/tb/full_scale/late_host.txt``, commit
+       ca8a4de)
    * - 1, 8, 9, 10e, 11a, R5, S4, S5
      - ``make ci``, ``TB_CASES=all make tb-test`` for the reset cases of
        row 1, and ``make seeds`` with ``make full`` on the committed seed

@@ -1220,7 +1220,12 @@ the testbench, two at a time, merges their data with
 line or branch point spans it, and as covered when any instance reaches
 it. The script fails on a failed case, a case without data, an unparsed
 data line and a total below 90 %. It takes the CI cases by default,
-``all`` for every case file, or a list of names.
+``all`` for every case file, or a list of names. With ``--record`` it
+writes the table of every file (``report.txt``) and the uncovered lines,
+each as file:line with its source text (``uncovered.txt``), from the same
+merged data into one folder, and a run that stops before its figures
+leaves both files with the cause. ``make coverage`` records into
+``runs/coverage/``.
 
 8.3 Netlist smoke test
 ----------------------

@@ -313,3 +313,19 @@ handoff:
 	$(PYTHON) flow/handoff_tables.py --build $(FLOW_OUT) --runs $(FLOW_RUNS) --clocks $(FLOW_CLOCKS) \
 	  --seeds "$(FLOW_SEED) $(FLOW_SEEDS)" $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) \
 	  --output $(FLOW_RUNS)/handoff_tables.rst
+
+# ===========================================================================
+# Crossing table of the clock and reset plan
+# ===========================================================================
+
+# Rewrites the figure columns of the crossing table (Clocks and resets,
+# section 2.2) from the crossing report of make full. The report does not
+# hold its commit, so the commit of the run is given here.
+CROSSING_COMMIT ?= $(HANDOFF_COMMIT)
+
+.PHONY: crossing-table
+
+crossing-table:
+	@test -n "$(CROSSING_COMMIT)" || { echo "usage: make crossing-table CROSSING_COMMIT=<commit of the run>"; exit 1; }
+	$(PYTHON) flow/crossing_table.py --crossings $(FLOW_RUNS)/crossings.txt --versions $(FLOW_RUNS)/versions.txt \
+	  --commit $(CROSSING_COMMIT)

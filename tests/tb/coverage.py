@@ -99,6 +99,62 @@ def spans(numbers):
     return ",".join(out)
 
 
+def uncovered_lines(figures, sources):
+    """file:line and source text of every uncovered line, in file order."""
+    rows = []
+    for source in sources:
+        missed = figures.get(source, (0, 0, []))[2]
+        if not missed:
+            continue
+        text = (ROOT / source).read_text().splitlines()
+        for number in missed:
+            if number > len(text):
+                raise ValueError(f"{source}:{number}: beyond the end of the file")
+            rows.append((f"{source}:{number}", text[number - 1].strip()))
+    width = max((len(place) for place, _ in rows), default=0)
+    return [f"{place:{width}s}  {code}".rstrip() for place, code in rows]
+
+
+def git(*arguments):
+    result = subprocess.run(["git", "--no-optional-locks", *arguments], cwd=ROOT,
+                            capture_output=True, text=True)
+    return result.stdout.strip() if result.returncode == 0 else "unknown"
+
+
+def source_state():
+    commit = git("rev-parse", "HEAD")
+    changed = git("status", "--porcelain", "--untracked-files=all", "--", "rtl", "tb",
+                  "flow/rtl_files.f")
+    if changed == "unknown":
+        return commit, "local changes not known"
+    if changed:
+        return commit, "with local changes to " + ", ".join(
+            line[3:] for line in changed.splitlines())
+    return commit, "RTL and testbench as committed"
+
+
+def write_record(folder, head, report_lines, uncovered, verdict):
+    """report.txt and uncovered.txt of one run, written together."""
+    folder.mkdir(parents=True, exist_ok=True)
+    rule = "# " + "=" * 75
+    for name, title, body in (
+            ("report.txt", "Line coverage of rtl/ per file", report_lines),
+            ("uncovered.txt", "Uncovered lines of rtl/", uncovered)):
+        text = [rule, f"# {name}  {title}, written by make coverage", rule, "", *head, "",
+                *body, "", verdict]
+        (folder / name).write_text("\n".join(text) + "\n")
+
+
+def stop(record, problem):
+    """A run that ends before its figures leaves a record that says so."""
+    print(f"FAIL {problem}")
+    if record:
+        commit, state = source_state()
+        write_record(record, [f"commit     {commit} ({state})"], ["no figures"], ["no list"],
+                     f"FAIL {problem}\ncoverage failed")
+    return 1
+
+
 def report(figures, sources):
     rows = []
     for source in sources:
@@ -130,11 +186,12 @@ def main():
     parser.add_argument("--merge-only", action="store_true",
                         help="merge the data files already in the work folder")
     parser.add_argument("--uncovered", action="store_true", help="list uncovered lines per file")
+    parser.add_argument("--record", help="folder to write report.txt and uncovered.txt into")
     args = parser.parse_args()
+    record = Path(args.record).resolve() if args.record else None
 
     if shutil.which("verilator_coverage") is None:
-        print("FAIL verilator_coverage is not installed")
-        return 1
+        return stop(record, "verilator_coverage is not installed")
     out = Path(args.out).resolve()
     (out / "data").mkdir(parents=True, exist_ok=True)
     problems = []
@@ -146,8 +203,7 @@ def main():
         if not args.merge_only:
             run_case.build(coverage=True, jobs=args.jobs)
     except run_case.RunError as error:
-        print(f"FAIL {error}")
-        return 1
+        return stop(record, str(error))
     if args.merge_only:
         results = [(n, None, None, None, out / "data" / f"{n}.dat") for n in names]
     else:
@@ -161,24 +217,21 @@ def main():
         if not path.is_file():
             problems.append(f"case {name} wrote no coverage data")
     if not data:
-        print("FAIL no coverage data")
-        return 1
+        return stop(record, "no coverage data")
 
     # ---- merge --------------------------------------------------------------
     merged = out / "merged.dat"
     command = ["verilator_coverage", "--write", str(merged), *map(str, data)]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0 or not merged.is_file():
-        print(f"FAIL verilator_coverage: {result.stdout}{result.stderr}")
-        return 1
+        return stop(record, f"verilator_coverage: {result.stdout}{result.stderr}")
 
     # ---- report -------------------------------------------------------------
     sources = sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl").rglob("*.sv"))
     try:
         figures = line_figures(merged)
     except ValueError as error:
-        print(f"FAIL {error}")
-        return 1
+        return stop(record, str(error))
     unknown = sorted(set(figures) - set(sources))
     if unknown:
         problems.append(f"coverage of files outside the source list: {', '.join(unknown)}")
@@ -194,6 +247,32 @@ def main():
     percent = 100.0 * hit / total if total else 0.0
     if percent < TARGET:
         problems.append(f"line coverage {percent:.1f}% is below {TARGET:.0f}%")
+
+    # ---- run record ---------------------------------------------------------
+    if record:
+        try:
+            uncovered = uncovered_lines(figures, sources)
+        except (OSError, ValueError) as error:
+            problems.append(f"uncovered lines not listed: {error}")
+            uncovered = []
+        if len(uncovered) != total - hit and not problems:
+            problems.append(f"{len(uncovered)} uncovered lines listed, {total - hit} counted")
+        commit, state = source_state()
+        if args.merge_only:
+            run = "merged from the data already in the work folder, commit of the data not known"
+        else:
+            cases = [r for r in results if r[1] is not None]
+            run = (f"seed {args.seed}, {args.jobs} cases at a time, "
+                   f"{sum(1 for r in cases if not r[2] and r[1])} of {len(cases)} cases passed")
+        head = [f"commit     {commit} ({state})",
+                f"run        {run}",
+                f"cases      {', '.join(names)}",
+                f"total      {total} lines, {hit} covered, {total - hit} uncovered, {percent:.1f}%"]
+        verdict = [f"FAIL {problem}" for problem in problems]
+        verdict.append("coverage " + ("failed" if problems else "passed"))
+        write_record(record, head, lines, uncovered or ["none"], "\n".join(verdict))
+        print(f"wrote {record / 'report.txt'} and {record / 'uncovered.txt'}")
+
     for problem in problems:
         print(f"FAIL {problem}")
     print(f"wall clock {time.monotonic() - start:.0f} s")

@@ -46,9 +46,11 @@ Outside CI:
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `TB_CASES=all make tb-test` | every top-level case but the full-size one |
 | `make tb-full` | the full-size pings of `tests/cases/full_scale.yaml`, drained on interrupts, with the readout latency of every ping and the datapath rates (about 80 minutes; records in `runs/tb/full_scale/` and `runs/tb/rates.md`) |
-| `make coverage` | line coverage of `rtl/` over every case file but the full-size one, at least 90 % (`tests/tb/coverage.py`) |
+| `make tb-late-host` | the first two pings of `full_scale` with the host answering IRQ_N 680 us late, which must read the last word within 2 ms of the window end; the figure and the commit into `runs/tb/full_scale/late_host.txt` (15 to 30 minutes, `tests/tb/late_host.py`) |
+| `make coverage` | line coverage of `rtl/` over every case file but the full-size one, at least 90 %; the per-file table into `runs/coverage/report.txt` and the uncovered lines with their source text into `runs/coverage/uncovered.txt` (`tests/tb/coverage.py`) |
 | `make netlist-smoke` | short_pings on the synthesized netlist with the Yosys ECP5 cell models (`tests/netlist/run.py`) |
 | `make handoff` | the generated tables of the hand-off document from the last `make seeds` (`flow/handoff_tables.py`) |
+| `make crossing-table CROSSING_COMMIT=...` | the figure columns of the crossing table of *Clocks and resets* section 2.2 from `runs/full_device/crossings.txt`, for the run of the given commit (`flow/crossing_table.py`). `make tables-check` fails when they differ |
 | `python3 flow/worst_paths.py REPORT ROUTED --clock clk_dp --period 8.333` | the worst endpoints of one clock of a routed seed, grouped by unit and cause |
 
 ## Status
@@ -74,7 +76,8 @@ commits after d3fda01 change documents and run records only. Release 1.0
 | QSPI | pad to SCK register 3.926 ns with the decode one LUT from the pins (`make input-depth` in CI). Command setup slack t_g + 0.90 ns, read setup 6.94 ns less t_g, hold 7.24 ns plus t_g, so the budget holds for a primary network delay t_g from 0 to 6.94 ns | *Budgets* section 5.5, `runs/full_device/qspi.txt` |
 | `TB_CASES=all` | 101 passed, 1 skipped (the full-size case), RTL of dea7ae9 | `runs/tb/README.md` |
 | `make tb-full` | 38 passed, five full-size pings bit-exact, last word 1.264 ms after every window end, rates within budget, RTL of dea7ae9 | `runs/tb/full_scale/` |
-| `make coverage` | 97.8 % of `rtl/` lines over every case file but full_scale, every case passed, RTL of dea7ae9 | `runs/coverage/` |
+| `make tb-late-host` | host starting 0.70 ms after the window end: 31 passed, two full-size pings bit-exact, last word 1.944 ms after each window end, at commit ca8a4de (RTL of dea7ae9) | `runs/tb/full_scale/late_host.txt` |
+| `make coverage` | 97.8 % of `rtl/` lines over every case file but full_scale, every case passed, RTL of dea7ae9. Run again at commit ca8a4de with the same figures, with the 62 uncovered lines listed | `runs/coverage/report.txt`, `uncovered.txt` |
 | `make netlist-smoke` | short_pings on the netlist of dea7ae9, 30 passed, 0 failed | `runs/netlist/` |
 | `make fourstate` | passed on dea7ae9 and in the `.ci/run` above | `runs/fourstate/` |
 | `make model` | three models, no error found, on dea7ae9 | `runs/model_check/` |

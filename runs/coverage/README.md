@@ -134,3 +134,58 @@ made for this RTL.
 The least covered files are again the host port (89.8 %) and the result
 writer (90.9 %), for the causes given above. beam_unit.sv is at 98.3 % with
 the word-train RAMs.
+
+## Records of make coverage
+
+`make coverage` runs `tests/tb/coverage.py all --jobs 2 --record
+runs/coverage`, which writes two files from one merged data file, so the
+list and the percentage always come from the same run. Both are generated
+and carry the name of their generator in their first lines.
+
+| File | Contents |
+|---|---|
+| `report.txt` | lines, covered lines and percentage of every file of `rtl/`, and the total |
+| `uncovered.txt` | every uncovered line as `file:line` with its source text, in file order |
+
+Each file starts with the commit of the checkout and whether `rtl/`, `tb/`
+or the file list differ from it, the seed, the count of cases that passed,
+the case list and the total, and ends with the verdict of the script and
+any failure. A run that stops before its figures (a missing tool, a case
+name without a file, a failed build or merge) writes both files with the
+cause and no figures, so an old list is never left standing beside a new
+failure. The count of listed lines must equal the uncovered lines of the
+total, or the run fails.
+
+The files `report_all.txt`, `report_ci.txt` and `report_dea7ae9.txt` are
+console output kept from the runs above and are not written by the
+target.
+
+## Run with the records (commit ca8a4de, RTL of dea7ae9)
+
+`make coverage` ran at commit ca8a4de, whose RTL and testbench are those
+of dea7ae9, with seed 1 and two cases at a time, in 999 s of wall clock
+beside other simulations, with the coverage build already in place. All
+34 cases passed, and the figures equal those of the release 1.1 run
+above.
+
+| Set | Lines | Covered | Uncovered | Line coverage |
+|---|---|---|---|---|
+| every case file but full_scale | 2,790 | 2,728 | 62 | 97.8 % |
+
+`uncovered.txt` lists the 62 lines, which fall in the files below.
+
+| File | Uncovered | Lines and cause |
+|---|---|---|
+| rtl/host/host_port.sv | 14 | 262 to 276, the error log of a fetched-ahead word and the stray access. The host model sends neither |
+| rtl/est/result_writer.sv | 12 | a beam stream reset while a header or trailer is collected, the abort paths, and the `default` arm |
+| rtl/host/reg_bank.sv | 10 | a misaligned access, a table write during a copy, a write to the queue window, a calibration table read, a rejected snapshot (694 to 696) and the `default` arm |
+| rtl/link/link_lane.sv | 6 | a hunt that finds no offset (472 to 475) and the `default` arm of the step machine |
+| rtl/beam/coef_gen.sv | 4 | the body of `quarter_index` (see the first run) |
+| rtl/seq/sequencer.sv | 4 | a late or early restart (153 to 155) and RUN cleared at a ping start (161) |
+| rtl/beam/beam_unit.sv | 3 | the aborted trailer of a beam unit |
+| rtl/demod/demod.sv | 3 | the body of `clamp` |
+| rtl/est/acorr.sv | 3 | a ping end without a trailer (166) and the `default` arms of its two state machines |
+| rtl/est/capture_buffer.sv, rtl/est/phase_cordic.sv | 1 each | the `default` arm |
+| rtl/est/result_queue.sv | 1 | PINGS_DROPPED saturating |
+
+No CI-set figure was made for this run.

@@ -29,7 +29,8 @@ in 1:07:19. The second run takes the case folder of the first with
 `pings 2` and
 `expected.txt` cut after the trailer of ping 1. The host answers IRQ_N
 680 us late, so it starts 0.70 ms after the end of the window, the host
-figure that *Budgets* section 4.2 assumes.
+figure that *Budgets* section 4.2 assumes. `make tb-late-host` now makes
+this run and records it (Late host on release 1.1, below).
 
 ## 2 Per-ping figures
 
@@ -60,7 +61,7 @@ The figures against the budget are compared below.
 | Last cell record ready after the window end | about 24 us (estimate) | 20.9 us, trailer 21.2 us |
 | Full-ping readout, 7-record bursts at 50 MHz | 1.239 ms | 1.240 ms |
 | Last trailer word after the window end, host at once | 2 ms | 1.264 ms |
-| The same, host starting 0.70 ms after the window end | 2 ms | 1.944 ms |
+| The same, host starting 0.70 ms after the window end | 2 ms | 1.944 ms (`late_host.txt`, RTL of dea7ae9) |
 | Last trailer word before the next ping starts | before it | 0.976 ms before, 0.296 ms with the late host |
 
 The readout is 1.7 us above the budget's 1.2388 ms because the host's
@@ -186,3 +187,32 @@ word of every ping still reaches the pins 1.264 ms after its window end.
 The rates are unchanged: element bus load 0.64000, 128.00 beam cycles per
 output every 200.00 cycles, 29.12 to 29.45 autocorrelator cycles per
 sample against 133.3.
+
+## Late host on release 1.1 (commit ca8a4de)
+
+`make tb-late-host` runs `tests/tb/late_host.py`, which generates
+full_scale, sets `pings 2` in `stim.txt`, cuts `expected.txt` before the
+header of ping 2 and runs the testbench with the host answering IRQ_N
+680 us late, seed 1. It writes `late_host.txt` with the commit of the
+checkout and whether `rtl/`, `tb/` or the file list differ from it, the
+command, the per-ping lines and the worst last-word time, and fails on a
+failed check, a missing figure line or a last word later than 2 ms. A run
+that ends without a verdict is recorded as failed.
+
+It ran at commit ca8a4de, whose RTL is that of dea7ae9, in 888 s (72.3
+us/s) beside other simulations on a shared machine. Both pings were
+bit-exact, and 31 checks passed and none failed.
+
+    ping  window end   last cell  trailer    IRQ_N      last word  readout    to next start
+          us           +us        +us        +us        +us        us         us
+    0     30852.407    21.255     21.505     21.530     1943.960   1240.440   296.040
+    1     62212.407    21.255     21.505     21.530     1943.955   1240.440   not reached
+
+The last word of each ping reached the pins 1.944 ms after its window end,
+56 us inside the 2 ms, and 0.296 ms before the next ping started. The
+figures are those of the host answering at once (Release 1.1 above) plus
+680 us to the nanosecond. They are about 0.3 us later than the late-host
+run of section 1, as the last cell record has been since the CORDIC
+scaling (section 6). Only two pings are run, so a host that falls behind
+over many pings is not covered.
+
