@@ -728,14 +728,25 @@ and the design documents alone, and its findings are listed below.
        clears the fields, at the cost of a relock. *Interface* section 1.2
        cites the section, and its section 6 now counts a clock loss only
        for a locked card.
-     - In part. tests/unit/link/ (a bad check on each card, a clock stop
-       that unlocks both lanes counted once, the check-error and lock-loss
-       fields and the dropped-ping field driven to saturation at their full
-       widths) and reset_dp.yaml (cleared by the reset, no lock loss and
-       one dropped ping after it), results in the CI log and
-       ``runs/tb/saturation.md``. A lane unlocked by four bad frames, a
-       repeated missing declaration, a drop after the window and an
-       aborted trailer are open.
+     - All but the aborted trailer. tests/unit/link/ (a bad check on each
+       card, a clock stop that unlocks both lanes counted once, the
+       check-error and lock-loss fields and the dropped-ping field driven
+       to saturation at their full widths) and reset_dp.yaml (cleared by
+       the reset, no lock loss and one dropped ping after it), results in
+       the CI log and ``runs/tb/saturation.md``. At the top level, with
+       CARD_COUNTERS and the card bits of STATUS compared with the model,
+       card_lane_unlock.yaml (CI) has one lane unlocked by four bad
+       checks, two lanes unlocked together and two one after the other,
+       each counted once, card_clock_repeat.yaml (CI) has a second
+       missing declaration during the steady wait and another during
+       training, neither counted, and card_drop_after_window.yaml (CI) has
+       a drop at the first card sample after a window, not counted, and
+       one at the last card sample inside a window, counted. Each case
+       fails on a planted fault (``runs/tb/card_counters.md``). The aborted
+       trailer has no top-level case, because no event at the pins
+       withholds a trailer (*Specification* section 9), and the clk_dp
+       reset that aborts a ping also clears the counters.
+       ``tests/unit/beam/`` exercises the rule.
 
 The EBR count (108 of 208, with 4 EBR for the capture buffer at 89 % of
 their bits), the capture window map and its 11-bit address, the arming
@@ -1145,9 +1156,12 @@ The rows below are not closed by a run.
   primary clock network delay was found. *Budgets* section 5.5 gives the
   range of that delay over which the QSPI budget holds on the release seed.
 * R9 and S6, which changed documents only.
-* S7 in part, because a lane unlocked by four bad frames, a repeated
-  missing declaration, a drop after the window and an aborted trailer have
-  no top-level test.
+* S7 in part. card_lane_unlock.yaml, card_clock_repeat.yaml and
+  card_drop_after_window.yaml cover a lane unlocked by four bad frames, a
+  repeated missing declaration and a drop after the window at the top
+  level, but they came after release 1.1 and are not among its checks.
+  The aborted trailer has no top-level case, because no event at the pins
+  withholds a trailer and a clk_dp reset clears the counters.
 * The cases that rows S1 and S2 state as open stay open. The top-level runs
   of rows S3 and T1 on the faulty RTL were made once and are not repeated.
 

@@ -164,7 +164,8 @@ Key                  Contents
                      ``calibration_set``, ``weights``, ``weights_set``,
                      ``commit``, and the host actions of *Verification*
                      section 1.4
-``faults``           ``{type: crc|silent|clock, card, n, count}``
+``faults``           ``{type: crc|check|silent|clock, card, n, count}``,
+                     and ``lane`` (0 or 1) for ``check`` alone
 ``eye``, ``drift``   passed to ``stim.txt``
 ``reads``            queue read burst lengths, passed to ``stim.txt``
 ``scene``            acoustic scene (section 4)
@@ -214,13 +215,15 @@ sends the same samples for the same index in both timebases.
 3.3 Dropouts and relock
 -----------------------
 
-A ``crc`` fault makes frame n missing, a ``silent`` fault frames n to
-n + count - 1, and a ``clock`` fault frames n - 1 to n + count - 1. The
+A ``crc`` fault makes frame n missing, a ``check`` fault frames n to
+n + count - 1 of one lane, a ``silent`` fault frames n to n + count - 1,
+and a ``clock`` fault frames n - 1 to n + count - 1. The
 frame before a clock stop is lost as well, because its last bits are still
 in the IDDRX1F and the deserializer, which need card clock edges to move
 them on (specification section 3.7). Within a ping a card is zeroed from
 its first missing frame to the end of the ping. A run of 4 or more missing
-frames loses lock, and the card counts as relocked at a ping start that
+frames on one lane loses lock, so bad checks that alternate between the
+lanes keep it, and the card counts as relocked at a ping start that
 lies at least RELOCK_BOUND = 4096 card samples after the end of the run.
 Up to RELOCK_MIN = 1024 samples after the end it is still unlocked and is
 dropped for that whole ping with index 0. Between the two the result
@@ -245,34 +248,71 @@ The cases in ``tests/cases`` are listed below. All but ``cells_256`` and
 commit, 65 cells in ping 1 of ``capture``) and PERIOD lengthened where the
 case needs the time.
 
-=========================  ==================================================
-Case                       Purpose
-=========================  ==================================================
-``short_pings``            three pings over a moving bottom
-``commit_mid_ping``        commit of sound speed and calibration inside the
-                           window of ping 0, then an uncommitted write
-``card_crc_dropout``       one bad frame of card 2 inside a window
-``card_lock_loss``         card 5 unlocked through the next ping start
-``cutoff_commit``          two commits before one cut-off, a third refused
-                           busy after it and repeated
-``window_change``          WINDOW, code length and lag ratio changed by a
-                           commit inside a window
-``queue_reads``            queue reads of odd lengths and cut words
-``sound_speed_limits``     sound speed clamped at both ends, taper and trim
-``plane_beam0_azimuth``    carrier plane wave from the azimuth of beam 0
-``plane_beam0_mirror``     the same wave from the mirror azimuth
-``cells_256``              one ping of 256 cells of 4 samples
-``long_lag_max``           Ls = 64, Ll = 512, W = 256, C = 64
-``reset_dp``               clk_dp reset inside a window, aborted trailer
-``reset_est``              two clk_est resets inside windows, pings lost
-``reset_dl``               clk_dl reset inside a window, schedule kept
-``reset_host``             two result queue resets during reads
-``reset_pll``              PLL lock loss inside a window, timebase from 0
-``reset_ctl``              reconfiguration inside a window, setup again
-``reset_card_clock``       clock stop of card 3 inside a window
-``capture``                beam capture window after two armings inside a
-                           ping, N above and below 512 and clk_est resets
-=========================  ==================================================
+===========================  ==================================================
+Case                         Purpose
+===========================  ==================================================
+``short_pings``              three pings over a moving bottom
+``commit_mid_ping``          commit of sound speed and calibration inside the
+                             window of ping 0, then an uncommitted write
+``card_crc_dropout``         one bad frame of card 2 inside a window
+``card_lock_loss``           card 5 unlocked through the next ping start
+``cutoff_commit``            two commits before one cut-off, a third refused
+                             busy after it and repeated
+``window_change``            WINDOW, code length and lag ratio changed by a
+                             commit inside a window
+``queue_reads``              queue reads of odd lengths and cut words
+``sound_speed_limits``       sound speed clamped at both ends, taper and trim
+``plane_beam0_azimuth``      carrier plane wave from the azimuth of beam 0
+``plane_beam0_mirror``       the same wave from the mirror azimuth
+``cells_256``                one ping of 256 cells of 4 samples
+``long_lag_max``             Ls = 64, Ll = 512, W = 256, C = 64
+``reset_dp``                 clk_dp reset inside a window, aborted trailer
+``reset_est``                two clk_est resets inside windows, pings lost
+``reset_dl``                 clk_dl reset inside a window, schedule kept
+``reset_host``               two result queue resets during reads
+``reset_pll``                PLL lock loss inside a window, timebase from 0
+``reset_ctl``                reconfiguration inside a window, setup again
+``reset_card_clock``         clock stop of card 3 inside a window
+``card_lane_unlock``         lanes unlocked by four bad checks, one lane,
+                             both at once and one after the other
+``card_clock_repeat``        two clocks declared missing twice before relock
+``card_drop_after_window``   bad frames just after and just inside a window
+``capture``                  beam capture window after two armings inside a
+                             ping, N above and below 512 and clk_est resets
+===========================  ==================================================
+
+3.5 Card counters and status
+----------------------------
+
+The model gives the CARD_COUNTERS word of a card and the card fields of
+STATUS at a card sample from the faults and the pings, following
+specification section 3.9. Each lane is locked from the first ping start
+until the fourth frame of a run of 4 or more bad frames of its own, and
+again from RELOCK_BOUND card samples after the end of the run. A run that
+starts while the lane is still unlocked extends the span, and a run that
+starts between RELOCK_MIN and RELOCK_BOUND is refused. A card is locked
+while both lanes are. The fields count as follows.
+
+=============  ===============================================================
+Field          Model
+=============  ===============================================================
+check errors   bad frames of ``crc``, ``check`` and ``silent`` faults on a
+               lane that is locked at that frame, the unlocking fourth one
+               included. A ``clock`` fault adds none, because no frame ends
+               while the clock is stopped
+lock losses    every unlocking frame at which the card was locked, so lanes
+               that unlock together or one after the other count once, and
+               so does a clock stopped twice before the relock
+dropped pings  pings whose trailer carries the card, once their window has
+               ended
+=============  ===============================================================
+
+A ``clock`` fault within 4 frames of a bad check of the same card is
+refused, because the order of the two at the lane is not modelled. The
+STATUS bits of the cards dropped follow the frame being released, 32 card
+samples behind TIMEBASE, and are set from the card's drop in that ping to
+its end. The read rules are given in the verification document (Janus DVL
+beamformer: verification), section 1.4.
 
 4 Acoustic scene
 ================

@@ -82,6 +82,8 @@ at N reset DOMAIN +PS               the reset placed by time: the last SCK
 at N write ADDR DATA +PS            the write placed by time in the same way
 at N stall M                        no queue read until TIMEBASE >= M
 fault crc CARD N                    frame N of both lanes has a bad check
+fault check CARD LANE N COUNT       frames N to N+COUNT-1 of lane LANE have a
+                                    bad check
 fault silent CARD N COUNT           no frames for samples N to N+COUNT-1
 fault clock CARD N COUNT            clock and frames stop for those samples
 reads LEN [LEN ...]                 queue read burst lengths in words, used
@@ -279,6 +281,10 @@ window         capture window read: ``all``, ``known`` or a list of ranges
                ``{word, count}``, count 1 when omitted (section 1.5)
 stall          the index up to which the host reads no queue word
 read           register checks, each ``{address, expect, mask}``, mask optional
+card_status    ``true`` reads STATUS and checks bits 31:16, the cards dropped
+               and locked, against the model
+counters       a list of cards, or ``all``, whose CARD_COUNTERS words are
+               read and checked against the model
 queue          words of one queue read at once
 =============  =================================================================
 
@@ -332,6 +338,21 @@ pll, ctl  the header of any ping. For pll also the cut-off to 128 card
 A ``release_card`` entry must lie within a ``clock`` fault of its card, or
 at most 12 card samples after it, and the wait is taken to end 24 card
 samples after the clock returns.
+
+The values of ``counters`` and ``card_status`` reads come from the faults
+and the pings of the case (*Reference model* section 3.5). The generator
+refuses such a read when a value could still be moving, which is the case
+within 64 card samples after a bad frame, after the first frame of a run
+that unlocks a lane and after the end of a receive window, whose trailer
+the dropout tracker sends 31 card samples later. The 64 samples cover the
+release lag and the 1,024-cycle refresh of the counter mirror. It also
+refuses a read while a card may or may not have relocked, a STATUS read
+whose released frame (32 card samples behind TIMEBASE, give or take 4)
+meets a ping start, a ping end or a drop, a read after the end of the last
+ping, because the sequencer runs on, and any such read in a case with a
+fault before the first ping start, when the cards may still be locking,
+or with a clk_dp reset, a PLL lock loss or a reconfiguration, which clear
+the counters and unlock every card.
 
 A RUN change is refused within 16 card samples of a cut-off or a ping
 start, except after a lost answer. A RUN clear stops the schedule after
@@ -555,7 +576,7 @@ The testbench runs in Verilator with eight card emulators (frames, drifting
 forwarded clocks, check errors, silent cards, clock stops), a QSPI host
 model and the comparison of every word read with ``expected.txt``. The
 case files in ``tests/cases`` are listed below. CI (``make tb-test``) runs
-the ten cases marked CI and two of the eleven reset cases marked
+the thirteen cases marked CI and two of the eleven reset cases marked
 rotated, which are chosen by a key that a rerun of the same checkout
 reproduces. The key is the SHA-256 of the files that the testbench build
 digests (``rtl/``, ``tb/``, ``flow/rtl_files.f``) and of the case files
@@ -569,7 +590,8 @@ reset_pll). The summary line of the run names them with the key, and
 ``TB_RESET_KEY=KEY`` repeats that choice. The run fails at collection if
 ``rtl/top/bf_top.sv`` cannot be read to form the key. Together the CI
 cases show drifting card clocks and narrow eyes, check errors and
-dropouts, an absent card, a host stall with a dropped ping, stray
+dropouts, lanes unlocked by bad checks and clocks declared missing twice
+with the card counters they move, an absent card, a host stall with a dropped ping, stray
 accesses, the beam capture, the interrupts at IRQ_N, and refused accesses and a first access in
 the first clk_ctl cycle around each reset. They run three at a time, the
 longest first. The cases marked manual run with ``TB_CASES=all make
@@ -609,6 +631,32 @@ log.
        zeroed and flagged at drop index 0, STATUS shows it unlocked and
        dropped, its dropped-ping count moves with each trailer, a commit is
        accepted, and a stray read and a write to ID answer status 0x01
+     - CI
+   * - card_lane_unlock.yaml
+     - inside the window of ping 0, four bad checks on lane 1 of card 4, on
+       both lanes of card 6 together, on lane 0 and then lane 1 of card 7,
+       and three on lane 0 of card 2, which keep its lock. Each card zeroed
+       and flagged from its first bad frame, the other four untouched.
+       CARD_COUNTERS and the card bits of STATUS against the model during
+       and after ping 0 and in ping 1 (one lock loss for each unlocked card,
+       every failed check of a locked lane, one dropped ping), and every
+       card relocked and clean in ping 1
+     - CI
+   * - card_drop_after_window.yaml
+     - a bad frame of card 1 at the first card sample after the window of
+       ping 0 and two bad checks on one lane of card 5 later in ping 0,
+       then a bad frame of card 2 at the last card sample of the window of
+       ping 1. Ping 0 bit-exact with neither card flagged and no dropped
+       ping counted, although STATUS shows both dropped, and card 2
+       flagged in ping 1 with drop index 447 and counted once
+     - CI
+   * - card_clock_repeat.yaml
+     - the clock of card 3 stopped twice inside a window, the second time
+       while its capture domain waits for a steady clock, and the clock of
+       card 5 stopped inside the window and again after it, while its lanes
+       hunt or train. One lock loss and no check error for each card in
+       CARD_COUNTERS, the card bits of STATUS, both cards dropped from the
+       frame before their first stop and back in the next ping
      - CI
    * - host_stall.yaml
      - the host reads nothing for two pings of 256 cells. The third ping
@@ -758,7 +806,7 @@ log.
        full scale on every element, with cr = ci = 32767. Beam 0 reaches
        31,681 of its 16-bit range and the clamp does not act (no cell
        record saturated)
-     - manual
+     - CI
    * - restart_after_dl_reset.yaml
      - clk_dl reset in the window of ping 2 after a commit, then RUN
        cleared and set again with a START_INDEX 121 samples after the start
@@ -839,6 +887,14 @@ shared fixtures.
    * - tests/model/test_dropout.py
      - drop indices, zeroed elements, loss of lock over a ping start, and
        the relock rule
+   * - tests/model/test_counters.py
+     - lanes unlocked by four bad checks of their own and kept by bad
+       checks split between them, the CARD_COUNTERS and STATUS values of
+       the three counter cases and of an absent card, ping 0 of
+       card_drop_after_window equal to a run without its faults, and the
+       generator's refusal of reads that could see a counter move, that
+       meet a relock, that follow the last ping, that follow a fault before
+       the first ping or that follow a clearing reset
    * - tests/model/test_start_rule.py
      - back-to-back pings whose first cells must not depend on the samples
        of the previous ping, and the window start that clears the sums

@@ -37,10 +37,10 @@ void Card::schedule() {
   next_time_ = static_cast<uint64_t>(std::llround(time));
 }
 
-bool Card::fault_at(FaultKind kind, int64_t n) const {
+bool Card::fault_at(FaultKind kind, int64_t n, int lane) const {
   for (const Fault& fault : bench_.kase.faults)
     if (fault.kind == kind && fault.card == index_ && n >= fault.first &&
-        n < fault.first + fault.count)
+        n < fault.first + fault.count && (lane < 0 || fault.lane == lane))
       return true;
   return false;
 }
@@ -94,7 +94,8 @@ void Card::start_slot() {
   if (fault_at(FaultKind::Silent, n)) return;
   for (int lane = 0; lane < 2; ++lane) {
     slot_frame_[lane] = build_frame(lane, n);
-    if (fault_at(FaultKind::Crc, n)) slot_frame_[lane] ^= 0xFF;
+    if (fault_at(FaultKind::Crc, n) || fault_at(FaultKind::Check, n, lane))
+      slot_frame_[lane] ^= 0xFF;
   }
   ++frames_sent;
 }

@@ -150,6 +150,14 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
         if (!arity(5) || !num(2) || !num(3) || !num(4)) return false;
         fault = {tok[1] == "silent" ? FaultKind::Silent : FaultKind::Clock,
                  static_cast<int>(val[2]), val[3], val[4]};
+      } else if (tok[1] == "check") {
+        if (!arity(6) || !num(2) || !num(3) || !num(4) || !num(5)) return false;
+        if (val[3] < 0 || val[3] > 1) {
+          error = "stim.txt line " + std::to_string(number) + ": fault lane out of range";
+          return false;
+        }
+        fault = {FaultKind::Check, static_cast<int>(val[2]), val[4], val[5],
+                 static_cast<int>(val[3])};
       } else {
         error = "stim.txt line " + std::to_string(number) + ": unknown fault '" + tok[1] + "'";
         return false;

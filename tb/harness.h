@@ -37,13 +37,14 @@ inline uint8_t crc8(u128 value, int bits) {
 }
 
 // ---- case files -----------------------------------------------------------
-enum class FaultKind { Crc, Silent, Clock };
+enum class FaultKind { Crc, Silent, Clock, Check };
 
 struct Fault {
   FaultKind kind;
   int       card;
   int64_t   first;
   int64_t   count;
+  int       lane = -1;      // Check only
 };
 
 struct Command {
@@ -167,7 +168,7 @@ class Card {
   void     start_slot();
   void     check_fields(uint64_t frame, int64_t n);
   void     restart_index(int64_t n, uint64_t time);
-  bool     fault_at(FaultKind kind, int64_t n) const;
+  bool     fault_at(FaultKind kind, int64_t n, int lane = -1) const;
 
   int            index_;
   Bench&         bench_;

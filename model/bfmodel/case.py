@@ -14,6 +14,7 @@ from .capture import ARM_MARGIN, capture_registers, capture_words, captured_ping
 from .chain import trailer_words
 from .config import (CaseError, Config, calibration_table, registers_from,
                      weight_table)
+from .counters import card_counters, card_status
 from .model import SampleArray, ping_words
 from .scene import Scene
 from .schedule import (ACCESS_SAMPLES, RESET_MARGIN, check_card_releases,
@@ -27,7 +28,7 @@ CASE_KEYS = {
 UPDATE_KEYS = {"at", "registers", "calibration", "calibration_set", "weights",
                "weights_set", "commit", "arm", "reset", "during", "wait", "access", "window",
                "read", "queue", "first_access", "outage", "release_card", "offset_ps", "run",
-               "start_index", "stall"}
+               "start_index", "stall", "counters", "card_status"}
 DOMAINS = ("dp", "est", "dl", "host", "pll", "ctl")
 
 # ---------------------------------------------------------------------------
@@ -81,10 +82,7 @@ class Case:
                 self.commands.append({"at": at, "commit": True, "config": shadow.copy()})
             self.commands += host_accesses(update, at)
 
-        self.faults = []
-        for fault in spec.get("faults") or []:
-            self.faults.append({"type": fault["type"], "card": int(fault["card"]),
-                                "n": int(fault["n"]), "count": int(fault.get("count", 1))})
+        self.faults = [parse_fault(fault) for fault in spec.get("faults") or []]
 
         self.absent = sorted({int(card) for card in spec.get("absent") or []})
         if any(not 0 <= card < P.CARDS for card in self.absent):
@@ -113,6 +111,8 @@ class Case:
                 raise CaseError("the wait bounds move the armings after them, so the captured "
                                 "pings are not fixed")
 
+        self.model_reads()
+
         end = max(4 * ping.next_ms for ping in self.schedule)
         n0 = spec.get("n0", "auto")
         self.n0 = 4 * self.start_index if n0 == "auto" else int(n0)
@@ -120,6 +120,19 @@ class Case:
         self.count = end - self.n0 if count == "auto" else int(count)
         if self.count < 1:
             raise CaseError("count must be positive")
+
+    def model_reads(self):
+        """Expected values of the CARD_COUNTERS and STATUS reads that the
+        model predicts."""
+        for command, (early, _, late) in zip(self.commands, command_windows(self.commands)):
+            if "model" not in command:
+                continue
+            address, _, mask = command["read"]
+            if command["model"] == "status":
+                value = card_status(self, early, late)
+            else:
+                value = card_counters(self, command["model"], early, late)
+            command["read"] = (address, value, mask)
 
     def schedule_all(self):
         self.schedule = schedule_pings(self.initial, self.start_index, self.scheduled,
@@ -169,6 +182,9 @@ class Case:
         for fault in self.faults:
             if fault["type"] == "crc":
                 lines.append("fault crc %d %d" % (fault["card"], fault["n"]))
+            elif fault["type"] == "check":
+                lines.append("fault check %d %d %d %d" % (fault["card"], fault["lane"],
+                                                          fault["n"], fault["count"]))
             else:
                 lines.append("fault %s %d %d %d" % (fault["type"], fault["card"], fault["n"],
                                                     fault["count"]))
@@ -203,8 +219,21 @@ class Case:
         return out
 
 # ---------------------------------------------------------------------------
-# Resets and register checks
+# Faults, resets and register checks
 # ---------------------------------------------------------------------------
+
+
+def parse_fault(spec):
+    """A card fault; only a check fault names a lane."""
+    fault = {"type": spec["type"], "card": int(spec["card"]), "n": int(spec["n"]),
+             "count": int(spec.get("count", 1))}
+    if fault["type"] == "check":
+        if int(spec.get("lane", -1)) not in (0, 1):
+            raise CaseError("check fault on card %d needs lane 0 or 1" % fault["card"])
+        fault["lane"] = int(spec["lane"])
+    elif "lane" in spec:
+        raise CaseError("a %s fault acts on both lanes and takes no lane" % fault["type"])
+    return fault
 
 
 def host_accesses(update, at):
@@ -292,6 +321,15 @@ def host_accesses(update, at):
         out.append({"at": at, "commit": False,
                     "read": (int(item["address"]), int(item["expect"]),
                              int(item.get("mask", 0xFFFFFFFF)))})
+    if update.get("card_status", False):
+        out.append({"at": at, "commit": False, "model": "status",
+                    "read": (P.REGISTERS["STATUS"], None, CARD_STATUS_MASK)})
+    counters = update.get("counters") or []
+    for card in range(P.CARDS) if counters == "all" else counters:
+        if not 0 <= int(card) < P.CARDS:
+            raise CaseError("counters at %d: card %s out of range" % (at, card))
+        out.append({"at": at, "commit": False, "model": int(card),
+                    "read": (P.CARD_COUNTERS + 4 * int(card), None, 0xFFFFFFFF)})
     if "queue" in update:
         words = int(update["queue"])
         if not 1 <= words <= P.QUEUE_WORDS:
@@ -393,6 +431,7 @@ def command_text(command):
 CONTROL_RUN         = 0x1
 CONTROL_CAPTURE     = 0x2
 STATUS_CAPTURE_DONE = 0x40
+CARD_STATUS_MASK    = 0xFFFF0000
 DATA_WORDS_PER_LINE = 8
 
 # CAPTURE_DONE must read 1 within this many card samples after the last

@@ -552,35 +552,59 @@ def check_card_releases(commands, faults):
 # ---------------------------------------------------------------------------
 
 
-def missing_runs(faults, card):
-    """Merged runs [start, end) of missing frames of one card."""
-    runs = []
-    for fault in faults:
-        if fault["card"] != card:
-            continue
-        kind = fault["type"]
-        if kind == "crc":
-            runs.append((fault["n"], fault["n"] + 1))
-        elif kind in ("silent", "clock"):
-            if fault["count"] < 1:
-                raise CaseError("fault %s needs a count of at least 1" % kind)
-            if kind == "clock" and fault["count"] < P.UNLOCK_FRAMES:
-                raise CaseError("a clock fault shorter than %d samples may or may not lose "
-                                "lock" % P.UNLOCK_FRAMES)
-            # The frame before a clock stop never leaves the capture pipeline,
-            # whose registers need card clock edges after its last bit.
-            first = fault["n"] - 1 if kind == "clock" else fault["n"]
-            runs.append((first, fault["n"] + fault["count"]))
-        else:
-            raise CaseError("unknown fault type %r" % kind)
-    runs.sort()
+FAULT_TYPES = ("crc", "check", "silent", "clock")
+
+
+def fault_frames(fault):
+    """Frames [start, end) that a fault makes missing."""
+    kind = fault["type"]
+    if kind not in FAULT_TYPES:
+        raise CaseError("unknown fault type %r" % kind)
+    if kind == "crc":
+        return fault["n"], fault["n"] + 1
+    if fault["count"] < 1:
+        raise CaseError("fault %s needs a count of at least 1" % kind)
+    if kind == "clock" and fault["count"] < P.UNLOCK_FRAMES:
+        raise CaseError("a clock fault shorter than %d samples may or may not lose "
+                        "lock" % P.UNLOCK_FRAMES)
+    # The frame before a clock stop never leaves the capture pipeline,
+    # whose registers need card clock edges after its last bit.
+    first = fault["n"] - 1 if kind == "clock" else fault["n"]
+    return first, fault["n"] + fault["count"]
+
+
+def merge_runs(runs):
     merged = []
-    for start, end in runs:
+    for start, end in sorted(runs):
         if merged and start <= merged[-1][1]:
             merged[-1] = (merged[-1][0], max(end, merged[-1][1]))
         else:
             merged.append((start, end))
     return merged
+
+
+def missing_runs(faults, card, lane=None):
+    """Merged runs [start, end) of missing frames of one card, or of one lane."""
+    runs = []
+    for fault in faults:
+        if fault["card"] != card:
+            continue
+        if lane is not None and fault["type"] == "check" and fault["lane"] != lane:
+            continue
+        runs.append(fault_frames(fault))
+    return merge_runs(runs)
+
+
+def unlocking_runs(faults, card):
+    """Runs of each lane long enough to unlock it, both lanes together.
+
+    A lane unlocks after 4 consecutive bad frames of its own, so bad checks
+    split between the lanes unlock neither.
+    """
+    runs = []
+    for lane in range(2):
+        runs += [r for r in missing_runs(faults, card, lane) if r[1] - r[0] >= P.UNLOCK_FRAMES]
+    return sorted(set(runs))
 
 
 def apply_faults(pings, faults, lock_losses=(), absent=()):
@@ -601,7 +625,7 @@ def apply_faults(pings, faults, lock_losses=(), absent=()):
                 ping.drop[card] = ping.ns
             continue
         runs = missing_runs(faults, card)
-        unlocking = [r for r in runs if r[1] - r[0] >= P.UNLOCK_FRAMES] + list(lock_losses)
+        unlocking = unlocking_runs(faults, card) + list(lock_losses)
         for ping in pings:
             start = ping.ns
             end = 4 * ping.next_ms

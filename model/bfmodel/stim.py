@@ -39,6 +39,7 @@ TIMED = {
 }
 FAULTS = {
     "crc":    ("num", "num"),
+    "check":  ("num", "num", "num", "num"),
     "silent": ("num", "num", "num"),
     "clock":  ("num", "num", "num"),
 }

@@ -25,7 +25,8 @@ WORK = run_case.BUILD / "pytest"
 # names runs those. TB_RESET_KEY=KEY repeats the reset choice of the run
 # whose summary line printed KEY.
 CI_CASES = ["short_pings", "card_crc_dropout", "commit_mid_ping", "capture", "card_drift",
-            "card_absent", "host_stall", "irq_thresholds", "echo_full_scale", "lag_ratio_steps"]
+            "card_absent", "host_stall", "irq_thresholds", "echo_full_scale", "lag_ratio_steps",
+            "card_lane_unlock", "card_drop_after_window", "card_clock_repeat"]
 RESET_CASES = sorted(p.stem for p in CASES.glob("reset_*.yaml"))
 RESETS_PER_RUN = 2
 JOBS = int(os.environ.get("TB_JOBS", "3"))
@@ -491,6 +492,33 @@ def test_release_checks_fail(binary, reset_case, tmp_path, name, damage, extra, 
         edit_lines(stim, lambda lines: replace_line(
             lines, "at 5240 read 0x0000002C 0x00000000", "at 5240 read 0x0000002C 0x00000001"))
     passed, failed, output = run_case.run(binary, folder, WORK / f"{damage}.log", extra=extra,
+                                          echo=False)
+    assert failed >= 1
+    assert any(message in line for line in output if "FAIL" in line), output[-8:]
+
+
+# ---------------------------------------------------------------------------
+# Card counters
+# ---------------------------------------------------------------------------
+
+@full_only
+@pytest.mark.parametrize("name, old, new, message", [
+    # card 6 counted once for each of its two lanes
+    ("card_lane_unlock", "at 4700 read 0x00000098 0x01010008",
+     "at 4700 read 0x00000098 0x01020008", "gave 0x01010008, expected 0x01020008"),
+    # card 3 counted again for its second clock stop
+    ("card_clock_repeat", "at 5000 read 0x0000008C 0x01010000",
+     "at 5000 read 0x0000008C 0x01020000", "gave 0x01010000, expected 0x01020000"),
+    # card 1 counted for a drop after the window of ping 0
+    ("card_drop_after_window", "at 4620 read 0x00000084 0x00000002",
+     "at 4620 read 0x00000084 0x01000002", "gave 0x00000002, expected 0x01000002"),
+])
+def test_counter_checks_fail(binary, reset_case, tmp_path, name, old, new, message):
+    """Each counter case must fail on the count that specification section 3.9 rules out."""
+    folder = tmp_path / "case"
+    shutil.copytree(reset_case(name), folder)
+    edit_lines(folder / "stim.txt", lambda lines: replace_line(lines, old, new))
+    passed, failed, output = run_case.run(binary, folder, WORK / f"counters_{name}.log",
                                           echo=False)
     assert failed >= 1
     assert any(message in line for line in output if "FAIL" in line), output[-8:]

@@ -46,6 +46,7 @@ The frame of card sample n holds the samples of row `n - n0` of `samples.bin`, o
 | Fault    | Effect                                                                 |
 |----------|------------------------------------------------------------------------|
 | `crc`    | the check byte of both lanes is inverted                               |
+| `check`  | the check byte of one lane is inverted, for COUNT slots from N         |
 | `silent` | both lanes send zeros for the slot, the clock runs                     |
 | `clock`  | the clock pin is held low and both lanes send zeros for the slot       |
 
