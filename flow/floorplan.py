@@ -29,11 +29,13 @@ REGIONS = {
     "beam2":  (31, 31, 62, 52),
     "beam3":  (63, 31, 92, 52),
     "centre": (39, 1, 86, 94),
+    "readout": (76, 44, 112, 94),
 }
 
 GROUPS = {f"card{k}": [f"card[{k}].", f"front[{k}]."] for k in range(8)}
 GROUPS.update({f"beam{b}": [f"beam[{b}]."] for b in range(4)})
 GROUPS["centre"] = ["generator.", "bus.", "drops."]
+GROUPS["readout"] = ["estimator.queue.", "estimator.capture.", "host."]
 
 for region, box in REGIONS.items():
     ctx.createRectangularRegion(region, *box)

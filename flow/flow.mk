@@ -21,7 +21,10 @@ SYNTH_OPTS      ?= -nowidelut
 
 # ---- place and route ------------------------------------------------------
 DEVICE          := --85k --package CABGA554 --speed 8
-PLACER          ?= heap
+# The static placer keeps the logic of each beam unit beside its block RAMs
+# and multipliers. HeAP spread it up to 35 columns away into the readout
+# logic, which doubled the router's overuse (runs/full_device, round 11).
+PLACER          ?= static
 # nextpnr 0.11.1 computes HeAP's attempt limit per cell as cells^2 / 8 in a
 # 32-bit int, which wraps above 46,340 cells and leaves 10,000 attempts.
 # Seed 1 of the netlist of 07b5d50 (53,131 cells) failed on that limit with
@@ -37,6 +40,8 @@ PNR_TIMEOUT     ?= 7200
 PNR_EXTRA       ?=
 
 # ---- out of context -------------------------------------------------------
+# A unit alone has no macros in regions, so HeAP stays the placer here.
+OOC_PLACER      ?= heap
 UNIT            ?=
 FREQ            ?=
 OOC_RUNS        ?= runs/ooc_$(UNIT)
@@ -201,7 +206,7 @@ ooc:
 	$(PYTHON) flow/timing_report.py $(OOC_DIR)/pnr > $(OOC_DIR)/pnr/timing.txt || status=1; \
 	{ echo "$(YOSYS_VERSION)"; echo "$(NEXTPNR_VERSION)"; echo "synth_ecp5 $(SYNTH_OPTS)"; \
 	  echo "nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(FREQ)" \
-	  "$(if $(OOC_LPF),--lpf $(OOC_LPF) --lpf-allow-unconstrained) --placer $(PLACER) --router $(ROUTER)" \
+	  "$(if $(OOC_LPF),--lpf $(OOC_LPF) --lpf-allow-unconstrained) --placer $(OOC_PLACER) --router $(ROUTER)" \
 	  "--seed $(FLOW_SEED)"; } > $(OOC_DIR)/pnr/versions.txt; \
 	mkdir -p $(OOC_RUNS); cp $(OOC_DIR)/pnr/timing.txt $(OOC_DIR)/pnr/versions.txt $(OOC_RUNS)/; \
 	cp $(OOC_DIR)/synth/$(UNIT)/stat.txt $(OOC_RUNS)/; \
@@ -210,7 +215,7 @@ ooc:
 
 $(OOC_DIR)/pnr/inputs.sha256: flow-always
 	@$(PYTHON) flow/stamp.py $@ $(OOC_DIR)/synth/$(UNIT)/$(UNIT).json $(OOC_LPF) \
-	  --text "$(DEVICE) --out-of-context --freq $(FREQ) --placer $(PLACER) --router $(ROUTER) --seed $(FLOW_SEED)" \
+	  --text "$(DEVICE) --out-of-context --freq $(FREQ) --placer $(OOC_PLACER) --router $(ROUTER) --seed $(FLOW_SEED)" \
 	  --text "$(NEXTPNR_VERSION)"
 
 # A unit has no pins, but nextpnr asks for one for every port as soon as an
@@ -218,7 +223,7 @@ $(OOC_DIR)/pnr/inputs.sha256: flow-always
 $(OOC_DIR)/pnr/report.json: $(OOC_DIR)/pnr/inputs.sha256
 	rm -f $@ $(OOC_DIR)/pnr/nextpnr.status
 	timeout $(PNR_TIMEOUT) $(NEXTPNR) $(DEVICE) --out-of-context --freq $(FREQ) \
-	  $(if $(OOC_LPF),--lpf $(OOC_LPF) --lpf-allow-unconstrained) --json $(OOC_DIR)/synth/$(UNIT)/$(UNIT).json --placer $(PLACER) --seed $(FLOW_SEED) \
+	  $(if $(OOC_LPF),--lpf $(OOC_LPF) --lpf-allow-unconstrained) --json $(OOC_DIR)/synth/$(UNIT)/$(UNIT).json --placer $(OOC_PLACER) --seed $(FLOW_SEED) \
 	  --report $@.tmp --log $(OOC_DIR)/pnr/nextpnr.log > /dev/null 2>&1; echo $$? > $(OOC_DIR)/pnr/nextpnr.status
 	@test -s $@.tmp || { grep -E "^ERROR" $(OOC_DIR)/pnr/nextpnr.log; exit 1; }
 	mv $@.tmp $@

@@ -7,12 +7,14 @@
 for one router2 iteration and prints the total overuse, the hottest 8 x 8
 tile windows, a coarse map of the die and the overuse by hierarchy.
 
-usage: heat_summary.py PREFIX ITERATION [--density CSV]
+usage: heat_summary.py PREFIX ITERATION [--density CSV] [--nets HIER ...] [--wire-types]
 
 The coordinate file holds one line per column x, with one value per row y.
 With --density (per-tile placement counts written by flow/density.py at
 --pre-route), the units that own the logic of the hottest window are listed
-too.
+too. --nets lists the overused nets under a hierarchy (top for the top level) by
+register name, and
+--wire-types the overused wires by wire type.
 """
 
 import argparse
@@ -53,6 +55,8 @@ def main():
     parser.add_argument('prefix')
     parser.add_argument('iteration', type=int)
     parser.add_argument('--density', type=pathlib.Path)
+    parser.add_argument('--nets', nargs='+', default=[])
+    parser.add_argument('--wire-types', action='store_true')
     args = parser.parse_args()
 
     coordinate = pathlib.Path(f'{args.prefix}_congestion_by_coordinate_{args.iteration}.csv')
@@ -101,6 +105,42 @@ def main():
         raise SystemExit(f'heat_summary: {by_net} lists no net')
     for name, value in overuse.most_common(20):
         print(f'{value:7d} {nets[name]:6d}  {name}')
+
+    for prefix in args.nets:
+        groups = collections.Counter()
+        members = collections.Counter()
+        for line in by_net.read_text().splitlines():
+            name, _, value = line.strip().rpartition(',')
+            if prefix == 'top' and hierarchy(name) == '(top level)':
+                local = name
+            elif prefix != 'top' and name.startswith(prefix):
+                local = name[len(prefix):]
+            else:
+                continue
+            register = re.sub(r'(_TRELLIS|_LUT4|_CCU2|\$|_DPR16X4|_MULT18X18D|_DP16KD).*', '', local)
+            register = re.sub(r'\[\d+\]', '[]', register)
+            groups[register] += int(value)
+            members[register] += 1
+        print(f'# overused nets under {prefix} by register: overuse, nets, register')
+        if not groups:
+            raise SystemExit(f'heat_summary: no overused net under {prefix}')
+        for register, value in groups.most_common(12):
+            print(f'{value:7d} {members[register]:6d}  {register}')
+
+    if args.wire_types:
+        path = pathlib.Path(f'{args.prefix}_congestion_by_wiretype_{args.iteration}.csv')
+        if not path.is_file():
+            raise SystemExit(f'heat_summary: {path} not found')
+        print('# wires by type: total, overused (the overused count of the log)')
+        table = list(csv.reader(path.open()))
+        if not table or not table[0] or table[0][0] != 'type':
+            raise SystemExit(f'heat_summary: {path} has no header')
+        for row in table[1:]:
+            counts = [int(value) for value in row[1:] if value.strip()]
+            if len(counts) < 2:
+                raise SystemExit(f'heat_summary: unparsed line in {path}: {row}')
+            if sum(counts[2:]):
+                print(f'{row[0]:20s} {sum(counts):8d} {sum(counts[2:]):7d}')
 
     if args.density:
         _, hot_x, hot_y = windows[0]
