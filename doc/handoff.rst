@@ -408,33 +408,61 @@ error times the ratio stays below half a turn. A cell whose unwrapped phase
 lies more than half a long-lag turn from the truth has taken the wrong turn
 and is off by a whole long-lag turn.
 
-The model was run on the velocity scene of ``runs/velocity/`` at every
-ratio with 200 pings each (commit b705e35, ``runs/velocity/lag_ratio/``,
-for example ``PYTHONPATH=model python3 -m bfmodel.velocity_stats --pings 200
---lag-ratio 3 --out runs/velocity/lag_ratio/ratio_3``). Its results for the
-average host, with CODE_LENGTH 32 and c = 1500 m/s, are listed below in
-mm/s. The bottom moves at (-1.50, 0.40, 0.10) m/s, so no beam closes faster
-than 0.76 m/s.
+The model was run at every ratio with CODE_LENGTH 32 and c = 1500 m/s.
+The figures that decide the choice are listed below, and each column names
+the folder of its runs under ``runs/velocity/``. The half long-lag turn is
+the closing speed that the long lag alone can read. Precision is the vx
+spread in mm/s over 1,000 pings of scene seed 2024, for the average host
+in the velocity scene (bottom at (-1.50, 0.40, 0.10) m/s, ``precision/``
+and ``bias/seed_2024``) and for the average and the peak host in the
+noise-limited scene (echo 30 LSB rms under 200 LSB rms of noise per
+element, 3.4 dB above the noise at the strongest cell,
+``precision/noise_ratio_R``). The speed limit is the largest closing speed
+along a beam at which fewer than 1 % of the half-power cells took the
+wrong turn, and the last column is the closing-speed spread of one beam
+at 5 m/s (``ambiguity/``, 300 pings per speed).
 
-=========  ====  ===========  ===========  ======  ======  ======  ================
-LAG_RATIO  Ll    Long turn    Short turn   vx std  vy std  vz std  Wrong-turn cells
-=========  ====  ===========  ===========  ======  ======  ======  ================
-0          64    11.72 m/s    23.44 m/s    68.3    69.8    28.0    0 of 25,234
-1          96    7.81 m/s     23.44 m/s    70.0    70.8    28.5    0 of 25,234
-2          128   5.86 m/s     23.44 m/s    71.7    71.5    29.0    0 of 25,234
-3          256   2.93 m/s     23.44 m/s    82.7    76.7    31.8    8 of 25,234
-=========  ====  ===========  ===========  ======  ======  ======  ================
+=========  ====  ==========  ==========  ===============  ===========  ===========
+LAG_RATIO  Ll    Half long   Velocity    Noise-limited    Speed limit  Spread at
+                 turn        scene       average / peak                5 m/s
+=========  ====  ==========  ==========  ===============  ===========  ===========
+0          64    5.86 m/s    65.9        189.5 / 223.5    5 m/s or     259 mm/s
+                                                          more
+1          96    3.91 m/s    67.1        173.0 / 190.1    5 m/s or     289 mm/s
+                                                          more
+2          128   2.93 m/s    68.6        173.6 / 173.3    5 m/s or     341 mm/s
+                                                          more
+3          256   1.46 m/s    77.8        186.6 / 178.2    3.75 m/s     812 mm/s
+=========  ====  ==========  ==========  ===============  ===========  ===========
 
-The wrong-turn count covers the half-power cells that the average host
-weights. No strongest cell of the 800 per run took a wrong turn. The biases
-were below 12 mm/s, within about two standard errors of zero.
+LAG_RATIO 0 should be used unless the echo is weak. In a strong echo the
+phase error comes from the part of the echo that the code does not repeat
+within the lag, scatterers entering or leaving the cell and the range
+migration of the bottom, and it grows in proportion to the lag, so the
+velocity spread does not fall with a longer lag. Ratios 0 to 2 are equal
+within 4 % and ratio 3 is 18 % worse. The shortest lag also loses least to
+range migration, which sets the spread at speed, and no ratio from 0 to 2
+took a wrong turn up to 5 m/s. When the strongest cell comes within a few
+dB of the noise, LAG_RATIO 1 or 2 is 9 % more precise for the average host
+and 15 to 22 % for the peak host, far less than the lag ratio, because the
+noise of a sample used twice within one cell sum cancels in the phase for
+lags shorter than the window. LAG_RATIO 3 is worse than LAG_RATIO 2 in
+both scenes, reaches 1 % of wrong turns near 4 m/s and spreads three times as
+much as LAG_RATIO 0 at 5 m/s, so it is not recommended with this code.
 
-In this scene the precision does not improve with a longer lag, because
-the spread comes from the echo itself (scatterer self-noise), and
-LAG_RATIO 3 is both the least precise and the only setting with wrong
-turns. A host that needs the widest unwrap margin should therefore use
-LAG_RATIO 0. At LAG_RATIO 2 with the bottom at (-7.0, 1.5, 0.2) m/s, beam 3
-closes at 3.18 m/s, beyond half its long-lag turn, and every cell still
-took the right turn, while the vx spread grew to 178 mm/s. Only one
-geometry, depth and noise level were run, and no case near the short
-lag's limit of 11.72 m/s.
+Over six scene seeds at LAG_RATIO 2 (``bias/``, 6,000 pings) the average
+host reads vx +2.0 +/- 0.9 mm/s and vy +0.9 +/- 0.9 mm/s off, and the
+peak host +6.4 +/- 1.3 and +1.7 +/- 1.3 mm/s. All of it comes from the
+other beams' echoes that each beam receives through its sidelobes, for the
+transmit code -34 dB from the adjacent beams and -24 dB from the opposite
+one. Removing them shifts the average host by 1.1 mm/s in vx and vy and
+the peak host by 6.5 and 3.3 mm/s, and with no leaked echo every bias of
+these two hosts is within 1.3 standard errors of zero. The vy bias near
++10 mm/s of the earlier 200-ping runs belonged to their single scatterer
+draw. At 3 dB above the noise the half-power rule of the average host admits cells
+without echo, whose unwrapped phase can lie anywhere within half a
+short-lag turn, and these cells set its spread there.
+
+Only one geometry and depth were run, every scatterer on a beam axis, one
+seed for the precision and speed figures, and no speed above 5 m/s or
+between the speeds of the table.

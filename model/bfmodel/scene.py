@@ -173,6 +173,7 @@ class Scene:
         chips = code_chips(tx["code"], tx["code_length"], tx["tx_length"])
         pulse = tx["tx_length"] / P.FBB * self.sound_speed / 2
         overlap = max(1.0, count * min(1.0, pulse / spread)) if spread > 0 else count
+        beams = [int(b) for b in bottom.get("beams", range(P.BEAMS))]
         rng = np.random.default_rng([self.seed, 1, p])
         for b in range(P.BEAMS):
             unit = beam_direction(b)
@@ -180,8 +181,11 @@ class Scene:
             ranges = slant + spread * (rng.random(count) - 0.5)
             weights = (rng.standard_normal(count) + 1j * rng.standard_normal(count)) \
                 * amplitude / math.sqrt(2 * overlap)
-            self.sources.append(Echo(unit, self.sound_speed, tx["n_tx"], chips,
-                                     ranges, weights, radial))
+
+            # a footprint left out is still drawn, so the others keep their draws
+            if b in beams:
+                self.sources.append(Echo(unit, self.sound_speed, tx["n_tx"], chips,
+                                         ranges, weights, radial))
 
     def analog(self, n_lo, n_hi):
         """Noise-free element signals before quantization."""

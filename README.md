@@ -82,7 +82,7 @@ commits after d3fda01 change documents and run records only. Release 1.0
 | `make fourstate` | passed on dea7ae9 and in the `.ci/run` above | `runs/fourstate/` |
 | `make model` | three models, no error found, on dea7ae9 | `runs/model_check/` |
 | Design review | every row of `doc/design_review.rst` mapped to the check that closes it on this RTL, or stated as not closed, in its section 8. A review of the word-train change (section 7, W1 to W8) found one medium fault, fixed in dea7ae9 | `doc/design_review.rst` |
-| LAG_RATIO for the host | velocity statistics at every ratio and one fast case (200 pings each, commit b705e35), lag_ratio_steps bit-exact in the CI set | *Hand-off* section 9, `runs/velocity/lag_ratio/` |
+| LAG_RATIO for the host | velocity spread at every ratio in the velocity scene and in a noise-limited scene (1,000 pings each), wrong turns at every ratio up to 5 m/s of closing speed (300 pings per speed), lag_ratio_steps bit-exact in the CI set | *Hand-off* section 9, `runs/velocity/precision/`, `runs/velocity/ambiguity/` |
 
 Against the candidate figures of round 8 (RTL of b705e35), the release
 netlist differs only by the descriptor register without reset (design
@@ -129,7 +129,7 @@ records of the 1.0 run.
 | Queue-threshold and ping-complete interrupts set and cleared at their stated levels, checked at the IRQ_N pin | `tests/cases/irq_thresholds.yaml` (CI) |
 | Mirror azimuth at least 30 dB down from 1300 to 1700 m/s, and the wrong rotation sign fails | `tests/model/test_planewave.py`, planted fault 4 in `tests/mutants/table.csv` |
 | Cell phase within 1 LSB of atan2 for every nonzero sum from 2^0 to 2^45 | `tests/model/test_cordic.py`, `tests/unit/est/` |
-| Velocity error statistics from the scene (400 pings) | `runs/velocity/` |
+| Velocity error statistics from the scene (400 pings), and its bias over six scene seeds (6,000 pings) traced to the leakage between beams | `runs/velocity/`, `runs/velocity/bias/` |
 | Frozen pinout, every port on its pin with its I/O standard, card clocks on dedicated PCLKT routing | `runs/pinout/`, `doc/pinout.rst` |
 | Every changed unit closes out of context at 160 MHz: demodulator 176.6 to 177.7 MHz, link receiver 172.5 MHz (RTL of be5ab63), beam unit 190.0 MHz (RTL of dea7ae9, with the word trains) | `runs/ooc_*/` |
 | clk_dp at 120 MHz, every other clock and hold, every global routed, route and crossing checks, on all four seeds of one netlist within the 7,200 s limit: 134.32 MHz on the committed seed 2, 129.58, 132.78 and 136.41 MHz on seeds 1, 3 and 4 (RTL of dea7ae9; release 1.0 met it on seeds 2 and 4 only) | `runs/full_device/timing.txt`, `seeds.txt`, `round10/` |
@@ -182,8 +182,16 @@ records of the 1.0 run.
   (W8). The RTL handles each by the rule of *RTL structure* section 2.4,
   read from the code, and `doc/design_review.rst` section 7 gives the
   reasoning.
-- The LAG_RATIO statistics used 200 pings per ratio, one scene, and the
-  fast case ran at ratio 2 only (*Hand-off* section 9).
+- The LAG_RATIO figures come from one scene geometry and one seed per
+  setting, and no closing speed above 5 m/s was run (*Hand-off* section 9).
+- Each beam receives the other beams' echoes of a flat bottom at -34 dB
+  (adjacent) and -24 dB (opposite) for the transmit code, which shifts the
+  velocity of the average host by +1.1 mm/s in vx and vy and of the peak
+  host by +6.5 and +3.3 mm/s in the velocity scene. Neither the datapath
+  nor the host corrects it (`runs/velocity/bias/`).
+- Near 3 dB above the noise the half-power rule of the average host admits
+  cells without echo, which then set its spread
+  (`runs/velocity/precision/`).
 - nextpnr 0.11.1 computes HeAP's per-cell attempt limit in a 32-bit int
   that wraps for this design, so the flow passes
   `--placer-heap-cell-placement-timeout 0` (`flow/flow.mk`).

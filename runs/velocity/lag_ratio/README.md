@@ -56,7 +56,10 @@ Not checked
 
 200 pings per run give a standard error of about 5 mm/s on vx and vy, so the
 biases of 10 mm/s in vy are two standard errors from zero and are not
-resolved. Only one geometry, depth and noise level were run, with every
+resolved here. All five runs share the scatterer draw of seed 2024. Over six
+seeds the vy bias at LAG_RATIO 2 is +0.9 +/- 0.9 mm/s for the average host
+(`runs/velocity/bias/`), and the rise of the spread at LAG_RATIO 3 is
+explained in `runs/velocity/precision/`. Only one geometry, depth and noise level were run, with every
 scatterer on the beam axis. The fast case was run at LAG_RATIO 2 alone, and
 no case near the short lag's own limit of 11.72 m/s was run. The RTL was not
 run.

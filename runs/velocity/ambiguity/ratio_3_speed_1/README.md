@@ -1,0 +1,97 @@
+Velocity statistics
+===================
+
+The bit-exact model was run from the acoustic scene, not from the RTL, with
+
+    PYTHONPATH=model python3 -m bfmodel.velocity_stats --pings 300 --lag-ratio 3 --velocity -0.353553 -0.353553 0.866025 --seed 2024 --out runs/velocity/ambiguity/ratio_3_speed_1
+
+It took 89 s on one core (Python 3.11.7, NumPy 2.4.6). Every figure is also in
+`stats.json` beside this file.
+
+Configuration
+-------------
+
+A flat bottom lies 6.0 m below the array and moves at (-0.35, -0.35, 0.87) m/s
+relative to it. The true and the committed sound speed are both 1500 m/s.
+Each beam sees 64 point scatterers spread over its footprint and drawn anew for
+every ping, with an echo of 300 LSB rms per element and white noise of 20 LSB rms.
+The scene seed is 2024.
+The weights have a raised-cosine taper with a pedestal of 0.3 and the
+calibration is unity. The registers are listed below.
+
+| Register | Value |
+|---|---|
+| PERIOD | 8600 |
+| TX_LENGTH | 1024 |
+| BLANKING | 4095 |
+| CELLS | 64 |
+| CELL_LENGTH | 32 |
+| WINDOW | 128 |
+| CODE_LENGTH | 32 |
+| LAG_RATIO | 3 |
+| CODE_LO | 0x4D71A3C5 |
+| SOUND_SPEED | 24000 |
+
+The long lag is 256 samples, so one turn of phase is 2.93 m/s of closing speed.
+The short lag is 32 samples, whose turn is 23.44 m/s. A cell took the wrong
+turn when its phi_u lay more than half a long-lag turn from the true phase.
+This happened in 0 of the 1200 strongest cells and in 12 of the 37822 half-power
+cells. Over the half-power cells, the lag sums kept 0.976 (short) and 0.742 (long)
+of the power P, against 0.981 and 0.788 that the overlap of the scatterer echoes
+alone leaves.
+The host reads the unwrapped long-lag phase of each beam in one of three ways.
+"peak" takes the strongest cell. "average" weights every cell whose power is
+at least half the strongest by its power. "tail" takes the weak end of the
+echo, the furthest cell beyond the strongest whose power is at least 0.001 of it.
+The four closing speeds are solved for the vector by least squares.
+
+Results
+-------
+
+The errors over 300 pings are listed below in mm/s, estimate minus truth. A
+closing speed is positive when the bottom approaches along the beam. The
+last column is the standard error of the bias.
+
+| Host | Quantity | True value | Bias | Standard deviation | Bias standard error |
+|---|---|---|---|---|---|
+| peak | Beam 0 closing speed | 1000.0 | +1.8 | 98.8 | 5.7 |
+| peak | Beam 1 closing speed | 750.0 | +7.9 | 71.6 | 4.1 |
+| peak | Beam 2 closing speed | 500.0 | -5.6 | 68.8 | 4.0 |
+| peak | Beam 3 closing speed | 750.0 | +7.3 | 83.4 | 4.8 |
+| peak | vx | -353.6 | -4.8 | 120.2 | 6.9 |
+| peak | vy | -353.6 | -5.7 | 113.3 | 6.5 |
+| peak | vz | 866.0 | +3.3 | 45.9 | 2.7 |
+| average | Beam 0 closing speed | 1000.0 | +1.1 | 71.0 | 4.1 |
+| average | Beam 1 closing speed | 750.0 | -1.1 | 60.0 | 3.5 |
+| average | Beam 2 closing speed | 500.0 | +0.8 | 52.0 | 3.0 |
+| average | Beam 3 closing speed | 750.0 | +5.7 | 60.6 | 3.5 |
+| average | vx | -353.6 | -5.0 | 85.1 | 4.9 |
+| average | vy | -353.6 | +4.6 | 88.6 | 5.1 |
+| average | vz | 866.0 | +1.9 | 34.4 | 2.0 |
+| tail | Beam 0 closing speed | 1000.0 | -54.6 | 1174.5 | 67.8 |
+| tail | Beam 1 closing speed | 750.0 | -62.1 | 1602.8 | 92.5 |
+| tail | Beam 2 closing speed | 500.0 | -39.5 | 1362.1 | 78.6 |
+| tail | Beam 3 closing speed | 750.0 | -128.5 | 1389.6 | 80.2 |
+| tail | vx | -353.6 | +57.6 | 1996.4 | 115.3 |
+| tail | vy | -353.6 | -36.2 | 1882.9 | 108.7 |
+| tail | vz | 866.0 | -82.2 | 791.4 | 45.7 |
+
+The strongest cell lay between cells 15 and 47, and 0 cell records had the
+saturation bit set. The largest bias is 1.9 standard errors from zero
+(Beam 1 closing speed, peak host), so a systematic error of a few mm/s is not excluded.
+The tail cell lay between cells 55 and 57. Its long-lag sum, read from the
+record fields, had 16 to 22 bits (median 18), and in 23 of the 1200 tail cells
+both fields rounded to zero (a sum below 2**14). The CORDIC scales every sum
+to 22 bits.
+
+The host formula is first order in v/c. Against the exact two-way Doppler
+factor of the scene it reads a closing speed v as v c / (c - v), about
+v^2 / c high, which is below 0.7 mm/s for every beam here.
+
+Not checked
+-----------
+
+Only one geometry, one velocity and one noise level were run. The scene puts
+every scatterer of a beam on the beam axis, so beam-width Doppler spread and
+bottom slope are absent, and the depth does not change between pings. The RTL
+was not run. Its match with this model is checked by the testbench.

@@ -1,0 +1,97 @@
+Velocity statistics
+===================
+
+The bit-exact model was run from the acoustic scene, not from the RTL, with
+
+    PYTHONPATH=model python3 -m bfmodel.velocity_stats --pings 1000 --lag-ratio 3 --velocity 0 0 0 --seed 2024 --out runs/velocity/precision/still_ratio_3
+
+It took 303 s on one core (Python 3.11.7, NumPy 2.4.6). Every figure is also in
+`stats.json` beside this file.
+
+Configuration
+-------------
+
+A flat bottom lies 6.0 m below the array and moves at (0.00, 0.00, 0.00) m/s
+relative to it. The true and the committed sound speed are both 1500 m/s.
+Each beam sees 64 point scatterers spread over its footprint and drawn anew for
+every ping, with an echo of 300 LSB rms per element and white noise of 20 LSB rms.
+The scene seed is 2024.
+The weights have a raised-cosine taper with a pedestal of 0.3 and the
+calibration is unity. The registers are listed below.
+
+| Register | Value |
+|---|---|
+| PERIOD | 8600 |
+| TX_LENGTH | 1024 |
+| BLANKING | 4095 |
+| CELLS | 64 |
+| CELL_LENGTH | 32 |
+| WINDOW | 128 |
+| CODE_LENGTH | 32 |
+| LAG_RATIO | 3 |
+| CODE_LO | 0x4D71A3C5 |
+| SOUND_SPEED | 24000 |
+
+The long lag is 256 samples, so one turn of phase is 2.93 m/s of closing speed.
+The short lag is 32 samples, whose turn is 23.44 m/s. A cell took the wrong
+turn when its phi_u lay more than half a long-lag turn from the true phase.
+This happened in 0 of the 4000 strongest cells and in 56 of the 126398 half-power
+cells. Over the half-power cells, the lag sums kept 0.979 (short) and 0.780 (long)
+of the power P, against 0.981 and 0.788 that the overlap of the scatterer echoes
+alone leaves.
+The host reads the unwrapped long-lag phase of each beam in one of three ways.
+"peak" takes the strongest cell. "average" weights every cell whose power is
+at least half the strongest by its power. "tail" takes the weak end of the
+echo, the furthest cell beyond the strongest whose power is at least 0.001 of it.
+The four closing speeds are solved for the vector by least squares.
+
+Results
+-------
+
+The errors over 1000 pings are listed below in mm/s, estimate minus truth. A
+closing speed is positive when the bottom approaches along the beam. The
+last column is the standard error of the bias.
+
+| Host | Quantity | True value | Bias | Standard deviation | Bias standard error |
+|---|---|---|---|---|---|
+| peak | Beam 0 closing speed | -0.0 | +3.5 | 69.4 | 2.2 |
+| peak | Beam 1 closing speed | -0.0 | +1.3 | 63.7 | 2.0 |
+| peak | Beam 2 closing speed | -0.0 | -0.7 | 63.7 | 2.0 |
+| peak | Beam 3 closing speed | -0.0 | +3.4 | 67.6 | 2.1 |
+| peak | vx | 0.0 | -4.5 | 96.1 | 3.0 |
+| peak | vy | 0.0 | -1.4 | 88.4 | 2.8 |
+| peak | vz | 0.0 | +2.1 | 38.9 | 1.2 |
+| average | Beam 0 closing speed | -0.0 | +2.0 | 47.4 | 1.5 |
+| average | Beam 1 closing speed | -0.0 | +0.4 | 45.9 | 1.5 |
+| average | Beam 2 closing speed | -0.0 | +1.1 | 46.9 | 1.5 |
+| average | Beam 3 closing speed | -0.0 | +1.8 | 45.3 | 1.4 |
+| average | vx | 0.0 | -1.6 | 64.8 | 2.0 |
+| average | vy | 0.0 | +0.4 | 64.1 | 2.0 |
+| average | vz | 0.0 | +1.5 | 27.1 | 0.9 |
+| tail | Beam 0 closing speed | -0.0 | -25.4 | 1238.5 | 39.2 |
+| tail | Beam 1 closing speed | -0.0 | -35.4 | 1398.2 | 44.2 |
+| tail | Beam 2 closing speed | -0.0 | +21.0 | 1308.4 | 41.4 |
+| tail | Beam 3 closing speed | -0.0 | -56.4 | 1231.8 | 39.0 |
+| tail | vx | 0.0 | +47.7 | 1854.7 | 58.7 |
+| tail | vy | 0.0 | +18.0 | 1805.0 | 57.1 |
+| tail | vz | 0.0 | -27.8 | 746.6 | 23.6 |
+
+The strongest cell lay between cells 13 and 49, and 0 cell records had the
+saturation bit set. The largest bias is 1.8 standard errors from zero
+(vz, average host), so a systematic error of a few mm/s is not excluded.
+The tail cell lay between cells 54 and 57. Its long-lag sum, read from the
+record fields, had 16 to 22 bits (median 18), and in 73 of the 4000 tail cells
+both fields rounded to zero (a sum below 2**14). The CORDIC scales every sum
+to 22 bits.
+
+The host formula is first order in v/c. Against the exact two-way Doppler
+factor of the scene it reads a closing speed v as v c / (c - v), about
+v^2 / c high, which is below 0.4 mm/s for every beam here.
+
+Not checked
+-----------
+
+Only one geometry, one velocity and one noise level were run. The scene puts
+every scatterer of a beam on the beam axis, so beam-width Doppler spread and
+bottom slope are absent, and the depth does not change between pings. The RTL
+was not run. Its match with this model is checked by the testbench.
