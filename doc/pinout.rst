@@ -144,7 +144,19 @@ path of a unit spans more than a third of the die height. It is applied
 by ``flow/floorplan.py`` through the ``--pre-place`` hook of nextpnr. Only
 the block RAMs (DP16KD) and multipliers (MULT18X18D) are held in regions.
 The logic follows them during placement, because holding logic cells as
-well left carry chains that the packer had renamed without a legal site.
+well left carry chains that the packer had renamed without a legal site,
+and HeAP did not finish its first iteration with the logic of the beams in
+regions.
+
+The full device is placed by the static (electrostatic) placer of nextpnr.
+HeAP placed the logic of beams 1 and 3 up to 35 columns from their block
+RAMs and multipliers, because the autocorrelators, the queue and the host
+registers filled the right half of the centre, and the router's overuse
+doubled along those paths. The static placer keeps the logic of every beam
+beside its macros. The result queue, the capture buffer and the host
+register bank hold their block RAMs in a readout region at the bottom
+right, between the centre and the QSPI pins, so that they leave the rows
+of beams 1 and 3 free.
 
 The LFE5U-85F has block RAM rows at y = 22, 46, 70 and 82 and multiplier
 rows at y = 10, 34 and 58, each with 52 sites. The regions, given as
@@ -172,13 +184,15 @@ beam1    63, 1, 92, 30     beam unit 1          7         12         12         
 beam2    31, 31, 62, 52    beam unit 2          7         15         12          15
 beam3    63, 31, 92, 52    beam unit 3          7         12         12          13
 centre   39, 1, 86, 94     generator            2         80         2           60
+readout  76, 44, 112, 94   queue, capture,      38        48         0           16
+                           host registers
 =======  ================  ===================  ========  =========  ==========  ===========
 
-The autocorrelators, the result queue, the capture buffer and the host
-port (46 block RAMs and 8 multipliers) are not held, and none of them is
-on a clk_dp path. The placer puts them on the sites that the beams leave
-free, near their clk_est and clk_ctl logic. The reasons for each region
-and the runs that showed them are in ``runs/full_device/``.
+The autocorrelators (8 block RAMs and 8 multipliers) are not held, and
+none of them is on a clk_dp path. The placer puts them on the sites that
+the beams and the readout leave free, near their clk_est logic. The
+reasons for each region and the runs that showed them are in
+``runs/full_device/``.
 
 4 Verification
 ==============
