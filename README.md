@@ -125,7 +125,7 @@ records of the 1.0 run.
 | Full-size pings (256 cells, 4 beams, W = 256, Ll = 512) bit-exact and read within 2 ms of the window end at 50 MHz in 7-record bursts, drained on interrupts: last word 1.264 ms after every window end on the RTL of dea7ae9 (and of e839a40) | `runs/tb/full_scale/` |
 | Datapath rates at full size against *Budgets* section 2: element bus load 0.640 (budget 0.64), 128 beam cycles per 200-cycle output, 29.1 to 29.6 autocorrelator cycles per sample (budget 133.3), RTL of dea7ae9 | `runs/tb/rates.md`, `runs/tb/full_scale/` |
 | CARD_COUNTERS fields and PINGS_DROPPED driven to saturation at their full widths, held at all ones | `runs/tb/saturation.md` (unit testbenches, CI) |
-| VERSION (0x038) reads 0x0001_0001 beside ID, checked in the host unit and at the top level | *Interface* section 1.2 |
+| VERSION (0x038) reads 0x0001_0002 beside ID, checked in the host unit and at the top level | *Interface* section 1.2 |
 | Queue-threshold and ping-complete interrupts set and cleared at their stated levels, checked at the IRQ_N pin | `tests/cases/irq_thresholds.yaml` (CI) |
 | Mirror azimuth at least 30 dB down from 1300 to 1700 m/s, and the wrong rotation sign fails | `tests/model/test_planewave.py`, planted fault 4 in `tests/mutants/table.csv` |
 | Cell phase within 1 LSB of atan2 for every nonzero sum from 2^0 to 2^45 | `tests/model/test_cordic.py`, `tests/unit/est/` |

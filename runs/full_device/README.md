@@ -626,6 +626,109 @@ Files: `round10/pnr_times.txt`, `round10/timing_seed1.txt`,
 `handoff_tables.rst`, and the committed seed's reports at the top of this
 folder.
 
+## Round 11: the cause of the top-centre congestion, the static placer
+
+The router2 maps of round 9 (netlist of b705e35, HeAP, seed 4, iteration 5)
+were read again by net with `flow/heat_summary.py --nets` and
+`--wire-types` (`round11/nets_round9_seed4.txt`), and the placed design of
+the same seed with `flow/unit_spread.py` and `flow/window_sources.py`.
+
+Beams 1 and 3 carry three times the overuse of beams 0 and 2 because their
+logic does not sit beside their macros. Their overused nets are the nets
+from their block RAMs and multipliers into the datapath logic: on seed 4
+beam 3 has 499 on the history read words (`hist_6`, 137 nets) and 757 on
+the interpolator products (`product_i_10`, `product_q_10`, 238 nets),
+against 48 and 159 for beam 0. The medians of the placed flip-flops show
+why (`round11/spread_round9_seed4.txt`):
+
+| Unit | Block RAM x median | Multiplier x median | Flip-flop x median, y median |
+|---|---|---|---|
+| beam 0 | 38.5 | 42.5 | 39, 9 |
+| beam 1 | 72.0 | 78.5 | 53, 9 |
+| beam 2 | 38.5 | 42.5 | 43, 37 |
+| beam 3 | 72.0 | 80.5 | 46, 50 |
+
+The region of beam 3 (x 63 to 92, y 31 to 52) held none of beam 3's logic
+among its twelve largest sources. It held the register bank (1,475 cells by
+source), the autocorrelators (1,408) and the capture buffer (446)
+(`round11/beam3_region_seed4.txt`). The readout logic (autocorrelators,
+queue, writer, capture, 12,700 cells, and the 1,900 cells of the register
+bank) gathers in the right half of the centre, between the beam streams
+and the QSPI pins at the bottom right, and HeAP had put its block RAMs and
+multipliers on rows 22, 34 and 46 among the beams. It spread the logic of
+beams 1 and 3 up to 35 columns to the left, into the columns of beams 0
+and 2. Horizontal length-6 wires are overused six times as often as
+vertical ones (1,964 against 303 of 9,403 overused wires), which are the
+paths of that spread. Synthesis had also merged the coefficient write
+registers of the four units into beam 3, which then drove all four
+coefficient RAMs across the die (49 flip-flops, 57 nets to each unit).
+
+The 2,486 top-level overuse is mostly the readout and the wide control
+words: logic that Yosys named after `irq_n` (the register read and
+interrupt logic of the bank, 413), the 215-bit configuration word from the
+bank into its crossing (`cfg_data`, 169), the descriptor word (161), the
+capture address (131) and the sample counters to the units (125). The 463
+of `host.registers.inactive_bank` and the 340 of
+`sequencer.schedule.frame_index` are local nets. The first are the 215
+answer and snapshot multiplexers of the bank, which Yosys names after the
+bank bit, all inside the hottest window (x 52 to 80, y 17 to 59), and the
+second the frame counter compares of the sequencer (x 51 to 61). Both are
+congested because they lie in the same window as the spread beam logic,
+not because they are long.
+
+The coefficient write registers are now kept per unit. The flow places
+the full device with nextpnr's static placer, and the block RAMs of the
+result queue, the capture buffer and the register bank are held in a
+readout region at the bottom right (x 76 to 112, y 44 to 94). With the
+static placer every beam's logic lies beside its macros
+(`round11/spread_static_seed4.txt`), and the region of beam 3 holds its
+datapath, unit and multiplier logic and the element bus
+(`round11/beam3_region_seed4.txt`).
+
+Every placement change of this round was run with `make congestion` on
+the four seeds side by side (`round11/trials.txt`). Trial B used the
+netlist of dea7ae9 with the kept coefficient registers, all others the
+netlist of 431c589 (SHA-256 `e178faad...`), which adds the word-train
+rule of design review W3 and VERSION 0x0001_0002.
+
+| Trial | Placer and floorplan | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| round 9 | HeAP, floorplan of release 1.1 (b705e35) | 17,165 | 24,775 | 25,509 | 18,967 |
+| bar | half of round 9 | 8,582 | 12,387 | 12,754 | 9,483 |
+| A | HeAP, the logic of each beam unit and of the readout in regions | not placed | not placed | not placed | not placed |
+| B | HeAP, macros of the autocorrelators bottom left, of the readout bottom right | 20,917 | 18,145 | 16,400 | 18,443 |
+| S | static, as B | 10,766 | 11,888 | 9,997 | 10,987 |
+| S2 | static, floorplan of release 1.1 | 9,492 | 9,839 | 9,381 | 10,019 |
+| C, kept | static, readout region | 9,438 | 9,452 | 9,704 | 9,445 |
+| D | static, register bank and capture macros bottom right only | 9,946 | 9,780 | 10,229 | 10,004 |
+| E | C with the interpolator table in two block ROMs per beam | not finished | not finished | 9,093 | 8,976 |
+
+In trial A HeAP had not finished its first iteration after 17 minutes on
+any seed, as with the flip-flops alone in round 9, because its legaliser
+searches the whole region for each cell that spreading moved outside it.
+Trial E removed 1,284 LUT4 (27,079 against 28,363) and lowered the overuse
+of seeds 3 and 4 by 6 %, but the simulated annealing refinement of seeds 1
+and 2 made no progress for 25 minutes after its tenth iteration, with
+more block RAMs in the beam regions (9 of 12 sites in those of beams 1
+and 3), so it was not kept.
+
+With trial C the overuse at iteration 5 is 38 to 55 % of round 9's, at
+most half on seeds 2, 3 and 4 and 55 % on seed 1, so the bar is met on
+three of four seeds. Seed 1 is now limited by the readout corner, not by
+the beams. Its hottest window (x 72 to 79, y 72 to 79, 555) holds the
+register bank (1,147 cells), the queue (296) and the register read logic
+that Yosys names after `status[1].dropped_sync` (272), and its largest
+hierarchies are the top level (884), the autocorrelator of beam 1 (616)
+and the datapath of beam 3 (534) (`round11/congestion_seed1.txt`). The
+next change would make the register bank and its read path less dense,
+which is a change of the bank's structure and was not made.
+
+`make seeds` on 431c589, beside the trials and model runs of this round,
+routed every seed and met every clock and hold with router1 times of 255
+to 737 s (`round11/seeds_431c589.txt`), against 918 to 3,439 s alone in
+round 10. clk_dp reached 139.68 MHz on the committed seed 2 and 127.10 to
+137.65 MHz on the others.
+
 ## Summary of clk_dp
 
 Every attempt below was routed to the end on the seeds listed, and each
