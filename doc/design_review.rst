@@ -1099,7 +1099,107 @@ units, because the plan gives no figures for them. Nor did it check how the
 tracker treats a descriptor that replaces a pending one.
 
 
-8 State on the release 1.1 RTL
+8 Review of the release 1.2 changes
+===================================
+
+Release 1.2 changed three parts of the plan: the word-train rule of
+*RTL structure* section 2.4 (a train is taken only whole and in order,
+row W3), the placement of the full device (the static placer of nextpnr
+and a readout region for the block RAMs of the result queue, the capture
+buffer and the register bank, *Pin and bank plan* section 3), and, as a
+proposal, the interpolator table in two block ROMs per beam unit. A
+reviewer who had no part in them got the requirements and the changed
+sections only. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - The static placer places held block RAMs outside their regions. A
+       test design of 116 block ROMs held with the boxes of the floorplan
+       was placed with ``--placer static``, and one block RAM of beam 3
+       landed at x 100 (box to x 92) and one of the readout at x 116 (box
+       to x 112).
+     - high
+     - ``flow/region_check.py`` runs the floorplan script against every
+       placed design and fails a seed whose held cell lies outside its
+       box. ``make seeds`` and ``make full`` run it. The placer itself is
+       not changed.
+     - The check failed on seed 3 of the candidate run of 431c589, where
+       one block RAM of the result queue lies at x 114, two columns
+       outside the readout box, and passed on seeds 1, 2 and 4. The
+       release run reports it per seed (README, Release 1.2)
+   * - V2
+     - The readout region does not leave the block RAM row of beam 3 free.
+       Seven of beam 3's twelve sites on row 46 (x 78 to 91) lie inside
+       the readout box, and 24 readout sites are shared with the right-side
+       cards. In a test placement the readout took four of beam 3's sites.
+     - medium
+     - The text of *Pin and bank plan* section 3 now gives the shared sites.
+       The box keeps row 46, because rows 70 and 82 of the box hold 32
+       sites against the 38 block RAMs of the readout.
+     - ``flow/region_check.py`` on every seed: the 7 block RAMs of beam 3
+       stay in its region. The placed designs of 431c589 put 6 readout
+       block RAMs on row 46, three or four at x 92 or less
+       (``runs/full_device/README.md``, round 11)
+   * - V3
+     - The block RAM counts of the interpolator proposal (9 per beam unit)
+       and of the floorplan table (7) disagree, and 36 is not the budget
+       figure of 40.
+     - low
+     - The proposal was not kept. It lowered the router's overuse on two
+       seeds, but the annealing of the static placer made no progress on
+       the other two with 9 of the 12 block RAM sites of beams 1 and 3 in
+       use (trial E of round 11). The table stays in LUTs and the
+       floorplan table at 7.
+     - Document only
+   * - V4
+     - The descriptor feed reads the ``cdc_word`` output live. Two
+       descriptor strobes 7 or 8 clk_dp cycles apart would send words 5
+       and 6 of the second descriptor in the train of the first, which
+       would be taken whole and could start an idle unit with a mixed
+       header.
+     - medium
+     - No change. The crossing alone allows a second strobe seven clk_dp
+       cycles after the first, but the sequencer sends one descriptor per
+       cut-off answer (``take_answer`` needs ``waiting``, which only a
+       cut-off sets), so strobes are at least one ping period apart.
+       *RTL structure* section 2.4 now states the nine-cycle need and
+       this proof.
+     - The proof in *RTL structure* section 2.4. No testbench sends
+       strobes closer than the sequencer does
+   * - V5
+     - The text gives one set of window fields, valid with the pending
+       descriptor. A descriptor that becomes pending while ping N waits
+       or runs would change ping N's window, and trailer N would fail
+       its match against the new ping number.
+     - medium
+     - No RTL change. The unit copies the pending fields into those of
+       the running ping at the take and matches trailers against the
+       running ping number. *RTL structure* section 2.4 now says so.
+     - ``tb_word_rules`` runs "take_word0", in which a third descriptor
+       becomes pending while a ping runs and that ping closes with its own
+       header and trailer, and "replaced"
+
+The following cases were worked and gave no finding: the block RAM and
+multiplier rows of the device and every site count of the floorplan
+table, the multiplier assignment of all regions, the train timing (word k
+in the unit at t+3+k, pending at t+10), the train rule against the feeds,
+which only break a train by a restart that sends it again, the fit and
+the clock-to-out (4.07 to 4.26 ns) of the proposed interpolator ROM, and
+the PLL placement under both placers. The review did not find why the
+static placer leaves held cells, did not compare it with HeAP on the test
+design, did not check the window-start lead time after the ten-cycle
+train latency, and had no netlist of the design.
+
+
+9 State on the release 1.2 RTL
 ==============================
 
 The release checks were run on the RTL of dea7ae9 (VERSION 0x0001_0001),

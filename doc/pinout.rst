@@ -155,8 +155,16 @@ registers filled the right half of the centre, and the router's overuse
 doubled along those paths. The static placer keeps the logic of every beam
 beside its macros. The result queue, the capture buffer and the host
 register bank hold their block RAMs in a readout region at the bottom
-right, between the centre and the QSPI pins, so that they leave the rows
-of beams 1 and 3 free.
+right, between the centre and the QSPI pins, so that none of them lands on
+rows 10, 22 or 34 among the beams. The region shares 7 block RAM sites of
+row 46 (x 78 to 91) with beam 3 and 24 sites with the right-side cards,
+and the placed designs of release 1.2 put 6 of its 38 block RAMs on row
+46, three or four of them at x 92 or less, beside the 7 of beam 3.
+
+The static placer of nextpnr 0.11.1 does not keep every held cell in its
+region, so ``flow/region_check.py`` checks each placed design against the
+boxes of the floorplan, and ``make seeds`` and ``make full`` fail a seed
+with a held cell outside its box.
 
 The LFE5U-85F has block RAM rows at y = 22, 46, 70 and 82 and multiplier
 rows at y = 10, 34 and 58, each with 52 sites. The regions, given as

@@ -136,7 +136,12 @@ reach the four beam units as trains of seven 32-bit words, one train bus
 each, so that no register set of 224 bits is loaded by all four units. A
 ``word_feed`` sends word 0 first, one word per cycle, starting two cycles
 after its load strobe. The descriptor feed reads the ``cdc_word`` output,
-which holds until the next descriptor. That register has no reset, so a
+which holds until the next descriptor. Its word 6 is read eight cycles
+after the strobe, so the next strobe must come at least nine cycles later.
+The crossing alone allows one seven clk_dp cycles later (two clk_dl cycles
+for the acknowledge and two clk_dp cycles for the request), but the
+sequencer sends one descriptor per cut-off answer, at least one ping
+period apart. That register has no reset, so a
 clk_dl reset during the train does not clear the words still to be sent. The trailer feed keeps its own copy,
 because the trailer words of ``drop_tracker`` change at the next release.
 A load during a train starts the train again at word 0.
@@ -176,7 +181,11 @@ With the load strobe in cycle t, word k is on the train bus in cycle
 t+2+k and in the unit's copy in cycle t+3+k. The descriptor is pending and
 the trailer present from cycle t+10. An idle unit takes the pending
 descriptor in the cycle in which it leaves ST_IDLE for ST_LOAD, three load
-cycles and the wait for the window start before ST_HEADER. A take of the
+cycles and the wait for the window start before ST_HEADER. The take
+copies the fields of the pending descriptor into the fields of the running
+ping, and trailers are matched against the running ping number, so a
+descriptor that becomes pending while a ping waits or runs changes neither
+its window nor its trailer match. A take of the
 pending descriptor and a word 0 in the same cycle give the take priority, and the new train writes
 the slot that the take leaves. The window fields of the unit (ping number,
 start, lengths) are captured from the header words and become valid with

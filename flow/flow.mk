@@ -151,6 +151,8 @@ full: $(FULL_DIR)/routed.json $(FULL_DIR)/$(FLOW_TOP).bit
 	$(PYTHON) flow/route_check.py $(FULL_DIR)/routed.json > $(FULL_DIR)/route_check.txt 2>&1 || status=1; \
 	$(if $(CROSSING_TOP),$(PYTHON) flow/crossing_check.py $(FULL_DIR)/report.json --routed $(FULL_DIR)/routed.json > $(FULL_DIR)/crossings.txt 2>&1 || status=1, \
 	  echo "crossing_check: not run, the crossing table is that of bf_top" > $(FULL_DIR)/crossings.txt); \
+	$(if $(FLOORPLAN),$(PYTHON) flow/region_check.py $(FLOORPLAN) $(FULL_DIR)/routed.json > $(FULL_DIR)/regions.txt 2>&1 || status=1, \
+	  echo "region_check: not run, no floorplan" > $(FULL_DIR)/regions.txt); \
 	$(PYTHON) flow/pin_table.py placed --lpf $(FLOW_LPF) --routed $(FULL_DIR)/routed.json \
 	  --config $(FULL_DIR)/$(FLOW_TOP).config > $(FULL_DIR)/pins.txt || status=1; \
 	$(PYTHON) flow/placement_png.py $(FULL_DIR)/routed.json $(FULL_DIR)/placement.png --title $(FLOW_TOP) || status=1; \
@@ -160,7 +162,7 @@ full: $(FULL_DIR)/routed.json $(FULL_DIR)/$(FLOW_TOP).bit
 	  echo "nextpnr exit status $$(cat $(FULL_DIR)/nextpnr.status)"; } > $(FULL_DIR)/versions.txt; \
 	mkdir -p $(FLOW_RUNS); \
 	cp $(FULL_DIR)/timing.txt $(FULL_DIR)/route_check.txt $(FULL_DIR)/crossings.txt $(FULL_DIR)/pins.txt \
-	  $(FULL_DIR)/versions.txt $(FULL_DIR)/qspi.txt $(SYNTH_DIR)/stat.txt $(FLOW_RUNS)/; \
+	  $(FULL_DIR)/regions.txt $(FULL_DIR)/versions.txt $(FULL_DIR)/qspi.txt $(SYNTH_DIR)/stat.txt $(FLOW_RUNS)/; \
 	test -f $(FULL_DIR)/placement.png && cp $(FULL_DIR)/placement.png $(FLOW_RUNS)/; \
 	cat $(FULL_DIR)/timing.txt $(FULL_DIR)/route_check.txt; tail -n 1 $(FULL_DIR)/crossings.txt; \
 	exit $$status
@@ -181,14 +183,17 @@ seeds-report:
 	  if [ -s $$dir/routed.json ]; then \
 	    $(PYTHON) flow/route_check.py $$dir/routed.json > $$dir/route_check.txt 2>&1 || status=1; \
 	    $(PYTHON) flow/crossing_check.py $$dir/report.json --routed $$dir/routed.json > $$dir/crossings.txt 2>&1 || status=1; \
+	    $(PYTHON) flow/region_check.py $(FLOORPLAN) $$dir/routed.json > $$dir/regions.txt 2>&1 || status=1; \
 	  else \
 	    echo "crossing_check: not run, no routed design" > $$dir/crossings.txt; status=1; \
+	    echo "region_check: not run, no routed design" > $$dir/regions.txt; \
 	  fi; \
 	done; \
 	$(PYTHON) flow/timing_report.py --seeds --clocks $(FLOW_CLOCKS) $(SEED_DIRS) \
 	  > $(FLOW_OUT)/seeds/summary.txt 2>&1 || status=1; \
 	for dir in $(SEED_DIRS); do \
 	  echo "$$(basename $$dir): $$(tail -n 1 $$dir/crossings.txt)"; \
+	  echo "$$(basename $$dir): region_check: $$(tail -n 1 $$dir/regions.txt | sed 's/.*: //')"; \
 	done >> $(FLOW_OUT)/seeds/summary.txt; \
 	mkdir -p $(FLOW_RUNS); cp $(FLOW_OUT)/seeds/summary.txt $(FLOW_RUNS)/seeds.txt; \
 	cat $(FLOW_OUT)/seeds/summary.txt; \
