@@ -32,7 +32,7 @@ Item                Value
 ==================  ===========================================================
 Device              LFE5U-85F, speed grade 8, CABGA554 (LFE5U-85F-8BG554)
 Top level           ``bf_top``
-Release             1.1
+Release             1.2
 ID (0x000)          reads 0x4A4E_5331
 VERSION (0x038)     reads 0x0001_0002, major 1 in [31:16], minor 2 in [15:0]
 Bitstream           ``bf_top.bit``, compressed, SHA-256 in section 3
@@ -83,9 +83,10 @@ The image is rebuilt with one command from the top of the checkout:
    make full
 
 ``make full`` synthesizes ``bf_top``, places and routes it on the
-committed seed (2) with the floorplan of ``flow/floorplan.py``, packs the
-bitstream and runs every report (timing and hold, routed clocks, routed
-crossings, placed pins, QSPI pad delays). It copies the reports into
+committed seed (2) with the floorplan of ``flow/floorplan.py`` and the
+static placer of nextpnr, packs the bitstream and runs every report (timing
+and hold, routed clocks, routed crossings, held cells against their
+regions, placed pins, QSPI pad delays). It copies the reports into
 ``runs/full_device/`` and fails afterwards if any report failed, so a
 failing run is recorded as well. ``make seeds`` places the same netlist on
 the committed seed and seeds 1, 3 and 4 side by side (``FLOW_JOBS`` = 4
@@ -114,8 +115,8 @@ File                                   Contents
 2.3 Run time
 ------------
 
-Synthesis takes a few minutes, and placement and routing take about an
-hour per seed. Section 7.1 gives the times of the run that it reports.
+Synthesis takes a few minutes, and placement and routing take 10 to 25
+minutes per seed with the four seeds side by side. Section 7.1 gives the times of the run that it reports.
 Every nextpnr run is stopped after ``PNR_TIMEOUT`` seconds (7,200 by
 default). A seed that is stopped has no routed design and is reported as
 failed, with the router's last count of unrouted arcs.

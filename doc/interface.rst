@@ -120,8 +120,8 @@ CAPTURE_PING and CAPTURE_COMMIT while clk_est is in reset, and reads of
 QUEUE_LEVEL while the queue is in reset (section 6). The counters of CARD_COUNTERS are cleared by a reset of
 clk_dp and reach clk_ctl through a mirror that is refreshed every 1,024
 clk_dp cycles (8.5 us). The dropped-ping count of a card moves when the
-trailer that flags the card leaves the beam units, after the last cell of
-the ping. A field that has reached its maximum (0xFFFF or 0xFF) holds it
+dropout tracker sends the trailer that flags the card, about 31 card
+samples after the window end and before the last cell of the ping. A field that has reached its maximum (0xFFFF or 0xFF) holds it
 until that reset. The events that each field counts are given in
 specification section 3.9.
 PINGS_DROPPED saturates at 0xFFFF and is cleared only by a reset of clk_ctl.

@@ -189,3 +189,20 @@ above.
 | rtl/est/result_queue.sv | 1 | PINGS_DROPPED saturating |
 
 No CI-set figure was made for this run.
+
+## Run on the RTL of release 1.2 (commit 40ec8cd)
+
+`make coverage` ran at commit 40ec8cd, whose RTL is that of ccaff81
+(release 1.2), with seed 1 and two cases at a time, in 957 s of wall clock
+beside the other release checks. All 37 cases passed, the three card-fault
+cases of design review S7 included.
+
+| Set | Lines | Covered | Uncovered | Line coverage |
+|---|---|---|---|---|
+| every case file but full_scale | 2,800 | 2,738 | 62 | 97.8 % |
+
+The ten lines added by the word-train rule are all covered, and the 62
+uncovered lines are those of the table above, with the line numbers of
+`beam_unit.sv` moved (`report.txt`, `uncovered.txt`). No CI-set figure was
+made for this run.
+

@@ -265,3 +265,8 @@ clk_dl resets, and the larger runs above go one step further.
 model changed since 60c07f8), with rumur 2025.02.02 installed from Debian on
 this machine: every model reported `No error found`, commit_cycle.m with
 481,712 states in 14 s, and the whole target took 21 s.
+
+`make model` was run again at commit e3649df (RTL of release 1.2; no model
+changed since 60c07f8): every model reported `No error found`,
+commit_cycle.m with 481,712 states in 12 s, and the whole target took 17 s.
+

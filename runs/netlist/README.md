@@ -119,3 +119,10 @@ model reported up to date.
 netlist testbench (553 s, on a machine loaded by three other simulations)
 and ran short_pings on it: 2,617.5 us simulated in 239 s, 30 passed, 0
 failed.
+
+## Run on the RTL of release 1.2 (commit 40ec8cd)
+
+`make netlist-smoke` at commit 40ec8cd (RTL of ccaff81) synthesized the
+RTL (165 s), built the netlist testbench (551 s, beside the other release
+checks) and ran short_pings on it in 232 s: 30 passed, 0 failed.
+
