@@ -446,3 +446,17 @@ folder, beside the coverage, netlist and full-size runs of the same commit
 The skipped test is the full-size case, which `make tb-full` ran (36 min,
 38 passed, `full_scale/`). The set now holds lag_ratio_steps, which is also
 in the CI set. Every reset case ran, not only the two of the rotation.
+
+## Every case on the RTL of release 1.2 (commit 40ec8cd)
+
+`TB_CASES=all TB_JOBS=3 make tb-test` ran at commit 40ec8cd (RTL of
+ccaff81) in a worktree with its own build folder, beside the coverage,
+netlist and full-size runs of the same commit:
+
+    113 passed, 1 skipped in 1257.69s (0:20:57)
+
+The set now holds the three card-fault cases of design review S7
+(card_lane_unlock, card_clock_repeat, card_drop_after_window) and the three
+runs of `test_counter_checks_fail`, each of which must see a wrong
+expectation fail (`card_counters.md`). The skipped test is the full-size
+case, which `make tb-full` runs.
