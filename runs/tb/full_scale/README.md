@@ -216,3 +216,22 @@ run of section 1, as the last cell record has been since the CORDIC
 scaling (section 6). Only two pings are run, so a host that falls behind
 over many pings is not covered.
 
+
+## Release 1.2 (commit 40ec8cd)
+
+`make tb-full` ran full_scale with the rate counters at commit 40ec8cd
+(RTL of ccaff81, release 1.2), seed 1, in 34:33 beside the other release
+checks, and kept its output (`output_40ec8cd.txt`). Every ping was
+bit-exact, 38 checks passed and none failed.
+
+    ping  window end   last cell  trailer    IRQ_N      last word  readout    to next start
+          us           +us        +us        +us        +us        us         us
+    0     30852.407    21.255     21.505     21.530     1263.960   1240.440   976.040
+    4     156292.407   21.280     21.530     21.555     1263.980   1240.440   not reached
+
+The figures and the rates equal those of release 1.1: the last word of
+every ping 1.264 ms after its window end, element bus load 0.64000, 128.00
+beam cycles per output every 200.00 cycles, and 29.12 to 29.45
+autocorrelator cycles per sample against 133.3. `make tb-late-host` at the
+same commit, in 805 s, gave 31 passed and the last word 1.944 ms after
+each of the two window ends (`late_host.txt`), the figures of release 1.1.
