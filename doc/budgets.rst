@@ -341,6 +341,19 @@ are reached in at most 3.469 ns, the worst pad to SCK register path is
 slack is 7.24 ns plus t_g. The pad to SCK register path is 1.344 ns below
 the figure of section 5.3, so the command setup slack of the release image
 is t_g plus 0.90 ns, and the budget holds for t_g between 0 and 6.94 ns.
+On the committed seed of the release 1.2 run (seed 2 of the RTL of ccaff81,
+static placer, ``runs/full_device/qspi.txt``) the flip-flop to pad paths
+are 2.977 to 3.183 ns (data) and 3.492 to 3.880 ns (enable), the first
+input flip-flops are reached in at most 2.589 ns, the worst pad to SCK
+register path is 4.032 ns and CS_N reaches its loads in at most 3.745 ns.
+The enable path is 0.672 ns shorter than on the 1.0 image, so the read
+data setup slack is 7.39 ns less t_g, and the shortest data path 0.132 ns
+shorter, so the hold slack is 6.90 ns plus t_g. The pad to SCK register
+path is 0.514 ns below that of the 1.0 image, so the command setup slack
+is t_g plus 0.79 ns. The command hold of the table (7.30 ns less t_g) was
+not read again and now sets the upper limit, so the budget holds for t_g
+between 0 and 7.30 ns.
+
 The paragraph below is that of the 1.0 image.
 
 The released image therefore holds the budget for t_g between 0 and

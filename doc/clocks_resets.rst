@@ -259,7 +259,7 @@ and ``make tables-check`` fails when the table and the run record differ.
    (make crossing-table). The figure columns are rewritten from the run
    and the other columns are kept as edited here.
 
-The figure columns come from the full-device run of commit d3fda01 on seed 2.
+The figure columns come from the full-device run of commit 8ed0494 on seed 2.
 Endpoints are counted over every instance of a row, and the largest delay
 and skew of its instances are given.
 
@@ -286,8 +286,8 @@ and skew of its instances are given.
      - 64 data
      - 6.51 ns
      - 40
-     - 1.193
-     - 0.495
+     - 1.338
+     - 0.487
      - PASS
    * - 2
      - clk_dp
@@ -297,8 +297,8 @@ and skew of its instances are given.
      - pointer
      - 6.51 ns
      - 40
-     - 1.579
-     - 0.702
+     - 1.687
+     - 0.662
      - PASS
    * - 3
      - clk_card[k]
@@ -331,7 +331,7 @@ and skew of its instances are given.
      - 3 per lane
      - 33.3 ns, one pulse
      - 32
-     - 1.807
+     - 1.901
      - \-
      - PASS
    * - 6
@@ -342,8 +342,8 @@ and skew of its instances are given.
      - 32
      - 8.33 ns
      - 32
-     - 1.691
-     - 0.783
+     - 1.595
+     - 0.612
      - PASS
    * - 7
      - clk_dl
@@ -353,8 +353,8 @@ and skew of its instances are given.
      - 32
      - 20.8 ns
      - 32
-     - 1.419
-     - 0.573
+     - 1.569
+     - 0.698
      - PASS
    * - 8
      - clk_ctl
@@ -364,7 +364,7 @@ and skew of its instances are given.
      - 31
      - 20.8 ns
      - 31
-     - 1.798
+     - 1.655
      - \-
      - PASS
    * - 9
@@ -397,7 +397,7 @@ and skew of its instances are given.
      - 215 (cfg_t)
      - 20.8 ns
      - 215
-     - 2.634
+     - 3.528
      - \-
      - PASS
    * - 12
@@ -408,7 +408,7 @@ and skew of its instances are given.
      - 227
      - 8.33 ns
      - 185
-     - 2.171
+     - 2.760
      - \-
      - PASS
    * - 13
@@ -419,7 +419,7 @@ and skew of its instances are given.
      - 2
      - 25 ns
      - 2
-     - 1.678
+     - 1.142
      - \-
      - PASS
    * - 14
@@ -452,7 +452,7 @@ and skew of its instances are given.
      - 256
      - 25 ns
      - 256
-     - 1.944
+     - 2.176
      - \-
      - PASS
    * - 17
@@ -474,8 +474,8 @@ and skew of its instances are given.
      - 36 data
      - 8.33 ns
      - 40
-     - 1.579
-     - 0.714
+     - 1.396
+     - 0.513
      - PASS
    * - 19
      - clk_est
@@ -485,8 +485,8 @@ and skew of its instances are given.
      - pointer
      - 8.33 ns
      - 40
-     - 1.589
-     - 0.719
+     - 1.531
+     - 0.833
      - PASS
    * - 20
      - clk_est
@@ -498,8 +498,8 @@ and skew of its instances are given.
      - 32 data, 15 count
      - 12.5 ns
      - 15
-     - 1.217
-     - 0.505
+     - 1.421
+     - 0.723
      - PASS
    * - 21
      - clk_ctl
@@ -510,8 +510,8 @@ and skew of its instances are given.
      - 15
      - 12.5 ns
      - 15
-     - 1.352
-     - 0.633
+     - 1.329
+     - 0.485
      - PASS
    * - 22
      - clk_est
@@ -521,8 +521,8 @@ and skew of its instances are given.
      - 4 + 4
      - 12.5 ns
      - 8
-     - 1.379
-     - 0.489
+     - 1.348
+     - 0.344
      - PASS
    * - 23
      - clk_est
@@ -544,7 +544,7 @@ and skew of its instances are given.
      - 16
      - 12.5 ns
      - 16
-     - 1.323
+     - 2.473
      - \-
      - PASS
    * - 25
@@ -557,7 +557,7 @@ and skew of its instances are given.
      - 74 + 1
      - 25 ns, none for the flag
      - 74
-     - 2.252
+     - 2.220
      - \-
      - PASS
    * - 26
@@ -568,7 +568,7 @@ and skew of its instances are given.
      - 33
      - 25 ns
      - 232
-     - 12.232
+     - 12.161
      - \-
      - PASS
    * - 27
@@ -579,7 +579,7 @@ and skew of its instances are given.
      - 32
      - 25 ns
      - 32
-     - 1.427
+     - 1.324
      - \-
      - PASS
    * - 28
@@ -603,8 +603,8 @@ and skew of its instances are given.
      - 41 data
      - 20 ns
      - 3
-     - 1.309
-     - 0.257
+     - 1.403
+     - 0.339
      - PASS
    * - 30
      - qspi_sck
@@ -614,8 +614,8 @@ and skew of its instances are given.
      - pointer
      - 20 ns
      - 3
-     - 1.339
-     - 0.469
+     - 1.371
+     - 0.332
      - PASS
    * - 31
      - qspi_sck
@@ -626,8 +626,8 @@ and skew of its instances are given.
      - 20 ns. CS_N is taken one clk_ctl cycle after the count
        (section 2.4)
      - 15
-     - 1.381
-     - 0.683
+     - 1.321
+     - 0.464
      - PASS
    * - 32
      - qspi_sck
@@ -637,8 +637,8 @@ and skew of its instances are given.
      - 8
      - 20 ns
      - 8
-     - 1.373
-     - 0.675
+     - 1.436
+     - 0.585
      - PASS
    * - 33
      - qspi_cs_n
@@ -660,7 +660,7 @@ and skew of its instances are given.
      - 1
      - release before the first SCK edge, within 10 ns
      - 93
-     - 3.447
+     - 3.745
      - \-
      - PASS
    * - 35
@@ -702,8 +702,8 @@ The rows without a bound are counted in two groups, listed below.
 ==================================  =========  =======
 Group                               Endpoints  Max, ns
 ==================================  =========  =======
-reset_sync and asynchronous clears  306        4.815
-sync_bit toggles and levels         49         2.194
+reset_sync and asynchronous clears  306        5.481
+sync_bit toggles and levels         49         2.216
 ==================================  =========  =======
 
 Of the 1,666 endpoints between two clocks, 0 are in no row of the table,

@@ -1202,12 +1202,12 @@ train latency, and had no netlist of the design.
 9 State on the release 1.2 RTL
 ==============================
 
-The release checks were run on the RTL of dea7ae9 (VERSION 0x0001_0001),
-each in a worktree of that commit with an empty build folder, and ``.ci/run``
-and ``make seeds`` in a clean clone of the release commit. The table below
-gives the rows that each group of checks closes and its result. A row sits
-in the group of the widest check that it needs, and ``make ci`` is part of
-every group.
+The release checks were run on the RTL of ccaff81 (VERSION 0x0001_0002),
+each in a worktree of a later commit with the same RTL and an empty build
+folder, and ``.ci/run`` and ``make seeds`` in a clean clone of the release
+commit 8ed0494. The table below gives the rows that each group of checks
+closes and its result. A row sits in the group of the widest check that it
+needs, and ``make ci`` is part of every group.
 
 .. list-table::
    :header-rows: 1
@@ -1216,17 +1216,18 @@ every group.
    * - Rows
      - Release checks
      - Result
-   * - 10f, R2, R6, R7, R10, S1, S2, W1 to W8
+   * - 10f, R2, R6, R7, R10, S1, S2, W1 to W8, V5
      - ``make ci`` (unit testbenches with their planted faults, the CI set
-       of top-level cases, and since d3fda01 the planted faults of the
-       capture and estimator units)
+       of top-level cases, the planted faults of the capture and estimator
+       units)
      - passed in the clean-clone ``.ci/run`` of the release (README,
-       Release 1.1). Beam unit 65 passed, capture faults 8 of 8 and
-       estimator faults 8 of 8 caught
-   * - 2, 4, 5, 6, 7, 10b, A, C, R1, R3, R4, R8, S3, T1, T2, T3
+       Release 1.2). Beam unit 84 passed with every planted fault caught,
+       the word-train runs of W3, W4, W5 and W8 among them
+   * - 2, 4, 5, 6, 7, 10b, A, C, R1, R3, R4, R8, S3, S7, T1, T2, T3
      - ``make ci`` and ``TB_CASES=all make tb-test``, which runs all eleven
-       reset cases and the manual cases
-     - 101 passed, 1 skipped (the full-size case), ``runs/tb/README.md``
+       reset cases, the manual cases and the card-fault cases of S7 with
+       their wrong-expectation checks
+     - 113 passed, 1 skipped (the full-size case), ``runs/tb/README.md``
    * - 3, M1 to M6
      - ``make ci`` and ``make model``
      - three models, no error found (``runs/model_check/README.md``)
@@ -1240,28 +1241,27 @@ every group.
        every window end (``runs/tb/full_scale/``). With the host starting
        0.70 ms late, 31 passed and the last word came 1.944 ms after each
        of two window ends (``runs/tb/full_scale/late_host.txt``, commit
-       ca8a4de)
-   * - 1, 8, 9, 10e, 11a, R5, S4, S5
+       40ec8cd)
+   * - 1, 8, 9, 10e, 11a, R5, S4, S5, V1, V2
      - ``make ci``, ``TB_CASES=all make tb-test`` for the reset cases of
        row 1, and ``make seeds`` with ``make full`` on the committed seed
-     - the crossing, QSPI and resource figures of the release seed in
-       ``runs/full_device/`` (``crossings.txt``, ``qspi.txt``,
-       ``stat.txt``) and *Budgets* section 5.5. The figures written inside
-       rows 1, 8, 11b, S4 and S5 come from earlier runs and are kept as the
-       record of those runs
+     - every seed routed, every clock, hold, route and crossing check
+       passes on all four, and the crossing, QSPI and resource figures of
+       the committed seed are in ``runs/full_device/`` (``crossings.txt``,
+       ``qspi.txt``, ``stat.txt``) and *Budgets* section 5.5. The region
+       check of V1 passes on seeds 1, 2 and 4 and fails on seed 3. The
+       figures written inside rows 1, 8, 11b, S4 and S5 come from earlier
+       runs and are kept as the record of those runs
 
 The rows below are not closed by a run.
 
 * 11b, and the primary network term of row 8, because no figure for the
   primary clock network delay was found. *Budgets* section 5.5 gives the
   range of that delay over which the QSPI budget holds on the release seed.
-* R9 and S6, which changed documents only.
-* S7 in part. card_lane_unlock.yaml, card_clock_repeat.yaml and
-  card_drop_after_window.yaml cover a lane unlocked by four bad frames, a
-  repeated missing declaration and a drop after the window at the top
-  level, but they came after release 1.1 and are not among its checks.
-  The aborted trailer has no top-level case, because no event at the pins
-  withholds a trailer and a clk_dp reset clears the counters.
+* R9, S6 and V3, which changed documents only, and V4, which is closed by
+  the proof in *RTL structure* section 2.4.
+* S7 for the aborted trailer, which has no top-level case, because no
+  event at the pins withholds a trailer and a clk_dp reset clears the
+  counters.
 * The cases that rows S1 and S2 state as open stay open. The top-level runs
   of rows S3 and T1 on the faulty RTL were made once and are not repeated.
-

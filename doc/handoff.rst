@@ -357,21 +357,26 @@ Status section of the README keeps the current list.
 
    * - Item
      - State
-   * - Routing time
-     - All four seeds route within the 7,200 s limit and meet every clock
-       and hold (section 7.1), seed 4 in 3,439 s of router1. The top centre
-       of the die stays congested where the logic of the four beam units
-       spreads from its block RAMs and multipliers, so a change of the
-       netlist can put a seed past the limit again.
+   * - Routing margin
+     - All four seeds route and meet every clock and hold (section 7.1),
+       with router1 at most 615 s. The router's overuse at iteration 5 is
+       at most half of that of the netlist of b705e35 (round 9 of the
+       full-device record) on seeds 2, 3 and 4,
+       but 55 % on seed 1, where the register bank and the result queue
+       in the readout corner set it.
+   * - Held cells outside their region
+     - The static placer left one block RAM of the result queue of seed 3
+       two columns outside the readout region, and the region check fails
+       that seed. The committed seed passes it.
    * - Hold margin against clock skew
      - nextpnr times the primary clock network without skew. No skew
        figure for speed grade 8 was found, so the margin of section 7.1
        rests on the assumption of *Clocks and resets* section 1.4.
    * - QSPI clock network delay
      - The command decode is one LUT from the pins, and the worst pad to
-       SCK register path of the committed seed is 3.926 ns. The QSPI
+       SCK register path of the committed seed is 4.032 ns. The QSPI
        budget holds for a primary clock network delay between 0 and
-       6.94 ns, with a command setup margin of 0.90 ns plus that delay
+       7.30 ns, with a command setup margin of 0.79 ns plus that delay
        (*Budgets* section 5.5). No figure for the delay itself was found.
    * - Downlink timing at the card
      - The card's setup and hold are not given by the requirements, and
@@ -394,8 +399,11 @@ Status section of the README keeps the current list.
        so a fault that a model shares with the hand-placed cells would
        not show in the netlist smoke test.
    * - Place and route time
-     - router1 took 15 to 57 minutes per seed in the release run, with
-       nothing else on the machine, and takes longer on a shared machine.
+     - router1 took 3.5 to 10.3 minutes per seed in the release run, with
+       nothing else on the machine, and the annealing of the static placer
+       3 to 4 minutes. A netlist with more block RAMs in the beam regions
+       stalled the annealing of two seeds, so a later change of the design
+       can take a seed to the 7,200 s limit.
 
 9 Choice of the long lag
 ========================

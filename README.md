@@ -39,8 +39,8 @@ Outside CI:
 
 | Command | Runs |
 |---|---|
-| `make seeds` | synthesis, then placement and routing of the committed seed (2) and seeds 1, 3 and 4 side by side, each within 7,200 s; timing, hold, route and crossing checks of every seed into `runs/full_device/seeds.txt` |
-| `make full` | the reports of the committed seed (timing and hold of every clock, routed crossings, utilization, bitstream, pins, QSPI figures, placement picture) into `runs/full_device/`, reusing the seed folder of `make seeds` |
+| `make seeds` | synthesis, then placement and routing of the committed seed (2) and seeds 1, 3 and 4 side by side, each within 7,200 s; with the static placer; timing, hold, route, crossing and region checks of every seed into `runs/full_device/seeds.txt` |
+| `make full` | the reports of the committed seed (timing and hold of every clock, routed crossings, held cells against their regions, utilization, bitstream, pins, QSPI figures, placement picture) into `runs/full_device/`, reusing the seed folder of `make seeds` |
 | `make ooc UNIT=... FREQ=...` | one unit out of context |
 | `make congestion CONGESTION_SEED=n` | placement of one seed with router2's heat map and the per-tile counts before routing, summarized by `flow/heat_summary.py` |
 | `make model` | the Murphi models (needs the `rumur` package) |
@@ -56,14 +56,36 @@ Outside CI:
 ## Status
 
 Every figure below names the commit or the run record it comes from. The
-image is release 1.1, built from the RTL of commit dea7ae9 with the
-constraints and floorplan of that commit, and it reads VERSION 0x0001_0001.
-The release run was a clean clone of commit d3fda01 (the same `rtl/`,
-`constraints/` and `flow/` as dea7ae9 but for the planted-fault list of
-`make mutants`) with an empty build folder and an empty HOME, which ran
-`.ci/run` and then `make seeds` with nothing else on the machine. The
-commits after d3fda01 change documents and run records only. Release 1.0
-(RTL of 07b5d50) is kept below for comparison.
+image is release 1.2, built from the RTL of commit ccaff81 with the
+constraints and floorplan of commit 431c589 (the static placer and the
+readout region), and it reads VERSION 0x0001_0002. The release run was a
+clean clone of commit 8ed0494 (the same `rtl/`, `constraints/` and
+floorplan as 431c589, with the region check of e3649df in `flow/flow.mk`)
+with an empty build folder and an empty HOME, which ran `.ci/run` and then
+`make seeds` with nothing else on the machine. The commits after 8ed0494
+change documents and run records only. Releases 1.1 (RTL of dea7ae9) and
+1.0 (RTL of 07b5d50) are kept below for comparison.
+
+### Release 1.2 (RTL of ccaff81)
+
+| Check | Result | Record |
+|---|---|---|
+| `.ci/run`, clean clone of 8ed0494, empty build folder and HOME | passed in 14.9 min (lint, tables, 178 model tests, four-state, every unit testbench with beam unit 84 passed, CI set 71 passed and 21 skipped, synthesis, pack, planted faults 4 caught and 3 listed as equivalent, capture and estimator faults caught, input depth), while `make tb-full` and `make tb-late-host` of the release checks still ran. Netlist SHA-256 `e178faad...`, 28,363 LUT4, 39,724 flip-flops, the netlist of the round 11 trials | this section |
+| `make seeds` in the same clone, alone on the machine | every seed routed and met its clocks within the 7,200 s limit in 16.5 min of wall clock: simulated annealing refinement 171 to 240 s, router1 615 s (seed 2), 449 s (seed 1), 593 s (seed 3) and 212 s (seed 4), each under the 1,800 s of the routing bar; route_check 100,898 nets, 0 unrouted, and crossing_check pass on all four. `make seeds` exits with an error because the region check fails seed 3 (row below) | `runs/full_device/seeds.txt`, `runs/full_device/README.md` round 12 |
+| clk_dp and every other clock, hold, routed crossings | every clock and hold pass on all four seeds. clk_dp 139.68 MHz (+1.174 ns) on the committed seed 2, 137.65, 127.10 and 135.41 MHz on seeds 1, 3 and 4. Hold margin +0.327 ns on clk_dp of the committed seed, +0.342 ns on the card clocks, +0.407 ns on clk_est, clk_dl and clk_ctl | `runs/full_device/timing.txt`, `crossings.txt`, `round12/` |
+| Held cells against the floorplan regions | every held block RAM and multiplier in its box on seeds 1, 2 and 4 (174 held cells). On seed 3 one block RAM of the result queue lies at x 114, two columns outside the readout region, so `flow/region_check.py` fails that seed; its timing passes | `runs/full_device/seeds.txt`, `regions.txt` |
+| Bitstream of the committed seed 2 | SHA-256 `c399e3609908531ebd12765b6d4bc9d1858539f2953e74c9c54829c29d876fc2`, 1,307,072 bytes, from `make full` in the same clone. 45,247 LUT4 after packing (54.1 %), 39,724 registers, 108 EBR, 82 MULT18X18D | `runs/full_device/handoff_tables.rst` |
+| QSPI | pad to SCK register 4.032 ns with the decode one LUT from the pins (`make input-depth` in CI). Command setup slack t_g + 0.79 ns, read setup 7.39 ns less t_g, hold 6.90 ns plus t_g, and the command hold of 7.30 ns less t_g (not read again) sets the upper limit, so the budget holds for a primary network delay t_g from 0 to 7.30 ns | *Budgets* section 5.5, `runs/full_device/qspi.txt` |
+| Router2 overuse at iteration 5 against round 9 (the routing bar) | at most half on seeds 2, 3 and 4 (9,452, 9,704 and 9,445 against 24,775, 25,509 and 18,967), 55 % on seed 1 (9,438 against 17,165), netlist of 431c589 | `runs/full_device/round11/` |
+| `TB_CASES=all` | 113 passed, 1 skipped (the full-size case), commit 40ec8cd (RTL of ccaff81) | `runs/tb/README.md` |
+| `make tb-full` | 38 passed, five full-size pings bit-exact, last word 1.264 ms after every window end, rates within budget, commit 40ec8cd (RTL of ccaff81) | `runs/tb/full_scale/` |
+| `make tb-late-host` | host starting 0.70 ms after the window end: 31 passed, two full-size pings bit-exact, last word 1.944 ms after each window end, commit 40ec8cd | `runs/tb/full_scale/late_host.txt` |
+| `make coverage` | 97.8 % of `rtl/` lines (2,738 of 2,800) over every case file but full_scale, 37 cases passed, commit 40ec8cd | `runs/coverage/report.txt`, `uncovered.txt` |
+| `make netlist-smoke` | short_pings on the netlist of the RTL of ccaff81, 30 passed, 0 failed | `runs/netlist/` |
+| `make fourstate` and `make mutants` | passed in the `.ci/run` above | this section |
+| `make model` | three models, no error found, commit e3649df | `runs/model_check/` |
+| Design review | a review of the release 1.2 changes (section 8, V1 to V5) found one high and three medium cases, each fixed or answered in the documents. Every row is mapped to the check that closes it on this RTL, or stated as not closed, in section 9 | `doc/design_review.rst` |
+| Velocity bias and LAG_RATIO | the bias of vx and vy over six scene seeds (6,000 pings) within 2 mm/s standard error, the one bias beyond three standard errors (peak host vx, +6.4 +- 1.3 mm/s) traced to the leakage of the other beams' echoes; precision and the largest speed with fewer than 1 % wrong turns per ratio in the velocity scene and a noise-limited scene | *Hand-off* section 9, `runs/velocity/bias/`, `precision/`, `ambiguity/` |
 
 ### Release 1.1 (RTL of dea7ae9)
 
@@ -82,7 +104,6 @@ commits after d3fda01 change documents and run records only. Release 1.0
 | `make fourstate` | passed on dea7ae9 and in the `.ci/run` above | `runs/fourstate/` |
 | `make model` | three models, no error found, on dea7ae9 | `runs/model_check/` |
 | Design review | every row of `doc/design_review.rst` mapped to the check that closes it on this RTL, or stated as not closed, in its section 8. A review of the word-train change (section 7, W1 to W8) found one medium fault, fixed in dea7ae9 | `doc/design_review.rst` |
-| LAG_RATIO for the host | velocity spread at every ratio in the velocity scene and in a noise-limited scene (1,000 pings each), wrong turns at every ratio up to 5 m/s of closing speed (300 pings per speed), lag_ratio_steps bit-exact in the CI set | *Hand-off* section 9, `runs/velocity/precision/`, `runs/velocity/ambiguity/` |
 
 Against the candidate figures of round 8 (RTL of b705e35), the release
 netlist differs only by the descriptor register without reset (design
@@ -122,8 +143,8 @@ records of the 1.0 run.
 | RTL matches the model bit for bit on every ping record, header and trailer, and on the capture window, including a mid-ping commit, a commit at the cut-off, card dropouts, an absent card, drifting card clocks with narrow eyes, lock loss and rejoin, a host stall with a whole ping dropped, 256 cells, the longest lag and window, and a full-scale coded echo | `runs/tb/` |
 | Beam capture collisions at the top level against the model: an arming during a capture, two armings before one header, an arming inside a clk_est reset, a clk_dp reset during a capture | `tests/cases/capture_collisions.yaml`, `capture_dp_reset.yaml`, `runs/tb/README.md` |
 | Every reset and loss alone in mid-traffic (clk_ctl by reconfiguration, clk_dp, clk_est, clk_dl, queue, a card's capture domain by a clock stop, PLL lock loss), each with a host access whose first SCK edge is checked to fall in the first clk_ctl cycle after the reset | `tests/cases/reset_*.yaml`, `runs/tb/resets.md` |
-| Full-size pings (256 cells, 4 beams, W = 256, Ll = 512) bit-exact and read within 2 ms of the window end at 50 MHz in 7-record bursts, drained on interrupts: last word 1.264 ms after every window end on the RTL of dea7ae9 (and of e839a40) | `runs/tb/full_scale/` |
-| Datapath rates at full size against *Budgets* section 2: element bus load 0.640 (budget 0.64), 128 beam cycles per 200-cycle output, 29.1 to 29.6 autocorrelator cycles per sample (budget 133.3), RTL of dea7ae9 | `runs/tb/rates.md`, `runs/tb/full_scale/` |
+| Full-size pings (256 cells, 4 beams, W = 256, Ll = 512) bit-exact and read within 2 ms of the window end at 50 MHz in 7-record bursts, drained on interrupts: last word 1.264 ms after every window end on the RTL of ccaff81 (and of dea7ae9 and e839a40), 1.944 ms with the host 0.70 ms late | `runs/tb/full_scale/` |
+| Datapath rates at full size against *Budgets* section 2: element bus load 0.640 (budget 0.64), 128 beam cycles per 200-cycle output, 29.1 to 29.6 autocorrelator cycles per sample (budget 133.3), RTL of ccaff81 | `runs/tb/rates.md`, `runs/tb/full_scale/` |
 | CARD_COUNTERS fields and PINGS_DROPPED driven to saturation at their full widths, held at all ones | `runs/tb/saturation.md` (unit testbenches, CI) |
 | VERSION (0x038) reads 0x0001_0002 beside ID, checked in the host unit and at the top level | *Interface* section 1.2 |
 | Queue-threshold and ping-complete interrupts set and cleared at their stated levels, checked at the IRQ_N pin | `tests/cases/irq_thresholds.yaml` (CI) |
@@ -131,24 +152,24 @@ records of the 1.0 run.
 | Cell phase within 1 LSB of atan2 for every nonzero sum from 2^0 to 2^45 | `tests/model/test_cordic.py`, `tests/unit/est/` |
 | Velocity error statistics from the scene (400 pings), and its bias over six scene seeds (6,000 pings) traced to the leakage between beams | `runs/velocity/`, `runs/velocity/bias/` |
 | Frozen pinout, every port on its pin with its I/O standard, card clocks on dedicated PCLKT routing | `runs/pinout/`, `doc/pinout.rst` |
-| Every changed unit closes out of context at 160 MHz: demodulator 176.6 to 177.7 MHz, link receiver 172.5 MHz (RTL of be5ab63), beam unit 190.0 MHz (RTL of dea7ae9, with the word trains) | `runs/ooc_*/` |
-| clk_dp at 120 MHz, every other clock and hold, every global routed, route and crossing checks, on all four seeds of one netlist within the 7,200 s limit: 134.32 MHz on the committed seed 2, 129.58, 132.78 and 136.41 MHz on seeds 1, 3 and 4 (RTL of dea7ae9; release 1.0 met it on seeds 2 and 4 only) | `runs/full_device/timing.txt`, `seeds.txt`, `round10/` |
+| Every changed unit closes out of context at 160 MHz: demodulator 176.6 to 177.7 MHz, link receiver 172.5 MHz (RTL of be5ab63), beam unit 203.2 MHz (RTL of ccaff81, with the word trains and their order rule) | `runs/ooc_*/` |
+| clk_dp at 120 MHz, every other clock and hold, every global routed, route and crossing checks, on all four seeds of one netlist, router1 at most 615 s per seed with the four side by side: 139.68 MHz on the committed seed 2, 137.65, 127.10 and 135.41 MHz on seeds 1, 3 and 4 (RTL of ccaff81, static placer; release 1.1 routed all four under HeAP in up to 3,439 s, release 1.0 two) | `runs/full_device/timing.txt`, `seeds.txt`, `round12/` |
 | Hold analysed by nextpnr on every clock and reported per clock, with a self-test that must fail on a design built to violate hold | `flow/timing_report.py`, `make hold-selftest` (CI) |
 | Every clock crossing listed, and every routed crossing endpoint matched to a row of the crossing table and within its bound, the DELAYF controls (row 5) included | `flow/crossing_check.py`, `runs/full_device/crossings.txt` |
 | QSPI, downlink and DELAYF budgets from routed figures, with the figures that no source gives named as assumptions | *Budgets* section 5, *Clocks and resets* sections 1.4 and 2.2, `runs/full_device/budgets_note.md` |
 | Commit protocol and card link rules model-checked | `runs/model_check/` |
-| Line coverage of `rtl/` at least 90 %: 97.8 % over every case file but the full-size one (RTL of dea7ae9) | `runs/coverage/` |
-| Four-state run of `bf_top` (CI) and netlist smoke test (RTL of dea7ae9) | `runs/fourstate/`, `runs/netlist/` |
-| Design review of the plan, of the changed plan, of the capture buffer and recovery rules and of the word trains, every row with its fix and test or the reason it stays open, and mapped to the release check that closes it on the RTL of dea7ae9 | `doc/design_review.rst` |
+| Line coverage of `rtl/` at least 90 %: 97.8 % over every case file but the full-size one (RTL of ccaff81) | `runs/coverage/` |
+| Four-state run of `bf_top` (CI) and netlist smoke test (RTL of ccaff81) | `runs/fourstate/`, `runs/netlist/` |
+| Design review of the plan, of the changed plan, of the capture buffer and recovery rules, of the word trains and of the release 1.2 changes, every row with its fix and test or the reason it stays open, and mapped to the release check that closes it on the RTL of ccaff81. Every word-train case (W1 to W8) and the card-fault cases of S7 but the aborted trailer have a directed test with a planted fault | `doc/design_review.rst` |
 | Hand-off document with the rebuild command, bitstream hash, pins, clocks, registers, timing of every seed and resources | `doc/handoff.rst` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Congestion in the top centre | every seed of the release netlist routes (seed 4 in 3,439 s, 48 % of the limit), but router2's maps of the word-train netlist still peak at columns 52 to 75, rows 4 to 31, where the logic of the four beam units spreads from its block RAMs and multipliers among the sequencer, the dropout tracker and the descriptor crossing, and on seeds 4 and 1 over the host registers (`runs/full_device/round9/`). Two placement trials against it (beam flip-flops in their regions, estimator macros in the lower half) were rejected from their maps, and no fix was made, so a change of the netlist can again put a seed past the limit |
-| Hold margin against clock skew | no primary-clock skew figure for speed grade 8 was found in the sources available here; the margin (0.407 ns on clk_dp and 0.342 to 0.407 ns on the other clocks of the committed seed of release 1.1) rests on the assumption stated in *Clocks and resets* section 1.4 |
-| QSPI primary clock network delay | no figure for the delay t_g of the SCK network was found. With the decode one LUT from the pins, the committed seed of release 1.1 holds the budget for t_g from 0 to 6.94 ns, with a command setup slack of t_g + 0.90 ns that still depends on the routes from the pads (*Budgets* section 5.5) |
+| Routing margin, seed 1 | the cause of the top-centre congestion was found (the logic of beams 1 and 3 placed up to 35 columns from its macros, pushed aside by the readout logic) and removed with the static placer, a readout region and per-unit coefficient registers. Router2 overuse at iteration 5 is at most half of round 9's on seeds 2, 3 and 4 but 55 % on seed 1 (9,438 against a bar of 8,582), where the register bank and the queue in the readout corner now set it. Seven placement trials in three different approaches (logic regions under HeAP, macro regions under HeAP, the static placer with four floorplans and with the interpolator in block ROM) missed the bar on seed 1, so it stays a listed miss (`runs/full_device/README.md`, round 11) |
+| Hold margin against clock skew | no primary-clock skew figure for speed grade 8 was found in the sources available here; the margin (+0.327 ns on clk_dp and +0.342 to +0.408 ns on the other clocks of the committed seed of release 1.2) rests on the assumption stated in *Clocks and resets* section 1.4 |
+| QSPI primary clock network delay | no figure for the delay t_g of the SCK network was found. With the decode one LUT from the pins, the committed seed of release 1.2 holds the budget for t_g from 0 to 7.30 ns, with a command setup slack of t_g + 0.79 ns that still depends on the routes from the pads (*Budgets* section 5.5) |
 | Downlink at the card | the requirements give no card setup or hold, so the budget uses assumed card figures and leaves 2.60 ns for four device terms that no source gives |
 | DELAYF control pulses | the bound is met (1.90 ns against 33.3 ns on the committed seed), but the DELAYF minimum pulse width is assumed |
 | Beam clamp at the top level | no echo at the pins can reach it (31,681 of 32,767 with a clipped coded echo and the largest gain), so it is exercised only by `tests/unit/beam/` |
@@ -171,17 +192,27 @@ records of the 1.0 run.
 - The saturation tests force the counters' event inputs rather than
   driving frames and trailers, so the real event paths are covered only by
   the exact-count runs.
-- router1 took 15 to 57 minutes per seed in the release run with nothing
-  else on the machine, and has taken up to the flow's limit of 7,200 s on
-  earlier netlists and on a shared machine (`runs/full_device/README.md`,
-  rounds 6 to 10).
-- Four cases of the word-train review have no directed test: a gap
-  inside a matched trailer train (W3), a matched trailer that arrives after
-  the abort has started (W4), a header word 0 in the cycle of the take
-  (W5) and a descriptor strobe in the first clk_dp cycle after a reset
-  (W8). The RTL handles each by the rule of *RTL structure* section 2.4,
-  read from the code, and `doc/design_review.rst` section 7 gives the
-  reasoning.
+- router1 took 3.5 to 10.3 minutes per seed in the release 1.2 run with nothing
+  else on the machine, after 15 to 57 minutes in release 1.1 under HeAP,
+  and has taken up to the flow's limit of 7,200 s on earlier netlists
+  (`runs/full_device/README.md`, rounds 6 to 12).
+- The routing bar of round 11 is met on seeds 2, 3 and 4 and missed on
+  seed 1, whose router2 overuse at iteration 5 is 55 % of round 9's
+  (9,438 against 8,582). The register bank, the queue and the register
+  read logic in the readout corner set it, and making the bank less dense
+  is a change of its structure that was not made.
+- The static placer of nextpnr 0.11.1 does not keep every held cell in its
+  region. `flow/region_check.py` fails a seed with a cell outside its box,
+  and on seed 3 of the release netlist one block RAM of the result queue
+  lies two columns outside the readout region (x 114 against a box that ends at x 112).
+- With the interpolator table in block ROM (trial E of round 11), the
+  annealing of the static placer made no progress for 25 minutes on two
+  seeds, so a change of the netlist or of the macro counts in the beam
+  regions can stall a seed until the 7,200 s limit of the flow stops it.
+- The descriptor feed reads the crossing's output live and needs the next
+  descriptor at least nine clk_dp cycles later. The sequencer sends one
+  descriptor per cut-off answer, which *RTL structure* section 2.4 gives as
+  the proof, and no testbench sends closer strobes (design review V4).
 - The LAG_RATIO figures come from one scene geometry and one seed per
   setting, and no closing speed above 5 m/s was run (*Hand-off* section 9).
 - Each beam receives the other beams' echoes of a flat bottom at -34 dB
@@ -194,7 +225,9 @@ records of the 1.0 run.
   (`runs/velocity/precision/`).
 - nextpnr 0.11.1 computes HeAP's per-cell attempt limit in a 32-bit int
   that wraps for this design, so the flow passes
-  `--placer-heap-cell-placement-timeout 0` (`flow/flow.mk`).
+  `--placer-heap-cell-placement-timeout 0` whenever HeAP places the full
+  device (`PLACER=heap`). The release flow uses the static placer, and the
+  out-of-context runs use HeAP (`flow/flow.mk`).
 - The DELAYF model of the top-level testbench (`tb/models/delayf.sv`)
   steps on the rising edge of MOVE, the unit model on the falling edge.
   Neither is the device's own model, and at the pulse widths of the

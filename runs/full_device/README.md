@@ -729,6 +729,50 @@ to 737 s (`round11/seeds_431c589.txt`), against 918 to 3,439 s alone in
 round 10. clk_dp reached 139.68 MHz on the committed seed 2 and 127.10 to
 137.65 MHz on the others.
 
+## Round 12: release 1.2
+
+The release run was a clean clone of 8ed0494 (RTL of ccaff81, the
+floorplan and static placer of 431c589, the region check of e3649df) with
+an empty build folder and an empty HOME. `.ci/run` passed in 14.9 min
+while two release simulations still ran, and `make seeds` then placed the
+netlist (SHA-256 `e178faad...`, the netlist of the round 11 trials and of
+the candidate run) on the four seeds side by side with nothing else on the
+machine, in 16.5 min of wall clock. `make full`, `make handoff
+HANDOFF_COMMIT=8ed0494` and `make crossing-table CROSSING_COMMIT=8ed0494`
+followed in the same clone, and the files of this folder are theirs.
+
+| Seed | Annealing s | Router1 s | clk_dp MHz | Slack ns | Hold | Crossings | Regions |
+|---|---|---|---|---|---|---|---|
+| 2 (committed) | 171 | 615 | 139.68 | +1.174 | pass | pass | pass |
+| 1 | 204 | 449 | 137.65 | +1.068 | pass | pass | pass |
+| 3 | 201 | 593 | 127.10 | +0.465 | pass | pass | fail |
+| 4 | 240 | 212 | 135.41 | +0.948 | pass | pass | pass |
+
+Every seed met every clock and hold, and route_check passed with 100,898
+routed nets. The figures equal those of the candidate run to the
+picosecond, because the netlist, the seeds and the options are the same.
+Router1 took 212 to 615 s, against 918 to 3,439 s in round 10 under HeAP,
+so every seed is under the 1,800 s of the routing bar. The region check
+fails seed 3, where the static placer left the queue block RAM
+`estimator.queue.memory.0.4` at x 114, two columns outside the readout
+box (`round12/regions_seed3.txt`), so `make seeds` ended with an error
+after writing its summary. The timing of seed 3 passes.
+
+The bitstream of seed 2 has the SHA-256
+`c399e3609908531ebd12765b6d4bc9d1858539f2953e74c9c54829c29d876fc2`
+(1,307,072 bytes). The QSPI figures of the committed seed (`qspi.txt`) are
+2.977 to 3.183 ns from flip-flop to data pad, 3.492 to 3.880 ns for the
+enables, at most 2.589 ns from a pad to the first input flip-flops, 4.032
+ns from a pad to an SCK register and at most 3.745 ns for CS_N (*Budgets*
+section 5.5). The hold margin is +0.327 ns on clk_dp of the committed
+seed.
+
+Files: `round12/pnr_times.txt`, `round12/timing_seed1.txt`,
+`round12/timing_seed3.txt`, `round12/timing_seed4.txt`,
+`round12/regions_seed*.txt`, `seeds.txt`, `regions.txt` (seed 2),
+`handoff_tables.rst`, and the committed seed's reports at the top of this
+folder.
+
 ## Summary of clk_dp
 
 Every attempt below was routed to the end on the seeds listed, and each
@@ -747,6 +791,7 @@ met every other clock and hold on every seed that routed.
 | round 7 | 85e0c8e | round 6 with the QSPI decode off the pins | 2 | 135.35 | 1 of 1 (seed 3 stopped by the limit, seeds 1 and 4 stopped by hand) |
 | round 8 | b705e35 | header and trailer as 32-bit word trains into LUT RAM, QSPI decode off the pins | 2, 1, 3 | 141.72, 134.10, 143.33 | 3 of 3 (seed 4 stopped by the limit at 59,240 arcs) |
 | round 10, release 1.1 | dea7ae9 | descriptor crossing register without reset (no congestion change) | 2, 1, 3, 4 | 134.32, 129.58, 132.78, 136.41 | 4 of 4, every seed routed |
+| round 12, release 1.2 | ccaff81 | static placer, readout region, coefficient registers per unit, whole trains only | 2, 1, 3, 4 | 139.68, 137.65, 127.10, 135.41 | 4 of 4, router1 at most 615 s |
 
 On the RTL of 07b5d50 the committed seed meets clk_dp with 0.411 ns to
 spare and seed 4 with 0.222 ns, so the release rule, 120 MHz on the
@@ -769,10 +814,13 @@ seeds inside the limit, the committed seed at 141.72 MHz with router1 at
 not met on that netlist. On the RTL of dea7ae9 (round 10, release 1.1) all
 four seeds routed within the limit and met every clock and hold, so every
 seed routed is met for the release netlist, without a fix of the remaining
-congestion. The files of this folder (`timing.txt`, `route_check.txt`,
-`crossings.txt`, `pins.txt`, `qspi.txt`, `stat.txt`, `versions.txt`,
-`placement.png`, `seeds.txt`, `handoff_tables.rst`) are now those of `make
-seeds`, `make full` and `make handoff` on seed 2 of round 10. The paragraph
+congestion. On the RTL of ccaff81 (round 12, release 1.2) the static
+placer took the congestion at its cause, and all four seeds routed with
+router1 at most 615 s. The files of this folder (`timing.txt`,
+`route_check.txt`, `crossings.txt`, `regions.txt`, `pins.txt`, `qspi.txt`,
+`stat.txt`, `versions.txt`, `placement.png`, `seeds.txt`,
+`handoff_tables.rst`) are now those of `make seeds`, `make full` and `make
+handoff` on seed 2 of round 12. The paragraph
 below describes the files of round 6 as they were. They were those of `make full PLACER_OPTS=` on seed 2 of round
 6, which reused its routed design (the empty option keeps the stamp of
 the run, made before the option existed, so nothing was placed again).

@@ -111,6 +111,11 @@ path (5.26 ns) runs from the stream-full flag through the output load
 decode to an enable of the sample counters. The unit stays more than a
 third faster than its 120 MHz clock.
 
+On the RTL of ccaff81 (trains taken only whole and in order, coefficient
+write registers kept, release 1.2) `runs/ooc_beam/run.sh beam_unit 1 heap`
+gave 203.21 MHz against 160 MHz. The worst path (4.92 ns, 1.29 ns logic)
+runs from `phase_6` through the interpolator table in LUTs to `interp_8`.
+
 ## 4 Not checked
 
 - nextpnr reports no path inside a registered MULT18X18D, from its input
