@@ -87,6 +87,13 @@ change documents and run records only. Releases 1.1 (RTL of dea7ae9) and
 | Design review | a review of the release 1.2 changes (section 8, V1 to V5) found one high and three medium cases, each fixed or answered in the documents. Every row is mapped to the check that closes it on this RTL, or stated as not closed, in section 9 | `doc/design_review.rst` |
 | Velocity bias and LAG_RATIO | the bias of vx and vy over six scene seeds (6,000 pings) within 2 mm/s standard error, the one bias beyond three standard errors (peak host vx, +6.4 +- 1.3 mm/s) traced to the leakage of the other beams' echoes; precision and the largest speed with fewer than 1 % wrong turns per ratio in the velocity scene and a noise-limited scene | *Hand-off* section 9, `runs/velocity/bias/`, `precision/`, `ambiguity/` |
 
+The release run gave the figures of the candidate `make seeds` of round 11
+on 431c589 to the picosecond (clk_dp, slacks, hold), because the netlist
+(`e178faad...`), seeds and options are the same. Its router1 times are 12
+to 17 % shorter (212 to 615 s against 255 to 737 s), because the candidate
+ran beside the trials of the round, and the region check, which came after
+the candidate, fails its seed 3 as it failed the candidate's.
+
 ### Release 1.1 (RTL of dea7ae9)
 
 | Check | Result | Record |
