@@ -110,3 +110,10 @@ and both planted reset faults caught (qspi_oe_reset, downlink_shifter_reset).
 
 `make fourstate` passed on the RTL of dea7ae9 in 23 s (worktree of that
 commit), and again inside the clean-clone `.ci/run` of the release.
+
+## Release 1.2
+
+`make fourstate` passed inside the clean-clone `.ci/run` of 8ed0494 (RTL of
+ccaff81). Both planted faults failed it as before: the QSPI output-enable
+reset with 12,918 failures and the downlink shifter reset with 43, the
+first at 25.767 us.
