@@ -34,7 +34,7 @@ Device              LFE5U-85F, speed grade 8, CABGA554 (LFE5U-85F-8BG554)
 Top level           ``bf_top``
 Release             1.2
 ID (0x000)          reads 0x4A4E_5331
-VERSION (0x038)     reads 0x0001_0002, major 1 in [31:16], minor 2 in [15:0]
+VERSION (0x038)     reads 0x0001_0003, major 1 in [31:16], minor 3 in [15:0]
 Bitstream           ``bf_top.bit``, compressed, SHA-256 in section 3
 Configuration       not part of the image, bank 8 holds only the configuration
                     pins
@@ -275,7 +275,7 @@ Offset    Name              Access  Meaning
 0x02C     ERROR_COUNT       R       stray, refused and busy accesses
 0x030     LAST_ERROR_ADDR   R       address of the latest error
 0x034     LAST_ERROR        R       status and direction of the latest error
-0x038     VERSION           R       image release, 0x0001_0002 for 1.2
+0x038     VERSION           R       image release, 0x0001_0003 for 1.3
 0x040     PERIOD            RW sh   ping period in baseband samples
 0x044     TX_LENGTH         RW sh   transmit length
 0x048     BLANKING          RW sh   blanking after transmit

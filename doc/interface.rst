@@ -70,7 +70,7 @@ Offset    Name              Access  Reset        Contents
 0x030     LAST_ERROR_ADDR   R       0            address of the latest error
 0x034     LAST_ERROR        R       0            [7:0] status of the latest error,
                                                  [8] 1 for a write
-0x038     VERSION           R       0x0001_0002  image release, [31:16] major,
+0x038     VERSION           R       0x0001_0003  image release, [31:16] major,
                                                  [15:0] minor (1.2)
 0x040     PERIOD            RW sh   4800         [23:0] baseband samples
 0x044     TX_LENGTH         RW sh   64           [11:0]

@@ -316,7 +316,9 @@ module bf_top
   logic [2:0]  desc_word_index, trailer_word_index;
   logic [31:0] desc_word, trailer_word;
 
-  word_feed #(.HOLD(1'b0)) desc_feed (
+  // The descriptor feed reads cdc_word directly, so a descriptor strobe must
+  // come at least nine cycles after the last (RTL structure, section 2.4)
+  word_feed #(.HOLD(1'b0), .MIN_LOAD_GAP(9)) desc_feed (
     .clk(clk_dp), .rst(rst_dp), .load(desc_valid), .data(desc_data[223:0]),
     .word_valid(desc_word_valid), .word_index(desc_word_index), .word(desc_word)
   );

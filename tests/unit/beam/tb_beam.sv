@@ -172,7 +172,7 @@ module tb_beam;
   logic [2:0]   desc_word_index, trailer_word_index;
   logic [31:0]  desc_word, trailer_word;
 
-  word_feed #(.HOLD(1'b0)) u_desc_feed (
+  word_feed #(.HOLD(1'b0), .MIN_LOAD_GAP(9)) u_desc_feed (
     .clk        (clk_dp),
     .rst        (rst_dp),
     .load       (desc_valid),

@@ -46,7 +46,7 @@ module tb_desc_path;
     .dst_data  (desc_data)
   );
 
-  word_feed #(.HOLD(1'b0)) desc_feed (
+  word_feed #(.HOLD(1'b0), .MIN_LOAD_GAP(9)) desc_feed (
     .clk        (clk_dp),
     .rst        (rst_dp),
     .load       (desc_valid),

@@ -43,7 +43,7 @@ module tb_reset_release;
   logic [2:0]   desc_word_index;
   logic [31:0]  desc_word;
 
-  word_feed #(.HOLD(1'b0)) desc_feed (
+  word_feed #(.HOLD(1'b0), .MIN_LOAD_GAP(9)) desc_feed (
     .clk        (clk),
     .rst        (rst_dp),
     .load       (desc_valid),
