@@ -32,6 +32,10 @@ PLACER          ?= static
 PLACER_OPTS     ?= $(if $(filter heap,$(PLACER)),--placer-heap-cell-placement-timeout 0)
 ROUTER          ?= router1
 FLOORPLAN       ?= flow/floorplan.py
+# Sites of the block RAMs and multipliers, read by the floorplan script and
+# the region check. none leaves them to the placer.
+MACRO_SITES     ?= flow/macro_sites.txt
+export MACRO_SITES
 FLOW_SEED       ?= 2
 FLOW_SEEDS      ?= 1 3 4
 FLOW_JOBS       ?= 4
@@ -112,8 +116,8 @@ pack: $(PACK_DIR)/pack.log
 # kept so that the reports still run and then fail.
 define place_and_route
 $(1)/inputs.sha256: $(NETLIST) flow-always
-	@$(PYTHON) flow/stamp.py $$@ $(NETLIST) $(FLOW_LPF) $(FLOORPLAN) \
-	  --text "$(DEVICE) --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(2) $(PNR_EXTRA)" --text "$$(NEXTPNR_VERSION)"
+	@$(PYTHON) flow/stamp.py $$@ $(NETLIST) $(FLOW_LPF) $(FLOORPLAN) $(filter-out none,$(MACRO_SITES)) \
+	  --text "MACRO_SITES=$(MACRO_SITES)" --text "$(DEVICE) --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(2) $(PNR_EXTRA)" --text "$$(NEXTPNR_VERSION)"
 
 $(1)/routed.json: $(1)/inputs.sha256
 	rm -f $$@ $(1)/nextpnr.status $(1)/report.json $(1)/$(FLOW_TOP).config $(1)/$(FLOW_TOP).bit
