@@ -147,8 +147,11 @@ $(foreach s,$(FLOW_SEED) $(FLOW_SEEDS),$(eval $(call place_and_route,$(FLOW_OUT)
 
 # Every report runs and is copied, and the target fails afterwards if any
 # of them failed, so a failing run is recorded as well. The crossing table
-# is that of bf_top, so the I/O-only top of the pinout proof skips it.
+# and the QSPI budget are those of bf_top, so the I/O-only top of the
+# pinout proof skips them. The SCK route to its DCCA is read from the routed
+# design, because the timing report leaves out nets that end on a clock input.
 CROSSING_TOP    := $(filter bf_top,$(FLOW_TOP))
+QSPI_TOP        := $(filter bf_top,$(FLOW_TOP))
 full: $(FULL_DIR)/routed.json $(FULL_DIR)/$(FLOW_TOP).bit
 	@status=0; \
 	$(PYTHON) flow/timing_report.py $(FULL_DIR) --clocks $(FLOW_CLOCKS) > $(FULL_DIR)/timing.txt || status=1; \
@@ -160,7 +163,12 @@ full: $(FULL_DIR)/routed.json $(FULL_DIR)/$(FLOW_TOP).bit
 	$(PYTHON) flow/pin_table.py placed --lpf $(FLOW_LPF) --routed $(FULL_DIR)/routed.json \
 	  --config $(FULL_DIR)/$(FLOW_TOP).config > $(FULL_DIR)/pins.txt || status=1; \
 	$(PYTHON) flow/placement_png.py $(FULL_DIR)/routed.json $(FULL_DIR)/placement.png --title $(FLOW_TOP) || status=1; \
-	$(PYTHON) flow/qspi_figures.py $(FULL_DIR)/report.json > $(FULL_DIR)/qspi.txt || status=1; \
+	$(if $(QSPI_TOP),rm -f $(FULL_DIR)/sck_route.json; \
+	  SCK_ROUTE_OUT=$(FULL_DIR)/sck_route.json $(NEXTPNR) $(DEVICE) --json $(FULL_DIR)/routed.json --no-place --no-route \
+	    --run flow/sck_route.py --log $(FULL_DIR)/sck_route.log > $(FULL_DIR)/sck_route.err 2>&1 \
+	    || { status=1; grep -v "^Info" $(FULL_DIR)/sck_route.err; }; \
+	  $(PYTHON) flow/qspi_figures.py $(FULL_DIR)/report.json --sck $(FULL_DIR)/sck_route.json > $(FULL_DIR)/qspi.txt || status=1, \
+	  echo "qspi_figures: not run, the QSPI budget is that of bf_top" > $(FULL_DIR)/qspi.txt); \
 	{ echo "$(YOSYS_VERSION)"; echo "$(NEXTPNR_VERSION)"; echo "$(ECPPACK_VERSION)"; \
 	  echo "synth_ecp5 $(SYNTH_OPTS)"; echo "nextpnr-ecp5 $(DEVICE) --pre-place $(FLOORPLAN) --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(FLOW_SEED) $(PNR_EXTRA)"; \
 	  echo "nextpnr exit status $$(cat $(FULL_DIR)/nextpnr.status)"; } > $(FULL_DIR)/versions.txt; \
