@@ -1003,8 +1003,9 @@ unless every such variant fails. The testbenches are listed below.
        the slot being written, a trailer train loaded whatever its ping
        number, a new word 0 that does not end a matched train, a trailer
        matched in ST_IDLE, and a word 0 whose slot ignores the take.
-       ``trailer_gap`` fails on the RTL and is a known miss of the runner
-       (*Design review* section 7, W3)
+       ``trailer_gap`` failed on the RTL of release 1.1, which took a train
+       with a gap (*Design review* section 7, W3), and passes since the
+       train rule of release 1.2
    * - tests/unit/beam/ (descriptor path)
      - ``tb_desc_path.sv`` drives ``cdc_word`` (227 bits, DATA_RESET clear)
        into ``word_feed`` (HOLD clear) as ``desc_cross`` and ``desc_feed``
@@ -1033,6 +1034,19 @@ unless every such variant fails. The testbenches are listed below.
        later, and every beam stream must carry its header, two samples and
        its trailer. The run must fail on a copy of ``beam_unit`` that
        leaves reset with a descriptor pending
+   * - tests/unit/beam/ (load spacing)
+     - ``tb_load_gap.sv`` drives ``word_feed`` as ``desc_feed`` (HOLD clear,
+       MIN_LOAD_GAP 9) from the first cycle after a reset, in Verilator
+       and Icarus, one run per plusarg. In ``spaced`` 17 loads come 9 to
+       40 cycles apart with new data each, and every train must carry its
+       words. ``before_reset`` adds four loads one cycle apart before the
+       first reset, which must not stop the run. ``gap8`` and ``gap1`` are
+       expected failures. A load comes 8 or 1 cycles after the last, and
+       the run passes only if it ends with a non-zero exit status and the
+       ``word_feed: load`` message exactly once, at the edge that samples
+       that load. A build with MIN_LOAD_GAP 0 must fail ``gap8``, and four
+       planted faults in the check (check removed, one cycle short, one
+       cycle long, checked before a reset) must each be caught
    * - tests/unit/est/
      - ``est_top`` (configurations, start rule, whole-ping drops, queue,
        stream and domain resets, peek and commit, rate) and the phase

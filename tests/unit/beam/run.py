@@ -27,12 +27,16 @@ TRAIN_TB = str(HERE / 'tb_word_train.sv')
 RULES_TB = str(HERE / 'tb_word_rules.sv')
 DESC_TB = str(HERE / 'tb_desc_path.sv')
 RELEASE_TB = str(HERE / 'tb_reset_release.sv')
+GAP_TB = str(HERE / 'tb_load_gap.sv')
 BENCHES = {'tb_word_train': TRAIN_TB, 'tb_word_rules': RULES_TB, 'tb_desc_path': DESC_TB,
-           'tb_reset_release': RELEASE_TB}
+           'tb_reset_release': RELEASE_TB, 'tb_load_gap': GAP_TB}
 
 # Descriptor crossing and feed of bf_top
 DESC_RTL = ['rtl/common/sync_bit.sv', 'rtl/common/reset_sync.sv', 'rtl/common/cdc_word.sv',
             'rtl/beam/word_feed.sv']
+
+# Descriptor feed alone, for its load spacing check
+GAP_RTL = ['rtl/beam/word_feed.sv']
 
 # Feeds and four units behind the reset copies of bf_top
 RELEASE_RTL = RTL + ['rtl/common/reset_sync.sv']
@@ -49,6 +53,12 @@ CASES = [('nominal', 1, 'nominal'), ('nominal_b', 3, 'nominal'), ('stress', 2, '
 RULES = ['replaced', 'headless', 'header_slot', 'abort_blocked', 'trailer_mismatch', 'trailer_restart',
          'trailer_gap', 'header_gap', 'late_trailer', 'take_word0']
 
+# Load spacing runs of tb_load_gap. The close-load runs are expected
+# failures: word_feed must stop them with its own message.
+GAP_PASS = ['spaced', 'before_reset']
+GAP_FATAL = ['gap8', 'gap1']
+GAP_MESSAGE = 'word_feed: load'
+
 # Runs that fail on the current RTL, with the reason. Each is reported as a
 # miss while it ends with its own failing verdict. It fails the suite if it
 # passes, so that the list is kept up to date, or if it gives no verdict.
@@ -57,6 +67,7 @@ KNOWN_MISSES = {
 
 results = []
 misses = []
+expected_failures = []
 
 
 def run(command, timeout, log=None):
@@ -73,6 +84,40 @@ def run(command, timeout, log=None):
     return proc.returncode == 0, output
 
 
+def run_status(command, timeout, log):
+    """Run a command, return (exit status, output). No status if it could not run."""
+    try:
+        proc = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    except FileNotFoundError as error:
+        return None, f'cannot run: {error}'
+    except subprocess.TimeoutExpired:
+        return None, f'time-out after {timeout} s'
+    output = proc.stdout + proc.stderr
+    (ROOT / log).write_text(output)
+    return proc.returncode, output
+
+
+def fatal_result(status, output):
+    """A close-load run passes only if word_feed stops it, once, at that load."""
+    lines = output.splitlines()
+    fired = [index for index, line in enumerate(lines) if GAP_MESSAGE in line]
+    marker = [index for index, line in enumerate(lines) if line.startswith('tb_load_gap: load in cycle')]
+    if status is None:
+        return False, output.strip()
+    if len(fired) != 1:
+        return False, f'"{GAP_MESSAGE}" seen {len(fired)} times, exit {status}'
+    if status == 0:
+        return False, f'exit 0 after {lines[fired[0]].strip()}'
+    if not marker or marker[0] > fired[0]:
+        return False, f'stopped before the close load: {lines[fired[0]].strip()}'
+    if any('reached after the close load' in line for line in lines):
+        return False, 'stopped after the cycle of the close load'
+    if any(line.startswith(('RESULT:', 'ERROR')) for line in lines):
+        return False, 'a RESULT or ERROR line was printed'
+    message = lines[fired[0]].strip()
+    return True, f'{lines[marker[0]].split(": ", 1)[1]}, {message[message.index(GAP_MESSAGE):]}, exit {status}'
+
+
 def record(name, ok, detail=''):
     results.append((name, ok))
     print(f'{"PASS" if ok else "FAIL"}  {name}{"  " + detail if detail else ""}', flush=True)
@@ -82,7 +127,7 @@ def sim_result(output):
     """A simulation passes only on its own PASS line and a zero error count."""
     lines = output.splitlines()
     prefixes = ('tb_beam:', 'tb_word_train:', 'tb_word_rules:', 'tb_desc_path:', 'tb_reset_release:',
-                'model_check:')
+                'tb_load_gap:', 'model_check:')
     summary = [line for line in lines if line.startswith(prefixes)]
     verdict = [line for line in lines if line.startswith('RESULT:')]
     ok = bool(verdict) and verdict[-1] == 'RESULT: PASS'
@@ -140,6 +185,15 @@ def simulate(label, command, timeout):
     return ok and passed
 
 
+def simulate_fatal(label, command, timeout):
+    start = time.time()
+    status, out = run_status(command, timeout, BUILD / f'{label.replace(" ", "_")}.log')
+    ok, detail = fatal_result(status, out)
+    record(label, ok, f'{detail}, {time.time() - start:.0f} s')
+    if ok:
+        expected_failures.append(label)
+
+
 def simulate_known_miss(label, command, timeout, reason):
     start = time.time()
     ok, out = run(command, timeout, BUILD / f'{label.replace(" ", "_")}.log')
@@ -156,7 +210,7 @@ def simulate_known_miss(label, command, timeout, reason):
 
 # name, source, line, faulty line, case that must fail ('word_train' is tb_word_train,
 # 'rules:R' is rule R of tb_word_rules, 'desc_path' is tb_desc_path, 'reset_release' is
-# tb_reset_release)
+# tb_reset_release, 'load_gap:R' is run R of tb_load_gap)
 MUTANTS = [
     ('feed holds no copy', 'rtl/beam/word_feed.sv', 'if (load) held <= data;', 'held <= data;',
      'word_train'),
@@ -201,6 +255,14 @@ MUTANTS = [
      "header_wr_addr <= {desc_first ? !run_slot : desc_slot, desc_index_r};", 'rules:take_word0'),
     ('descriptor pending from reset', 'rtl/beam/beam_unit.sv', "      pending_valid <= 1'b0;",
      "      pending_valid <= 1'b1;", 'reset_release'),
+    ('load gap check removed', 'rtl/beam/word_feed.sv', 'if (MIN_LOAD_GAP > 0) begin : load_gap_check',
+     "if (1'b0) begin : load_gap_check", 'load_gap:gap8'),
+    ('load gap one short', 'rtl/beam/word_feed.sv', 'assert (!(load && since_load < MIN_LOAD_GAP))',
+     'assert (!(load && since_load < MIN_LOAD_GAP - 1))', 'load_gap:gap8'),
+    ('load gap one long', 'rtl/beam/word_feed.sv', 'since_load <= 1;', 'since_load <= 0;',
+     'load_gap:spaced'),
+    ('load gap checked before reset', 'rtl/beam/word_feed.sv', 'end else if (reset_seen) begin',
+     'end else begin', 'load_gap:before_reset'),
 ]
 
 
@@ -280,6 +342,22 @@ def main():
     else:
         simulate('verilator reset_release', [str(binary)], 120)
 
+    # Load spacing of the descriptor feed, in both simulators
+    binary = verilator_build('load_gap', '', GAP_RTL, top='tb_load_gap')
+    vvp = BUILD / 'tb_load_gap.vvp'
+    ok, out = run(['iverilog', '-g2012', '-s', 'tb_load_gap', '-o', str(vvp)] + GAP_RTL + [GAP_TB], 120)
+    record('icarus build load_gap', ok, '' if ok else (out.strip().splitlines() or [''])[0])
+    for view, command in (('verilator', [str(binary)] if binary else None),
+                          ('icarus', ['vvp', '-n', str(vvp)] if ok else None)):
+        for name in GAP_PASS + GAP_FATAL:
+            label = f'{view} load_gap {name}' + (' expected failure' if name in GAP_FATAL else '')
+            if command is None:
+                record(label, False, 'no binary')
+            elif name in GAP_FATAL:
+                simulate_fatal(label, command + [f'+run={name}'], 120)
+            else:
+                simulate(label, command + [f'+run={name}'], 120)
+
     # Four-state run
     if not args.no_icarus:
         vvp = BUILD / 'tb_beam.vvp'
@@ -289,9 +367,27 @@ def main():
         if ok:
             simulate('icarus nominal', ['vvp', '-n', str(vvp), f'+case={BUILD / "nominal"}'], 900)
 
+    # The expected-failure check must fail on a feed built without the check
+    binary = verilator_build('load_gap_off', '', GAP_RTL, ('-GGAP=0',), top='tb_load_gap')
+    vvp = BUILD / 'tb_load_gap_off.vvp'
+    ok, out = run(['iverilog', '-g2012', '-s', 'tb_load_gap', '-Ptb_load_gap.GAP=0', '-o', str(vvp)]
+                  + GAP_RTL + [GAP_TB], 120)
+    record('icarus build load_gap_off', ok, '' if ok else (out.strip().splitlines() or [''])[0])
+    for view, command in (('verilator', [str(binary)] if binary else None),
+                          ('icarus', ['vvp', '-n', str(vvp)] if ok else None)):
+        label = f'{view} load_gap gap8 MIN_LOAD_GAP 0 fails its expected failure'
+        if command is None:
+            record(label, False, 'no binary')
+            continue
+        status, out = run_status(command + ['+run=gap8'], 120, BUILD / f'{label.replace(" ", "_")}.log')
+        held, detail = fatal_result(status, out)
+        ran = status == 0 and 'RESULT: FAIL' in out
+        record(label, not held and ran, detail if ran else f'no verdict: {detail}')
+
     # Each planted fault must be caught
     for name, source, original, faulty, case in MUTANTS:
-        design = {'desc_path': DESC_RTL, 'reset_release': RELEASE_RTL}.get(case, RTL)
+        design = {'desc_path': DESC_RTL, 'reset_release': RELEASE_RTL, 'load_gap': GAP_RTL}.get(
+            case.split(':')[0], RTL)
         sources = mutant_sources(name, source, original, faulty, design)
         if sources is None:
             record(f'mutant {name}', False, 'line to mutate not found')
@@ -309,6 +405,23 @@ def main():
         elif case.startswith('rules:'):
             binary = verilator_build(label, '', sources, top='tb_word_rules')
             command = [str(binary), f'+rule={case.split(":", 1)[1]}']
+        elif case.startswith('load_gap:'):
+            binary = verilator_build(label, '', sources, top='tb_load_gap')
+            run_name = case.split(':', 1)[1]
+            if binary is not None and run_name in GAP_FATAL:
+                status, out = run_status([str(binary), f'+run={run_name}'], 120, BUILD / f'{label}.log')
+                held, detail = fatal_result(status, out)
+                ran = status is not None and 'RESULT:' in out
+                record(f'mutant {name} caught', not held and ran, detail if ran else f'no verdict: {detail}')
+                continue
+            if binary is not None:
+                # A mutant that stops a spaced run must stop it with its own message
+                ok, out = run([str(binary), f'+run={run_name}'], 120, BUILD / f'{label}.log')
+                survived, summary = sim_result(out)
+                fired = [line.strip() for line in out.splitlines() if GAP_MESSAGE in line]
+                record(f'mutant {name} caught', not ok and not survived and len(fired) == 1,
+                       fired[0] if fired else summary)
+                continue
         else:
             binary = verilator_build(label, 'rtl/tables/interp.hex', sources)
             command = [str(binary), f'+case={BUILD / case}']
@@ -319,7 +432,8 @@ def main():
 
     passed = sum(ok for _, ok in results)
     failed = len(results) - passed
-    print(f'{passed} passed, {failed} failed, {len(misses)} known misses')
+    print(f'{passed} passed ({len(expected_failures)} expected failures), {failed} failed, '
+          f'{len(misses)} known misses')
     return 0 if failed == 0 and passed > 0 else 1
 
 
