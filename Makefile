@@ -11,13 +11,13 @@ RTL_FILES := $(shell grep -v '^\s*\#' flow/rtl_files.f 2>/dev/null)
 TB_MODELS := $(wildcard tb/models/*.sv)
 YOSYS_CELLS = $(shell yosys-config --datdir)/ecp5
 
-.PHONY: ci mutants lint lint-verilator lint-yosys lint-icarus test-common model-test unit-test tb-test \
+.PHONY: ci mutants lint lint-verilator lint-yosys lint-icarus test-common model-test flow-test unit-test tb-test \
         tables-check full seeds model tb-full tb-late-host fourstate coverage netlist-smoke
 
 # ---- CI ------------------------------------------------------------------
 # The unit testbenches, the top-level cases and synthesis run side by side.
 ci:
-	$(MAKE) lint tables-check test-common model-test hold-selftest fourstate
+	$(MAKE) lint tables-check test-common model-test flow-test hold-selftest fourstate
 	$(MAKE) -j3 --output-sync=target unit-test tb-test synth
 	$(MAKE) pack mutants input-depth
 
@@ -53,6 +53,9 @@ tables-check:
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
+
+flow-test:
+	$(PYTHON) -m pytest -q tests/flow
 
 unit-test:
 	$(PYTHON) tests/unit/run_all.py

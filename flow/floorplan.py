@@ -49,7 +49,8 @@ for region, box in REGIONS.items():
 # cells and checks the region of the cell it moves, not of the cell it
 # displaces, so where two boxes overlap a card's block RAM could push a
 # readout block RAM out of the readout box (runs/full_device, round 13).
-# MACRO_SITES=none leaves them to the placer, for a run that writes a table.
+# MACRO_SITES=none leaves them to the placer and to flow/region_repair.py,
+# for a run that writes a new table.
 MACRO_TYPES = ("DP16KD", "MULT18X18D")
 SITES = os.environ.get("MACRO_SITES", "flow/macro_sites.txt")
 

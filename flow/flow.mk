@@ -36,6 +36,9 @@ FLOORPLAN       ?= flow/floorplan.py
 # the region check. none leaves them to the placer.
 MACRO_SITES     ?= flow/macro_sites.txt
 export MACRO_SITES
+# Held cells that the placer left outside their box are moved back before
+# routing (flow/region_repair.py), which matters when MACRO_SITES is none.
+REPAIR_FILES    := $(if $(FLOORPLAN),flow/region_repair.py flow/region_check.py)
 FLOW_SEED       ?= 2
 FLOW_SEEDS      ?= 1 3 4
 FLOW_JOBS       ?= 4
@@ -116,13 +119,13 @@ pack: $(PACK_DIR)/pack.log
 # kept so that the reports still run and then fail.
 define place_and_route
 $(1)/inputs.sha256: $(NETLIST) flow-always
-	@$(PYTHON) flow/stamp.py $$@ $(NETLIST) $(FLOW_LPF) $(FLOORPLAN) $(filter-out none,$(MACRO_SITES)) \
+	@$(PYTHON) flow/stamp.py $$@ $(NETLIST) $(FLOW_LPF) $(FLOORPLAN) $(filter-out none,$(MACRO_SITES)) $(REPAIR_FILES) \
 	  --text "MACRO_SITES=$(MACRO_SITES)" --text "$(DEVICE) --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(2) $(PNR_EXTRA)" --text "$$(NEXTPNR_VERSION)"
 
 $(1)/routed.json: $(1)/inputs.sha256
 	rm -f $$@ $(1)/nextpnr.status $(1)/report.json $(1)/$(FLOW_TOP).config $(1)/$(FLOW_TOP).bit
-	timeout $(PNR_TIMEOUT) $(NEXTPNR) $(DEVICE) --json $(NETLIST) --lpf $(FLOW_LPF) \
-	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(2) $(PNR_EXTRA) \
+	FLOORPLAN=$(FLOORPLAN) REGION_REPAIR_OUT=$(1)/repair.txt timeout $(PNR_TIMEOUT) $(NEXTPNR) $(DEVICE) --json $(NETLIST) --lpf $(FLOW_LPF) \
+	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN) --pre-route flow/region_repair.py) --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(2) $(PNR_EXTRA) \
 	  --report $(1)/report.json --detailed-timing-report \
 	  --textcfg $(1)/$(FLOW_TOP).config --write $(1)/routed.tmp.json --log $(1)/nextpnr.log \
 	  > /dev/null 2>&1; echo $$$$? > $(1)/nextpnr.status
@@ -170,11 +173,12 @@ full: $(FULL_DIR)/routed.json $(FULL_DIR)/$(FLOW_TOP).bit
 	  $(PYTHON) flow/qspi_figures.py $(FULL_DIR)/report.json --sck $(FULL_DIR)/sck_route.json > $(FULL_DIR)/qspi.txt || status=1, \
 	  echo "qspi_figures: not run, the QSPI budget is that of bf_top" > $(FULL_DIR)/qspi.txt); \
 	{ echo "$(YOSYS_VERSION)"; echo "$(NEXTPNR_VERSION)"; echo "$(ECPPACK_VERSION)"; \
-	  echo "synth_ecp5 $(SYNTH_OPTS)"; echo "nextpnr-ecp5 $(DEVICE) --pre-place $(FLOORPLAN) --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(FLOW_SEED) $(PNR_EXTRA)"; \
+	  echo "synth_ecp5 $(SYNTH_OPTS)"; echo "MACRO_SITES=$(MACRO_SITES) nextpnr-ecp5 $(DEVICE) --pre-place $(FLOORPLAN) --pre-route flow/region_repair.py --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(FLOW_SEED) $(PNR_EXTRA)"; \
 	  echo "nextpnr exit status $$(cat $(FULL_DIR)/nextpnr.status)"; } > $(FULL_DIR)/versions.txt; \
 	mkdir -p $(FLOW_RUNS); \
 	cp $(FULL_DIR)/timing.txt $(FULL_DIR)/route_check.txt $(FULL_DIR)/crossings.txt $(FULL_DIR)/pins.txt \
 	  $(FULL_DIR)/regions.txt $(FULL_DIR)/versions.txt $(FULL_DIR)/qspi.txt $(SYNTH_DIR)/stat.txt $(FLOW_RUNS)/; \
+	$(if $(FLOORPLAN),cp $(FULL_DIR)/repair.txt $(FLOW_RUNS)/ || status=1;) \
 	test -f $(FULL_DIR)/placement.png && cp $(FULL_DIR)/placement.png $(FLOW_RUNS)/; \
 	cat $(FULL_DIR)/timing.txt $(FULL_DIR)/route_check.txt; tail -n 1 $(FULL_DIR)/crossings.txt; \
 	exit $$status
@@ -206,6 +210,7 @@ seeds-report:
 	for dir in $(SEED_DIRS); do \
 	  echo "$$(basename $$dir): $$(tail -n 1 $$dir/crossings.txt)"; \
 	  echo "$$(basename $$dir): region_check: $$(tail -n 1 $$dir/regions.txt | sed 's/.*: //')"; \
+	  $(if $(FLOORPLAN),echo "$$(basename $$dir): $$(head -n 1 $$dir/repair.txt 2>/dev/null || echo 'region_repair: no report')";) \
 	done >> $(FLOW_OUT)/seeds/summary.txt; \
 	mkdir -p $(FLOW_RUNS); cp $(FLOW_OUT)/seeds/summary.txt $(FLOW_RUNS)/seeds.txt; \
 	cat $(FLOW_OUT)/seeds/summary.txt; \
@@ -259,8 +264,9 @@ CONGESTION_DIR  := $(FLOW_OUT)/congestion/seed_$(CONGESTION_SEED)
 
 congestion: $(NETLIST)
 	rm -rf $(CONGESTION_DIR); mkdir -p $(CONGESTION_DIR)
-	-DENSITY_OUT=$(CONGESTION_DIR)/density.csv timeout $(CONGESTION_TIME) $(NEXTPNR) $(DEVICE) \
-	  --json $(NETLIST) --lpf $(FLOW_LPF) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
+	-DENSITY_OUT=$(CONGESTION_DIR)/density.csv FLOORPLAN=$(FLOORPLAN) REGION_REPAIR_OUT=$(CONGESTION_DIR)/repair.txt \
+	  timeout $(CONGESTION_TIME) $(NEXTPNR) $(DEVICE) \
+	  --json $(NETLIST) --lpf $(FLOW_LPF) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN) --pre-route flow/region_repair.py) \
 	  --pre-route flow/density.py --placer $(strip $(PLACER) $(PLACER_OPTS)) --router router2 --seed $(CONGESTION_SEED) \
 	  --router2-heatmap $(CONGESTION_DIR)/heat --log $(CONGESTION_DIR)/nextpnr.log > /dev/null 2>&1
 	$(PYTHON) flow/heat_summary.py $(CONGESTION_DIR)/heat $(CONGESTION_ITER) \
