@@ -267,11 +267,13 @@ flip-flop (setup 0, hold 0.232 ns, Trellis speed 8).
 
 The latest data arrive 7 + 0.5 + 0.970 + 5.270 = 13.740 ns after the
 falling edge and the earliest clock at 10 + 3.301 = 13.301 ns plus t_g, so
-the setup slack is t_g less 0.44 ns. The routed part of the hold path is
-taken as zero, because the shortest path through the decode is not
-reported. The next data then reach the flip-flop at least 20 + 0.3 +
+the setup slack is t_g less 0.44 ns. With the routed part of the hold path
+taken as zero, the next data reach the flip-flop at least 20 + 0.3 +
 0.921 = 21.221 ns after the falling edge, against a clock at most 10 +
-3.687 = 13.687 ns plus t_g, which leaves 7.30 ns less t_g.
+3.687 = 13.687 ns plus t_g, which less the hold time of 0.232 ns leaves
+7.30 ns less t_g. The shortest arrival from a pad to the first flip-flops
+is a lower bound of the routed part, and ``flow/qspi_figures.py`` adds it
+on each routed seed (section 5.5).
 
 Note that this setup needs the primary network to add at least 0.44 ns. A
 register stage between the pins and the decode would bound the input path

@@ -1166,14 +1166,22 @@ sections only. The findings are listed below.
        would be taken whole and could start an idle unit with a mixed
        header.
      - medium
-     - No change. The crossing alone allows a second strobe seven clk_dp
-       cycles after the first, but the sequencer sends one descriptor per
-       cut-off answer (``take_answer`` needs ``waiting``, which only a
-       cut-off sets), so strobes are at least one ping period apart.
-       *RTL structure* section 2.4 now states the nine-cycle need and
-       this proof.
-     - The proof in *RTL structure* section 2.4. No testbench sends
-       strobes closer than the sequencer does
+     - No change to the logic. The crossing alone allows a second strobe
+       seven clk_dp cycles after the first, but the sequencer sends one
+       descriptor per cut-off answer (``take_answer`` needs ``waiting``,
+       which only a cut-off sets), so strobes are at least one ping period
+       apart. *RTL structure* section 2.4 states the nine-cycle need and
+       this proof. Since release 1.3 ``word_feed`` also stops a simulation
+       on a load fewer than MIN_LOAD_GAP cycles after the last, and the
+       descriptor feed of ``bf_top`` and the beam testbenches that copy it
+       set it to 9.
+     - The proof in *RTL structure* section 2.4, and the assertion in
+       every simulation that holds the descriptor feed (the top-level
+       cases, ``TB_CASES=all``, ``make tb-full``, and the beam testbenches
+       ``tb_beam``, ``tb_desc_path`` and ``tb_reset_release``). The beam
+       runner's ``tb_load_gap`` runs show it fire exactly once on strobes
+       8 and 1 cycles apart (expected failures in ``make ci``) and pass at
+       9
    * - V5
      - The text gives one set of window fields, valid with the pending
        descriptor. A descriptor that becomes pending while ping N waits
