@@ -173,7 +173,7 @@ full: $(FULL_DIR)/routed.json $(FULL_DIR)/$(FLOW_TOP).bit
 	  $(PYTHON) flow/qspi_figures.py $(FULL_DIR)/report.json --sck $(FULL_DIR)/sck_route.json > $(FULL_DIR)/qspi.txt || status=1, \
 	  echo "qspi_figures: not run, the QSPI budget is that of bf_top" > $(FULL_DIR)/qspi.txt); \
 	{ echo "$(YOSYS_VERSION)"; echo "$(NEXTPNR_VERSION)"; echo "$(ECPPACK_VERSION)"; \
-	  echo "synth_ecp5 $(SYNTH_OPTS)"; echo "MACRO_SITES=$(MACRO_SITES) nextpnr-ecp5 $(DEVICE) --pre-place $(FLOORPLAN) --pre-route flow/region_repair.py --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(FLOW_SEED) $(PNR_EXTRA)"; \
+	  echo "synth_ecp5 $(SYNTH_OPTS)"; echo "MACRO_SITES=$(MACRO_SITES)"; echo "nextpnr-ecp5 $(DEVICE) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN) --pre-route flow/region_repair.py) --placer $(strip $(PLACER) $(PLACER_OPTS)) --router $(ROUTER) --seed $(FLOW_SEED) $(PNR_EXTRA)"; \
 	  echo "nextpnr exit status $$(cat $(FULL_DIR)/nextpnr.status)"; } > $(FULL_DIR)/versions.txt; \
 	mkdir -p $(FLOW_RUNS); \
 	cp $(FULL_DIR)/timing.txt $(FULL_DIR)/route_check.txt $(FULL_DIR)/crossings.txt $(FULL_DIR)/pins.txt \

@@ -26,6 +26,7 @@ VERSION_LINES = {
     "nextpnr":  re.compile(r"^nextpnr-ecp5 -- .*\(Version [^)]+\)$"),
     "ecppack":  re.compile(r"^Project Trellis ecppack Version \S+$"),
     "synth":    re.compile(r"^synth_ecp5\b.*$"),
+    "sites":    re.compile(r"^MACRO_SITES=(\S+)$"),
     "pnr":      re.compile(r"^nextpnr-ecp5 --85k .*--seed (\d+)\s*$"),
     "status":   re.compile(r"^nextpnr exit status (\d+)$"),
 }
@@ -436,7 +437,7 @@ def generate(args):
         ["Place and route", versions["nextpnr"][0]],
         ["Packing", versions["ecppack"][0]],
         ["Synthesis command", f"``{versions['synth'][0]}``"],
-        ["Place and route command", f"``{versions['pnr'][0]}``"],
+        ["Place and route command", f"``{versions['sites'][0]} {versions['pnr'][0]}``"],
         ["nextpnr exit status", versions["status"][1].group(1)],
     ]
     text.append(block("release", "The bitstream of the committed seed and the tools that built it are "
