@@ -259,7 +259,7 @@ and ``make tables-check`` fails when the table and the run record differ.
    (make crossing-table). The figure columns are rewritten from the run
    and the other columns are kept as edited here.
 
-The figure columns come from the full-device run of commit 8ed0494 on seed 2.
+The figure columns come from the full-device run of commit b6285aa on seed 2.
 Endpoints are counted over every instance of a row, and the largest delay
 and skew of its instances are given.
 
@@ -286,8 +286,8 @@ and skew of its instances are given.
      - 64 data
      - 6.51 ns
      - 40
-     - 1.338
-     - 0.487
+     - 1.405
+     - 0.469
      - PASS
    * - 2
      - clk_dp
@@ -297,8 +297,8 @@ and skew of its instances are given.
      - pointer
      - 6.51 ns
      - 40
-     - 1.687
-     - 0.662
+     - 1.635
+     - 0.633
      - PASS
    * - 3
      - clk_card[k]
@@ -331,7 +331,7 @@ and skew of its instances are given.
      - 3 per lane
      - 33.3 ns, one pulse
      - 32
-     - 1.901
+     - 2.102
      - \-
      - PASS
    * - 6
@@ -342,8 +342,8 @@ and skew of its instances are given.
      - 32
      - 8.33 ns
      - 32
-     - 1.595
-     - 0.612
+     - 1.381
+     - 0.539
      - PASS
    * - 7
      - clk_dl
@@ -353,8 +353,8 @@ and skew of its instances are given.
      - 32
      - 20.8 ns
      - 32
-     - 1.569
-     - 0.698
+     - 1.808
+     - 1.103
      - PASS
    * - 8
      - clk_ctl
@@ -364,7 +364,7 @@ and skew of its instances are given.
      - 31
      - 20.8 ns
      - 31
-     - 1.655
+     - 2.646
      - \-
      - PASS
    * - 9
@@ -397,7 +397,7 @@ and skew of its instances are given.
      - 215 (cfg_t)
      - 20.8 ns
      - 215
-     - 3.528
+     - 3.784
      - \-
      - PASS
    * - 12
@@ -408,7 +408,7 @@ and skew of its instances are given.
      - 227
      - 8.33 ns
      - 185
-     - 2.760
+     - 2.448
      - \-
      - PASS
    * - 13
@@ -419,7 +419,7 @@ and skew of its instances are given.
      - 2
      - 25 ns
      - 2
-     - 1.142
+     - 1.103
      - \-
      - PASS
    * - 14
@@ -452,7 +452,7 @@ and skew of its instances are given.
      - 256
      - 25 ns
      - 256
-     - 2.176
+     - 2.290
      - \-
      - PASS
    * - 17
@@ -474,8 +474,8 @@ and skew of its instances are given.
      - 36 data
      - 8.33 ns
      - 40
-     - 1.396
-     - 0.513
+     - 1.416
+     - 0.632
      - PASS
    * - 19
      - clk_est
@@ -485,8 +485,8 @@ and skew of its instances are given.
      - pointer
      - 8.33 ns
      - 40
-     - 1.531
-     - 0.833
+     - 1.434
+     - 0.586
      - PASS
    * - 20
      - clk_est
@@ -498,8 +498,8 @@ and skew of its instances are given.
      - 32 data, 15 count
      - 12.5 ns
      - 15
-     - 1.421
-     - 0.723
+     - 1.321
+     - 0.534
      - PASS
    * - 21
      - clk_ctl
@@ -510,8 +510,8 @@ and skew of its instances are given.
      - 15
      - 12.5 ns
      - 15
-     - 1.329
-     - 0.485
+     - 1.538
+     - 0.687
      - PASS
    * - 22
      - clk_est
@@ -521,8 +521,8 @@ and skew of its instances are given.
      - 4 + 4
      - 12.5 ns
      - 8
-     - 1.348
-     - 0.344
+     - 1.852
+     - 0.587
      - PASS
    * - 23
      - clk_est
@@ -544,7 +544,7 @@ and skew of its instances are given.
      - 16
      - 12.5 ns
      - 16
-     - 2.473
+     - 1.590
      - \-
      - PASS
    * - 25
@@ -557,7 +557,7 @@ and skew of its instances are given.
      - 74 + 1
      - 25 ns, none for the flag
      - 74
-     - 2.220
+     - 1.882
      - \-
      - PASS
    * - 26
@@ -568,7 +568,7 @@ and skew of its instances are given.
      - 33
      - 25 ns
      - 232
-     - 12.161
+     - 12.605
      - \-
      - PASS
    * - 27
@@ -579,7 +579,7 @@ and skew of its instances are given.
      - 32
      - 25 ns
      - 32
-     - 1.324
+     - 1.779
      - \-
      - PASS
    * - 28
@@ -603,8 +603,8 @@ and skew of its instances are given.
      - 41 data
      - 20 ns
      - 3
-     - 1.403
-     - 0.339
+     - 1.117
+     - 0.171
      - PASS
    * - 30
      - qspi_sck
@@ -614,8 +614,8 @@ and skew of its instances are given.
      - pointer
      - 20 ns
      - 3
-     - 1.371
-     - 0.332
+     - 1.168
+     - 0.456
      - PASS
    * - 31
      - qspi_sck
@@ -626,8 +626,8 @@ and skew of its instances are given.
      - 20 ns. CS_N is taken one clk_ctl cycle after the count
        (section 2.4)
      - 15
-     - 1.321
-     - 0.464
+     - 1.375
+     - 0.663
      - PASS
    * - 32
      - qspi_sck
@@ -637,8 +637,8 @@ and skew of its instances are given.
      - 8
      - 20 ns
      - 8
-     - 1.436
-     - 0.585
+     - 1.140
+     - 0.428
      - PASS
    * - 33
      - qspi_cs_n
@@ -660,7 +660,7 @@ and skew of its instances are given.
      - 1
      - release before the first SCK edge, within 10 ns
      - 93
-     - 3.745
+     - 3.126
      - \-
      - PASS
    * - 35
@@ -702,8 +702,8 @@ The rows without a bound are counted in two groups, listed below.
 ==================================  =========  =======
 Group                               Endpoints  Max, ns
 ==================================  =========  =======
-reset_sync and asynchronous clears  306        5.481
-sync_bit toggles and levels         49         2.216
+reset_sync and asynchronous clears  306        4.457
+sync_bit toggles and levels         49         1.869
 ==================================  =========  =======
 
 Of the 1,666 endpoints between two clocks, 0 are in no row of the table,

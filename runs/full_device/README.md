@@ -773,6 +773,140 @@ Files: `round12/pnr_times.txt`, `round12/timing_seed1.txt`,
 `handoff_tables.rst`, and the committed seed's reports at the top of this
 folder.
 
+## Round 13: held cells kept in their boxes, three floorplans
+
+Release 1.2 left the queue block RAM `estimator.queue.memory.0.4` of seed 3
+at x 114, two columns outside the readout box (76, 44, 112, 94). The box
+has 48 block RAM sites (16 on each of rows 46, 70 and 82) against its 38
+held block RAMs. Of the 48, 7 are shared with beam 3, 24 with the
+right-side cards and 8 with the centre alone, and only 9 lie in no other
+box. In the routed designs of release 1.2 the cells of other boxes held 10
+of the 48 sites on seeds 1, 2 and 4, which left exactly 38, and 11 on
+seed 3, which left 37:
+
+| Seed | Readout sites held by other cells | by box |
+|---|---|---|
+| 1 | 10 | beam 3 3, card 6 2, card 4 2, card 7 2, unheld 1 |
+| 2 | 10 | card 6 3, card 4 3, beam 3 2, unheld 2 |
+| 3 | 11 | beam 3 3, card 6 3, card 4 2, card 7 2, unheld 1 |
+| 4 | 10 | beam 3 3, unheld 2, card 6 2, card 4 2, card 7 1 |
+
+The site count alone does not explain how a held cell got out, because
+the static placer's legaliser tries only sites inside a held cell's box.
+The nextpnr source shows the path. The placer ends with the annealing
+refinement of placer1, whose swap checks the region of the cell it moves
+(`random_bel_for_cell`) but not of the cell it displaces, and whose
+constraint cost counts relative placement only. A card 7 block RAM that
+moves onto a shared site in its own box therefore pushes the readout block
+RAM there to the card's old site, x 114 in card 7's box. The unheld
+autocorrelator macros can displace any held cell the same way.
+
+Three fixes were tried on the release 1.3 netlist (`b18d757f...`, RTL of
+1d7334a, the VERSION change and the simulation-only spacing check), each
+on four seeds side by side with `make congestion` on the same seeds, on a
+machine shared with the other trials and the release simulations
+(`round13/trials.txt`).
+
+| Trial | Floorplan | clk_dp seeds 2, 1, 3, 4 (MHz) | Router1 s | Overuse, seeds 1 to 4 | Result |
+|---|---|---|---|---|---|
+| A | release 1.2 boxes, every macro bound to the sites of the release 1.2 committed seed | 130.60, 130.63, 122.59, 124.84 | 859, 919, 552, 539 | 9,726, 10,544, 10,216, 10,295 | every check passes on all four seeds |
+| B | each site in one region only, cards merged per side, autocorrelators in the centre | 108.11, -, -, 103.58 | 738, stopped, stopped, 830 | 21,407, 19,453, 21,127, 17,984 | clk_dp fails on card 7's demodulator and link |
+| C | release 1.2 boxes unbound, region repair before routing | 134.43, -, 134.10, 131.72 | 431, -, 407, 1,448 | -, 10,280, 10,050, 10,110 | seed 1's annealing made no progress for 41 min; seed 2 needed two cells of beam 3 moved back |
+| A' | as A, with the sites of seed 3 of trial C | -, 126.33, -, 136.50 | stopped, 348, stopped, 285 | 10,130, 9,895, 9,976, 10,060 | seeds 2 and 3 still routing at 1,050 and 1,699 s, stopped |
+
+Trial B made the boxes disjoint in sites, so that no swap can move a held
+cell out. Its placer estimate fell to 73 to 89 MHz, because the right side
+kept only 4 block RAM sites per row on rows 46, 70 and 82 for its cards,
+and the 50 worst clk_dp endpoints of seed 2 are all in card 7's
+demodulator and link. Trial C kept the release 1.2 floorplan and moved
+stray cells back in a pre-route hook (`flow/region_repair.py`). It gave the
+best clk_dp, but the refinement of seed 1 stopped logging at iteration 10
+and ran for 41 minutes without a further line, as two seeds of the
+interpolator trial of round 11 did, and seed 4 took 1,448 s of router1.
+A' bound the macros to the sites of trial C's seed 3, which lowered the
+overuse against A by 2 to 6 % on seeds 2 to 4 and raised it by 4 % on
+seed 1, but two of its seeds were still routing after 1,050 and 1,699 s.
+
+Trial A is kept. Every seed routed, every clock, hold, route, crossing and
+region check passes on all four, its annealing takes 173 to 197 s, and
+the binding cannot leave a held cell outside its box. It costs clk_dp
+margin against the unbound placement of the same netlist (trial C, 3.8 to
+11.5 MHz on the seeds that finished) and against release 1.2 (slack
++0.676, +0.678, +0.176 and +0.323 ns on seeds 2, 1, 3 and 4, against
++1.174, +1.068, +0.465 and +0.948 ns). The overuse rose against release
+1.2 on every seed (9,726 to 10,544 against 9,438 to 9,704). Trial C shows
+that most of that rise, 4 to 9 % on seeds 2 to 4, comes with the netlist
+change under the same floorplan, and binding adds 1.7 to 2.6 %. Seed 4 is now
+above half of round 9 (10,295 against 9,483) in both, and seed 1 stays
+above it (9,726 against 8,582). Seeds 2 and 3 stay below (10,544 against
+12,387 and 10,216 against 12,754).
+
+The repair hook stays in the flow for a run with `MACRO_SITES=none`, which
+is how a new table is written. On a copy of a placed design with two held
+block RAMs swapped out of their boxes it moved both back before routing,
+and with a readout box narrowed to 15 sites it stopped the run with
+`region_repair: no site of readout can take
+estimator.capture.beam[0].memory.0.0`. The region check was seen to fail
+on the release 1.2 seeds: seed 3 for its cell outside the box, and seeds
+1, 3 and 4 for 152 to 168 cells off the sites of the table.
+
+Files: `round13/trials.txt`, `round13/repair_trialC_seed2.txt`,
+`round13/congestion_trialA_seed*.txt`.
+
+## Round 14: release 1.3
+
+The release run was a clean clone of ba1a3a7 (RTL of 1d7334a, the site
+table and region repair of trial A) with an empty build folder and an
+empty HOME. `.ci/run` passed in 17.1 min, and `make seeds` then placed the
+netlist (SHA-256 `b18d757f...`, the netlist of the round 13 trials) on the
+four seeds side by side with nothing else on the machine, in 20.5 min of
+wall clock, and exited 0. `make full` first failed in the same clone,
+because the line that names the site table had gone into the nextpnr
+command of `versions.txt` and both `flow/handoff_tables.py` and
+`flow/crossing_table.py` refused the file. b6285aa puts it on a line of
+its own. The clone was brought to b6285aa, which changes no placement
+input, and `make full` (reusing the routed seeds), `make handoff
+HANDOFF_COMMIT=b6285aa` and `make crossing-table CROSSING_COMMIT=b6285aa`
+followed. The files of this folder are theirs.
+
+| Seed | Annealing s | Router1 s | clk_dp MHz | Slack ns | Hold | Crossings | Regions and sites | Repair |
+|---|---|---|---|---|---|---|---|---|
+| 2 (committed) | 187 | 794 | 130.60 | +0.676 | pass | pass | pass | 0 moved |
+| 1 | 197 | 800 | 130.63 | +0.678 | pass | pass | pass | 0 moved |
+| 3 | 180 | 517 | 122.59 | +0.176 | pass | pass | pass | 0 moved |
+| 4 | 175 | 465 | 124.84 | +0.323 | pass | pass | pass | 0 moved |
+
+Every seed met every clock and hold, route_check passed with 100,895
+routed nets, and every held cell lies in its box and every bound cell on
+its site. The figures equal those of trial A to the picosecond, because
+the netlist, the seeds and the bound sites are the same and the repair
+moved nothing. Router1 took 465 to 800 s, under the 1,800 s of the bar
+and 7 to 15 % below the loaded trial, but up to 3.8 times the 212 s of
+release 1.2's fastest seed. The hold margin is +0.327 ns on clk_dp, as in
+release 1.2.
+
+Against release 1.2 the clk_dp slack fell on every seed:
+
+| Seed | Release 1.2 slack ns | Release 1.3 slack ns |
+|---|---|---|
+| 2 | +1.174 | +0.676 |
+| 1 | +1.068 | +0.678 |
+| 3 | +0.465 | +0.176 |
+| 4 | +0.948 | +0.323 |
+
+The bitstream of seed 2 has the SHA-256
+`2003c4de0b31ce272f341b2319e1a89ab67d6e3e3a105e839bfdca69ef42e112`
+(1,303,677 bytes). `qspi.txt` now gives every slack of *Budgets* section
+5.5 from the routed seed: the SCK route is 2.080 to 2.217 ns, the command
+hold slack 9.56 ns less t_g, and the budget holds for t_g from 0 to
+7.87 ns, set by the read setup.
+
+Files: `round14/pnr_times.txt`, `round14/timing_seed1.txt`,
+`round14/timing_seed3.txt`, `round14/timing_seed4.txt`,
+`round14/regions_seed*.txt`, `round14/repair_seed*.txt`, `seeds.txt`,
+`regions.txt` and `repair.txt` (seed 2), `handoff_tables.rst`, and the
+committed seed's reports at the top of this folder.
+
 ## Summary of clk_dp
 
 Every attempt below was routed to the end on the seeds listed, and each
@@ -792,6 +926,7 @@ met every other clock and hold on every seed that routed.
 | round 8 | b705e35 | header and trailer as 32-bit word trains into LUT RAM, QSPI decode off the pins | 2, 1, 3 | 141.72, 134.10, 143.33 | 3 of 3 (seed 4 stopped by the limit at 59,240 arcs) |
 | round 10, release 1.1 | dea7ae9 | descriptor crossing register without reset (no congestion change) | 2, 1, 3, 4 | 134.32, 129.58, 132.78, 136.41 | 4 of 4, every seed routed |
 | round 12, release 1.2 | ccaff81 | static placer, readout region, coefficient registers per unit, whole trains only | 2, 1, 3, 4 | 139.68, 137.65, 127.10, 135.41 | 4 of 4, router1 at most 615 s |
+| round 14, release 1.3 | 1d7334a | every block RAM and multiplier bound to the sites of the release 1.2 committed seed | 2, 1, 3, 4 | 130.60, 130.63, 122.59, 124.84 | 4 of 4, router1 at most 800 s, every held cell in its box |
 
 On the RTL of 07b5d50 the committed seed meets clk_dp with 0.411 ns to
 spare and seed 4 with 0.222 ns, so the release rule, 120 MHz on the
@@ -869,11 +1004,14 @@ of row 26, and the count of words sent (row 31) takes 1.18 ns against the
 
 ## Not checked
 
-Seeds 1 and 3 of the released RTL did not route within the flow's
-limit, and of round 7 only the committed seed routed (rounds 6 and 7). No primary-clock skew figure for speed grade 8 was
-found, so the hold margins rest on the assumption of *Clocks and resets*
-section 1.4. The downlink budget at the card uses assumed card figures,
-and the DELAYF minimum pulse width is assumed (`budgets_note.md`). The
-router2 trials were stopped before they finished. The SCK route to the
-DCCA was read on seed 2 of 892b350 only. The full-size run, coverage and
-the netlist smoke test were not repeated on the RTL of 07b5d50.
+No primary-clock skew figure for speed grade 8 was found, so the hold
+margins rest on the assumption of *Clocks and resets* section 1.4. The
+downlink budget at the card uses assumed card figures, and the DELAYF
+minimum pulse width is assumed (`budgets_note.md`). The router2 runs of
+`make congestion` are stopped after the map of iteration 6 and never
+finish. The stalled annealing of trial C's seed 1 and the two slow seeds
+of trial A' were stopped by hand, so it is not known whether or when they
+would have ended. The round 13 trials ran beside each other and beside the
+release simulations, so their router1 times are not those of a machine
+alone. Earlier rounds list what they left unchecked in their own
+sections.
