@@ -117,3 +117,11 @@ commit), and again inside the clean-clone `.ci/run` of the release.
 ccaff81). Both planted faults failed it as before: the QSPI output-enable
 reset with 12,918 failures and the downlink shifter reset with 43, the
 first at 25.767 us.
+
+## Release 1.3
+
+`make fourstate` passed at commit 3439fec (RTL of 1d7334a) in 25 s, in a
+worktree of that commit: `PASS 35 reads, outputs defined from 25.725 us to
+69.517 us`. Both planted faults failed it as before, the QSPI
+output-enable reset with 12,918 failures and the downlink shifter reset
+with 43, the first at 25.767 us.

@@ -126,3 +126,10 @@ failed.
 RTL (165 s), built the netlist testbench (551 s, beside the other release
 checks) and ran short_pings on it in 232 s: 30 passed, 0 failed.
 
+
+## Run on the RTL of release 1.3 (commit 3439fec)
+
+`make netlist-smoke` at commit 3439fec (RTL of 1d7334a) synthesized the
+RTL (157 s), built the netlist testbench (555 s) and ran short_pings on it
+in 235 s: 30 passed, 0 failed. The descriptor spacing check is a
+simulation construct and is not in the netlist.

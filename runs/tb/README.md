@@ -460,3 +460,19 @@ The set now holds the three card-fault cases of design review S7
 runs of `test_counter_checks_fail`, each of which must see a wrong
 expectation fail (`card_counters.md`). The skipped test is the full-size
 case, which `make tb-full` runs.
+
+## Every case on the RTL of release 1.3 (commit 3439fec)
+
+`TB_CASES=all make tb-test` ran at commit 3439fec (RTL of 1d7334a, with
+the descriptor spacing check of `word_feed` in the descriptor feed) in a
+worktree with its own build folder, beside the full-size, coverage and
+placement trial runs:
+
+    113 passed, 1 skipped in 1584.63s (0:26:24)
+
+No run stopped on the spacing check. The skipped test is the full-size
+case, which `make tb-full` ran at the same commit: 38 passed, and the
+output (`full_scale/output_3439fec.txt`) equals that of 40ec8cd line for
+line but for the wall time. `make tb-late-host` at the same commit gave
+31 passed and the last word 1,943.960 us after the window end of ping 1
+(`full_scale/late_host.txt`).
