@@ -260,7 +260,9 @@ would leave 7.79 ns less t_g. The shortest path is 3.301 + 3.599 + 1.819 +
 
 The host drives the data lines 0 to 7 ns after its falling SCK edge
 (*Interface* section 2.6), and the device samples them on the next rising
-edge, 10 ns after it. The input buffer output reaches the first
+edge, 10 ns after it. *Interface* section 2.6 gives the SCK period only,
+so the low phase is taken as half of it (assumed), and each nanosecond
+less lowers the command setup slack by 1 ns. The input buffer output reaches the first
 flip-flops in 2.635 to 3.555 ns, and the worst path into the SCK domain
 runs 5.270 ns through five LUTs of the command decode in ``host_port`` to a
 flip-flop (setup 0, hold 0.232 ns, Trellis speed 8).
@@ -271,9 +273,13 @@ the setup slack is t_g less 0.44 ns. With the routed part of the hold path
 taken as zero, the next data reach the flip-flop at least 20 + 0.3 +
 0.921 = 21.221 ns after the falling edge, against a clock at most 10 +
 3.687 = 13.687 ns plus t_g, which less the hold time of 0.232 ns leaves
-7.30 ns less t_g. The shortest arrival from a pad to the first flip-flops
-is a lower bound of the routed part, and ``flow/qspi_figures.py`` adds it
-on each routed seed (section 5.5).
+7.30 ns less t_g. On the routed seeds from release 1.2 on, every load of
+the four data input nets is an SCK flip-flop, so the shortest routed
+arrival over those loads is the routed part of the hold path, and
+``flow/qspi_figures.py`` adds it on each committed seed (section 5.5).
+nextpnr gives one delay per arc, not a fast-corner minimum. Scaled by the
+ratio of the lower to the upper delay of the SCK route (0.938), the
+1.999 ns of release 1.2 would be 1.875 ns, 0.12 ns off the hold slack.
 
 Note that this setup needs the primary network to add at least 0.44 ns. A
 register stage between the pins and the decode would bound the input path
@@ -307,7 +313,8 @@ Command, device hold            7.30 - t_g      below 7.30 ns
 CS_N release                    6.83 + t_g      any
 ==============================  ==============  ===================
 
-The figures above are from seed 2 of the RTL of 892b350. On the committed
+The figures above are from seed 2 of the RTL of 892b350, with the routed
+part of the command hold path taken as zero. On the committed
 seed of the release run (seed 2 of the RTL of 07b5d50,
 ``runs/full_device/qspi.txt``) the flip-flop to pad paths are 3.109 to
 3.683 ns (data) and 4.081 to 4.552 ns (enable), the first input
@@ -352,9 +359,37 @@ The enable path is 0.672 ns shorter than on the 1.0 image, so the read
 data setup slack is 7.39 ns less t_g, and the shortest data path 0.132 ns
 shorter, so the hold slack is 6.90 ns plus t_g. The pad to SCK register
 path is 0.514 ns below that of the 1.0 image, so the command setup slack
-is t_g plus 0.79 ns. The command hold of the table (7.30 ns less t_g) was
-not read again and now sets the upper limit, so the budget holds for t_g
-between 0 and 7.30 ns.
+is t_g plus 0.80 ns. Read again with ``flow/qspi_figures.py`` of release
+1.3, that seed's SCK route is 2.080 to 2.217 ns, as on 892b350, and its
+command hold slack is 9.30 ns less t_g, so the read setup sets the upper
+limit and the budget holds for t_g between 0 and 7.39 ns.
+
+On the committed seed of the release 1.3 run (seed 2 of the RTL of
+1d7334a, macros bound to the site table, ``runs/full_device/qspi.txt``)
+every figure of the budget was read from the routed design by
+``flow/qspi_figures.py``. The flip-flop to pad paths are 2.542 to 2.806 ns
+(data) and 2.806 to 3.400 ns (enable), the pads reach the first input
+flip-flops in 2.257 to 3.352 ns, the worst pad to SCK register path is
+3.413 ns (CS_N to a clear input), CS_N reaches its loads in at most
+3.126 ns, and the SCK route to its DCCA is 2.080 to 2.217 ns. The slacks
+are listed below.
+
+==============================  ==============  ===================
+Check                           Slack, ns       t_g allowed
+==============================  ==============  ===================
+Read data, host setup           7.87 - t_g      below 7.87 ns
+Read data, host hold            6.46 + t_g      any
+Command, device setup           1.42 + t_g      any
+Command, device hold            9.56 - t_g      below 9.56 ns
+CS_N release                    8.42 + t_g      any
+==============================  ==============  ===================
+
+The budget of the release 1.3 image therefore holds for a primary network
+delay t_g between 0 and 7.87 ns, an SCK insertion from the device pin of
+3.00 to 11.06 ns, and the read setup sets the upper limit. Every load of
+the four data input nets is a flip-flop on this seed too. With the
+half-period low phase of section 5.3 the command setup keeps 1.42 ns at
+t_g = 0, so a low phase down to 8.58 ns is covered.
 
 The paragraph below is that of the 1.0 image.
 
@@ -365,7 +400,7 @@ assumption that the primary network stays within it, until a figure for
 the network is found. The command setup margin of 0.28 ns depends on the
 placement of the command decode, which lies between the pins and the
 first SCK flip-flops (5.112 ns in the release run of e839a40, where the
-lower limit was 0.44 ns). Taking the decode off that path (section 5.3)
+lower limit was 0.28 ns). Taking the decode off that path (section 5.3)
 would bound it by the first flip-flops on every seed. The routed delays
 of the prefetch FIFO are crossings and are bounded in *Clocks and resets*
 section 2.2 (rows 29 and 30).

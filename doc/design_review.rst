@@ -1134,7 +1134,11 @@ sections only. The findings are listed below.
      - The check failed on seed 3 of the candidate run of 431c589, where
        one block RAM of the result queue lies at x 114, two columns
        outside the readout box, and passed on seeds 1, 2 and 4. The
-       release run reports it per seed (README, Release 1.2)
+       release run reports it per seed (README, Release 1.2). Release 1.3
+       found the cause in the placer's annealing refinement, binds every
+       block RAM and multiplier to a site and repairs stray cells before
+       routing (section 10), and the check passes on all four seeds of its
+       release run
    * - V2
      - The readout region does not leave the block RAM row of beam 3 free.
        Seven of beam 3's twelve sites on row 46 (x 78 to 91) lie inside
@@ -1271,5 +1275,243 @@ The rows below are not closed by a run.
 * S7 for the aborted trailer, which has no top-level case, because no
   event at the pins withholds a trailer and a clk_dp reset clears the
   counters.
+* The cases that rows S1 and S2 state as open stay open. The top-level runs
+  of rows S3 and T1 on the faulty RTL were made once and are not repeated.
+
+
+10 Review of the release 1.3 changes
+=====================================
+
+Release 1.3 changed three parts of the plan: the floorplan binds every
+block RAM and multiplier to a site of a table and repairs held cells that
+lie outside their box before routing (*Pin and bank plan* section 3), the
+descriptor feed stops a simulation on strobes fewer than nine cycles apart
+(*RTL structure* section 2.4), and the QSPI command hold takes its routed
+part from the routed design (*Budgets* section 5). A reviewer who had no
+part in them got the requirements, the changed sections and the site table
+only. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - X1
+     - The site table is matched to the design by cell name alone. A
+       netlist change that keeps the names of the block RAMs and
+       multipliers but changes what they connect to would pass without
+       notice and show only as lost clk_dp margin. The release 1.3 netlist
+       runs on the table of the release 1.2 netlist.
+     - medium
+     - No fingerprint was added. The table header names its source netlist
+       and seed. Trial A' of round 13 bound the release 1.3 netlist to a
+       table written from its own placement and reached 126.33 and 136.50
+       MHz on seeds 1 and 4, against 130.63 and 124.84 MHz with the table
+       of release 1.2, so the older table is not the main term of the
+       margin that binding costs. Listed in README, Known issues
+     - Round 13 trials A and A' (``runs/full_device/round13/``)
+   * - X2
+     - The repair makes one move per cell, to a free site of its box or by
+       one swap. With the readout box and beam 3 full, a queue block RAM
+       left at x 114, y 22 has neither, and the text does not say what
+       happens. A repair that succeeds would also hide how many cells the
+       placer left outside.
+     - medium
+     - With the table every macro is bound and the repair moves nothing.
+       Without it, the repair stops the run with "no site of REGION can
+       take CELL" when neither move exists, and each move is written to
+       ``repair.txt``, whose count the seeds summary repeats. A global
+       assignment of the held cells to sites was not written. Listed in
+       README, Known issues
+     - A placement with two planted cells outside their boxes was
+       repaired, and the same placement with a readout box of 15 sites
+       stopped with the message (round 13). Seed 2 of trial C: two cells
+       of beam 3 moved back
+   * - X3
+     - The table puts two autocorrelator block RAMs on row 46 at x 91 and
+       93, on sites of the readout and beam 3 boxes, which leaves neither
+       box a spare site for a further block RAM or a new table.
+     - low
+     - No change. The table keeps the sites of the placement it was written
+       from, and a new table is refused when a held cell lies outside its
+       box
+     - Document only
+   * - X4
+     - Section 3 said that row 58 holds four demodulators, the generator
+       and the estimator, and counted the readout sites shared with other
+       boxes without the 8 shared with the centre alone.
+     - low
+     - Text corrected: row 58 holds 12 demodulator multipliers and the 8 of
+       the autocorrelators, and the readout box shares 8 sites with the
+       centre alone
+     - Document only
+   * - X5
+     - The floorplan script does not refuse a site named twice or a site of
+       the wrong type, and the table's region column is not compared with
+       the floorplan's own groups.
+     - low
+     - The region column is for the reader, and both the floorplan script
+       and the region check take each cell's region from the floorplan's
+       prefixes. A second cell bound to a bel, or a bel of another type,
+       stops nextpnr when the placer binds it (read from the nextpnr source,
+       not planted). No check was added to the script
+     - Document only
+   * - X6
+     - Only a simulation check keeps strobes nine cycles apart. A clk_dl
+       reset that cleared a request toggle holding 1 would give a second
+       strobe two or three cycles after the first.
+     - medium
+     - No change. Either reset of ``cdc_word`` clears both sides and both
+       toggles, and each side releases in its own clock, so a reset cannot
+       replay a request. *RTL structure* section 2.4 now says so
+     - ``tb_desc_path`` sweeps a clk_dl reset over the train and fails on a
+       ``desc_valid`` without a send. It runs with the spacing check, and
+       its closest strobes across a reset were 95 cycles apart. The
+       top-level cases reset_dl, reset_dl_run and reset_dl_repeat passed
+       with the check in ``TB_CASES=all``
+   * - X7
+     - Nine is the bound only if ``cdc_word`` takes the new word in the
+       cycle of its strobe. Checking strobes also forbids restarts that
+       would be harmless.
+     - low
+     - ``cdc_word`` loads its output in the cycle in which it raises
+       ``dst_valid``, so nine is the bound. *RTL structure* section 2.4
+       now says so. The rule that a load during a train restarts it stays
+       tested on a feed without the check
+     - ``tb_word_train`` (MIN_LOAD_GAP 0)
+   * - X8
+     - "That register has no reset" followed the new sentence and could be
+       read as the counter of the check. A counter without reset would be
+       unknown in the four-state run and count across a reset.
+     - low
+     - Text reordered to name the output register of ``cdc_word``. The
+       counter of the check is set to "no earlier strobe" by the feed's
+       reset and checked only after a reset has been seen
+     - ``tb_load_gap``: fails once on gaps of 8 and 1, passes at 9, in
+       Verilator and Icarus; the planted fault "checked before a reset" is
+       caught
+   * - X9
+     - The shortest pad to first flip-flop arrival is not a sound lower
+       bound if SCK flip-flops behind the decode are reached through LUTs,
+       or if the routed figure is a slow-corner delay. With the min to max
+       ratio of the SCK route (0.938), 1.999 ns would be about 1.875 ns.
+     - low
+     - Every load of the four data input nets is a flip-flop on the
+       released seeds, so no path reaches an SCK flip-flop sooner. nextpnr
+       reports one delay per arc (the lower and upper figures of each
+       endpoint are equal), so the figure is not a fast-corner minimum.
+       Scaled by 0.938 it lowers the command hold slack by 0.12 ns, which
+       does not set the limit. *Budgets* section 5.3 now says so
+     - ``flow/qspi_figures.py`` on the committed seed
+   * - X10
+     - Sections 5.3 and 5.5 kept 7.30 ns less t_g under the new method, and
+       the seeds after 892b350 reused its SCK route.
+     - low
+     - Section 5.5 labels its table as the 892b350 figures with the routed
+       part taken as zero. From release 1.3 each committed seed gets its
+       own SCK route and shortest arrival in ``qspi.txt``
+     - ``make full``
+   * - X11
+     - Two figures do not recompute: the lower limit of the e839a40 run is
+       0.28 ns, not 0.44 ns, and the release 1.2 command setup is t_g plus
+       0.80 ns, not 0.79 ns.
+     - low
+     - Both corrected in section 5.5
+     - Document only
+   * - X12
+     - Section 5.3 puts the capturing edge 10 ns after the host's falling
+       edge, which takes SCK low for half the period. *Interface* section
+       2.6 gives the period only. A 9 ns low phase lowers the command setup
+       slack by 1 ns.
+     - low
+     - Section 5.3 now states the half-period low phase as assumed and
+       gives the slack per nanosecond of it
+     - Document only
+
+The following cases were worked and gave no finding: every cell of the
+site table against its region's box, with no site or cell named twice and
+the counts per region equal to the floorplan table; the site counts of the
+boxes and the shared pools; the stated cause against the placer source,
+and binding as its fix, since the refinement neither moves nor displaces a
+cell bound at user strength; the train timing of section 2.4 and the
+spacing of normal traffic; and the five QSPI slacks of 892b350, 07b5d50,
+round 8, release 1.1 and release 1.2 but for row X11. The review had no
+device database, took the site grid from the table, did not check which
+nextpnr version the placer source it read belongs to, ran nothing, and did
+not see the handshake of the crossing, so rows X6 to X8 were argued on the
+stated possibilities and answered here from the RTL.
+
+
+11 State on the release 1.3 RTL
+===============================
+
+The release checks were run on the RTL of 1d7334a (VERSION 0x0001_0003),
+each at commit 3439fec in a worktree with an empty build folder, and
+``.ci/run`` and ``make seeds`` in a clean clone of commit ba1a3a7, with
+``make full`` in the same clone at b6285aa, which changes only the format
+of one run record. The table below gives the
+rows that each group of checks closes and its result. A row sits in the
+group of the widest check that it needs, and ``make ci`` is part of every
+group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Rows
+     - Release checks
+     - Result
+   * - 10f, R2, R6, R7, R10, S1, S2, W1 to W8, V4, V5, X7, X8
+     - ``make ci`` (unit testbenches with their planted faults, the CI set
+       of top-level cases, the planted faults of the capture and estimator
+       units, the region and site check tests)
+     - passed in the clean-clone ``.ci/run`` of the release (README,
+       Release 1.3). Beam unit 106 passed, 4 of them the expected failures
+       of the descriptor spacing check
+   * - 2, 4, 5, 6, 7, 10b, A, C, R1, R3, R4, R8, S3, S7, T1, T2, T3, V4, X6
+     - ``make ci`` and ``TB_CASES=all make tb-test``, which runs all eleven
+       reset cases, the manual cases and the card-fault cases of S7 with
+       their wrong-expectation checks, all with the spacing check
+     - 113 passed, 1 skipped (the full-size case), ``runs/tb/README.md``
+   * - 3, M1 to M6
+     - ``make ci`` and ``make model``
+     - three models, no error found (``runs/model_check/README.md``)
+   * - 10a, B
+     - ``make ci``, ``TB_CASES=all make tb-test`` and ``make model``
+     - as the two rows above
+   * - 10c, 10d
+     - ``make ci``, ``TB_CASES=all make tb-test``, ``make tb-full`` and
+       ``make tb-late-host``
+     - 38 passed, five full-size pings bit-exact, last word 1.264 ms after
+       every window end (``runs/tb/full_scale/output_3439fec.txt``). With
+       the host starting 0.70 ms late, 31 passed and the last word came
+       1.944 ms after each of two window ends
+       (``runs/tb/full_scale/late_host.txt``)
+   * - 1, 8, 9, 10e, 11a, R5, S4, S5, V1, V2, X1, X2, X9, X10
+     - ``make ci``, ``TB_CASES=all make tb-test`` for the reset cases of
+       row 1, and ``make seeds`` with ``make full`` on the committed seed
+     - every seed routed with router1 at most 800 s, and every clock,
+       hold, route, crossing, region and site check passes on all four.
+       The repair moved no cell. The crossing, QSPI and resource figures
+       of the committed seed are in ``runs/full_device/`` and *Budgets*
+       section 5.5, where the QSPI budget holds for t_g from 0 to 7.87 ns.
+       The figures written inside rows 1, 8, 11b, S4 and S5 come from
+       earlier runs and are kept as the record of those runs
+
+The rows below are not closed by a run.
+
+* 11b, and the primary network term of row 8, because no figure for the
+  primary clock network delay was found. *Budgets* section 5.5 gives the
+  range of that delay over which the QSPI budget holds on the release seed.
+* R9, S6, V3, X3, X4, X5, X11 and X12, which changed documents only.
+* S7 for the aborted trailer, which has no top-level case, because no
+  event at the pins withholds a trailer and a clk_dp reset clears the
+  counters.
+* X1 and X2 stay open as listed in README, Known issues: the site table is
+  matched by name, and the repair makes one move per cell.
 * The cases that rows S1 and S2 state as open stay open. The top-level runs
   of rows S3 and T1 on the faulty RTL were made once and are not repeated.

@@ -32,7 +32,7 @@ Item                Value
 ==================  ===========================================================
 Device              LFE5U-85F, speed grade 8, CABGA554 (LFE5U-85F-8BG554)
 Top level           ``bf_top``
-Release             1.2
+Release             1.3
 ID (0x000)          reads 0x4A4E_5331
 VERSION (0x038)     reads 0x0001_0003, major 1 in [31:16], minor 3 in [15:0]
 Bitstream           ``bf_top.bit``, compressed, SHA-256 in section 3
@@ -83,10 +83,12 @@ The image is rebuilt with one command from the top of the checkout:
    make full
 
 ``make full`` synthesizes ``bf_top``, places and routes it on the
-committed seed (2) with the floorplan of ``flow/floorplan.py`` and the
-static placer of nextpnr, packs the bitstream and runs every report (timing
-and hold, routed clocks, routed crossings, held cells against their
-regions, placed pins, QSPI pad delays). It copies the reports into
+committed seed (2) with the floorplan of ``flow/floorplan.py``, which
+binds every block RAM and multiplier to its site in
+``flow/macro_sites.txt``, and the static placer of nextpnr, packs the
+bitstream and runs every report (timing and hold, routed clocks, routed
+crossings, held cells against their regions and bound cells against their
+sites, placed pins, every QSPI slack with the SCK route to its DCCA). It copies the reports into
 ``runs/full_device/`` and fails afterwards if any report failed, so a
 failing run is recorded as well. ``make seeds`` places the same netlist on
 the committed seed and seeds 1, 3 and 4 side by side (``FLOW_JOBS`` = 4
@@ -116,7 +118,8 @@ File                                   Contents
 ------------
 
 Synthesis takes a few minutes, and placement and routing take 10 to 25
-minutes per seed with the four seeds side by side. Section 7.1 gives the times of the run that it reports.
+minutes per seed with the four seeds side by side (21 min of wall clock for
+``make seeds`` in the release 1.3 run). Section 7.1 gives the times of the run that it reports.
 Every nextpnr run is stopped after ``PNR_TIMEOUT`` seconds (7,200 by
 default). A seed that is stopped has no routed design and is reported as
 failed, with the router's last count of unrouted arcs.
@@ -359,25 +362,29 @@ Status section of the README keeps the current list.
      - State
    * - Routing margin
      - All four seeds route and meet every clock and hold (section 7.1),
-       with router1 at most 615 s. The router's overuse at iteration 5 is
+       with router1 at most 800 s. The router's overuse at iteration 5 is
        at most half of that of the netlist of b705e35 (round 9 of the
-       full-device record) on seeds 2, 3 and 4,
-       but 55 % on seed 1, where the register bank and the result queue
-       in the readout corner set it.
-   * - Held cells outside their region
-     - The static placer left one block RAM of the result queue of seed 3
-       two columns outside the readout region, and the region check fails
-       that seed. The committed seed passes it.
+       full-device record) on seeds 2 and 3, but 57 % on seed 1, where the
+       register bank and the result queue in the readout corner set it, and
+       54 % on seed 4.
+   * - Site table
+     - Every block RAM and multiplier is bound to the site of the table in
+       ``flow/macro_sites.txt``, written from the committed seed of release
+       1.2. The table is matched to the netlist by cell name, so a change
+       that keeps the names but changes what a macro connects to would
+       show only as lost clk_dp margin. Binding lowered the clk_dp slack of
+       the four seeds to +0.176 to +0.678 ns, against +0.465 to +1.174 ns
+       in release 1.2.
    * - Hold margin against clock skew
      - nextpnr times the primary clock network without skew. No skew
        figure for speed grade 8 was found, so the margin of section 7.1
        rests on the assumption of *Clocks and resets* section 1.4.
    * - QSPI clock network delay
-     - The command decode is one LUT from the pins, and the worst pad to
-       SCK register path of the committed seed is 4.032 ns. The QSPI
+     - Every QSPI slack is read from the routed committed seed. The QSPI
        budget holds for a primary clock network delay between 0 and
-       7.30 ns, with a command setup margin of 0.79 ns plus that delay
-       (*Budgets* section 5.5). No figure for the delay itself was found.
+       7.87 ns, with a command setup margin of 1.42 ns plus that delay,
+       which also covers an SCK low phase down to 8.58 ns (*Budgets*
+       section 5.5). No figure for the delay itself was found.
    * - Downlink timing at the card
      - The card's setup and hold are not given by the requirements, and
        the budget uses assumed card figures. The 90 degree offset of the
@@ -399,10 +406,11 @@ Status section of the README keeps the current list.
        so a fault that a model shares with the hand-placed cells would
        not show in the netlist smoke test.
    * - Place and route time
-     - router1 took 3.5 to 10.3 minutes per seed in the release run, with
+     - router1 took 7.7 to 13.3 minutes per seed in the release run, with
        nothing else on the machine, and the annealing of the static placer
-       3 to 4 minutes. A netlist with more block RAMs in the beam regions
-       stalled the annealing of two seeds, so a later change of the design
+       3 minutes. Without the site table the annealing of one seed made no
+       progress for 41 minutes, and with more block RAMs in the beam
+       regions it stalled on two seeds, so a later change of the design
        can take a seed to the 7,200 s limit.
 
 9 Choice of the long lag

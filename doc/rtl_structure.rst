@@ -141,9 +141,13 @@ after the strobe, so the next strobe must come at least nine cycles later.
 The crossing alone allows one seven clk_dp cycles later (two clk_dl cycles
 for the acknowledge and two clk_dp cycles for the request), but the
 sequencer sends one descriptor per cut-off answer, at least one ping
-period apart. The descriptor feed sets MIN_LOAD_GAP to 9, and every
-simulation stops with an error on a closer strobe. That register has no reset, so a
-clk_dl reset during the train does not clear the words still to be sent. The trailer feed keeps its own copy,
+period apart. The output register of ``cdc_word`` takes a new word in
+the cycle of its strobe and has no reset, so a clk_dl reset during the
+train does not clear the words still to be sent. The descriptor feed sets
+MIN_LOAD_GAP to 9, and every simulation stops with an error on a strobe
+fewer than nine cycles after the last. Its count restarts at a reset of
+the feed, because a reset of either side of the crossing clears both
+sides and no word is loaded during it. The trailer feed keeps its own copy,
 because the trailer words of ``drop_tracker`` change at the next release.
 A load during a train starts the train again at word 0.
 

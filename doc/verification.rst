@@ -569,6 +569,22 @@ report. It passes only if the first passes, the second fails on hold
 alone and the third fails because its hold analysis is not shown. It takes
 about 10 s and runs in ``make ci``.
 
+The floorplan checks (``make flow-test``, in ``make ci``) run
+``flow/region_check.py`` and ``flow/macro_sites.py`` on small placed
+designs and site tables written by ``tests/flow/test_region_check.py``. A
+design with every held cell in its box and every bound cell on its site
+must pass, with and without a table. A held cell outside its box, a bound
+cell off its site, a table that names a cell not in the design or omits
+one, a table site outside its box and a held cell without a bel must each
+fail, and ``macro_sites.py`` must refuse a design with a held cell outside
+its box. Five faults planted by hand in copies of the scripts were each
+caught by at least one test. ``make seeds`` and ``make full`` run the region
+check on every routed seed. ``flow/region_repair.py`` runs inside nextpnr
+and has no test of its own in CI. It was run once on a placed design with
+two held block RAMs moved out of their boxes, which it moved back, and once
+with a readout box too small for its cells, which stopped the run
+(``runs/full_device/README.md``, round 13).
+
 3 Top-level testbench cases
 ===========================
 
@@ -1059,7 +1075,7 @@ unless every such variant fails. The testbenches are listed below.
        cut words, the minimum CS_N setup, a count of words sent that
        reaches clk_ctl 24 ns after CS_N, the registers, errors and
        interrupts, COMMIT and the copy, the cut-off answer, and the clk_dp,
-       clk_dl, queue and clk_ctl resets. VERSION reads 0x0001_0002 after
+       clk_dl, queue and clk_ctl resets. VERSION reads 0x0001_0003 after
        reset and inside a burst, and a write to it is answered 0x01 and
        changes nothing. ``tb_pings_dropped.sv`` drives the dropped-ping
        input of ``result_queue`` once per clk_est cycle, 65,576 times, and

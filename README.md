@@ -27,8 +27,9 @@ is SystemVerilog and is matched bit for bit by a Python model.
     make ci
 
 `make ci` lints the RTL with Verilator, Yosys `read_slang` and Icarus
-`-g2012`, checks the generated tables, runs the model tests, the
-four-state Icarus run of `bf_top`, every unit testbench and the short
+`-g2012`, checks the generated tables, runs the model tests, the tests of
+the floorplan checks, the four-state Icarus run of `bf_top`, every unit
+testbench (with the expected failures of the descriptor spacing check) and the short
 top-level testbench cases against the model,
 synthesizes the whole design, packs it for the device and checks that no
 QSPI data pin reaches an SCK flip-flop through more than one LUT. `.ci/run`
@@ -39,8 +40,9 @@ Outside CI:
 
 | Command | Runs |
 |---|---|
-| `make seeds` | synthesis, then placement and routing of the committed seed (2) and seeds 1, 3 and 4 side by side, each within 7,200 s; with the static placer; timing, hold, route, crossing and region checks of every seed into `runs/full_device/seeds.txt` |
-| `make full` | the reports of the committed seed (timing and hold of every clock, routed crossings, held cells against their regions, utilization, bitstream, pins, QSPI figures, placement picture) into `runs/full_device/`, reusing the seed folder of `make seeds` |
+| `make seeds` | synthesis, then placement and routing of the committed seed (2) and seeds 1, 3 and 4 side by side, each within 7,200 s; with the static placer, every block RAM and multiplier bound to its site in `flow/macro_sites.txt` (`MACRO_SITES=none` leaves them to the placer and the region repair); timing, hold, route, crossing, region and site checks of every seed into `runs/full_device/seeds.txt` |
+| `make full` | the reports of the committed seed (timing and hold of every clock, routed crossings, held cells against their regions and sites, utilization, bitstream, pins, every QSPI slack with the SCK route read from the routed design, placement picture) into `runs/full_device/`, reusing the seed folder of `make seeds` |
+| `python3 flow/macro_sites.py ROUTED.json flow/macro_sites.txt --source TEXT` | a new site table from a placed design whose held cells all lie in their boxes, for a netlist whose macro names changed |
 | `make ooc UNIT=... FREQ=...` | one unit out of context |
 | `make congestion CONGESTION_SEED=n` | placement of one seed with router2's heat map and the per-tile counts before routing, summarized by `flow/heat_summary.py` |
 | `make model` | the Murphi models (needs the `rumur` package) |
@@ -56,15 +58,44 @@ Outside CI:
 ## Status
 
 Every figure below names the commit or the run record it comes from. The
-image is release 1.2, built from the RTL of commit ccaff81 with the
-constraints and floorplan of commit 431c589 (the static placer and the
-readout region), and it reads VERSION 0x0001_0002. The release run was a
-clean clone of commit 8ed0494 (the same `rtl/`, `constraints/` and
-floorplan as 431c589, with the region check of e3649df in `flow/flow.mk`)
-with an empty build folder and an empty HOME, which ran `.ci/run` and then
-`make seeds` with nothing else on the machine. The commits after 8ed0494
-change documents and run records only. Releases 1.1 (RTL of dea7ae9) and
-1.0 (RTL of 07b5d50) are kept below for comparison.
+image is release 1.3, built from the RTL of commit 1d7334a with the
+constraints of 9ca4cc9 and the flow of 879c047 (the regions of 431c589,
+the site table of 32feab7 and the region repair), and it reads VERSION
+0x0001_0003. The release run was a clean
+clone of commit ba1a3a7 with an empty build folder and an empty HOME,
+which ran `.ci/run` and then `make seeds` with nothing else on the
+machine. `make full`, `make handoff` and `make crossing-table` then ran in
+the same clone at b6285aa, which changes only the format of one run record
+(`runs/full_device/README.md`, round 14). The commits after b6285aa change
+documents and run records only. Releases 1.2 (RTL of ccaff81), 1.1 (RTL of
+dea7ae9) and 1.0 (RTL of 07b5d50) are kept below for comparison.
+
+### Release 1.3 (RTL of 1d7334a)
+
+| Check | Result | Record |
+|---|---|---|
+| `.ci/run`, clean clone of ba1a3a7, empty build folder and HOME | passed in 17.1 min (lint, tables, 178 model tests, 13 floorplan check tests, four-state, every unit testbench with beam unit 106 passed of which 4 are the expected failures of the descriptor spacing check, CI set 71 passed and 21 skipped, synthesis, pack, planted faults 4 caught and 3 listed as equivalent, capture and estimator faults caught, input depth). Netlist SHA-256 `b18d757f...`, 28,363 LUT4, 39,724 flip-flops | this section |
+| `make seeds` in the same clone, alone on the machine | exit status 0 in 20.5 min of wall clock: every seed routed and every clock, hold, route, crossing, region and site check passes on all four. Annealing 175 to 197 s, router1 794 s (seed 2), 800 s (seed 1), 517 s (seed 3) and 465 s (seed 4), each under the 1,800 s of the routing bar; route_check 100,895 nets, 0 unrouted | `runs/full_device/seeds.txt`, `runs/full_device/README.md` round 14 |
+| clk_dp and every other clock, hold, routed crossings | clk_dp 130.60 MHz (+0.676 ns) on the committed seed 2, 130.63, 122.59 and 124.84 MHz on seeds 1, 3 and 4, against +1.174, +1.068, +0.465 and +0.948 ns in release 1.2. Hold margin +0.327 ns on clk_dp, +0.342 ns on the card clocks, +0.407 ns on clk_est, clk_dl, clk_ctl and sck | `runs/full_device/timing.txt`, `crossings.txt`, `round14/` |
+| Held cells in their boxes | all 108 block RAMs and 82 multipliers bound to the sites of `flow/macro_sites.txt` (written from the committed seed of release 1.2). On all four seeds the 174 held cells lie in their boxes and the 190 bound cells on their sites, and the region repair moved no cell | `runs/full_device/regions.txt`, `repair.txt`, `round14/` |
+| Bitstream of the committed seed 2 | SHA-256 `2003c4de0b31ce272f341b2319e1a89ab67d6e3e3a105e839bfdca69ef42e112`, 1,303,677 bytes. 45,245 LUT4 after packing (54.1 %), 39,724 registers, 108 EBR, 82 MULT18X18D | `runs/full_device/handoff_tables.rst` |
+| QSPI, every figure read from the routed seed | SCK route to its DCCA 2.080 to 2.217 ns, pad to SCK register 3.413 ns (CS_N to a clear). Read setup 7.87 ns less t_g, read hold 6.46 ns plus t_g, command setup t_g + 1.42 ns, command hold 9.56 ns less t_g, CS_N release 8.42 ns plus t_g, so the budget holds for t_g from 0 to 7.87 ns | *Budgets* section 5.5, `runs/full_device/qspi.txt` |
+| Router2 overuse at iteration 5 (`make congestion` on the four seeds of the same netlist and sites, trial A of round 13) | 9,726, 10,544, 10,216 and 10,295 on seeds 1 to 4: 57, 43, 40 and 54 % of round 9's, and 3 to 12 % above release 1.2, of which the netlist change alone gives 4 to 9 % on seeds 2 to 4 (trial C) | `runs/full_device/round13/` |
+| Descriptor spacing (design review V4) | `word_feed` stops every simulation that holds the descriptor feed on a strobe fewer than nine cycles after the last. `tb_load_gap` shows it fire exactly once on gaps of 8 and 1 (expected failures in `make ci`, Verilator and Icarus) and pass at 9, and four planted faults in the check are caught | `tests/unit/beam/`, *Verification* section 2 |
+| `TB_CASES=all` | 113 passed, 1 skipped (the full-size case), commit 3439fec (RTL of 1d7334a) | `runs/tb/README.md` |
+| `make tb-full` | 38 passed, five full-size pings bit-exact, last word 1.264 ms after every window end, commit 3439fec | `runs/tb/full_scale/output_3439fec.txt` |
+| `make tb-late-host` | 31 passed, two full-size pings bit-exact, last word 1.944 ms after each window end with the host 0.70 ms late, commit 3439fec | `runs/tb/full_scale/late_host.txt` |
+| `make coverage` | 97.8 % of `rtl/` lines (2,743 of 2,806) over every case file but full_scale, 37 cases passed, commit 3439fec | `runs/coverage/report.txt`, `uncovered.txt` |
+| `make netlist-smoke` | short_pings on the netlist of the RTL of 1d7334a, 30 passed, 0 failed, commit 3439fec | `runs/netlist/` |
+| `make fourstate`, `make mutants`, `make model` | passed at commit 3439fec, four-state and planted faults again in the `.ci/run` above; the three models report no error | `runs/fourstate/`, `runs/mutants/`, `runs/model_check/` |
+| Design review | a review of the release 1.3 changes (section 10, X1 to X12) found three medium and nine low cases, each fixed in the documents or answered with a test or run, two left open (X1, X2). Every row is mapped to the check that closes it on this RTL, or stated as not closed, in section 11 | `doc/design_review.rst` |
+
+The clk_dp margin is lower than in release 1.2 on every seed. Trial C of
+round 13, the same netlist without the site table, reached 134.43,
+134.10 and 131.72 MHz on seeds 2, 3 and 4, so binding costs 3.8 to 11.5
+MHz, but under it the annealing of seed 1 made no progress for 41 minutes
+and seed 4 took 1,448 s of router1. Binding was the only floorplan of
+round 13 under which every seed placed and routed.
 
 ### Release 1.2 (RTL of ccaff81)
 
@@ -150,33 +181,35 @@ records of the 1.0 run.
 | RTL matches the model bit for bit on every ping record, header and trailer, and on the capture window, including a mid-ping commit, a commit at the cut-off, card dropouts, an absent card, drifting card clocks with narrow eyes, lock loss and rejoin, a host stall with a whole ping dropped, 256 cells, the longest lag and window, and a full-scale coded echo | `runs/tb/` |
 | Beam capture collisions at the top level against the model: an arming during a capture, two armings before one header, an arming inside a clk_est reset, a clk_dp reset during a capture | `tests/cases/capture_collisions.yaml`, `capture_dp_reset.yaml`, `runs/tb/README.md` |
 | Every reset and loss alone in mid-traffic (clk_ctl by reconfiguration, clk_dp, clk_est, clk_dl, queue, a card's capture domain by a clock stop, PLL lock loss), each with a host access whose first SCK edge is checked to fall in the first clk_ctl cycle after the reset | `tests/cases/reset_*.yaml`, `runs/tb/resets.md` |
-| Full-size pings (256 cells, 4 beams, W = 256, Ll = 512) bit-exact and read within 2 ms of the window end at 50 MHz in 7-record bursts, drained on interrupts: last word 1.264 ms after every window end on the RTL of ccaff81 (and of dea7ae9 and e839a40), 1.944 ms with the host 0.70 ms late | `runs/tb/full_scale/` |
-| Datapath rates at full size against *Budgets* section 2: element bus load 0.640 (budget 0.64), 128 beam cycles per 200-cycle output, 29.1 to 29.6 autocorrelator cycles per sample (budget 133.3), RTL of ccaff81 | `runs/tb/rates.md`, `runs/tb/full_scale/` |
+| Full-size pings (256 cells, 4 beams, W = 256, Ll = 512) bit-exact and read within 2 ms of the window end at 50 MHz in 7-record bursts, drained on interrupts: last word 1.264 ms after every window end on the RTL of 1d7334a (and of ccaff81, dea7ae9 and e839a40), 1.944 ms with the host 0.70 ms late | `runs/tb/full_scale/` |
+| Datapath rates at full size against *Budgets* section 2: element bus load 0.640 (budget 0.64), 128 beam cycles per 200-cycle output, 29.1 to 29.6 autocorrelator cycles per sample (budget 133.3), RTL of 1d7334a and ccaff81 | `runs/tb/rates.md`, `runs/tb/full_scale/` |
 | CARD_COUNTERS fields and PINGS_DROPPED driven to saturation at their full widths, held at all ones | `runs/tb/saturation.md` (unit testbenches, CI) |
-| VERSION (0x038) reads 0x0001_0002 beside ID, checked in the host unit and at the top level | *Interface* section 1.2 |
+| VERSION (0x038) reads 0x0001_0003 beside ID, checked in the host unit and at the top level | *Interface* section 1.2 |
 | Queue-threshold and ping-complete interrupts set and cleared at their stated levels, checked at the IRQ_N pin | `tests/cases/irq_thresholds.yaml` (CI) |
 | Mirror azimuth at least 30 dB down from 1300 to 1700 m/s, and the wrong rotation sign fails | `tests/model/test_planewave.py`, planted fault 4 in `tests/mutants/table.csv` |
 | Cell phase within 1 LSB of atan2 for every nonzero sum from 2^0 to 2^45 | `tests/model/test_cordic.py`, `tests/unit/est/` |
 | Velocity error statistics from the scene (400 pings), and its bias over six scene seeds (6,000 pings) traced to the leakage between beams | `runs/velocity/`, `runs/velocity/bias/` |
 | Frozen pinout, every port on its pin with its I/O standard, card clocks on dedicated PCLKT routing | `runs/pinout/`, `doc/pinout.rst` |
 | Every changed unit closes out of context at 160 MHz: demodulator 176.6 to 177.7 MHz, link receiver 172.5 MHz (RTL of be5ab63), beam unit 203.2 MHz (RTL of ccaff81, with the word trains and their order rule) | `runs/ooc_*/` |
-| clk_dp at 120 MHz, every other clock and hold, every global routed, route and crossing checks, on all four seeds of one netlist, router1 at most 615 s per seed with the four side by side: 139.68 MHz on the committed seed 2, 137.65, 127.10 and 135.41 MHz on seeds 1, 3 and 4 (RTL of ccaff81, static placer; release 1.1 routed all four under HeAP in up to 3,439 s, release 1.0 two) | `runs/full_device/timing.txt`, `seeds.txt`, `round12/` |
+| clk_dp at 120 MHz, every other clock and hold, every global routed, route, crossing, region and site checks, on all four seeds of one netlist, router1 at most 800 s per seed with the four side by side, and `make seeds` exiting 0: 130.60 MHz on the committed seed 2, 130.63, 122.59 and 124.84 MHz on seeds 1, 3 and 4 (RTL of 1d7334a, macros bound to their sites; release 1.2 routed all four at 127.10 to 139.68 MHz but failed the region check on one seed) | `runs/full_device/timing.txt`, `seeds.txt`, `round14/` |
+| Every held block RAM and multiplier in its region on every seed: the cause (the annealing refinement displaces held cells where boxes overlap) found, every macro bound to a site, a repair before routing for runs without the table, and the region and site check failing a seed otherwise | *Pin and bank plan* section 3, `runs/full_device/README.md` rounds 13 and 14 |
+| Descriptor strobes at least nine clk_dp cycles apart, asserted in every simulation that holds the descriptor feed and seen to fire once on closer strobes | `rtl/beam/word_feed.sv`, `tests/unit/beam/tb_load_gap.sv` |
 | Hold analysed by nextpnr on every clock and reported per clock, with a self-test that must fail on a design built to violate hold | `flow/timing_report.py`, `make hold-selftest` (CI) |
 | Every clock crossing listed, and every routed crossing endpoint matched to a row of the crossing table and within its bound, the DELAYF controls (row 5) included | `flow/crossing_check.py`, `runs/full_device/crossings.txt` |
 | QSPI, downlink and DELAYF budgets from routed figures, with the figures that no source gives named as assumptions | *Budgets* section 5, *Clocks and resets* sections 1.4 and 2.2, `runs/full_device/budgets_note.md` |
 | Commit protocol and card link rules model-checked | `runs/model_check/` |
-| Line coverage of `rtl/` at least 90 %: 97.8 % over every case file but the full-size one (RTL of ccaff81) | `runs/coverage/` |
-| Four-state run of `bf_top` (CI) and netlist smoke test (RTL of ccaff81) | `runs/fourstate/`, `runs/netlist/` |
-| Design review of the plan, of the changed plan, of the capture buffer and recovery rules, of the word trains and of the release 1.2 changes, every row with its fix and test or the reason it stays open, and mapped to the release check that closes it on the RTL of ccaff81. Every word-train case (W1 to W8) and the card-fault cases of S7 but the aborted trailer have a directed test with a planted fault | `doc/design_review.rst` |
+| Line coverage of `rtl/` at least 90 %: 97.8 % over every case file but the full-size one (RTL of 1d7334a) | `runs/coverage/` |
+| Four-state run of `bf_top` (CI) and netlist smoke test (RTL of 1d7334a) | `runs/fourstate/`, `runs/netlist/` |
+| Design review of the plan, of the changed plan, of the capture buffer and recovery rules, of the word trains and of the release 1.2 and 1.3 changes, every row with its fix and test or the reason it stays open, and mapped to the release check that closes it on the RTL of 1d7334a. Every word-train case (W1 to W8) and the card-fault cases of S7 but the aborted trailer have a directed test with a planted fault | `doc/design_review.rst` |
 | Hand-off document with the rebuild command, bitstream hash, pins, clocks, registers, timing of every seed and resources | `doc/handoff.rst` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Routing margin, seed 1 | the cause of the top-centre congestion was found (the logic of beams 1 and 3 placed up to 35 columns from its macros, pushed aside by the readout logic) and removed with the static placer, a readout region and per-unit coefficient registers. Router2 overuse at iteration 5 is at most half of round 9's on seeds 2, 3 and 4 but 55 % on seed 1 (9,438 against a bar of 8,582), where the register bank and the queue in the readout corner now set it. Seven placement trials in three different approaches (logic regions under HeAP, macro regions under HeAP, the static placer with four floorplans and with the interpolator in block ROM) missed the bar on seed 1, so it stays a listed miss (`runs/full_device/README.md`, round 11) |
-| Hold margin against clock skew | no primary-clock skew figure for speed grade 8 was found in the sources available here; the margin (+0.327 ns on clk_dp and +0.342 to +0.408 ns on the other clocks of the committed seed of release 1.2) rests on the assumption stated in *Clocks and resets* section 1.4 |
-| QSPI primary clock network delay | no figure for the delay t_g of the SCK network was found. With the decode one LUT from the pins, the committed seed of release 1.2 holds the budget for t_g from 0 to 7.30 ns, with a command setup slack of t_g + 0.79 ns that still depends on the routes from the pads (*Budgets* section 5.5) |
+| Routing margin, seeds 1 and 4 | the cause of the top-centre congestion was found (the logic of beams 1 and 3 placed up to 35 columns from its macros, pushed aside by the readout logic) and removed with the static placer, a readout region and per-unit coefficient registers. On the release 1.3 netlist and sites router2 overuse at iteration 5 is at most half of round 9's on seeds 2 and 3, but 57 % on seed 1 (9,726 against a bar of 8,582), where the register bank and the queue in the readout corner set it, and 54 % on seed 4 (10,295 against 9,483), which release 1.2 met with 9,445. The rise on seed 4 comes with the netlist change under the release 1.2 floorplan (10,110, trial C) and with binding (a further 1.8 %). Seven placement trials of round 11 in three approaches missed the bar on seed 1, so it stays a listed miss, and seed 4 joins it (`runs/full_device/README.md`, rounds 11 and 13) |
+| Hold margin against clock skew | no primary-clock skew figure for speed grade 8 was found in the sources available here; the margin (+0.327 ns on clk_dp and +0.342 to +0.407 ns on the other clocks of the committed seed of release 1.3) rests on the assumption stated in *Clocks and resets* section 1.4 |
+| QSPI primary clock network delay | no figure for the delay t_g of the SCK network was found. Every other figure is read from the routed committed seed of release 1.3, which holds the budget for t_g from 0 to 7.87 ns, with a command setup slack of t_g + 1.42 ns that still depends on the routes from the pads, and the SCK low phase is assumed to be half the period (*Budgets* section 5.5) |
 | Downlink at the card | the requirements give no card setup or hold, so the budget uses assumed card figures and leaves 2.60 ns for four device terms that no source gives |
 | DELAYF control pulses | the bound is met (1.90 ns against 33.3 ns on the committed seed), but the DELAYF minimum pulse width is assumed |
 | Beam clamp at the top level | no echo at the pins can reach it (31,681 of 32,767 with a clipped coded echo and the largest gain), so it is exercised only by `tests/unit/beam/` |
@@ -199,27 +232,43 @@ records of the 1.0 run.
 - The saturation tests force the counters' event inputs rather than
   driving frames and trailers, so the real event paths are covered only by
   the exact-count runs.
-- router1 took 3.5 to 10.3 minutes per seed in the release 1.2 run with nothing
-  else on the machine, after 15 to 57 minutes in release 1.1 under HeAP,
-  and has taken up to the flow's limit of 7,200 s on earlier netlists
-  (`runs/full_device/README.md`, rounds 6 to 12).
-- The routing bar of round 11 is met on seeds 2, 3 and 4 and missed on
-  seed 1, whose router2 overuse at iteration 5 is 55 % of round 9's
-  (9,438 against 8,582). The register bank, the queue and the register
-  read logic in the readout corner set it, and making the bank less dense
-  is a change of its structure that was not made.
-- The static placer of nextpnr 0.11.1 does not keep every held cell in its
-  region. `flow/region_check.py` fails a seed with a cell outside its box,
-  and on seed 3 of the release netlist one block RAM of the result queue
-  lies two columns outside the readout region (x 114 against a box that ends at x 112).
-- With the interpolator table in block ROM (trial E of round 11), the
-  annealing of the static placer made no progress for 25 minutes on two
-  seeds, so a change of the netlist or of the macro counts in the beam
-  regions can stall a seed until the 7,200 s limit of the flow stops it.
+- router1 took 7.7 to 13.3 minutes per seed in the release 1.3 run with
+  nothing else on the machine, against 3.5 to 10.3 minutes in release 1.2
+  and 15 to 57 minutes in release 1.1 under HeAP, and has taken up to the
+  flow's limit of 7,200 s on earlier netlists (`runs/full_device/README.md`,
+  rounds 6 to 14).
+- The routing bar of round 11 is met on seeds 2 and 3 and missed on seeds
+  1 and 4, whose router2 overuse at iteration 5 is 57 and 54 % of round
+  9's (9,726 against 8,582 and 10,295 against 9,483). On seed 1 the
+  register bank, the queue and the register read logic in the readout
+  corner set it, and making the bank less dense is a change of its
+  structure that was not made. Seed 4 met the bar in release 1.2 (9,445)
+  and lost it with the netlist change of release 1.3 and the site binding.
+- The site binding costs clk_dp margin: +0.176 to +0.678 ns on the four
+  seeds of release 1.3, against +0.465 to +1.174 ns in release 1.2 and
+  131.72 to 134.43 MHz on the unbound seeds of the same netlist that
+  finished (round 13).
+- The site table is matched to the netlist by cell name (design review
+  X1). A netlist change that kept the names of the block RAMs and
+  multipliers but changed what they connect to would pass the floorplan
+  script and the region check and show only as lost margin. The table in
+  use was written from the release 1.2 netlist.
+- Without the site table (`MACRO_SITES=none`) the static placer of nextpnr
+  0.11.1 can leave held cells outside their box, because its annealing
+  refinement checks the region of the cell it moves and not of the cell it
+  displaces. `flow/region_repair.py` moves each such cell back with one
+  move or swap and stops the run when neither exists (design review X2); a
+  global assignment was not written.
+- With the interpolator table in block ROM (trial E of round 11), and on
+  seed 1 of the release 1.3 netlist without the site table (trial C of
+  round 13), the annealing of the static placer made no progress for 25
+  and 41 minutes, so a change of the netlist or of the floorplan can stall
+  a seed until the 7,200 s limit of the flow stops it.
 - The descriptor feed reads the crossing's output live and needs the next
   descriptor at least nine clk_dp cycles later. The sequencer sends one
-  descriptor per cut-off answer, which *RTL structure* section 2.4 gives as
-  the proof, and no testbench sends closer strobes (design review V4).
+  descriptor per cut-off answer (*RTL structure* section 2.4), and every
+  simulation that holds the feed stops on a closer strobe, but the device
+  itself has no such check (design review V4).
 - The LAG_RATIO figures come from one scene geometry and one seed per
   setting, and no closing speed above 5 m/s was run (*Hand-off* section 9).
 - Each beam receives the other beams' echoes of a flat bottom at -34 dB
