@@ -81,7 +81,7 @@ dea7ae9) and 1.0 (RTL of 07b5d50) are kept below for comparison.
 | Bitstream of the committed seed 2 | SHA-256 `2003c4de0b31ce272f341b2319e1a89ab67d6e3e3a105e839bfdca69ef42e112`, 1,303,677 bytes. 45,245 LUT4 after packing (54.1 %), 39,724 registers, 108 EBR, 82 MULT18X18D | `runs/full_device/handoff_tables.rst` |
 | QSPI, every figure read from the routed seed | SCK route to its DCCA 2.080 to 2.217 ns, pad to SCK register 3.413 ns (CS_N to a clear). Read setup 7.87 ns less t_g, read hold 6.46 ns plus t_g, command setup t_g + 1.42 ns, command hold 9.56 ns less t_g, CS_N release 8.42 ns plus t_g, so the budget holds for t_g from 0 to 7.87 ns | *Budgets* section 5.5, `runs/full_device/qspi.txt` |
 | Router2 overuse at iteration 5 (`make congestion` on the four seeds of the same netlist and sites, trial A of round 13) | 9,726, 10,544, 10,216 and 10,295 on seeds 1 to 4: 57, 43, 40 and 54 % of round 9's, and 3 to 12 % above release 1.2, of which the netlist change alone gives 4 to 9 % on seeds 2 to 4 (trial C) | `runs/full_device/round13/` |
-| Descriptor spacing (design review V4) | `word_feed` stops every simulation that holds the descriptor feed on a strobe fewer than nine cycles after the last. `tb_load_gap` shows it fire exactly once on gaps of 8 and 1 (expected failures in `make ci`, Verilator and Icarus) and pass at 9, and four planted faults in the check are caught | `tests/unit/beam/`, *Verification* section 2 |
+| Descriptor spacing (design review V4) | `word_feed` stops every simulation that holds the descriptor feed on a strobe fewer than nine cycles after the last. `tb_load_gap` shows it fire exactly once on gaps of 8 and 1 (expected failures in `make ci`, Verilator and Icarus) and pass at 9, and four planted faults in the check are caught | `tests/unit/beam/`, *Verification* section 4 |
 | `TB_CASES=all` | 113 passed, 1 skipped (the full-size case), commit 3439fec (RTL of 1d7334a) | `runs/tb/README.md` |
 | `make tb-full` | 38 passed, five full-size pings bit-exact, last word 1.264 ms after every window end, commit 3439fec | `runs/tb/full_scale/output_3439fec.txt` |
 | `make tb-late-host` | 31 passed, two full-size pings bit-exact, last word 1.944 ms after each window end with the host 0.70 ms late, commit 3439fec | `runs/tb/full_scale/late_host.txt` |
