@@ -259,6 +259,10 @@ records of the 1.0 run.
   displaces. `flow/region_repair.py` moves each such cell back with one
   move or swap and stops the run when neither exists (design review X2); a
   global assignment was not written.
+- The floorplan script does not refuse a site named twice or a site of the
+  wrong type, and does not compare the table's region column with its own
+  groups. nextpnr stops on a bel bound twice or of another type, as its
+  source reads, but that was not planted (design review X5).
 - With the interpolator table in block ROM (trial E of round 11), and on
   seed 1 of the release 1.3 netlist without the site table (trial C of
   round 13), the annealing of the static placer made no progress for 25
