@@ -244,10 +244,15 @@ module link_lane
   logic [1:0] settle;
   logic       tap_error, tap_clean, seek_back, run_beats_best, last_frame;
 
-  // index of the frame after this one
+  // Index of the frame after this one. A locked lane takes it from seq only
+  // when seq is the one expected or follows the last good frame, because a
+  // lone good frame with a wrong seq must not move the slot of the next
+  // frame's rows. An idle or skipped slot of the card is still followed.
   logic [31:0] n_after;
+  logic        seq_taken;
 
-  assign n_after   = state == LOCKED_STATE && !check_ok ? next_n_next : n_seen_next;
+  assign seq_taken = check_ok && (seq_matches || seq_continues);
+  assign n_after   = state == LOCKED_STATE && !seq_taken ? next_n_next : n_seen_next;
   assign tap_clean = !tap_error && check_ok;
 
   // Counts move only at frame ends, and tap and target only together with
@@ -503,6 +508,7 @@ module link_lane
         default:
           if (frame_over) begin
             next_n <= n_after;
+            if (check_ok) last_seq <= seq;
             if (check_ok && seq_matches) begin
               bad_run <= '0;
             end else if (bad_last) begin
