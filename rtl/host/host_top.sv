@@ -68,6 +68,7 @@ module host_top
   input  logic                pll_locked,
   input  logic [7:0]          cards_locked,
   input  logic [7:0]          cards_dropped,
+  input  logic [7:0]          card_drop_toggle,
   input  logic [8*32-1:0]     card_counters,
   input  logic                tag_error,
   input  logic [3:0]          domain_in_reset,
@@ -127,7 +128,7 @@ module host_top
     .wgt_wr_en, .wgt_wr_bank, .wgt_wr_addr, .wgt_wr_data,
     .cfg_req, .cfg_send, .cfg_data, .cfg_busy, .apply_done, .apply_tag, .start_late,
     .run, .start_index, .run_send,
-    .timebase, .pll_locked, .cards_locked, .cards_dropped, .card_counters,
+    .timebase, .pll_locked, .cards_locked, .cards_dropped, .card_drop_toggle, .card_counters,
     .tag_error, .domain_in_reset, .soft_reset, .irq_n
   );
 

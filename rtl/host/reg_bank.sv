@@ -67,6 +67,7 @@ module reg_bank
   input  logic                pll_locked,
   input  logic [7:0]          cards_locked,
   input  logic [7:0]          cards_dropped,
+  input  logic [7:0]          card_drop_toggle,
   input  logic [8*32-1:0]     card_counters,
   input  logic                tag_error,
   input  logic [3:0]          domain_in_reset,
@@ -731,15 +732,17 @@ module reg_bank
   // =========================================================================
   // Interrupts and error log
   // =========================================================================
-  // Bit 0 follows the queue level and is not stored.
+  // Bit 0 follows the queue level and is not stored. Bit 3 is set on each
+  // change of a card's drop toggle, because the dropped flag of a card that
+  // drops at the first sample of a ping need not fall in between.
   logic [IRQ_BITS-1:0] irq_set, irq_clear;
-  logic [7:0]          cards_dropped_last;
+  logic [7:0]          drop_toggle_last;
 
   always_comb begin
     irq_set                   = '0;
     irq_set[IRQ_PING_DONE]    = ping_complete;
     irq_set[IRQ_PING_DROPPED] = ping_dropped;
-    irq_set[IRQ_CARD_DROPOUT] = |(cards_dropped & ~cards_dropped_last);
+    irq_set[IRQ_CARD_DROPOUT] = |(card_drop_toggle ^ drop_toggle_last);
     irq_set[IRQ_CONFIG_ERROR] = config_error_event;
     irq_set[IRQ_ACCESS_ERROR] = log_error;
   end
@@ -751,12 +754,12 @@ module reg_bank
     if (rst_ctl) begin
       irq_status         <= '0;
       irq_n              <= 1'b1;
-      cards_dropped_last <= '0;
+      drop_toggle_last   <= '0;
       error_count        <= '0;
       last_error_addr    <= '0;
       last_error         <= '0;
     end else begin
-      cards_dropped_last <= cards_dropped;
+      drop_toggle_last   <= card_drop_toggle;
       irq_status         <= (irq_status & ~irq_clear) | irq_set;
       irq_n              <= !(|(irq_view & irq_enable));
       if (log_error) begin

@@ -14,6 +14,7 @@ module drop_tracker
   input  logic [224:0] desc_data,
   output logic [7:0]   zero,
   output logic [7:0]   dropped,
+  output logic [7:0]   drop_toggle,
   output logic         trailer_valid,
   output logic [223:0] trailer_data
 );
@@ -194,6 +195,19 @@ module drop_tracker
         end
       end
     end
+
+  // One toggle per card flips on each new drop, the first sample of a ping
+  // included, where the dropped flag can stay high across the boundary.
+  // The toggles have no reset, because a clk_dp reset that cleared them
+  // would look like a drop in clk_ctl.
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0] card_toggle = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_dp)
+    if (strobe) card_toggle <= card_toggle ^ new_drop;
+
+  assign drop_toggle = card_toggle;
 
   // =========================================================================
   // Trailer words

@@ -169,7 +169,7 @@ module bf_top
   // Card links, dropout and demodulators (clk_dp)
   // =========================================================================
 
-  logic [7:0]        rel_valid, rel_good, locked, clock_ok, zero, dropped;
+  logic [7:0]        rel_valid, rel_good, locked, clock_ok, zero, dropped, drop_toggle;
   logic [31:0]       rel_n [CARDS];
   logic [223:0]      rel_samples [CARDS];
   logic [15:0]       check_errors [CARDS];
@@ -241,7 +241,8 @@ module bf_top
   drop_tracker drops (
     .clk_dp, .rst_dp(rst_tracker), .rel_valid(rel_valid_tracker), .rel_good(rel_good_tracker),
     .rel_n(rel_n_tracker),
-    .desc_valid, .desc_data(desc_data[224:0]), .zero, .dropped, .trailer_valid, .trailer_data
+    .desc_valid, .desc_data(desc_data[224:0]), .zero, .dropped, .drop_toggle,
+    .trailer_valid, .trailer_data
   );
 
   logic [1:0] apply_tag_dp, apply_tag_ctl;
@@ -385,7 +386,7 @@ module bf_top
   // Status towards clk_ctl
   // =========================================================================
 
-  logic [7:0]     cards_locked, cards_dropped, dropped_pings [CARDS];
+  logic [7:0]     cards_locked, cards_dropped, card_drop_toggle, dropped_pings [CARDS];
   logic [8*32-1:0] card_counters_dp, card_counters;
   logic           tag_error_ctl, status_busy, status_tick;
   logic [9:0]     status_timer;
@@ -393,6 +394,7 @@ module bf_top
   for (genvar k = 0; k < CARDS; k++) begin : status
     sync_bit locked_sync  (.clk(clk_ctl), .rst(rst_ctl), .d(locked[k]),  .q(cards_locked[k]));
     sync_bit dropped_sync (.clk(clk_ctl), .rst(rst_ctl), .d(dropped[k]), .q(cards_dropped[k]));
+    sync_bit drop_sync    (.clk(clk_ctl), .rst(rst_ctl), .d(drop_toggle[k]), .q(card_drop_toggle[k]));
 
     always_ff @(posedge clk_dp or posedge rst_dp)
       if (rst_dp)
@@ -445,7 +447,7 @@ module bf_top
     .apply_done(apply_done_ctl), .apply_tag(apply_tag_ctl), .start_late(start_late_ctl),
     .run, .start_index, .run_send,
     .timebase,
-    .pll_locked(pll_locked_ctl), .cards_locked, .cards_dropped, .card_counters,
+    .pll_locked(pll_locked_ctl), .cards_locked, .cards_dropped, .card_drop_toggle, .card_counters,
     .tag_error(tag_error_ctl), .domain_in_reset,
     .soft_reset
   );
