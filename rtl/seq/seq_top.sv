@@ -34,7 +34,7 @@ module seq_top
   );
 
   downlink_tx downlink (
-    .clk_dl, .rst_dl, .frame_load, .frame_fields, .dl_d0, .dl_d1
+    .clk_dl, .rst_dl, .rst_timebase, .frame_load, .frame_fields, .dl_d0, .dl_d1
   );
 
 endmodule
