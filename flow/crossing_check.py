@@ -63,10 +63,11 @@ ENDPOINT_FILES = {
 # CS_N rises at least the CS_N hold time (10 ns) after the last SCK edge and
 # is taken one clk_ctl period (25 ns) after the count of words sent. The
 # count also carries the SCK insertion delay, which this report leaves out.
-# The limit takes 10.47 ns for it, more than the 10.07 ns that the QSPI
-# budget accepts.
+# The limit takes 11.06 ns for it, the most that the QSPI budget accepts,
+# so the row bound of 20 ns is the one that binds.
 SENT_COUNT_ROW = 31
-SENT_COUNT_LIMIT = 10.0 + 25.0 - 10.47
+SCK_INSERTION_MAX = 11.06
+SENT_COUNT_LIMIT = 10.0 + 25.0 - SCK_INSERTION_MAX
 
 # ---- unbounded rows -------------------------------------------------------
 # Single-bit synchronizers and resets. Their endpoints are counted so that
@@ -213,7 +214,7 @@ def main():
     print(table(["Row", "Instance", "From", "To", "Source nets", "Endpoints", "Max ns", "Skew ns", "Bound ns",
                  "Result"], rows))
     print()
-    print(f"Row {SENT_COUNT_ROW} is also held to 10 + 25 - 10.47 = {SENT_COUNT_LIMIT:.2f} ns, so that the count of words")
+    print(f"Row {SENT_COUNT_ROW} is also held to 10 + 25 - {SCK_INSERTION_MAX:.2f} = {SENT_COUNT_LIMIT:.2f} ns, so that the count of words")
     print("sent reaches clk_ctl less than one clk_ctl period after CS_N.")
     print()
     print(table(["Unbounded crossings", "Endpoints", "Max ns"], counts))

@@ -138,7 +138,7 @@ READOUT_MARGIN    = 1344               # host's rule for the 2 ms readout
 # ---------------------------------------------------------------------------
 
 ID_VALUE          = 0x4A4E5331
-VERSION_VALUE     = 0x00010003
+VERSION_VALUE     = 0x00010004
 
 REGISTERS = {
     "ID":              0x000,

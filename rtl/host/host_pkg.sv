@@ -97,7 +97,7 @@ package host_pkg;
   localparam logic [31:0] ID_VALUE = 32'h4A4E_5331;
 
   // image release, major in [31:16] and minor in [15:0]
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0003;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0004;
 
   // ---- windows -----------------------------------------------------------
   localparam logic [31:0] WIN_CAL     = 32'h0000_1000;

@@ -10,7 +10,7 @@ module tb_host_top;
 
   // VERSION as the register map gives it, release 1.2
   localparam logic [31:0] VERSION_ADDRESS = 32'h0000_0038;
-  localparam logic [31:0] VERSION_RELEASE = 32'h0001_0003;
+  localparam logic [31:0] VERSION_RELEASE = 32'h0001_0004;
 
   // QSPI command bytes as the interface gives them
   localparam logic [7:0] QSPI_READ  = 8'hEB;
