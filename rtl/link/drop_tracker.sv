@@ -199,13 +199,20 @@ module drop_tracker
   // One toggle per card flips on each new drop, the first sample of a ping
   // included, where the dropped flag can stay high across the boundary.
   // The toggles have no reset, because a clk_dp reset that cleared them
-  // would look like a drop in clk_ctl.
+  // would look like a drop in clk_ctl. Each flips from one reset flop of
+  // its own, so a reset can suppress an event but never make one.
+  logic [7:0] drop_event;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) drop_event <= '0;
+    else        drop_event <= strobe ? new_drop : 8'd0;
+
   /* verilator lint_off PROCASSINIT */
   logic [7:0] card_toggle = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_dp)
-    if (strobe) card_toggle <= card_toggle ^ new_drop;
+    card_toggle <= card_toggle ^ drop_event;
 
   assign drop_toggle = card_toggle;
 
