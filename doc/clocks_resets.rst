@@ -458,9 +458,9 @@ and skew of its instances are given.
    * - 17
      - clk_dp
      - clk_ctl
-     - cards locked, cards dropped, history tag error
-     - sync_bit, independent levels
-     - 17
+     - cards locked, cards dropped, card drop toggles, history tag error
+     - sync_bit, independent levels and toggles
+     - 25
      - none
      - \-
      - \-
@@ -746,7 +746,7 @@ The check fails in the following cases:
 
 * a bounded row, or one of its instances, has no routed net,
 * a routed delay or a skew is not below the bound of its row,
-* the count of words sent (row 31) takes 24.53 ns or more (derived
+* the count of words sent (row 31) takes 23.94 ns or more (derived
   below), which its row bound of 20 ns already excludes,
 * a crossing endpoint belongs to no row, bounded or not,
 * the report has no detailed net timing.
@@ -770,13 +770,10 @@ buffer and a route that no row bounds, so the order of the two is not
 known. ``host_port`` therefore takes CS_N through one stage more than the
 count, and a count that arrives up to one clk_ctl period (25 ns) after
 CS_N is still part of the commit. The count must then arrive within
-10 + 25 = 35 ns of the last SCK edge. The check takes the SCK insertion
-delay as 10.47 ns and holds row 31 below 24.53 ns, which the row bound of
-20 ns covers. The QSPI budget accepts at most 9.91 ns on the released
-image (input buffer 0.970 ns, route to the DCCA 2.217 ns and primary
-network 6.72 ns, *Budgets* section 5.5), so the check is 0.56 ns stricter
-than the budget needs. The 1.46 ns of seed 2 of the RTL of 892b350 would leave 33.5 ns for
-the insertion delay. The routed delay of CS_N only adds to the margin.
+10 + 25 = 35 ns of the last SCK edge. The QSPI budget accepts an SCK
+insertion delay of at most 11.06 ns (*Budgets* section 5.5), and the check
+holds row 31 below 35 - 11.06 = 23.94 ns, which the row bound of 20 ns
+covers. The routed delay of CS_N only adds to the margin.
 
 2.5 Result queue
 ----------------
@@ -906,7 +903,9 @@ that lose their contents, and both sides of each listed FIFO are reset.
        are loaded again from the next descriptor
      - every card FIFO, the four beam stream FIFOs, the descriptor and
        report handshakes, the status mirror
-     - timebase, schedule, configuration, tables, result queue
+     - timebase, schedule, configuration, tables, result queue, the card
+       drop toggles, which have no reset so that a reset makes no dropout
+       event
    * - clk_est
      - autocorrelators, result writer, capture control. The beam stream
        writers discard until the next header, so the open ping produces
@@ -917,8 +916,9 @@ that lose their contents, and both sides of each listed FIFO are reset.
      - everything in clk_dp, clk_dl and clk_ctl, PINGS_DROPPED, the
        capture words, CAPTURE_DONE, CAPTURE_PING and CAPTURE_COMMIT
    * - clk_dl
-     - cut-off and descriptor state machines, downlink transmitters (held
-       low), ping number. A ping whose cut-off falls in the reset, or whose
+     - cut-off and descriptor state machines, downlink transmitters (low
+       from the first frame load that sees the reset, specification
+       section 10), ping number. A ping whose cut-off falls in the reset, or whose
        answer has not arrived, is skipped and the schedule moves on by the
        active PERIOD. A ping whose descriptor has left before the reset
        keeps its configuration and runs on both sides, because the clk_dp

@@ -70,7 +70,7 @@ Offset    Name              Access  Reset        Contents
 0x030     LAST_ERROR_ADDR   R       0            address of the latest error
 0x034     LAST_ERROR        R       0            [7:0] status of the latest error,
                                                  [8] 1 for a write
-0x038     VERSION           R       0x0001_0003  image release, [31:16] major,
+0x038     VERSION           R       0x0001_0004  image release, [31:16] major,
                                                  [15:0] minor (1.2)
 0x040     PERIOD            RW sh   4800         [23:0] baseband samples
 0x044     TX_LENGTH         RW sh   64           [11:0]
@@ -307,7 +307,8 @@ The target drives IO3..IO0 from rising edge 26 until CS_N rises. Response
 nibble k (k = 0 and 1 the status byte) is launched on rising edge 26 + k
 and sampled by the host on rising edge 27 + k. Consecutive words go to
 consecutive addresses, except in the result queue window, where every word
-is the next queue word. A queue word counts as read when the host's
+is the next queue word and the address does not advance, so the whole
+burst reads the queue. A queue word counts as read when the host's
 sampling edge of its last nibble has occurred. Words read from an empty
 queue are 0 and do not count.
 
@@ -369,9 +370,10 @@ status byte is 0x02 and all data words of the transaction are 0.
 The status byte is the code of section 1.8 for the first word of the read.
 The first word is fetched once the address is complete on edge 10, and an
 error of that word is counted then, even when CS_N rises before the status
-byte is sent. Each later word of a burst is decoded on its own address. A later word
-that meets an error reads as 0 and is counted as an error, and the status
-byte does not show it, so a host that needs per-word status reads
+byte is sent. Each later word of a burst is decoded on its own address. A
+word that meets an error, the first one included, reads as 0. A later word
+that meets an error is counted as an error, and the status byte does not
+show it, so a host that needs per-word status reads
 LAST_ERROR after the burst. Later words are fetched ahead of the pins, and
 the error of such a word is counted, and IRQ_STATUS bit 5 set, only once
 the host has received the word. A word that was fetched but cut off by CS_N
@@ -471,9 +473,11 @@ irq_n              out    1      LVCMOS33       clk_ctl         interrupt, activ
 
 Cards 0 to 3 use banks 6 and 7 and cards 4 to 7 banks 2 and 3, all at
 VCCIO 2.5 V. qspi_io is driven only from edge 26 of a read until CS_N
-rises. irq_n is high while clk_ctl is in reset. The downlink outputs
-are held low while clk_dl is in reset, so the cards see no sync byte, and
-the forwarded clocks keep running.
+rises. irq_n is high while clk_ctl is in reset. A clk_dl reset by CONTROL
+bit 6 never cuts a downlink frame. The frame in flight ends whole, and each frame loaded
+while the serializer sees the reset is 40 low bits, so the cards see no
+sync byte then (*Specification* section 10). The forwarded clocks keep
+running.
 
 4 Interrupts
 ============
@@ -492,12 +496,17 @@ Bit    Source              Set when
 1      ping complete       a trailer, normal or aborted, is counted in
                            QUEUE_LEVEL
 2      ping dropped        PINGS_DROPPED increments
-3      card dropout        a card is dropped during a ping
+3      card dropout        a card is dropped during a ping (specification
+                           3.5), at each drop
 4      config error        a cut-off rejects a snapshot, or START_INDEX is late
 5      access error        an access ends with a status other than 0x00
 =====  ==================  ==================================================
 
-Bit 1 is set within 2 clk_ctl cycles after QUEUE_LEVEL first counts the
+Bit 3 is set for every drop of a card in a ping that clk_dp runs, a drop
+at the first sample of a ping and one after the receive window included,
+within 2 clk_dp and 4 clk_ctl cycles after the release that drops the
+card. A card that is missing at the start of every ping sets it at every
+ping. Bit 1 is set within 2 clk_ctl cycles after QUEUE_LEVEL first counts the
 trailer, and never before the trailer can be read. If an event and a write
 of 1 to the same bit fall in one clk_ctl cycle, the bit stays set.
 

@@ -95,10 +95,10 @@ values increase by one. A hunting lane moves to the next offset after a
 frame whose check fails, and after a frame whose check is good but whose
 ``seq`` does not follow that of the frame before it, and both count as bad
 frames of the hunt. A locked lane that sees 4 consecutive bad frames
-loses lock and hunts again. A card is locked when both lanes are locked and
-their ``seq`` values agree. A locked lane that receives a frame with a good
-check whose ``seq`` does not follow the previous frame releases it as
-missing and counts it as bad.
+loses lock and hunts again. A bad frame of a locked lane is one whose check
+fails or whose ``seq`` is not the index that the lane expects (section
+3.6), and it is released missing. When a card counts as locked is given in
+section 3.6.
 
 A lane that has seen 256 bad frames while hunting moves its DELAYF 32 taps
 up (modulo 128) and hunts again, so that a lane whose starting tap lies on
@@ -129,8 +129,9 @@ frame is stored in a 64-entry alignment buffer at slot ``n[5:0]`` with its
 full index. Frame ``n`` is released to the demodulator when ``n_local``
 reaches ``n + LINK_LAG`` with ``LINK_LAG = 32`` card samples. Every card
 releases exactly one frame per card sample, whether or not one arrived: a
-slot whose stored index is not ``n``, or whose check failed, or a card
-that is not locked, releases a missing frame.
+slot whose stored index is not ``n``, or whose check failed, releases a
+missing frame. A stored frame is released good after its card has lost
+lock (section 3.7).
 
 A frame that reaches the buffer when ``n_local`` has already reached
 ``n + LINK_LAG`` is discarded and not written, so a late frame can never
@@ -162,13 +163,38 @@ offset and DELAYF tap, because the two lanes of a card can differ in skew
 by more than one bit. The lanes are paired by index and never by arrival
 time. Both write slot ``n[5:0]`` of the card's alignment buffer with their
 own index and check flag, and the released frame n of card k is good only
-if both lanes are locked and both hold index n with a good check. Skew
-between the two lanes is therefore absorbed like any other arrival delay
-(section 3.4).
+if both lanes hold index n with a good check. Skew between the two lanes
+is absorbed like any other arrival delay (section 3.4), up to 96 bits, so
+that the latest frames of the two lanes stay within one index.
+
+Rows of a frame are written before its ``seq`` is known, at the slot of
+the index that the lane expects, and the slot is marked good only when the
+check is good and ``seq`` equals the low 8 bits of that index. The lane
+then sets the index that it expects next. It takes it from ``seq`` (section
+3.4) when the check is good and ``seq`` is either the expected one or one
+more than the ``seq`` of the lane's last frame with a good check. Otherwise
+it adds one to the index that it expected, so a frame whose ``seq`` does not
+follow takes the index that the lane expected. A lane that has just locked
+counts on from the frame that locked it. The table below gives the frames
+that a card loses when its stream and the lane's count part, for a card
+that sends index e where the lane expects it.
+
+================================  ==================  ====================
+Event at index e                  Released missing    Lane count
+================================  ==================  ====================
+one good frame with a wrong       e                   unchanged
+``seq``
+an idle slot (failed check)       e                   follows from frame e
+before frame e
+frame e skipped, e + 1 sent       e, e + 1, e + 2     follows from e + 2,
+                                                      one lock loss
+================================  ==================  ====================
 
 The card counts as locked while both lanes are locked and the indices of
 their latest frames differ by at most one, which allows for the lane that
-finishes a frame first. A lane locked on a wrong offset carries an
+finishes a frame first. A lane count that moves by two, as after a skipped
+index, parts the two lanes by two until the other lane finishes the same
+frame, and the card lock falls for that time. A lane locked on a wrong offset carries an
 unrelated sequence, so its card stays unlocked and releases missing
 frames.
 
@@ -206,9 +232,10 @@ instead. Detection takes less than a card sample, far inside LINK_LAG, so
 frames already stored are released normally and the card drops at its
 first missing frame (section 3.5). A stored frame is released good whether
 or not its card is still locked, because a lane writes the alignment
-buffer only while it is locked. The frame before the clock stop is lost,
-because its last bits are still in the IDDRX1F and the deserializer, which
-need further card clock edges. A frame cut in this way leaves the slot with
+buffer only while it is locked. The frame cut by the stop is lost, and so
+is the frame before it when the stop comes before its last bits have left
+the IDDRX1F and the deserializer, which takes up to 17 card clock cycles.
+A frame cut in this way leaves the slot with
 rows of two frames 64 samples apart, so the last row of a slot carries
 index bits 10:6 beside bits 31:18 and the release finds the slot stale.
 
@@ -966,7 +993,8 @@ Bits          Field          Contents
 39:32         sync           0xA5
 31:16         index          n[15:0]
 15            tx_on          1 while ``ms <= m < ms + TX_LENGTH``
-14            tx_phase       code bit ``(m - ms) mod Ls`` of CODE
+14            tx_phase       code bit ``(m - ms) mod Ls`` of CODE while
+                             tx_on is 1, otherwise 0
 13            ping_start     1 for n = ns
 12            rx_window      1 while ``mw <= m < mw + N``
 11:8          gain           GAIN
@@ -974,9 +1002,20 @@ Bits          Field          Contents
 ============  =============  ================================================
 
 A card that receives no valid downlink frame keeps counting its index from
-the last good one and keeps sending uplink frames. The downlink data
-outputs are held low while clk_dl is in reset, so a clk_dl reset leaves
-every card's sequence intact.
+the last good one and keeps sending uplink frames. A clk_dl reset acts on
+the downlink only at a frame load, so every frame on the pins is either
+whole or 40 low bits. The frame in flight when the reset begins is sent
+whole. The serializer sees the reset through a two-flop synchronizer, and
+every frame that it loads while it sees the reset is sent low. A frame
+loaded within 3 clk_dl cycles after the domain reset is asserted can still
+be sent whole, and the first frame loaded 4 or more cycles after its
+release is whole again. The index, the fields and the check of every frame
+come from the timebase and the schedule, which a clk_dl reset keeps
+(*Clocks and resets* section 3.1), so a whole frame is always the true frame
+of its slot and a clk_dl reset leaves every card's sequence intact. A card
+receives no fields for the frames sent low, so a reset during the transmit
+span leaves those samples out of the transmitted code.
+A PLL lock loss clears the downlink at once and restarts the index.
 
 11 Host interface summary
 =========================

@@ -1075,7 +1075,7 @@ unless every such variant fails. The testbenches are listed below.
        cut words, the minimum CS_N setup, a count of words sent that
        reaches clk_ctl 24 ns after CS_N, the registers, errors and
        interrupts, COMMIT and the copy, the cut-off answer, and the clk_dp,
-       clk_dl, queue and clk_ctl resets. VERSION reads 0x0001_0003 after
+       clk_dl, queue and clk_ctl resets. VERSION reads 0x0001_0004 after
        reset and inside a burst, and a write to it is answered 0x01 and
        changes nothing. ``tb_pings_dropped.sv`` drives the dropped-ping
        input of ``result_queue`` once per clk_est cycle, 65,576 times, and

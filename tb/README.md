@@ -141,7 +141,7 @@ The checks and their outcome are listed below. The run stops at the first failur
 | First access after a reset             | after a `release` the first rising SCK edge does not come before the next clk_ctl rising edge after the reset ended, or the reset was not seen within 8 clk_ctl edges of the `release` (it had ended, or never began), or it has not ended 2 ms later |
 | Access errors                          | IRQ_N falls with IRQ bit 5 set, or ERROR_COUNT at the end differs from the baseline plus the refusals the host caused |
 | ID                                     | ID is not 0x4A4E5331                                                    |
-| VERSION                                | VERSION is not 0x00010003 (release 1.3)                                 |
+| VERSION                                | VERSION is not 0x00010004 (release 1.4)                                 |
 | Datapath rates, with `--rates`         | the element bus load exceeds `--bus-load-max` (0.64) or a burst of one baseband index lasts more than 200 clk_dp cycles, a beam unit issues more than `--beam-cycles-max` (128) cycles per output or more than the shortest interval between two outputs of a ping, an autocorrelator is busy for more than `--acorr-cycles-max` (133.3) clk_est cycles per sample over the run or over its worst cell, or a counter saw no traffic. The figures are printed after every run (`runs/tb/rates.md`) |
 | Data lines                             | the lines differ from the host's value while it drives, or read other than 0xF where nobody may drive (CS_N fall, edges 12 to 26 of a read) |
 | Downlink format                        | after alignment a frame has a bad sync or check, a frame starts on a falling edge, or an index does not follow its predecessor |
