@@ -164,9 +164,12 @@ Key                  Contents
                      ``calibration_set``, ``weights``, ``weights_set``,
                      ``commit``, and the host actions of *Verification*
                      section 1.4
-``faults``           ``{type: crc|check|silent|clock, card, n, count}``,
-                     and ``lane`` (0 or 1) for ``check`` alone
+``faults``           ``{type: crc|check|silent|clock|seq, card, n, count}``,
+                     ``lane`` (0 or 1) for ``check`` and ``seq`` alone, and
+                     ``offset`` (1 to 255 or -1 to -255) for ``seq``
 ``eye``, ``drift``   passed to ``stim.txt``
+``latency``          ``[card, card samples]`` pairs from 0.5 to 27, passed
+                     to ``stim.txt``
 ``reads``            queue read burst lengths, passed to ``stim.txt``
 ``scene``            acoustic scene (section 4)
 ===================  =========================================================
@@ -239,6 +242,24 @@ TRAIN_FRAMES must therefore lie between 10 and 29 in a testbench that runs
 lock-loss cases. With the device value of 64 a relock takes about 8,500
 card samples.
 
+A ``seq`` fault sends frame n of one lane with the seq n + offset under a
+good check. The lane releases it missing at n (specification section
+3.6), so it is modelled as a missing frame of that lane, which counts
+toward the 4 bad frames of an unlock but never as a check error. The
+fault covers one frame, and the frames on either side of it on its lane
+must be good, because a lane takes a seq that follows the seq of its last
+good frame, so two wrong seqs in a row, or one next to another bad frame,
+can move the lane onto a wrong count. A ``seq`` fault before the first
+ping start or during an unlock or relock of its card is refused, because
+a lane that hunts slips on a wrong seq.
+
+The ``latency`` of a card is the time from its downlink index to the
+start of the frame of that index. The frame of index n is stored one
+downlink frame and one uplink frame after n plus the latency, and it must
+be stored before its release LINK_LAG = 32 card samples after n, so the
+latency is limited to 27 card samples. A card that drifts slow adds its
+backlog to the latency, and a case must keep the sum within that limit.
+
 3.4 Committed cases
 -------------------
 
@@ -277,6 +298,11 @@ Case                         Purpose
                              both at once and one after the other
 ``card_clock_repeat``        two clocks declared missing twice before relock
 ``card_drop_after_window``   bad frames just after and just inside a window
+``card_seq_jump``            good-check frames with seq n + 0x35 on cards 1 to
+                             22.9 card samples late
+``card_seq_repeat``          good-check frames that repeat the previous seq,
+                             on cards 20.5 to 27 card samples late
+``card_idle_slot``           one idle slot of a fast card between two pings
 ``capture``                  beam capture window after two armings inside a
                              ping, N above and below 512 and clk_est resets
 ===========================  ==================================================
@@ -299,7 +325,8 @@ Field          Model
 check errors   bad frames of ``crc``, ``check`` and ``silent`` faults on a
                lane that is locked at that frame, the unlocking fourth one
                included. A ``clock`` fault adds none, because no frame ends
-               while the clock is stopped
+               while the clock is stopped, and a ``seq`` fault none,
+               because its check is good
 lock losses    every unlocking frame at which the card was locked, so lanes
                that unlock together or one after the other count once, and
                so does a clock stopped twice before the relock

@@ -36,6 +36,10 @@ n0 N                                first card sample of samples.bin
 count N                             rows in samples.bin
 eye CARD LANE LO HI                 DELAYF taps LO to HI capture cleanly
 drift CARD PPM                      card clock offset in parts per million
+latency CARD SAMPLES                card CARD starts its first frame SAMPLES
+                                    card samples after its first downlink
+                                    index (0.5 to 28), in place of
+                                    ``--latency``
 absent CARD                         card CARD drives no clock and no lane
                                     from power-on
 write ADDR DATA                     host write
@@ -86,6 +90,9 @@ fault check CARD LANE N COUNT       frames N to N+COUNT-1 of lane LANE have a
                                     bad check
 fault silent CARD N COUNT           no frames for samples N to N+COUNT-1
 fault clock CARD N COUNT            clock and frames stop for those samples
+fault seq CARD LANE N COUNT OFFSET  frames n = N to N+COUNT-1 of lane LANE
+                                    carry the seq (n + OFFSET) mod 256
+                                    under a good check
 reads LEN [LEN ...]                 queue read burst lengths in words, used
                                     in turn; ``cK`` reads K words and cuts
                                     word K+1 after 3 nibbles
@@ -592,7 +599,7 @@ The testbench runs in Verilator with eight card emulators (frames, drifting
 forwarded clocks, check errors, silent cards, clock stops), a QSPI host
 model and the comparison of every word read with ``expected.txt``. The
 case files in ``tests/cases`` are listed below. CI (``make tb-test``) runs
-the thirteen cases marked CI and two of the eleven reset cases marked
+the sixteen cases marked CI and two of the eleven reset cases marked
 rotated, which are chosen by a key that a rerun of the same checkout
 reproduces. The key is the SHA-256 of the files that the testbench build
 digests (``rtl/``, ``tb/``, ``flow/rtl_files.f``) and of the case files
@@ -607,7 +614,8 @@ reset_pll). The summary line of the run names them with the key, and
 ``rtl/top/bf_top.sv`` cannot be read to form the key. Together the CI
 cases show drifting card clocks and narrow eyes, check errors and
 dropouts, lanes unlocked by bad checks and clocks declared missing twice
-with the card counters they move, an absent card, a host stall with a dropped ping, stray
+with the card counters they move, good-check frames with a wrong seq, an
+idle slot of a fast card, an absent card, a host stall with a dropped ping, stray
 accesses, the beam capture, the interrupts at IRQ_N, and refused accesses and a first access in
 the first clk_ctl cycle around each reset. They run three at a time, the
 longest first. The cases marked manual run with ``TB_CASES=all make
@@ -673,6 +681,30 @@ log.
        hunt or train. One lock loss and no check error for each card in
        CARD_COUNTERS, the card bits of STATUS, both cards dropped from the
        frame before their first stop and back in the next ping
+     - CI
+   * - card_seq_jump.yaml
+     - inside the window of ping 0, one frame on one lane of each of cards
+       1, 3, 4 and 6 sent with seq n + 0x35 under a good check, the cards
+       starting their frames 1, 4, 18 and 22.9 card samples after the
+       index. Each card zeroed and flagged from that frame, no earlier
+       frame lost, and one dropped ping, no check error and no lock loss
+       in CARD_COUNTERS
+     - CI
+   * - card_seq_repeat.yaml
+     - inside the window of ping 0, one frame on lane 1 of each of cards
+       2, 5 and 7 repeating the seq of the frame before it under a good
+       check, the cards starting their frames 20.5, 24 and 27 card samples
+       after the index. Each card zeroed and flagged from that frame,
+       CARD_COUNTERS 0x0100_0000 after ping 0 and after ping 1, both lanes
+       locked in STATUS, and ping 1 whole
+     - CI
+   * - card_idle_slot.yaml
+     - card 2 one card sample late and 109 ppm fast, so that it sends one
+       idle slot near card sample 4680, between the window of ping 0 and
+       ping 1, and then the index it owes. CARD_COUNTERS of card 2 reads
+       exactly the two check errors of the idle slot, no lock loss and no
+       dropped ping, and ping 1 is bit-exact, which a lane that did not
+       follow the owed index would fail by unlocking
      - CI
    * - host_stall.yaml
      - the host reads nothing for two pings of 256 cells. The third ping
@@ -965,7 +997,17 @@ unless every such variant fails. The testbenches are listed below.
        ``bf_top`` with the trailer strobe and flags of ``drop_tracker``
        forced once per clk_dp cycle and takes the dropped-ping field of
        CARD_COUNTERS to 0xFE, 0xFF and 21 beyond, also in its clk_ctl
-       mirror. A copy of ``bf_top.sv`` whose field wraps must fail it
+       mirror. A copy of ``bf_top.sv`` whose field wraps must fail it.
+       Every ``tb_link_rx`` run also sends card 1, once locked, one frame
+       with seq n + 0x35 on lane 0, one that repeats the previous seq on
+       lane 1 and one idle slot, and ``+skip`` adds a skipped index. Each
+       frame named missing (n, or n to n + 2 for the skip) must be released
+       missing and every other frame good, next_n of each lane must step
+       exactly as the rule of *Specification* section 3.6 gives, the card
+       must stay locked, with one lock loss for the skip and none for the
+       others, and only the idle slot may add check errors (one per lane). A copy of ``link_lane.sv`` in which
+       every good check takes its seq, and one in which only the expected
+       seq is taken, must fail it
    * - tests/unit/demod/
      - the demodulators with calibration writes from clk_ctl,
        ``element_bus`` and ``dp_ping``

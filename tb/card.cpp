@@ -45,6 +45,14 @@ bool Card::fault_at(FaultKind kind, int64_t n, int lane) const {
   return false;
 }
 
+int64_t Card::seq_of(int64_t n, int lane) const {
+  for (const Fault& fault : bench_.kase.faults)
+    if (fault.kind == FaultKind::Seq && fault.card == index_ && fault.lane == lane &&
+        n >= fault.first && n < fault.first + fault.count)
+      return n + fault.offset;
+  return n;
+}
+
 // ---- frames ---------------------------------------------------------------
 u128 Card::build_frame(int lane, int64_t n) const {
   u128 frame = 0;
@@ -53,7 +61,8 @@ u128 Card::build_frame(int lane, int64_t n) const {
     const uint16_t value = static_cast<uint16_t>(bench_.kase.sample(n, element)) & 0x3FFF;
     frame |= static_cast<u128>(value) << (114 - 14 * i);
   }
-  frame |= static_cast<u128>(n & 0xFF) << 8;
+  // a seq fault keeps a good check over the frame as sent
+  frame |= static_cast<u128>(seq_of(n, lane) & 0xFF) << 8;
   frame |= crc8(frame >> 8, 120);
   return frame;
 }
@@ -64,8 +73,10 @@ void Card::start_slot() {
   slot_frame_[0] = slot_frame_[1] = 0;
 
   // A slow card clock lets the backlog grow; drop the oldest index rather
-  // than run past the receiver's alignment window.
-  while (announced_.size() > 20) {
+  // than run past the receiver's alignment window. The limit leaves 16
+  // samples of growth above the latency.
+  const size_t backlog_limit = static_cast<size_t>(std::ceil(settings_.latency)) + 16;
+  while (announced_.size() > backlog_limit) {
     note(bench_, "card " + std::to_string(index_) + " drops sample " +
                      std::to_string(announced_.front().first) + " from its backlog");
     announced_.pop_front();
@@ -82,6 +93,10 @@ void Card::start_slot() {
 
   if (announced_.empty() || static_cast<double>(announced_.front().second) + SAMPLE_PS / 2.0 > now) {
     ++idle_slots;
+    if (bench_.verbose && frames_sent > 0)
+      note(bench_, "card " + std::to_string(index_) + " idle slot before index " +
+                       std::to_string(announced_.empty() ? last_index_ + 1
+                                                         : announced_.front().first));
     return;
   }
   const int64_t n = announced_.front().first;

@@ -137,6 +137,14 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
         return false;
       }
       c.drift_ppm[val[1]] = ppm;
+    } else if (!cmd.timed && verb == "latency") {
+      double samples = 0.0;
+      if (!arity(3) || !num(1) || !parse_real(tok[2], samples) || val[1] < 0 ||
+          val[1] >= CARDS || samples < 0.5 || samples > 28.0) {
+        error = "stim.txt line " + std::to_string(number) + ": bad latency line";
+        return false;
+      }
+      c.latency[val[1]] = samples;
     } else if (!cmd.timed && verb == "fault") {
       if (tok.size() < 4) {
         error = "stim.txt line " + std::to_string(number) + ": bad fault line";
@@ -158,6 +166,19 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
         }
         fault = {FaultKind::Check, static_cast<int>(val[2]), val[4], val[5],
                  static_cast<int>(val[3])};
+      } else if (tok[1] == "seq") {
+        if (!arity(7) || !num(2) || !num(3) || !num(4) || !num(5) || !num(6)) return false;
+        if (val[3] < 0 || val[3] > 1) {
+          error = "stim.txt line " + std::to_string(number) + ": fault lane out of range";
+          return false;
+        }
+        if (val[6] <= -256 || val[6] >= 256 || (val[6] & 0xFF) == 0) {
+          error = "stim.txt line " + std::to_string(number) + ": seq offset must be nonzero "
+                  "modulo 256";
+          return false;
+        }
+        fault = {FaultKind::Seq, static_cast<int>(val[2]), val[4], val[5],
+                 static_cast<int>(val[3]), static_cast<int>(val[6])};
       } else {
         error = "stim.txt line " + std::to_string(number) + ": unknown fault '" + tok[1] + "'";
         return false;

@@ -37,14 +37,15 @@ inline uint8_t crc8(u128 value, int bits) {
 }
 
 // ---- case files -----------------------------------------------------------
-enum class FaultKind { Crc, Silent, Clock, Check };
+enum class FaultKind { Crc, Silent, Clock, Check, Seq };
 
 struct Fault {
   FaultKind kind;
   int       card;
   int64_t   first;
   int64_t   count;
-  int       lane = -1;      // Check only
+  int       lane = -1;      // Check and Seq only
+  int       offset = 0;     // Seq: the frame of n carries seq n + offset
 };
 
 struct Command {
@@ -109,6 +110,7 @@ struct Case {
   int                  eye_lo[LANES];
   int                  eye_hi[LANES];
   double               drift_ppm[CARDS] = {};
+  double               latency[CARDS] = {};   // 0 takes --latency
   bool                 absent[CARDS] = {};
   std::vector<Fault>   faults;
   std::vector<Command> commands;
@@ -141,7 +143,7 @@ struct CardSettings {
   double   wander_ps = 0.0;
   double   wander_period_ps = 1.0;
   bool     start_on_fall = false;
-  int      latency = 4;             // card samples after the downlink index
+  double   latency = 4.0;           // card samples after the downlink index
   int      lane_skew = 0;           // lane 1 late by this many bits
   bool     edge_data = false;       // data change with the clock edge
   bool     absent = false;          // no clock and no frames from power-on
@@ -169,6 +171,7 @@ class Card {
   void     check_fields(uint64_t frame, int64_t n);
   void     restart_index(int64_t n, uint64_t time);
   bool     fault_at(FaultKind kind, int64_t n, int lane = -1) const;
+  int64_t  seq_of(int64_t n, int lane) const;
 
   int            index_;
   Bench&         bench_;

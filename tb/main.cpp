@@ -502,7 +502,7 @@ int main(int argc, char** argv) {
     settings.wander_ps = opt.wander_ps;
     settings.wander_period_ps = (29.0 + 7.0 * card) * 1e6;
     settings.start_on_fall = card & 1;
-    settings.latency = opt.latency;
+    settings.latency = bench.kase.latency[card] > 0.0 ? bench.kase.latency[card] : opt.latency;
     settings.lane_skew = opt.lane_skew ? (card * 5) % 7 : 0;
     settings.edge_data = opt.edge_data;
     settings.absent = bench.kase.absent[card];

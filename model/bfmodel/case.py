@@ -23,7 +23,8 @@ from .stim import format_number
 
 CASE_KEYS = {
     "description", "start_index", "pings", "n0", "count", "registers", "calibration",
-    "weights", "scene", "updates", "faults", "eye", "drift", "reads", "drain", "absent",
+    "weights", "scene", "updates", "faults", "eye", "drift", "latency", "reads", "drain",
+    "absent",
 }
 UPDATE_KEYS = {"at", "registers", "calibration", "calibration_set", "weights",
                "weights_set", "commit", "arm", "reset", "during", "wait", "access", "window",
@@ -89,6 +90,7 @@ class Case:
             raise CaseError("absent card out of range")
         self.eye = [list(map(int, line)) for line in spec.get("eye") or []]
         self.drift = [list(line) for line in spec.get("drift") or []]
+        self.latency = latency_lines(spec.get("latency"))
         self.reads = [str(v) for v in spec.get("reads") or [P.RECORD_WORDS * 8]]
         self.drain = drain_line(spec.get("drain"))
         self.scene_spec = spec.get("scene") or {}
@@ -178,6 +180,7 @@ class Case:
                   "count %d" % self.count]
         lines += ["eye %d %d %d %d" % tuple(line) for line in self.eye]
         lines += ["drift %d %s" % (int(card), ppm) for card, ppm in self.drift]
+        lines += ["latency %d %s" % (card, samples) for card, samples in self.latency]
         lines += ["absent %d" % card for card in self.absent]
         for fault in self.faults:
             if fault["type"] == "crc":
@@ -185,6 +188,10 @@ class Case:
             elif fault["type"] == "check":
                 lines.append("fault check %d %d %d %d" % (fault["card"], fault["lane"],
                                                           fault["n"], fault["count"]))
+            elif fault["type"] == "seq":
+                lines.append("fault seq %d %d %d %d %d" % (fault["card"], fault["lane"],
+                                                           fault["n"], fault["count"],
+                                                           fault["offset"]))
             else:
                 lines.append("fault %s %d %d %d" % (fault["type"], fault["card"], fault["n"],
                                                     fault["count"]))
@@ -224,16 +231,48 @@ class Case:
 
 
 def parse_fault(spec):
-    """A card fault; only a check fault names a lane."""
+    """A card fault; only a check or seq fault names a lane, and a seq fault
+    gives the offset of the seq that it sends."""
     fault = {"type": spec["type"], "card": int(spec["card"]), "n": int(spec["n"]),
              "count": int(spec.get("count", 1))}
-    if fault["type"] == "check":
+    if fault["type"] in ("check", "seq"):
         if int(spec.get("lane", -1)) not in (0, 1):
-            raise CaseError("check fault on card %d needs lane 0 or 1" % fault["card"])
+            raise CaseError("%s fault on card %d needs lane 0 or 1" % (fault["type"],
+                                                                      fault["card"]))
         fault["lane"] = int(spec["lane"])
     elif "lane" in spec:
         raise CaseError("a %s fault acts on both lanes and takes no lane" % fault["type"])
+    if fault["type"] == "seq":
+        offset = int(spec.get("offset", 0))
+        if not -256 < offset < 256 or offset % 256 == 0:
+            raise CaseError("seq fault on card %d needs an offset of 1 to 255 or -1 to -255"
+                            % fault["card"])
+        fault["offset"] = offset
+    elif "offset" in spec:
+        raise CaseError("a %s fault takes no offset" % fault["type"])
     return fault
+
+
+# The frame of card sample n starts at the pins one card sample after n
+# plus the latency and must be stored before its release at n + LINK_LAG,
+# which leaves a few samples for the frame, the capture and a slow clock.
+LATENCY_RANGE = (0.5, 27.0)
+
+
+def latency_lines(spec):
+    """Per-card delay from the downlink index to the start of its frame."""
+    out = []
+    for line in spec or []:
+        if not isinstance(line, (list, tuple)) or len(line) != 2:
+            raise CaseError("a latency line is [card, card samples]")
+        card, samples = int(line[0]), float(line[1])
+        if not 0 <= card < P.CARDS:
+            raise CaseError("latency of card %d out of range" % card)
+        if not LATENCY_RANGE[0] <= samples <= LATENCY_RANGE[1]:
+            raise CaseError("latency of card %d must lie in %.1f to %.1f card samples"
+                            % ((card,) + LATENCY_RANGE))
+        out.append((card, "%g" % samples))
+    return out
 
 
 def host_accesses(update, at):

@@ -48,12 +48,13 @@ class CardTimeline:
             if fault["type"] not in FAULT_TYPES:
                 raise CaseError("unknown fault type %r" % fault["type"])
         self.check_frames = [self.bad_checks(mine, lane) for lane in range(2)]
+        self.seq_frames = [self.bad_seqs(mine, lane) for lane in range(2)]
         clocks = [fault_frames(f) for f in mine if f["type"] == "clock"]
         for lane in range(2):
             for start, end in clocks:
                 if any(start - P.UNLOCK_FRAMES < n < end + P.UNLOCK_FRAMES
-                       for n in self.check_frames[lane]):
-                    raise CaseError("card %d: bad checks next to a clock stop are not "
+                       for n in self.check_frames[lane] + self.seq_frames[lane]):
+                    raise CaseError("card %d: bad frames next to a clock stop are not "
                                     "counted by the model" % card)
         self.spans = [self.lane_spans(mine, lane) for lane in range(2)]
 
@@ -61,9 +62,19 @@ class CardTimeline:
     def bad_checks(faults, lane):
         frames = set()
         for fault in faults:
-            if fault["type"] == "clock" or fault.get("lane", lane) != lane:
+            if fault["type"] in ("clock", "seq") or fault.get("lane", lane) != lane:
                 continue
             frames.update(range(*fault_frames(fault)))
+        return sorted(frames)
+
+    @staticmethod
+    def bad_seqs(faults, lane):
+        """Frames with a good check and a wrong seq, which count as bad
+        frames toward an unlock but not as check errors."""
+        frames = set()
+        for fault in faults:
+            if fault["type"] == "seq" and fault["lane"] == lane:
+                frames.update(range(*fault_frames(fault)))
         return sorted(frames)
 
     def lane_spans(self, faults, lane):
@@ -106,7 +117,7 @@ class CardTimeline:
 
     def events(self):
         """Card samples at which a counter or the lock state moves."""
-        out = [n for frames in self.check_frames for n in frames]
+        out = [n for frames in self.check_frames + self.seq_frames for n in frames]
         out += [n for spans in self.spans for span in spans for n in span.starts]
         return out
 

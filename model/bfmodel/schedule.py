@@ -514,6 +514,8 @@ def schedule_pings(initial, start_index, count, commands, faults, absent=()):
         if k:
             # every card hunts again from the start of the timebase
             lock_losses.append((-1, 0))
+        else:
+            check_seq_faults(faults, pings[0].ns, lock_losses)
         apply_faults(pings, faults, lock_losses, absent)
         if k < len(breaks):
             pings, config, applied, made = cut_epoch(pings, epoch, initial, made)
@@ -552,7 +554,8 @@ def check_card_releases(commands, faults):
 # ---------------------------------------------------------------------------
 
 
-FAULT_TYPES = ("crc", "check", "silent", "clock")
+FAULT_TYPES = ("crc", "check", "silent", "clock", "seq")
+LANE_FAULTS = ("check", "seq")
 
 
 def fault_frames(fault):
@@ -589,7 +592,7 @@ def missing_runs(faults, card, lane=None):
     for fault in faults:
         if fault["card"] != card:
             continue
-        if lane is not None and fault["type"] == "check" and fault["lane"] != lane:
+        if lane is not None and fault["type"] in LANE_FAULTS and fault["lane"] != lane:
             continue
         runs.append(fault_frames(fault))
     return merge_runs(runs)
@@ -605,6 +608,38 @@ def unlocking_runs(faults, card):
     for lane in range(2):
         runs += [r for r in missing_runs(faults, card, lane) if r[1] - r[0] >= P.UNLOCK_FRAMES]
     return sorted(set(runs))
+
+
+def check_seq_faults(faults, first_start, lock_losses=()):
+    """Refuse a seq fault that the model cannot follow.
+
+    A locked lane takes the index of a good frame from its seq when the seq
+    continues that of the lane's last good frame, so a wrong seq next to
+    another bad frame of its lane, or two in a row, can move the lane onto
+    the wrong count. A lane that hunts or relocks slips on a wrong seq.
+    """
+    for fault in faults:
+        if fault["type"] != "seq":
+            continue
+        card, lane, n = fault["card"], fault["lane"], fault["n"]
+        if fault["count"] != 1:
+            raise CaseError("seq fault on card %d at %d: one frame at a time" % (card, n))
+        if n < first_start:
+            raise CaseError("seq fault on card %d at %d comes before the first ping start, "
+                            "when the lane may still be hunting" % (card, n))
+        for other in faults:
+            if other is fault or other["card"] != card:
+                continue
+            if other["type"] in LANE_FAULTS and other["lane"] != lane:
+                continue
+            start, end = fault_frames(other)
+            if start <= n + 1 and n - 1 < end:
+                raise CaseError("seq fault on card %d lane %d at %d: the frames on either "
+                                "side must be good" % (card, lane, n))
+        runs = unlocking_runs(faults, card) + list(lock_losses)
+        if any(start <= n < end + P.RELOCK_BOUND for start, end in runs):
+            raise CaseError("seq fault on card %d at %d falls in an unlock or relock"
+                            % (card, n))
 
 
 def apply_faults(pings, faults, lock_losses=(), absent=()):

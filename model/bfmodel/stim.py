@@ -10,6 +10,7 @@ GRAMMAR = {
     "count":         ("num",),
     "eye":           ("num", "num", "num", "num"),
     "drift":         ("snum",),
+    "latency":       ("num", "snum"),
     "absent":        ("num",),
     "write":         ("num", "num"),
     "commit":        (),
@@ -42,6 +43,7 @@ FAULTS = {
     "check":  ("num", "num", "num", "num"),
     "silent": ("num", "num", "num"),
     "clock":  ("num", "num", "num"),
+    "seq":    ("num", "num", "num", "num", "snum"),
 }
 DOMAINS = ("dp", "est", "dl", "host")
 RELEASES = DOMAINS + ("pll", "ctl", "card")

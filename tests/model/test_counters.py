@@ -70,6 +70,99 @@ def test_check_fault_line(generated):
 
 
 # ---------------------------------------------------------------------------
+# Wrong seq under a good check
+# ---------------------------------------------------------------------------
+
+def seq_fault(**fields):
+    fault = {"type": "seq", "card": 3, "lane": 1, "n": 8300, "offset": 0x35}
+    fault.update(fields)
+    return fault
+
+
+def test_seq_fault_is_one_missing_frame():
+    # ping 1 starts at 8496
+    case = with_fault(seq_fault())
+    assert [p.drop[3] for p in case.pings] == [8300, None, None]
+    case = with_fault(seq_fault(offset=-1), {"type": "check", "card": 3, "lane": 0, "n": 8301})
+    assert [p.drop[3] for p in case.pings] == [8300, None, None]
+
+
+def test_seq_fault_counts_no_check_error():
+    spec = case_spec("card_seq_jump")
+    case = build(spec)
+    reads = model_reads(case)
+    final = {card: reads[(4700, card_register(card))] for card in range(P.CARDS)}
+    assert final == {0: 0, 1: counters(0, 0, 1), 2: 0, 3: counters(0, 0, 1),
+                     4: counters(0, 0, 1), 5: 0, 6: counters(0, 0, 1), 7: 0}
+    none = P.DROP_NONE
+    assert trailer_drops(ping_records(case)[0][-1]) == [none, 234, none, 304, 364, none, 324,
+                                                        none]
+
+    # the cells use every frame before the wrong seq, and no frame after it
+    samples = case.samples()
+    zeroed = samples.copy()
+    for fault in spec["faults"]:
+        zeroed[fault["n"] - case.n0:, card_columns(fault["card"])] = 0
+    del spec["faults"]
+    clean = build(spec)
+    assert ping_records(clean, zeroed)[0][:-1] == ping_records(case)[0][:-1]
+
+
+def test_seq_repeat_counts_one_dropped_ping():
+    reads = model_reads(build(case_spec("card_seq_repeat")))
+    for at in (4700, 5420):
+        for card in (2, 5, 7):
+            assert reads[(at, card_register(card))] == counters(0, 0, 1)
+    assert reads[(4700, P.REGISTERS["STATUS"])] == status(0xFF, 1 << 2 | 1 << 5 | 1 << 7)
+
+
+def test_seq_fault_line(generated):
+    _, _, folder = generated("card_seq_repeat")
+    lines = (folder / "stim.txt").read_text()
+    assert "fault seq 5 1 4400 1 -1\n" in lines
+    assert "latency 7 27\n" in lines
+    assert ("fault", "seq", [5, 1, 4400, 1, -1]) in parse(lines)
+    assert ("latency", [2, 20.5]) in parse(lines)
+
+
+@pytest.mark.parametrize("faults, message", [
+    ([seq_fault(lane=None)], "lane 0 or 1"),
+    ([seq_fault(offset=0)], "offset of 1 to 255"),
+    ([seq_fault(offset=256)], "offset of 1 to 255"),
+    ([seq_fault(offset=-256)], "offset of 1 to 255"),
+    ([{"type": "check", "card": 3, "lane": 1, "n": 8300, "offset": 1}], "takes no offset"),
+    ([seq_fault(count=2)], "one frame at a time"),
+    # the frames on either side on the same lane, or on both lanes
+    ([seq_fault(), seq_fault(n=8301)], "either side must be good"),
+    ([seq_fault(), {"type": "check", "card": 3, "lane": 1, "n": 8299}], "either side"),
+    ([seq_fault(), {"type": "crc", "card": 3, "n": 8301}], "either side must be good"),
+    ([seq_fault(), {"type": "clock", "card": 3, "n": 8302, "count": 4}], "either side"),
+    ([seq_fault(n=4000)], "before the first ping start"),
+    ([seq_fault(n=9000), {"type": "check", "card": 3, "lane": 0, "n": 8300, "count": 4}],
+     "unlock or relock"),
+])
+def test_bad_seq_fault_refused(faults, message):
+    for fault in faults:
+        if fault.get("lane", 0) is None:
+            del fault["lane"]
+    with pytest.raises(CaseError, match=message):
+        with_fault(*faults)
+
+
+@pytest.mark.parametrize("latency, message", [
+    ([[3, 0.4]], "must lie in 0.5 to 27.0"),
+    ([[3, 27.5]], "must lie in 0.5 to 27.0"),
+    ([[8, 4]], "out of range"),
+    ([[3]], "a latency line"),
+])
+def test_bad_latency_refused(latency, message):
+    spec = case_spec("card_lock_loss")
+    spec["latency"] = latency
+    with pytest.raises(CaseError, match=message):
+        build(spec)
+
+
+# ---------------------------------------------------------------------------
 # Committed cases
 # ---------------------------------------------------------------------------
 

@@ -26,7 +26,8 @@ WORK = run_case.BUILD / "pytest"
 # whose summary line printed KEY.
 CI_CASES = ["short_pings", "card_crc_dropout", "commit_mid_ping", "capture", "card_drift",
             "card_absent", "host_stall", "irq_thresholds", "echo_full_scale", "lag_ratio_steps",
-            "card_lane_unlock", "card_drop_after_window", "card_clock_repeat"]
+            "card_lane_unlock", "card_drop_after_window", "card_clock_repeat", "card_seq_jump",
+            "card_seq_repeat", "card_idle_slot"]
 RESET_CASES = sorted(p.stem for p in CASES.glob("reset_*.yaml"))
 RESETS_PER_RUN = 2
 JOBS = int(os.environ.get("TB_JOBS", "3"))
@@ -215,6 +216,23 @@ def test_frame_encoding(binary, short_case):
     assert decoded == 8 * 2 * count
 
 
+def test_seq_fault_frames(binary, tmp_path):
+    """A seq fault changes the seq of its own lane and frame and keeps the check good."""
+    folder = run_case.generate(CASES / "card_seq_jump.yaml", tmp_path / "card_seq_jump")
+    out = subprocess.run([str(binary), "--case", str(folder), "--dump-frames", "3", "4399", "3"],
+                         capture_output=True, text=True, check=True, cwd=ROOT)
+    rows = [row.split() for row in out.stdout.splitlines()]
+    assert [int(row[0]) for row in rows] == [4399, 4400, 4401]
+    for row in rows:
+        n = int(row[0])
+        for lane in range(2):
+            bits = [int(b) for b in format(int(row[1 + lane], 16), "0128b")]
+            seq = int("".join(map(str, bits[112:120])), 2)
+            want = (n + 0x35) & 0xFF if (n, lane) == (4400, 0) else n & 0xFF
+            assert seq == want, (n, lane, seq)
+            assert crc8(bits[:120]) == int("".join(map(str, bits[120:])), 2), (n, lane)
+
+
 @pytest.mark.parametrize("damage, message", [
     ("bad_line", "cannot parse"),
     ("no_samples", "samples.bin"),
@@ -223,6 +241,8 @@ def test_frame_encoding(binary, short_case):
     ("extra_ping", "trailers"),
     ("short_burst", "lacks data words"),
     ("extra_data", "bad or extra data word"),
+    ("seq_offset", "seq offset must be nonzero"),
+    ("late_card", "bad latency line"),
 ])
 def test_bad_case_files(binary, short_case, tmp_path, damage, message):
     folder = tmp_path / "case"
@@ -244,6 +264,10 @@ def test_bad_case_files(binary, short_case, tmp_path, damage, message):
         stim.write_text(stim.read_text() + "at 9000 burst 0x20000 2\ndata 00000000\n")
     elif damage == "extra_data":
         stim.write_text(stim.read_text() + "at 9000 burst 0x20000 1\ndata 00000000 00000001\n")
+    elif damage == "seq_offset":
+        stim.write_text(stim.read_text() + "fault seq 3 0 4400 1 256\n")
+    elif damage == "late_card":
+        stim.write_text(stim.read_text() + "latency 3 40\n")
     out = subprocess.run([str(binary), "--case", str(folder)], capture_output=True, text=True,
                          cwd=ROOT)
     assert out.returncode != 0
@@ -512,6 +536,9 @@ def test_release_checks_fail(binary, reset_case, tmp_path, name, damage, extra, 
     # card 1 counted for a drop after the window of ping 0
     ("card_drop_after_window", "at 4620 read 0x00000084 0x00000002",
      "at 4620 read 0x00000084 0x01000002", "gave 0x00000002, expected 0x01000002"),
+    # card 2 counted a lock loss for its idle slot
+    ("card_idle_slot", "at 4800 read 0x00000088 0x00000002",
+     "at 4800 read 0x00000088 0x00010002", "gave 0x00000002, expected 0x00010002"),
 ])
 def test_counter_checks_fail(binary, reset_case, tmp_path, name, old, new, message):
     """Each counter case must fail on the count that specification section 3.9 rules out."""

@@ -30,6 +30,14 @@ WRAP_FAULTS = [
      "check_errors <= check_sum[CHECK_ERROR_WIDTH-1:0];"),
 ]
 
+# Planted faults in the index rule of a locked lane in link_lane.sv: every
+# good check takes its seq, and only the expected seq is taken
+SEQ_RULE = "assign seq_taken = check_ok && (seq_matches || seq_continues);"
+SEQ_FAULTS = {
+    "tb_link_rx_seq_any": (SEQ_RULE, "assign seq_taken = check_ok;"),
+    "tb_link_rx_seq_expected": (SEQ_RULE, "assign seq_taken = check_ok && seq_matches;"),
+}
+
 # The dropped-ping field of CARD_COUNTERS is counted in bf_top, so its bench
 # takes the whole design with the primitive models of the top-level testbench.
 DESIGN = [ROOT / line.split("#")[0].strip()
@@ -48,6 +56,8 @@ BENCHES = {
     "tb_link_rx_narrow": ("tb_link_rx", LINK_RX, NARROW),
     "tb_link_rx_wrap": ("tb_link_rx", LINK_RX, NARROW),
     "tb_link_rx_wrap_full": ("tb_link_rx", LINK_RX, []),
+    "tb_link_rx_seq_any": ("tb_link_rx", LINK_RX, []),
+    "tb_link_rx_seq_expected": ("tb_link_rx", LINK_RX, []),
     "tb_drop_tracker": ("tb_drop_tracker", [ROOT / "rtl/link/drop_tracker.sv", HERE / "tb_drop_tracker.sv"],
                         []),
     "tb_dropped_pings": ("tb_dropped_pings", DROPPED, []),
@@ -65,6 +75,10 @@ RUNS = [
     ("tb_link_rx_wrap", ["+seed=1", "+saturate"], False),
     ("tb_link_rx", ["+seed=1", "+saturate_full"], True),
     ("tb_link_rx_wrap_full", ["+seed=1", "+saturate_full"], False),
+    ("tb_link_rx", ["+seed=1", "+skip"], True),
+    ("tb_link_rx", ["+seed=2", "+skip"], True),
+    ("tb_link_rx_seq_any", ["+seed=1"], False),
+    ("tb_link_rx_seq_expected", ["+seed=1"], False),
     ("tb_drop_tracker", ["+seed=1"], True),
     ("tb_drop_tracker", ["+seed=2"], True),
     ("tb_drop_tracker", ["+seed=1", "+mutant=1"], False),
@@ -85,6 +99,19 @@ def wrapping_link_rx():
     path = BUILD / "wrap" / "link_rx.sv"
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text(text)
+    return path
+
+
+def faulty_link_lane(bench):
+    """A copy of link_lane.sv with a planted index rule, or None."""
+    original, faulty = SEQ_FAULTS[bench]
+    text = (ROOT / "rtl/link/link_lane.sv").read_text()
+    if text.count(original) != 1:
+        print(f"line to mutate not found: {original}")
+        return None
+    path = BUILD / bench / "link_lane.sv"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text.replace(original, faulty))
     return path
 
 
@@ -114,6 +141,11 @@ def build(bench):
         if faulty is None:
             return None
         sources = [faulty if f.name == "link_rx.sv" else f for f in sources]
+    if bench in SEQ_FAULTS:
+        faulty = faulty_link_lane(bench)
+        if faulty is None:
+            return None
+        sources = [faulty if f.name == "link_lane.sv" else f for f in sources]
     out = BUILD / f"{bench}.vvp"
     cmd = ["iverilog", "-g2012", "-s", top, "-o", str(out)] + options + [str(f) for f in common + sources]
     result = subprocess.run(cmd, capture_output=True, text=True)

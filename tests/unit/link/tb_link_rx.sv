@@ -25,13 +25,14 @@ module tb_link_rx #(
   integer seed = 1, mutant = 0, errors = 0;
   integer checked_good [CARDS_TB];
   integer checked_bad  [CARDS_TB];
-  bit     saturate, saturate_full;
+  bit     saturate, saturate_full, skip;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mutant=%d", mutant));
     saturate      = $test$plusargs("saturate");
     saturate_full = $test$plusargs("saturate_full");
+    skip          = $test$plusargs("skip");
     $display("seed %0d mutant %0d, counter widths %0d and %0d%s", seed, mutant,
              CHECK_ERROR_WIDTH, LOCK_LOSS_WIDTH, saturate ? ", saturation run" : "");
     checked_good = '{0, 0};
@@ -55,12 +56,12 @@ module tb_link_rx #(
   endfunction
 
   function automatic logic [127:0] make_frame(input logic [31:0] n, input int card, input int lane,
-                                              input bit bad);
+                                              input bit bad, input logic [7:0] seq);
     logic [127:0] f;
     logic [7:0]   c;
     f = '0;
     for (int i = 0; i < 8; i++) f[127 - 14 * i -: 14] = sample(n, card, 8 * lane + i);
-    f[15:8] = n[7:0];
+    f[15:8] = seq;
     c = CRC_INIT;
     for (int b = 127; b >= 8; b--) c = (c[7] ^ f[b]) ? ((c << 1) ^ CRC_POLY) : (c << 1);
     f[7:0] = bad ? c ^ 8'h5A : c;
@@ -79,6 +80,32 @@ module tb_link_rx #(
     offset = n - burst_n[k];
     return (n == bad_n[k] && bad_lane[k] == l)
         || (offset < 32'(2 * burst_frames[k]) && !offset[0]);
+  endfunction
+
+  // one frame of one lane with a wrong seq under a good check
+  bit          seq_set [CARDS_TB];
+  logic [31:0] seq_n [CARDS_TB];
+  integer      seq_lane [CARDS_TB];
+  logic [7:0]  seq_offset [CARDS_TB];
+
+  function automatic logic [7:0] seq_of(input logic [31:0] n, input int k, input int l);
+    return seq_set[k] && n == seq_n[k] && seq_lane[k] == l ? n[7:0] + seq_offset[k] : n[7:0];
+  endfunction
+
+  // An idle slot sends zeros and every later slot the index before its
+  // own, as a fast card does. A skip makes a slot carry the index after
+  // its own, as a card whose backlog overflows does.
+  bit          idle_set [CARDS_TB];
+  bit          skip_set [CARDS_TB];
+  logic [31:0] idle_at [CARDS_TB];
+  logic [31:0] skip_at [CARDS_TB];
+
+  function automatic logic [31:0] slot_index(input logic [31:0] slot, input int k);
+    logic [31:0] n;
+    n = slot;
+    if (idle_set[k] && $signed(slot - idle_at[k]) > 0) n = n - 1;
+    if (skip_set[k] && $signed(slot - skip_at[k]) >= 0) n = n + 1;
+    return n;
   endfunction
 
   // =========================================================================
@@ -121,7 +148,7 @@ module tb_link_rx #(
     // is in the middle of a bit.
     for (genvar l = 0; l < 2; l++) begin : lane
       logic [127:0] frame;
-      logic [31:0]  frame_n = 32'hFFFF_FFFF;
+      logic [31:0]  slot = 32'hFFFF_FFFF, frame_n;
       longint       t, b;
 
       initial lane_pad[k][l] = 1'b0;
@@ -132,9 +159,11 @@ module tb_link_rx #(
           lane_pad[k][l] <= #(BIT_PS / 2) 1'b0;
         end else begin
           b = t / BIT_PS;
-          if (N_START + 32'(b / 128) != frame_n) begin
-            frame_n = N_START + 32'(b / 128);
-            frame   = make_frame(frame_n, k, l, frame_bad(frame_n, k, l));
+          if (N_START + 32'(b / 128) != slot) begin
+            slot    = N_START + 32'(b / 128);
+            frame_n = slot_index(slot, k);
+            frame   = idle_set[k] && slot == idle_at[k] ? '0
+                    : make_frame(frame_n, k, l, frame_bad(frame_n, k, l), seq_of(frame_n, k, l));
           end
           lane_pad[k][l] <= #(BIT_PS / 2) frame[127 - b % 128];
         end
@@ -196,6 +225,9 @@ module tb_link_rx #(
     bad_lane     = '{0, 1};
     burst_n      = '{N_START - 1, N_START - 1};
     burst_frames = '{0, 0};
+    seq_set      = '{0, 0};
+    idle_set     = '{0, 0};
+    skip_set     = '{0, 0};
     $display("eyes c0 [%0d %0d] [%0d %0d] c1 [%0d %0d] [%0d %0d], offsets %0d %0d ps, lane skews %0d %0d bits",
              eye_lo[0][0], eye_hi[0][0], eye_lo[0][1], eye_hi[0][1],
              eye_lo[1][0], eye_hi[1][0], eye_lo[1][1], eye_hi[1][1],
@@ -210,6 +242,21 @@ module tb_link_rx #(
   integer      releases_due = 0;
   logic [CARDS_TB-1:0] good_required = '0;
   logic [31:0] good_from [CARDS_TB];
+
+  // frames that a directed event must release missing
+  logic [31:0] lost_n [CARDS_TB];
+  integer      lost_count [CARDS_TB];
+  integer      checked_lost [CARDS_TB];
+
+  initial begin
+    lost_n       = '{N_START - 1, N_START - 1};
+    lost_count   = '{0, 0};
+    checked_lost = '{0, 0};
+  end
+
+  function automatic bit frame_lost(input logic [31:0] n, input int k);
+    return n - lost_n[k] < 32'(lost_count[k]);
+  endfunction
 
   always @(posedge clk_dp) if (!rst_dp) begin
     if (n_local != n_previous) begin
@@ -232,7 +279,11 @@ module tb_link_rx #(
 
     for (int k = 0; k < CARDS_TB; k++)
       if (rel_valid[k]) begin
-        if (rel_good[k]) begin
+        if (frame_lost(rel_n[k], k)) begin
+          if (rel_good[k]) fail($sformatf("card %0d frame %h released good, expected missing",
+                                          k, rel_n[k]));
+          else checked_lost[k]++;
+        end else if (rel_good[k]) begin
           for (int ch = 0; ch < 16; ch++) begin
             logic [13:0] want;
             want = sample(rel_n[k], k, ch) ^ ((mutant == 2 && ch == 5) ? 14'd1 : 14'd0);
@@ -276,6 +327,149 @@ module tb_link_rx #(
   function automatic longint capped(input longint count, input longint limit);
     return count > limit ? limit : count;
   endfunction
+
+  // =========================================================================
+  // Lane index of card 1
+  // =========================================================================
+
+  // Every frame of a locked lane that is bad, or that does not move next_n
+  // on by one, is logged with next_n before and after it. next_n is read
+  // in the cycle of frame_done and in the cycle after, when it has taken
+  // the frame.
+  localparam int STEPS = 8;
+
+  logic [31:0] step_from [2][STEPS];
+  logic [31:0] step_to   [2][STEPS];
+  integer      steps [2];
+
+  initial steps = '{0, 0};
+
+  for (genvar l = 0; l < 2; l++) begin : watch
+    logic        pending = 1'b0;
+    logic [31:0] from_n;
+
+    always @(posedge clk_dp) begin
+      if (pending && steps[l] < STEPS) begin
+        step_from[l][steps[l]] = from_n;
+        step_to[l][steps[l]]   = dut1.lane[l].receiver.next_n;
+      end
+      if (pending) steps[l] = steps[l] + 1;
+      pending = 1'b0;
+      if (!rst_dp && dut1.lane[l].receiver.frame_done && dut1.lane[l].receiver.locked &&
+          (!dut1.lane[l].receiver.check_ok || !dut1.lane[l].receiver.seq_matches ||
+           dut1.lane[l].receiver.n_after != dut1.lane[l].receiver.next_n + 1)) begin
+        pending = 1'b1;
+        from_n  = dut1.lane[l].receiver.next_n;
+      end
+    end
+  end
+
+  // The logged steps of one lane against up to two expected steps
+  task automatic check_steps(input string what, input int l, input int count,
+                             input logic [31:0] from0, input logic [31:0] to0,
+                             input logic [31:0] from1, input logic [31:0] to1);
+    string got;
+    got = "";
+    for (int i = 0; i < steps[l] && i < STEPS; i++)
+      got = {got, $sformatf(" %h->%h", step_from[l][i], step_to[l][i])};
+    if (steps[l] != count)
+      fail($sformatf("%s: lane %0d next_n moved in %0d bad or uneven frames, expected %0d:%s",
+                     what, l, steps[l], count, got));
+    else if ((count > 0 && (step_from[l][0] != from0 || step_to[l][0] != to0)) ||
+             (count > 1 && (step_from[l][1] != from1 || step_to[l][1] != to1)))
+      fail($sformatf("%s: lane %0d next_n steps%s, expected %h->%h%s", what, l, got, from0, to0,
+                     count > 1 ? $sformatf(" %h->%h", from1, to1) : ""));
+  endtask
+
+  // =========================================================================
+  // Directed events on card 1
+  // =========================================================================
+
+  integer directed_errors, directed_losses;
+
+  task automatic event_start(input logic [31:0] n, input int count);
+    if (locked[1] !== 1'b1) fail("card 1 not locked before a directed event");
+    directed_errors = check_errors[1];
+    directed_losses = lock_losses[1];
+    lost_n[1]       = n;
+    lost_count[1]   = count;
+    checked_lost[1] = 0;
+    steps           = '{0, 0};
+  endtask
+
+  task automatic event_end(input string what, input int count, input int check_errors_added,
+                           input int lock_losses_added);
+    #(60 * FRAME_PS);
+    if (locked[1] !== 1'b1 || lock_losses[1] != directed_losses + lock_losses_added)
+      fail($sformatf("%s: card 1 locked %b, %0d lock losses counted, expected %0d", what,
+                     locked[1], lock_losses[1] - directed_losses, lock_losses_added));
+    if (check_errors[1] != directed_errors + check_errors_added)
+      fail($sformatf("%s: %0d check errors counted, expected %0d", what,
+                     check_errors[1] - directed_errors, check_errors_added));
+    if (checked_lost[1] != count)
+      fail($sformatf("%s: %0d frames released missing from %h, expected %0d", what,
+                     checked_lost[1], lost_n[1], count));
+    $display("%s: %0d frames released missing from %h", what,
+             checked_lost[1], lost_n[1]);
+  endtask
+
+  // Frame n of one lane with seq n + offset: released missing at n, and
+  // the lane expects n + 1 after it
+  task automatic seq_event(input int l, input logic [7:0] offset);
+    logic [31:0] n;
+    string       what;
+    n    = slot_index(n_true + 8, 1);
+    what = $sformatf("seq n%s%0d on lane %0d", offset < 8'h80 ? " + " : " - ",
+                     offset < 8'h80 ? offset : 9'h100 - offset, l);
+    event_start(n, 1);
+    seq_lane[1]   = l;
+    seq_n[1]      = n;
+    seq_offset[1] = offset;
+    seq_set[1]    = 1'b1;
+    event_end(what, 1, 0, 0);
+    seq_set[1] = 1'b0;
+    check_steps(what, l, 1, n, n + 1, 0, 0);
+    check_steps(what, 1 - l, 0, 0, 0, 0, 0);
+  endtask
+
+  // An idle slot in place of frame n, then n: both lanes count the zeros
+  // as a check error and follow n, whose own rows land in the slot of n + 1
+  task automatic idle_event();
+    logic [31:0] slot, n;
+    slot = n_true + 8;
+    n    = slot_index(slot, 1);
+    event_start(n, 1);
+    idle_at[1]  = slot;
+    idle_set[1] = 1'b1;
+    event_end("idle slot", 1, 2, 0);
+    for (int l = 0; l < 2; l++)
+      check_steps("idle slot", l, 2, n, n + 1, n + 1, n + 1);
+  endtask
+
+  // Index n skipped: frame n + 1 takes the index expected, n, and frame
+  // n + 2 is followed, so n + 1 and n + 2 are lost with n. The count of
+  // the lane that finishes n + 2 first moves by two while the other lane
+  // still expects n + 1, so the card lock falls once.
+  task automatic skip_event();
+    logic [31:0] slot, n;
+    slot = n_true + 8;
+    n    = slot_index(slot, 1);
+    event_start(n, 3);
+    skip_at[1]  = slot;
+    skip_set[1] = 1'b1;
+    event_end("skipped index", 3, 0, 1);
+    for (int l = 0; l < 2; l++)
+      check_steps("skipped index", l, 2, n, n + 1, n + 1, n + 3);
+  endtask
+
+  task automatic directed_run();
+    seq_event(0, 8'h35);
+    seq_event(1, 8'hFF);
+    idle_event();
+    if (skip) skip_event();
+    lost_count[1] = 0;
+    #(60 * FRAME_PS);
+  endtask
 
   // =========================================================================
   // Sequence
@@ -438,6 +632,8 @@ module tb_link_rx #(
     if (checked_good[0] < 400 || checked_good[1] < 400)
       fail($sformatf("too few good releases checked: %0d %0d", checked_good[0], checked_good[1]));
     if (releases_due < 0 || releases_due > 1) fail($sformatf("%0d releases missing", releases_due));
+
+    directed_run();
 
     if (saturate) saturation_run();
     if (saturate_full) full_saturation_run();
