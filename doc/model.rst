@@ -198,7 +198,8 @@ any of the following holds:
 - two commits are less than 256 card samples apart, or a table write
   comes less than 256 card samples after a commit, when the copy may
   still refuse it,
-- a timed command comes before the first ping start,
+- a timed command other than a clk_dl reset or a RUN change comes before
+  the first ping start,
 - a committed register lies outside the limits of the specification,
   because CONFIG_ERROR is not modelled.
 

@@ -85,6 +85,8 @@ at N reset DOMAIN +PS               the reset placed by time: the last SCK
                                     picoseconds after index N began
 at N write ADDR DATA +PS            the write placed by time in the same way
 at N stall M                        no queue read until TIMEBASE >= M
+at N irq_n LEVEL                    the IRQ_N pin must read LEVEL (0 or 1)
+                                    when the command runs
 fault crc CARD N                    frame N of both lanes has a bad check
 fault check CARD LANE N COUNT       frames N to N+COUNT-1 of lane LANE have a
                                     bad check
@@ -288,6 +290,8 @@ window         capture window read: ``all``, ``known`` or a list of ranges
                ``{word, count}``, count 1 when omitted (section 1.5)
 stall          the index up to which the host reads no queue word
 read           register checks, each ``{address, expect, mask}``, mask optional
+irq_n          ``low`` or ``high``, the level of the IRQ_N pin after the
+               register checks (stim ``irq_n``)
 card_status    ``true`` reads STATUS and checks bits 31:16, the cards dropped
                and locked, against the model
 counters       a list of cards, or ``all``, whose CARD_COUNTERS words are
@@ -599,7 +603,7 @@ The testbench runs in Verilator with eight card emulators (frames, drifting
 forwarded clocks, check errors, silent cards, clock stops), a QSPI host
 model and the comparison of every word read with ``expected.txt``. The
 case files in ``tests/cases`` are listed below. CI (``make tb-test``) runs
-the sixteen cases marked CI and two of the eleven reset cases marked
+the eighteen cases marked CI and two of the eleven reset cases marked
 rotated, which are chosen by a key that a rerun of the same checkout
 reproduces. The key is the SHA-256 of the files that the testbench build
 digests (``rtl/``, ``tb/``, ``flow/rtl_files.f``) and of the case files
@@ -616,7 +620,9 @@ cases show drifting card clocks and narrow eyes, check errors and
 dropouts, lanes unlocked by bad checks and clocks declared missing twice
 with the card counters they move, good-check frames with a wrong seq, an
 idle slot of a fast card, an absent card, a host stall with a dropped ping, stray
-accesses, the beam capture, the interrupts at IRQ_N, and refused accesses and a first access in
+accesses, the beam capture, the interrupts at IRQ_N, the card-dropout interrupt of a
+drop at the first sample of a ping, a clk_dl reset aimed inside a downlink
+frame, and refused accesses and a first access in
 the first clk_ctl cycle around each reset. They run three at a time, the
 longest first. The cases marked manual run with ``TB_CASES=all make
 tb-test``, which no make target calls, and full_scale with ``make
@@ -673,6 +679,23 @@ log.
        ping 1. Ping 0 bit-exact with neither card flagged and no dropped
        ping counted, although STATUS shows both dropped, and card 2
        flagged in ping 1 with drop index 447 and counted once
+     - CI
+   * - card_dropout_irq.yaml
+     - IRQ_ENABLE bit 3 set, with bit 3 clear and IRQ_N high before any
+       drop. Card 2 dropped inside the window of ping 0,
+       card 5 at the first frame of ping 1 and card 2 inside the window of
+       ping 1, each read in IRQ_STATUS with IRQ_N low and cleared by the
+       host. Card 2 dropped again at the first frame of ping 2, with its
+       dropped flag high across the boundary, must set bit 3 and pull IRQ_N
+       low. The trailers flag each drop
+     - CI
+   * - downlink_reset_cut.yaml
+     - before the first ping, one CONTROL write clears RUN and resets
+       clk_dl, placed so that a serializer cleared at once by the reset
+       cuts the idle frame of index 0x0281 after 20 bits into
+       0xA5_0280_00_00, which passes its check with the index of the frame
+       before. Every slot whole or 40 low bits, every accepted index in
+       sequence, then RUN set again and one ping bit-exact
      - CI
    * - card_clock_repeat.yaml
      - the clock of card 3 stopped twice inside a window, the second time
@@ -986,7 +1009,10 @@ unless every such variant fails. The testbenches are listed below.
      - ``async_fifo`` alone, both sides and their paired reset
    * - tests/unit/link/
      - ``link_rx`` with DELAYF and IDDRX1F models (lock, training, clock
-       stop) and ``drop_tracker``. A build with the counters narrowed to 3
+       stop) and ``drop_tracker``, whose drop toggles must flip once for
+       every new drop, also at the first sample of a ping for a card
+       dropped at the end of the one before, and never on a clk_dp reset.
+       A variant that expects no flip for such a drop must fail. A build with the counters narrowed to 3
        and 1 bits drives them past their maximum, and a copy whose
        counters wrap must fail it. At full width the registered bad-frame
        flags and the pairing test of a locked card are forced once per
@@ -1116,8 +1142,9 @@ unless every such variant fails. The testbenches are listed below.
      - ``host_top`` through its QSPI pins, in named scenarios: queue reads,
        cut words, the minimum CS_N setup, a count of words sent that
        reaches clk_ctl 24 ns after CS_N, the registers, errors and
-       interrupts, COMMIT and the copy, the cut-off answer, and the clk_dp,
-       clk_dl, queue and clk_ctl resets. VERSION reads 0x0001_0004 after
+       interrupts (a card drop seen by its drop toggle alone, with the
+       dropped flag held high), COMMIT and the copy, the cut-off answer,
+       and the clk_dp, clk_dl, queue and clk_ctl resets. VERSION reads 0x0001_0004 after
        reset and inside a burst, and a write to it is answered 0x01 and
        changes nothing. ``tb_pings_dropped.sv`` drives the dropped-ping
        input of ``result_queue`` once per clk_est cycle, 65,576 times, and
@@ -1127,7 +1154,10 @@ unless every such variant fails. The testbenches are listed below.
    * - tests/unit/seq/
      - ``seq_top`` with its downlinks: schedules, START_INDEX rules, RUN
        cleared and set again, also after a clk_dl reset in the tail of a
-       ping, clk_dl and timebase resets
+       ping, clk_dl and timebase resets. A clk_dl reset started at each of
+       the 20 cycles of an idle frame. Every frame whole or 40 low bits,
+       low from 5 cycles into a clk_dl reset and whole from 6 cycles after
+       it
    * - tests/unit/capture/
      - ``capture_buffer`` in Icarus against the capture rule of the model:
        arming, reads during and after a capture, N below and above 512,
@@ -1183,8 +1213,11 @@ listed below.
      - reset_dl.yaml (inside a ping, with the first access),
        restart_after_dl_reset.yaml (inside a ping, then an early RUN
        restart), reset_dl_run.yaml (with a RUN change in the same CONTROL
-       word, between pings). Between a cut-off and its ping start only in
-       tests/unit/seq/ and tests/unit/host/
+       word, between pings), downlink_reset_cut.yaml (placed inside an idle
+       frame). Every downlink slot whole or 40 low bits in each of them.
+       Between a cut-off and its ping start only in tests/unit/seq/ and
+       tests/unit/host/. tests/unit/seq/ also starts a reset at every cycle
+       of a frame
    * - queue
      - during a queue read
      - the read counts nothing, QUEUE_LEVEL 0, the next record read is a

@@ -159,17 +159,39 @@ void Card::fire(Vtb_top* top) {
 // ---- downlink -------------------------------------------------------------
 void Card::downlink_bit(int bit, bool rising, uint64_t time) {
   constexpr uint64_t MASK = (uint64_t{1} << 40) - 1;
+  if (aligned_ && have_index_ && index_full_ + slots_since_ == bench_.cut_index &&
+      shift_bits_ >= bench_.cut_bits)
+    bit = 0;
   shift_ = ((shift_ << 1) | static_cast<uint64_t>(bit & 1)) & MASK;
   ++shift_bits_;
 
   const bool valid = (shift_ >> 32) == 0xA5 &&
                      crc8(static_cast<u128>(shift_ >> 8), 32) == (shift_ & 0xFF);
-  // The downlink is held low during a clk_dl reset, so no downlink check is
-  // made for a while after one.
-  const bool after_reset = bench_.downlink_quiet(time);
+  // A lock loss or a reconfiguration may cut a frame, so the downlink is
+  // checked again only once it has been aligned afresh after one. A clk_dl
+  // reset must leave every slot either whole or 40 low bits, so the checks
+  // stay on through it and the slots are counted across the low ones.
+  const bool lost = bench_.downlink_lost(time);
+  const bool in_reset = bench_.downlink_reset(time);
+  const bool after_reset = lost || in_reset;
   if (aligned_) {
     if (shift_bits_ < 40) return;
     shift_bits_ = 0;
+    if (!valid && in_reset && !lost) {
+      if (shift_ == 0) {
+        ++slots_since_;
+        ++held_low_slots;
+        return;
+      }
+      ++downlink_errors;
+      check_fail(bench_, "card " + std::to_string(index_) + " downlink: slot " +
+                             std::to_string(slots_since_) + " after frame " +
+                             std::to_string(index_full_) + " in a clk_dl reset carries " +
+                             hex32(static_cast<uint32_t>(shift_ >> 8)) + " " +
+                             hex_digits(static_cast<uint32_t>(shift_ & 0xFF), 2) +
+                             ", neither a whole frame nor 40 low bits");
+      return;
+    }
     if (!valid) {
       aligned_ = false;
       continuous_ = false;
@@ -198,16 +220,23 @@ void Card::downlink_bit(int bit, bool rising, uint64_t time) {
   int64_t full = low;
   if (have_index_) {
     full = index_full_ + static_cast<int16_t>(static_cast<uint16_t>(low - (index_full_ & 0xFFFF)));
-    if (continuous_ && full != index_full_ + 1 && !after_reset) {
+    if (continuous_ && full != index_full_ + slots_since_ && !lost) {
       ++downlink_errors;
-      check_fail(bench_, "card " + std::to_string(index_) + " downlink: index " +
-                             std::to_string(full) + " follows " + std::to_string(index_full_));
+      check_fail(bench_, "card " + std::to_string(index_) + " downlink: frame " +
+                             hex32(static_cast<uint32_t>(shift_ >> 8)) + " " +
+                             hex_digits(static_cast<uint32_t>(shift_ & 0xFF), 2) +
+                             " passes its check with index " + std::to_string(full) + " in slot " +
+                             std::to_string(slots_since_) + " after frame " +
+                             std::to_string(index_full_) + ", expected index " +
+                             std::to_string(index_full_ + slots_since_) +
+                             (in_reset ? " (clk_dl reset)" : ""));
       return;
     }
   }
   have_index_ = true;
   continuous_ = true;
   index_full_ = full;
+  slots_since_ = 1;
   ++downlink_frames;
   if (after_reset && last_index_ >= 0 && full + 64 < last_index_) restart_index(full, time);
   if (index_ == 0) {
@@ -237,7 +266,7 @@ void Card::downlink_bit(int bit, bool rising, uint64_t time) {
   if (stream_start_ == UINT64_MAX)
     stream_start_ = time + static_cast<uint64_t>(settings_.latency * SAMPLE_PS);
 
-  if (!after_reset) check_fields(shift_, full);
+  if (!lost) check_fields(shift_, full);
   if (index_ == 0) drain_downlink(bench_, shift_, full, time);
 }
 
@@ -302,9 +331,10 @@ void Card::finish() {
   char line[200];
   std::snprintf(line, sizeof line,
                 "card %d: %lld frames sent, %lld idle slots, %lld downlink frames, "
-                "%lld downlink field checks",
+                "%lld downlink field checks, %lld downlink slots held low",
                 index_, static_cast<long long>(frames_sent), static_cast<long long>(idle_slots),
-                static_cast<long long>(downlink_frames), static_cast<long long>(field_checks));
+                static_cast<long long>(downlink_frames), static_cast<long long>(field_checks),
+                static_cast<long long>(held_low_slots));
   note(bench_, line);
   if (bench_.failed) return;
   if (downlink_frames == 0)

@@ -374,6 +374,15 @@ bool load_case(const std::string& folder, Case& c, std::string& error) {
         burst.burst.push_back(static_cast<uint32_t>(word));
       }
       if (burst.burst.size() == static_cast<size_t>(burst.words)) open_burst = -1;
+    } else if (cmd.timed && verb == "irq_n") {
+      if (!arity(base + 2) || !num(base + 1)) return false;
+      if (val[base + 1] != 0 && val[base + 1] != 1) {
+        error = "stim.txt line " + std::to_string(number) + ": irq_n expects 0 or 1";
+        return false;
+      }
+      cmd.verb = verb;
+      cmd.level = static_cast<int>(val[base + 1]);
+      c.commands.push_back(cmd);
     } else if (cmd.timed && verb == "wait") {
       if (!arity(base + 5) || !num(base + 1) || !num(base + 2) || !num(base + 3) ||
           !num(base + 4))

@@ -68,6 +68,7 @@ struct Command {
   int         card = -1;            // release: card whose capture domain ends
   uint64_t    outage_ns = 0;        // unlock: time without lock
   int64_t     offset_ps = -1;       // reset: last SCK edge this long after index at
+  int         level = -1;           // irq_n: pin level expected
 };
 
 // A line of expected.txt that is not a word: "resync DOMAIN" or
@@ -163,6 +164,7 @@ class Card {
   int64_t  downlink_frames = 0;
   int64_t  downlink_errors = 0;
   int64_t  field_checks = 0;
+  int64_t  held_low_slots = 0;
 
  private:
   double   edge_time(int64_t edge) const;
@@ -195,6 +197,7 @@ class Card {
   bool           continuous_ = false;
   bool           have_index_ = false;
   int64_t        index_full_ = 0;
+  int64_t        slots_since_ = 1;      // frame slots since the last accepted frame
   int            field_errors_ = 0;
 };
 
@@ -271,6 +274,11 @@ struct Bench {
   std::map<uint32_t, uint64_t> code_of_commit;
   uint64_t             dl_reset_time = UINT64_MAX;
 
+  // Self-check: the cards see the downlink slot of this index cut to low
+  // from this bit on, as an asynchronous clear of the serializer would cut it
+  int64_t              cut_index = -1;
+  int                  cut_bits = 40;
+
   // Latest downlink frame decoded by a card, as the time reference of a
   // placed reset
   int64_t              dl_frame_index = -1;
@@ -293,11 +301,13 @@ struct Bench {
   uint64_t             quiet_end = 0;
   size_t               delayf_attached = 0;
 
-  bool downlink_quiet(uint64_t time) const {
-    const bool dl = dl_reset_time != UINT64_MAX && time >= dl_reset_time &&
-                    time < dl_reset_time + 20000000;
-    return dl || (time >= quiet_start && time < quiet_end);
+  // Downlink check spans after a clk_dl reset and a lock loss or
+  // reconfiguration
+  bool downlink_reset(uint64_t time) const {
+    return dl_reset_time != UINT64_MAX && time >= dl_reset_time &&
+           time < dl_reset_time + 20000000;
   }
+  bool downlink_lost(uint64_t time) const { return time >= quiet_start && time < quiet_end; }
 };
 
 std::string hex32(uint32_t value);

@@ -106,6 +106,7 @@ class HostAgent {
   bool stalled();
   void settle();
   void check_read(const Command& cmd);
+  void check_irq_pin(const Command& cmd);
   void expect_status(const Command& cmd);
   void check_burst(const Command& cmd);
   void wait_until(const Command& cmd);
@@ -515,6 +516,8 @@ void HostAgent::execute(const Command& cmd) {
     check_read(cmd);
   } else if (cmd.verb == "expect_status") {
     expect_status(cmd);
+  } else if (cmd.verb == "irq_n") {
+    check_irq_pin(cmd);
   } else if (cmd.verb == "queue") {
     read_queue(cmd.words);
   } else if (cmd.verb == "burst") {
@@ -744,6 +747,16 @@ void HostAgent::check_read(const Command& cmd) {
          hex32(cmd.mask));
   check_pass(bench_);
   note(bench_, "read of " + hex32(cmd.address) + " gave " + hex32(data[0]) + " as expected");
+}
+
+void HostAgent::check_irq_pin(const Command& cmd) {
+  const int level = bench_.top->irq_n & 1;
+  const auto name = [](int value) { return value ? std::string("high") : std::string("low"); };
+  if (level != cmd.level)
+    fail("stim.txt line " + std::to_string(cmd.line) + ": IRQ_N is " + name(level) +
+         ", expected " + name(cmd.level));
+  check_pass(bench_);
+  note(bench_, "IRQ_N is " + name(level) + " as expected");
 }
 
 // A write's status is not returned in band, so ERROR_COUNT and LAST_ERROR

@@ -256,6 +256,8 @@ struct Options {
   int         dump_card = -1;
   int64_t     dump_first = 0;
   int64_t     dump_count = 0;
+  int64_t     cut_index = -1;
+  int         cut_bits = 40;
   bool        lane_skew = true;
   bool        edge_data = false;
   bool        verbose = false;
@@ -273,7 +275,7 @@ struct Options {
                "               [--verbose]\n"
                "               [--wander-ps A] [--latency SAMPLES] [--cs-setup-ps P]\n"
                "               [--cs-high-ps P] [--release-delay-ps P] [--no-lane-skew]\n"
-               "               [--edge-data] [--irq-delay-us D]\n"
+               "               [--edge-data] [--irq-delay-us D] [--cut-downlink INDEX BITS]\n"
                "               [--rates] [--bus-load-max L] [--beam-cycles-max C]\n"
                "               [--acorr-cycles-max C]\n"
                "               [+verilator+... options]\n"
@@ -309,6 +311,12 @@ Options parse(int argc, char** argv) {
     else if (arg == "--acorr-cycles-max") opt.acorr_cycles_max = std::atof(value().c_str());
     else if (arg == "--no-lane-skew") opt.lane_skew = false;
     else if (arg == "--edge-data") opt.edge_data = true;
+    else if (arg == "--cut-downlink") {
+      opt.cut_index = std::atoll(value().c_str());
+      opt.cut_bits = std::atoi(value().c_str());
+      if (opt.cut_index < 0 || opt.cut_bits < 0 || opt.cut_bits > 39)
+        usage("--cut-downlink needs an index and a bit count of 0 to 39");
+    }
     else if (arg == "--dump-frames") {
       opt.dump_card = std::atoi(value().c_str());
       opt.dump_first = std::atoll(value().c_str());
@@ -424,6 +432,8 @@ int main(int argc, char** argv) {
   Bench& bench = *bench_owner;
   bench_global = &bench;
   bench.verbose = opt.verbose;
+  bench.cut_index = opt.cut_index;
+  bench.cut_bits = opt.cut_bits;
 
   // The RTL loads its tables by paths relative to the repository root, and a
   // missing table leaves a ROM at its random initial state with only a

@@ -29,7 +29,7 @@ CASE_KEYS = {
 UPDATE_KEYS = {"at", "registers", "calibration", "calibration_set", "weights",
                "weights_set", "commit", "arm", "reset", "during", "wait", "access", "window",
                "read", "queue", "first_access", "outage", "release_card", "offset_ps", "run",
-               "start_index", "stall", "counters", "card_status"}
+               "start_index", "stall", "counters", "card_status", "irq_n"}
 DOMAINS = ("dp", "est", "dl", "host", "pll", "ctl")
 
 # ---------------------------------------------------------------------------
@@ -279,8 +279,8 @@ def host_accesses(update, at):
     """Timed commands of an update beside its writes and commit.
 
     They run in the order arming, RUN change or reset, accesses during the
-    reset, wait, other accesses, window read, stall, register reads, queue
-    read.
+    reset, wait, other accesses, window read, stall, register reads, IRQ_N
+    pin check, queue read.
     """
     out = []
     if ("during" in update or "first_access" in update) and "reset" not in update:
@@ -369,6 +369,11 @@ def host_accesses(update, at):
             raise CaseError("counters at %d: card %s out of range" % (at, card))
         out.append({"at": at, "commit": False, "model": int(card),
                     "read": (P.CARD_COUNTERS + 4 * int(card), None, 0xFFFFFFFF)})
+    if "irq_n" in update:
+        level = {"low": 0, "high": 1}.get(update["irq_n"])
+        if level is None:
+            raise CaseError("irq_n at %d must be low or high" % at)
+        out.append({"at": at, "commit": False, "irq_n": level, "samples": 1})
     if "queue" in update:
         words = int(update["queue"])
         if not 1 <= words <= P.QUEUE_WORDS:
@@ -456,6 +461,8 @@ def command_text(command):
             text = "expect_status %s 0x%02X" % (format_number(address), status)
             lines.append(text if data is None else text + " " + format_number(data))
         return lines + ["release %s" % domain if command["first"] else "settle"]
+    if "irq_n" in command:
+        return ["irq_n %d" % command["irq_n"]]
     if "read" in command:
         address, expect, mask = command["read"]
         text = "read %s %s" % (format_number(address), format_number(expect))

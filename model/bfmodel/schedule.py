@@ -186,7 +186,10 @@ def build_pings(initial, start_index, pings, commands, commit_count=1, commits_m
     count = commits_made
     last_commit = None
     for position, (command, (early, late)) in enumerate(zip(commands, spans)):
-        if early < 4 * start_index:
+        # A clk_dl reset or a RUN change decides nothing before the first
+        # cut-off, so it may come while the downlink is still idle.
+        idle_ok = command.get("reset") == "dl" or "run" in command
+        if early < 4 * start_index and not idle_ok:
             raise CaseError("timed command at %d comes before the first ping start %d"
                             % (command["at"], 4 * start_index))
         if not command["commit"]:

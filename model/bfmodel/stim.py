@@ -37,6 +37,7 @@ TIMED = {
     "burst":         ("num", "num"),
     "wait":          ("num", "num", "num", "num"),
     "stall":         ("num",),
+    "irq_n":         ("num",),
 }
 FAULTS = {
     "crc":    ("num", "num"),

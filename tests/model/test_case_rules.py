@@ -121,7 +121,29 @@ def test_placed_dl_reset_outside_window_refused():
     ("reset_est_sample", ("at", 5232, "reset", ["est", 4768333])),
     ("reset_dl_repeat", ("at", 4824, "write", [0x008, 0x40, 3348333])),
     ("host_stall", ("at", 4096, "stall", [13400])),
+    ("card_dropout_irq", ("at", 5776, "irq_n", [0])),
+    ("downlink_reset_cut", ("at", 635, "write", [0x008, 0x40, 2125000])),
 ])
 def test_new_commands_parse(name, line):
     case = Case(spec_of(name), name)
     assert line in stim.parse("\n".join(case.stim_lines(name + ".yaml")))
+
+
+def test_dl_reset_before_the_first_ping():
+    case = Case(spec_of("downlink_reset_cut"), "downlink_reset_cut")
+    assert [(p.number, p.ms, p.commit_count) for p in case.pings] == [(0, 1024, 1)]
+    assert "at 720 write 0x00000008 0x00000001" in case.stim_lines("downlink_reset_cut.yaml")
+
+
+def test_read_before_the_first_ping_refused():
+    spec = spec_of("downlink_reset_cut")
+    spec["updates"].append({"at": 700, "read": [{"address": 0x014, "expect": 0, "mask": 0}]})
+    with pytest.raises(CaseError, match="before the first ping start"):
+        Case(spec)
+
+
+def test_irq_n_level_refused():
+    spec = spec_of("card_dropout_irq")
+    spec["updates"][1]["irq_n"] = 0
+    with pytest.raises(CaseError, match="must be low or high"):
+        Case(spec)

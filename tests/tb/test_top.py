@@ -27,7 +27,7 @@ WORK = run_case.BUILD / "pytest"
 CI_CASES = ["short_pings", "card_crc_dropout", "commit_mid_ping", "capture", "card_drift",
             "card_absent", "host_stall", "irq_thresholds", "echo_full_scale", "lag_ratio_steps",
             "card_lane_unlock", "card_drop_after_window", "card_clock_repeat", "card_seq_jump",
-            "card_seq_repeat", "card_idle_slot"]
+            "card_seq_repeat", "card_idle_slot", "card_dropout_irq", "downlink_reset_cut"]
 RESET_CASES = sorted(p.stem for p in CASES.glob("reset_*.yaml"))
 RESETS_PER_RUN = 2
 JOBS = int(os.environ.get("TB_JOBS", "3"))
@@ -517,6 +517,27 @@ def test_release_checks_fail(binary, reset_case, tmp_path, name, damage, extra, 
             lines, "at 5240 read 0x0000002C 0x00000000", "at 5240 read 0x0000002C 0x00000001"))
     passed, failed, output = run_case.run(binary, folder, WORK / f"{damage}.log", extra=extra,
                                           echo=False)
+    assert failed >= 1
+    assert any(message in line for line in output if "FAIL" in line), output[-8:]
+
+
+# ---------------------------------------------------------------------------
+# Downlink across a clk_dl reset
+# ---------------------------------------------------------------------------
+
+@pytest.mark.parametrize("bits, message", [
+    # the cut of an asynchronous clear 20 bits into frame 641 passes as 640
+    (20, "passes its check with index 640 in slot 1 after frame 640, expected index 641"),
+    # cut 12 bits in, the slot fails its check and is not all low
+    (12, "neither a whole frame nor 40 low bits"),
+])
+def test_downlink_cut_fails(binary, reset_case, tmp_path, bits, message):
+    """The slot check must fail on a frame cut inside the clk_dl reset of
+    downlink_reset_cut, which stops the run about 0.3 ms in."""
+    folder = tmp_path / "case"
+    shutil.copytree(reset_case("downlink_reset_cut"), folder)
+    passed, failed, output = run_case.run(binary, folder, WORK / f"downlink_cut_{bits}.log",
+                                          extra=["--cut-downlink", "641", str(bits)], echo=False)
     assert failed >= 1
     assert any(message in line for line in output if "FAIL" in line), output[-8:]
 

@@ -89,6 +89,8 @@ FAULTS = [
      "wgt_wr_bank    <= inactive_bank;", "wgt_wr_bank    <= 1'b0;"),
     ("answer_bank", "rtl/host/reg_bank.sv",
      "snapshot_cfg.bank        = inactive_bank;", "snapshot_cfg.bank        = 1'b1;"),
+    ("drop_toggle_edge", "rtl/host/reg_bank.sv",
+     "|(card_drop_toggle ^ drop_toggle_last);", "|(card_drop_toggle & ~drop_toggle_last);"),
     ("capture_data", "rtl/host/reg_bank.sv",
      "bus_rdata  <= access_capture ? capture_data :", "bus_rdata  <= 1'b0 ? capture_data :"),
     ("capture_arm_bit", "rtl/host/reg_bank.sv",

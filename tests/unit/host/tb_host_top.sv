@@ -64,7 +64,7 @@ module tb_host_top;
 
   logic [31:0]  timebase = 32'h0123_4567;
   logic         pll_locked = 1'b1, tag_error = 1'b0;
-  logic [7:0]   cards_locked = 8'hFF, cards_dropped = 8'h00;
+  logic [7:0]   cards_locked = 8'hFF, cards_dropped = 8'h00, card_drop_toggle = 8'h00;
   logic [255:0] card_counters;
   logic [3:0]   domain_in_reset = 4'h0, soft_reset;
 
@@ -97,7 +97,7 @@ module tb_host_top;
     .wgt_wr_en, .wgt_wr_bank, .wgt_wr_addr, .wgt_wr_data,
     .cfg_req, .cfg_send, .cfg_data, .cfg_busy, .apply_done, .apply_tag, .start_late,
     .run, .start_index, .run_send,
-    .timebase, .pll_locked, .cards_locked, .cards_dropped, .card_counters,
+    .timebase, .pll_locked, .cards_locked, .cards_dropped, .card_drop_toggle, .card_counters,
     .tag_error, .domain_in_reset, .soft_reset
   );
 
@@ -1019,7 +1019,10 @@ module tb_host_top;
     @(posedge clk_ctl) ping_complete <= 1'b0;
     @(posedge clk_ctl) ping_dropped <= 1'b1;
     @(posedge clk_ctl) ping_dropped <= 1'b0;
-    @(negedge clk_ctl) cards_dropped = 8'h04;
+    @(negedge clk_ctl) begin
+      cards_dropped    = 8'h04;
+      card_drop_toggle = 8'h04;
+    end
     expect_register(REG_IRQ_STATUS, 32'h0E);
     write_register(REG_IRQ_STATUS, 32'h0A);
     expect_register(REG_IRQ_STATUS, 32'h04);
@@ -1037,6 +1040,18 @@ module tb_host_top;
     write_register(REG_QUEUE_THRESHOLD, 32'h0);
     expect_register(REG_IRQ_STATUS, 32'h04);
     write_register(REG_IRQ_STATUS, 32'h05);
+    expect_register(REG_IRQ_STATUS, 32'h00);
+
+    // card 2 dropped again at the first sample of the next ping, so its
+    // dropped flag never falls and only its toggle shows the drop
+    write_register(REG_IRQ_ENABLE, 32'h08);
+    wait_ctl(4);
+    if (irq_n !== 1'b1) error("IRQ_N low before the second drop of a card");
+    @(negedge clk_ctl) card_drop_toggle = 8'h00;
+    wait_ctl(4);
+    if (irq_n !== 1'b0) error("IRQ_N high after a drop with the dropped flag held high");
+    expect_register(REG_IRQ_STATUS, 32'h08);
+    write_register(REG_IRQ_STATUS, 32'h08);
     expect_register(REG_IRQ_STATUS, 32'h00);
     write_register(REG_IRQ_ENABLE, 32'h00);
     @(negedge clk_ctl) cards_dropped = 8'h00;

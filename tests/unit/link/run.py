@@ -83,6 +83,7 @@ RUNS = [
     ("tb_drop_tracker", ["+seed=2"], True),
     ("tb_drop_tracker", ["+seed=1", "+mutant=1"], False),
     ("tb_drop_tracker", ["+seed=1", "+mutant=2"], False),
+    ("tb_drop_tracker", ["+seed=1", "+mutant=3"], False),
     ("tb_dropped_pings", [], True),
     ("tb_dropped_pings_wrap", [], False),
 ]

@@ -33,16 +33,22 @@ module tb_drop_tracker;
   // Device
   // =========================================================================
 
-  logic         clk_dp = 1'b0, rst_dp = 1'b1;
+  logic         clk_dp = 1'b0, rst_dp = 1'b0;
   logic [7:0]   rel_valid = '0, rel_good = '0;
   logic [31:0]  rel_n = '0;
   logic         desc_valid = 1'b0;
   logic [224:0] desc_data = '0;
-  logic [7:0]   zero, dropped;
+  logic [7:0]   zero, dropped, drop_toggle;
   logic         trailer_valid;
   logic [223:0] trailer_data;
 
   always #4.167 clk_dp = !clk_dp;
+
+  // The reset rises 1 ps in, so that the flops with an asynchronous reset
+  // are cleared before the first clock edge, as configuration clears them
+  // in the device. The drop toggles have no reset and sample drop_event
+  // from the first edge.
+  initial #0.001 rst_dp = 1'b1;
 
   drop_tracker dut (.*);
 
@@ -81,7 +87,8 @@ module tb_drop_tracker;
 
   integer      current = -1, next_desc = 0, trailers = 0, trailers_due = 0;
   logic        in_ping = 1'b0;
-  integer      drops_recorded = 0, drops_late = 0, zeros = 0;
+  integer      drops_recorded = 0, drops_late = 0, zeros = 0, boundary_drops = 0;
+  logic [7:0]  want_toggle = '0, dropped_at_end = '0;
   logic [31:0] first_bad [8];
   logic [7:0]  has_bad;
   integer      burst [8];
@@ -115,8 +122,9 @@ module tb_drop_tracker;
     start = current + 1 < PINGS && n == ping_ns[current + 1];
     if (start) begin
       current++;
-      in_ping = 1'b1;
-      has_bad = '0;
+      in_ping        = 1'b1;
+      dropped_at_end = has_bad;
+      has_bad        = '0;
     end else if (in_ping && n == ping_end[current]) begin
       in_ping = 1'b0;
       has_bad = '0;
@@ -128,6 +136,11 @@ module tb_drop_tracker;
         has_bad[k]   = 1'b1;
         first_bad[k] = n;
         if ($signed(n - ping_wend[current]) >= 0) drops_late++;
+
+        // each new drop flips the card's toggle, also at the first sample
+        // of a ping when the card was dropped at the end of the one before
+        if (start && dropped_at_end[k]) boundary_drops++;
+        if (!(mutant == 3 && start && dropped_at_end[k])) want_toggle[k] = !want_toggle[k];
       end
       want_dropped[k] = in_ping && has_bad[k];
       zeros += want_zero[k];
@@ -165,6 +178,9 @@ module tb_drop_tracker;
         fail($sformatf("trailer %h, expected %h", trailer_data, expected_trailer));
     end
     repeat (GAP - 2) @(posedge clk_dp);
+    #1;
+    if (drop_toggle !== want_toggle)
+      fail($sformatf("n %h drop_toggle %b, expected %b", n, drop_toggle, want_toggle));
     n = n + 1;
   endtask
 
@@ -186,12 +202,24 @@ module tb_drop_tracker;
       if (current == PINGS - 1 && !in_ping) break;
     end
 
+    // a clk_dp reset must not move a toggle, because clk_ctl would take
+    // the change for a drop
+    if (want_toggle == '0) fail("every toggle at 0 before the reset, which shows nothing");
+    @(posedge clk_dp) rst_dp <= 1'b1;
+    repeat (3) @(posedge clk_dp);
+    rst_dp <= 1'b0;
+    repeat (4) @(posedge clk_dp);
+    #1;
+    if (drop_toggle !== want_toggle)
+      fail($sformatf("drop_toggle %b after a clk_dp reset, expected %b", drop_toggle, want_toggle));
+
     if (trailers != trailers_due || trailers != PINGS)
       fail($sformatf("%0d trailers, expected %0d", trailers, PINGS));
-    if (drops_recorded < 20 || drops_late < 1)
-      fail($sformatf("too few drops exercised: %0d in windows, %0d after", drops_recorded, drops_late));
-    $display("pings %0d, recorded drops %0d, drops after the window %0d, zero samples %0d",
-             trailers, drops_recorded, drops_late, zeros);
+    if (drops_recorded < 20 || drops_late < 1 || boundary_drops < 1)
+      fail($sformatf("too few drops exercised: %0d in windows, %0d after, %0d at a start",
+                     drops_recorded, drops_late, boundary_drops));
+    $display("pings %0d, recorded drops %0d, drops after the window %0d, at a start %0d, zero samples %0d",
+             trailers, drops_recorded, drops_late, boundary_drops, zeros);
     if (errors == 0) $display("PASS tb_drop_tracker");
     else             $display("FAIL tb_drop_tracker: %0d errors", errors);
     $finish;

@@ -17,6 +17,7 @@ TESTBENCH = "tests/unit/seq/tb_seq_top.sv"
 SOURCES = [
     "rtl/bf_pkg.sv",
     "rtl/host/host_pkg.sv",
+    "rtl/common/sync_bit.sv",
     "rtl/seq/sequencer.sv",
     "rtl/seq/downlink_tx.sv",
     "rtl/seq/seq_top.sv",
@@ -43,7 +44,12 @@ FAULTS = [
      "assign late_now         = $signed(start_distance) <= $signed(30'(CUTOFF));",
      "assign late_now         = $signed(start_distance) < $signed(30'(CUTOFF));"),
     ("downlink_in_reset", "rtl/seq/downlink_tx.sv",
-     "if (rst_dl) begin", "if (rst_dl && frame_load) begin"),
+     "if (frame_load) shifter <= hold ? '0 : frame;", "if (frame_load) shifter <= frame;"),
+    ("downlink_cut", "rtl/seq/downlink_tx.sv",
+     "always_ff @(posedge clk_dl or posedge rst_timebase)\n    if (rst_timebase) begin\n"
+     "      shifter",
+     "always_ff @(posedge clk_dl or posedge rst_timebase or posedge rst_dl)\n"
+     "    if (rst_timebase || rst_dl) begin\n      shifter"),
     ("unreset_output", "rtl/seq/sequencer.sv",
      "      cfg_req          <= 1'b0;\n", "\n"),
     ("cutoff_distance", "rtl/seq/sequencer.sv",

@@ -250,7 +250,11 @@ module tb_seq_top;
   // Downlink decoder
   // =========================================================================
   // A frame starts in the first cycle of a card sample period, when n has
-  // just moved, and must carry index n + 1.
+  // just moved, and must carry index n + 1. A clk_dl reset acts only at a
+  // frame load through a two-flop synchronizer, so every frame is whole or
+  // 40 low bits. A frame that starts 5 or more cycles into the reset must
+  // be low, one that starts 6 or more cycles after it must be whole, and one
+  // in between may be either.
   logic [31:0] last_n = '0;
   logic [39:0] bits;
   int          bit_count = -1;
@@ -258,11 +262,17 @@ module tb_seq_top;
   int          cycles_in_period = 0;
   bit          frame_check = 1'b0;
   int          settle_periods = 0;
+  int          reset_cycles = 0, since_reset = 1000;
+  bit          frame_low, frame_either;
+  int          frames_low = 0, frames_crossed = 0;
 
   always @(negedge clk_dl) begin
-    if (rst_dl && !rst_timebase) begin
-      if (dl_d0 !== 2'b00 || dl_d1 !== 2'b00) error("downlink not held low during a clk_dl reset");
-      settle_periods = 2;
+    if (rst_dl) begin
+      reset_cycles++;
+      since_reset = 0;
+    end else begin
+      reset_cycles = 0;
+      if (since_reset < 1000) since_reset++;
     end
     if (rst_timebase) begin
       bit_count        = -1;
@@ -281,6 +291,8 @@ module tb_seq_top;
         bit_count = 0;
         frame_for = n + 1;
         if (settle_periods > 0) settle_periods--;
+        frame_low    = reset_cycles >= 5;
+        frame_either = !frame_low && (rst_dl || since_reset < 6);
       end
       cycles_in_period++;
 
@@ -288,8 +300,15 @@ module tb_seq_top;
         bits[39 - bit_count] = dl_d0[0];
         bits[38 - bit_count] = dl_d1[0];
         bit_count += 2;
-        if (bit_count == 40 && frame_check && settle_periods == 0) begin
+        if (bit_count == 40 && frame_check && settle_periods == 0 && bits == '0 &&
+            (frame_low || frame_either)) begin
+          frames_low++;
+        end else if (bit_count == 40 && frame_check && settle_periods == 0 && frame_low) begin
+          error($sformatf("frame %08h sent as %010h inside a clk_dl reset, expected 40 low bits",
+                          frame_for, bits));
+        end else if (bit_count == 40 && frame_check && settle_periods == 0) begin
           frames_checked++;
+          if (rst_dl && !frame_either) frames_crossed++;
           if (bits[39:32] !== DL_SYNC) error($sformatf("frame %08h sync %02h", frame_for, bits[39:32]));
           if (bits[7:0] !== crc8_bytes(bits[39:8]))
             error($sformatf("frame %08h check %02h, expected %02h", frame_for, bits[7:0],
@@ -356,6 +375,7 @@ module tb_seq_top;
   logic [29:0] s;
   logic [31:0] ms_skipped;
   int          lates, first_descriptor;
+  int          low_before, crossed_before;
   int          restart_offsets [3] = '{43, 88, 89};
 
   // wait for the first card sample of a baseband sample, so that m stays
@@ -377,6 +397,26 @@ module tb_seq_top;
     repeat (3) @(posedge clk_dl);
     frame_check    = 1'b1;
     settle_periods = 2;
+
+    // ---- clk_dl reset at every cycle of an idle frame ----
+    // A cut frame that kept its first bits could pass the check with the
+    // index of the frame before, so each start must leave every frame whole
+    // or 40 low bits, with the frame in flight sent whole.
+    begin_scenario("clk_dl reset at every cycle of a frame");
+    low_before     = frames_low;
+    crossed_before = frames_crossed;
+    for (int cycle = 0; cycle < 20; cycle++) begin
+      align_to_period(cycle);
+      rst_dl <= 1'b1;
+      repeat (30) @(posedge clk_dl);
+      rst_dl <= 1'b0;
+      wait_samples(3);
+    end
+    expected_ping = '0;
+    if (frames_low - low_before < 20 || frames_crossed - crossed_before < 15)
+      error($sformatf("%0d frames held low and %0d sent whole across a reset start in 20 resets",
+                      frames_low - low_before, frames_crossed - crossed_before));
+    end_scenario();
 
     // ---- four pings back to back ----
     begin_scenario("four pings with different configurations");
@@ -477,8 +517,9 @@ module tb_seq_top;
     end_scenario();
 
     // ---- clk_dl reset during a ping ----
-    // The downlink is held low, the ping's flags resume after the reset,
-    // and the next ping on the schedule runs with ping number 0.
+    // The frame in flight goes out whole, the later ones low, the ping's
+    // flags resume after the reset, and the next ping on the schedule runs
+    // with ping number 0.
     begin_scenario("clk_dl reset while a ping transmits");
     s = m_now() + 30'd30;
     expect_run_on = 1'b1;
@@ -713,6 +754,8 @@ module tb_seq_top;
 
     $display("%0d frames, %0d descriptors and %0d cut-offs compared",
              frames_checked, descriptors_checked, cutoffs_checked);
+    $display("%0d frames held low in clk_dl resets, %0d sent whole across a reset start",
+             frames_low, frames_crossed);
     $display("frames with rx_window %0d, ping_start %0d, tx_phase %0d, tx_on %0d",
              flag_count[0], flag_count[1], flag_count[2], flag_count[3]);
     if (frames_checked < 1000 || descriptors_checked < 17 || flag_count[1] < 15)

@@ -118,10 +118,11 @@ The commands that the verification document (section 1) adds for resets, stalls 
 | `reconfigure`    | a reconfiguration of the device, the clk_ctl reset                          |
 | `reset ... +PS`, `write ... +PS` | the write starts so that its last SCK edge comes PS ps after index N began |
 | `stall`          | no queue read until TIMEBASE reaches the given index                        |
+| `irq_n`          | the IRQ_N pin read at once, which must be at the given level (0 or 1)       |
 
 A `wait` fails only on a register read that follows a TIMEBASE read above UNTIL, so a register read that may have come before the bound never fails it. The arming of a capture is a plain `write` of 0x3 to CONTROL, which keeps RUN set.
 
-A placed reset or write takes index N to begin when card 0 has received the last bit of the downlink frame that carries N (15.6 ns after clk_dl's timebase moved to N). The host extrapolates that instant from the latest frame at 416,667 ps per card sample and sleeps until the write can start on time. The run fails if the write can no longer be placed, so PS must cover the up to 3 card samples by which a timed command trails TIMEBASE and the 0.4 us of the write itself. A `write` to CONTROL that sets a reset bit is followed by the same STATUS polls as `reset`, and one that sets bit 6 suspends the downlink checks as a `reset dl` does.
+A placed reset or write takes index N to begin when card 0 has received the last bit of the downlink frame that carries N (15.6 ns after clk_dl's timebase moved to N). The host extrapolates that instant from the latest frame at 416,667 ps per card sample and sleeps until the write can start on time. The run fails if the write can no longer be placed, so PS must cover the up to 3 card samples by which a timed command trails TIMEBASE and the 0.4 us of the write itself. A `write` to CONTROL that sets a reset bit is followed by the same STATUS polls as `reset`, and one that sets bit 6 starts the span of the clk_dl reset checks as a `reset dl` does.
 
 During a stall the timed commands and the interrupt service go on. Near its end the host reads TIMEBASE every 2 us, so queue reads resume a few card samples after TIMEBASE has reached the index.
 
@@ -133,7 +134,7 @@ The checks and their outcome are listed below. The run stops at the first failur
 |----------------------------------------|-------------------------------------------------------------------------|
 | Result words                           | a word differs from `expected.txt`, or is read beyond it (word index, record type, expected and read value are printed) |
 | Read status                            | a read answers a status other than 0x00 and no `expect_status` names it, also in the first access after a reset |
-| Register checks                        | a `read` differs under its mask, or an `expect_status` ends with another status |
+| Register checks                        | a `read` differs under its mask, an `irq_n` finds the pin at the other level, or an `expect_status` ends with another status |
 | Window words                           | a word of a `burst` differs from its `data` word (the count, the first four with index, address, expected and read value, and the first index are printed) |
 | Bounded wait                           | a `wait` register read after TIMEBASE passed UNTIL does not match |
 | Resynchronisation                      | after a reset of the queue or clk_est, an `unlock` or a `reconfigure` the first word read is not a header (headless fragment), or is not the header of the ping after the `resync` marker, or the host had read past the marker before the reset |
@@ -145,7 +146,8 @@ The checks and their outcome are listed below. The run stops at the first failur
 | VERSION                                | VERSION is not 0x00010004 (release 1.4)                                 |
 | Datapath rates, with `--rates`         | the element bus load exceeds `--bus-load-max` (0.64) or a burst of one baseband index lasts more than 200 clk_dp cycles, a beam unit issues more than `--beam-cycles-max` (128) cycles per output or more than the shortest interval between two outputs of a ping, an autocorrelator is busy for more than `--acorr-cycles-max` (133.3) clk_est cycles per sample over the run or over its worst cell, or a counter saw no traffic. The figures are printed after every run (`runs/tb/rates.md`) |
 | Data lines                             | the lines differ from the host's value while it drives, or read other than 0xF where nobody may drive (CS_N fall, edges 12 to 26 of a read) |
-| Downlink format                        | after alignment a frame has a bad sync or check, a frame starts on a falling edge, or an index does not follow its predecessor |
+| Downlink format                        | after alignment a frame has a bad sync or check, a frame starts on a falling edge, or an index does not follow its predecessor by the number of 40-bit slots in between |
+| Downlink in a clk_dl reset             | for 20 us from the start of the CONTROL write of a clk_dl reset, a slot after alignment is neither a frame with sync and a good check nor 40 low bits (its 40 bits are printed), or a frame that passes carries another index than the last accepted one plus the slots in between |
 | Downlink timing                        | a data bit changes within 2 ns of a forwarded clock edge, or a forwarded clock period differs from 20,833 ps by more than 2 ps |
 | Downlink fields                        | within a ping of `expected.txt`, ping_start, tx_on, rx_window, gain or, where the code of the commit is known, tx_phase differ from the header |
 | Downlink present                       | a card has decoded no downlink frame                                     |
@@ -160,7 +162,7 @@ The IRQ_N monitor samples the pin at every rising edge of `osc_40m`, which is cl
 
 The end of a receive window is the time at which card 0 decodes the first downlink frame with rx_window 0 after a window, for card sample 4 (mw + N), and the next ping's start is the frame with ping_start. Both come from the downlink fields that the cards see, not from the sequencer's own timing. At the end of a drained run the monitor prints one line per ping with the end of the window and, after it, the time at which the last cell record and the trailer were counted in QUEUE_LEVEL, the time at which IRQ_N was low with the trailer counted, the last SCK edge of the trailer and the readout time from the CS_N fall of the read that took the header, followed by the worst delays it saw for each IRQ_N rule.
 
-The downlink checks are suspended for 20 us after a clk_dl reset, and over an `unlock` or `reconfigure` as given in section 5. The downlink field checks compare with the pings of the current timebase only. A run passes only when the last word of `expected.txt` has been read with every compared word equal and every check passed. The pings lost in queue flushes are counted and printed. The last line is `N passed, M failed`, where each ping, each register check, each burst, each wait, the ID, the final error count, each card's downlink and each rested lane count as one check, and the exit code is 0 only for a pass.
+The downlink checks stay on through a clk_dl reset, the field checks included, and only the slots of 40 low bits are allowed in its span. The card decoders keep their alignment over such a slot. The checks are suspended over an `unlock` or `reconfigure` as given in section 5, because a lock loss clears the downlink at once and may cut a frame. The downlink field checks compare with the pings of the current timebase only. A run passes only when the last word of `expected.txt` has been read with every compared word equal and every check passed. The pings lost in queue flushes are counted and printed. The last line is `N passed, M failed`, where each ping, each register check, each burst, each wait, the ID, the final error count, each card's downlink and each rested lane count as one check, and the exit code is 0 only for a pass.
 
 ## 7 Running
 
@@ -176,7 +178,7 @@ python3 tests/tb/coverage.py all --seed 2 --uncovered
 python3 tests/netlist/run.py tests/cases/short_pings.yaml
 ```
 
-The default pytest run takes the CI cases of the verification document, section 3, and the self-checks that need no simulation or stop early. Two of the reset cases (every `reset_*` case file, eleven in all) run in each CI run, chosen by a SHA-256 of the RTL, testbench and case files, so a rerun of one checkout takes the same two, and the summary line of the run names them with the key. `TB_RESET_KEY=KEY` repeats the choice of the run that printed KEY. The cases run up to `TB_JOBS` at a time (3 by default), the longest first, and each is reported as its own test. `TB_CASES=all` runs every case file except full_scale and adds the reset self-checks, which damage a copy of a reset case or of capture and must see the run fail at the damaged rule: a first access one clk_ctl cycle late (`--release-delay-ps 25000`), a read inside the second reset of reset_est, a silent card in place of the clock stop, a write inside the clk_dl reset expected to be accepted, a TIMEBASE that did not start again, an ERROR_COUNT kept over the reconfiguration and a placed reset of reset_dp_cutoff that can no longer be placed. The checks on damaged `release` lines and markers stop at load time and run by default. The capture copies have one expected window word changed, the first arming moved one ping late, or the first expected CAPTURE_PING changed. The drain self-checks must see the IRQ_N check fail on a QUEUE_THRESHOLD one cell above the monitor's and the latency check fail on a host that serves its interrupts 2.1 ms late. full_scale takes about an hour and runs only with `TB_FULL=1`, which `make tb-full` sets.
+The default pytest run takes the CI cases of the verification document, section 3, and the self-checks that need no simulation or stop early. Two of the reset cases (every `reset_*` case file, eleven in all) run in each CI run, chosen by a SHA-256 of the RTL, testbench and case files, so a rerun of one checkout takes the same two, and the summary line of the run names them with the key. `TB_RESET_KEY=KEY` repeats the choice of the run that printed KEY. The cases run up to `TB_JOBS` at a time (3 by default), the longest first, and each is reported as its own test. `TB_CASES=all` runs every case file except full_scale and adds the reset self-checks, which damage a copy of a reset case or of capture and must see the run fail at the damaged rule: a first access one clk_ctl cycle late (`--release-delay-ps 25000`), a read inside the second reset of reset_est, a silent card in place of the clock stop, a write inside the clk_dl reset expected to be accepted, a TIMEBASE that did not start again, an ERROR_COUNT kept over the reconfiguration and a placed reset of reset_dp_cutoff that can no longer be placed. The checks on damaged `release` lines and markers stop at load time and run by default, and so do two runs of downlink_reset_cut with `--cut-downlink 641 BITS`, which makes the cards see the slot of index 641 low from bit BITS on. They stop about 0.3 ms in and must fail the clk_dl reset check, at 20 bits on a frame that passes with index 640 and at 12 bits on a slot that is neither whole nor low. The capture copies have one expected window word changed, the first arming moved one ping late, or the first expected CAPTURE_PING changed. The drain self-checks must see the IRQ_N check fail on a QUEUE_THRESHOLD one cell above the monitor's and the latency check fail on a host that serves its interrupts 2.1 ms late. full_scale takes about an hour and runs only with `TB_FULL=1`, which `make tb-full` sets.
 
 ```
 make tb-full
