@@ -259,7 +259,7 @@ and ``make tables-check`` fails when the table and the run record differ.
    (make crossing-table). The figure columns are rewritten from the run
    and the other columns are kept as edited here.
 
-The figure columns come from the full-device run of commit b6285aa on seed 2.
+The figure columns come from the full-device run of commit d7eb6c0 on seed 2.
 Endpoints are counted over every instance of a row, and the largest delay
 and skew of its instances are given.
 
@@ -286,8 +286,8 @@ and skew of its instances are given.
      - 64 data
      - 6.51 ns
      - 40
-     - 1.405
-     - 0.469
+     - 1.464
+     - 0.627
      - PASS
    * - 2
      - clk_dp
@@ -297,8 +297,8 @@ and skew of its instances are given.
      - pointer
      - 6.51 ns
      - 40
-     - 1.635
-     - 0.633
+     - 1.422
+     - 0.663
      - PASS
    * - 3
      - clk_card[k]
@@ -331,7 +331,7 @@ and skew of its instances are given.
      - 3 per lane
      - 33.3 ns, one pulse
      - 32
-     - 2.102
+     - 1.904
      - \-
      - PASS
    * - 6
@@ -342,8 +342,8 @@ and skew of its instances are given.
      - 32
      - 8.33 ns
      - 32
-     - 1.381
-     - 0.539
+     - 1.540
+     - 0.821
      - PASS
    * - 7
      - clk_dl
@@ -353,8 +353,8 @@ and skew of its instances are given.
      - 32
      - 20.8 ns
      - 32
-     - 1.808
-     - 1.103
+     - 1.516
+     - 0.671
      - PASS
    * - 8
      - clk_ctl
@@ -364,7 +364,7 @@ and skew of its instances are given.
      - 31
      - 20.8 ns
      - 31
-     - 2.646
+     - 2.025
      - \-
      - PASS
    * - 9
@@ -397,7 +397,7 @@ and skew of its instances are given.
      - 215 (cfg_t)
      - 20.8 ns
      - 215
-     - 3.784
+     - 3.769
      - \-
      - PASS
    * - 12
@@ -408,7 +408,7 @@ and skew of its instances are given.
      - 227
      - 8.33 ns
      - 185
-     - 2.448
+     - 2.217
      - \-
      - PASS
    * - 13
@@ -419,7 +419,7 @@ and skew of its instances are given.
      - 2
      - 25 ns
      - 2
-     - 1.103
+     - 1.122
      - \-
      - PASS
    * - 14
@@ -452,7 +452,7 @@ and skew of its instances are given.
      - 256
      - 25 ns
      - 256
-     - 2.290
+     - 2.544
      - \-
      - PASS
    * - 17
@@ -474,8 +474,8 @@ and skew of its instances are given.
      - 36 data
      - 8.33 ns
      - 40
-     - 1.416
-     - 0.632
+     - 1.577
+     - 0.657
      - PASS
    * - 19
      - clk_est
@@ -485,8 +485,8 @@ and skew of its instances are given.
      - pointer
      - 8.33 ns
      - 40
-     - 1.434
-     - 0.586
+     - 1.607
+     - 0.814
      - PASS
    * - 20
      - clk_est
@@ -498,8 +498,8 @@ and skew of its instances are given.
      - 32 data, 15 count
      - 12.5 ns
      - 15
-     - 1.321
-     - 0.534
+     - 1.352
+     - 0.654
      - PASS
    * - 21
      - clk_ctl
@@ -510,8 +510,8 @@ and skew of its instances are given.
      - 15
      - 12.5 ns
      - 15
-     - 1.538
-     - 0.687
+     - 1.421
+     - 0.579
      - PASS
    * - 22
      - clk_est
@@ -521,8 +521,8 @@ and skew of its instances are given.
      - 4 + 4
      - 12.5 ns
      - 8
-     - 1.852
-     - 0.587
+     - 1.479
+     - 0.604
      - PASS
    * - 23
      - clk_est
@@ -544,7 +544,7 @@ and skew of its instances are given.
      - 16
      - 12.5 ns
      - 16
-     - 1.590
+     - 1.423
      - \-
      - PASS
    * - 25
@@ -557,7 +557,7 @@ and skew of its instances are given.
      - 74 + 1
      - 25 ns, none for the flag
      - 74
-     - 1.882
+     - 2.701
      - \-
      - PASS
    * - 26
@@ -567,8 +567,8 @@ and skew of its instances are given.
      - held word, to edge 10 of the next transaction
      - 33
      - 25 ns
-     - 232
-     - 12.605
+     - 230
+     - 11.529
      - \-
      - PASS
    * - 27
@@ -579,7 +579,7 @@ and skew of its instances are given.
      - 32
      - 25 ns
      - 32
-     - 1.779
+     - 1.492
      - \-
      - PASS
    * - 28
@@ -603,8 +603,8 @@ and skew of its instances are given.
      - 41 data
      - 20 ns
      - 3
-     - 1.117
-     - 0.171
+     - 0.928
+     - 0.080
      - PASS
    * - 30
      - qspi_sck
@@ -614,8 +614,8 @@ and skew of its instances are given.
      - pointer
      - 20 ns
      - 3
-     - 1.168
-     - 0.456
+     - 0.923
+     - 0.212
      - PASS
    * - 31
      - qspi_sck
@@ -626,8 +626,8 @@ and skew of its instances are given.
      - 20 ns. CS_N is taken one clk_ctl cycle after the count
        (section 2.4)
      - 15
-     - 1.375
-     - 0.663
+     - 1.391
+     - 0.604
      - PASS
    * - 32
      - qspi_sck
@@ -637,8 +637,8 @@ and skew of its instances are given.
      - 8
      - 20 ns
      - 8
-     - 1.140
-     - 0.428
+     - 1.112
+     - 0.262
      - PASS
    * - 33
      - qspi_cs_n
@@ -660,7 +660,7 @@ and skew of its instances are given.
      - 1
      - release before the first SCK edge, within 10 ns
      - 93
-     - 3.126
+     - 3.070
      - \-
      - PASS
    * - 35
@@ -702,11 +702,11 @@ The rows without a bound are counted in two groups, listed below.
 ==================================  =========  =======
 Group                               Endpoints  Max, ns
 ==================================  =========  =======
-reset_sync and asynchronous clears  306        4.457
-sync_bit toggles and levels         49         1.869
+reset_sync and asynchronous clears  306        4.737
+sync_bit toggles and levels         57         2.112
 ==================================  =========  =======
 
-Of the 1,666 endpoints between two clocks, 0 are in no row of the table,
+Of the 1,672 endpoints between two clocks, 0 are in no row of the table,
 and ``flow/crossing_check.py`` passed with 0 errors.
 
 .. end crossing-table
@@ -746,7 +746,7 @@ The check fails in the following cases:
 
 * a bounded row, or one of its instances, has no routed net,
 * a routed delay or a skew is not below the bound of its row,
-* the count of words sent (row 31) takes 23.94 ns or more (derived
+* the count of words sent (row 31) takes 24.04 ns or more (derived
   below), which its row bound of 20 ns already excludes,
 * a crossing endpoint belongs to no row, bounded or not,
 * the report has no detailed net timing.
@@ -771,8 +771,8 @@ known. ``host_port`` therefore takes CS_N through one stage more than the
 count, and a count that arrives up to one clk_ctl period (25 ns) after
 CS_N is still part of the commit. The count must then arrive within
 10 + 25 = 35 ns of the last SCK edge. The QSPI budget accepts an SCK
-insertion delay of at most 11.06 ns (*Budgets* section 5.5), and the check
-holds row 31 below 35 - 11.06 = 23.94 ns, which the row bound of 20 ns
+insertion delay of at most 10.96 ns (*Budgets* section 5.5), and the check
+holds row 31 below 35 - 10.96 = 24.04 ns, which the row bound of 20 ns
 covers. The routed delay of CS_N only adds to the margin.
 
 2.5 Result queue

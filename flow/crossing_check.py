@@ -63,10 +63,10 @@ ENDPOINT_FILES = {
 # CS_N rises at least the CS_N hold time (10 ns) after the last SCK edge and
 # is taken one clk_ctl period (25 ns) after the count of words sent. The
 # count also carries the SCK insertion delay, which this report leaves out.
-# The limit takes 11.06 ns for it, the most that the QSPI budget accepts,
+# The limit takes 10.96 ns for it, the most that the QSPI budget accepts,
 # so the row bound of 20 ns is the one that binds.
 SENT_COUNT_ROW = 31
-SCK_INSERTION_MAX = 11.06
+SCK_INSERTION_MAX = 10.96
 SENT_COUNT_LIMIT = 10.0 + 25.0 - SCK_INSERTION_MAX
 
 # ---- unbounded rows -------------------------------------------------------
