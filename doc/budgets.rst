@@ -191,8 +191,8 @@ transaction the readout alone is 1.775 ms, which leaves the host only
 The budget is for 50 MHz (20 ns). The qspi_io registers are slice
 flip-flops of the host port front end, not IOLOGIC registers, and SCK
 reaches them from bank 4 through general routing, a DCCA and the primary
-clock network. The routed figures are those of seed 2 of the RTL of
-892b350 (``runs/full_device/qspi.txt``, written by
+clock network. The routed figures are those of the committed seed of the
+release run (``runs/full_device/qspi.txt``, written by
 ``flow/qspi_figures.py``, and ``runs/full_device/budgets_note.md``). Each is an arrival counted from the SCK pin of
 the launching flip-flop, or from the input buffer output for a pad, and
 includes the clock-to-output time of the flip-flop and any logic on the
@@ -241,8 +241,8 @@ are listed below.
 Element                                     Max, ns      Min, ns      Source
 ==========================================  ===========  ===========  ==========================
 SCK insertion (section 5.1)                 3.687 + t_g  3.301 + t_g
-Flip-flop to pad, data                      3.826        3.599        routed, seed 2
-Flip-flop to pad, enable                    4.388        3.930        routed, seed 2
+Flip-flop to pad, data                      2.925        2.709        routed, seed 2
+Flip-flop to pad, enable                    3.502        3.028        routed, seed 2
 Output buffer, LVCMOS33, data               2.193        1.819        Trellis, speed 8
 Output buffer, LVCMOS33, enable             2.542        2.113        Trellis, speed 8
 Data trace, device to host                  0.5          0.3          assumed board
@@ -250,10 +250,10 @@ Host setup                                  2.0                       assumed ho
 Host hold                                                1.5          assumed host
 ==========================================  ===========  ===========  ==========================
 
-The longest path is 3.687 + 4.388 + 2.542 + 0.5 = 11.117 ns plus t_g, so
-the setup slack at the host is 6.88 ns less t_g. The data path alone
-would leave 7.79 ns less t_g. The shortest path is 3.301 + 3.599 + 1.819 +
-0.3 = 9.019 ns plus t_g, a hold slack of 7.52 ns plus t_g.
+The longest path is 3.687 + 3.502 + 2.542 + 0.5 = 10.231 ns plus t_g, so
+the setup slack at the host is 7.77 ns less t_g. The data path alone
+would leave 8.70 ns less t_g. The shortest path is 3.301 + 2.709 + 1.819 +
+0.3 = 8.129 ns plus t_g, a hold slack of 6.63 ns plus t_g.
 
 5.3 Command, address and write data
 -----------------------------------
@@ -262,148 +262,66 @@ The host drives the data lines 0 to 7 ns after its falling SCK edge
 (*Interface* section 2.6), and the device samples them on the next rising
 edge, 10 ns after it. *Interface* section 2.6 gives the SCK period only,
 so the low phase is taken as half of it (assumed), and each nanosecond
-less lowers the command setup slack by 1 ns. The input buffer output reaches the first
-flip-flops in 2.635 to 3.555 ns, and the worst path into the SCK domain
-runs 5.270 ns through five LUTs of the command decode in ``host_port`` to a
-flip-flop (setup 0, hold 0.232 ns, Trellis speed 8).
+less lowers the command setup slack by 1 ns. The input buffer output
+reaches the first flip-flops, which are every load of the four data input
+nets, in 2.337 to 3.062 ns. The worst path from a pad into the SCK domain
+is 3.357 ns, from CS_N to a clear input (recovery 0.287 ns), and the
+budget takes it for every input (setup 0, hold 0.232 ns, Trellis speed 8).
 
-The latest data arrive 7 + 0.5 + 0.970 + 5.270 = 13.740 ns after the
+The latest data arrive 7 + 0.5 + 0.970 + 3.357 = 11.827 ns after the
 falling edge and the earliest clock at 10 + 3.301 = 13.301 ns plus t_g, so
-the setup slack is t_g less 0.44 ns. With the routed part of the hold path
-taken as zero, the next data reach the flip-flop at least 20 + 0.3 +
-0.921 = 21.221 ns after the falling edge, against a clock at most 10 +
-3.687 = 13.687 ns plus t_g, which less the hold time of 0.232 ns leaves
-7.30 ns less t_g. On the routed seeds from release 1.2 on, every load of
-the four data input nets is an SCK flip-flop, so the shortest routed
-arrival over those loads is the routed part of the hold path, and
-``flow/qspi_figures.py`` adds it on each committed seed (section 5.5).
-nextpnr gives one delay per arc, not a fast-corner minimum. Scaled by the
-ratio of the lower to the upper delay of the SCK route (0.938), the
-1.999 ns of release 1.2 would be 1.875 ns, 0.12 ns off the hold slack.
-
-Note that this setup needs the primary network to add at least 0.44 ns. A
-register stage between the pins and the decode would bound the input path
-by the 3.555 ns of the first flip-flops and raise the slack to t_g plus
-1.28 ns.
+the setup slack is 1.47 ns plus t_g. The next data reach the flip-flops at
+least 20 + 0.3 + 0.921 + 2.337 = 23.558 ns after the falling edge, against
+a clock at most 10 + 3.687 = 13.687 ns plus t_g, which less the hold time
+of 0.232 ns leaves 9.64 ns less t_g. nextpnr gives one delay per arc, not
+a fast-corner minimum. Scaled by the ratio of the lower to the upper
+delay of the SCK route (0.938), the 2.337 ns would be 2.192 ns, 0.15 ns
+off the hold slack.
 
 5.4 CS_N release
 ----------------
 
-CS_N passes its input buffer and 2.542 to 4.710 ns of routing to the clear
+CS_N passes its input buffer and 1.760 to 3.070 ns of routing to the clear
 inputs of the front end and must be released before the first rising SCK
 edge reaches their clocks, with the recovery time of the slice (0.287 ns,
 the LSR setup of the Trellis data, taken to stand for it). Released 10 ns
 before that edge at the host (*Interface* section 2.6), CS_N reaches the
-clears 10 - 0.5 - 0.970 - 4.710 = 3.820 ns before the edge leaves the host,
+clears 10 - 0.5 - 0.970 - 3.070 = 5.460 ns before the edge leaves the host,
 and the edge reaches the flip-flops 3.301 ns plus t_g after it leaves the
-host. The release slack is 6.83 ns plus t_g.
+host. The release slack is 8.47 ns plus t_g.
 
 5.5 Result
 ----------
 
-The slacks of sections 5.2 to 5.4 are listed below.
+Every figure of sections 5.2 to 5.4 is read from the routed committed seed
+by ``flow/qspi_figures.py`` (release 1.4, seed 2 of the RTL of 6d3c4d2,
+``runs/full_device/qspi.txt``). The flip-flop to pad paths are 2.709 to
+2.925 ns (data) and 3.028 to 3.502 ns (enable), the pads reach the first
+input flip-flops in 2.337 to 3.062 ns, the worst pad to SCK register path
+is 3.357 ns (CS_N to a clear input), CS_N reaches its loads in at most
+3.070 ns, and the SCK route to its DCCA is 2.080 to 2.217 ns. Every load
+of the four data input nets is a flip-flop. The slacks are listed below.
 
 ==============================  ==============  ===================
 Check                           Slack, ns       t_g allowed
 ==============================  ==============  ===================
-Read data, host setup           6.88 - t_g      below 6.88 ns
-Read data, host hold            7.52 + t_g      any
-Command, device setup           t_g - 0.44      above 0.44 ns
-Command, device hold            7.30 - t_g      below 7.30 ns
-CS_N release                    6.83 + t_g      any
+Read data, host setup           7.77 - t_g      below 7.77 ns
+Read data, host hold            6.63 + t_g      any
+Command, device setup           1.47 + t_g      any
+Command, device hold            9.64 - t_g      below 9.64 ns
+CS_N release                    8.47 + t_g      any
 ==============================  ==============  ===================
 
-The figures above are from seed 2 of the RTL of 892b350, with the routed
-part of the command hold path taken as zero. On the committed
-seed of the release run (seed 2 of the RTL of 07b5d50,
-``runs/full_device/qspi.txt``) the flip-flop to pad paths are 3.109 to
-3.683 ns (data) and 4.081 to 4.552 ns (enable), the first input
-flip-flops are reached in at most 3.040 ns, the worst pad to SCK register
-path is 4.546 ns and CS_N reaches its loads in at most 3.937 ns. The
-enable path is 0.164 ns above the figure of section 5.2 and the shortest
-data path 0.490 ns below it, so on that seed the read data slacks are
-6.72 ns less t_g (setup) and 7.03 ns plus t_g (hold). The pad to SCK
-register path is 0.724 ns below the figure of section 5.3, so the command
-setup slack is t_g plus 0.28 ns. The other slacks of the table hold as
-they are. The SCK route to the DCCA was not read again on that seed.
-
-On the committed seed of round 8 (seed 2 of the RTL of b705e35, with the
-command decode one LUT from the pins) the flip-flop to pad paths are
-3.543 to 3.802 ns (data) and 4.354 to 4.775 ns (enable), the first input
-flip-flops are reached in at most 4.377 ns, the worst pad to SCK register
-path is 4.691 ns and CS_N reaches its loads in at most 4.071 ns. The
-enable path is 0.223 ns longer than on the 1.0 image, so the read data
-setup slack is 6.50 ns less t_g, and the shortest data path 0.434 ns
-longer, so the hold slack is 7.46 ns plus t_g. The pad to SCK register
-path is 0.579 ns below the figure of section 5.3, so the command setup
-slack of this seed is t_g plus 0.14 ns. It holds the budget for t_g between
-0 and 6.50 ns. The decode is off the path, but the routes from the pads
-set it, so the margin still depends on the placement.
-
-On the committed seed of the release 1.1 run (seed 2 of the RTL of dea7ae9,
-``runs/full_device/qspi.txt``) the flip-flop to pad paths are 3.318 to
-3.824 ns (data) and 3.834 to 4.334 ns (enable), the first input flip-flops
-are reached in at most 3.469 ns, the worst pad to SCK register path is
-3.926 ns and CS_N reaches its loads in at most 3.447 ns. The enable path is
-0.218 ns shorter than on the 1.0 image, so the read data setup slack is
-6.94 ns less t_g, and the shortest data path 0.209 ns longer, so the hold
-slack is 7.24 ns plus t_g. The pad to SCK register path is 1.344 ns below
-the figure of section 5.3, so the command setup slack of the release image
-is t_g plus 0.90 ns, and the budget holds for t_g between 0 and 6.94 ns.
-On the committed seed of the release 1.2 run (seed 2 of the RTL of ccaff81,
-static placer, ``runs/full_device/qspi.txt``) the flip-flop to pad paths
-are 2.977 to 3.183 ns (data) and 3.492 to 3.880 ns (enable), the first
-input flip-flops are reached in at most 2.589 ns, the worst pad to SCK
-register path is 4.032 ns and CS_N reaches its loads in at most 3.745 ns.
-The enable path is 0.672 ns shorter than on the 1.0 image, so the read
-data setup slack is 7.39 ns less t_g, and the shortest data path 0.132 ns
-shorter, so the hold slack is 6.90 ns plus t_g. The pad to SCK register
-path is 0.514 ns below that of the 1.0 image, so the command setup slack
-is t_g plus 0.80 ns. Read again with ``flow/qspi_figures.py`` of release
-1.3, that seed's SCK route is 2.080 to 2.217 ns, as on 892b350, and its
-command hold slack is 9.30 ns less t_g, so the read setup sets the upper
-limit and the budget holds for t_g between 0 and 7.39 ns.
-
-On the committed seed of the release 1.3 run (seed 2 of the RTL of
-1d7334a, macros bound to the site table, ``runs/full_device/qspi.txt``)
-every figure of the budget was read from the routed design by
-``flow/qspi_figures.py``. The flip-flop to pad paths are 2.542 to 2.806 ns
-(data) and 2.806 to 3.400 ns (enable), the pads reach the first input
-flip-flops in 2.257 to 3.352 ns, the worst pad to SCK register path is
-3.413 ns (CS_N to a clear input), CS_N reaches its loads in at most
-3.126 ns, and the SCK route to its DCCA is 2.080 to 2.217 ns. The slacks
-are listed below.
-
-==============================  ==============  ===================
-Check                           Slack, ns       t_g allowed
-==============================  ==============  ===================
-Read data, host setup           7.87 - t_g      below 7.87 ns
-Read data, host hold            6.46 + t_g      any
-Command, device setup           1.42 + t_g      any
-Command, device hold            9.56 - t_g      below 9.56 ns
-CS_N release                    8.42 + t_g      any
-==============================  ==============  ===================
-
-The budget of the release 1.3 image therefore holds for a primary network
-delay t_g between 0 and 7.87 ns, an SCK insertion from the device pin of
-3.00 to 11.06 ns, and the read setup sets the upper limit. Every load of
-the four data input nets is a flip-flop on this seed too. With the
-half-period low phase of section 5.3 the command setup keeps 1.42 ns at
-t_g = 0, so a low phase down to 8.58 ns is covered.
-
-The paragraph below is that of the 1.0 image.
-
-The released image therefore holds the budget for t_g between 0 and
-6.72 ns, an SCK insertion delay from the device pin between 0.921 + 2.080
-= 3.00 ns and 0.970 + 2.217 + 6.72 = 9.91 ns. That range rests on the
-assumption that the primary network stays within it, until a figure for
-the network is found. The command setup margin of 0.28 ns depends on the
-placement of the command decode, which lies between the pins and the
-first SCK flip-flops (5.112 ns in the release run of e839a40, where the
-lower limit was 0.28 ns). Taking the decode off that path (section 5.3)
-would bound it by the first flip-flops on every seed. The routed delays
-of the prefetch FIFO are crossings and are bounded in *Clocks and resets*
-section 2.2 (rows 29 and 30).
+The image therefore holds the budget for a primary network delay t_g
+between 0 and 7.77 ns, an SCK insertion from the device pin of 3.00 to
+10.96 ns, and the read setup sets the upper limit. That range rests on
+the assumption that the primary network stays within it, until a figure
+for the network is found. With the half-period low phase of section 5.3
+the command setup keeps 1.47 ns at t_g = 0, so a low phase down to
+8.53 ns is covered. The routes from the pads to the first SCK flip-flops
+set the command setup, so its margin depends on the placement. The routed
+delays of the prefetch FIFO are crossings and are bounded in *Clocks and
+resets* section 2.2 (rows 29 and 30).
 
 6 Card capture eye
 ==================

@@ -1446,17 +1446,152 @@ not see the handshake of the crossing, so rows X6 to X8 were argued on the
 stated possibilities and answered here from the RTL.
 
 
-11 State on the release 1.3 RTL
+11 Review of the release 1.4 changes
+====================================
+
+Release 1.4 changed three parts of the plan: a locked lane takes the index
+of a frame from its ``seq`` only when ``seq`` is expected or follows the
+lane's last good frame (*Specification* section 3.6), IRQ_STATUS bit 3 is
+set on each drop through a toggle per card (*Interface* section 4), and a
+clk_dl reset acts on the downlink only at a frame load (*Specification*
+section 10). A reviewer who had no part in them got the requirements and
+the changed sections of the specification, the interface and the reset
+plan only. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Y1
+     - The text wrote a slot with the expected index and the frame's own
+       check flag, so a good-check frame with a wrong ``seq``, or the frame
+       after a skipped index, would be released good with the samples of
+       another index.
+     - high
+     - The design marks a slot good only when the check is good and
+       ``seq`` equals the low byte of the index that the rows were written
+       under (``link_lane``, row 3), so both frames are released missing.
+       Section 3.6 now says so.
+     - card_seq_jump.yaml and card_seq_repeat.yaml (CI); tb_link_rx
+       directed events with the frames released missing for a wrong
+       ``seq``, an idle slot and a skipped index, result in the CI log
+   * - Y2
+     - A frame sent whole in the first cycles of a clk_dl reset might be
+       built from logic already in reset, and the start and end of the
+       reset were not tied to a signal.
+     - medium
+     - Every field and the check come from the timebase and the schedule,
+       which a clk_dl reset keeps. Section 10 says so and counts the
+       windows from the assertion and the release of the domain reset.
+     - tests/unit/seq scenario with a clk_dl reset started at each cycle of
+       a frame, every frame whole or low, result in the CI log;
+       downlink_reset_cut.yaml (CI); the downlink check through every
+       clk_dl reset of the reset cases
+   * - Y3
+     - A soft clk_dl reset inside the transmit span sends one or two
+       frames low, so the cards miss those samples of the code and no
+       record shows it.
+     - medium
+     - Not changed. The earlier design held the outputs low for the whole
+       reset, which lost as many frames. Section 10 now states the loss.
+       Flagging the ping is a new feature and was not made.
+     - open
+   * - Y4
+     - Bit 3 is set for a drop after the receive window, which no trailer
+       records, and the text did not say what happens outside a ping.
+     - medium
+     - Kept. *Interface* section 4 now says that every drop in a ping that
+       clk_dp runs sets it, after the window included, and that a card
+       missing at every ping start sets it at every ping. The tracker makes
+       no drop outside a ping.
+     - card_dropout_irq.yaml (CI) for drops in the window and at a ping
+       start. No case reads bit 3 after a drop after the window (open)
+   * - Y5
+     - The frames lost when a card's stream and the lane's count part were
+       not given, and the rule looked as if such a delay were absorbed.
+     - medium
+     - *Specification* section 3.6 lists them for a wrong ``seq``, an idle
+       slot and a skipped index.
+     - tb_link_rx directed events, result in the CI log
+   * - Y6
+     - A bad frame, a following ``seq`` and the card lock were defined in
+       three places in three ways.
+     - medium
+     - Section 3.2 now defines a bad frame of a locked lane by the index
+       rule of section 3.6 and refers there for the card lock.
+     - open (text only)
+   * - Y7
+     - After a skipped index the lane that finishes the next frame first
+       moves its count by two, the lanes differ by two until the other
+       lane finishes it, and a lock loss is counted.
+     - medium
+     - Not changed. The earlier rule gave the same lock loss. Section 3.6
+       states it. Comparing the lanes only at equal frame ends is a change
+       of the pairing test that was not made.
+     - tb_link_rx +skip expects exactly one lock loss, result in the CI log
+   * - Y8
+     - The drop toggles have no reset and were fed from the tracker's reset
+       flops through logic, so a clk_dp reset in the cycle of a release
+       could flip one.
+     - medium
+     - Each toggle now flips from a reset event flop of its own, so a reset
+       can only take an event away. *Clocks and resets* section 3.2 lists
+       the toggles as kept, and crossing row 17 counts them.
+     - tb_drop_tracker checks no flip on a clk_dp reset, result in the CI
+       log. The reset in the cycle of a release was not simulated; the
+       argument is the structure
+   * - Y9
+     - Bit 3 had no latency bound from the release that drops the card.
+     - medium
+     - *Interface* section 4: within 2 clk_dp and 4 clk_ctl cycles.
+     - open. The bound follows from two clk_dp flops, the two-flop
+       synchronizer and the status flop; no test measures it
+   * - Y10
+     - A card whose lanes stop writing keeps its 64 last frames in the
+       alignment buffer. After the 32-bit index wraps (2**32 card samples,
+       29.8 min) those slots match their index again and are released good
+       once.
+     - low
+     - Not changed in this release. It does not come from the changes
+       reviewed, and clearing a slot at its release needs a second write
+       port or a valid flag per slot. Listed in README, Known issues.
+     - open
+   * - Y11
+     - *Interface* section 3 said that a clk_dl reset never cuts a frame,
+       while a PLL lock loss clears the downlink at once.
+     - low
+     - It now names the reset by CONTROL bit 6.
+     - open (text only)
+   * - Y12
+     - A sentence of section 3.6 did not parse, and the host has no
+       per-card source of bit 3.
+     - low
+     - The sentence was rewritten. STATUS bits 31:24 and the trailers name
+       the cards, and sticky per-card bits would be a new register.
+     - open (text only)
+
+The reviewer also worked through the cases below and found them answered:
+two drops of one card at least a card sample apart, so a toggle cannot
+flip twice inside the synchronizer; eight cards dropped in one cycle, each
+with a toggle of its own; a frame of 40 low bits, which has no sync byte;
+the lane skew limit of 96 bits; and the clock monitor, relock, ``seq``
+span and false-lock figures.
+
+12 State on the release 1.4 RTL
 ===============================
 
-The release checks were run on the RTL of 1d7334a (VERSION 0x0001_0003),
-each at commit 3439fec in a worktree with an empty build folder, and
-``.ci/run`` and ``make seeds`` in a clean clone of commit ba1a3a7, with
-``make full`` in the same clone at b6285aa, which changes only the format
-of one run record. The table below gives the
-rows that each group of checks closes and its result. A row sits in the
-group of the widest check that it needs, and ``make ci`` is part of every
-group.
+The release checks were run on the RTL of 6d3c4d2 (VERSION 0x0001_0004),
+each at commit fa6f784 in a worktree with an empty build folder, with
+``.ci/run`` in a clean clone of fa6f784, and ``make seeds`` and ``make
+full`` in a clean clone of d7eb6c0, whose RTL, constraints and flow are
+those of fa6f784. The table below gives the rows that each group of
+checks closes and its result. A row sits in the group of the widest check
+that it needs, and ``make ci`` is part of every group.
 
 .. list-table::
    :header-rows: 1
@@ -1465,21 +1600,24 @@ group.
    * - Rows
      - Release checks
      - Result
-   * - 10f, R2, R6, R7, R10, S1, S2, W1 to W8, V4, V5, X7, X8
+   * - 10f, R2, R6, R7, R10, S1, S2, W1 to W8, V4, V5, X7, X8, Y1, Y2,
+       Y5, Y7, Y8
      - ``make ci`` (unit testbenches with their planted faults, the CI set
        of top-level cases, the planted faults of the capture and estimator
        units, the region and site check tests)
-     - passed in the clean-clone ``.ci/run`` of the release (README,
-       Release 1.3). Beam unit 106 passed, 4 of them the expected failures
-       of the descriptor spacing check
+     - passed in the clean-clone ``.ci/run`` of fa6f784 (README, Release
+       1.4). Link unit 20, seq unit 18 and host unit 32 passed, beam unit
+       106 passed, 4 of them the expected failures of the descriptor
+       spacing check, and the CI set 81 passed and 22 skipped
    * - 2, 4, 5, 6, 7, 10b, A, C, R1, R3, R4, R8, S3, S7, T1, T2, T3, V4, X6
      - ``make ci`` and ``TB_CASES=all make tb-test``, which runs all eleven
        reset cases, the manual cases and the card-fault cases of S7 with
-       their wrong-expectation checks, all with the spacing check
-     - 113 passed, 1 skipped (the full-size case), ``runs/tb/README.md``
+       their wrong-expectation checks, all with the spacing check and the
+       downlink check on through every clk_dl reset
+     - 124 passed, 1 skipped (the full-size case), ``runs/tb/README.md``
    * - 3, M1 to M6
      - ``make ci`` and ``make model``
-     - three models, no error found (``runs/model_check/README.md``)
+     - three models, no error found
    * - 10a, B
      - ``make ci``, ``TB_CASES=all make tb-test`` and ``make model``
      - as the two rows above
@@ -1487,18 +1625,18 @@ group.
      - ``make ci``, ``TB_CASES=all make tb-test``, ``make tb-full`` and
        ``make tb-late-host``
      - 38 passed, five full-size pings bit-exact, last word 1.264 ms after
-       every window end (``runs/tb/full_scale/output_3439fec.txt``). With
+       every window end (``runs/tb/full_scale/output_fa6f784.txt``). With
        the host starting 0.70 ms late, 31 passed and the last word came
        1.944 ms after each of two window ends
        (``runs/tb/full_scale/late_host.txt``)
    * - 1, 8, 9, 10e, 11a, R5, S4, S5, V1, V2, X1, X2, X9, X10
      - ``make ci``, ``TB_CASES=all make tb-test`` for the reset cases of
        row 1, and ``make seeds`` with ``make full`` on the committed seed
-     - every seed routed with router1 at most 800 s, and every clock,
+     - every seed routed with router1 at most 533 s, and every clock,
        hold, route, crossing, region and site check passes on all four.
        The repair moved no cell. The crossing, QSPI and resource figures
        of the committed seed are in ``runs/full_device/`` and *Budgets*
-       section 5.5, where the QSPI budget holds for t_g from 0 to 7.87 ns.
+       section 5.5, where the QSPI budget holds for t_g from 0 to 7.77 ns.
        The figures written inside rows 1, 8, 11b, S4 and S5 come from
        earlier runs and are kept as the record of those runs
 
@@ -1507,11 +1645,17 @@ The rows below are not closed by a run.
 * 11b, and the primary network term of row 8, because no figure for the
   primary clock network delay was found. *Budgets* section 5.5 gives the
   range of that delay over which the QSPI budget holds on the release seed.
-* R9, S6, V3, X3, X4, X5, X11 and X12, which changed documents only.
+* R9, S6, V3, X3, X4, X5, X11, X12, Y6, Y11 and Y12, which changed
+  documents only.
 * S7 for the aborted trailer, which has no top-level case, because no
   event at the pins withholds a trailer and a clk_dp reset clears the
   counters.
 * X1 and X2 stay open as listed in README, Known issues: the site table is
   matched by name, and the repair makes one move per cell.
+* Y3, Y7 and Y10 stay open as listed in README, Known issues. Y4 is kept
+  as designed, with no case for a drop after the window, and Y9 has no
+  test of its bound.
 * The cases that rows S1 and S2 state as open stay open. The top-level runs
-  of rows S3 and T1 on the faulty RTL were made once and are not repeated.
+  of rows S3 and T1 on the faulty RTL were made once and are not repeated,
+  and those of the five new cases on the RTL of f683d4a were made once
+  while the tests were written.

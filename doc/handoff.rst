@@ -32,9 +32,9 @@ Item                Value
 ==================  ===========================================================
 Device              LFE5U-85F, speed grade 8, CABGA554 (LFE5U-85F-8BG554)
 Top level           ``bf_top``
-Release             1.3
+Release             1.4
 ID (0x000)          reads 0x4A4E_5331
-VERSION (0x038)     reads 0x0001_0003, major 1 in [31:16], minor 3 in [15:0]
+VERSION (0x038)     reads 0x0001_0004, major 1 in [31:16], minor 4 in [15:0]
 Bitstream           ``bf_top.bit``, compressed, SHA-256 in section 3
 Configuration       not part of the image, bank 8 holds only the configuration
                     pins
@@ -119,7 +119,7 @@ File                                   Contents
 
 Synthesis takes a few minutes, and placement and routing take 10 to 25
 minutes per seed with the four seeds side by side (21 min of wall clock for
-``make seeds`` in the release 1.3 run). Section 7.1 gives the times of the run that it reports.
+``make seeds`` in the release 1.4 run). Section 7.1 gives the times of the run that it reports.
 Every nextpnr run is stopped after ``PNR_TIMEOUT`` seconds (7,200 by
 default). A seed that is stopped has no routed design and is reported as
 failed, with the router's last count of unrouted arcs.
@@ -278,7 +278,7 @@ Offset    Name              Access  Meaning
 0x02C     ERROR_COUNT       R       stray, refused and busy accesses
 0x030     LAST_ERROR_ADDR   R       address of the latest error
 0x034     LAST_ERROR        R       status and direction of the latest error
-0x038     VERSION           R       image release, 0x0001_0003 for 1.3
+0x038     VERSION           R       image release, 0x0001_0004 for 1.4
 0x040     PERIOD            RW sh   ping period in baseband samples
 0x044     TX_LENGTH         RW sh   transmit length
 0x048     BLANKING          RW sh   blanking after transmit
@@ -362,19 +362,19 @@ Status section of the README keeps the current list.
      - State
    * - Routing margin
      - All four seeds route and meet every clock and hold (section 7.1),
-       with router1 at most 800 s. The router's overuse at iteration 5 is
+       with router1 at most 533 s. The router's overuse at iteration 5 is
        at most half of that of the netlist of b705e35 (round 9 of the
-       full-device record) on seeds 2 and 3, but 57 % on seed 1, where the
-       register bank and the result queue in the readout corner set it, and
-       54 % on seed 4.
+       full-device record) on seeds 2 and 3, but 54 % on seed 1 and 57 % on
+       seed 4, where the register bank and the result queue in the readout
+       corner set it.
    * - Site table
      - Every block RAM and multiplier is bound to the site of the table in
        ``flow/macro_sites.txt``, written from the committed seed of release
        1.2. The table is matched to the netlist by cell name, so a change
        that keeps the names but changes what a macro connects to would
-       show only as lost clk_dp margin. Binding lowered the clk_dp slack of
-       the four seeds to +0.176 to +0.678 ns, against +0.465 to +1.174 ns
-       in release 1.2.
+       show only as lost clk_dp margin. The table was written from the
+       release 1.2 netlist and is used unchanged. The committed seed has
+       the least clk_dp slack of the four (+0.622 ns).
    * - Hold margin against clock skew
      - nextpnr times the primary clock network without skew. No skew
        figure for speed grade 8 was found, so the margin of section 7.1
@@ -382,8 +382,8 @@ Status section of the README keeps the current list.
    * - QSPI clock network delay
      - Every QSPI slack is read from the routed committed seed. The QSPI
        budget holds for a primary clock network delay between 0 and
-       7.87 ns, with a command setup margin of 1.42 ns plus that delay,
-       which also covers an SCK low phase down to 8.58 ns (*Budgets*
+       7.77 ns, with a command setup margin of 1.47 ns plus that delay,
+       which also covers an SCK low phase down to 8.53 ns (*Budgets*
        section 5.5). No figure for the delay itself was found.
    * - Downlink timing at the card
      - The card's setup and hold are not given by the requirements, and
@@ -405,10 +405,20 @@ Status section of the README keeps the current list.
      - DP16KD and MULT18X18D are simulated with models of the project,
        so a fault that a model shares with the hand-placed cells would
        not show in the netlist smoke test.
+   * - Card link after a skipped index
+     - The card lock falls for a few cycles and one lock loss is counted
+       (*Specification* section 3.6).
+   * - Stale alignment slots
+     - A card whose lanes stop writing has its 64 last frames released
+       good once more when the 32-bit index wraps, after 29.8 min.
+   * - clk_dl reset in the transmit span
+     - The one or two downlink frames sent low leave those samples out of
+       the transmitted code, and no record shows it.
    * - Place and route time
-     - router1 took 7.7 to 13.3 minutes per seed in the release run, with
-       nothing else on the machine, and the annealing of the static placer
-       3 minutes. Without the site table the annealing of one seed made no
+     - router1 took 5.9 to 8.9 minutes per seed in the release run, with
+       other runs on the machine for part of the time, and the annealing of
+       the static placer 4 to 6 minutes. The committed seed of the first
+       netlist of the same changes took 25 minutes of router1. Without the site table the annealing of one seed made no
        progress for 41 minutes, and with more block RAMs in the beam
        regions it stalled on two seeds, so a later change of the design
        can take a seed to the 7,200 s limit.

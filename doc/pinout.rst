@@ -187,12 +187,10 @@ box. The floorplan script refuses a table that puts a held cell outside
 its box, omits a cell of the design or names one that is not in it. The
 current table is that of the committed seed of release 1.2, whose held
 cells all lay in their boxes and which met clk_dp with the most margin of
-the four seeds. Binding cost clk_dp margin on the release 1.3 netlist: its
-four seeds reach 122.59 to 130.63 MHz bound, against 131.72 to 134.43 MHz
-on the three unbound seeds that finished. Binding was nevertheless the
-only one of the floorplans tried in round 13 under which all four seeds
-were placed and routed, because the annealing of one unbound seed made no
-progress for 41 minutes.
+the four seeds. On the release 1.4 netlist the four bound seeds reach
+129.68 to 146.67 MHz. Binding was the only one of the floorplans tried in
+round 13 under which all four seeds were placed and routed, because the
+annealing of one unbound seed made no progress for 41 minutes.
 
 The regions are kept, so that the boxes still say where each group
 belongs, and ``flow/region_check.py`` checks every placed design against

@@ -1420,13 +1420,13 @@ models
 demodulators, the estimator, the host port and sequencer, the card link,
 the capture buffer and ``bf_resets`` (``runs/ooc_*``), and the velocity
 statistics of the model (``runs/velocity/``). ``runs/full_device/`` holds
-the full-device runs. On the RTL of release 1.3 (commit 1d7334a), ``make
-seeds`` in a clean clone of ba1a3a7 routed all four seeds with router1 at
-most 800 s and exited 0, and every clock, hold, global, crossing, region
-and site check passed on each of them, clk_dp at 130.60 MHz on the
+the full-device runs. On the RTL of release 1.4 (commit 6d3c4d2), ``make
+seeds`` in a clean clone of d7eb6c0 routed all four seeds with router1 at
+most 533 s and exited 0, and every clock, hold, global, crossing, region
+and site check passed on each of them, clk_dp at 129.68 MHz on the
 committed seed 2. The four-state run passes and runs in CI
 (``runs/fourstate/``). Line coverage is 97.8 % over every case file but
-full_scale at seed 1 on the RTL of 1d7334a (``runs/coverage/``). The netlist smoke test passes on the whole top with short_pings
+full_scale at seed 1 on the RTL of 6d3c4d2 (``runs/coverage/``). The netlist smoke test passes on the whole top with short_pings
 (``runs/netlist/``). ``make mutants`` runs the planted faults of
 ``tests/mutants/table.csv`` in CI: four rows are checked, one of them in
 the pinout constraints, and three drawn rows are listed as equivalent with

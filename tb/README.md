@@ -39,7 +39,7 @@ Every uplink bit changes a quarter clock period before its clock edge, so the da
 
 Each card decodes its downlink on both edges of its side's forwarded clock, rising edge for D0 and falling edge for D1. A frame is accepted when the last 40 bits hold the sync byte 0xA5 and a good check, and the decoder then stays aligned to 40-bit frames. The 16-bit index is extended to a full index by tracking.
 
-The first downlink index starts the uplink stream four card samples later (`--latency`, or a card's own `latency` line of `stim.txt`, 0.5 to 28 card samples). Frames then follow back to back, 128 bits per lane, bit 127 first, one bit per clock edge. Cards 0, 2, 4 and 6 start their frames on a rising edge and the others on a falling edge. Each slot carries the oldest announced index that arrived at least half a card sample earlier, so a fast card clock inserts an idle slot of zeros rather than run ahead of the timebase, and a slow one builds a backlog. A backlog of more than 16 indices beyond the latency loses its oldest index, which the log notes, and `--verbose` also notes each idle slot. While the downlink is silent (a clk_dl reset holds it low) the card keeps counting from its last index. Its own count runs half a card sample behind the downlink, so when the downlink returns with an index more than one ahead, the index between is announced at its nominal time and no frame is skipped. Lane 1 of card k is delayed by `(5 k) mod 7` bits to exercise lane pairing (`--no-lane-skew` removes it).
+The first downlink index starts the uplink stream four card samples later (`--latency`, or a card's own `latency` line of `stim.txt`, 0.5 to 28 card samples). Frames then follow back to back, 128 bits per lane, bit 127 first, one bit per clock edge. Cards 0, 2, 4 and 6 start their frames on a rising edge and the others on a falling edge. Each slot carries the oldest announced index that arrived at least half a card sample earlier, so a fast card clock inserts an idle slot of zeros rather than run ahead of the timebase, and a slow one builds a backlog. A backlog of more than 16 indices beyond the latency loses its oldest index, which the log notes, and `--verbose` also notes each idle slot. While the downlink is silent (a clk_dl reset sends its frames low) the card keeps counting from its last index. Its own count runs half a card sample behind the downlink, so when the downlink returns with an index more than one ahead, the index between is announced at its nominal time and no frame is skipped. Lane 1 of card k is delayed by `(5 k) mod 7` bits to exercise lane pairing (`--no-lane-skew` removes it).
 
 The frame of card sample n holds the samples of row `n - n0` of `samples.bin`, or zeros outside the file. The `fault` lines act on the slot of sample n as follows.
 

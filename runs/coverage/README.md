@@ -206,3 +206,18 @@ uncovered lines are those of the table above, with the line numbers of
 `beam_unit.sv` moved (`report.txt`, `uncovered.txt`). No CI-set figure was
 made for this run.
 
+
+## Release 1.4
+
+`make coverage` ran at commit fa6f784, whose RTL is that of 6d3c4d2
+(release 1.4), with seed 1 and two cases at a time, in 1,074 s of wall
+clock beside the other release checks. All 42 cases passed, the five new
+case files of the lane index rule, the dropout interrupt and the clk_dl
+reset included.
+
+| Set | Lines | Covered | Uncovered | Line coverage |
+|---|---|---|---|---|
+| every case file but full_scale | 2,817 | 2,754 | 63 | 97.8 % |
+
+The uncovered lines are listed with their source text in `uncovered.txt`.
+No CI-set figure was made for this run.

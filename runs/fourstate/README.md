@@ -125,3 +125,13 @@ worktree of that commit: `PASS 35 reads, outputs defined from 25.725 us to
 69.517 us`. Both planted faults failed it as before, the QSPI
 output-enable reset with 12,918 failures and the downlink shifter reset
 with 43, the first at 25.767 us.
+
+## Release 1.4
+
+`make fourstate` passed in the clean-clone `.ci/run` of fa6f784 (RTL of
+6d3c4d2): `PASS 35 reads, outputs defined from 25.725 us to 69.517 us`.
+Both planted faults failed it, the QSPI output-enable reset with 12,918
+failures and the downlink shifter reset, which is now the timebase reset
+of the serializer, with 43, the first at 25.767 us. The drop toggles of
+`drop_tracker` have no reset and are not a control output, so this run
+does not look at them.

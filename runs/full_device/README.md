@@ -907,6 +907,88 @@ Files: `round14/pnr_times.txt`, `round14/timing_seed1.txt`,
 `regions.txt` and `repair.txt` (seed 2), `handoff_tables.rst`, and the
 committed seed's reports at the top of this folder.
 
+## Round 15: release 1.4
+
+The RTL of release 1.4 changes the index rule of a locked lane
+(`link_lane`), sets the card-dropout interrupt from a toggle per card
+(`drop_tracker`, `reg_bank`) and makes a clk_dl reset act on the downlink
+only at a frame load (`downlink_tx`). It adds 2 LUT4 and 35 flip-flops
+against release 1.3 (28,365 LUT4 and 39,759 flip-flops after synthesis).
+
+The first netlist of these changes (ceb037b) was placed on the four seeds
+with `make seeds` while simulations shared the machine. Every seed routed
+and passed every check, but router1 took 1,525 s on the committed seed,
+which spent over 10 minutes on its last 300 arcs (`round15/netlist_ceb037b.txt`).
+The design review of the changes (*Design review* section 11, row Y8)
+then moved each drop toggle behind a reset event flop, which changed the
+netlist, so the release run placed that netlist again.
+
+The release run was a clean clone of d7eb6c0 (RTL of 6d3c4d2) with an
+empty build folder and an empty HOME. `make seeds` placed the netlist
+(SHA-256 `a5f80dc5...`, identical to the one that a clean-clone `.ci/run`
+of fa6f784 synthesized at the same time) on the four seeds side by side in
+20.8 min and exited 0. A `.ci/run` and two testbench runs shared the
+machine for part of that time, so the router times are not those of a
+machine alone. `make full`, `make handoff HANDOFF_COMMIT=d7eb6c0` and
+`make crossing-table CROSSING_COMMIT=d7eb6c0` followed in the same clone,
+and `make full` ran once more with the `crossing_check.py` of 58d4677,
+which changes only the printed limit of row 31. The files of this folder
+are theirs.
+
+| Seed | Annealing s | Router1 s | clk_dp MHz | Slack ns | Hold | Crossings | Regions and sites | Repair |
+|---|---|---|---|---|---|---|---|---|
+| 2 (committed) | 262 | 533 | 129.68 | +0.622 | pass | pass | pass | 0 moved |
+| 1 | 302 | 410 | 146.67 | +1.515 | pass | pass | pass | 0 moved |
+| 3 | 362 | 353 | 144.45 | +1.410 | pass | pass | pass | 0 moved |
+| 4 | 335 | 468 | 144.05 | +1.391 | pass | pass | pass | 0 moved |
+
+Every seed met every clock and hold, route_check passed with 100,935
+routed nets on each, and every held cell lies in its box and every bound
+cell on its site. The hold margin is +0.407 ns on clk_dp (+0.327 ns in
+release 1.3), +0.342 ns on the card clocks and +0.407 ns on the others.
+
+Against release 1.3 the clk_dp slack rose on seeds 1, 3 and 4 and fell
+slightly on the committed seed:
+
+| Seed | Release 1.3 slack ns | Release 1.4 slack ns |
+|---|---|---|
+| 2 | +0.676 | +0.622 |
+| 1 | +0.678 | +1.515 |
+| 3 | +0.176 | +1.410 |
+| 4 | +0.323 | +1.391 |
+
+The changes touch no logic of the paths that set clk_dp, so the spread is
+that of the placer on a changed netlist. The bitstream of seed 2 has the
+SHA-256 `a465e95d42311bbe46bef54c981a3120af027842e82b453583ef90abb228580a`
+(1,302,210 bytes). `qspi.txt` gives a command hold slack of 9.64 ns less
+t_g and a read setup slack of 7.77 ns less t_g, so the budget holds for
+t_g from 0 to 7.77 ns, an SCK insertion from the device pin of 3.00 to
+10.96 ns.
+
+`make congestion` ran on all four seeds of the same netlist in the same
+clone after the release run, and the router2 runs were stopped by hand
+after their maps of iteration 27 or later, because only iteration 5 is
+read. The routing bar is half of round 9's overuse at iteration 5.
+
+| Seed | Round 9 | Release 1.3 | Release 1.4 | Share of round 9 | Bar |
+|---|---|---|---|---|---|
+| 1 | 17,165 | 9,726 | 9,210 | 54 % | missed |
+| 2 | 24,775 | 10,544 | 10,043 | 41 % | met |
+| 3 | 25,509 | 10,216 | 10,550 | 41 % | met |
+| 4 | 18,967 | 10,295 | 10,764 | 57 % | missed |
+
+The hottest windows on every seed lie at x 72 to 87 and y 56 to 71, the
+readout corner of round 11, and at x 52 to 63 and y 52 to 59. Seeds 1 and
+4 stay above the bar, as in release 1.3 (`round15/congestion_seed*.txt`).
+
+Files: `round15/pnr_times.txt`, `round15/timing_seed1.txt`,
+`round15/timing_seed3.txt`, `round15/timing_seed4.txt`,
+`round15/regions_seed*.txt`, `round15/repair_seed*.txt`,
+`round15/route_check_seed*.txt`, `round15/congestion_seed*.txt`,
+`round15/netlist_ceb037b.txt`,
+`seeds.txt`, `handoff_tables.rst`, and the committed seed's reports at the
+top of this folder.
+
 ## Summary of clk_dp
 
 Every attempt below was routed to the end on the seeds listed, and each
@@ -927,6 +1009,7 @@ met every other clock and hold on every seed that routed.
 | round 10, release 1.1 | dea7ae9 | descriptor crossing register without reset (no congestion change) | 2, 1, 3, 4 | 134.32, 129.58, 132.78, 136.41 | 4 of 4, every seed routed |
 | round 12, release 1.2 | ccaff81 | static placer, readout region, coefficient registers per unit, whole trains only | 2, 1, 3, 4 | 139.68, 137.65, 127.10, 135.41 | 4 of 4, router1 at most 615 s |
 | round 14, release 1.3 | 1d7334a | every block RAM and multiplier bound to the sites of the release 1.2 committed seed | 2, 1, 3, 4 | 130.60, 130.63, 122.59, 124.84 | 4 of 4, router1 at most 800 s, every held cell in its box |
+| round 15, release 1.4 | 6d3c4d2 | lane index rule, drop toggles, downlink reset at frame loads | 2, 1, 3, 4 | 129.68, 146.67, 144.45, 144.05 | 4 of 4, router1 at most 533 s, every held cell in its box |
 
 On the RTL of 07b5d50 the committed seed meets clk_dp with 0.411 ns to
 spare and seed 4 with 0.222 ns, so the release rule, 120 MHz on the

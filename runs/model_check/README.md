@@ -274,3 +274,7 @@ commit_cycle.m with 481,712 states in 12 s, and the whole target took 17 s.
 `make model` was run again at commit 3439fec (RTL of release 1.3; no
 model changed since 60c07f8): every model reported `No error found`,
 commit_cycle.m with 481,712 states in 11 s, and the whole target took 17 s.
+
+`make model` was run again at commit fa6f784 (RTL of release 1.4; no
+model changed since 60c07f8): every model reported `No error found`,
+commit_cycle.m with 481,712 states in 12 s, and the whole target took 19 s.

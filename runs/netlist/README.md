@@ -133,3 +133,10 @@ checks) and ran short_pings on it in 232 s: 30 passed, 0 failed.
 RTL (157 s), built the netlist testbench (555 s) and ran short_pings on it
 in 235 s: 30 passed, 0 failed. The descriptor spacing check is a
 simulation construct and is not in the netlist.
+
+## Run on the RTL of release 1.4 (commit fa6f784)
+
+`make netlist-smoke` at commit fa6f784 (RTL of 6d3c4d2) synthesized the
+RTL (175 s), built the netlist testbench (533 s, beside the other release
+checks) and ran short_pings on it in 233 s: 30 passed, 0 failed. The new
+downlink check of the card decoder was on.

@@ -476,3 +476,19 @@ output (`full_scale/output_3439fec.txt`) equals that of 40ec8cd line for
 line but for the wall time. `make tb-late-host` at the same commit gave
 31 passed and the last word 1,943.960 us after the window end of ping 1
 (`full_scale/late_host.txt`).
+
+## Every case on the RTL of release 1.4 (commit fa6f784)
+
+`TB_CASES=all python3 -m pytest -q tests/tb` ran at commit fa6f784 (RTL
+of 6d3c4d2) in a worktree with its own build folder, beside `make seeds`,
+the full-size run and a clean-clone `.ci/run`:
+
+    124 passed, 1 skipped in 1420.34s (0:23:40)
+
+The five new case files (card_seq_jump, card_seq_repeat, card_idle_slot,
+card_dropout_irq and downlink_reset_cut) and the new self-checks (the seq
+fault frames, the damaged counter read of card_idle_slot and the cut
+downlink slot) account for the 11 tests more than release 1.3. The card
+decoder's check of whole or low downlink frames stayed on through every
+clk_dl reset case. The skipped test is the full-size case, which `make
+tb-full` ran at the same commit (`full_scale/output_fa6f784.txt`).

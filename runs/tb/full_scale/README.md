@@ -235,3 +235,21 @@ beam cycles per output every 200.00 cycles, and 29.12 to 29.45
 autocorrelator cycles per sample against 133.3. `make tb-late-host` at the
 same commit, in 805 s, gave 31 passed and the last word 1.944 ms after
 each of the two window ends (`late_host.txt`), the figures of release 1.1.
+
+## Release 1.4 (commit fa6f784)
+
+`make tb-full` ran full_scale with the rate counters at commit fa6f784
+(RTL of 6d3c4d2, release 1.4), seed 1, in 37:38 beside the other release
+checks, and kept its output (`output_fa6f784.txt`). Every ping was
+bit-exact, 38 checks passed and none failed.
+
+    ping  window end   last cell  trailer    IRQ_N      last word  readout    to next start
+          us           +us        +us        +us        +us        us         us
+    0     30852.407    21.255     21.505     21.530     1263.960   1240.440   976.040
+    4     156292.407   21.280     21.530     21.555     1263.980   1240.440   not reached
+
+The output equals that of release 1.3 (`output_3439fec.txt`) line for line
+but for the wall time and the count of downlink slots held low, which the
+card decoder now prints (0 on every card). `make tb-late-host` at the same
+commit, in 850 s of simulation, gave 31 passed and the last word 1.944 ms
+after each of the two window ends (`late_host.txt`).
