@@ -71,12 +71,10 @@ of `flow/crossing_check.py` only.
 
 ### Release 1.4 (RTL of 6d3c4d2)
 
-Release 1.4 mends three defects of release 1.3 at the device pins. A
-good-check frame with a wrong `seq` moved a lane's expected index, which
-zeroed ten good frames of a card or counted a false lock loss. A card
-dropped at the first sample of a ping after a drop in the ping before set
-no card-dropout interrupt. A clk_dl reset could cut a downlink frame into
-one that passed its check with the wrong index.
+Release 1.4 changes the index rule of a locked lane (*Specification*
+section 3.6), sets the card-dropout interrupt on every drop of a card in a
+ping (*Interface* section 4) and lets a clk_dl reset act on the downlink
+only at a frame load (*Specification* section 10).
 
 | Check | Result | Record |
 |---|---|---|

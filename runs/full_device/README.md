@@ -1097,4 +1097,7 @@ of trial A' were stopped by hand, so it is not known whether or when they
 would have ended. The round 13 trials ran beside each other and beside the
 release simulations, so their router1 times are not those of a machine
 alone. Earlier rounds list what they left unchecked in their own
-sections.
+sections. In round 15 the release seeds ran beside a `.ci/run` and
+testbench runs, so their router times are not those of a machine alone,
+and the router2 runs of `make congestion` were stopped by hand after
+their iteration 27 or later.
